@@ -1,0 +1,49 @@
+{
+  "top": "askim_chip",
+  "files": [
+    "rtl/askim_pkg.sv",
+    "rtl/sram_256x64.sv",
+    "rtl/sram_256x32.sv",
+    "rtl/clock_gate.sv",
+    "rtl/clock_mux.sv",
+    "rtl/sync_cell.sv",
+    "rtl/reset_sync.sv",
+    "rtl/adc_capture.sv",
+    "rtl/sample_fifo.sv",
+    "rtl/channel.sv",
+    "rtl/event_arbiter.sv",
+    "rtl/event_pipeline.sv",
+    "rtl/mbist_collar.sv",
+    "rtl/buffer_ctrl.sv",
+    "rtl/output_unit.sv",
+    "rtl/ring_if.sv",
+    "rtl/config_regs.sv",
+    "rtl/mbist.sv",
+    "rtl/reset_ctrl.sv",
+    "rtl/clock_ctrl.sv",
+    "rtl/askim_core.sv",
+    "rtl/askim_chip.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk_core", "period_ns": 7.518, "target_ns": 7.518},
+    {"port": "adc_dclk", "period_ns": 20.0, "target_ns": 20.0},
+    {"port": "ring_clk", "period_ns": 100.0, "target_ns": 100.0}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "bench": {
+    "top": "askim_tb",
+    "files": ["model/askim_model.sv", "tb/askim_tb.sv"],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/askim_model.sv",
+  "macros": ["RM_IHPSG13_1P_256x64_c2_bm_bist", "RM_IHPSG13_1P_256x32_c2_bm_bist"],
+  "platform": "ihp-sg13g2",
+  "flow": {"config": "flow/config.mk", "sdc": ["constraints/askim_func.sdc"]},
+  "goal": {"figure": "cells", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}
