@@ -1,0 +1,207 @@
+=======================
+Askim-DPP Design Review
+=======================
+
+1. Review Findings
+==================
+
+The architecture was reviewed against the requirements and the locked limits before
+design work began, by working concrete cases through it. Each finding below names
+its failing case, its severity, the change made or the reason for none, and the
+bench run (``test=NAME``) or flow run that covers it. Severity is high where an
+event or a target is wrong in normal use and medium otherwise. The findings are
+given in this table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 7 30 15 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - O1
+     - Grants come every 2K cycles and samples every 2.66 cycles on average, so about
+       5 grants in 8 fall in a cycle without a sample strobe. Behind the sample-gated
+       channel clock the pop is lost, the same window is issued again as a
+       zero-energy duplicate and real windows overflow.
+     - high
+     - The queue read side has its own clock gate, enabled by the grant.
+     - ``test=grants``
+     - planned
+   * - O2
+     - A derivative that dips below the threshold and back within two samples splits
+       one pulse into two events. A retrigger at w <= P gives a window without a pulse
+       and an unbounded correction c(w).
+     - high
+     - Re-arm only below the threshold less a hysteresis. A trigger fewer than R
+       samples after the window's trigger (R > P + 1) does not split the window and
+       sets the unresolved flag in bit 56, and the energy becomes 16 bits.
+     - ``test=pileup``
+     - planned
+   * - O3
+     - With the port held for 140 us at full load, buffer 3 fills after 128 us and
+       about 24 events are dropped, but the next event of channel 3 shows no loss.
+     - medium
+     - buffer_ctrl keeps a dropped bit per channel and sets bit 57 of the next event
+       that it stores for that channel.
+     - ``test=overflow``
+     - planned
+   * - M1
+     - A BIST start 4.8 us after the channels were disabled, with 720 events still
+       backlogged, accesses an SRAM within one cycle of an A_BIST_EN change and sends
+       March patterns out as well-formed events.
+     - high
+     - A start is accepted only during DP_RESET. mbist owns A_BIST_EN with an idle
+       cycle on each side, and STALE_TABLE refuses enables until the tables are
+       reloaded.
+     - ``test=bist``, also on the final netlist
+     - planned
+   * - M2
+     - At 96% port occupancy about 84% of datapath resets cut an event short. The
+       board accepts the frame with zero words, and half of the cuts change evt_data
+       at a rising edge of evt_clk.
+     - high
+     - The datapath reset reaches the output unit at the end of the event in
+       progress, and evt_data changes only when evt_clk falls.
+     - ``test=dpreset``
+     - planned
+   * - M3
+     - After an ADC soft reset alone, a window open at timestamp 1,030 closes 290
+       samples of real time later with w = 50, and the next event subtracts a tail at
+       the wrong distance without any flag.
+     - high
+     - The first FIFO word after a write-side restart carries a mark. Open windows
+       are dropped as lost, the history is cleared and the baseline holdoff restarts.
+     - ``test=adcreset``
+     - planned
+   * - M4
+     - After a window closes at its maximum length, the baseline follows the tail of
+       that pulse, and the next energy reads about 24% low although the pipeline
+       subtracts the tail as well.
+     - medium
+     - The baseline updates only when no window has started within the last H
+       samples.
+     - ``test=baseline``
+     - planned
+   * - M5
+     - The locked ceiling of 62,000 cells, with the sign-off ratio of 1.5, allows
+       93,000 cells.
+     - medium
+     - Not changed. The ceiling is twice the estimate because synthesis settings
+       alone move the count by half. The planned 31,000 cells are held by choosing
+       TAIL_DEPTH at the first synthesis and by the project's own cell count.
+     - ``synthesis``, count recorded with TAIL_DEPTH
+     - planned
+   * - B1
+     - The input pad falls in about 0.74 ns and rises in about 0.15 ns, so the hold
+       slack of a falling-edge capture register is about 1.56 - 1.05 T ns for a tree
+       insertion T. It turns negative above 1.48 ns, inside the planned range of 0.8
+       to 2.0 ns.
+     - high
+     - adc_dclk insertion at most 1.3 ns at the slow corner, balanced within 0.3 ns,
+       with delay cells on the data where needed to centre the window.
+     - ``sign-off timing``, every adc_data bit on both edges at slow and fast
+     - planned
+   * - B2
+     - One channel gate opens on every sample in full load and in idle, and clocks
+       4,704 pre-trigger and queue registers at 50 MHz (about 5.9 mW of an estimated
+       25 mW). Idle power comes near 35% of full load.
+     - high
+     - A second level of gates inside each channel (front end, integrator, each
+       pre-trigger entry, each queue entry, queue read side) and per-entry gating in
+       the FIFO, still two levels deep.
+     - ``power script`` on the activity of ``test=idle``, ``test=partial`` and
+       ``test=workload``
+     - planned
+   * - B3
+     - The cell ceiling allows three times the estimate, as in M5.
+     - medium
+     - As M5.
+     - ``synthesis``
+     - planned
+   * - B4
+     - A goal of 16.0 M events/s lies below the port's drain rate of 16.6 M, so a port
+       that loses one word slot in 26 passes while its backlog never clears.
+     - medium
+     - The locked goal is 16.6 M events/s, measured while backlogged as events less
+       one over the time from the first to the last start word.
+     - ``test=workload``
+     - planned
+   * - B5
+     - The floorplan boxes overlap u_buffer[0] and one another, and the spine lies
+       inside the macro halo.
+     - medium
+     - The buffer column starts at y 270 with a 220 um pitch, the south region lies
+       below it, and the spine and the pipeline start clear of the halo.
+     - ``floorplan check``
+     - planned
+
+2. Further Cases
+================
+
+Six more faults were found by reading the plan after the review. Each is a rule of
+the Askim-DPP Specification where it applies, and they are listed in this table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 7 28 15 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or state
+     - Covered by
+     - Status
+   * - F1
+     - A retrigger limit counted from the pre-trigger start closes windows that hold
+       no pulse. With P = 10 and R = 12, a trigger at 100 and a second one at 102
+       truncate a window that holds only samples 90 and 91.
+     - high
+     - Fixed. R counts the samples accumulated since the window's trigger.
+     - ``test=pileup``
+     - planned
+   * - F2
+     - Scan capture (test_mode = 1, scan_en = 0) is not a sign-off mode. In a capture
+       cycle all three trees run on clk_core and the FIFO Gray pointers cross both
+       ways on one edge, so hold between the trees is not checked.
+     - medium
+     - Open. To be closed with the scan work, by a capture mode in sign-off timing or
+       by test control that clocks one domain per capture.
+     - ``sign-off timing``, once a capture mode exists
+     - open
+   * - F3
+     - After an ADC reset or a disable, a channel reuses samples from before the gap.
+       y[n-2] gives a false trigger across it, and pre-trigger samples come from
+       before it.
+     - high
+     - Fixed. A restart on the mark and on becoming active drops the window, clears
+       the derivative and pre-trigger history, and blocks triggers for max(2, P)
+       new samples.
+     - ``test=adcreset``
+     - planned
+   * - F4
+     - After BIST, channels that were already enabled run with overwritten tables,
+       and the host can release the datapath reset while BIST runs.
+     - high
+     - Fixed. An accepted start clears every enable and holds the datapath in reset
+       until BIST is done and A_BIST_EN is low.
+     - ``test=bist``
+     - planned
+   * - F5
+     - At full rate the baseline takes most of a second to settle after a reset,
+       because with H = 256 and 2 Mcps it rarely updates.
+     - medium
+     - Fixed. BASE_PRESET per channel is loaded at reset and when the channel becomes
+       active, and BASELINE can be read to save the tracked value.
+     - ``test=baseline``
+     - planned
+   * - F6
+     - A ring read of a table meets the pipeline on a single-ported SRAM.
+     - medium
+     - Fixed. The pipeline has priority, and the arbiter holds its next issue until
+       the ring access is done.
+     - ``test=tables``
+     - planned
