@@ -1,0 +1,177 @@
+// ----------------------------------------------------------------------------
+// sample_fifo.sv  Sample word crossing from ADC clock to core clock
+// ----------------------------------------------------------------------------
+
+module sample_fifo
+  import askim_pkg::*;
+(
+  input  logic                 wr_clk,
+  input  logic                 wr_rst_n,
+  input  logic                 wr_valid,
+  input  logic [WORD_BITS-1:0] wr_data,
+  input  logic                 rd_clk,
+  input  logic                 rd_rst_n,
+  input  logic                 test_mode,
+  input  logic                 scan_en,
+  output logic                 rd_valid,
+  output logic [WORD_BITS-1:0] rd_data,
+  output logic                 rd_mark,
+  output logic [31:0]          rd_timestamp
+);
+
+  localparam int DEPTH = 8;
+
+  function automatic logic [3:0] to_gray(input logic [3:0] value);
+    return value ^ (value >> 1);
+  endfunction
+
+  function automatic logic [3:0] from_gray(input logic [3:0] code);
+    logic [3:0] value;
+    value[3] = code[3];
+    for (int i = 2; i >= 0; i--) begin
+      value[i] = value[i+1] ^ code[i];
+    end
+    return value;
+  endfunction
+
+  // ------------------------------------------------------------ reset crossing
+  logic read_alive;
+  logic write_alive;
+  logic write_side_rst_n;
+  logic read_side_rst_n;
+
+  reset_sync u_read_reset (
+    .clk       (wr_clk),
+    .rst_n     (rd_rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (read_alive)
+  );
+
+  reset_sync u_write_reset (
+    .clk       (rd_clk),
+    .rst_n     (wr_rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (write_alive)
+  );
+
+  assign write_side_rst_n = wr_rst_n & read_alive;
+  assign read_side_rst_n  = rd_rst_n & write_alive;
+
+  // ------------------------------------------------------------ pointer synchronizers
+  logic [3:0] write_gray;
+  logic [3:0] read_gray;
+  logic [3:0] write_gray_synced;
+  logic [3:0] read_gray_synced;
+
+  for (genvar i = 0; i < 4; i++) begin : g_pointer_sync
+    sync_cell u_write_pointer (
+      .clk   (rd_clk),
+      .rst_n (read_side_rst_n),
+      .d     (write_gray[i]),
+      .q     (write_gray_synced[i])
+    );
+
+    sync_cell u_read_pointer (
+      .clk   (wr_clk),
+      .rst_n (write_side_rst_n),
+      .d     (read_gray[i]),
+      .q     (read_gray_synced[i])
+    );
+  end
+
+  // ------------------------------------------------------------ write side
+  logic [3:0] write_count;
+  logic       write_running;
+  logic       mark_pending;
+  logic       full;
+  logic       write;
+
+  assign write_count = from_gray(write_gray);
+  assign full        = write_gray == {~read_gray_synced[3:2], read_gray_synced[1:0]};
+  assign write       = wr_valid & write_running & ~full;
+
+  // A word refused while full breaks the sample sequence, so the next word is marked
+  always_ff @(posedge wr_clk or negedge write_side_rst_n) begin
+    if (!write_side_rst_n) begin
+      write_gray    <= '0;
+      write_running <= 1'b0;
+      mark_pending  <= 1'b1;
+    end else begin
+      write_running <= 1'b1;
+      if (write) begin
+        write_gray   <= to_gray(write_count + 4'd1);
+        mark_pending <= 1'b0;
+      end else if (wr_valid & write_running) begin
+        mark_pending <= 1'b1;
+      end
+    end
+  end
+
+  // ------------------------------------------------------------ entries
+  // Entries take the read-side reset only. A write-side reset must not disturb
+  // the word that the read side is delivering in that cycle.
+  logic [WORD_BITS:0] entry [DEPTH];
+
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    logic entry_clk;
+
+    clock_gate u_gate (
+      .clk         (wr_clk),
+      .enable      (write && write_count[2:0] == i),
+      .test_enable (scan_en),
+      .gclk        (entry_clk)
+    );
+
+    logic [WORD_BITS:0] value;
+
+    always_ff @(posedge entry_clk or negedge rd_rst_n) begin
+      if (!rd_rst_n) begin
+        value <= '0;
+      end else begin
+        value <= {mark_pending, wr_data};
+      end
+    end
+
+    assign entry[i] = value;
+  end
+
+  // ------------------------------------------------------------ read side
+  logic [3:0] read_count;
+  logic [2:0] read_index;
+  logic       available;
+  logic [31:0] delivered;
+
+  assign read_count = from_gray(read_gray);
+  assign available  = read_gray != write_gray_synced;
+
+  always_ff @(posedge rd_clk or negedge read_side_rst_n) begin
+    if (!read_side_rst_n) begin
+      read_gray <= '0;
+    end else if (available) begin
+      read_gray <= to_gray(read_count + 4'd1);
+    end
+  end
+
+  // Strobe and timestamp take the datapath reset only, so a write-side reset
+  // never cuts a strobe short
+  always_ff @(posedge rd_clk or negedge rd_rst_n) begin
+    if (!rd_rst_n) begin
+      rd_valid   <= 1'b0;
+      read_index <= '0;
+      delivered  <= '0;
+    end else begin
+      rd_valid <= available;
+      if (available) begin
+        read_index <= read_count[2:0];
+      end
+      if (rd_valid) begin
+        delivered <= delivered + 32'd1;
+      end
+    end
+  end
+
+  // The entry under read_index stays still while the strobe is high
+  assign {rd_mark, rd_data} = entry[read_index];
+  assign rd_timestamp       = delivered;
+
+endmodule
