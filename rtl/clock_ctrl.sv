@@ -1,0 +1,82 @@
+// ----------------------------------------------------------------------------
+// clock_ctrl.sv  Test clock muxes and unit clock gates
+// ----------------------------------------------------------------------------
+
+module clock_ctrl (
+  input  logic clk_core,
+  input  logic adc_dclk,
+  input  logic ring_clk,
+  input  logic test_mode,
+  input  logic scan_en,
+  input  logic chan_wake,
+  input  logic pipe_wake,
+  input  logic buffer_wake,
+  input  logic bist_wake,
+  input  logic config_wake,
+  output logic adc_clk,
+  output logic ring_clock,
+  output logic clk_chan,
+  output logic clk_pipe,
+  output logic clk_buffer,
+  output logic clk_bist,
+  output logic clk_config
+);
+
+  // ---------------------------------------------------------------------------
+  // Test clock muxes
+  // ---------------------------------------------------------------------------
+
+  clock_mux u_adc_mux (
+    .clk0    (adc_dclk),
+    .clk1    (clk_core),
+    .sel     (test_mode),
+    .clk_out (adc_clk)
+  );
+
+  clock_mux u_ring_mux (
+    .clk0    (ring_clk),
+    .clk1    (clk_core),
+    .sel     (test_mode),
+    .clk_out (ring_clock)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Unit clock gates
+  // ---------------------------------------------------------------------------
+
+  clock_gate u_chan_gate (
+    .clk         (clk_core),
+    .enable      (chan_wake),
+    .test_enable (scan_en),
+    .gclk        (clk_chan)
+  );
+
+  clock_gate u_pipe_gate (
+    .clk         (clk_core),
+    .enable      (pipe_wake),
+    .test_enable (scan_en),
+    .gclk        (clk_pipe)
+  );
+
+  clock_gate u_buffer_gate (
+    .clk         (clk_core),
+    .enable      (buffer_wake),
+    .test_enable (scan_en),
+    .gclk        (clk_buffer)
+  );
+
+  clock_gate u_bist_gate (
+    .clk         (clk_core),
+    .enable      (bist_wake),
+    .test_enable (scan_en),
+    .gclk        (clk_bist)
+  );
+
+  clock_gate u_config_gate (
+    .clk         (clk_core),
+    .enable      (config_wake),
+    .test_enable (scan_en),
+    .gclk        (clk_config)
+  );
+
+endmodule
