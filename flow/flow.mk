@@ -1,0 +1,97 @@
+# ----------------------------------------------------------------------------
+# flow.mk  Layout stages from the netlist to global placement
+# ----------------------------------------------------------------------------
+
+LAYOUT_DIR ?= build/askim
+SYNTH_DIR  ?= $(LAYOUT_DIR)/synth
+
+export DESIGN_NAME         := askim_chip
+export DESIGN_NICKNAME     := askim
+export SYNTH_NETLIST_FILES ?= $(SYNTH_DIR)/askim_synth.v
+export SDC_FILE            ?= $(SYNTH_DIR)/askim_synth.sdc
+export RESULTS_ROOT        := $(LAYOUT_DIR)
+export NUM_CORES           ?= $(THREADS)
+export CORNERS             ?= slow fast
+
+# ============================================================================
+# Settings by stage
+# ============================================================================
+
+# Floorplan, scan and grid take theirs from flow/settings.tcl and their own
+# scripts, so only placement has knobs here.
+
+# ---------------------------------------------------------------- place
+export PLACE_DENSITY          ?= 0.60
+export GPL_TIMING_DRIVEN      ?= 1
+export GPL_ROUTABILITY_DRIVEN ?= 0
+export TIMING_DERATE          ?= 0.05
+export REPORTS_DIR            ?= $(LAYOUT_DIR)/place/reports
+
+place_knobs = $(PLACE_DENSITY) $(GPL_TIMING_DRIVEN) $(GPL_ROUTABILITY_DRIVEN) $(TIMING_DERATE)
+
+# ============================================================================
+# Stages
+# ============================================================================
+
+# A stage restarts when its content stamp changes. The stamp covers the
+# stage's scripts, its knobs and the stamp of the stage before it, so an
+# unchanged stage keeps its database.
+
+LAYOUT_STAMPS ?= $(LAYOUT_DIR)/stamps
+flow_common   := flow/setup.tcl flow/settings.tcl
+
+# $(call layout_stage,STAGE,SCRIPT,INPUTS,KNOBS,PREVIOUS)
+define layout_stage
+$(LAYOUT_STAMPS)/$(1).md5: $(3) FORCE
+	$$(call write_stamp,$(3),$(4))
+
+$(LAYOUT_DIR)/$(1)/$(DESIGN_NICKNAME)_$(1).odb: $(LAYOUT_STAMPS)/$(1).md5 $(5)
+	@mkdir -p $(LAYOUT_DIR)/$(1)
+	@echo "layout: $(1)"
+	@$$(call place_and_route,$(2),$(LAYOUT_DIR)/$(1)/$(1).log) > /dev/null \
+	  || { tail -n 30 $(LAYOUT_DIR)/$(1)/$(1).log; exit 1; }
+endef
+
+$(eval $(call layout_stage,floorplan,flow/floorplan.tcl,\
+  $(SYNTH_NETLIST_FILES) $(SDC_FILE) $(flow_common) flow/floorplan.tcl,,))
+
+$(eval $(call layout_stage,scan,flow/scan.tcl,\
+  $(LAYOUT_STAMPS)/floorplan.md5 $(flow_common) flow/scan.tcl,,\
+  $(LAYOUT_DIR)/floorplan/$(DESIGN_NICKNAME)_floorplan.odb))
+
+$(eval $(call layout_stage,grid,flow/pdn.tcl,\
+  $(LAYOUT_STAMPS)/scan.md5 $(flow_common) flow/pdn.tcl,,\
+  $(LAYOUT_DIR)/scan/$(DESIGN_NICKNAME)_scan.odb))
+
+$(eval $(call layout_stage,place,flow/place.tcl,\
+  $(LAYOUT_STAMPS)/grid.md5 $(flow_common) flow/place.tcl,$(place_knobs),\
+  $(LAYOUT_DIR)/grid/$(DESIGN_NICKNAME)_grid.odb))
+
+$(LAYOUT_DIR)/place/$(DESIGN_NICKNAME)_place.def $(LAYOUT_DIR)/place/$(DESIGN_NICKNAME)_place.v: \
+  $(LAYOUT_DIR)/place/$(DESIGN_NICKNAME)_place.odb ;
+
+# ============================================================================
+# Targets
+# ============================================================================
+
+.PHONY: floorplan scan grid place check_floorplan layout_picture FORCE
+
+floorplan: $(LAYOUT_DIR)/floorplan/$(DESIGN_NICKNAME)_floorplan.odb
+scan:      $(LAYOUT_DIR)/scan/$(DESIGN_NICKNAME)_scan.odb
+grid:      $(LAYOUT_DIR)/grid/$(DESIGN_NICKNAME)_grid.odb
+place:     $(LAYOUT_DIR)/place/$(DESIGN_NICKNAME)_place.def $(LAYOUT_DIR)/place/$(DESIGN_NICKNAME)_place.v
+
+check_floorplan: $(LAYOUT_DIR)/place/$(DESIGN_NICKNAME)_place.def
+	@status=0; \
+	  CHECK_DEF=$< $(call place_and_route,scripts/check_floorplan.tcl,$(LAYOUT_DIR)/place/check_floorplan.log) \
+	  > /dev/null || status=$$?; \
+	  grep -E '^(MISS|utilization|TopMetal2|scan|floorplan check)' $(LAYOUT_DIR)/place/check_floorplan.log; \
+	  exit $$status
+
+layout_picture: runs/layout_place.png
+
+runs/layout_place.png: $(LAYOUT_DIR)/place/$(DESIGN_NICKNAME)_place.def scripts/layout_picture.tcl
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$< LAYOUT_PNG=$@ LAYOUT_WIDTH=800 \
+	  openroad -exit -no_splash -no_init scripts/layout_picture.tcl > $(LAYOUT_DIR)/place/picture.log 2>&1
+
+FORCE:
