@@ -70,6 +70,43 @@ $(eval $(call layout_stage,place,flow/place.tcl,\
 $(LAYOUT_DIR)/place/$(DESIGN_NICKNAME)_place.def $(LAYOUT_DIR)/place/$(DESIGN_NICKNAME)_place.v: \
   $(LAYOUT_DIR)/place/$(DESIGN_NICKNAME)_place.odb ;
 
+# ---------------------------------------------------------------- stitch
+STITCH_DIR     := $(LAYOUT_DIR)/stitch
+STITCH_NETLIST := $(STITCH_DIR)/$(DESIGN_NICKNAME)_stitch.v
+SCAN_CHAINS    := $(STITCH_DIR)/scan_chains.txt
+
+$(eval $(call layout_stage,stitch,flow/stitch.tcl,\
+  $(LAYOUT_STAMPS)/place.md5 $(flow_common) flow/stitch.tcl,,\
+  $(LAYOUT_DIR)/place/$(DESIGN_NICKNAME)_place.odb))
+
+$(STITCH_DIR)/$(DESIGN_NICKNAME)_stitch.def $(STITCH_NETLIST) $(SCAN_CHAINS): \
+  $(STITCH_DIR)/$(DESIGN_NICKNAME)_stitch.odb ;
+
+# Shift test of every chain on the stitched netlist, with cell models
+# written from the typical Liberty views
+SCAN_SHIFT_DIR := $(LAYOUT_DIR)/scan_shift
+SCAN_KIT       := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SCAN_LIBS      := $(SCAN_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                  $(SCAN_KIT)/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
+                  $(SCAN_KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_typ_1p20V_25C.lib \
+                  $(SCAN_KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_typ_1p20V_25C.lib
+
+.PHONY: stitch scan_shift
+stitch:     $(STITCH_DIR)/$(DESIGN_NICKNAME)_stitch.def $(STITCH_NETLIST) $(SCAN_CHAINS)
+scan_shift: $(SCAN_SHIFT_DIR)/passed
+
+$(SCAN_SHIFT_DIR)/passed: $(STITCH_NETLIST) $(SCAN_CHAINS) scripts/scan_shift.py
+	@rm -f $@
+	@mkdir -p $(SCAN_SHIFT_DIR)
+	@python3 scripts/scan_shift.py build --netlist $(STITCH_NETLIST) --chains $(SCAN_CHAINS) \
+	  $(addprefix --liberty ,$(SCAN_LIBS)) --out $(SCAN_SHIFT_DIR)
+	@status=0; \
+	  $(call simulate,$(SCAN_SHIFT_DIR)/scan_shift.f,scan_shift_tb,1) \
+	  > $(SCAN_SHIFT_DIR)/shift.log 2>&1 || status=$$?; \
+	  python3 scripts/scan_shift.py check --chains $(SCAN_CHAINS) \
+	  --log $(SCAN_SHIFT_DIR)/shift.log --status $$status | tee $(SCAN_SHIFT_DIR)/result.txt
+	@touch $@
+
 # ============================================================================
 # Targets
 # ============================================================================
