@@ -7,7 +7,7 @@
 // and west edges, so sorting the names of one edge gives its pad order.
 
 module askim_chip #(
-  parameter int TAIL_DEPTH = 2
+  parameter int TAIL_DEPTH = 1
 ) (
   input  logic        clk_core,
   input  logic        rst_n,

@@ -5,7 +5,7 @@
 module askim_core
   import askim_pkg::*;
 #(
-  parameter int TAIL_DEPTH = 2
+  parameter int TAIL_DEPTH = 1
 ) (
   input  logic        clk_core,
   input  logic        rst_n,

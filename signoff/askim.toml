@@ -10,6 +10,17 @@ synth = "build/askim/synth/askim_synth.v"
 def   = "build/askim/final/askim_final.def"
 gds   = "build/askim/final/askim_final.gds"
 
+# ---------------------------------------------------------------- views
+# The layout is built on the PDK's own technology LEF, whose TopMetal2
+# spacing table and via rules the database uses.
+[platform]
+lef = [
+  "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef",
+  "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef",
+  "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lef/sg13g2_io.lef",
+  "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef",
+]
+
 # ---------------------------------------------------------------- pad views
 [[corner]]
 name      = "slow_1p08V_125C"

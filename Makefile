@@ -1,0 +1,122 @@
+# ----------------------------------------------------------------------------
+# Makefile  Build, check and sign-off of the askim level
+# ----------------------------------------------------------------------------
+
+SHELL       := bash
+.SHELLFLAGS := -eo pipefail -c
+
+include tools/tools.mk
+
+# ============================================================================
+# Design
+# ============================================================================
+
+# TAIL_DEPTH comes nearest the planned 31,000 cells at 1 (runs/cells.rst).
+TOP        := askim_chip
+TAIL_DEPTH ?= 1
+CLOCKS     := clk_core adc_dclk ring_clk
+
+RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+BUILD  := build/askim
+STAMPS := $(BUILD)/stamps
+
+SYNTH_DIR     := $(BUILD)/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/askim_synth.v
+SYNTH_SDC     := $(SYNTH_DIR)/askim_synth.sdc
+SOURCE_LIST   := $(SYNTH_DIR)/askim.f
+
+PLACE_DIR     := $(BUILD)/place
+PLACE_DEF     := $(PLACE_DIR)/askim_place.def
+PLACE_NETLIST := $(PLACE_DIR)/askim_place.v
+
+FUNC_SDC := constraints/askim_func.sdc constraints/askim_mission.sdc
+
+.PHONY: all synth floorplan place equiv early check ci signoff-bench clean FORCE
+all: synth
+
+# ============================================================================
+# Content stamps
+# ============================================================================
+
+# A stamp holds the md5 of a stage's inputs and is rewritten only when that
+# changes, so a stage restarts on new content and never on a new date.
+# $(call write_stamp,FILES,SETTINGS)
+define write_stamp
+	@mkdir -p $(@D)
+	@{ md5sum $(1); echo "$(2)"; $(tool_versions); } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+endef
+
+FORCE:
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+
+synth: $(SYNTH_NETLIST) $(SYNTH_SDC)
+
+$(STAMPS)/synth.md5: FORCE
+	$(call write_stamp,$(RTL) $(FUNC_SDC) $(SYNTH_SCRIPT) tools/tools.mk,TOP=$(TOP) TAIL_DEPTH=$(TAIL_DEPTH))
+
+$(SYNTH_NETLIST) $(SYNTH_SDC) &: $(STAMPS)/synth.md5
+	rm -rf $(SYNTH_DIR)
+	mkdir -p $(SYNTH_DIR)
+	printf '%s\n' $(RTL) > $(SOURCE_LIST)
+	$(call synthesize,$(SOURCE_LIST),constraints/askim_func.sdc,$(SYNTH_DIR),$(TAIL_DEPTH)) \
+	  > $(SYNTH_DIR)/synth.log 2>&1 || { tail -n 30 $(SYNTH_DIR)/synth.log; exit 1; }
+	cat $(SYNTH_DIR)/askim_synth.count.txt
+
+# ============================================================================
+# Layout
+# ============================================================================
+
+# Floorplan, scan, placement and stitching (targets floorplan and place, and
+# the placed DEF and netlist above) come from the flow's own make include.
+-include flow/flow.mk
+
+# ============================================================================
+# Equivalence
+# ============================================================================
+
+# The last netlist of the flow, as far as its make include goes: stitched,
+# else placed, else synthesized.
+ifneq ($(STITCH_NETLIST),)
+EQUIV_NETLIST := $(STITCH_NETLIST)
+else ifneq ($(wildcard flow/flow.mk),)
+EQUIV_NETLIST := $(PLACE_NETLIST)
+else
+EQUIV_NETLIST := $(SYNTH_NETLIST)
+endif
+EQUIV_DIR     := $(BUILD)/equiv
+
+equiv: $(EQUIV_DIR)/passed
+
+$(STAMPS)/equiv.md5: $(EQUIV_NETLIST) $(SYNTH_NETLIST) FORCE
+	$(call write_stamp,$(EQUIV_NETLIST) $(SYNTH_DIR)/stages/ladder.txt $(RTL) $(EQUIV_SCRIPT) tools/tools.mk,TOP=$(TOP) TAIL_DEPTH=$(TAIL_DEPTH) CLOCKS=$(CLOCKS))
+
+$(EQUIV_DIR)/passed: $(STAMPS)/equiv.md5
+	rm -f $@
+	$(call prove,$(EQUIV_NETLIST),$(SYNTH_DIR)/stages,$(SOURCE_LIST),$(EQUIV_DIR),$(TOP),$(TAIL_DEPTH),$(CLOCKS))
+	cp $< $@
+
+# ============================================================================
+# Sign-off
+# ============================================================================
+
+early: $(PLACE_DEF)
+	signoff run signoff/askim.toml --early $(PLACE_DEF) --out build/signoff/early
+
+signoff-bench:
+	signoff run signoff/askim.toml --only lock,design,bench
+
+check: signoff-bench equiv early check_floorplan scan_shift
+
+ci: check
+
+# ============================================================================
+# Housekeeping
+# ============================================================================
+
+clean:
+	rm -rf $(BUILD) build/signoff
