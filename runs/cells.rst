@@ -23,7 +23,7 @@ ties and the 75 signal pads. The size check on the K = 1 netlist read the same
 figures (``synth_cells=43032 logic_cells=41197 registers=10955``).
 
 =====  ===========  =========  =========  ====================  ===============
-K      Logic cells  All cells  Registers  Estimate (FLOW-040)   Netlist WNS
+K      Logic cells  All cells  Registers  Layout estimate       Netlist WNS
 =====  ===========  =========  =========  ====================  ===============
 1      41,197       43,032     10,955     -0.01 ns              -1.79 ns
 2      42,758       44,658     11,183     -0.01 ns              -2.18 ns

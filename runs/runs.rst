@@ -1,0 +1,29 @@
+..
+   ----------------------------------------------------------------------------
+   runs.rst  Table of flow runs of the askim level
+   ----------------------------------------------------------------------------
+
+===============
+Askim-DPP runs
+===============
+
+Each run of the flow that decided something is listed below with the stage it
+reached and its figures at the slow corner (1.08 V, 125 C). Setup figures are
+worst negative slack (WNS) and total negative slack (TNS) over all path
+groups, hold is the worst hold slack, and area is the standard-cell area
+without macros and pads. The record of each run is the file named in the
+last column.
+
+============  ============  ==========  =========  ========  ==========  =====  ==============  ====================
+Run           Stage         Commit      WNS (ns)   TNS (ns)  Hold (ns)   Ovfl   DRC             Record
+============  ============  ==========  =========  ========  ==========  =====  ==============  ====================
+synth-k1..3   synthesis     f3a51a3     -1.79      n/a       n/a         n/a    n/a             cells.rst
+place-1       global place  f3a51a3     -0.904     -13.60    -0.661      n/a    n/a             place_first.rst
+stitch-1      scan stitch   f3a51a3     n/a        n/a       n/a         n/a    n/a             scan.rst
+============  ============  ==========  =========  ========  ==========  =====  ==============  ====================
+
+The synthesis WNS is the netlist timed without wires and before buffering.
+place-1 has a standard-cell area of 1.081 mm2 (43.7% utilization with the
+SRAMs). Its WNS comes from the event port, which is timed against an ideal
+evt_clk before the clock tree exists, and its hold figure is an SRAM input
+that waits for hold repair after the clock tree (place_first.rst).
