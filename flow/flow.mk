@@ -118,11 +118,11 @@ scan:      $(LAYOUT_DIR)/scan/$(DESIGN_NICKNAME)_scan.odb
 grid:      $(LAYOUT_DIR)/grid/$(DESIGN_NICKNAME)_grid.odb
 place:     $(LAYOUT_DIR)/place/$(DESIGN_NICKNAME)_place.def $(LAYOUT_DIR)/place/$(DESIGN_NICKNAME)_place.v
 
-check_floorplan: $(LAYOUT_DIR)/place/$(DESIGN_NICKNAME)_place.def
+check_floorplan: $(STITCH_DIR)/$(DESIGN_NICKNAME)_stitch.def
 	@status=0; \
-	  CHECK_DEF=$< $(call place_and_route,scripts/check_floorplan.tcl,$(LAYOUT_DIR)/place/check_floorplan.log) \
+	  CHECK_DEF=$< $(call place_and_route,scripts/check_floorplan.tcl,$(STITCH_DIR)/check_floorplan.log) \
 	  > /dev/null || status=$$?; \
-	  grep -E '^(MISS|utilization|TopMetal2|scan|floorplan check)' $(LAYOUT_DIR)/place/check_floorplan.log; \
+	  grep -E '^(MISS|utilization|TopMetal2|scan|floorplan check)' $(STITCH_DIR)/check_floorplan.log; \
 	  exit $$status
 
 layout_picture: runs/layout_place.png

@@ -297,7 +297,14 @@ if {$plain > 0} {
 # stitching every scan input is tied and there is no chain to count.
 proc scan_source {inst} {
   for {set depth 0} {$depth < 6} {incr depth} {
-    set pin [expr {$depth == 0 ? "SCD" : ""}]
+    # Flops are followed from SCD, lockup latches from D, buffers from
+    # their only input
+    set pin ""
+    if {$depth == 0} {
+      set pin SCD
+    } elseif {[regexp {_(dll|dlh)} [[$inst getMaster] getName]]} {
+      set pin D
+    }
     set inputs {}
     foreach iterm [$inst getITerms] {
       if {[$iterm isInputSignal] && ($pin eq "" || [[$iterm getMTerm] getName] eq $pin)} {
