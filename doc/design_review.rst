@@ -91,10 +91,11 @@ given in this table.
        93,000 cells.
      - medium
      - Not changed. The ceiling is twice the estimate because synthesis settings
-       alone move the count by half. The planned 31,000 cells are held by choosing
-       TAIL_DEPTH at the first synthesis and by the project's own cell count.
+       alone move the count by half. The first synthesis chose TAIL_DEPTH = 1, the
+       value nearest the plan, at 43,032 cells (41,197 logic cells). K = 2 gives
+       44,658 and K = 3 gives 47,088, all within the 93,000 allowed.
      - ``synthesis``, count recorded with TAIL_DEPTH
-     - planned
+     - recorded in synth-k1, synth-k2 and synth-k3
    * - B1
      - The input pad falls in about 0.74 ns and rises in about 0.15 ns, so the hold
        slack of a falling-edge capture register is about 1.56 - 1.05 T ns for a tree
@@ -102,9 +103,11 @@ given in this table.
        to 2.0 ns.
      - high
      - adc_dclk insertion at most 1.3 ns at the slow corner, balanced within 0.3 ns,
-       with delay cells on the data where needed to centre the window.
+       with delay cells on the data where needed to centre the window. At placement
+       the capture registers allow 2.31 ns of tree on the rising edge and 1.68 ns on
+       the falling edge.
      - ``sign-off timing``, every adc_data bit on both edges at slow and fast
-     - planned
+     - estimate holds at place-1
    * - B2
      - One channel gate opens on every sample in full load and in idle, and clocks
        4,704 pre-trigger and queue registers at 50 MHz (about 5.9 mW of an estimated
@@ -121,7 +124,7 @@ given in this table.
      - medium
      - As M5.
      - ``synthesis``
-     - planned
+     - recorded in synth-k1, synth-k2 and synth-k3
    * - B4
      - A goal of 16.0 M events/s lies below the port's drain rate of 16.6 M, so a port
        that loses one word slot in 26 passes while its backlog never clears.
@@ -137,7 +140,7 @@ given in this table.
      - The buffer column starts at y 270 with a 220 um pitch, the south region lies
        below it, and the spine and the pipeline start clear of the halo.
      - ``floorplan check``
-     - planned
+     - clean at place-1
 
 2. Further Cases
 ================
@@ -168,8 +171,9 @@ the Askim-DPP Specification where it applies, and they are listed in this table.
        cycle all three trees run on clk_core and the FIFO Gray pointers cross both
        ways on one edge, so hold between the trees is not checked.
      - medium
-     - Open. To be closed with the scan work, by a capture mode in sign-off timing or
-       by test control that clocks one domain per capture.
+     - Open. The chains are stitched and shift correctly (stitch-1), but capture is
+       neither simulated nor timed. To be closed by a capture mode in sign-off timing
+       or by test control that clocks one domain per capture.
      - ``sign-off timing``, once a capture mode exists
      - open
    * - F3
@@ -177,9 +181,9 @@ the Askim-DPP Specification where it applies, and they are listed in this table.
        y[n-2] gives a false trigger across it, and pre-trigger samples come from
        before it.
      - high
-     - Fixed. A restart on the mark and on becoming active drops the window, clears
-       the derivative and pre-trigger history, and blocks triggers for max(2, P)
-       new samples.
+     - Fixed. A restart on the mark and on becoming active drops the window and
+       blocks triggers for max(2, P) new samples, so no trigger uses a sample from
+       before the gap.
      - ``test=adcreset``
      - planned
    * - F4
@@ -194,8 +198,8 @@ the Askim-DPP Specification where it applies, and they are listed in this table.
      - At full rate the baseline takes most of a second to settle after a reset,
        because with H = 256 and 2 Mcps it rarely updates.
      - medium
-     - Fixed. BASE_PRESET per channel is loaded at reset and when the channel becomes
-       active, and BASELINE can be read to save the tracked value.
+     - Fixed. BASE_PRESET per channel is loaded after reset and when the channel
+       becomes active, and BASELINE can be read to save the tracked value.
      - ``test=baseline``
      - planned
    * - F6

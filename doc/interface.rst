@@ -40,7 +40,8 @@ IOVSS         sg13g2_IOPadIOVss           4      3 west, 1 south
 ============  ==========================  =====  ==============================
 
 test_mode and scan_en are held at 0 in functional operation and in BIST. test_mode
-is changed only while rst_n is asserted.
+is static and may change only while rst_n is asserted. The pad order and the pad
+instance names are given in the Askim-DPP Specification, section 12.1.
 
 2. ADC Interface
 ================
@@ -75,7 +76,7 @@ non-zero word is the first word of an event.
 
 No idle word is sent between events while any buffer holds an event. The buffers
 are drained in round robin, starting after the channel last served, with channel 0
-first after rst_n.
+first after rst_n and after a datapath reset.
 
 3.2 Timing
 ----------
@@ -93,21 +94,26 @@ evt_data hold after the rising edge of evt_clk (board)       1.0       ns
 load on every evt_data and evt_clk pad                       10        pF
 ===========================================================  ========  ====
 
-evt_clk is held low while rst_n is asserted and toggles in every other state,
-including the datapath reset.
+At the pads evt_data changes after the falling edge of evt_clk and trails it by at
+least the board hold time. evt_clk is held low while rst_n is asserted and toggles
+in every other state, including the datapath reset.
 
 3.3 Hold
 --------
 
 evt_hold is asynchronous and passes a 2-flop synchronizer on clk_core, so a pulse
-must last at least two clk_core periods (15.04 ns) to be seen. After evt_hold rises,
-the port finishes the event in progress and sends at most one more event. It then
-sends idle words until evt_hold falls, and starts the next event within 8 evt_clk
-periods after evt_hold falls if a buffer holds one.
+must last at least two clk_core periods (15.04 ns) to be seen. After evt_hold rises
+at its pad, the port starts no event later than 2 clk_core cycles after the rise,
+and it finishes the event in progress. It sends idle words from at most 10 clk_core
+cycles after the rise until evt_hold falls. The output unit fetches the next event
+while the port is held, and that event is the first one sent after evt_hold falls.
+It starts within 8 evt_clk periods after the fall.
 
 An event once started is always sent whole, except at rst_n. A datapath reset takes
-effect on the port at the end of the event in progress, and while the output unit
-is in reset the port sends 0x0000.
+effect on the port at the end of the event in progress. A datapath reset that ends
+before the event does is kept pending until the event ends. The event fetched ahead
+before the reset is then dropped. While the output unit is in reset the port sends
+0x0000.
 
 4. Resets at the Ports
 ======================
@@ -127,7 +133,8 @@ ADC_RESET         ADC data is not captured, ring frames are accepted, the event 
                   drains the buffers as usual
 ================  ========================================================================
 
-A soft reset is set by one ring frame and cleared by a later one.
+A soft reset is set by one ring frame and cleared by a later one. Neither soft
+reset has an effect in test mode.
 
 5. Register Ring
 ================
@@ -157,13 +164,19 @@ holds ring_load = 1 for at least 8 rising edges, so a frame takes 56 ring_clk
 periods (5.6 us).
 
 The first rising edge with ring_load = 1 after one with ring_load = 0 executes the
-frame. The frame is copied into a holding register and a toggle request crosses to
-clk_core. The core performs the access and returns a toggle acknowledge with the
-read data held stable. On a later rising edge with ring_load still 1 and the
-acknowledge seen, sr[31:0] is loaded with the read data, or with the written data
-for a write. This load is done within the 8 rising edges with ring_load = 1, table
-accesses included. During the next frame ring_dout shifts out the previous frame's 48
-bits, MSB first, so the read data comes out as its last 32 bits.
+frame. A ring_load that is high when the ring domain leaves reset therefore executes
+nothing until it has been seen low at a rising edge. The frame is copied into a
+holding register and a toggle request crosses to clk_core. The core performs the
+access and returns a toggle acknowledge with the read data held stable. On a later
+rising edge with ring_load still 1 and the acknowledge seen, sr[31:0] is loaded with
+the read data, or with the written data for a write. This load is done within the 8
+rising edges with ring_load = 1, table accesses included. During the next frame
+ring_dout shifts out the previous frame's 48 bits, MSB first, so the read data comes
+out as its last 32 bits.
+
+If ring_load falls before the acknowledge has been seen, the access still completes
+in the core but sr[31:0] is not loaded, and the next frame shifts out the executed
+frame unchanged.
 
 5.3 Timing
 ----------
@@ -197,9 +210,9 @@ Address  Name         Access  Reset        Content
 =======  ===========  ======  ===========  =====================================================
 0x0000   CTRL         RW      0x00000000   [0] RUN, [1] DP_RESET, [2] ADC_RESET
 0x0001   STATUS       R, W1C  0x00000000   flags, see the next table
-0x0002   BIST_CTRL    W       0x00000000   [0] START, reads return 0
+0x0002   BIST_CTRL    W       0x00000000   [0] START, a write of 0 has no effect, reads 0
 0x0003   BIST_RESULT  R       0x00000000   [7:0] buffers 0 to 7, [8] correction, [9] shape
-0x0004   ID           R       0x41530102   0x4153_0100 + TAIL_DEPTH (K = 2 shown)
+0x0004   ID           R       0x41530101   0x4153_0100 + TAIL_DEPTH, K = 1
 0x0005   TIMESTAMP    R       0x00000000   words delivered since the last datapath reset
 =======  ===========  ======  ===========  =====================================================
 
@@ -217,7 +230,7 @@ Bit  Name            Access  Meaning
 0    STALE_TABLE     R, W1C  set by an accepted BIST start, tables must be reloaded
 1    BIST_BUSY       R       BIST is running
 2    BIST_DONE       R       BIST has finished, cleared by the next accepted start
-3    BIST_FAIL       R       OR of BIST_RESULT after BIST has finished
+3    BIST_FAIL       R       OR of the BIST_RESULT bits
 4    BIST_REFUSED    R, W1C  a BIST start was refused
 5    ENABLE_REFUSED  R, W1C  a channel enable was refused because STALE_TABLE was 1
 6    TABLE_REFUSED   R, W1C  a table write was refused
@@ -272,6 +285,10 @@ address or resource is given in this table.
      - Outcome
    * - Pipeline write and output read on one event buffer in one cycle
      - The write goes first and the read follows in the next cycle.
+   * - Pipeline write to a full event buffer in the cycle in which a read frees a
+       slot
+     - The write is dropped and counted as lost, and bit 57 of the channel's next
+       stored event is set.
    * - Ring table write while any channel's ENABLE is 1
      - Refused. The table is unchanged and TABLE_REFUSED is set.
    * - Ring table write with every channel disabled
@@ -295,6 +312,8 @@ address or resource is given in this table.
        is free).
    * - Write of CH_CTRL.ENABLE = 1 while STALE_TABLE is 1
      - ENABLE stays 0 and ENABLE_REFUSED is set.
+   * - Write of CH_CTRL.ENABLE = 0 while STALE_TABLE is 1
+     - Accepted. No refusal flag is set.
    * - BIST_CTRL.START while DP_RESET is 0 or BIST_BUSY is 1
      - Refused. BIST_REFUSED is set and nothing else changes.
    * - BIST_CTRL.START while DP_RESET is 1 and BIST_BUSY is 0
@@ -307,11 +326,13 @@ address or resource is given in this table.
        takes effect at once, and the results are not specified until the channel has
        been disabled and enabled again.
    * - LOST_COUNT write in the same cycle as a loss on that channel
-     - The order is free. The count afterwards is 0 or 1.
+     - The clear goes first. The count afterwards holds the losses of that cycle,
+       which is 1, or 2 if the channel and its buffer both drop in that cycle.
    * - evt_hold rising during traffic
-     - The event in progress is finished and at most one more event is sent.
+     - The event in progress is finished, and no event starts later than 2 clk_core
+       cycles after the rise (section 3.3).
    * - DP_RESET set during an event on the port
-     - The event is finished, then the output unit is reset.
+     - The event is finished, then the output unit is reset (section 3.3).
 
 The W1C bits of STATUS are set only by ring accesses and by the end of BIST, and a
 BIST start cannot be accepted while BIST runs. A set and a clear of one STATUS bit
@@ -324,11 +345,36 @@ therefore never meet.
 --------
 
 In test mode (test_mode = 1) every clock domain runs on clk_core and scan_en = 1
-shifts the 16 scan chains. Chain n takes its scan input from an adc_data pad and
-drives evt_data[n] through a 2:1 multiplexer on each evt_data bit. The scan inputs
-are planned on adc_data0[5:0], adc_data1[5:0] and adc_data2[3:0] for chains 0 to
-15 in that order, and are fixed when the chains are stitched. The scan timing at the
-pads is given in this table.
+shifts the 16 scan chains on the rising edge of clk_core. Chain n takes its scan
+input from an adc_data pad and drives evt_data[n], which carries the chain end for
+as long as test_mode is 1. The chains and their pins are given in this table.
+
+=====  ============  ============  =====
+Chain  Scan in       Scan out      Flops
+=====  ============  ============  =====
+0      adc_data0[0]  evt_data[0]   685
+1      adc_data0[1]  evt_data[1]   685
+2      adc_data0[2]  evt_data[2]   685
+3      adc_data0[3]  evt_data[3]   685
+4      adc_data0[4]  evt_data[4]   685
+5      adc_data0[5]  evt_data[5]   685
+6      adc_data1[0]  evt_data[6]   685
+7      adc_data1[1]  evt_data[7]   685
+8      adc_data1[2]  evt_data[8]   685
+9      adc_data1[3]  evt_data[9]   685
+10     adc_data1[4]  evt_data[10]  685
+11     adc_data1[5]  evt_data[11]  684
+12     adc_data2[0]  evt_data[12]  684
+13     adc_data2[1]  evt_data[13]  684
+14     adc_data2[2]  evt_data[14]  684
+15     adc_data2[3]  evt_data[15]  684
+=====  ============  ============  =====
+
+For a chain of L flops, the bit applied at the scan input in shift cycle j appears
+at the scan output after the rising edge of cycle j + L - 1. The falling-edge flops
+at the head of chain 0 and the lockup latches in chains 1 and 15 add no cycle. After
+rst_n every flop holds 0, so the output shows 0 until the first applied bit
+arrives. The scan timing at the pads is given in this table.
 
 =====================================================  ========  ====
 Parameter                                              Value     Unit
@@ -348,7 +394,8 @@ BIST is started and read over the ring. The host runs it with the steps below.
 1. Write CTRL with DP_RESET = 1. Any enabled channel may stay enabled, since the
    accepted start clears every ENABLE.
 2. Write BIST_CTRL with START = 1 and check that BIST_REFUSED stays 0.
-3. Poll STATUS until BIST_BUSY is 0 and BIST_DONE is 1 (about 20 us).
+3. Poll STATUS until BIST_BUSY is 0 and BIST_DONE is 1. The run length is given in
+   the Askim-DPP Specification, section 10.2.
 4. Read BIST_RESULT. A 1 marks a failing SRAM, and BIST_FAIL is their OR.
 5. Reload CORR and SHAPE, then clear STALE_TABLE by writing 1 to it.
 6. Write CTRL with DP_RESET = 0 and enable the channels.

@@ -15,37 +15,55 @@ a 64-bit event that is stored in its channel's buffer and sent over a 16-bit por
 with a forwarded clock.
 
 The chip is one flat level named ``askim`` (top module ``askim_chip``) with 93
-pads, ten SRAM macros and about 31,000 standard cells. It is configured and tested
-over a serial register ring on its own clock.
+pads, ten SRAM macros and 43,032 standard cells after synthesis. It is configured
+and tested over a serial register ring on its own clock.
 
 The sizing parameter is ``TAIL_DEPTH`` (K), the number of earlier events that the
-pipeline keeps per channel. It is planned at 2, and 1 to 3 are supported.
+pipeline keeps per channel. The RTL supports 1 to 3. The chip is built with K = 1,
+the value that came nearest the planned 31,000 cells at the first synthesis
+(section 2).
 
 2. Data Flow
 ============
 
 Samples enter on the returned ADC clock, cross into the core clock through one
 FIFO, and are processed at 133 MHz from then on. The units are listed below in
-data-flow order, with first cell estimates at K = 2.
+data-flow order. Their cell counts come from the K = 1 synthesis (synth-k1),
+repeated with every unit kept as its own module, which gives 43,898 cells in
+total.
 
 =================================  ===================  ==============================================  ===========
 Unit (module)                      Clock                Function                                        Cells
 =================================  ===================  ==============================================  ===========
-``adc_capture``                    adc_dclk             DDR capture of 48 pins, sample assembly               400
-``sample_fifo``                    adc_dclk, clk_core   8-deep FIFO of 96-bit words, Gray pointers          1,700
-``channel`` (8)                    clk_core             baseline, trigger, pre-trigger, window, queue   8 x 1,500
-``event_arbiter``                  clk_core             round robin over the channel queues                   150
-``event_pipeline``                 clk_core             correction, tail subtraction, gain, history         6,500
-``buffer_ctrl``                    clk_core             eight circular event buffers in SRAM                1,500
-``output_unit``                    clk_core             buffer drain, serializer, evt_clk, hold               800
-``ring_if``, ``config_regs``       ring_clk, clk_core   register ring, settings, tables, counters           2,000
-``mbist``                          clk_core             March C- sequencer, one collar per SRAM             2,000
-``reset_ctrl``, ``clock_ctrl``     all                  reset synchronizers, test muxes, unit gates           150
+``adc_capture``                    adc_dclk             DDR capture of 48 pins, sample assembly               195
+``sample_fifo``                    adc_dclk, clk_core   8-deep FIFO of 96-bit words, Gray pointers          1,616
+``channel`` (8)                    clk_core             baseline, trigger, pre-trigger, window, queue   8 x 2,392
+``event_arbiter``                  clk_core             round robin over the channel queues                   774
+``event_pipeline``                 clk_core             correction, tail subtraction, gain, history        12,429
+``buffer_ctrl``                    clk_core             eight circular event buffers in SRAM                3,468
+``output_unit``                    clk_core             buffer drain, serializer, evt_clk, hold               611
+``ring_if``, ``config_regs``       ring_clk, clk_core   register ring, settings, tables, counters           5,147
+``mbist``                          clk_core             March C- sequencer                                    191
+``reset_ctrl``, ``clock_ctrl``     all                  reset synchronizers, test muxes, unit gates            31
+``askim_chip``                     all                  pad ring and scan output multiplexers                 300
 =================================  ===================  ==============================================  ===========
 
-The total is about 27,000 cells before scan. SRAMs, clock gates, synchronizers and
-clock muxes are instantiated through the wrappers ``sram_256x64``, ``sram_256x32``,
-``clock_gate``, ``sync_cell``, ``reset_sync`` and ``clock_mux``.
+The BIST collars are counted with the units that own their SRAMs. SRAMs, clock
+gates, synchronizers and clock muxes are instantiated through the wrappers
+``sram_256x64``, ``sram_256x32``, ``clock_gate``, ``sync_cell``, ``reset_sync`` and
+``clock_mux``.
+
+The flat netlists at each value of K are compared in this table. All cells leave
+out the SRAMs and the unconnected supply pads, and logic cells also leave out
+buffers, ties and the 75 signal pads.
+
+=====  ==========  ===========  =========  =========
+K      Run         Logic cells  All cells  Registers
+=====  ==========  ===========  =========  =========
+1      synth-k1    41,197       43,032     10,955
+2      synth-k2    42,758       44,658     11,183
+3      synth-k3    44,713       47,088     11,581
+=====  ==========  ===========  =========  =========
 
 3. ADC Input and Sample Transfer
 ================================
@@ -65,8 +83,9 @@ of every channel is assembled on the next rising edge.
 
 One 96-bit word per adc_dclk cycle, with channel n at bits [12n+11:12n], is written
 into ``sample_fifo``. The FIFO holds 8 words and a mark bit per word. Its pointers
-are Gray coded and cross through 2-flop synchronizers, and each entry is clocked
-only on its own write.
+are Gray coded and cross through 2-flop synchronizers. Each entry is clocked only
+on its own write and is reset only by the read side, so that an ADC reset never
+corrupts the word being delivered.
 
 The read side runs on clk_core and pops a word whenever one is available. Every pop
 gives a one-cycle sample strobe with the word, its mark bit and its timestamp. The
@@ -75,11 +94,14 @@ wraps at 2^32. It therefore stops while the ADC side is in reset. Words arrive e
 2.66 core cycles on average, and strobes can come in consecutive cycles after a
 backlog.
 
-The capture side writes a word only once its pipeline holds a complete sample,
-which is 2 full adc_dclk cycles after its reset is released. It writes only after it
-has seen the read side out of reset through its synchronizer. The mark bit is set on
-the first word written after every restart of the write side (release of rst_n,
-release of the ADC soft reset, or a restart that follows a reset of the read side).
+The first word after the release of the ADC-domain reset holds the sample whose high
+half arrives at the first rising edge of adc_dclk after the release. The write side
+starts one adc_dclk cycle after its own reset is released, and it writes only after
+it has seen the read side out of reset through its synchronizer. The mark bit is
+set on the first word written after every restart of the write side (release of
+rst_n, release of the ADC soft reset, or a restart that follows a reset of the read
+side). A word refused because the FIFO is full is dropped and the next word written
+carries the mark. This cannot happen with a 50 MHz writer and a 133 MHz reader.
 
 4. Channel Processing
 =====================
@@ -88,10 +110,11 @@ release of the ADC soft reset, or a restart that follows a reset of the read sid
 ------------
 
 A channel is active while the global RUN bit and its own ENABLE bit are both 1. It
-processes a sample only on a sample strobe while it is active. An inactive channel
-ignores samples and marks, and its baseline holds its value. The settings below
-are changed only while the channel is disabled, except the gain, which can be
-changed at any time and applies to events issued after the write.
+processes a sample only if it is active both in the cycle of the sample strobe and
+in the cycle after it. An inactive channel ignores samples and marks, and its
+baseline holds its value. The settings below are changed only while the channel is
+disabled, except the gain, which can be changed at any time and applies to events
+issued after the write.
 
 ==================  ====  ===================================================  ===========
 Setting             Bits  Meaning                                              Reset value
@@ -114,7 +137,7 @@ BASE_PRESET         12    baseline preset in integer codes                     0
 Each active channel handles a sample x in the order below.
 
 1. If the word carries the mark, the channel restarts (section 4.5) before it uses
-   the sample. The marked sample is the first sample after that restart.
+   the sample.
 2. The restored sample is y = x - base[19:8], a signed 13-bit value (-4095 to
    4095). It uses the baseline from before this sample's update.
 3. If the holdoff counter is 0, the baseline is updated (section 4.3).
@@ -125,6 +148,9 @@ Each active channel handles a sample x in the order below.
 6. The window rules (section 4.4) are applied with yd[n].
 7. The holdoff counter is loaded with H if this sample's trigger opened or
    restarted a window. Otherwise it is decremented by one if it is not 0.
+
+The baseline update of a triggering sample therefore uses the holdoff count from
+before the reload.
 
 4.3 Baseline
 ------------
@@ -144,15 +170,17 @@ register cannot overflow.
 The holdoff counter freezes the baseline for H samples after a window opens, so
 that it never follows a tail that the pipeline will subtract. It is loaded at every
 trigger that opens or restarts a window and at every restart. A trigger that only
-marks unresolved pile-up does not load it. H = 0 means that the baseline is never
-held.
+marks unresolved pile-up does not load it. At a restart the counter is loaded
+before the first sample, so that sample and the next H - 1 are held. H = 0 means
+that the baseline is never held.
 
-``base`` is loaded with {BASE_PRESET, 8'b0} at rst_n, at the datapath reset and
-whenever the channel becomes active. Together with the holdoff, which also starts
-at a restart, the preset lets a channel start at full rate from a known baseline.
-At 2 Mcps and H = 256 the filter would otherwise update so rarely that it takes most
-of a second to settle. The host can read the tracked value (BASELINE) before a reset
-and write it back as the preset.
+``base`` is loaded with {BASE_PRESET, 8'b0} in the first clk_core cycle after the
+datapath reset ends (rst_n included) and in the cycle in which the channel becomes
+active, so BASELINE reads the preset at once. Together with the holdoff, which also
+starts at a restart, the preset lets a channel start at full rate from a known
+baseline. At 2 Mcps and H = 256 the filter would otherwise update so rarely that it
+takes most of a second to settle. The host can read the tracked value (BASELINE)
+before a reset and write it back as the preset.
 
 4.4 Trigger and Window
 ----------------------
@@ -164,9 +192,10 @@ threshold zero-extended and the re-arm level allowed to go negative. A sample th
 re-arms the channel cannot trigger, so two triggers are at least two samples apart.
 
 For the first max(2, P) samples after a restart, triggers are blocked and the armed
-state does not change. These samples still fill the derivative history and the
-pre-trigger buffer and still update the baseline. The block ensures that a
-trigger never uses y[n-2] or y[n-P] from before the restart.
+state does not change. The blocked samples start with the marked sample, or with
+the first sample after the channel becomes active. They still fill the derivative
+history and the pre-trigger buffer and still update the baseline. The block ensures
+that a trigger never uses y[n-2] or y[n-P] from before the restart.
 
 With no window open, a trigger at sample n opens a window with acc = yd[n]
 (sign-extended to 22 bits), w = 1, trigger time n and the unresolved flag clear.
@@ -188,24 +217,31 @@ after one at 100 would truncate a window holding only samples 90 and 91). The
 recommended setting is R >= P + 2, and every truncated window then contains its
 trigger sample and the sample after it.
 
-The window start is t0 = trigger time - P (mod 2^32). The retrigger decision, the
-window close and the accumulator restart complete within one clk_core cycle of the
-sample strobe, because strobes can come in consecutive cycles.
+The window start is t0 = trigger time - P (mod 2^32). The channel accepts a sample
+in every clk_core cycle, because strobes can come in consecutive cycles. The trigger
+and window decision is registered at the second clk_core edge after the strobe
+cycle, and the accumulator and the queue push follow at the third. The retrigger
+decision with the window state, and the accumulator add with its restart
+multiplexer, each complete within one clk_core cycle.
 
 4.5 Restart
 -----------
 
 A restart happens on a word with the mark bit and when the channel becomes active
-(ENABLE or RUN rising). A channel that is active when the datapath reset ends
-behaves as one that has just become active. On a restart the channel does the
-following.
+(ENABLE or RUN rising). It takes effect before the marked sample, or before the
+first sample that the channel processes after becoming active. A channel that is
+active when the datapath reset ends behaves as one that has just become active. On
+a restart the channel does the following.
 
 * It drops its open window. At a mark, the window counts as lost.
-* It clears the derivative history and the trigger block count, and arms.
+* It clears the trigger block count and arms.
 * It loads the holdoff counter with H.
 * It sets the restart flag of its next stored event, which makes the pipeline
   discard that channel's tail history before using it.
 * On becoming active, it also loads the baseline from BASE_PRESET.
+
+The derivative history is not cleared. Triggers are blocked for at least two
+samples after a restart, and these refill it before any trigger can use it.
 
 Without the restart a channel would reuse samples from before an ADC reset or a
 disable, such as a false trigger from y[n-2] across the gap or pre-trigger samples
@@ -229,15 +265,16 @@ unresolved       1      a trigger fell within R samples of the window's trigger
 truncated        1      closed by a retrigger
 restart          1      tail history of the channel is discarded first
 len_m1           8      w - 1
-pre              4      P in force when the window opened
+pre              4      P when the window closes
 trig             32     timestamp of the trigger sample
 integral         22     acc, signed
 ===============  =====  ====================================================
 
 The lost counter of a channel is 16 bits and saturates. It counts windows dropped
 by a full queue, windows dropped at a mark and events dropped by a full buffer, one
-per dropped item, also when two are dropped in one cycle. It keeps its value over
-the datapath reset and is cleared by rst_n and by a ring write.
+per dropped item. A window dropped by the channel and an event dropped by the
+buffer in the same cycle add 2. The counter keeps its value over the datapath reset
+and is cleared by rst_n and by a ring write.
 
 5. Event Pipeline
 =================
@@ -247,10 +284,16 @@ the datapath reset and is cleared by rst_n and by a ring write.
 
 The arbiter issues at most one event every II = 2K core cycles. It grants in round
 robin over the channels that have a queued event and none in flight, where in flight
-means issued with the history not yet written back. The history of a channel is
+means issued with the history not yet written back. The round robin starts at
+channel 0 after rst_n and after the datapath reset. The history of a channel is
 therefore read and written by one event at a time, and no bypass exists. The pop of
 the granted queue is clocked by its own gate, enabled by the grant, because most
 grants fall in cycles without a sample strobe.
+
+An event reaches the buffers 13 + 2K cycles after it is issued, and one channel can
+be issued again 14 + 2K cycles after its previous issue. At K = 1 these are 15 and
+16 cycles, which gives one channel up to 8.3 M events/s against its own offer of
+2 Mcps.
 
 The two shape reads per earlier event use the single-ported shape SRAM once a
 cycle, which sets II. The pipeline rates at 133 MHz are given in this table against
@@ -264,8 +307,8 @@ K    II (cycles)   Pipeline (M events/s)    Share of offer
 3    6             22.2                     1.4 x
 ===  ============  =======================  ==================
 
-The output port drains 16.6 M events/s (section 6.3), so at every K the port and
-not the pipeline limits a sustained backlog.
+The output port drains 16.6 M events/s (section 6.3), so the port and not the
+pipeline limits a sustained backlog.
 
 5.2 Arithmetic
 --------------
@@ -273,9 +316,10 @@ not the pipeline limits a sustained backlog.
 For an event with integral A, window length w = len_m1 + 1 and start
 t0 = trig - pre, the pipeline uses the channel's gain G, the correction table CORR,
 the cumulative shape table SHAPE and the channel's valid history entries k, each
-with a start s_k and an energy E_k. The steps and their formats are listed in this
-table. Shape words are unsigned Q1.15 (32768 = 1.0), and the rounding
-(v + 2^(n-1)) >>> n gives the nearest value with ties toward plus infinity.
+with a start s_k and an energy E_k. The gain is sampled when the event is issued.
+The steps and their formats are listed in this table. Shape words are unsigned
+Q1.15 (32768 = 1.0), and the rounding (v + 2^(n-1)) >>> n gives the nearest value
+with ties toward plus infinity.
 
 ==========================================================  ====================================
 Step                                                        Format
@@ -294,7 +338,8 @@ EN = satu16((E x G + 2^11) >>> 12)                          unsigned 16 bit, 0 t
 
 ``sat24`` limits to -2^23 to 2^23 - 1, and ``satu16`` gives 0 below 0 and 65535
 above it. With the restart flag set, no entry is used. The used flag of the event
-(bit 58) is set if at least one entry had d0 < 256, even if its t_k is 0.
+(bit 58) is set if at least one valid entry had d0 < 256, even if its dS or t_k
+is 0.
 
 5.3 Tail History
 ----------------
@@ -310,10 +355,11 @@ is invalid after rst_n and after the datapath reset.
 
 Both table SRAMs serve the pipeline first. A ring access to a table waits for a free
 SRAM cycle, and while it is pending the arbiter holds its next issue until the
-access is done. Without the hold, a ring read could wait indefinitely on a
-single-ported SRAM that the pipeline keeps busy. Table writes are accepted only
-while every channel is disabled. The ring rules and their outcomes are given in the
-Askim-DPP Interface Specification, section 6.
+access is done. The access is done 4 core cycles after it gets its SRAM cycle.
+Without the hold, a ring read could wait indefinitely on a single-ported SRAM that
+the pipeline keeps busy. Table writes are accepted only while every channel is
+disabled. The ring rules and their outcomes are given in the Askim-DPP Interface
+Specification, section 6.
 
 6. Event Buffers and Output Port
 ================================
@@ -344,22 +390,25 @@ Bit 57 is the channel's lost flag ORed with the buffer's own dropped flag.
 
 Each channel has a circular buffer of 256 events in a 256 x 64 SRAM. A full buffer
 drops the event, counts it in the channel's lost counter and sets bit 57 of the next
-event that it stores for that channel. When a pipeline write and an output read
-meet on one buffer in one cycle, the write goes first and the read follows in the
-next cycle. A_MEN is low in every cycle without an access, A_DLY is 1 and the bit
-masks are all ones. SRAM read data (5.15 ns from the clock at the slow corner) is
-registered at the macro pins with no logic in between.
+event that it stores for that channel. The outcomes where a write and a read meet on
+one buffer are given in the Askim-DPP Interface Specification, section 6.2. A_MEN is
+low in every cycle without an access, A_DLY is 1 and the bit masks are all ones.
+SRAM read data (5.15 ns from the clock at the slow corner) is loaded into a read
+capture register at the macro pins in every cycle of the buffer clock, with no logic
+in between.
 
 6.3 Output Port
 ---------------
 
 The output unit drains the non-empty buffers in round robin and sends each event as
-four 16-bit words, one per evt_clk period (clk_core / 2). No idle word is sent
-between events while any buffer holds one, so the port drains 66.5 M words/s or
-16.6 M events/s, above the full-load offer of 16 M events/s. An evt_hold input
-pauses the port between events, and an event once started is always sent whole,
-except at rst_n. The framing, the timing, the hold and the behaviour at reset are
-given in the Askim-DPP Interface Specification, section 3.
+four 16-bit words, one per evt_clk period (clk_core / 2). It fetches the next event
+while the current one is sent, so no idle word is sent between events while any
+buffer holds one. The port then drains one event every 8 clk_core cycles, which is
+16.627 M events/s (measured in the output unit's testbench), above the full-load
+offer of 16 M events/s. An evt_hold input pauses the port between events, and an
+event once started is always sent whole, except at rst_n. The framing, the timing,
+the hold and the behaviour at reset are given in the Askim-DPP Interface
+Specification, section 3.
 
 7. Clocks and Modes
 ===================
@@ -382,10 +431,17 @@ is met at the slow corner (1.08 V, 125 C) with 5% OCV, and hold at the slow and 
 corners. The core clock has an insertion delay of at most 3.5 ns from its pad and
 a skew of at most 0.6 ns.
 
+The evt_data registers run on every clk_core edge, although they change only where
+evt_clk falls. The timer therefore also checks their hold against the rising edge
+of evt_clk that coincides with a clk_core edge. Delay cells make each evt_data pad
+trail evt_clk by the board hold time (1.0 ns) to meet that check, in place of a
+multicycle exception.
+
 In test mode (test_mode = 1) the adc_dclk and ring_clk domains take clk_core through
 ``clock_mux``, every clock gate is open while scan_en is 1, and the reset
-synchronizers pass rst_n directly. The sign-off modes are ``func``, ``scan`` and
-``bist``, set by case analysis on test_mode, scan_en and the BIST enable.
+synchronizers pass rst_n directly. DP_RESET and ADC_RESET have no effect in test
+mode. The sign-off modes are ``func``, ``scan`` and ``bist``, set by case analysis
+on test_mode, scan_en and the BIST enable.
 
 Clock gates are placed at two levels below the root. The unit level gates the
 channel array, the pipeline with its history, buffer_ctrl with the output unit,
@@ -419,7 +475,7 @@ datapath. Their effect and minimum length are given in this table.
      - everything except the SRAM contents
      - 200 ns, with all clocks running
    * - DP_RESET (CTRL bit 1)
-     - synchronizer on clk_core
+     - 3 clk_core cycles after the bit clears
      - FIFO read side, channels, arbiter, pipeline, history, buffer pointers,
        timestamp, and the output unit at the end of the event in progress
      - one ring frame (5.6 us)
@@ -428,9 +484,12 @@ datapath. Their effect and minimum length are given in this table.
      - adc_capture and the FIFO write side
      - one ring frame (5.6 us)
    * - BIST in progress
-     - end of BIST with A_BIST_EN low
+     - 3 clk_core cycles after BIST has finished with A_BIST_EN low
      - as DP_RESET
      - set by BIST
+
+DP_RESET and BIST busy are merged in one clk_core register ahead of a 2-flop
+synchronizer, which gives the release of 3 cycles.
 
 rst_n must stay asserted for at least 200 ns (two ring_clk periods) with all three
 clocks running. A domain whose clock is stopped enters reset at once and leaves it
@@ -442,7 +501,8 @@ later one, so it lasts at least one frame of 56 ring_clk periods (5.6 us). The
 flip-flops behind it are cleared at once by the asynchronous assertion. What takes
 time is the crossing of the FIFO reset to the other side (two periods of the slower
 clock, 40 ns) and the event in progress on the port (four evt_clk periods, 60 ns),
-and one frame exceeds both. The datapath reset keeps the settings, the tables and the lost counters.
+and one frame exceeds both. The datapath reset keeps the settings, the tables and
+the lost counters.
 
 8.2 Reset of One Domain
 -----------------------
@@ -461,6 +521,11 @@ alone is as follows.
   progress and then sends idle words. After the release the timestamp starts at 0,
   the write side restarts and the first word carries the mark.
 * The ring domain and config_regs are reset only by rst_n.
+
+The reset from the other FIFO side clears the pointers asynchronously. If it
+arrives within a few picoseconds of a clock edge, one stray or missed sample strobe
+can result in that cycle. The marked word after the release restarts every active
+channel in either case.
 
 No port accepts a transfer while the logic behind it is in reset. The capture side
 writes no word while it or the read side is in reset, ring_load is ignored while
@@ -487,18 +552,41 @@ Askim-DPP Interface Specification, sections 5 and 6.
 10.1 Scan
 ---------
 
-Every flip-flop is a scan flip-flop (sg13g2_sdfrbp) in 16 chains of about 430
-flip-flops, stitched by location after the first global placement. A chain stays
-within one clock tree where it can, and a lockup latch is placed wherever it crosses
-from one tree to another. The falling-edge capture registers of adc_capture head
-their chains. Clock gates are sg13g2_slgcp_1 with SCE on scan_en. Scan shifts at
-20 MHz through the clk_core pad, with the scan inputs on 16 of the adc_data pads and
-the scan outputs on evt_data (Askim-DPP Interface Specification, section 7).
+Every flip-flop is a scan flip-flop (sg13g2_sdfrbpq) with SCE on scan_en, 10,955 in
+all. Clock gates are sg13g2_slgcp_1 with SCE on scan_en. Scan shifts at 20 MHz
+through the clk_core pad, with the scan inputs on 16 of the adc_data pads and the
+scan outputs on evt_data. The chain pins and lengths are given in the Askim-DPP
+Interface Specification, section 7.1.
 
-Scan capture (test_mode = 1, scan_en = 0) is not yet a sign-off mode. In a capture
-cycle all three trees run on clk_core and the FIFO Gray pointers cross in both
-directions on one edge, so hold between the trees is not checked. This item is
-open. It is to be closed with the scan work, either by a capture mode in sign-off
+The flops are stitched by location after global placement into 16 chains, with 685
+flops in chains 0 to 10 and 684 in chains 11 to 15. Each clock tree is ordered along
+a serpentine of 30 um bands, and the trees follow one another in the order of this
+table before the sequence is cut into chains.
+
+===================================  =====  ====================================
+Group                                Flops  Chains
+===================================  =====  ====================================
+adc_dclk, falling-edge capture       48     head of chain 0
+adc_dclk, rising edge                940    rest of chain 0, first 303 of chain 1
+clk_core                             9,864  rest of chain 1, chains 2 to 14,
+                                            first 581 of chain 15
+ring_clk                             103    end of chain 15
+===================================  =====  ====================================
+
+Only chains 1 and 15 cross from one tree to another, and each crossing has a lockup
+latch (sg13g2_dllrq_1) clocked by the launching flop's clock. These are
+``scan_lockup_0`` in chain 1, from the ADC tree into the core tree after flop 303,
+and ``scan_lockup_1`` in chain 15, from the core tree into the ring tree after flop
+581. No chain, and no segment ahead of a lockup latch, ends on the first flop of a
+synchronizer. Each chain head takes its adc_data pad through a buffer of its own
+(``scan_in_buffer_0`` to ``scan_in_buffer_15``) at the core edge. Each evt_data pad
+is driven through a 2:1 multiplexer (``scan_out_mux_0`` to ``scan_out_mux_15``,
+sg13g2_mux2_1) that selects the chain end while test_mode is 1.
+
+Scan capture (test_mode = 1, scan_en = 0) is not yet a sign-off mode and is not
+simulated. In a capture cycle all three trees run on clk_core and the FIFO Gray
+pointers cross in both directions on one edge, so hold between the trees is not
+checked. This item is open. It is to be closed either by a capture mode in sign-off
 timing or by test control that clocks one domain per capture.
 
 10.2 Memory BIST
@@ -506,11 +594,13 @@ timing or by test control that clocks one domain per capture.
 
 ``mbist`` runs March C- on all ten SRAMs in parallel at 133 MHz:
 up(w0), up(r0,w1), up(r1,w0), down(r0,w1), down(r1,w0), up(r0), with all-zero and
-all-one data. It takes 10 x 256 operations plus the pipeline latency, about 2,600
-core cycles (20 us). mbist owns A_BIST_EN and keeps A_MEN and A_BIST_MEN low for one
-cycle before and after each change of it. One collar per SRAM registers the
-broadcast controls next to its SRAM, compares the read capture register with the
-expected data and keeps a sticky fail.
+all-one data. BIST_DONE is set 2,568 core cycles (19.3 us) after the accepted
+start, which covers 2,560 operations and 8 cycles for the idle cycles and the last
+compare. mbist owns A_BIST_EN and keeps A_MEN and A_BIST_MEN low for exactly one
+cycle before and one cycle after each change of it. One collar per SRAM registers the broadcast
+controls next to its SRAM and compares every bit of each BIST read in the read
+capture register with the expected data. Its fail flag is sticky until the next
+start clears it.
 
 A start is accepted only while DP_RESET is 1 and BIST is not busy, and is refused
 otherwise. An accepted start clears every channel's ENABLE, sets STALE_TABLE and
@@ -545,25 +635,52 @@ Static IR drop is at most 2% per core rail at 1.25 times full-load power, which 
 12. Floorplan
 =============
 
-12.1 Die Size
+12.1 Pad Ring
 -------------
+
+The pads keep the pinout of the previous board. Pad instances are named
+``u_pad_<edge><nn>_<signal>``, where the edge is n, e, s or w and nn counts from the
+west end on the north and south edges and from the north end on the east and west
+edges. A bus bit is appended to the signal name (``u_pad_n00_adc_data0_0``,
+``u_pad_w02_evt_data15``), and supply pads carry their kind (``u_pad_s01_vdd``).
+The order on each edge is given in this table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 78 12
+
+   * - Edge
+     - Pads in order of index
+     - Count
+   * - North
+     - n00 to n05 adc_data0[0] to [5], n06 to n11 adc_data1[0] to [5], n12 VDD,
+       n13 VSS, n14 to n19 adc_data2[0] to [5], n20 to n25 adc_data3[0] to [5]
+     - 26
+   * - East
+     - e00 adc_dclk, e01 to e06 adc_data4[0] to [5], e07 to e12 adc_data5[0] to [5],
+       e13 VDD, e14 VSS, e15 to e20 adc_data6[0] to [5], e21 to e26 adc_data7[0]
+       to [5]
+     - 27
+   * - West
+     - w00 IOVDD, w01 IOVSS, w02 to w07 evt_data[15] to [10], w08 IOVDD, w09 IOVSS,
+       w10 to w14 evt_data[9] to [5], w15 VDD, w16 VSS, w17 to w21 evt_data[4] to
+       [0], w22 IOVDD, w23 IOVSS, w24 evt_clk, w25 evt_hold
+     - 26
+   * - South
+     - s00 clk_core, s01 VDD, s02 VSS, s03 rst_n, s04 ring_clk, s05 ring_din,
+       s06 ring_load, s07 ring_dout, s08 IOVDD, s09 IOVSS, s10 test_mode,
+       s11 scan_en, s12 VDD, s13 VSS
+     - 14
+
+Where two supply pads would abut, one 10 um I/O filler is placed between them. The
+rest of each edge is spread evenly over the gaps between pads.
+
+12.2 Die and Core
+-----------------
 
 The die is square and set by the larger of the pad ring and a core at 53% starting
 utilization. Pads are 80 um wide and 180 um deep, and corner cells are 180 um
-square. The pads are assigned to the edges as in this table, which keeps the pinout
-of the previous board.
-
-=====  ==========================================================  ==========================  =====
-Edge   Signal pads                                                 Supply pads                 Total
-=====  ==========================================================  ==========================  =====
-North  adc_data0 to adc_data3                                      VDD, VSS                    26
-East   adc_dclk (north end), adc_data4 to adc_data7                VDD, VSS                    27
-West   evt_data[15:0], evt_clk, evt_hold                           VDD, VSS, 3 IOVDD, 3 IOVSS  26
-South  clk_core (west end), rst_n, ring_clk, ring_din, ring_load,  2 VDD, 2 VSS, IOVDD, IOVSS  14
-       ring_dout, test_mode, scan_en
-=====  ==========================================================  ==========================  =====
-
-The east edge holds the most pads. Its side is computed as follows.
+square. The east edge holds the most pads, and its side is computed as follows.
 
 ====================================================  ============
 Item                                                  Length (um)
@@ -571,28 +688,32 @@ Item                                                  Length (um)
 27 pads of 80 um                                      2,160
 two corner cells of 180 um                            360
 bond pad and seal ring allowance, 2 x 140 um          280
-I/O fillers between abutting supply pads              about 10
-die side                                              about 2,810
+one I/O filler between VDD (e13) and VSS (e14)        10
+die side                                              2,810
 ====================================================  ============
 
-The core-limited size is computed below for comparison.
+The core-limited size is computed below for comparison, with the standard-cell area
+measured at the first placement (place-1).
 
 ==================================================================  ============
 Item                                                                Value
 ==================================================================  ============
-standard cells                                                      0.65 mm2
-SRAM macros (8 of 784.48 x 118.78 um, 2 of 416.64 x 118.78 um)      0.84 mm2
-core at 53% utilization (1.49 / 0.53)                               2.81 mm2
-core side                                                           1.68 mm
+standard cells at place-1                                           1.081 mm2
+SRAM macros (8 of 784.48 x 118.78 um, 2 of 416.64 x 118.78 um)      0.844 mm2
+core at 53% utilization (1.925 / 0.53)                              3.63 mm2
+core side                                                           1.91 mm
 pad ring, allowance and core margin, 2 x (180 + 140 + 35) um        0.71 mm
-die side                                                            about 2.4 mm
+die side                                                            2.62 mm
 ==================================================================  ============
 
-The pad ring therefore sets the outline at about 2,810 um. The core is about
-2,100 um square, with a 35 um margin inside the pad ring for the core power ring.
-The SRAMs and cells then fill about 34% of the core area.
+The pad ring therefore sets the outline at 2,810 um. The core is placed 355 um from
+each die edge, which leaves a 35 um margin inside the pad ring for the core power
+ring, and is 2,100 um square before it is fitted to whole sites (0.48 um) and rows
+(3.78 um). The core box is then 2,099.52 um wide and 2,097.90 um high, with its
+lower left corner at (355.20, 355.32). The SRAMs and cells fill 43.7% of its
+4.40 mm2 at place-1.
 
-12.2 Regions
+12.3 Regions
 ------------
 
 The regions follow the data flow from the ADC pads on the north and east edges to
@@ -616,7 +737,7 @@ bus, read capture register and BIST collar are placed. Horizontal signals cross 
 buffer column on Metal5 over the macros and on Metal3 in the channels. The event
 port leaves the spine westward through the channels.
 
-12.3 Clock Trees
+12.4 Clock Trees
 ----------------
 
 The core clock enters at the southwest pad, runs east along the south channel and
@@ -643,7 +764,7 @@ are therefore balanced to within 0.3 ns of their mean, with an insertion of at m
 1.3 ns at the slow corner, and delay cells are added on the data inputs where needed
 to centre the window at every corner.
 
-12.4 Power Grid and Routing
+12.5 Power Grid and Routing
 ---------------------------
 
 The grid has a TopMetal1 and TopMetal2 core ring fed by the supply pads, TopMetal1
@@ -655,7 +776,7 @@ rings as well. Signals and clocks route on Metal1 to Metal5.
 13. Implementation and Sign-off
 ===============================
 
-The flow is flat, because 31,000 cells and ten macros fit one level. Synthesis,
+The flow is flat, because 43,032 cells and ten macros fit one level. Synthesis,
 scan insertion, floorplan, power grid, placement, clock tree, routing and ECO are
 stages of the project's Tcl flow driven by make, and each stage saves a database.
 The sign-off configuration includes the locked limits. Insertion delay, skew,
@@ -665,8 +786,10 @@ scan shift run are measured by the project's own scripts.
 The reference model (package ``askim_model_pkg``) is bit-exact for channel
 processing, pipeline arithmetic and event framing, and models no timing. It
 computes an event's energy when its window closes, with the gain and tables in
-force then. The testbench feeds it the samples that the chip delivers and compares
-each channel's events in order. Its runs are listed in this table.
+force then, whereas the chip reads them when the event is issued. The two agree as
+long as a gain or a table is written only while its channel has no event queued or
+in the pipeline. The testbench feeds the model the samples that the chip delivers
+and compares each channel's events in order. Its runs are listed in this table.
 
 =================  ==========================================================================
 Run                Content
