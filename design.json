@@ -37,13 +37,26 @@
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=idle +seed=2",
+      "+test=partial +seed=3",
+      "+test=resets +seed=4",
+      "+test=bist +seed=5",
+      "+test=pileup +seed=6",
+      "+test=grants +seed=7",
+      "+test=overflow +seed=8",
+      "+test=dpreset +seed=9",
+      "+test=adcreset +seed=10",
+      "+test=baseline +seed=11",
+      "+test=tables +seed=12"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/askim_model.sv",
   "macros": ["RM_IHPSG13_1P_256x64_c2_bm_bist", "RM_IHPSG13_1P_256x32_c2_bm_bist"],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/askim_func.sdc"]},
+  "flow": {"config": "flow/flow.mk", "sdc": ["constraints/askim_func.sdc"]},
   "goal": {"figure": "cells", "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }
