@@ -107,8 +107,11 @@ $(EQUIV_DIR)/passed: $(STAMPS)/equiv.md5
 early: $(PLACE_DEF)
 	signoff run signoff/askim.toml --early $(PLACE_DEF) --out build/signoff/early
 
+SIGNOFF_JOBS ?= 8
+
 signoff-bench:
-	signoff run signoff/askim.toml --only lock,design,bench
+	signoff run signoff/askim.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) \
+	  --out build/signoff/function
 
 check: signoff-bench equiv early check_floorplan scan_shift
 

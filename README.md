@@ -30,8 +30,10 @@ have not been run yet, so every timing figure is a placement estimate.
 | Standard cells | about 31,000 | 43,032 at TAIL_DEPTH 1 (41,197 logic) | synth-k1 | over plan, within the locked ceiling |
 | Die | set by the pad ring | 2,810 um square | place-1 | met |
 | Scan | full scan, 16 chains | 10,955 flops in 16 chains, shift passes | stitch-1 | met |
-| Event rate | 16.6 M events/s | not yet measured | bench | open |
-| Lost events, full load | 0 | not yet measured | bench | open |
+| Event rate | 16.6 M events/s | 16.627 M events/s | bench test=workload (565c4ba) | met |
+| Lost events, full load | 0 | 0 | bench test=workload (565c4ba) | met |
+| Bench, coverage | every run passes, 90% lines and branches | 12 of 12 runs pass, coverage passes | function (565c4ba) | met |
+| Mutants | 85% of 30, 70% of 20 in control | 73% (22 of 30), 80% (16 of 20) | function (565c4ba) | open |
 | Clock insertion, skew | 3.5 ns, 0.6 ns | not built | | open |
 | Static IR drop | 2% at 1.25 x full load | not run | | open |
 | Idle and partial power | 15% and 55% of full load | not run | | open |
