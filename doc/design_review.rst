@@ -30,7 +30,7 @@ given in this table.
      - high
      - The queue read side has its own clock gate, enabled by the grant.
      - ``test=grants``
-     - planned
+     - passes (565c4ba)
    * - O2
      - A derivative that dips below the threshold and back within two samples splits
        one pulse into two events. A retrigger at w <= P gives a window without a pulse
@@ -40,7 +40,7 @@ given in this table.
        samples after the window's trigger (R > P + 1) does not split the window and
        sets the unresolved flag in bit 56, and the energy becomes 16 bits.
      - ``test=pileup``
-     - planned
+     - passes (565c4ba)
    * - O3
      - With the port held for 140 us at full load, buffer 3 fills after 128 us and
        about 24 events are dropped, but the next event of channel 3 shows no loss.
@@ -48,7 +48,7 @@ given in this table.
      - buffer_ctrl keeps a dropped bit per channel and sets bit 57 of the next event
        that it stores for that channel.
      - ``test=overflow``
-     - planned
+     - passes (565c4ba)
    * - M1
      - A BIST start 4.8 us after the channels were disabled, with 720 events still
        backlogged, accesses an SRAM within one cycle of an A_BIST_EN change and sends
@@ -58,7 +58,7 @@ given in this table.
        cycle on each side, and STALE_TABLE refuses enables until the tables are
        reloaded.
      - ``test=bist``, also on the final netlist
-     - planned
+     - RTL passes (565c4ba), netlist planned
    * - M2
      - At 96% port occupancy about 84% of datapath resets cut an event short. The
        board accepts the frame with zero words, and half of the cuts change evt_data
@@ -67,7 +67,7 @@ given in this table.
      - The datapath reset reaches the output unit at the end of the event in
        progress, and evt_data changes only when evt_clk falls.
      - ``test=dpreset``
-     - planned
+     - passes (565c4ba)
    * - M3
      - After an ADC soft reset alone, a window open at timestamp 1,030 closes 290
        samples of real time later with w = 50, and the next event subtracts a tail at
@@ -76,7 +76,7 @@ given in this table.
      - The first FIFO word after a write-side restart carries a mark. Open windows
        are dropped as lost, the history is cleared and the baseline holdoff restarts.
      - ``test=adcreset``
-     - planned
+     - passes (565c4ba)
    * - M4
      - After a window closes at its maximum length, the baseline follows the tail of
        that pulse, and the next energy reads about 24% low although the pipeline
@@ -85,7 +85,7 @@ given in this table.
      - The baseline updates only when no window has started within the last H
        samples.
      - ``test=baseline``
-     - planned
+     - passes (565c4ba)
    * - M5
      - The locked ceiling of 62,000 cells, with the sign-off ratio of 1.5, allows
        93,000 cells.
@@ -132,7 +132,7 @@ given in this table.
      - The locked goal is 16.6 M events/s, measured while backlogged as events less
        one over the time from the first to the last start word.
      - ``test=workload``
-     - planned
+     - passes, 16.627 M events/s (565c4ba)
    * - B5
      - The floorplan boxes overlap u_buffer[0] and one another, and the spine lies
        inside the macro halo.
@@ -165,7 +165,7 @@ the Askim-DPP Specification where it applies, and they are listed in this table.
      - high
      - Fixed. R counts the samples accumulated since the window's trigger.
      - ``test=pileup``
-     - planned
+     - passes (565c4ba)
    * - F2
      - Scan capture (test_mode = 1, scan_en = 0) is not a sign-off mode. In a capture
        cycle all three trees run on clk_core and the FIFO Gray pointers cross both
@@ -185,7 +185,7 @@ the Askim-DPP Specification where it applies, and they are listed in this table.
        blocks triggers for max(2, P) new samples, so no trigger uses a sample from
        before the gap.
      - ``test=adcreset``
-     - planned
+     - passes (565c4ba)
    * - F4
      - After BIST, channels that were already enabled run with overwritten tables,
        and the host can release the datapath reset while BIST runs.
@@ -193,7 +193,7 @@ the Askim-DPP Specification where it applies, and they are listed in this table.
      - Fixed. An accepted start clears every enable and holds the datapath in reset
        until BIST is done and A_BIST_EN is low.
      - ``test=bist``
-     - planned
+     - passes (565c4ba)
    * - F5
      - At full rate the baseline takes most of a second to settle after a reset,
        because with H = 256 and 2 Mcps it rarely updates.
@@ -201,11 +201,11 @@ the Askim-DPP Specification where it applies, and they are listed in this table.
      - Fixed. BASE_PRESET per channel is loaded after reset and when the channel
        becomes active, and BASELINE can be read to save the tracked value.
      - ``test=baseline``
-     - planned
+     - passes (565c4ba)
    * - F6
      - A ring read of a table meets the pipeline on a single-ported SRAM.
      - medium
      - Fixed. The pipeline has priority, and the arbiter holds its next issue until
        the ring access is done.
      - ``test=tables``
-     - planned
+     - passes (565c4ba)
