@@ -1,0 +1,187 @@
+# ----------------------------------------------------------------------------
+# checks.mk  Own checks on RTL and the latest netlist
+# ----------------------------------------------------------------------------
+
+# ============================================================================
+# Inputs
+# ============================================================================
+
+# The latest netlist and its layout: routed where the routing stages have
+# written theirs, else stitched.
+FINAL_DIR     ?= $(BUILD)/final
+CHECK_NETLIST ?= $(firstword $(wildcard $(FINAL_DIR)/askim_final.v) $(BUILD)/stitch/askim_stitch.v)
+CHECK_DEF     ?= $(firstword $(wildcard $(FINAL_DIR)/askim_final.def) $(BUILD)/stitch/askim_stitch.def)
+CHECK_SPEF    ?= $(if $(findstring $(FINAL_DIR),$(CHECK_NETLIST)),$(wildcard $(FINAL_DIR)/askim_final.spef))
+
+CHECKS_DIR := $(BUILD)/checks
+CHECK_SEED ?= 1
+KIT        := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SRAM_VIEWS := $(KIT)/sg13g2_sram/verilog
+CELL_VIEWS := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+              $(KIT)/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib
+
+SIM_SCRIPTS := scripts/netlist_sim.py scripts/scan_shift.py design.json
+BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+
+# Seeded failures: XCHECK_INJECT=1 drives the data of one ring frame
+# unknown, SRAM_FORCE_NS=T forces one SRAM enable on at T in the idle run.
+XCHECK_INJECT ?=
+SRAM_FORCE_NS ?=
+
+.PHONY: own_checks xcheck power sram_idle bist_netlist rtl_runs
+
+own_checks: xcheck power sram_idle bist_netlist
+
+# ============================================================================
+# Simulation sources
+# ============================================================================
+
+# The layout is read through a content stamp, so the checks never start the
+# layout flow. Build the netlist first (make place stitch).
+$(CHECKS_DIR)/layout.md5: FORCE
+	$(call write_stamp,$(CHECK_NETLIST) $(CHECK_DEF) $(CHECK_SPEF),)
+
+# The checks read a copy, because the routing stages may rewrite the layout
+# while the runs go on. A copy that differs from the stamp was taken during
+# such a write.
+LAYOUT_COPY  := $(CHECKS_DIR)/layout
+LAYOUT_FILES := $(CHECK_NETLIST) $(CHECK_DEF) $(CHECK_SPEF)
+SIM_NETLIST  := $(LAYOUT_COPY)/$(notdir $(CHECK_NETLIST))
+SIM_DEF      := $(LAYOUT_COPY)/$(notdir $(CHECK_DEF))
+SIM_SPEF     := $(if $(CHECK_SPEF),$(LAYOUT_COPY)/$(notdir $(CHECK_SPEF)))
+
+$(LAYOUT_COPY)/copied: $(CHECKS_DIR)/layout.md5
+	@rm -rf $(@D)
+	@mkdir -p $(@D)
+	@cp $(LAYOUT_FILES) $(@D)/
+	@cmp -s <(md5sum $(addprefix $(@D)/,$(notdir $(LAYOUT_FILES))) | cut -d' ' -f1) \
+	  <(grep -E '^[0-9a-f]{32}  ' $< | cut -d' ' -f1) \
+	  || { echo "FAIL the layout was being written; run again"; rm -f $<; exit 1; }
+	@touch $@
+
+# $(call sim_sources,OUT_DIR,EXTRA_OPTIONS)
+sim_sources = python3 scripts/netlist_sim.py build $(addprefix --liberty ,$(CELL_VIEWS)) \
+              --sram-dir $(SRAM_VIEWS) --out $(1) $(2) | tee $(1).log
+
+$(CHECKS_DIR)/gate/sim.f: $(LAYOUT_COPY)/copied $(SIM_SCRIPTS)
+	@mkdir -p $(@D)
+	@$(call sim_sources,$(@D),--netlist $(SIM_NETLIST))
+
+$(CHECKS_DIR)/rtl/sim.f: $(RTL) $(SIM_SCRIPTS)
+	@mkdir -p $(@D)
+	@$(call sim_sources,$(@D),)
+
+$(CHECKS_DIR)/xcheck_gate/sim.f: $(LAYOUT_COPY)/copied $(SIM_SCRIPTS) scripts/xcheck.sv
+	@mkdir -p $(@D)
+	@$(call sim_sources,$(@D),--netlist $(SIM_NETLIST) --bench scripts/xcheck.sv --top xcheck_tb)
+
+$(CHECKS_DIR)/xcheck_rtl/sim.f: $(RTL) $(SIM_SCRIPTS) scripts/xcheck.sv
+	@mkdir -p $(@D)
+	@$(call sim_sources,$(@D),--bench scripts/xcheck.sv --top xcheck_tb)
+
+# ============================================================================
+# Testbench runs
+# ============================================================================
+
+# A run's log keeps the simulator's exit status on its last line, so that a
+# failed run is judged by its checker and not lost to make.
+# $(call bench_run,LIST,LOG,TOP)
+define bench_run
+	status=0; $(call simulate,$(1),$(3),$(CHECK_SEED)) > $(2) 2>&1 || status=$$?; \
+	  echo "STATUS $$status" >> $(2)
+endef
+
+GATE_TESTS      := workload idle partial bist
+RTL_TESTS       := idle bist
+POWER_WORKLOADS := workload idle partial
+
+$(GATE_TESTS:%=$(CHECKS_DIR)/gate/%.log): $(CHECKS_DIR)/gate/%.log: \
+  $(CHECKS_DIR)/gate/sim.f $(BENCH_FILES)
+	@python3 scripts/netlist_sim.py run --list $< --test $* --out $(@D)/$*.f
+	@$(call bench_run,$(@D)/$*.f,$@,askim_tb)
+
+$(RTL_TESTS:%=$(CHECKS_DIR)/rtl/%.log): $(CHECKS_DIR)/rtl/%.log: \
+  $(CHECKS_DIR)/rtl/sim.f $(BENCH_FILES)
+	@python3 scripts/netlist_sim.py run --list $< --test $* --out $(@D)/$*.f
+	@$(call bench_run,$(@D)/$*.f,$@,askim_tb)
+
+# Second run of a workload, dumping its activity over the window that the
+# first run printed
+$(POWER_WORKLOADS:%=$(CHECKS_DIR)/gate/activity/%.log): $(CHECKS_DIR)/gate/activity/%.log: \
+  $(CHECKS_DIR)/gate/%.log
+	@mkdir -p $(@D)
+	@python3 scripts/netlist_sim.py run --list $(<D)/sim.f --test $* --window $< \
+	  --activity $(@D)/$*.vcd --out $(@D)/$*.f
+	@$(call bench_run,$(@D)/$*.f,$@,askim_tb)
+
+run_status = $$(sed -n 's/^STATUS //p' $(1))
+
+# ============================================================================
+# Unknown control outputs
+# ============================================================================
+
+xcheck: $(CHECKS_DIR)/xcheck_rtl/sim.f $(CHECKS_DIR)/xcheck_gate/sim.f
+	@for view in rtl gate; do \
+	  python3 scripts/netlist_sim.py run --list $(CHECKS_DIR)/xcheck_$$view/sim.f \
+	    $(if $(XCHECK_INJECT),--plusarg +inject_x) --out $(CHECKS_DIR)/xcheck_$$view/run.f; \
+	  $(call bench_run,$(CHECKS_DIR)/xcheck_$$view/run.f,$(CHECKS_DIR)/xcheck_$$view/run.log,xcheck_tb); \
+	done
+	@python3 scripts/xcheck.py \
+	  --log rtl=$(CHECKS_DIR)/xcheck_rtl/run.log \
+	  --status rtl=$(call run_status,$(CHECKS_DIR)/xcheck_rtl/run.log) \
+	  --log netlist=$(CHECKS_DIR)/xcheck_gate/run.log \
+	  --status netlist=$(call run_status,$(CHECKS_DIR)/xcheck_gate/run.log) \
+	  | tee $(CHECKS_DIR)/xcheck.txt
+
+# ============================================================================
+# Power of the three workloads
+# ============================================================================
+
+POWER_INPUTS := $(LAYOUT_COPY)/copied scripts/power_report.tcl flow/settings.tcl \
+                constraints/askim_func.sdc constraints/askim_mission.sdc
+
+$(POWER_WORKLOADS:%=$(CHECKS_DIR)/gate/%.power): $(CHECKS_DIR)/gate/%.power: \
+  $(CHECKS_DIR)/gate/activity/%.log $(POWER_INPUTS)
+	@POWER_DEF=$(SIM_DEF) POWER_SPEF=$(SIM_SPEF) POWER_SDC=constraints/askim_func.sdc \
+	  POWER_VCD=$(@D)/activity/$*.vcd POWER_SCOPE=askim_tb/dut POWER_WORKLOAD=$* POWER_OUT=$@.new \
+	  openroad -exit -no_splash -no_init -threads $(THREADS) scripts/power_report.tcl \
+	  > $@.log 2>&1 || { tail -n 20 $@.log; exit 1; }
+	@mv $@.new $@
+
+power: $(POWER_WORKLOADS:%=$(CHECKS_DIR)/gate/%.power)
+	@python3 scripts/power_report.py --dir $(CHECKS_DIR)/gate --netlist $(CHECK_NETLIST) \
+	  | tee $(CHECKS_DIR)/power.txt
+
+# ============================================================================
+# SRAM enables in the idle run
+# ============================================================================
+
+ifneq ($(SRAM_FORCE_NS),)
+sram_idle: $(CHECKS_DIR)/gate/sim.f
+	@python3 scripts/netlist_sim.py run --list $< --test idle --force-enable $(SRAM_FORCE_NS) \
+	  --out $(CHECKS_DIR)/gate/idle_forced.f
+	@$(call bench_run,$(CHECKS_DIR)/gate/idle_forced.f,$(CHECKS_DIR)/gate/idle_forced.log,askim_tb)
+	@python3 scripts/sram_idle.py --log $(CHECKS_DIR)/gate/idle_forced.log \
+	  --status $(call run_status,$(CHECKS_DIR)/gate/idle_forced.log)
+else
+sram_idle: $(CHECKS_DIR)/gate/idle.log
+	@python3 scripts/sram_idle.py --log $< --status $(call run_status,$<) | tee $(CHECKS_DIR)/sram_idle.txt
+endif
+
+# ============================================================================
+# BIST on the netlist
+# ============================================================================
+
+bist_netlist: $(CHECKS_DIR)/gate/bist.log
+	@python3 scripts/bist_netlist.py --log $< --status $(call run_status,$<) --netlist $(CHECK_NETLIST) \
+	  | tee $(CHECKS_DIR)/bist_netlist.txt
+
+# ============================================================================
+# The same runs on RTL, for comparison
+# ============================================================================
+
+rtl_runs: $(CHECKS_DIR)/rtl/idle.log $(CHECKS_DIR)/rtl/bist.log
+	@python3 scripts/sram_idle.py --log $(CHECKS_DIR)/rtl/idle.log \
+	  --status $(call run_status,$(CHECKS_DIR)/rtl/idle.log) || true
+	@python3 scripts/bist_netlist.py --log $(CHECKS_DIR)/rtl/bist.log \
+	  --status $(call run_status,$(CHECKS_DIR)/rtl/bist.log) --netlist RTL || true

@@ -1,0 +1,132 @@
+#!/usr/bin/env python3
+# ----------------------------------------------------------------------------
+# power_report.py  Workload power ratios against the targets
+# ----------------------------------------------------------------------------
+
+import argparse
+import re
+import sys
+from pathlib import Path
+
+# Standard-cell power against full load, from the specification
+TARGETS = {'idle': 0.15, 'partial': 0.55}
+REFERENCE = 'workload'
+
+# Share of pins whose activity must come from the simulation
+MIN_ANNOTATED = 0.95
+
+# The simulated core clock must match the constraints within 1%
+CLOCK_TOLERANCE = 0.01
+
+
+class ReadError(Exception):
+    pass
+
+
+def read_text(path):
+    try:
+        return Path(path).read_text(errors='replace')
+    except OSError as error:
+        raise ReadError(f'{path}: {error.strerror}')
+
+
+def summary(path):
+    values = {}
+    for line in read_text(path).splitlines():
+        words = line.split(None, 1)
+        if len(words) == 2:
+            values[words[0]] = words[1].strip()
+    for key in ('cells_w', 'total_w', 'vcd_pins', 'unannotated_pins', 'parasitics'):
+        if key not in values:
+            raise ReadError(f'{path}: no {key}')
+    return values
+
+
+def workload(name, folder):
+    """Figures and problems of one workload."""
+    problems = []
+    result = {'name': name}
+
+    # Full run: the testbench's verdict and its window
+    full = read_text(folder / f'{name}.log')
+    if not re.search(r'^BENCH PASS\s*$', full, re.M):
+        problems.append('its full run did not print BENCH PASS')
+    window = [re.search(rf'^FIGURE {key} (\S+)', full, re.M) for key in ('load_start_ns', 'load_end_ns')]
+    if not all(window):
+        raise ReadError(f'{name}: no load window in {name}.log')
+    start, end = (float(match.group(1)) for match in window)
+
+    # Activity run: the same window, or the two runs went different ways
+    activity = read_text(folder / 'activity' / f'{name}.log')
+    on = re.search(r'^ACTIVITY on (\S+)', activity, re.M)
+    off = re.search(r'^ACTIVITY off (\S+)', activity, re.M)
+    if not (on and off):
+        raise ReadError(f'{name}: the activity run did not open and close its dump')
+    if abs(float(on.group(1)) - start) > 1.0 or abs(float(off.group(1)) - end) > 1.0:
+        problems.append(f'activity from {on.group(1)} to {off.group(1)} ns, window {start} to {end} ns')
+    repeated = re.search(r'^FIGURE load_start_ns (\S+)', activity, re.M)
+    if not repeated or float(repeated.group(1)) != start:
+        problems.append('the activity run did not repeat the window of the full run')
+    result['window_us'] = (end - start) / 1000.0
+
+    # Power and annotation
+    values = summary(folder / f'{name}.power')
+    result['cells_mw'] = float(values['cells_w']) * 1e3
+    result['macro_mw'] = float(values['macro_w']) * 1e3
+    result['pad_mw'] = float(values['pad_w']) * 1e3
+    annotated = int(values['vcd_pins'])
+    pins = annotated + int(values['unannotated_pins'])
+    result['annotated'] = annotated / pins if pins else 0.0
+    result['parasitics'] = values['parasitics']
+    if result['annotated'] < MIN_ANNOTATED:
+        problems.append(f'{annotated} of {pins} pins annotated, under {MIN_ANNOTATED:.0%}')
+    if result['cells_mw'] <= 0.0:
+        problems.append('no standard-cell power')
+
+    log = read_text(folder / f'{name}.power.log')
+    for clock, simulated, constrained in re.findall(
+            r'clock (\S+) vcd period (\S+) differs from SDC clock period (\S+)', log):
+        simulated, constrained = float(simulated), float(constrained)
+        if constrained > 0.0 and abs(simulated - constrained) > CLOCK_TOLERANCE * constrained:
+            problems.append(f'{clock} ran at {simulated} ns, constrained at {constrained} ns')
+    result['problems'] = problems
+    return result
+
+
+def main():
+    parser = argparse.ArgumentParser(description='Workload power ratios against the targets')
+    parser.add_argument('--dir', required=True, help='folder of the runs and power summaries')
+    parser.add_argument('--netlist', default='')
+    options = parser.parse_args()
+    folder = Path(options.dir)
+
+    try:
+        results = {name: workload(name, folder) for name in [REFERENCE, *TARGETS]}
+    except ReadError as error:
+        print(f'FAIL power: {error}')
+        return 1
+
+    reference = results[REFERENCE]['cells_mw']
+    print(f'power: {options.netlist}, typical corner, parasitics '
+          f'{results[REFERENCE]["parasitics"]}')
+    print(f'{"workload":10s} {"window":>9s} {"cells":>9s} {"SRAMs":>8s} {"pads":>8s} '
+          f'{"annotated":>9s} {"ratio":>7s} {"target":>7s}  verdict')
+    failed = False
+    for name, result in results.items():
+        ratio = result['cells_mw'] / reference if reference > 0.0 else float('inf')
+        target = TARGETS.get(name)
+        miss = target is not None and ratio > target
+        verdict = 'FAIL' if miss or result['problems'] else 'PASS'
+        failed |= verdict == 'FAIL'
+        print(f'{name:10s} {result["window_us"]:7.1f}us {result["cells_mw"]:7.3f}mW '
+              f'{result["macro_mw"]:6.3f}mW {result["pad_mw"]:6.3f}mW {result["annotated"]:9.1%} '
+              f'{ratio:7.1%} {"" if target is None else f"{target:.0%}":>7s}  {verdict}')
+    for name, result in results.items():
+        for problem in result['problems']:
+            print(f'FAIL {name}: {problem}')
+    print(f'power: {"FAIL" if failed else "PASS"}')
+    return 1 if failed else 0
+
+
+if __name__ == '__main__':
+    sys.exit(main())

@@ -1,0 +1,106 @@
+# ----------------------------------------------------------------------------
+# power_report.tcl  Power of one workload from simulated activity
+# ----------------------------------------------------------------------------
+
+source [file join [file dirname [file normalize [info script]]] .. flow settings.tcl]
+
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+
+# ============================================================================
+# Views at the typical corner
+# ============================================================================
+
+read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
+read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+read_lef $kit/sg13g2_io/lef/sg13g2_io.lef
+read_lef $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef/bondpad_70x70.lef
+foreach macro [list $buffer_master $table_master] {
+  read_lef $kit/sg13g2_sram/lef/$macro.lef
+}
+
+read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+read_liberty $kit/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib
+foreach macro [list $buffer_master $table_master] {
+  read_liberty $kit/sg13g2_sram/lib/${macro}_typ_1p20V_25C.lib
+}
+
+# ============================================================================
+# Layout, constraints and parasitics
+# ============================================================================
+
+read_def $::env(POWER_DEF)
+read_sdc $::env(POWER_SDC)
+
+source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+if {[info exists ::env(POWER_SPEF)] && $::env(POWER_SPEF) ne ""} {
+  read_spef $::env(POWER_SPEF)
+  set parasitics "extracted, [file tail $::env(POWER_SPEF)]"
+} else {
+  estimate_parasitics -placement
+  set parasitics "estimated from placement"
+}
+
+# ============================================================================
+# Activity
+# ============================================================================
+
+read_vcd -scope $::env(POWER_SCOPE) $::env(POWER_VCD)
+
+sta::redirect_string_begin
+report_activity_annotation
+set annotation [sta::redirect_string_end]
+puts $annotation
+
+# ============================================================================
+# Power
+# ============================================================================
+
+sta::redirect_string_begin
+report_power -digits 6
+set power [sta::redirect_string_end]
+puts $power
+
+# Standard cells are the sequential, combinational and clock groups, so
+# SRAMs and pads stay out of the ratios.
+set groups {}
+foreach line [split $power "\n"] {
+  if {[regexp {^(Sequential|Combinational|Clock|Macro|Pad|Total)\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} \
+         $line -> group internal switching leakage total]} {
+    dict set groups $group $total
+  }
+}
+foreach group {Sequential Combinational Clock Macro Pad Total} {
+  if {![dict exists $groups $group]} {
+    puts "POWER unread: no $group row in the power report"
+    exit 1
+  }
+}
+set cells [expr {[dict get $groups Sequential] + [dict get $groups Combinational] + [dict get $groups Clock]}]
+
+# The annotation report gives a row of pins read from the activity file,
+# left out where there are none, and one of pins left without activity.
+set read_pins 0
+set unread_pins -1
+foreach line [split $annotation "\n"] {
+  regexp {^vcd\s+(\d+)\s*$} $line -> read_pins
+  regexp {^unannotated\s+(\d+)\s*$} $line -> unread_pins
+}
+if {$unread_pins < 0} {
+  puts "POWER unread: no annotation counts"
+  exit 1
+}
+
+# ============================================================================
+# Summary
+# ============================================================================
+
+set summary [open $::env(POWER_OUT) w]
+puts $summary "workload          $::env(POWER_WORKLOAD)"
+puts $summary "parasitics        $parasitics"
+puts $summary "cells_w           [format %.6e $cells]"
+foreach group {Sequential Combinational Clock Macro Pad Total} {
+  puts $summary "[format %-17s [string tolower $group]_w] [dict get $groups $group]"
+}
+puts $summary "vcd_pins          $read_pins"
+puts $summary "unannotated_pins  $unread_pins"
+close $summary
