@@ -127,6 +127,11 @@ module askim_tb;
     static longint      events_received;
     static int          flag_count [4];
 
+    // First events of one era, whose trigger must fall on the first sample
+    // after the trigger block
+    static int          block_era;
+    static int          block_trigger [CHANNELS];
+
     // pulse generator and model feed
     static real         pulse_shape [PULSE_SPAN];
     static int          future [CHANNELS][FUTURE_SIZE];
@@ -193,6 +198,7 @@ module askim_tb;
       allow_drops     = 1'b0;
       events_received = 0;
       flag_count      = '{0, 0, 0, 0};
+      block_era       = -1;
       adc_index       = 0;
       pulses_sent     = 0;
       feeding         = 1'b0;
@@ -207,6 +213,7 @@ module askim_tb;
         expected[ch].delete();
         skipped[ch]         = 0;
         lost_flags[ch]      = 0;
+        block_trigger[ch]   = -1;
         received[ch]        = 0;
         pulse_rate[ch]      = 0.0;
         amplitude_low[ch]   = 250;
@@ -319,6 +326,10 @@ module askim_tb;
         fail($sformatf("unexpected event %s", describe(got)));
         return;
       end
+      if (expected[ch][0].era == block_era && block_trigger[ch] >= 0) begin
+        check_block_event(got, ch);
+        return;
+      end
       if (event_matches(got, expected[ch][0], 1'b0)) begin
         void'(expected[ch].pop_front());
         return;
@@ -336,6 +347,24 @@ module askim_tb;
       fail($sformatf("event mismatch\n      got      %s\n      expected %s (era %0d)",
                      describe(got), describe(expected[ch][0].word), expected[ch][0].era));
       void'(expected[ch].pop_front());
+    endfunction
+
+    // The energy depends on where a ramp stood at the first delivered word,
+    // which the model knows only to a few samples, so it is left out here.
+    // The era origin is then learnt from the next event.
+    static function void check_block_event(bit [63:0] got, int ch);
+      bit [63:0] want;
+
+      want = expected[ch].pop_front().word;
+      if (got[31:0] != 32'(block_trigger[ch]))
+        fail($sformatf("channel %0d: first trigger after the restart at timestamp %0d, the block ends at %0d",
+                       ch, got[31:0], block_trigger[ch]));
+      if (want[31:0] != 32'(block_trigger[ch]))
+        fail($sformatf("bench: the model triggers channel %0d at %0d after the restart", ch, want[31:0]));
+      if (got[63:48] != want[63:48])
+        fail($sformatf("first event after the restart\n      got      %s\n      expected %s",
+                       describe(got), describe(want)));
+      block_trigger[ch] = -1;
     endfunction
 
     static function void check_drained();
@@ -371,6 +400,34 @@ module askim_tb;
         fail($sformatf("bench: pulse at %0d is outside the look-ahead (now %0d)", index, adc_index));
       else
         place_pulse(ch, index, amplitude);
+    endfunction
+
+    // Ramp of slope codes a sample over first to last, then a fall to rest
+    static function void add_ramp(int ch, int first, int last, int slope);
+      for (int i = first; i <= last; i++)
+        add_value(ch, i, slope * (i - first + 1));
+      for (int j = 1; j < 10; j++)
+        add_value(ch, last + j, slope * (last - first + 1) * (10 - j) / 10);
+    endfunction
+
+    // Derivative steps of T, T, T, T - HYSTERESIS + step, T and T from rest,
+    // then rest again. The fourth sample re-arms the channel only for a step
+    // below zero, and the fifth then triggers.
+    static function void add_rearm_probe(int ch, int index, int threshold, int hysteresis, int step);
+      int steps [6];
+      int older;
+      int last;
+      int value;
+
+      steps = '{threshold, threshold, threshold, threshold - hysteresis + step, threshold, threshold};
+      older = 0;
+      last  = 0;
+      for (int i = 0; i < 6; i++) begin
+        value = older + steps[i];
+        add_value(ch, index + i, value);
+        older = last;
+        last  = value;
+      end
     endfunction
 
     // Index of the sample driven at a later time
@@ -680,7 +737,10 @@ module askim_tb;
   bit        ring_double_execute;
   bit        ring_glitch_bit;
 
-  always @(negedge ring_clk)
+  // The ring shifts on clk_core in test mode
+  wire ring_timing = test_mode ? clk_core : ring_clk;
+
+  always @(negedge ring_timing)
     last_ring_fall = $realtime;
 
   // One process drives the ring. Callers hand it a frame and wait for the
@@ -696,14 +756,14 @@ module askim_tb;
       frame_bits = ring_request_frame;
       total      = 48 + ring_extra;
       for (int m = 0; m < total; m++) begin
-        @(negedge ring_clk);
+        @(negedge ring_timing);
         if (m < 48)
           echo[47 - m] = ring_dout;
         ring_load = 1'b0;
         ring_din  = (m < ring_extra) ? 1'b0 : frame_bits[total - 1 - m];
       end
       ring_extra = 0;
-      @(negedge ring_clk);
+      @(negedge ring_timing);
       ring_load = 1'b1;
       ring_din  = 1'b0;
 
@@ -726,24 +786,25 @@ module askim_tb;
       ring_last_valid  = 1'b1;
       ring_after_reset = 1'b0;
 
-      // ring_load stays high for eight rising edges in all
-      @(posedge ring_clk);
+      // ring_load stays high for eight rising edges in all. In test mode these
+      // are clk_core edges, and 32 of them cover both crossings and the access.
+      @(posedge ring_timing);
       ring_exec_time = $realtime;
       ring_executed++;
 
       // A second execute edge before the acknowledge is back, which the chip
       // must ignore. The shift register then holds no known response.
       if (ring_double_execute) begin
-        @(negedge ring_clk);
+        @(negedge ring_timing);
         ring_load = 1'b0;
         ring_din  = ring_glitch_bit;
-        @(negedge ring_clk);
+        @(negedge ring_timing);
         ring_load           = 1'b1;
         ring_last_valid     = 1'b0;
         ring_double_execute = 1'b0;
       end
-      repeat (7)
-        @(posedge ring_clk);
+      repeat (test_mode ? 31 : 7)
+        @(posedge ring_timing);
       ring_finished++;
     end
   endtask
@@ -1336,8 +1397,38 @@ module askim_tb;
       bench::add_value(ch, start + length + i, value * (40 - i) / 40);
   endtask
 
+  // A ramp that triggers on every sample runs across the release of a
+  // datapath reset. The channels restart on the first delivered word
+  // (timestamp 0), so each first trigger falls at max(2, P).
+  task automatic trigger_block_check(bit [CHANNELS-1:0] ramped);
+    real exec;
+    int  release_index;
+    int  block;
+
+    exec          = ring_exec_estimate();
+    release_index = bench::index_at(exec + 60.0);
+    for (int ch = 0; ch < CHANNELS; ch++)
+      if (ramped[ch]) begin
+        block = (chip_cfg[ch].pretrig > 2) ? int'(chip_cfg[ch].pretrig) : 2;
+        bench::add_ramp(ch, release_index - 8, release_index + block + 8, int'(chip_cfg[ch].threshold) / 2 + 20);
+        bench::block_trigger[ch] = block;
+      end
+    bench::block_era = bench::era + 1;
+    ctrl_write(ctrl_run, 1'b0, 1'b0);
+    if (ring_exec_time != exec)
+      fail($sformatf("bench: execute edge at %0.1f, estimated %0.1f", ring_exec_time, exec));
+
+    #(600.0 * adc_period);
+    for (int ch = 0; ch < CHANNELS; ch++)
+      if (bench::block_trigger[ch] >= 0)
+        fail($sformatf("channel %0d: no event after the restart on a ramp", ch));
+  endtask
+
   task automatic test_pileup();
-    int start;
+    int         start;
+    int         earlier [CHANNELS];
+    int         hysteresis [CHANNELS];
+    model_cfg_t cfg;
 
     time_limit = 1.5e6;
     bench::set_levels(0);
@@ -1363,6 +1454,10 @@ module askim_tb;
     set_run(1'b1);
     #(2500.0);
 
+    // trigger block, on the channels with a holdoff
+    ctrl_write(1'b1, 1'b1, 1'b0);
+    trigger_block_check(8'b0100_1111);
+
     for (int round = 0; round < 2; round++) begin
       start = bench::adc_index + 20;
       pulse_pairs(0, start, '{2, 7, 8, 9, 30});
@@ -1382,6 +1477,37 @@ module askim_tb;
       bench::require_events(ch, 4);
     if (bench::flag_count[3] < 10 || bench::flag_count[0] < 10)
       fail("bench: too few truncated or unresolved windows");
+    check_lost_counts();
+
+    // One-sample windows, P = 3 and a re-arm level below zero on every
+    // channel, set in datapath reset
+    note("one-sample windows and re-arm levels");
+    hysteresis = '{150, 120, 180, 101, 130, 199, 160, 420};
+    ctrl_write(1'b1, 1'b1, 1'b0);
+    for (int ch = 0; ch < CHANNELS; ch++) begin
+      cfg            = chip_cfg[ch];
+      cfg.hysteresis = hysteresis[ch];
+      cfg.pretrig    = 3;
+      cfg.max_len_m1 = 0;
+      cfg.holdoff    = 256;
+      set_channel(ch, cfg);
+      earlier[ch] = bench::received[ch];
+    end
+    trigger_block_check('1);
+
+    start = bench::adc_index + 20;
+    for (int ch = 0; ch < CHANNELS; ch++) begin
+      for (int step = -1; step <= 1; step++)
+        bench::add_rearm_probe(ch, start + 5 * ch + 30 * (step + 1), int'(chip_cfg[ch].threshold),
+                               hysteresis[ch], step);
+      pulse_pairs(ch, start + 120, '{3, 5, 12});
+      noisy_ramp(ch, start + 620 + 3 * ch, int'(chip_cfg[ch].threshold), 20);
+    end
+    #(800.0 * adc_period);
+    drain(100000.0);
+    for (int ch = 0; ch < CHANNELS; ch++)
+      if (bench::received[ch] - earlier[ch] < 10)
+        fail($sformatf("channel %0d: only %0d events with one-sample windows", ch, bench::received[ch] - earlier[ch]));
     check_lost_counts();
   endtask
 
@@ -1741,6 +1867,43 @@ module askim_tb;
     assert_reset();
   endtask
 
+  // test_mode changes only under rst_n. In test mode the ADC and ring domains
+  // take clk_core, so the ring shifts on its rising edges and a word is
+  // delivered in every cycle, 160 over two frames of 80 edges. The event
+  // port carries the scan outputs and is not checked.
+  task automatic test_mode_access();
+    bit [31:0] first;
+    bit [31:0] second;
+
+    note("test mode");
+    assert_reset();
+    #(100.0);
+    test_mode = 1'b1;
+    #(200.0);
+    @(negedge clk_core);
+    rst_n = 1'b1;
+    repeat (4)
+      @(posedge clk_core);
+
+    ring_write(channel_addr(5, REG_HYSTERESIS), 32'h0000_0a5c);
+    check_read(channel_addr(5, REG_HYSTERESIS), 32'h0000_0a5c, 32'hffffffff, "HYSTERESIS in test mode");
+    read_timestamp(first);
+    read_timestamp(second);
+    note($sformatf("test mode: TIMESTAMP %0d, then %0d", first, second));
+    if (second - first < 150 || second - first > 170)
+      fail($sformatf("TIMESTAMP advanced by %0d words over two frames in test mode", second - first));
+
+    assert_reset();
+    #(100.0);
+    test_mode = 1'b0;
+    #(200.0);
+    @(negedge ring_clk);
+    release_reset();
+    repeat (2)
+      @(posedge ring_clk);
+    first_access_after_reset();
+  endtask
+
   task automatic test_resets();
     bit [31:0] value;
     bit [31:0] later;
@@ -1843,6 +2006,9 @@ module askim_tb;
       ring_shift({1'b0, channel_addr(0, REG_THRESHOLD), 32'h0});
       ring_end();
     end
+
+    // test mode, then back under rst_n
+    test_mode_access();
 
     // traffic after the last one
     restart_traffic();
