@@ -33,7 +33,7 @@ have not been run yet, so every timing figure is a placement estimate.
 | Event rate | 16.6 M events/s | 16.627 M events/s | bench test=workload (565c4ba) | met |
 | Lost events, full load | 0 | 0 | bench test=workload (565c4ba) | met |
 | Bench, coverage | every run passes, 90% lines and branches | 12 of 12 runs pass, coverage passes | function (565c4ba) | met |
-| Mutants | 85% of 30, 70% of 20 in control | 73% (22 of 30), 80% (16 of 20) | function (565c4ba) | open |
+| Mutants | 85% of 30, 70% of 20 in control | 86.7% (26 of 30), 90% (18 of 20) | bench-1 (e92dfdc) | met |
 | Clock insertion, skew | 3.5 ns, 0.6 ns | not built | | open |
 | Static IR drop | 2% at 1.25 x full load | not run | | open |
 | Idle and partial power | 15% and 55% of full load | not run | | open |
