@@ -74,6 +74,7 @@ $(SYNTH_NETLIST) $(SYNTH_SDC) &: $(STAMPS)/synth.md5
 # Floorplan, scan, placement and stitching (targets floorplan and place, and
 # the placed DEF and netlist above) come from the flow's own make include.
 -include flow/flow.mk
+-include flow/route.mk
 
 # ============================================================================
 # Equivalence

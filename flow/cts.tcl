@@ -1,0 +1,363 @@
+# ----------------------------------------------------------------------------
+# cts.tcl  Clock trunk, clock trees and timing repair
+# ----------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] setup.tcl]
+load_stage $::env(CTS_FROM)
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set core  [$block getCoreArea]
+set core_x0 [expr {[$core xMin] / double($dbu)}]
+set core_y0 [expr {[$core yMin] / double($dbu)}]
+set reports $::env(REPORTS_DIR)
+file mkdir $reports
+
+# Clock nets that reach no register pin (trunk and upper tree levels) take
+# the two upper signal layers, which have the lowest resistance.
+set clock_layers Metal4-Metal5
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_wire_rc -clock -layer Metal5
+set_max_fanout 8 [current_design]
+
+# ============================================================================
+# Clock network queries
+# ============================================================================
+
+proc pad_core_net {port} {
+  global block
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "sg13g2_IOPadIn"} {
+      continue
+    }
+    if {[[[$inst findITerm pad] getNet] getName] eq $port} {
+      return [list $inst [[$inst findITerm p2c] getNet]]
+    }
+  }
+  error "no input pad for $port"
+}
+
+proc is_clock_cell {master} {
+  return [regexp {^sg13g2_(slgcp|lgcp|inv|buf|mux2)_} $master]
+}
+
+# Nets behind the gates, inverters and muxes of a clock network, the given
+# net first. A mux is followed only from the pins named in `through`.
+proc clock_nets_below {net {through {A0 A1 A CLK}}} {
+  set found [list $net]
+  set pending [list $net]
+  while {[llength $pending] > 0} {
+    set pending [lassign $pending current]
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {![is_clock_cell [[$inst getMaster] getName]]} {
+        continue
+      }
+      if {[lsearch -exact $through [[$iterm getMTerm] getName]] < 0} {
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          set next [$output getNet]
+          if {[lsearch -exact $found $next] < 0} {
+            lappend found $next
+            lappend pending $next
+          }
+        }
+      }
+    }
+  }
+  return $found
+}
+
+proc sink_centroid {nets} {
+  global dbu
+  set sum_x 0.0
+  set sum_y 0.0
+  set count 0
+  foreach net $nets {
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {[$iterm isInputSignal] && ([$master isBlock] || [regexp {dfrbp|dll} [$master getName]])} {
+        lassign [[$iterm getInst] getLocation] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+        incr count
+      }
+    }
+  }
+  return [list [expr {$sum_x / $count / $dbu}] [expr {$sum_y / $count / $dbu}] $count]
+}
+
+proc iterm_center {iterm} {
+  global dbu
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+               [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
+proc move_near {inst x y} {
+  global dbu
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $inst setPlacementStatus PLACED
+}
+
+# ---------------------------------------------------------------- sources and muxes
+lassign [pad_core_net clk_core] core_pad core_net
+lassign [pad_core_net adc_dclk] adc_pad adc_net
+lassign [pad_core_net ring_clk] ring_pad ring_net
+
+proc single_load {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [$iterm getInst]
+    }
+  }
+  if {[llength $loads] != 1} {
+    error "[$net getName] has [llength $loads] loads, not one"
+  }
+  return [lindex $loads 0]
+}
+
+# The test muxes are the only loads of the ADC and ring clock pads.
+set adc_mux  [single_load $adc_net]
+set ring_mux [single_load $ring_net]
+set adc_clock_net  [[$adc_mux findITerm X] getNet]
+set ring_clock_net [[$ring_mux findITerm X] getNet]
+
+# Unit gates hang on the free-running core net itself.
+set unit_gates {}
+foreach iterm [$core_net getITerms] {
+  set inst [$iterm getInst]
+  if {[string match *slgcp* [[$inst getMaster] getName]]} {
+    lappend unit_gates $inst
+  }
+}
+puts "clock: [llength $unit_gates] unit gates on [$core_net getName]"
+
+# ============================================================================
+# Test muxes
+# ============================================================================
+
+# Each mux sits right inside the core in front of its clock pad, so the pad
+# drives a short wire and the mux output is the root of that domain's tree.
+proc place_at_pad {mux pad} {
+  global core_x0 core_y0 core_size
+  lassign [iterm_center [$pad findITerm p2c]] x y
+  set inset 12.0
+  set x [expr {min(max($x, $core_x0 + $inset), $core_x0 + $core_size - $inset)}]
+  set y [expr {min(max($y, $core_y0 + $inset), $core_y0 + $core_size - $inset)}]
+  move_near $mux $x $y
+}
+place_at_pad $adc_mux  $adc_pad
+place_at_pad $ring_mux $ring_pad
+
+# ============================================================================
+# Core clock trunk
+# ============================================================================
+
+# The trunk leaves the southwest pad, runs east through the south channel,
+# north up the spine and ends at the root, at the centroid of the core
+# clock's registers and SRAMs. Buffers stand every trunk_step along it.
+set core_domain {}
+foreach net [clock_nets_below $core_net {A CLK}] {
+  if {$net ne $core_net} {
+    lappend core_domain $net
+  }
+}
+lassign [sink_centroid [concat [list $core_net] $core_domain]] root_x root_y sink_count
+puts [format "clock: core root at %.1f %.1f over %d sinks" $root_x $root_y $sink_count]
+
+set south_channel_y [expr {$core_y0 + 115.0}]
+set spine_x         [expr {$core_x0 + 965.0}]
+set trunk_cell      sg13g2_buf_16
+set trunk_step      300.0
+
+lassign [iterm_center [$core_pad findITerm p2c]] pad_x pad_y
+set trunk_path [list \
+  [list $pad_x $pad_y] \
+  [list $pad_x $south_channel_y] \
+  [list $spine_x $south_channel_y] \
+  [list $spine_x $root_y] \
+  [list $root_x $root_y]]
+
+proc points_along {path step} {
+  set length 0.0
+  set segments {}
+  foreach from [lrange $path 0 end-1] to [lrange $path 1 end] {
+    lassign $from x0 y0
+    lassign $to x1 y1
+    set run [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    lappend segments [list $x0 $y0 $x1 $y1 $length $run]
+    set length [expr {$length + $run}]
+  }
+  set count [expr {max(1, int(ceil($length / $step)))}]
+  set points {}
+  for {set i 1} {$i <= $count} {incr i} {
+    set at [expr {$length * $i / $count}]
+    foreach segment $segments {
+      lassign $segment x0 y0 x1 y1 start run
+      if {$at <= $start + $run + 1e-6} {
+        set share [expr {$run > 0 ? ($at - $start) / $run : 0.0}]
+        lappend points [list [expr {$x0 + ($x1 - $x0) * $share}] [expr {$y0 + ($y1 - $y0) * $share}]]
+        break
+      }
+    }
+  }
+  return $points
+}
+
+set trunk_buffers {}
+set index 0
+foreach point [points_along $trunk_path $trunk_step] {
+  insert_buffer -net [$core_net getName] -buffer_cell $trunk_cell \
+    -location $point -buffer_name clk_trunk_$index -net_name clk_trunk_$index
+  lappend trunk_buffers [[$core_net getFirstOutput] getInst]
+  incr index
+}
+set root_net $core_net
+puts "clock: trunk of [llength $trunk_buffers] buffers, root net [$root_net getName]"
+
+# ---------------------------------------------------------------- unit gates
+# Unit gates start in a row just above the root. The tree builder then moves
+# each one towards its own sinks. Held at the root, they left the extracted
+# repair 0.3 ns short on the ADC capture and event port paths.
+set offset 0.0
+foreach gate $unit_gates {
+  move_near $gate [expr {$root_x - 20.0 + $offset}] [expr {$root_y + 8.0}]
+  set offset [expr {$offset + 10.0}]
+}
+
+detailed_placement
+foreach inst [concat $trunk_buffers [list $adc_mux $ring_mux]] {
+  $inst setPlacementStatus FIRM
+}
+foreach inst $trunk_buffers {
+  set_dont_touch [get_cells [$inst getName]]
+}
+
+# ============================================================================
+# Trees
+# ============================================================================
+
+# Liberty limits every net to a fanout of 8, clock nets too, so leaf
+# clusters hold 8 sinks at most.
+set_cts_config -sink_clustering_size 8 -apply_ndr none
+
+# ---------------------------------------------------------------- build
+# The test inputs of the ADC and ring muxes are taken off the core clock
+# while the trees are built. Otherwise the core tree balances both domains
+# through them and the ADC capture registers inherit its full insertion.
+# The muxes are kept as they are, not copied by the tree builder: a copy
+# made while the test input is off would keep it open, and its registers
+# would have no clock in shift mode.
+set test_muxes [list $adc_mux $ring_mux]
+foreach mux $test_muxes {
+  [$mux findITerm A1] disconnect
+  set_dont_touch [get_cells [$mux getName]]
+}
+
+clock_tree_synthesis
+report_cts -out_file $reports/cts.rpt
+
+foreach mux $test_muxes {
+  unset_dont_touch [get_cells [$mux getName]]
+}
+
+# Test inputs back on the core clock, the ring mux on the trunk that
+# passes it in the south channel and the ADC mux on the root
+proc nearest_trunk_net {iterm} {
+  global trunk_buffers
+  lassign [iterm_center $iterm] x y
+  set best ""
+  foreach inst $trunk_buffers {
+    lassign [iterm_center [$inst findITerm X]] bx by
+    set distance [expr {abs($bx - $x) + abs($by - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best [[$inst findITerm X] getNet]
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+[$ring_mux findITerm A1] connect [nearest_trunk_net [$ring_mux findITerm A1]]
+[$adc_mux findITerm A1] connect $root_net
+repair_clock_nets
+
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match sg13g2_mux2_* $master] && [[$inst findITerm A1] getNet] eq "NULL"} {
+    error "clock mux [$inst getName] has no test input"
+  }
+}
+foreach mux $test_muxes {
+  set_dont_touch [get_cells [$mux getName]]
+}
+
+# ============================================================================
+# Timing after the tree
+# ============================================================================
+
+# Port budgets count from the mean clock arrival once the tree is built, so
+# the constraints are read again with the tree in place. Mission and shift
+# timing are repaired together, each at both corners: the mission
+# constraints replace the loaded ones, so the corners already defined time
+# them, and shift gets scenes of its own.
+set ::clock_tree_built 1
+read_sdc -mode func $::env(FLOW_SDC)
+read_sdc -mode scan $::env(SCAN_SDC)
+foreach corner $corners {
+  define_scene scan_$corner -mode scan -liberty [corner_libs $corner]
+}
+
+# Shift takes data only at the scan pins, with rst_n held high, so the
+# functional data pins and the reset are left out of the shift mode. Their
+# hold checks against the tester's inputs would otherwise pad the ADC
+# capture inputs and break the mission-mode window.
+set_mode scan
+set_propagated_clock [all_clocks]
+set scan_flops [get_cells -hierarchical -filter "ref_name =~ sg13g2_sdfrbp*"]
+set_false_path -to [get_pins -of_objects $scan_flops -filter "name == D"]
+set_false_path -from [get_ports rst_n]
+
+# The scan flops' Liberty puts no condition on SCE, so with scan_en held at 0
+# the timer still checks the scan data pins, and the scan inputs reach them
+# from the ADC pads with an 8 ns input delay. Repair would chase these paths
+# and, with their slack setting the worst, trade setup away elsewhere for
+# hold. They are left out of the mission mode here.
+set_mode func
+set_propagated_clock [all_clocks]
+set_false_path -to [get_pins -hierarchical */SCD]
+estimate_parasitics -placement
+
+report_clock_latency -corner slow -digits 3 > $reports/latency_cts.rpt
+report_clock_latency -corner fast -digits 3 >> $reports/latency_cts.rpt
+puts "clock: before repair"
+report_wns
+report_tns
+report_worst_slack -min
+
+# ---------------------------------------------------------------- repair
+# The SRAMs' hold times are large and their models coarse, so every end
+# keeps HOLD_SLACK_MARGIN of hold slack, not only the macro pins.
+repair_design
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 10
+detailed_placement
+check_placement
+
+estimate_parasitics -placement
+set timing $reports/timing_cts.rpt
+report_checks -corner slow -path_delay max -group_path_count 5 \
+  -fields {slew cap fanout} -digits 3 > $timing
+report_checks -corner fast -path_delay min -group_path_count 5 -digits 3 >> $timing
+puts "clock: after repair"
+report_wns
+report_tns
+report_worst_slack -min
+
+save_stage cts

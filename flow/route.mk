@@ -1,0 +1,104 @@
+# ----------------------------------------------------------------------------
+# route.mk  Layout stages from the clock tree to the final GDS
+# ----------------------------------------------------------------------------
+
+LAYOUT_DIR    ?= build/askim
+LAYOUT_STAMPS ?= $(LAYOUT_DIR)/stamps
+NICK          := askim
+
+# The tree starts from the stitched scan chains where that stage exists.
+CTS_FROM ?= $(if $(shell grep -l 'stitch' flow/flow.mk),stitch,place)
+
+export FLOW_SDC ?= constraints/askim_func.sdc
+export SCAN_SDC ?= constraints/askim_scan.sdc
+
+# ============================================================================
+# Settings by stage
+# ============================================================================
+
+# ---------------------------------------------------------------- cts
+export SETUP_SLACK_MARGIN ?= 0.05
+export HOLD_SLACK_MARGIN  ?= 0.10
+
+# ---------------------------------------------------------------- route
+export ROUTE_START_SLACK ?= 0.5
+export ROUTE_TIME_LIMIT  ?= 7200
+
+route_knobs = $(SETUP_SLACK_MARGIN) $(HOLD_SLACK_MARGIN) $(ROUTE_START_SLACK) $(ROUTE_TIME_LIMIT)
+
+# ============================================================================
+# Stages
+# ============================================================================
+
+route_common := flow/setup.tcl flow/settings.tcl $(FUNC_SDC) $(SCAN_SDC)
+
+# $(call route_stage,STAGE,SCRIPT,INPUTS,KNOBS,PREVIOUS)
+define route_stage
+$(LAYOUT_STAMPS)/$(1).md5: $(3) FORCE
+	$$(call write_stamp,$(3),$(4))
+
+$(LAYOUT_DIR)/$(1)/$(NICK)_$(1).odb: $(LAYOUT_STAMPS)/$(1).md5 $(5)
+	@mkdir -p $(LAYOUT_DIR)/$(1)/reports
+	@echo "layout: $(1)"
+	@start=$$$$(date +%s); \
+	  CTS_FROM=$(CTS_FROM) REPORTS_DIR=$(LAYOUT_DIR)/$(1)/reports \
+	  $$(call place_and_route,$(2),$(LAYOUT_DIR)/$(1)/$(1).log) > /dev/null \
+	  || { tail -n 30 $(LAYOUT_DIR)/$(1)/$(1).log; exit 1; }; \
+	  echo "layout: $(1) took $$$$(( $$$$(date +%s) - start )) s"
+endef
+
+$(eval $(call route_stage,cts,flow/cts.tcl,\
+  $(LAYOUT_STAMPS)/$(CTS_FROM).md5 $(route_common) flow/cts.tcl,$(route_knobs),\
+  $(LAYOUT_DIR)/$(CTS_FROM)/$(NICK)_$(CTS_FROM).odb))
+
+$(eval $(call route_stage,route,flow/route.tcl,\
+  $(LAYOUT_STAMPS)/cts.md5 $(route_common) flow/route.tcl,$(route_knobs),\
+  $(LAYOUT_DIR)/cts/$(NICK)_cts.odb))
+
+$(eval $(call route_stage,final,flow/finish.tcl,\
+  $(LAYOUT_STAMPS)/route.md5 $(route_common) flow/finish.tcl,,\
+  $(LAYOUT_DIR)/route/$(NICK)_route.odb))
+
+FINAL := $(LAYOUT_DIR)/final/$(NICK)_final
+
+$(FINAL).def $(FINAL).v $(FINAL).gds: $(FINAL).odb ;
+
+# ============================================================================
+# Checks of the final layout
+# ============================================================================
+
+# Clock insertion and skew, one session per corner and mode
+CLOCK_CORNERS := slow fast
+CLOCK_MODES   := func scan bist
+
+clock_report: $(FINAL).odb scripts/clock_report.tcl
+	@status=0; \
+	  for corner in $(CLOCK_CORNERS); do for mode in $(CLOCK_MODES); do \
+	    CLOCK_DB=$(FINAL).odb CLOCK_SPEF= CLOCK_CORNER=$$corner CLOCK_MODE=$$mode \
+	    CORNERS=$$corner \
+	    $(call place_and_route,scripts/clock_report.tcl,$(LAYOUT_DIR)/final/clock_$${corner}_$${mode}.log) \
+	      > /dev/null || status=1; \
+	    grep -E '^(clock|MISS)' $(LAYOUT_DIR)/final/clock_$${corner}_$${mode}.log || status=1; \
+	  done; done; \
+	  exit $$status
+
+# TopMetal2 spacing of lines wider than 5 um, on the final GDS
+tm2_spacing: $(FINAL).gds scripts/tm2_spacing.py
+	python3 scripts/tm2_spacing.py $(FINAL).gds
+
+layout_final: runs/layout_final.png
+
+runs/layout_final.png: $(FINAL).def scripts/layout_picture.tcl
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$< LAYOUT_PNG=$@ LAYOUT_WIDTH=800 \
+	  openroad -exit -no_splash -no_init scripts/layout_picture.tcl \
+	  > $(LAYOUT_DIR)/final/picture.log 2>&1
+
+# ============================================================================
+# Targets
+# ============================================================================
+
+.PHONY: cts route final clock_report tm2_spacing layout_final
+
+cts:   $(LAYOUT_DIR)/cts/$(NICK)_cts.odb
+route: $(LAYOUT_DIR)/route/$(NICK)_route.odb
+final: $(FINAL).def $(FINAL).v $(FINAL).gds

@@ -1,0 +1,315 @@
+# ----------------------------------------------------------------------------
+# clock_report.tcl  Clock insertion, skew and slew at one corner and mode
+# ----------------------------------------------------------------------------
+
+# One session reads one corner (CORNERS and CLOCK_CORNER alike) and one mode.
+# Arrivals are taken without on-chip variation, as the tree was built.
+
+source [file join [file dirname [file normalize [info script]]] .. flow setup.tcl]
+
+set corner $::env(CLOCK_CORNER)
+set mode   $::env(CLOCK_MODE)
+set root   [file normalize [file join [file dirname [info script]] ..]]
+
+# ============================================================================
+# Limits
+# ============================================================================
+
+# Core clock, from its pad to every register and SRAM clock pin
+set core_insertion_ns  3.5
+set core_skew_ns       0.6
+
+# ADC capture registers, from the adc_dclk pad, each edge on its own
+set adc_insertion_ns   1.3
+set adc_spread_ns      0.3
+
+# Insertion limits bind at the slow corner, skew and spread at every corner.
+set slow_corner        slow
+
+# ============================================================================
+# Design and constraints
+# ============================================================================
+
+read_db $::env(CLOCK_DB)
+
+set ::clock_tree_built 1
+read_sdc $root/constraints/askim_$mode.sdc
+set_propagated_clock [all_clocks]
+set_timing_derate -early 1.0
+set_timing_derate -late  1.0
+
+source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+set routed 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
+if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
+  read_spef $::env(CLOCK_SPEF)
+  set parasitics spef
+} elseif {$routed} {
+  extract_parasitics -for_timing \
+    -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
+  set parasitics extracted
+} else {
+  estimate_parasitics -placement
+  set parasitics estimated
+}
+
+# ============================================================================
+# Measurement
+# ============================================================================
+
+set misses 0
+set unread 0
+
+proc miss {text} {
+  global misses corner mode
+  puts "MISS $mode $corner: $text"
+  incr misses
+}
+
+# Insertion of each clock pin at its active edge, counted from the pad's
+# own pin, so the board driver's delay into the pad stays out. A register
+# behind an odd number of inversions starts from the falling source edge.
+proc pin_insertions {pins start_rise start_fall inverted} {
+  global unread
+  set values {}
+  foreach pin $pins {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival eq "" || abs($arrival) > 1e6} {
+      puts "clock pin without an arrival: [get_full_name $pin]"
+      incr unread
+      continue
+    }
+    lappend values [expr {$arrival - ($inverted ? $start_fall : $start_rise)}]
+  }
+  return $values
+}
+
+# Arrival at the pad pin behind a clock's source port
+proc pad_arrival {clock property} {
+  set port [lindex [get_property $clock sources] 0]
+  foreach pin [get_pins -quiet -of_objects [get_nets -of_objects $port] -filter "direction==input"] {
+    if {[get_lib_cells -quiet -of_objects [get_cells -of_objects $pin]] ne ""} {
+      return [get_property $pin $property]
+    }
+  }
+  error "no pad behind [get_full_name $port]"
+}
+
+proc summary {values} {
+  set count [llength $values]
+  set low  [tcl::mathfunc::min {*}$values]
+  set high [tcl::mathfunc::max {*}$values]
+  set mean [expr {[tcl::mathop::+ {*}$values] / $count}]
+  return [list $count $low $high $mean]
+}
+
+# all_registers looks through the test muxes whatever the case analysis,
+# so each pin is kept only if the clock reaches it in this mode. Lockup
+# latches are level-sensitive and have no insertion of their own here.
+proc clock_pins {clock edge} {
+  set name [get_name $clock]
+  set pins {}
+  foreach pin [all_registers -clock_pins -edge_triggered -${edge}_clock $clock] {
+    if {[lsearch -exact [get_name [get_property $pin clocks]] $name] >= 0} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+# ---------------------------------------------------------------- each clock
+set counted_pins 0
+foreach clock [all_clocks] {
+  set name [get_name $clock]
+  set rise_pins [clock_pins $clock rise]
+  set fall_pins [clock_pins $clock fall]
+  if {[llength $rise_pins] + [llength $fall_pins] > 0} {
+    set start_rise [pad_arrival $clock arrival_max_rise]
+    set start_fall [pad_arrival $clock arrival_max_fall]
+  }
+  set values [concat \
+    [pin_insertions $rise_pins $start_rise $start_fall 0] \
+    [pin_insertions $fall_pins $start_rise $start_fall 1]]
+  incr counted_pins [expr {[llength $rise_pins] + [llength $fall_pins]}]
+
+  if {[llength $values] == 0} {
+    # A forwarded clock has no registers: its arrival at the port is shown.
+    set arrival [get_property [lindex [get_property $clock sources] 0] arrival_max_rise]
+    puts [format "clock %-8s %-4s %-4s port arrival %6.3f ns" $name $mode $corner $arrival]
+    continue
+  }
+
+  lassign [summary $values] count low high mean
+  puts [format "clock %-8s %-4s %-4s sinks %5d  insertion %6.3f to %6.3f ns  skew %6.3f ns" \
+    $name $mode $corner $count $low $high [expr {$high - $low}]]
+
+  if {$name eq "clk_core" && $mode ne "scan"} {
+    if {$corner eq $slow_corner && $high > $core_insertion_ns} {
+      miss [format "clk_core insertion %.3f ns over %.1f" $high $core_insertion_ns]
+    }
+    if {$high - $low > $core_skew_ns} {
+      miss [format "clk_core skew %.3f ns over %.1f" [expr {$high - $low}] $core_skew_ns]
+    }
+  }
+}
+
+# ---------------------------------------------------------------- ADC capture
+# Capture registers are the first registers behind the adc_data pads, by
+# their data pin, since the scan inputs also reach chain heads.
+if {$mode ne "scan"} {
+  set capture_cells {}
+foreach pin [get_fanout -from [get_ports adc_data*] -endpoints_only] {
+  if {[get_property $pin name] eq "D"} {
+    lappend capture_cells [get_full_name [get_cells -of_objects $pin]]
+  }
+}
+  set clock [get_clocks adc_dclk]
+  set start_rise [pad_arrival $clock arrival_max_rise]
+  set start_fall [pad_arrival $clock arrival_max_fall]
+  foreach edge {rise fall} inverted {0 1} {
+    set pins {}
+    foreach pin [clock_pins $clock $edge] {
+      if {[lsearch -exact $capture_cells [get_full_name [get_cells -of_objects $pin]]] >= 0} {
+        lappend pins $pin
+      }
+    }
+    set values [pin_insertions $pins $start_rise $start_fall $inverted]
+    if {[llength $values] == 0} {
+      puts "adc capture registers on the $edge edge: none found"
+      incr unread
+      continue
+    }
+    lassign [summary $values] count low high mean
+    set spread [expr {max($high - $mean, $mean - $low)}]
+    puts [format "clock adc_capture_%s %-4s %-4s sinks %3d  insertion %6.3f to %6.3f ns  mean %6.3f  spread %6.3f ns" \
+      $edge $mode $corner $count $low $high $mean $spread]
+    if {$corner eq $slow_corner && $high > $adc_insertion_ns} {
+      miss [format "adc capture (%s) insertion %.3f ns over %.1f" $edge $high $adc_insertion_ns]
+    }
+    if {$spread > $adc_spread_ns} {
+      miss [format "adc capture (%s) %.3f ns from the mean, over %.1f" $edge $spread $adc_spread_ns]
+    }
+  }
+}
+
+# ---------------------------------------------------------------- every pin read
+set all_pins [all_registers -clock_pins -edge_triggered]
+if {$counted_pins < [llength $all_pins]} {
+  set missing {}
+  foreach pin $all_pins {
+    if {[get_property $pin clocks] eq ""} {
+      lappend missing [get_full_name $pin]
+    }
+  }
+  puts "clock pins without a clock: [llength $missing] of [llength $all_pins], such as [lrange $missing 0 2]"
+  incr unread
+}
+
+# ============================================================================
+# Clock slew
+# ============================================================================
+
+# The clock network is every pin from the clock pads' core side through
+# buffers, inverters, gates and muxes down to the register and SRAM clock
+# pins. The pad's own input carries the board's edge and is left out.
+proc clock_network_pins {} {
+  set found {}
+  set pending {}
+  foreach clock [all_clocks] {
+    set port [lindex [get_property $clock sources] 0]
+    if {[get_property $port direction] ne "input"} {
+      continue
+    }
+    foreach pad [get_cells -quiet -of_objects [get_pins -quiet -of_objects [get_nets -of_objects $port]]] {
+      foreach output [get_pins -quiet -of_objects $pad -filter "direction==output"] {
+        lappend found $output
+        lappend pending $output
+      }
+    }
+  }
+  array set seen {}
+  while {[llength $pending] > 0} {
+    set pending [lassign $pending pin]
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} {
+      continue
+    }
+    foreach load [get_pins -quiet -of_objects $net -filter "direction==input"] {
+      set key [get_full_name $load]
+      if {[info exists seen($key)]} {
+        continue
+      }
+      set seen($key) 1
+      lappend found $load
+      set cell [get_cells -of_objects $load]
+      set master [get_lib_cells -quiet -of_objects $cell]
+      if {$master eq "" || ![regexp {^sg13g2_(buf|inv|slgcp|lgcp|mux2)_} [get_name $master]]} {
+        continue
+      }
+      foreach output [get_pins -of_objects $cell -filter "direction==output"] {
+        lappend found $output
+        lappend pending $output
+      }
+    }
+  }
+  return $found
+}
+
+# The SDC's own limit on clock-path slew, where it sets one
+set slew_limit ""
+set files [list $root/constraints/askim_$mode.sdc]
+while {[llength $files] > 0} {
+  set files [lassign $files file]
+  set channel [open $file]
+  set text [read $channel]
+  close $channel
+  foreach {whole value} [regexp -all -inline {set_max_transition\s+([0-9.]+)\s[^\n]*-clock_path} $text] {
+    set slew_limit $value
+  }
+  foreach {whole value} [regexp -all -inline {set_max_transition\s+-clock_path\s+([0-9.]+)} $text] {
+    set slew_limit $value
+  }
+  foreach {whole included} [regexp -all -inline {source\s+\[file join [^\n]*\]\s+(\S+)\]} $text] {
+    lappend files [file join [file dirname $file] $included]
+  }
+}
+
+set worst_slew 0.0
+set worst_pin ""
+set over 0
+set network [clock_network_pins]
+foreach pin $network {
+  foreach property {slew_max_rise slew_max_fall} {
+    set slew [get_property $pin $property]
+    if {$slew eq ""} {
+      continue
+    }
+    if {$slew > $worst_slew} {
+      set worst_slew $slew
+      set worst_pin [get_full_name $pin]
+    }
+    if {$slew_limit ne "" && $slew > $slew_limit} {
+      incr over
+    }
+  }
+}
+puts [format "clock slew %-4s %-4s %d pins  worst %6.3f ns at %s  limit %s" \
+  $mode $corner [llength $network] $worst_slew $worst_pin \
+  [expr {$slew_limit eq "" ? "none in the SDC" : "$slew_limit ns"}]]
+if {$over > 0} {
+  miss "$over clock pin slews over $slew_limit ns"
+}
+
+# ============================================================================
+# Result
+# ============================================================================
+
+puts "clock report $mode $corner: $parasitics parasitics, $misses misses, $unread unread"
+if {$misses > 0 || $unread > 0} {
+  exit 1
+}
