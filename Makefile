@@ -32,7 +32,7 @@ PLACE_NETLIST := $(PLACE_DIR)/askim_place.v
 
 FUNC_SDC := constraints/askim_func.sdc constraints/askim_mission.sdc
 
-.PHONY: all synth floorplan place equiv early check ci signoff-bench clean FORCE
+.PHONY: all synth floorplan place equiv early check ci signoff-bench signoff clean FORCE
 all: synth
 
 # ============================================================================
@@ -115,6 +115,18 @@ signoff-bench:
 	  --out build/signoff/function
 
 check: signoff-bench equiv early check_floorplan scan_shift
+
+# Whole sign-off of the routed chip, then the project's own checks. Every
+# check runs even when an earlier one fails, and the target fails if any did.
+OWN_CHECKS := scan_shift check_floorplan clock_report tm2_spacing xcheck power sram_idle bist_netlist
+
+signoff: final
+	@status=0; \
+	  signoff run signoff/askim.toml -j $(SIGNOFF_JOBS) --out build/signoff/askim || status=1; \
+	  for check in $(OWN_CHECKS); do \
+	    $(MAKE) --no-print-directory $$check || { echo "own check failed: $$check"; status=1; }; \
+	  done; \
+	  exit $$status
 
 ci: check
 

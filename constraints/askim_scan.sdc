@@ -34,6 +34,14 @@ set_timing_derate -late  1.05
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
 
+# The tester holds rst_n high through shift
+set_case_analysis 1 [get_ports rst_n]
+
+# Functional data pins of the scan flops select nothing while scan_en is 1,
+# so their setup and hold checks are switched off
+set scan_flops [get_cells -hierarchical -filter "ref_name =~ sg13g2_sdfrbp*"]
+set_disable_timing -from CLK -to D $scan_flops
+
 # ============================================================================
 # Tester ports (clk_core)
 # ============================================================================

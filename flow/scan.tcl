@@ -35,7 +35,7 @@ proc tie_net {module} {
   global block tie_master tie_fanout tie_use tie_nets ties
   if {![info exists tie_use($module)] || $tie_use($module) >= $tie_fanout} {
     set tie [odb::dbInst_create $block $tie_master scan_tie_$ties]
-    set net [odb::dbNet_create $block scan_tie_$ties]
+    set net [odb::dbNet_create $block scan_tie_net_$ties]
     incr ties
     [$tie findITerm L_LO] connect $net
     set tie_nets($module) $net

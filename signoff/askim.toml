@@ -53,3 +53,10 @@ sdc  = ["constraints/askim_scan.sdc"]
 [[mode]]
 name = "bist"
 sdc  = ["constraints/askim_bist.sdc"]
+
+# ---------------------------------------------------------------- board load
+# The output pads' Liberty limits lie below the board's 10 pF, while their
+# tables reach 10 to 30 pF, so the outside pins are held to the tables.
+[[timing.macro_pin]]
+name   = ["u_pad_w*_evt_data*/pad", "u_pad_w24_evt_clk/pad", "u_pad_s07_ring_dout/pad"]
+reason = "10 pF board load on every output pad, within the pad's delay tables"
