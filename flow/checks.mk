@@ -137,13 +137,14 @@ xcheck: $(CHECKS_DIR)/xcheck_rtl/sim.f $(CHECKS_DIR)/xcheck_gate/sim.f
 # Power of the three workloads
 # ============================================================================
 
-POWER_INPUTS := $(LAYOUT_COPY)/copied scripts/power_report.tcl flow/settings.tcl \
+POWER_INPUTS := $(LAYOUT_COPY)/copied scripts/power_report.tcl scripts/vcd_ids.py flow/settings.tcl \
                 constraints/askim_func.sdc constraints/askim_mission.sdc
 
 $(POWER_WORKLOADS:%=$(CHECKS_DIR)/gate/%.power): $(CHECKS_DIR)/gate/%.power: \
   $(CHECKS_DIR)/gate/activity/%.log $(POWER_INPUTS)
+	@python3 scripts/vcd_ids.py $(@D)/activity/$*.vcd $(@D)/activity/$*.read.vcd
 	@POWER_DEF=$(SIM_DEF) POWER_SPEF=$(SIM_SPEF) POWER_SDC=constraints/askim_func.sdc \
-	  POWER_VCD=$(@D)/activity/$*.vcd POWER_SCOPE=askim_tb/dut POWER_WORKLOAD=$* POWER_OUT=$@.new \
+	  POWER_VCD=$(@D)/activity/$*.read.vcd POWER_SCOPE=askim_tb/dut POWER_WORKLOAD=$* POWER_OUT=$@.new \
 	  openroad -exit -no_splash -no_init -threads $(THREADS) scripts/power_report.tcl \
 	  > $@.log 2>&1 || { tail -n 20 $@.log; exit 1; }
 	@mv $@.new $@
