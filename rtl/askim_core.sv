@@ -57,6 +57,7 @@ module askim_core
   logic [95:0]      sample_word;
   logic             sample_mark;
   logic [31:0]      timestamp;
+  logic [31:0]      step_timestamp;
 
   chan_cfg_t [7:0]  chan_cfg;
   logic             run;
@@ -178,18 +179,19 @@ module askim_core
   );
 
   sample_fifo u_sample_fifo (
-    .wr_clk       (adc_clk),
-    .wr_rst_n     (adc_rst_n),
-    .wr_valid     (word_valid),
-    .wr_data      (word),
-    .rd_clk       (clk_core),
-    .rd_rst_n     (dp_rst_n),
-    .test_mode    (test_mode),
-    .scan_en      (scan_en),
-    .rd_valid     (sample_valid),
-    .rd_data      (sample_word),
-    .rd_mark      (sample_mark),
-    .rd_timestamp (timestamp)
+    .wr_clk            (adc_clk),
+    .wr_rst_n          (adc_rst_n),
+    .wr_valid          (word_valid),
+    .wr_data           (word),
+    .rd_clk            (clk_core),
+    .rd_rst_n          (dp_rst_n),
+    .test_mode         (test_mode),
+    .scan_en           (scan_en),
+    .rd_valid          (sample_valid),
+    .rd_data           (sample_word),
+    .rd_mark           (sample_mark),
+    .rd_timestamp      (timestamp),
+    .rd_step_timestamp (step_timestamp)
   );
 
   // ---------------------------------------------------------------------------
@@ -206,7 +208,7 @@ module askim_core
       .sample_valid (sample_valid),
       .sample       (sample_word[12*ch +: 12]),
       .mark         (sample_mark),
-      .timestamp    (timestamp),
+      .timestamp    (step_timestamp),
       .queue_valid  (queue_valid[ch]),
       .queue_head   (queue_head[ch]),
       .grant        (grant[ch]),
@@ -227,6 +229,7 @@ module askim_core
   ) u_arbiter (
     .clk           (clk_core),
     .rst_n         (dp_rst_n),
+    .scan_en       (scan_en),
     .queue_valid   (queue_valid),
     .queue_head    (queue_head),
     .grant         (grant),
@@ -303,6 +306,7 @@ module askim_core
   output_unit u_output_unit (
     .clk        (clk_core),
     .core_rst_n (core_rst_n),
+    .scan_en    (scan_en),
     .dp_reset   (~dp_rst_n),
     .evt_hold   (evt_hold),
     .nonempty   (nonempty),
@@ -327,6 +331,7 @@ module askim_core
     .ring_dout  (ring_dout),
     .clk        (clk_core),
     .rst_n      (core_rst_n),
+    .scan_en    (scan_en),
     .req_valid  (req_valid),
     .req_write  (req_write),
     .req_addr   (req_addr),

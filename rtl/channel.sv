@@ -46,17 +46,19 @@ module channel
   // Stage 1: sample capture
   // ============================================================================
   logic        capture;
+  logic        input_moves;
   logic        front_clk;
   logic        in_valid;
   logic [11:0] in_sample;
   logic        in_mark;
-  logic [31:0] in_time;
 
-  assign capture = sample_valid & enabled;
+  // A sample equal to the one held is not loaded again
+  assign capture     = sample_valid & enabled;
+  assign input_moves = (sample != in_sample) | (mark != in_mark);
 
   clock_gate u_gate_front (
     .clk         (clk),
-    .enable      (capture),
+    .enable      (capture & input_moves),
     .test_enable (scan_en),
     .gclk        (front_clk)
   );
@@ -65,11 +67,9 @@ module channel
     if (!rst_n) begin
       in_sample <= '0;
       in_mark   <= 1'b0;
-      in_time   <= '0;
     end else begin
       in_sample <= sample;
       in_mark   <= mark;
-      in_time   <= timestamp;
     end
   end
 
@@ -101,16 +101,19 @@ module channel
   logic signed [20:0] base_error;
   logic signed [20:0] base_step;
   logic [19:0]        base_next;
+  logic               base_moves;
   logic               base_clk;
 
   assign base_error = $signed({1'b0, in_sample, 8'h00}) - $signed({1'b0, base});
   assign base_step  = base_error >>> cfg.base_shift;
   assign base_next  = base + base_step[19:0];
+  assign base_moves = base_next != base;
 
-  // The gate holds the baseline, so the loop carries one mux after the adder
+  // The gate holds the baseline, so the loop carries one mux after the adder.
+  // An update that would rewrite the same value leaves the gate shut.
   clock_gate u_gate_base (
     .clk         (clk),
-    .enable      (base_load | (accept & holdoff_clear)),
+    .enable      (base_load | (accept & holdoff_clear & base_moves)),
     .test_enable (scan_en),
     .gclk        (base_clk)
   );
@@ -185,7 +188,56 @@ module channel
   assign pretrig_read = pretrig_write - cfg.pretrig;
   assign delayed_now  = (cfg.pretrig == 4'd0) ? restored : pretrig[pretrig_read];
 
-  // ------------------------------------------------------------ stage 2 registers
+  // ------------------------------------------------------------ history bank
+  // After 16 equal samples every pre-trigger entry holds the same value, so a
+  // further equal sample leaves the entries, the write pointer and the
+  // derivative history as they are. Blocked samples always load, which takes
+  // up a threshold or hysteresis written while the channel was disabled.
+  logic       restored_moves;
+  logic [3:0] repeats;
+  logic       settled;
+  logic       history_load;
+  logic       history_clk;
+
+  assign restored_moves = restored != restored_last;
+  assign settled        = repeats == 4'd15;
+  assign history_load   = accept & (blocked | restored_moves | ~settled);
+
+  clock_gate u_gate_history (
+    .clk         (clk),
+    .enable      (history_load),
+    .test_enable (scan_en),
+    .gclk        (history_clk)
+  );
+
+  // Restart leaves the derivative history as it is, because the trigger block
+  // outlasts it
+  always_ff @(posedge history_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      restored_last <= '0;
+      past_trigger  <= '0;
+      past_rearm    <= '0;
+      pretrig_write <= '0;
+      repeats       <= '0;
+    end else begin
+      restored_last <= restored;
+      past_trigger  <= $signed({{2{restored_last[12]}}, restored_last}) + $signed({2'b00, cfg.threshold});
+      past_rearm    <= $signed({{2{restored_last[12]}}, restored_last}) + rearm_level;
+      pretrig_write <= pretrig_write + 4'd1;
+
+      if (restored_moves) begin
+        repeats <= '0;
+      end else if (!settled) begin
+        repeats <= repeats + 4'd1;
+      end
+    end
+  end
+
+  // ------------------------------------------------------------ decision bank
+  // Armed, unblocked, below the threshold, with no window and no holdoff, a
+  // sample changes none of these registers, and the step registers are only
+  // read behind step_valid.
+  logic       decide_load;
   logic       decide_clk;
   logic       step_valid;
   logic       step_start;
@@ -198,26 +250,22 @@ module channel
   logic       step_unresolved;
   logic signed [12:0] step_delayed;
 
+  assign decide_load = accept & (blocked | ~armed | above | window_open | (holdoff_count != 9'd0));
+
   clock_gate u_gate_decide (
     .clk         (clk),
-    .enable      (accept),
+    .enable      (decide_load),
     .test_enable (scan_en),
     .gclk        (decide_clk)
   );
 
-  // Restart leaves the derivative history as it is, because the trigger block
-  // outlasts it
   always_ff @(posedge decide_clk or negedge rst_n) begin
     if (!rst_n) begin
-      restored_last     <= '0;
-      past_trigger      <= '0;
-      past_rearm        <= '0;
       armed             <= 1'b1;
       block_count       <= '0;
       holdoff_count     <= '0;
       window_length     <= '0;
       window_unresolved <= 1'b0;
-      pretrig_write     <= '0;
       step_start        <= 1'b0;
       step_extend       <= 1'b0;
       step_truncate     <= 1'b0;
@@ -228,14 +276,10 @@ module channel
       step_unresolved   <= 1'b0;
       step_delayed      <= '0;
     end else begin
-      restored_last     <= restored;
-      past_trigger      <= $signed({{2{restored_last[12]}}, restored_last}) + $signed({2'b00, cfg.threshold});
-      past_rearm        <= $signed({{2{restored_last[12]}}, restored_last}) + rearm_level;
       armed             <= blocked ? armed_now : (armed_now ? ~above : below);
       block_count       <= blocked ? block_now + 4'd1 : block_now;
       window_length     <= length_next;
       window_unresolved <= unresolved_next;
-      pretrig_write     <= pretrig_write + 4'd1;
 
       if (start) begin
         holdoff_count <= holdoff_length;
@@ -258,12 +302,14 @@ module channel
   end
 
   // ------------------------------------------------------------ pre-trigger entries
+  // The entry gates are clocked from the history gate, which stops their
+  // clock pins while the history is held
   for (genvar i = 0; i < PRETRIG_SIZE; i++) begin : g_pretrig
     logic entry_clk;
 
     clock_gate u_gate (
-      .clk         (clk),
-      .enable      (accept && pretrig_write == i),
+      .clk         (history_clk),
+      .enable      (pretrig_write == i),
       .test_enable (scan_en),
       .gclk        (entry_clk)
     );
@@ -289,16 +335,15 @@ module channel
   logic signed [21:0] integral_sum;
   logic signed [21:0] integral_next;
   logic [31:0]        trigger_time;
-  logic [31:0]        sample_time;
   logic [31:0]        time_next;
 
   assign delayed       = {{9{step_delayed[12]}}, step_delayed};
   assign integral_sum  = integral + delayed;
   assign integral_next = step_start ? delayed : integral_sum;
 
-  // in_time already belongs to the next sample when one follows directly
-  assign sample_time = in_time - {31'd0, in_valid};
-  assign time_next   = step_start ? sample_time : trigger_time;
+  // timestamp is the time of the sample in this stage, two cycles after its
+  // strobe, and is the same for every channel
+  assign time_next = step_start ? timestamp : trigger_time;
 
   // ------------------------------------------------------------ integrator
   logic integrate_clk;
@@ -330,7 +375,7 @@ module channel
     if (!rst_n) begin
       trigger_time <= '0;
     end else begin
-      trigger_time <= sample_time;
+      trigger_time <= timestamp;
     end
   end
 
@@ -390,6 +435,45 @@ module channel
 
   assign queue_head = queue[queue_read[1:0]];
 
+  // ------------------------------------------------------------ queue write side
+  logic drop;
+  logic queue_clk;
+
+  assign drop = step_valid & (step_drop | (push & queue_full));
+
+  // Every change here follows a step, apart from the lost pulse ending
+  clock_gate u_gate_queue (
+    .clk         (clk),
+    .enable      (step_valid | lost),
+    .test_enable (scan_en),
+    .gclk        (queue_clk)
+  );
+
+  always_ff @(posedge queue_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      queue_write  <= '0;
+      lost         <= 1'b0;
+      lost_pending <= 1'b0;
+      restart_flag <= 1'b0;
+    end else begin
+      lost <= drop;
+
+      if (store) begin
+        queue_write  <= queue_write + 3'd1;
+        lost_pending <= 1'b0;
+        restart_flag <= 1'b0;
+      end else begin
+        if (drop) begin
+          lost_pending <= 1'b1;
+        end
+        if (step_valid & step_restart) begin
+          restart_flag <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // ------------------------------------------------------------ queue read side
   // Grants mostly fall between sample strobes, so the read pointer has its own gate
   logic pop_clk;
 
@@ -411,28 +495,39 @@ module channel
   // ============================================================================
   // Control on the channel clock
   // ============================================================================
-  logic drop;
-
-  assign drop = step_valid & (step_drop | (push & queue_full));
-
   always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      in_valid <= 1'b0;
+    end else begin
+      in_valid <= capture;
+    end
+  end
+
+  // ------------------------------------------------------------ mode and window flags
+  // An idle channel holds these flags, because a step follows only a decision load
+  logic mode_load;
+  logic mode_clk;
+
+  assign mode_load = fresh | (enabled ^ enabled_q) | restart_pending | window_open | step_valid | decide_load;
+
+  clock_gate u_gate_mode (
+    .clk         (clk),
+    .enable      (mode_load),
+    .test_enable (scan_en),
+    .gclk        (mode_clk)
+  );
+
+  always_ff @(posedge mode_clk or negedge rst_n) begin
     if (!rst_n) begin
       enabled_q       <= 1'b0;
       fresh           <= 1'b1;
-      in_valid        <= 1'b0;
       step_valid      <= 1'b0;
       window_open     <= 1'b0;
       restart_pending <= 1'b0;
-      queue_write     <= '0;
-      lost            <= 1'b0;
-      lost_pending    <= 1'b0;
-      restart_flag    <= 1'b0;
     end else begin
       enabled_q  <= enabled;
       fresh      <= 1'b0;
-      in_valid   <= capture;
       step_valid <= accept & (start | extend | restart);
-      lost       <= drop;
 
       if (accept) begin
         window_open <= (start | extend) & ~close;
@@ -444,19 +539,6 @@ module channel
         restart_pending <= 1'b1;
       end else if (accept | ~enabled) begin
         restart_pending <= 1'b0;
-      end
-
-      if (store) begin
-        queue_write  <= queue_write + 3'd1;
-        lost_pending <= 1'b0;
-        restart_flag <= 1'b0;
-      end else begin
-        if (drop) begin
-          lost_pending <= 1'b1;
-        end
-        if (step_valid & step_restart) begin
-          restart_flag <= 1'b1;
-        end
       end
     end
   end

@@ -9,6 +9,7 @@ module event_arbiter
 ) (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              scan_en,
   input  logic [7:0]        queue_valid,
   input  chan_event_t [7:0] queue_head,
   output logic [7:0]        grant,
@@ -56,23 +57,55 @@ module event_arbiter
   // Issue registers
   // ------------------------------------------------------------------------
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic issue_clk;
+  logic control_clk;
+  logic control_load;
+
+  clock_gate u_gate_issue (
+    .clk         (clk),
+    .enable      (issue),
+    .test_enable (scan_en),
+    .gclk        (issue_clk)
+  );
+
+  always_ff @(posedge issue_clk or negedge rst_n) begin
     if (!rst_n) begin
-      grant         <= '0;
-      issue_valid   <= 1'b0;
       issue_channel <= '0;
       issue_event   <= '0;
       last          <= 3'd7;
-      spacing       <= '0;
+    end else begin
+      issue_channel <= winner;
+      issue_event   <= queue_head[winner];
+      last          <= winner;
+    end
+  end
+
+  // ------------------------------------------------------------------------
+  // Grant, spacing and in-flight flags
+  // ------------------------------------------------------------------------
+
+  // Without an issue, a pending grant, a spacing count or a retire, none of
+  // these registers changes
+  assign control_load = issue | issue_valid | (spacing != '0) | (retire != 8'd0);
+
+  clock_gate u_gate_control (
+    .clk         (clk),
+    .enable      (control_load),
+    .test_enable (scan_en),
+    .gclk        (control_clk)
+  );
+
+  always_ff @(posedge control_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      grant       <= '0;
+      issue_valid <= 1'b0;
+      spacing     <= '0;
     end else begin
       grant       <= '0;
       issue_valid <= 1'b0;
       if (issue) begin
         grant[winner] <= 1'b1;
         issue_valid   <= 1'b1;
-        issue_channel <= winner;
-        issue_event   <= queue_head[winner];
-        last          <= winner;
         spacing       <= SPACING_BITS'(II - 1);
       end else if (spacing != '0) begin
         spacing <= spacing - 1'b1;
@@ -80,11 +113,7 @@ module event_arbiter
     end
   end
 
-  // ------------------------------------------------------------------------
-  // In-flight flags
-  // ------------------------------------------------------------------------
-
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       in_flight <= '0;
     end else begin

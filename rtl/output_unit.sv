@@ -5,6 +5,7 @@
 module output_unit (
   input  logic        clk,
   input  logic        core_rst_n,
+  input  logic        scan_en,
   input  logic        dp_reset,
   input  logic        evt_hold,
   input  logic [7:0]  nonempty,
@@ -72,10 +73,40 @@ module output_unit (
   logic        apply_reset;
   logic        start_event;
 
+  logic fetch_clk;
+  logic held_clk;
+  logic fetch_load;
+
+  // With every buffer empty and no read or reset under way, the fetch state
+  // stands still
+  assign fetch_load = rd_req | (nonempty != 8'd0) | rd_valid | reset_request | start_event;
+
+  clock_gate u_gate_fetch (
+    .clk         (clk),
+    .enable      (fetch_load),
+    .test_enable (scan_en),
+    .gclk        (fetch_clk)
+  );
+
+  clock_gate u_gate_held (
+    .clk         (clk),
+    .enable      (rd_valid),
+    .test_enable (scan_en),
+    .gclk        (held_clk)
+  );
+
+  always_ff @(posedge held_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      held_event <= '0;
+    end else begin
+      held_event <= rd_data;
+    end
+  end
+
   // One event is fetched ahead into held_event. The fetch issued as an event
   // starts is back within six cycles, ahead of the end of that eight-cycle
   // event, so the port never idles while a buffer holds an event.
-  always_ff @(posedge clk or negedge core_rst_n) begin
+  always_ff @(posedge fetch_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       rd_req        <= 1'b0;
       rd_channel    <= '0;
@@ -84,7 +115,6 @@ module output_unit (
       fetch_stale   <= 1'b0;
       reset_pending <= 1'b0;
       held_valid    <= 1'b0;
-      held_event    <= '0;
     end else begin
       rd_req <= 1'b0;
       if (!held_valid && !fetching && !reset_request && (|nonempty)) begin
@@ -99,7 +129,6 @@ module output_unit (
       if (rd_valid) begin
         fetching    <= 1'b0;
         fetch_stale <= 1'b0;
-        held_event  <= rd_data;
         if (!fetch_stale && !apply_reset) begin
           held_valid <= 1'b1;
         end
@@ -137,26 +166,41 @@ module output_unit (
 
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      evt_clk    <= 1'b0;
+      evt_clk <= 1'b0;
+    end else begin
+      evt_clk <= ~evt_clk;
+    end
+  end
+
+  // The word registers are clocked only at a boundary where a word goes out
+  // or an event word gives way to the idle word
+  logic word_clk;
+  logic word_load;
+
+  assign word_load = boundary & (sending | start_event | (evt_data != 16'h0000));
+
+  clock_gate u_gate_word (
+    .clk         (clk),
+    .enable      (word_load),
+    .test_enable (scan_en),
+    .gclk        (word_clk)
+  );
+
+  always_ff @(posedge word_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
       evt_data   <= '0;
       words_left <= '0;
       remaining  <= '0;
     end else begin
-      evt_clk <= ~evt_clk;
-
-      // remaining is loaded at every boundary between events, used or not,
-      // to keep the start decision off its 48 enables.
-      if (boundary) begin
-        if (sending) begin
-          evt_data   <= remaining[47:32];
-          remaining  <= {remaining[31:0], 16'h0000};
-          words_left <= words_left - 2'd1;
-        end else begin
-          evt_data  <= start_event ? held_event[63:48] : 16'h0000;
-          remaining <= held_event[47:0];
-          if (start_event) begin
-            words_left <= 2'd3;
-          end
+      if (sending) begin
+        evt_data   <= remaining[47:32];
+        remaining  <= {remaining[31:0], 16'h0000};
+        words_left <= words_left - 2'd1;
+      end else begin
+        evt_data  <= start_event ? held_event[63:48] : 16'h0000;
+        remaining <= held_event[47:0];
+        if (start_event) begin
+          words_left <= 2'd3;
         end
       end
     end

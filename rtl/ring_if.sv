@@ -10,6 +10,7 @@ module ring_if (
   output logic        ring_dout,
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   output logic        req_valid,
   output logic        req_write,
   output logic [14:0] req_addr,
@@ -91,6 +92,7 @@ module ring_if (
   logic request_seen;
   logic issued;
   logic pending;
+  logic response_clk;
 
   // request synchronizer
   // No frame can reach this side while it is in reset, because the core reset
@@ -110,7 +112,6 @@ module ring_if (
       req_valid          <= 1'b0;
       issued             <= 1'b0;
       acknowledge_toggle <= 1'b0;
-      read_data          <= '0;
     end else begin
       req_valid <= pending & ~issued;
       if (pending && !issued) begin
@@ -119,8 +120,23 @@ module ring_if (
       if (resp_valid) begin
         issued             <= 1'b0;
         acknowledge_toggle <= ~acknowledge_toggle;
-        read_data          <= resp_rdata;
       end
+    end
+  end
+
+  // response data
+  clock_gate u_gate_response (
+    .clk         (clk),
+    .enable      (resp_valid),
+    .test_enable (scan_en),
+    .gclk        (response_clk)
+  );
+
+  always_ff @(posedge response_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_data <= '0;
+    end else begin
+      read_data <= resp_rdata;
     end
   end
 

@@ -16,7 +16,8 @@ module sample_fifo
   output logic                 rd_valid,
   output logic [WORD_BITS-1:0] rd_data,
   output logic                 rd_mark,
-  output logic [31:0]          rd_timestamp
+  output logic [31:0]          rd_timestamp,
+  output logic [31:0]          rd_step_timestamp
 );
 
   localparam int DEPTH = 8;
@@ -136,9 +137,10 @@ module sample_fifo
   end
 
   // ------------------------------------------------------------ read side
-  logic [3:0] read_count;
-  logic [2:0] read_index;
-  logic       available;
+  logic [3:0]  read_count;
+  logic [2:0]  read_index;
+  logic        available;
+  logic        strobe_last;
   logic [31:0] delivered;
 
   assign read_count = from_gray(read_gray);
@@ -156,22 +158,64 @@ module sample_fifo
   // never cuts a strobe short
   always_ff @(posedge rd_clk or negedge rd_rst_n) begin
     if (!rd_rst_n) begin
-      rd_valid   <= 1'b0;
-      read_index <= '0;
-      delivered  <= '0;
+      rd_valid    <= 1'b0;
+      strobe_last <= 1'b0;
+      read_index  <= '0;
     end else begin
-      rd_valid <= available;
+      rd_valid    <= available;
+      strobe_last <= rd_valid;
       if (available) begin
         read_index <= read_count[2:0];
-      end
-      if (rd_valid) begin
-        delivered <= delivered + 32'd1;
       end
     end
   end
 
+  // ------------------------------------------------------------ timestamp
+  // The upper 28 bits have their own gate and move once every 16 words
+  logic        count_low_clk;
+  logic        count_high_clk;
+  logic [3:0]  count_low;
+  logic [27:0] count_high;
+
+  clock_gate u_gate_count_low (
+    .clk         (rd_clk),
+    .enable      (rd_valid),
+    .test_enable (scan_en),
+    .gclk        (count_low_clk)
+  );
+
+  clock_gate u_gate_count_high (
+    .clk         (rd_clk),
+    .enable      (rd_valid & (count_low == 4'hf)),
+    .test_enable (scan_en),
+    .gclk        (count_high_clk)
+  );
+
+  always_ff @(posedge count_low_clk or negedge rd_rst_n) begin
+    if (!rd_rst_n) begin
+      count_low <= '0;
+    end else begin
+      count_low <= count_low + 4'd1;
+    end
+  end
+
+  always_ff @(posedge count_high_clk or negedge rd_rst_n) begin
+    if (!rd_rst_n) begin
+      count_high <= '0;
+    end else begin
+      count_high <= count_high + 28'd1;
+    end
+  end
+
+  assign delivered = {count_high, count_low};
+
   // The entry under read_index stays still while the strobe is high
   assign {rd_mark, rd_data} = entry[read_index];
   assign rd_timestamp       = delivered;
+
+  // The channels take a word's time two cycles after its strobe. By then the
+  // count has passed that word, and the next word too if its strobe followed
+  // at once.
+  assign rd_step_timestamp = delivered - {30'd0, strobe_last, ~strobe_last};
 
 endmodule
