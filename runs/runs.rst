@@ -21,7 +21,7 @@ synth-k1..3   synthesis     f3a51a3     -1.79      n/a       n/a         n/a    
 place-1       global place  f3a51a3     -0.904     -13.60    -0.661      n/a    n/a             place_first.rst
 stitch-1      scan stitch   f3a51a3     n/a        n/a       n/a         n/a    n/a             scan.rst
 bench-1       RTL bench     e92dfdc     n/a        n/a       n/a         n/a    n/a             bench.rst
-route-1       final GDS     e92dfdc     +0.220     0.00      +0.119      0      0 (router)      route.rst
+route-1       final GDS     see below   +0.220     0.00      +0.119      0      0 (router)      route.rst
 power-1       power check   565c4ba     n/a        n/a       n/a         n/a    n/a             power.rst
 power-2       power check   c437334     n/a        n/a       n/a         n/a    n/a             power_rtl.rst
 ============  ============  ==========  =========  ========  ==========  =====  ==============  ====================
@@ -38,5 +38,7 @@ commit 8859ebe; the flow's own session read -0.03 ns setup and -0.43 ns hold
 before them. Its overflow column counts edges over the real routing capacity
 (1,723 edges exceed the adjusted capacity, all with free tracks), and its
 DRC column is the router's own check, since the DRC deck has not run on it.
-route-1 and power-1 use the netlist of the RTL before the power change of
-power-2; power-2 is a stitched netlist without a clock tree.
+route-1 was built in a shared work tree while the RTL of power-2 was being
+written, so its netlist matches no single commit; its figures show the flow
+and the constraints, and signoff-1 repeats them from a clean checkout.
+power-2 is a stitched netlist without a clock tree.
