@@ -322,9 +322,14 @@ address or resource is given in this table.
        until BIST has finished and A_BIST_EN is low again, even if DP_RESET is
        cleared meanwhile.
    * - Channel setting written while the channel is active
-     - GAIN applies to events issued after the write. A write of any other setting
-       takes effect at once, and the results are not specified until the channel has
-       been disabled and enabled again.
+     - GAIN applies to events issued after the write. Every other setting is written
+       only while the channel is disabled. A write to one of them while the channel
+       is active gives results that are not specified until the channel has been
+       disabled and enabled again. A THRESHOLD or HYSTERESIS written then is taken up
+       only when the channel's derivative history next loads, which after 16 equal
+       samples in a row waits for a sample that differs. The trigger block after
+       enable reloads the history, so a value written while the channel is disabled
+       is always in force from the first sample that can trigger.
    * - LOST_COUNT write in the same cycle as a loss on that channel
      - The clear goes first. The count afterwards holds the losses of that cycle,
        which is 1, or 2 if the channel and its buffer both drop in that cycle.
@@ -369,6 +374,10 @@ Chain  Scan in       Scan out      Flops
 14     adc_data2[2]  evt_data[14]  684
 15     adc_data2[3]  evt_data[15]  684
 =====  ============  ============  =====
+
+The lengths are those of the stitch of the netlist before the RTL freeze (Askim-DPP
+Specification, section 13.3), which holds 10,955 flops. The frozen RTL has 10,732
+flops, so the lengths change when its placement is stitched.
 
 For a chain of L flops, the bit applied at the scan input in shift cycle j appears
 at the scan output after the rising edge of cycle j + L - 1. The falling-edge flops

@@ -15,8 +15,9 @@ a 64-bit event that is stored in its channel's buffer and sent over a 16-bit por
 with a forwarded clock.
 
 The chip is one flat level named ``askim`` (top module ``askim_chip``) with 93
-pads, ten SRAM macros and 43,032 standard cells after synthesis. It is configured
-and tested over a serial register ring on its own clock.
+pads, ten SRAM macros and 43,042 standard cells after synthesis of the frozen RTL
+(section 13.3). It is configured and tested over a serial register ring on its own
+clock.
 
 The sizing parameter is ``TAIL_DEPTH`` (K), the number of earlier events that the
 pipeline keeps per channel. The RTL supports 1 to 3. The chip is built with K = 1,
@@ -65,6 +66,11 @@ K      Run         Logic cells  All cells  Registers
 3      synth-k3    44,713       47,088     11,581
 =====  ==========  ===========  =========  =========
 
+These runs precede the RTL freeze. The frozen RTL, synthesized at K = 1 for the
+power-2 run, gives 41,161 logic cells, 43,042 cells in all and 10,732 registers,
+with 253 clock gates against 221 before. The difference comes from the gated
+register banks and the shared sample time (sections 3.2 and 11.1).
+
 3. ADC Input and Sample Transfer
 ================================
 
@@ -88,11 +94,18 @@ on its own write and is reset only by the read side, so that an ADC reset never
 corrupts the word being delivered.
 
 The read side runs on clk_core and pops a word whenever one is available. Every pop
-gives a one-cycle sample strobe with the word, its mark bit and its timestamp. The
-timestamp counts the words delivered since the last datapath reset, starts at 0 and
-wraps at 2^32. It therefore stops while the ADC side is in reset. Words arrive every
-2.66 core cycles on average, and strobes can come in consecutive cycles after a
-backlog.
+gives all eight channels a one-cycle sample strobe with the word and its mark bit.
+Words arrive every 2.66 core cycles on average, and strobes can come in consecutive
+cycles after a backlog.
+
+The timestamp counts the words delivered since the last datapath reset, starts at 0
+and wraps at 2^32, and the time of a sample is its value for that word. The count
+therefore stops while the ADC side is in reset. The host reads it as TIMESTAMP. The
+channels need a sample's time two cycles after its strobe, when the count has moved
+on by one word, or by two if the next strobe followed at once. ``sample_fifo``
+corrects for this and gives one shared output (``rd_step_timestamp``) that holds the
+time of the word strobed two cycles earlier. Every channel takes its trigger time
+from this output in its third stage (section 4.4) and keeps no copy of its own.
 
 The first word after the release of the ADC-domain reset holds the sample whose high
 half arrives at the first rising edge of adc_dclk after the release. The write side
@@ -112,9 +125,10 @@ carries the mark. This cannot happen with a 50 MHz writer and a 133 MHz reader.
 A channel is active while the global RUN bit and its own ENABLE bit are both 1. It
 processes a sample only if it is active both in the cycle of the sample strobe and
 in the cycle after it. An inactive channel ignores samples and marks, and its
-baseline holds its value. The settings below are changed only while the channel is
+baseline holds its value. The settings below are written only while the channel is
 disabled, except the gain, which can be changed at any time and applies to events
-issued after the write.
+issued after the write. The outcome of a write to another setting while the channel
+is active is given in the Askim-DPP Interface Specification, section 6.2.
 
 ==================  ====  ===================================================  ===========
 Setting             Bits  Meaning                                              Reset value
@@ -220,7 +234,8 @@ trigger sample and the sample after it.
 The window start is t0 = trigger time - P (mod 2^32). The channel accepts a sample
 in every clk_core cycle, because strobes can come in consecutive cycles. The trigger
 and window decision is registered at the second clk_core edge after the strobe
-cycle, and the accumulator and the queue push follow at the third. The retrigger
+cycle. The accumulator, the trigger time and the queue push follow at the third, and
+the trigger time is loaded from the shared sample time of section 3.2. The retrigger
 decision with the window state, and the accumulator add with its restart
 multiplexer, each complete within one clk_core cycle.
 
@@ -441,16 +456,8 @@ In test mode (test_mode = 1) the adc_dclk and ring_clk domains take clk_core thr
 ``clock_mux``, every clock gate is open while scan_en is 1, and the reset
 synchronizers pass rst_n directly. DP_RESET and ADC_RESET have no effect in test
 mode. The sign-off modes are ``func``, ``scan`` and ``bist``, set by case analysis
-on test_mode, scan_en and the BIST enable.
-
-Clock gates are placed at two levels below the root. The unit level gates the
-channel array, the pipeline with its history, buffer_ctrl with the output unit,
-mbist and config_regs. Inside each channel a second level gates the front end on the
-sample strobe, the integrator while a window is open or on a trigger, each
-pre-trigger entry on its write, each queue entry on its push and the queue read side
-on a grant. FIFO entries are gated by their write. The enable of a unit gate is
-computed only from the unit's held registers or from the free-running clk_core
-domain, so that it is valid while the gate is off.
+on test_mode, scan_en and the BIST enable. The clock gates are described in
+section 11.1.
 
 8. Resets
 =========
@@ -552,11 +559,11 @@ Askim-DPP Interface Specification, sections 5 and 6.
 10.1 Scan
 ---------
 
-Every flip-flop is a scan flip-flop (sg13g2_sdfrbpq) with SCE on scan_en, 10,955 in
-all. Clock gates are sg13g2_slgcp_1 with SCE on scan_en. Scan shifts at 20 MHz
-through the clk_core pad, with the scan inputs on 16 of the adc_data pads and the
-scan outputs on evt_data. The chain pins and lengths are given in the Askim-DPP
-Interface Specification, section 7.1.
+Every flip-flop is a scan flip-flop (sg13g2_sdfrbpq) with SCE on scan_en. Clock
+gates are sg13g2_slgcp_1 with SCE on scan_en. Scan shifts at 20 MHz through the
+clk_core pad, with the scan inputs on 16 of the adc_data pads and the scan outputs
+on evt_data. The chain pins and lengths are given in the Askim-DPP Interface
+Specification, section 7.1.
 
 The flops are stitched by location after global placement into 16 chains, with 685
 flops in chains 0 to 10 and 684 in chains 11 to 15. Each clock tree is ordered along
@@ -572,6 +579,10 @@ clk_core                             9,864  rest of chain 1, chains 2 to 14,
                                             first 581 of chain 15
 ring_clk                             103    end of chain 15
 ===================================  =====  ====================================
+
+The chain lengths and group sizes above come from the stitch of the netlist before
+the RTL freeze (section 13.3), which holds 10,955 flops. The frozen RTL has 10,732,
+so these figures change when its placement is stitched.
 
 Only chains 1 and 15 cross from one tree to another, and each crossing has a lockup
 latch (sg13g2_dllrq_1) clocked by the launching flop's clock. These are
@@ -597,9 +608,9 @@ up(w0), up(r0,w1), up(r1,w0), down(r0,w1), down(r1,w0), up(r0), with all-zero an
 all-one data. BIST_DONE is set 2,568 core cycles (19.3 us) after the accepted
 start, which covers 2,560 operations and 8 cycles for the idle cycles and the last
 compare. mbist owns A_BIST_EN and keeps A_MEN and A_BIST_MEN low for exactly one
-cycle before and one cycle after each change of it. One collar per SRAM registers the broadcast
-controls next to its SRAM and compares every bit of each BIST read in the read
-capture register with the expected data. Its fail flag is sticky until the next
+cycle before and one cycle after each change of it. One collar per SRAM registers
+the broadcast controls next to its SRAM and compares every bit of each BIST read in
+the read capture register with the expected data. Its fail flag is sticky until the next
 start clears it.
 
 A start is accepted only while DP_RESET is 1 and BIST is not busy, and is refused
@@ -614,8 +625,87 @@ netlist.
 11. Power
 =========
 
-Clock gating at the unit and channel levels keeps an idle channel to about 100
-registers clocked per sample, and A_MEN is low in every cycle without an access.
+11.1 Clock Gating
+-----------------
+
+Every register bank that can hold its value for many cycles is behind a
+``clock_gate``, which is opened by the condition that loads the bank and is open
+while scan_en is 1. The enable of a unit gate is computed only from the unit's held
+registers or from the free-running clk_core domain, so that it is valid while the
+gate is off.
+
+The gates are placed at up to three levels below the root of each tree. The first
+level contains the five unit gates and the gates of the units that run on the
+free-running clk_core or on adc_dclk. These are listed in this table.
+
+============================  ==================================  ================================================
+Unit                          Bank (registers)                    Gate opens on
+============================  ==================================  ================================================
+channel array (unit gate)     eight channels                      a sample strobe, or any channel active
+event_pipeline (unit gate)    pipeline and tail history           an issue, an event in flight, a table access
+                                                                  or BIST
+buffer_ctrl (unit gate)       buffers, collars, read capture      an event to store or read, or BIST
+mbist (unit gate)             sequencer                           BIST running or a start
+config_regs (unit gate)       settings, tables, counters          a ring request, a loss, or its own activity
+sample_fifo                   each entry (97), on adc_dclk        its write
+sample_fifo                   timestamp, low 4 bits               a strobe
+sample_fifo                   timestamp, high 28 bits             a strobe that carries into bit 4
+event_arbiter                 issue registers (76)                an issue
+event_arbiter                 grant and spacing control (18)      an issue, a grant, a spacing count or a retire
+output_unit                   held event (64)                     read data from the buffers
+output_unit                   word registers (66)                 a word boundary that sends a word or ends an
+                                                                  event
+output_unit                   fetch state (11)                    a non-empty buffer, a read, a reset or a start
+ring_if                       read data (32)                      a response from the core
+============================  ==================================  ================================================
+
+The second level contains the gates inside each channel, below the channel array
+gate. They are listed in this table. Only in_valid runs on the channel array clock
+without a gate of its own.
+
+============================  ==================================  ================================================
+Stage                         Bank (registers)                    Gate opens on
+============================  ==================================  ================================================
+input                         sample and mark (13)                a strobe whose sample or mark differs from the
+                                                                  one held
+baseline                      base (20)                           a preset, or an update that changes it
+history                       last restored sample, derivative    a sample that differs, a blocked sample, or
+                              levels, write pointer, repeat       fewer than 16 equal samples in a row
+                              count (51)
+decision                      armed, counters, window state,      a blocked or disarmed channel, a sample above
+                              step registers (51)                 the threshold, an open window or a running
+                                                                  holdoff
+mode                          enable, restart and window          any of these flags set, an enable change, or a
+                              flags (5)                           decision load
+integrator                    accumulator (22)                    a step that opens or extends a window
+trigger time                  time of the window's trigger (32)   a step that opens a window
+queue                         each entry (70)                     its push
+queue write side              write pointer, loss and restart     a step, or a lost pulse
+                              flags (6)
+queue read side               read pointer (3)                    a grant
+============================  ==================================  ================================================
+
+The third level holds the 16 pre-trigger entries of each channel (13 bits each).
+Their gates are clocked from the history gate and opened by the entry's write, so
+their clock pins stop whenever the history is held.
+
+After 16 equal samples every pre-trigger entry holds the same value. A further equal
+sample then leaves the entries, the write pointer and the derivative history
+unchanged, and the write pointer resumes from where it stopped. An armed channel
+without pulses and with a steady input therefore clocks one register (in_valid) per
+sample, besides the clock pins of its gates. A sample that differs from the one
+before also clocks the input (13), the history (51) and one pre-trigger entry (13),
+and the baseline (20) if its update changes it, so at most 98 registers. A disabled
+channel clocks only in_valid. In the idle run of power-2, whose inputs are steady,
+the eight channels took 0.38 mW together.
+
+The pipeline and buffer_ctrl have no gates inside their unit clocks, and the read
+capture registers of the buffers load on every cycle of the buffer clock. A_MEN is
+low in every cycle without an access.
+
+11.2 Workloads and Results
+--------------------------
+
 The three workloads and their targets are given in this table. The targets apply to
 standard-cell power on the final netlist, measured by the project's power script
 from the testbench's activity.
@@ -631,6 +721,26 @@ Partial    channels 4 to 7 disabled over the ring,     at most 55% of full load
 
 Static IR drop is at most 2% per core rail at 1.25 times full-load power, which is
 1.6% at full load because the drop scales with current.
+
+The measured power at the typical corner is given in this table, with the ratio to
+full load in parentheses. power-1 measured the route-1 layout with extracted
+parasitics, and the stitched netlist of the same RTL with wires estimated from
+placement. power-2 measured a stitched netlist of the frozen RTL in the same way.
+
+==========  ==========================  ==========================  ==========================
+Workload    power-1, route-1 (mW)       power-1, stitched (mW)      power-2, stitched (mW)
+==========  ==========================  ==========================  ==========================
+Full load   32.61                       18.43                       16.29
+Idle        12.66 (38.8%)               8.40 (45.6%)                2.17 (13.3%)
+Partial     22.74 (69.7%)               13.22 (71.8%)               11.00 (67.5%)
+==========  ==========================  ==========================  ==========================
+
+The idle ratio of the frozen RTL meets its target on the stitched netlist, but it
+has not been measured with a clock tree and extracted wires, which added 4.3 mW in
+idle at route-1. The partial ratio misses its target by 12 points. In the partial
+run the pipeline takes 2.30 mW and buffer_ctrl 1.42 mW, against 2.45 mW and 2.03 mW
+at full load with twice the events. No SRAM is enabled in the idle run of either
+netlist. IR drop has not been analysed. These items are open.
 
 12. Floorplan
 =============
@@ -678,9 +788,11 @@ rest of each edge is spread evenly over the gaps between pads.
 12.2 Die and Core
 -----------------
 
-The die is square and set by the larger of the pad ring and a core at 53% starting
-utilization. Pads are 80 um wide and 180 um deep, and corner cells are 180 um
-square. The east edge holds the most pads, and its side is computed as follows.
+The die is square. Its side is the larger of two sizes: the side that the pad ring
+needs, and the side of a core at 53% starting utilization with the core margin, the
+pads and the bond pad and seal ring allowance added on each side. Pads are 80 um
+wide and 180 um deep, and corner cells are 180 um square. The east edge holds the
+most pads, and the side of the pad ring is computed from it in this table.
 
 ====================================================  ============
 Item                                                  Length (um)
@@ -689,10 +801,10 @@ Item                                                  Length (um)
 two corner cells of 180 um                            360
 bond pad and seal ring allowance, 2 x 140 um          280
 one I/O filler between VDD (e13) and VSS (e14)        10
-die side                                              2,810
+die side set by the pad ring                          2,810
 ====================================================  ============
 
-The core-limited size is computed below for comparison, with the standard-cell area
+The core-limited side is computed in this table, with the standard-cell area
 measured at the first placement (place-1).
 
 ==================================================================  ============
@@ -700,18 +812,18 @@ Item                                                                Value
 ==================================================================  ============
 standard cells at place-1                                           1.081 mm2
 SRAM macros (8 of 784.48 x 118.78 um, 2 of 416.64 x 118.78 um)      0.844 mm2
-core at 53% utilization (1.925 / 0.53)                              3.63 mm2
-core side                                                           1.91 mm
-pad ring, allowance and core margin, 2 x (180 + 140 + 35) um        0.71 mm
-die side                                                            2.62 mm
+core at 53% utilization, (1.081 + 0.844) / 0.53                     3.63 mm2
+core side                                                           1,906 um
+core margin, pad and allowance, 2 x (35 + 180 + 140) um             710 um
+die side set by the core                                            2,616 um
 ==================================================================  ============
 
 The pad ring therefore sets the outline at 2,810 um. The core is placed 355 um from
 each die edge, which leaves a 35 um margin inside the pad ring for the core power
 ring, and is 2,100 um square before it is fitted to whole sites (0.48 um) and rows
 (3.78 um). The core box is then 2,099.52 um wide and 2,097.90 um high, with its
-lower left corner at (355.20, 355.32). The SRAMs and cells fill 43.7% of its
-4.40 mm2 at place-1.
+lower left corner at (355.20, 355.32) on the die. The SRAMs and cells fill 43.7% of
+its 4.40 mm2 at place-1.
 
 12.3 Regions
 ------------
@@ -740,29 +852,78 @@ port leaves the spine westward through the channels.
 12.4 Clock Trees
 ----------------
 
-The core clock enters at the southwest pad, runs east along the south channel and
-north up the spine to a root near x 1,100, y 950, and branches from there to the
-unit gates. Its insertion budget at the slow corner is given in this table.
+The core clock enters at the southwest pad. A trunk of eight sg13g2_buf_16 buffers,
+300 um apart, runs east along the south channel and north up the spine to the root,
+which is placed at the centroid of the 9,885 register and SRAM clock pins of the
+core clock (about x 1,240, y 1,125 in the coordinates of section 12.3). The five
+unit gates start in a row just above the root, and the tree builder moves each of
+them towards its own sinks. Leaf clusters hold at most 8 sinks. The ADC and ring
+test muxes are placed just inside the core in front of their clock pads and are the
+roots of those trees.
 
-==================================  ===========
-Segment                             Budget (ns)
-==================================  ===========
-pad                                 0.35
-trunk to the root, about 2.0 mm     0.80
-unit clock gate                     0.30
-branch, up to 1.5 mm                0.60
-channel clock gate                  0.30
-leaf levels, fanout 8               0.80
-total, against 3.5                  3.15
-==================================  ===========
+The plan kept the unit gates near the root. A run of route-1 that held them there
+gave much the same tree, but the repair on extracted parasitics then fell short on
+two interfaces, as this table gives (single-corner timing at slow).
+
+==================================  ==============  ==============
+Figure at slow                      Gates moved     Gates held
+==================================  ==============  ==============
+clk_core insertion                  2.51-2.84 ns    2.39-2.76 ns
+clk_core skew                       0.33 ns         0.38 ns
+ADC capture setup, worst            met             -0.292 ns
+evt_data setup, worst               -0.026 ns       -0.231 ns
+==================================  ==============  ==============
+
+The unit gates are therefore left to the tree builder.
 
 The adc_dclk tree serves only the capture bands and the FIFO write side. The data
 window is centred on each edge at the pins, so every nanosecond of tree moves the
-sampling point toward the hold edge, and the input pad's falling delay (about
-0.74 ns at slow) exceeds its rising delay (about 0.15 ns). The capture registers
-are therefore balanced to within 0.3 ns of their mean, with an insertion of at most
-1.3 ns at the slow corner, and delay cells are added on the data inputs where needed
-to centre the window at every corner.
+sampling point toward the hold edge. The capture registers are therefore to be
+balanced to within 0.3 ns of their mean, with an insertion of at most 1.3 ns at the
+slow corner, and delay cells are added on the data inputs where needed to centre the
+window at every corner.
+
+The insertion and skew of each tree on the route-1 layout are given in this table.
+They were measured from the clock pad's own pin to every register and SRAM clock pin
+at its active edge, with extracted parasitics and without on-chip variation. The
+bist mode gives the func figures. These are not sign-off results.
+
+==================  ======  ======  ===============  ==========
+Clock               Mode    Corner  Insertion (ns)   Skew (ns)
+==================  ======  ======  ===============  ==========
+clk_core            func    slow    2.51-2.84        0.33
+clk_core            func    fast    1.07-1.25        0.18
+clk_core            scan    slow    1.64-4.84        3.20
+clk_core            scan    fast    0.71-2.11        1.40
+adc capture, rise   func    slow    1.49-1.63        0.14
+adc capture, rise   func    fast    0.65-0.70        0.05
+adc capture, fall   func    slow    3.49-3.58        0.09
+adc capture, fall   func    fast    1.48-1.53        0.05
+ring_clk            func    slow    1.10-1.12        0.01
+ring_clk            func    fast    0.48-0.49        0.01
+==================  ======  ======  ===============  ==========
+
+In func mode the core clock is within its insertion and skew limits (section 7). In
+scan mode the core clock reaches the ADC and ring domains through their muxes, so
+its skew spans three trees, and the lockup latches of the chains cover it. The worst
+slew at a pin of the clock network is 0.245 ns at slow and 0.110 ns at fast.
+
+The ADC capture registers are within 0.08 ns of their mean on each edge, and the
+capture window is met at both corners, but their insertion exceeds 1.3 ns on both
+edges. This item is open. The rising-edge registers reach 1.63 ns at slow, because
+they are spread along the whole north and east edges, up to 2 mm from the adc_dclk
+pad, and their tree is balanced with the FIFO write side behind its eight entry
+gates. The falling-edge registers also carry the input pad's falling delay.
+Extraction puts about 1.6 pF of pad and bond pad metal on each pad port net, which
+placement and global routing do not see. The board driver then gives the pad a
+2.3 ns edge, and the pad's falling delay grows from 0.74 ns to 2.16 ns at slow, so
+no tree can bring the falling edge within the limit.
+
+The route-1 layout was built from the netlist before the RTL freeze (section 13.3).
+The third gate level of the pre-trigger entries and the gated event port registers
+(section 11.1) have therefore not been timed with a clock tree. The event port
+registers are clocked through a gate of the output unit, which delays their clock
+against evt_clk by one gate delay. These items are open.
 
 12.5 Power Grid and Routing
 ---------------------------
@@ -776,12 +937,18 @@ rings as well. Signals and clocks route on Metal1 to Metal5.
 13. Implementation and Sign-off
 ===============================
 
-The flow is flat, because 43,032 cells and ten macros fit one level. Synthesis,
+13.1 Flow
+---------
+
+The flow is flat, because 43,042 cells and ten macros fit one level. Synthesis,
 scan insertion, floorplan, power grid, placement, clock tree, routing and ECO are
 stages of the project's Tcl flow driven by make, and each stage saves a database.
 The sign-off configuration includes the locked limits. Insertion delay, skew,
 utilization, the power ratios, the TopMetal2 spacing rule, clock-path slew and the
 scan shift run are measured by the project's own scripts.
+
+13.2 Verification
+-----------------
 
 The reference model (package ``askim_model_pkg``) is bit-exact for channel
 processing, pipeline arithmetic and event framing, and models no timing. It
@@ -807,3 +974,18 @@ test=adcreset      ADC_RESET alone in mid-traffic, events before and after the g
 test=baseline      preset, holdoff and BASELINE read-back, pulses 92 samples apart with L = 64
 test=tables        table reads in traffic, writes refused while a channel is enabled
 =================  ==========================================================================
+
+13.3 RTL Freeze
+---------------
+
+The RTL is frozen at commit c437334, which gated the idle register banks and gave
+the channels a shared sample time (sections 3.2 and 11.1). A later change to the RTL
+needs a reason from a run report, a review or a failing test, and its commit names
+that reason.
+
+The twelve testbench runs pass on the frozen RTL, and its stitched netlist is
+equivalent to the RTL with test_mode and scan_en held at 0 (power-2). The power-2
+figures come from that stitched netlist. The route-1 layout, the power-1 figures and
+the scan chain figures of section 10.1 come from the netlist before the freeze and
+are to be repeated on the frozen RTL. The die outline stays at 2,810 um, set by the
+pad ring (section 12.2), as long as the core-limited side stays below it.
