@@ -60,3 +60,67 @@ sdc  = ["constraints/askim_bist.sdc"]
 [[timing.macro_pin]]
 name   = ["u_pad_w*_evt_data*/pad", "u_pad_w24_evt_clk/pad", "u_pad_s07_ring_dout/pad"]
 reason = "10 pF board load on every output pad, within the pad's delay tables"
+
+# ---------------------------------------------------------------- structure
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_0", "scan_lockup_1"]
+reason = "lockup latches where a scan chain passes from one clock tree to another"
+
+# ---------------------------------------------------------------- crossings
+# FIFO entries are written on adc_dclk but cleared by the read side's reset,
+# so that an ADC reset never corrupts the word being delivered. Their release
+# cannot meet a write, because the write side restarts only after it has seen
+# the read side out of reset through its own synchronizer.
+[[crossing]]
+scheme = "other"
+from   = ["u_core.u_reset_ctrl.u_datapath_sync.held"]
+to     = ["u_core.u_sample_fifo.g_entry[*].value"]
+reason = "read-side reset of the FIFO entries, released only while the write side is held"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+modes  = ["func", "bist"]
+reason = "pad reset, asserted asynchronously and released by a synchronizer in each domain"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_core.u_config_regs.adc_reset", "u_core.u_reset_ctrl.u_adc_sync.held", "u_core.u_reset_ctrl.u_datapath_sync.held"]
+reason = "ADC soft reset and each FIFO side's reset, into reset synchronizers of the other domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["evt_hold"]
+reason = "asynchronous hold request from the board"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core.u_ring_if.request_toggle", "u_core.u_ring_if.acknowledge_toggle"]
+reason = "toggle request and acknowledge of the register ring"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core.u_sample_fifo.write_gray", "u_core.u_sample_fifo.read_gray"]
+reason = "Gray-coded pointers of the sample FIFO"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_core.u_ring_if.frame"]
+reason = "ring frame held stable until its request toggle has crossed"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_core.u_ring_if.read_data"]
+reason = "read data held stable until its acknowledge toggle has crossed"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_core.u_sample_fifo.g_entry[*].value"]
+reason = "FIFO words read only after the write pointer has crossed"
+
+# ---------------------------------------------------------------- scan
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+stage  = "layout"
+reason = "scan flops, chains, lockup latches and the evt_data scan muxes are added by the layout flow, and compare in functional mode"
