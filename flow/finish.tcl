@@ -3,7 +3,7 @@
 # ----------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] setup.tcl]
-load_stage route
+load_stage eco
 
 set reports $::env(REPORTS_DIR)
 file mkdir $reports

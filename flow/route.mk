@@ -26,6 +26,13 @@ export ROUTE_TIME_LIMIT  ?= 7200
 
 route_knobs = $(SETUP_SLACK_MARGIN) $(HOLD_SLACK_MARGIN) $(ROUTE_START_SLACK) $(ROUTE_TIME_LIMIT)
 
+# ---------------------------------------------------------------- eco
+# Percent of each slew and capacitance limit kept in hand (runs/eco.rst)
+export ECO_SLEW_MARGIN ?= 15
+export ECO_CAP_MARGIN  ?= 15
+
+eco_knobs = $(ECO_SLEW_MARGIN) $(ECO_CAP_MARGIN) $(ROUTE_TIME_LIMIT)
+
 # ============================================================================
 # Stages
 # ============================================================================
@@ -55,9 +62,13 @@ $(eval $(call route_stage,route,flow/route.tcl,\
   $(LAYOUT_STAMPS)/cts.md5 $(route_common) flow/route.tcl,$(route_knobs),\
   $(LAYOUT_DIR)/cts/$(NICK)_cts.odb))
 
-$(eval $(call route_stage,final,flow/finish.tcl,\
-  $(LAYOUT_STAMPS)/route.md5 $(route_common) flow/finish.tcl,,\
+$(eval $(call route_stage,eco,flow/eco.tcl,\
+  $(LAYOUT_STAMPS)/route.md5 $(route_common) flow/eco.tcl,$(eco_knobs),\
   $(LAYOUT_DIR)/route/$(NICK)_route.odb))
+
+$(eval $(call route_stage,final,flow/finish.tcl,\
+  $(LAYOUT_STAMPS)/eco.md5 $(route_common) flow/finish.tcl,,\
+  $(LAYOUT_DIR)/eco/$(NICK)_eco.odb))
 
 FINAL := $(LAYOUT_DIR)/final/$(NICK)_final
 
@@ -97,8 +108,9 @@ runs/layout_final.png: $(FINAL).def scripts/layout_picture.tcl
 # Targets
 # ============================================================================
 
-.PHONY: cts route final clock_report tm2_spacing layout_final
+.PHONY: cts route eco final clock_report tm2_spacing layout_final
 
 cts:   $(LAYOUT_DIR)/cts/$(NICK)_cts.odb
 route: $(LAYOUT_DIR)/route/$(NICK)_route.odb
+eco:   $(LAYOUT_DIR)/eco/$(NICK)_eco.odb
 final: $(FINAL).def $(FINAL).v $(FINAL).gds
