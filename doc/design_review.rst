@@ -58,7 +58,7 @@ given in this table.
        cycle on each side, and STALE_TABLE refuses enables until the tables are
        reloaded.
      - ``test=bist``, also on the final netlist
-     - RTL passes (565c4ba), netlist planned
+     - RTL passes (565c4ba), final netlist passes (signoff-1)
    * - M2
      - At 96% port occupancy about 84% of datapath resets cut an event short. The
        board accepts the frame with zero words, and half of the cuts change evt_data
@@ -107,7 +107,7 @@ given in this table.
        the capture registers allow 2.31 ns of tree on the rising edge and 1.68 ns on
        the falling edge.
      - ``sign-off timing``, every adc_data bit on both edges at slow and fast
-     - estimate holds at place-1
+     - estimate held at place-1, but the routed capture tree misses 1.3 ns at signoff-1 (1.55 ns rising, 3.53 ns falling)
    * - B2
      - One channel gate opens on every sample in full load and in idle, and clocks
        4,704 pre-trigger and queue registers at 50 MHz (about 5.9 mW of an estimated
@@ -118,7 +118,7 @@ given in this table.
        the FIFO, still two levels deep.
      - ``power script`` on the activity of ``test=idle``, ``test=partial`` and
        ``test=workload``
-     - planned
+     - open: idle 15.6% and partial 66.0% of full load at signoff-1
    * - B3
      - The cell ceiling allows three times the estimate, as in M5.
      - medium

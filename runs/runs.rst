@@ -24,6 +24,9 @@ bench-1       RTL bench     e92dfdc     n/a        n/a       n/a         n/a    
 route-1       final GDS     see below   +0.220     0.00      +0.119      0      0 (router)      route.rst
 power-1       power check   565c4ba     n/a        n/a       n/a         n/a    n/a             power.rst
 power-2       power check   c437334     n/a        n/a       n/a         n/a    n/a             power_rtl.rst
+power-3       power check   not taken   n/a        n/a       n/a         n/a    n/a             power_partial.rst
+signoff-1     sign-off      c437334     +0.383     0.00      +0.096      0      44 (density)    signoff.rst
+eco-1         ECO           0805fec     +0.383     0.00      +0.096      0      0 (router)      eco.rst
 ============  ============  ==========  =========  ========  ==========  =====  ==============  ====================
 
 The synthesis WNS is the netlist timed without wires and before buffering.
