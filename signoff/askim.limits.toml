@@ -35,9 +35,10 @@ name = "fast_1p32V_m40C"
 role = "fast"
 
 # ---------------------------------------------------------------- clocks
+# Scan shift and capture at 20 MHz through the core clock pad
 [[timing.clock]]
 name           = "clk_core"
-modes          = ["scan"]
+modes          = ["scan", "capture"]
 period_ns      = 50.0
 uncertainty_ns = [0.05, 0.225]
 
@@ -105,10 +106,10 @@ modes     = ["func", "bist"]
 output_ns = [-2.0, 88.0]
 against   = "pin"
 
-# Tester timing in scan shift at 20 MHz
+# Tester timing in scan shift and capture at 20 MHz
 [[timing.port]]
 name      = "*"
-modes     = ["scan"]
+modes     = ["scan", "capture"]
 input_ns  = [1.0, 10.0]
 output_ns = [-1.0, 10.0]
 against   = "pin"
@@ -129,3 +130,9 @@ min    = 16.6
 [[goal]]
 figure = "bench_lost_events"
 max    = 0
+
+# Square die of 2,810 um, set by the pad ring, which is larger than a core
+# at 53% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max    = 7896100
