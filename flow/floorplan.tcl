@@ -50,8 +50,19 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# Supply pads are taken edge by edge in the order north, east, south, west,
+# so each one is ordered by the edge letter and number in its name.
 foreach kind [array names supply_pads] {
-  set supply_pads($kind) [lsort -dictionary $supply_pads($kind)]
+  set ranked {}
+  foreach name $supply_pads($kind) {
+    regexp {^u_pad_([nesw])([0-9]+)_} $name -> side number
+    lappend ranked [list [string first $side nesw] [scan $number %d] $name]
+  }
+  set ranked [lsort -integer -index 0 [lsort -integer -index 1 $ranked]]
+  set supply_pads($kind) {}
+  foreach entry $ranked {
+    lappend supply_pads($kind) [lindex $entry 2]
+  }
 }
 
 # Supply pads that would abut get a filler between them. What is left of
@@ -64,6 +75,9 @@ foreach {edge row} {north IO_NORTH east IO_EAST south IO_SOUTH west IO_WEST} {
   foreach item $pad_order($edge) {
     if {[info exists supply_masters($item)]} {
       set pads $supply_pads($item)
+      if {![string match "u_pad_[string index $edge 0]*" [lindex $pads 0]]} {
+        error "supply pad [lindex $pads 0] is not named for the $edge edge"
+      }
       lappend names [lindex $pads 0]
       set supply_pads($item) [lrange $pads 1 end]
       lappend kinds supply
