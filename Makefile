@@ -75,6 +75,7 @@ $(SYNTH_NETLIST) $(SYNTH_SDC) &: $(STAMPS)/synth.md5
 # the placed DEF and netlist above) come from the flow's own make include.
 -include flow/flow.mk
 -include flow/route.mk
+-include flow/views.mk
 
 # ============================================================================
 # Equivalence
@@ -118,7 +119,7 @@ check: signoff-bench equiv early check_floorplan scan_shift
 
 # Whole sign-off of the routed chip, then the project's own checks. Every
 # check runs even when an earlier one fails, and the target fails if any did.
-OWN_CHECKS := scan_shift check_floorplan clock_report tm2_spacing xcheck power sram_idle bist_netlist
+OWN_CHECKS := scan_shift check_floorplan clock_report tm2_spacing xcheck power sram_idle bist_netlist views
 
 signoff: final
 	@status=0; \
