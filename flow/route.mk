@@ -97,18 +97,43 @@ clock_report: $(FINAL).odb scripts/clock_report.tcl
 tm2_spacing: $(FINAL).gds scripts/tm2_spacing.py
 	python3 scripts/tm2_spacing.py $(FINAL).gds
 
+# ============================================================================
+# Pictures of the final layout
+# ============================================================================
+
+# The units and clock views highlight cells and nets, which OpenROAD does
+# only with its window, drawn offscreen here.
+# $(call layout_picture_of,VIEW,WIDTH)
+layout_picture_of = QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(FINAL).def LAYOUT_PNG=$@ \
+  LAYOUT_VIEW=$(1) LAYOUT_WIDTH=$(2) \
+  openroad -gui -exit -no_splash -no_init scripts/layout_picture.tcl < /dev/null \
+  > $(LAYOUT_DIR)/final/picture_$(1).log 2>&1 \
+  || { tail -n 20 $(LAYOUT_DIR)/final/picture_$(1).log; exit 1; }
+
+PICTURES := runs/layout_final.png runs/layout_small.png runs/layout_units.png runs/layout_clock.png
+
 layout_final: runs/layout_final.png
+pictures: $(PICTURES)
 
 runs/layout_final.png: $(FINAL).def scripts/layout_picture.tcl
-	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$< LAYOUT_PNG=$@ LAYOUT_WIDTH=800 \
-	  openroad -exit -no_splash -no_init scripts/layout_picture.tcl \
-	  > $(LAYOUT_DIR)/final/picture.log 2>&1
+	$(call layout_picture_of,routed,800)
+
+runs/layout_small.png: $(FINAL).def scripts/layout_picture.tcl
+	$(call layout_picture_of,routed,360)
+
+runs/layout_units.png: $(FINAL).def scripts/layout_picture.tcl
+	$(call layout_picture_of,units,800)
+	@grep '^layout_picture' $(LAYOUT_DIR)/final/picture_units.log
+
+runs/layout_clock.png: $(FINAL).def scripts/layout_picture.tcl
+	$(call layout_picture_of,clock,800)
+	@grep '^layout_picture' $(LAYOUT_DIR)/final/picture_clock.log
 
 # ============================================================================
 # Targets
 # ============================================================================
 
-.PHONY: cts route eco final clock_report tm2_spacing layout_final
+.PHONY: cts route eco final clock_report tm2_spacing layout_final pictures
 
 cts:   $(LAYOUT_DIR)/cts/$(NICK)_cts.odb
 route: $(LAYOUT_DIR)/route/$(NICK)_route.odb
