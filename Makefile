@@ -6,6 +6,7 @@ SHELL       := bash
 .SHELLFLAGS := -eo pipefail -c
 
 include tools/tools.mk
+include tools/units.mk
 
 # ============================================================================
 # Design
@@ -32,7 +33,7 @@ PLACE_NETLIST := $(PLACE_DIR)/askim_place.v
 
 FUNC_SDC := constraints/askim_func.sdc constraints/askim_mission.sdc
 
-.PHONY: all synth floorplan place equiv early check ci signoff-bench signoff clean FORCE
+.PHONY: all synth cells floorplan place equiv early check ci signoff-bench signoff clean FORCE
 all: synth
 
 # ============================================================================
@@ -66,6 +67,23 @@ $(SYNTH_NETLIST) $(SYNTH_SDC) &: $(STAMPS)/synth.md5
 	$(call synthesize,$(SOURCE_LIST),constraints/askim_func.sdc,$(SYNTH_DIR),$(TAIL_DEPTH)) \
 	  > $(SYNTH_DIR)/synth.log 2>&1 || { tail -n 30 $(SYNTH_DIR)/synth.log; exit 1; }
 	cat $(SYNTH_DIR)/askim_synth.count.txt
+
+# ---------------------------------------------------------------- cells by unit
+# A second synthesis keeps every module, so that each cell can be counted to
+# its unit. Its total lies a little above the flat build of make synth.
+UNITS_DIR := $(BUILD)/units
+
+cells: $(UNITS_DIR)/cells.txt
+
+$(UNITS_DIR)/cells.txt: $(RTL) $(FUNC_SDC) $(UNITS_SCRIPT) tools/units.mk scripts/unit_cells.py
+	rm -rf $(UNITS_DIR)
+	mkdir -p $(UNITS_DIR)
+	printf '%s\n' $(RTL) > $(UNITS_DIR)/askim.f
+	$(call synthesize_units,$(UNITS_DIR)/askim.f,constraints/askim_func.sdc,$(UNITS_DIR),$(TAIL_DEPTH)) \
+	  > $(UNITS_DIR)/synth.log 2>&1 || { tail -n 30 $(UNITS_DIR)/synth.log; exit 1; }
+	python3 scripts/unit_cells.py $(UNITS_DIR)/askim_units.v > $@.new
+	mv $@.new $@
+	cat $@
 
 # ============================================================================
 # Layout
