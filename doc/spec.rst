@@ -21,33 +21,40 @@ clock.
 
 The sizing parameter is ``TAIL_DEPTH`` (K), the number of earlier events that the
 pipeline keeps per channel. The RTL supports 1 to 3. The chip is built with K = 1,
-the value that came nearest the planned 31,000 cells at the first synthesis
-(section 2).
+the smallest value and the one nearest the first size estimate of 31,000 cells.
+That estimate is replaced by the measured size of 43,042 cells (section 2).
 
 2. Data Flow
 ============
 
 Samples enter on the returned ADC clock, cross into the core clock through one
 FIFO, and are processed at 133 MHz from then on. The units are listed below in
-data-flow order. Their cell counts come from the K = 1 synthesis (synth-k1),
-repeated with every unit kept as its own module, which gives 43,898 cells in
-total.
+data-flow order. Their cell counts come from run units-1, a synthesis of the frozen
+RTL at K = 1 that keeps every module but still optimises logic across module
+borders. It gives 44,133 cells in all, 2.5% more than the flat build of 43,042 cells
+from which the chip is made.
 
 =================================  ===================  ==============================================  ===========
 Unit (module)                      Clock                Function                                        Cells
 =================================  ===================  ==============================================  ===========
 ``adc_capture``                    adc_dclk             DDR capture of 48 pins, sample assembly               195
-``sample_fifo``                    adc_dclk, clk_core   8-deep FIFO of 96-bit words, Gray pointers          1,616
-``channel`` (8)                    clk_core             baseline, trigger, pre-trigger, window, queue   8 x 2,392
-``event_arbiter``                  clk_core             round robin over the channel queues                   774
-``event_pipeline``                 clk_core             correction, tail subtraction, gain, history        12,429
-``buffer_ctrl``                    clk_core             eight circular event buffers in SRAM                3,468
-``output_unit``                    clk_core             buffer drain, serializer, evt_clk, hold               611
-``ring_if``, ``config_regs``       ring_clk, clk_core   register ring, settings, tables, counters           5,147
+``sample_fifo``                    adc_dclk, clk_core   8-deep FIFO of 96-bit words, Gray pointers            979
+``channel`` (8)                    clk_core             baseline, trigger, pre-trigger, window, queue   8 x 2,378
+``event_arbiter``                  clk_core             round robin over the channel queues                   666
+``event_pipeline``                 clk_core             correction, tail subtraction, gain, history        12,346
+``buffer_ctrl``                    clk_core             eight circular event buffers in SRAM                3,268
+``output_unit``                    clk_core             buffer drain, serializer, evt_clk, hold               803
+``ring_if``, ``config_regs``       ring_clk, clk_core   register ring, settings, tables, counters           5,335
 ``mbist``                          clk_core             March C- sequencer                                    191
-``reset_ctrl``, ``clock_ctrl``     all                  reset synchronizers, test muxes, unit gates            31
-``askim_chip``                     all                  pad ring and scan output multiplexers                 300
+``reset_ctrl``, ``clock_ctrl``     all                  reset synchronizers, test muxes, unit gates            58
+``askim_core``                     all                  logic left between the units by synthesis           1,174
+``askim_chip``                     all                  75 signal pads and scan output multiplexers            94
 =================================  ===================  ==============================================  ===========
+
+The channels and the event pipeline hold 31,370 of these cells, against 18,500 in
+the first estimate. Each channel has 692 registers, mostly its 16-entry
+pre-trigger buffer and its 4-entry event queue, and the pipeline has 1,805. The
+counts are repeated with ``make cells`` after any change to the RTL.
 
 The BIST collars are counted with the units that own their SRAMs. SRAMs, clock
 gates, synchronizers and clock muxes are instantiated through the wrappers
@@ -985,7 +992,9 @@ that reason.
 
 The twelve testbench runs pass on the frozen RTL, and its stitched netlist is
 equivalent to the RTL with test_mode and scan_en held at 0 (power-2). The power-2
-figures come from that stitched netlist. The route-1 layout, the power-1 figures and
+figures come from that stitched netlist. The cell counts of section 2 also come
+from the frozen RTL: the flat count from power-2 and the count by unit from
+units-1. The route-1 layout, the power-1 figures and
 the scan chain figures of section 10.1 come from the netlist before the freeze and
 are to be repeated on the frozen RTL. The die outline stays at 2,810 um, set by the
 pad ring (section 12.2), as long as the core-limited side stays below it.

@@ -27,6 +27,7 @@ power-2       power check   c437334     n/a        n/a       n/a         n/a    
 power-3       power check   not taken   n/a        n/a       n/a         n/a    n/a             power_partial.rst
 signoff-1     sign-off      c437334     +0.383     0.00      +0.096      0      44 (density)    signoff.rst
 eco-1         ECO           0805fec     +0.383     0.00      +0.096      0      0 (router)      eco.rst
+units-1       synthesis     a6bbff2     n/a        n/a       n/a         n/a    n/a             units.rst
 ============  ============  ==========  =========  ========  ==========  =====  ==============  ====================
 
 The synthesis WNS is the netlist timed without wires and before buffering.
@@ -44,4 +45,5 @@ DRC column is the router's own check, since the DRC deck has not run on it.
 route-1 was built in a shared work tree while the RTL of power-2 was being
 written, so its netlist matches no single commit; its figures show the flow
 and the constraints, and signoff-1 repeats them from a clean checkout.
-power-2 is a stitched netlist without a clock tree.
+power-2 is a stitched netlist without a clock tree. units-1 counts the cells
+of the frozen RTL by unit in a synthesis that keeps every module.
