@@ -10,4 +10,5 @@ documents are listed below.
 
    spec
    interface
+   integration
    design_review

@@ -54,3 +54,13 @@ $(VIEWS_DIR)/views.txt: $(LAYOUT_STAMPS)/views.md5
 .PHONY: views
 views: $(VIEWS_DIR)/views.txt
 	@cat $<
+
+# ============================================================================
+# Pad table of the integration document
+# ============================================================================
+
+.PHONY: pad_table
+pad_table: doc/pad_table.inc
+
+doc/pad_table.inc: $(FINAL).def scripts/pad_table.py
+	python3 scripts/pad_table.py $< --out $@
