@@ -28,6 +28,7 @@ power-3       power check   not taken   n/a        n/a       n/a         n/a    
 signoff-1     sign-off      c437334     +0.383     0.00      +0.096      0      44 (density)    signoff.rst
 eco-1         ECO           0805fec     +0.383     0.00      +0.096      0      0 (router)      eco.rst
 units-1       synthesis     a6bbff2     n/a        n/a       n/a         n/a    n/a             units.rst
+views-1       views         d6f2129     n/a        n/a       n/a         n/a    n/a             views.rst
 ============  ============  ==========  =========  ========  ==========  =====  ==============  ====================
 
 The synthesis WNS is the netlist timed without wires and before buffering.
@@ -46,4 +47,6 @@ route-1 was built in a shared work tree while the RTL of power-2 was being
 written, so its netlist matches no single commit; its figures show the flow
 and the constraints, and signoff-1 repeats them from a clean checkout.
 power-2 is a stitched netlist without a clock tree. units-1 counts the cells
-of the frozen RTL by unit in a synthesis that keeps every module.
+of the frozen RTL by unit in a synthesis that keeps every module. views-1
+writes the hand-off views, the pad list and the pictures from the final
+layout of the routed database of c437334, with the ECO stage as in eco-1.
