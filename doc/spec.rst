@@ -858,7 +858,7 @@ port leaves the spine westward through the channels.
 
 Only the ADC capture registers are held in regions, and the spine strip is kept
 free of cells. The other units are placed by the timing-driven placer, so the table
-gives the plan. The placed cells of the final layout of eco-1 are shown below,
+gives the plan. The placed cells of the final layout of views-1 are shown below,
 coloured by unit. Registers, clock gates and macros are coloured by their instance
 path, and every other cell takes the unit of most of its neighbours.
 
@@ -917,7 +917,7 @@ evt_data setup, worst               -0.026 ns       -0.231 ns
 
 The unit gates are therefore left to the tree builder.
 
-The clk_core tree of the final layout of eco-1 is shown below. Nets that feed
+The clk_core tree of the final layout of views-1 is shown below. Nets that feed
 further buffers or gates are red, and the leaf nets are cyan. The tree has 2,424
 nets, 2,423 buffers and gates and 9,664 sinks, as counted by the picture script,
 which walks from the pad to the sinks and stops at the ADC and ring test muxes.
