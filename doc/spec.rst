@@ -882,9 +882,9 @@ dark magenta  ``adc_capture``
 grey          clock tree buffers and cells with no coloured neighbour
 ============  =================================================================
 
-The pipeline, the buffer column and the capture bands lie where the table puts
-them. The channels spread over the north and middle of the logic area, from the
-spine to the east band. ``ring_if`` and ``config_regs`` were placed inside the
+The pipeline, the buffer column and the capture bands lie roughly where the table
+puts them. The channels spread over the north and middle of the logic area, from
+the spine to the east band. ``ring_if`` and ``config_regs`` were placed inside the
 channel array, next to the channels whose settings they hold, so the south strip
 holds little more than the clock trunk. ``sample_fifo`` and the arbiter lie along
 the east band, and part of ``output_unit`` sits in the channels of the buffer

@@ -107,8 +107,8 @@ tm2_spacing: $(FINAL).gds scripts/tm2_spacing.py
 layout_picture_of = QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(FINAL).def LAYOUT_PNG=$@ \
   LAYOUT_VIEW=$(1) LAYOUT_WIDTH=$(2) \
   openroad -gui -exit -no_splash -no_init scripts/layout_picture.tcl < /dev/null \
-  > $(LAYOUT_DIR)/final/picture_$(1).log 2>&1 \
-  || { tail -n 20 $(LAYOUT_DIR)/final/picture_$(1).log; exit 1; }
+  > $(LAYOUT_DIR)/final/$(notdir $(basename $@)).log 2>&1 \
+  || { tail -n 20 $(LAYOUT_DIR)/final/$(notdir $(basename $@)).log; exit 1; }
 
 PICTURES := runs/layout_final.png runs/layout_small.png runs/layout_units.png runs/layout_clock.png
 
@@ -123,11 +123,11 @@ runs/layout_small.png: $(FINAL).def scripts/layout_picture.tcl
 
 runs/layout_units.png: $(FINAL).def scripts/layout_picture.tcl
 	$(call layout_picture_of,units,800)
-	@grep '^layout_picture' $(LAYOUT_DIR)/final/picture_units.log
+	@grep '^layout_picture' $(LAYOUT_DIR)/final/layout_units.log
 
 runs/layout_clock.png: $(FINAL).def scripts/layout_picture.tcl
 	$(call layout_picture_of,clock,800)
-	@grep '^layout_picture' $(LAYOUT_DIR)/final/picture_clock.log
+	@grep '^layout_picture' $(LAYOUT_DIR)/final/layout_clock.log
 
 # ============================================================================
 # Targets
