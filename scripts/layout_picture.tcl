@@ -52,11 +52,6 @@ if {$view eq "clock"} {
   lappend options -display_option {Nets/Clock false}
 }
 
-proc is_fill {inst} {
-  set master [[$inst getMaster] getName]
-  expr {[string match sg13g2_fill_* $master] || [string match sg13g2_Filler* $master]}
-}
-
 # ============================================================================
 # Units
 # ============================================================================
@@ -78,7 +73,8 @@ if {$view eq "units"} {
   }
   set pending {}
   foreach inst [$block getInsts] {
-    if {[is_fill $inst] || [$inst isPad]} continue
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_fill_* $master] || [$inst isPad]} continue
     set name [$inst getName]
     foreach group $groups {
       if {[regexp -- [lindex $group 1] $name]} {
