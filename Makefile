@@ -70,12 +70,14 @@ $(SYNTH_NETLIST) $(SYNTH_SDC) &: $(STAMPS)/synth.md5
 
 # ---------------------------------------------------------------- cells by unit
 # A second synthesis keeps every module, so that each cell can be counted to
-# its unit. Its total lies a little above the flat build of make synth.
+# its unit. It reruns whenever make synth would, and its total lies a little
+# above the flat build.
 UNITS_DIR := $(BUILD)/units
 
 cells: $(UNITS_DIR)/cells.txt
+	@cat $<
 
-$(UNITS_DIR)/cells.txt: $(RTL) $(FUNC_SDC) $(UNITS_SCRIPT) tools/units.mk scripts/unit_cells.py
+$(UNITS_DIR)/cells.txt: $(STAMPS)/synth.md5 $(UNITS_SCRIPT) tools/units.mk scripts/unit_cells.py
 	rm -rf $(UNITS_DIR)
 	mkdir -p $(UNITS_DIR)
 	printf '%s\n' $(RTL) > $(UNITS_DIR)/askim.f
@@ -83,7 +85,6 @@ $(UNITS_DIR)/cells.txt: $(RTL) $(FUNC_SDC) $(UNITS_SCRIPT) tools/units.mk script
 	  > $(UNITS_DIR)/synth.log 2>&1 || { tail -n 30 $(UNITS_DIR)/synth.log; exit 1; }
 	python3 scripts/unit_cells.py $(UNITS_DIR)/askim_units.v > $@.new
 	mv $@.new $@
-	cat $@
 
 # ============================================================================
 # Layout
