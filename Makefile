@@ -6,6 +6,7 @@ SHELL       := bash
 .SHELLFLAGS := -eo pipefail -c
 
 include tools/tools.mk
+include tools/units.mk
 
 # ============================================================================
 # Design
@@ -32,7 +33,7 @@ PLACE_NETLIST := $(PLACE_DIR)/askim_place.v
 
 FUNC_SDC := constraints/askim_func.sdc constraints/askim_mission.sdc
 
-.PHONY: all synth floorplan place equiv early check ci signoff-bench signoff clean FORCE
+.PHONY: all synth cells floorplan place equiv early check ci signoff-bench signoff clean FORCE
 all: synth
 
 # ============================================================================
@@ -67,6 +68,24 @@ $(SYNTH_NETLIST) $(SYNTH_SDC) &: $(STAMPS)/synth.md5
 	  > $(SYNTH_DIR)/synth.log 2>&1 || { tail -n 30 $(SYNTH_DIR)/synth.log; exit 1; }
 	cat $(SYNTH_DIR)/askim_synth.count.txt
 
+# ---------------------------------------------------------------- cells by unit
+# A second synthesis keeps every module, so that each cell can be counted to
+# its unit. It reruns whenever make synth would, and its total lies a little
+# above the flat build.
+UNITS_DIR := $(BUILD)/units
+
+cells: $(UNITS_DIR)/cells.txt
+	@cat $<
+
+$(UNITS_DIR)/cells.txt: $(STAMPS)/synth.md5 $(UNITS_SCRIPT) tools/units.mk scripts/unit_cells.py
+	rm -rf $(UNITS_DIR)
+	mkdir -p $(UNITS_DIR)
+	printf '%s\n' $(RTL) > $(UNITS_DIR)/askim.f
+	$(call synthesize_units,$(UNITS_DIR)/askim.f,constraints/askim_func.sdc,$(UNITS_DIR),$(TAIL_DEPTH)) \
+	  > $(UNITS_DIR)/synth.log 2>&1 || { tail -n 30 $(UNITS_DIR)/synth.log; exit 1; }
+	python3 scripts/unit_cells.py $(UNITS_DIR)/askim_units.v > $@.new
+	mv $@.new $@
+
 # ============================================================================
 # Layout
 # ============================================================================
@@ -75,6 +94,7 @@ $(SYNTH_NETLIST) $(SYNTH_SDC) &: $(STAMPS)/synth.md5
 # the placed DEF and netlist above) come from the flow's own make include.
 -include flow/flow.mk
 -include flow/route.mk
+-include flow/views.mk
 
 # ============================================================================
 # Equivalence
@@ -118,7 +138,7 @@ check: signoff-bench equiv early check_floorplan scan_shift
 
 # Whole sign-off of the routed chip, then the project's own checks. Every
 # check runs even when an earlier one fails, and the target fails if any did.
-OWN_CHECKS := scan_shift check_floorplan clock_report tm2_spacing xcheck power sram_idle bist_netlist
+OWN_CHECKS := scan_shift check_floorplan clock_report tm2_spacing xcheck power sram_idle bist_netlist views
 
 signoff: final
 	@status=0; \
