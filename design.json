@@ -33,7 +33,7 @@
   "reset": {"port": "rst_n", "active": "low", "sync": false},
   "bench": {
     "top": "askim_tb",
-    "files": ["model/askim_model.sv", "tb/askim_tb.sv"],
+    "files": ["model/askim_model.sv", "tb/sram_fault_pkg.sv", "tb/askim_tb.sv"],
     "inc": [],
     "data": [],
     "seconds": 40,

@@ -41,6 +41,14 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
+# ---------------------------------------------------------------- fault bench
+# The stuck cells are bound into the SRAM macros, which the main bench must
+# not reach, so BIST failure detection is a bench of its own.
+[[extra_bench]]
+top      = "askim_tb"
+files    = ["model/askim_model.sv", "tb/sram_fault_pkg.sv", "tb/sram_fault.sv", "tb/askim_tb.sv"]
+plusargs = ["+test=bist +seed=5 +sram_faults"]
+
 # ---------------------------------------------------------------- modes
 [[mode]]
 name = "func"

@@ -1058,8 +1058,10 @@ module askim_tb;
     for (int i = 0; i <= polls; i++) begin
       ring_shift({1'b0, ADDR_STATUS, 32'h0});
       ring_end();
-      if (i > 0 && ring_data[STATUS_DONE] && !ring_data[STATUS_BUSY])
+      if (i > 0 && ring_data[STATUS_DONE] && !ring_data[STATUS_BUSY]) begin
+        note($sformatf("BIST done: STATUS 0x%08h", ring_data));
         return;
+      end
     end
     fail($sformatf("BIST not done after %0d status reads", polls));
   endtask
@@ -2029,6 +2031,97 @@ module askim_tb;
     end
   endtask
 
+  // STATUS and BIST_RESULT in three frames
+  task automatic read_bist_state(output bit [31:0] status, output bit [31:0] result);
+    ring_shift({1'b0, ADDR_STATUS, 32'h0});
+    ring_end();
+    ring_shift({1'b0, ADDR_BIST_RESULT, 32'h0});
+    status = ring_data;
+    ring_end();
+    ring_shift({1'b0, ADDR_ID, 32'h0});
+    result = ring_data;
+    ring_end();
+  endtask
+
+  // One BIST with a stuck cell in each memory of the mask, in datapath reset
+  task automatic run_faulty_bist(bit [31:0] faulty, output bit [31:0] status, output bit [31:0] result);
+    int words [sram_fault_pkg::MEMORIES];
+
+    for (int memory = 0; memory < sram_fault_pkg::MEMORIES; memory++)
+      if (faulty[memory]) begin
+        words[memory] = random_range(0, 255);
+        sram_fault_pkg::arm(memory, words[memory], random_range(0, (memory < 8) ? 63 : 31), 1'(random_range(0, 1)));
+        note($sformatf("fault: memory %0d (%s), word %0d, bit %0d stuck at %0d", memory,
+                       sram_fault_pkg::memory_name(memory), words[memory], sram_fault_pkg::index[memory],
+                       sram_fault_pkg::value[memory]));
+      end
+    ring_write(ADDR_BIST_CTRL, 32'h1);
+    clear_enables();
+    wait_bist_done(10);
+    sram_fault_pkg::disarm();
+    bench::clear_tables();
+    read_bist_state(status, result);
+    note($sformatf("BIST_RESULT 0x%03h, STATUS 0x%08h with faults in 0x%03h", result, status, faulty));
+
+    // March C- reads every word five times, and a read that writes through
+    // would hide the cell
+    for (int memory = 0; memory < sram_fault_pkg::MEMORIES; memory++)
+      if (faulty[memory] && sram_fault_pkg::reads[memory] != 5)
+        fail($sformatf("memory %0d: the stuck cell at word %0d was read %0d times, not 5",
+                       memory, words[memory], sram_fault_pkg::reads[memory]));
+  endtask
+
+  // A stuck cell in one memory drawn from the seed, then in all the others,
+  // so that every collar fails once and is cleared by the next start. BIST
+  // must report exactly the faulty memories.
+  task automatic bist_fault_check();
+    bit [31:0] single;
+    bit [31:0] others;
+    bit [31:0] status;
+    bit [31:0] result;
+
+    single = 32'h1 << random_range(0, sram_fault_pkg::MEMORIES - 1);
+    others = ~single & ((32'h1 << sram_fault_pkg::MEMORIES) - 1);
+    if (sram_fault_pkg::sites != '1 || sram_fault_pkg::unknown != 0)
+      fail($sformatf("fault sites: found 0x%03h, %0d not known", sram_fault_pkg::sites, sram_fault_pkg::unknown));
+
+    // one memory fails
+    ctrl_write(1'b1, 1'b1, 1'b0);
+    run_faulty_bist(single, status, result);
+    bench::expect_equal("BIST_RESULT with one stuck cell", result, single);
+    bench::expect_equal("STATUS after the failing BIST", status,
+                        (32'h1 << STATUS_STALE) | (32'h1 << STATUS_DONE) | (32'h1 << STATUS_FAIL));
+
+    // kept over a status clear, the datapath release and a refused start
+    ring_write(ADDR_STATUS, 32'h7f);
+    ctrl_write(1'b1, 1'b0, 1'b0);
+    ring_write(ADDR_BIST_CTRL, 32'h1);
+    read_bist_state(status, result);
+    bench::expect_equal("BIST_RESULT after a refused start", result, single);
+    bench::expect_equal("STATUS after a refused start", status,
+                        (32'h1 << STATUS_DONE) | (32'h1 << STATUS_FAIL) | (32'h1 << STATUS_BIST_REF));
+
+    // the others fail, and the start clears the first one
+    ctrl_write(1'b1, 1'b1, 1'b0);
+    run_faulty_bist(others, status, result);
+    bench::expect_equal("BIST_RESULT with stuck cells in the other memories", result, others);
+    bench::expect_equal("STATUS after the second failing BIST", status,
+                        (32'h1 << STATUS_STALE) | (32'h1 << STATUS_DONE) | (32'h1 << STATUS_FAIL) |
+                        (32'h1 << STATUS_BIST_REF));
+
+    // cleared by the next accepted start, which then passes
+    ring_write(ADDR_BIST_CTRL, 32'h1);
+    read_bist_state(status, result);
+    bench::expect_equal("BIST_RESULT while the next BIST runs", result, 0);
+    bench::expect_equal("STATUS while the next BIST runs", status,
+                        (32'h1 << STATUS_STALE) | (32'h1 << STATUS_BUSY) | (32'h1 << STATUS_BIST_REF));
+    wait_bist_done(10);
+    bench::expect_equal("STATUS after the next BIST", ring_data,
+                        (32'h1 << STATUS_STALE) | (32'h1 << STATUS_DONE) | (32'h1 << STATUS_BIST_REF));
+    ring_read(ADDR_BIST_RESULT, result);
+    bench::expect_equal("BIST_RESULT after the next BIST", result, 0);
+  endtask
+
   task automatic test_bist();
     model_cfg_t cfg;
     bit [31:0]  status;
@@ -2038,6 +2131,13 @@ module askim_tb;
     time_limit = 1.5e6;
     bench::set_levels(0);
     bring_up();
+
+    // The fault bench binds the stuck cells into the SRAMs and runs this
+    // part alone.
+    if ($test$plusargs("sram_faults")) begin
+      bist_fault_check();
+      return;
+    end
 
     // accepted in datapath reset, which is cleared at once while BIST runs
     ctrl_write(1'b0, 1'b1, 1'b0);
