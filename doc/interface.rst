@@ -410,3 +410,7 @@ BIST is started and read over the ring. The host runs it with the steps below.
 6. Write CTRL with DP_RESET = 0 and enable the channels.
 
 The datapath stays in reset until BIST is done even if DP_RESET is cleared early.
+
+BIST_RESULT and BIST_DONE keep their values until the next accepted start clears
+them. A datapath reset, a write to STATUS and a refused start leave them unchanged,
+so the result can still be read after the datapath has been released.

@@ -613,6 +613,11 @@ the broadcast controls next to its SRAM and compares every bit of each BIST read
 the read capture register with the expected data. Its fail flag is sticky until the next
 start clears it.
 
+A failing SRAM does not stop BIST. Every SRAM runs the whole sequence, and BIST_DONE
+is set in the same cycle whether or not a compare has failed. A collar sets its flag
+at the first failing compare, so a bit of BIST_RESULT can read 1 while BIST_BUSY is
+still 1. The result is complete only once BIST_DONE is 1.
+
 A start is accepted only while DP_RESET is 1 and BIST is not busy, and is refused
 otherwise. An accepted start clears every channel's ENABLE, sets STALE_TABLE and
 holds the datapath in reset until BIST has finished and A_BIST_EN is low again, even
@@ -620,7 +625,7 @@ if DP_RESET is cleared meanwhile. BIST overwrites both tables, so channel enable
 are refused until the host reloads the tables and clears STALE_TABLE. Without these
 rules, channels left enabled would run on overwritten tables, and the host could
 release the datapath in the middle of BIST. BIST is also simulated on the final
-netlist.
+netlist, both passing and with stuck cells in the SRAMs.
 
 11. Power
 =========
@@ -974,6 +979,13 @@ test=adcreset      ADC_RESET alone in mid-traffic, events before and after the g
 test=baseline      preset, holdoff and BASELINE read-back, pulses 92 samples apart with L = 64
 test=tables        table reads in traffic, writes refused while a channel is enabled
 =================  ==========================================================================
+
+The main testbench never reaches inside the chip. BIST failures are therefore
+checked by a second bench of the same top, which binds a stuck-at cell into every
+SRAM macro at its pins and runs test=bist with +sram_faults. The stuck cell of one
+SRAM, drawn from the seed, is armed for one BIST run, then those of the other nine
+for the next, and a third run passes. BIST_RESULT must name exactly the armed SRAMs
+each time. Sign-off counts this bench for coverage and mutants.
 
 13.3 RTL Freeze
 ---------------
