@@ -2046,14 +2046,19 @@ module askim_tb;
   // One BIST with a stuck cell in each memory of the mask, in datapath reset
   task automatic run_faulty_bist(bit [31:0] faulty, output bit [31:0] status, output bit [31:0] result);
     int words [sram_fault_pkg::MEMORIES];
+    int bit_index;
+    bit value;
 
+    // drawn one per statement, because simulators take arguments in
+    // different orders
     for (int memory = 0; memory < sram_fault_pkg::MEMORIES; memory++)
       if (faulty[memory]) begin
         words[memory] = random_range(0, 255);
-        sram_fault_pkg::arm(memory, words[memory], random_range(0, (memory < 8) ? 63 : 31), 1'(random_range(0, 1)));
+        bit_index     = random_range(0, (memory < 8) ? 63 : 31);
+        value         = 1'(random_range(0, 1));
+        sram_fault_pkg::arm(memory, words[memory], bit_index, value);
         note($sformatf("fault: memory %0d (%s), word %0d, bit %0d stuck at %0d", memory,
-                       sram_fault_pkg::memory_name(memory), words[memory], sram_fault_pkg::index[memory],
-                       sram_fault_pkg::value[memory]));
+                       sram_fault_pkg::memory_name(memory), words[memory], bit_index, value));
       end
     ring_write(ADDR_BIST_CTRL, 32'h1);
     clear_enables();

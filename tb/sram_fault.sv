@@ -84,7 +84,7 @@ module sram_fault_wide (
   sram_fault_site site (.*);
 
   for (genvar b = 0; b < 64; b++) begin : g_bit
-    always @(hit)
+    always @(posedge hit or negedge hit)
       if (hit && sram_fault_pkg::index[number] == b) begin
         if (sram_fault_pkg::value[number])
           force RM_IHPSG13_1P_256x64_c2_bm_bist.A_DOUT[b] = 1'b1;
@@ -117,7 +117,7 @@ module sram_fault_narrow (
   sram_fault_site site (.*);
 
   for (genvar b = 0; b < 32; b++) begin : g_bit
-    always @(hit)
+    always @(posedge hit or negedge hit)
       if (hit && sram_fault_pkg::index[number] == b) begin
         if (sram_fault_pkg::value[number])
           force RM_IHPSG13_1P_256x32_c2_bm_bist.A_DOUT[b] = 1'b1;
