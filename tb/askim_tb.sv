@@ -2121,9 +2121,11 @@ module askim_tb;
     bench::expect_equal("STATUS while the next BIST runs", status,
                         (32'h1 << STATUS_STALE) | (32'h1 << STATUS_BUSY) | (32'h1 << STATUS_BIST_REF));
     wait_bist_done(10);
-    bench::expect_equal("STATUS after the next BIST", ring_data,
+    status = ring_data;
+    bench::expect_equal("STATUS after the next BIST", status,
                         (32'h1 << STATUS_STALE) | (32'h1 << STATUS_DONE) | (32'h1 << STATUS_BIST_REF));
     ring_read(ADDR_BIST_RESULT, result);
+    note($sformatf("BIST_RESULT 0x%03h, STATUS 0x%08h with faults in 0x000", result, status));
     bench::expect_equal("BIST_RESULT after the next BIST", result, 0);
   endtask
 

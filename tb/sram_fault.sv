@@ -63,7 +63,8 @@ endmodule
 // ============================================================================
 
 // The macro is named by its module, which finds the enclosing instance, so
-// the same bench forces the same pin in RTL and in a flat netlist.
+// the same bench forces the same pin in RTL and in a flat netlist. A pin is
+// released only where this module forced it, to leave other forces alone.
 module sram_fault_wide (
   input wire       clk,
   input wire       men,
@@ -84,14 +85,18 @@ module sram_fault_wide (
   sram_fault_site site (.*);
 
   for (genvar b = 0; b < 64; b++) begin : g_bit
+    logic held = 1'b0;
+
     always @(posedge hit or negedge hit)
       if (hit && sram_fault_pkg::index[number] == b) begin
         if (sram_fault_pkg::value[number])
           force RM_IHPSG13_1P_256x64_c2_bm_bist.A_DOUT[b] = 1'b1;
         else
           force RM_IHPSG13_1P_256x64_c2_bm_bist.A_DOUT[b] = 1'b0;
-      end else begin
+        held = 1'b1;
+      end else if (held) begin
         release RM_IHPSG13_1P_256x64_c2_bm_bist.A_DOUT[b];
+        held = 1'b0;
       end
   end
 
@@ -117,14 +122,18 @@ module sram_fault_narrow (
   sram_fault_site site (.*);
 
   for (genvar b = 0; b < 32; b++) begin : g_bit
+    logic held = 1'b0;
+
     always @(posedge hit or negedge hit)
       if (hit && sram_fault_pkg::index[number] == b) begin
         if (sram_fault_pkg::value[number])
           force RM_IHPSG13_1P_256x32_c2_bm_bist.A_DOUT[b] = 1'b1;
         else
           force RM_IHPSG13_1P_256x32_c2_bm_bist.A_DOUT[b] = 1'b0;
-      end else begin
+        held = 1'b1;
+      end else if (held) begin
         release RM_IHPSG13_1P_256x32_c2_bm_bist.A_DOUT[b];
+        held = 1'b0;
       end
   end
 
