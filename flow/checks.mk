@@ -24,9 +24,11 @@ SIM_SCRIPTS := scripts/netlist_sim.py scripts/scan_shift.py design.json
 BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
 
 # Seeded failures: XCHECK_INJECT=1 drives the data of one ring frame
-# unknown, SRAM_FORCE_NS=T forces one SRAM enable on at T in the idle run.
+# unknown, SRAM_FORCE_NS=T forces one SRAM enable on at T in the idle run,
+# BIST_STRAY=1 holds one SRAM output bit at 1 in the bist run.
 XCHECK_INJECT ?=
 SRAM_FORCE_NS ?=
+BIST_STRAY    ?=
 
 .PHONY: own_checks xcheck power sram_idle bist_netlist rtl_runs
 
@@ -91,8 +93,8 @@ define bench_run
 	  echo "STATUS $$status" >> $(2)
 endef
 
-GATE_TESTS      := workload idle partial bist
-RTL_TESTS       := idle bist
+GATE_TESTS      := workload idle partial
+RTL_TESTS       := idle
 POWER_WORKLOADS := workload idle partial
 
 $(GATE_TESTS:%=$(CHECKS_DIR)/gate/%.log): $(CHECKS_DIR)/gate/%.log: \
@@ -104,6 +106,25 @@ $(RTL_TESTS:%=$(CHECKS_DIR)/rtl/%.log): $(CHECKS_DIR)/rtl/%.log: \
   $(CHECKS_DIR)/rtl/sim.f $(BENCH_FILES)
 	@python3 scripts/netlist_sim.py run --list $< --test $* --out $(@D)/$*.f
 	@$(call bench_run,$(@D)/$*.f,$@,askim_tb)
+
+# The BIST runs take the seed of the bench's own bist run. The fault run adds
+# the stuck cells that the fault bench binds into the SRAMs.
+BIST_SEED ?= $(shell python3 -c 'import json, re; print(next(re.search(r"seed=(\d+)", entry).group(1) \
+               for entry in json.load(open("design.json"))["bench"]["plusargs"] if "test=bist " in entry + " "))')
+FAULT_BENCH  := tb/sram_fault.sv
+FAULT_RUN     = --test bist --plusarg +seed=$(BIST_SEED) --plusarg +sram_faults --source $(FAULT_BENCH)
+
+$(CHECKS_DIR)/gate/bist.log $(CHECKS_DIR)/rtl/bist.log: $(CHECKS_DIR)/%/bist.log: \
+  $(CHECKS_DIR)/%/sim.f $(BENCH_FILES)
+	@test -n "$(BIST_SEED)" || { echo "FAIL bist netlist: design.json has no seed for the bist run"; exit 1; }
+	@python3 scripts/netlist_sim.py run --list $< --test bist --plusarg +seed=$(BIST_SEED) --out $(@D)/bist.f
+	@$(call bench_run,$(@D)/bist.f,$@,askim_tb)
+
+$(CHECKS_DIR)/gate/bist_faults.log $(CHECKS_DIR)/rtl/bist_faults.log: $(CHECKS_DIR)/%/bist_faults.log: \
+  $(CHECKS_DIR)/%/sim.f $(BENCH_FILES) $(FAULT_BENCH)
+	@test -n "$(BIST_SEED)" || { echo "FAIL bist netlist: design.json has no seed for the bist run"; exit 1; }
+	@python3 scripts/netlist_sim.py run --list $< $(FAULT_RUN) --out $(@D)/bist_faults.f
+	@$(call bench_run,$(@D)/bist_faults.f,$@,askim_tb)
 
 # Second run of a workload, dumping its activity over the window that the
 # first run printed
@@ -173,16 +194,27 @@ endif
 # BIST on the netlist
 # ============================================================================
 
-bist_netlist: $(CHECKS_DIR)/gate/bist.log
-	@python3 scripts/bist_netlist.py --log $< --status $(call run_status,$<) --netlist $(CHECK_NETLIST) \
+# $(call bist_logs,DIR)
+bist_logs = --log pass=$(1)/bist.log --status pass=$(call run_status,$(1)/bist.log) \
+            --log fault=$(1)/bist_faults.log --status fault=$(call run_status,$(1)/bist_faults.log)
+
+ifneq ($(BIST_STRAY),)
+bist_netlist: $(CHECKS_DIR)/gate/sim.f $(FAULT_BENCH)
+	@python3 scripts/netlist_sim.py run --list $< $(FAULT_RUN) --stray-fault --out $(CHECKS_DIR)/gate/bist_stray.f
+	@$(call bench_run,$(CHECKS_DIR)/gate/bist_stray.f,$(CHECKS_DIR)/gate/bist_stray.log,askim_tb)
+	@python3 scripts/bist_netlist.py --log stray=$(CHECKS_DIR)/gate/bist_stray.log \
+	  --status stray=$(call run_status,$(CHECKS_DIR)/gate/bist_stray.log) --netlist $(CHECK_NETLIST)
+else
+bist_netlist: $(CHECKS_DIR)/gate/bist.log $(CHECKS_DIR)/gate/bist_faults.log
+	@python3 scripts/bist_netlist.py $(call bist_logs,$(CHECKS_DIR)/gate) --netlist $(CHECK_NETLIST) \
 	  | tee $(CHECKS_DIR)/bist_netlist.txt
+endif
 
 # ============================================================================
 # The same runs on RTL, for comparison
 # ============================================================================
 
-rtl_runs: $(CHECKS_DIR)/rtl/idle.log $(CHECKS_DIR)/rtl/bist.log
+rtl_runs: $(CHECKS_DIR)/rtl/idle.log $(CHECKS_DIR)/rtl/bist.log $(CHECKS_DIR)/rtl/bist_faults.log
 	@python3 scripts/sram_idle.py --log $(CHECKS_DIR)/rtl/idle.log \
 	  --status $(call run_status,$(CHECKS_DIR)/rtl/idle.log) || true
-	@python3 scripts/bist_netlist.py --log $(CHECKS_DIR)/rtl/bist.log \
-	  --status $(call run_status,$(CHECKS_DIR)/rtl/bist.log) --netlist RTL || true
+	@python3 scripts/bist_netlist.py $(call bist_logs,$(CHECKS_DIR)/rtl) --netlist RTL || true

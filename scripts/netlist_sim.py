@@ -140,6 +140,25 @@ endmodule
 bind {top} force_enable force_enable ();
 '''
 
+STRAY = '''\
+// ----------------------------------------------------------------------------
+// stray_fault.sv  One SRAM output bit held at 1
+// ----------------------------------------------------------------------------
+
+`timescale 1ns/1ps
+
+module stray_fault;
+
+  initial begin
+    force {path}.A_DOUT[0] = 1'b1;
+    $display("FORCED {shown} A_DOUT[0] at 1");
+  end
+
+endmodule
+
+bind {top} stray_fault stray_fault ();
+'''
+
 
 # ============================================================================
 # Sources
@@ -272,6 +291,7 @@ def run(options):
         raise ReadError(f'{options.list}: no such file list')
     out = Path(options.out)
     lines = [f'-f {source}']
+    lines += [str(Path(name).resolve()) for name in options.source]
     if options.test:
         lines.append(f'+test={options.test}')
     lines += options.plusarg
@@ -288,14 +308,18 @@ def run(options):
         lines += [f'+activity_file={Path(options.activity).resolve()}',
                   f'+activity_from_ns={start:.3f}', f'+activity_to_ns={end:.3f}']
 
-    if options.force_enable is not None:
+    # Seeded failures on the first listed SRAM
+    for wanted, template, suffix in ((options.force_enable is not None, FORCE, '.force.sv'),
+                                     (options.stray_fault, STRAY, '.stray.sv')):
+        if not wanted:
+            continue
         listed = source.parent / 'srams.txt'
         srams = listed.read_text().splitlines() if listed.is_file() else []
         if not srams:
             raise ReadError('no SRAM instance listed beside the file list (netlists only)')
         path = srams[0]
-        forced = out.with_suffix('.force.sv')
-        forced.write_text(FORCE.replace('{at}', f'{options.force_enable:.3f}')
+        forced = out.with_suffix(suffix)
+        forced.write_text(template.replace('{at}', f'{options.force_enable or 0.0:.3f}')
                           .replace('{path}', path).replace('{shown}', path.replace('\\', '').strip())
                           .replace('{top}', path.split('.', 1)[0]))
         lines.append(str(forced.resolve()))
@@ -322,9 +346,11 @@ def main():
     run_parser.add_argument('--list', required=True)
     run_parser.add_argument('--test')
     run_parser.add_argument('--plusarg', action='append', default=[])
+    run_parser.add_argument('--source', action='append', default=[], help='testbench file added to this run')
     run_parser.add_argument('--window', help='log whose FIGURE load_start_ns and load_end_ns bound the activity')
     run_parser.add_argument('--activity', help='activity file written over the window')
     run_parser.add_argument('--force-enable', type=float, help='time (ns) at which one SRAM enable is forced on')
+    run_parser.add_argument('--stray-fault', action='store_true', help='hold bit 0 of one SRAM output at 1')
     run_parser.add_argument('--out', required=True)
 
     options = parser.parse_args()
