@@ -27,6 +27,7 @@ power-2       power check   c437334     n/a        n/a       n/a         n/a    
 power-3       power check   not taken   n/a        n/a       n/a         n/a    n/a             power_partial.rst
 signoff-1     sign-off      c437334     +0.383     0.00      +0.096      0      44 (density)    signoff.rst
 eco-1         ECO           0805fec     +0.383     0.00      +0.096      0      0 (router)      eco.rst
+bist-1        BIST faults   72c9573     n/a        n/a       n/a         n/a    n/a             bist.rst
 ============  ============  ==========  =========  ========  ==========  =====  ==============  ====================
 
 The synthesis WNS is the netlist timed without wires and before buffering.
