@@ -91,7 +91,7 @@ and `equiv`. Results go to `build/`, which may be a link to a cache folder.
 |---|---|
 | `rtl/` | SystemVerilog, one module per file |
 | `model/` | bit-exact reference model |
-| `tb/` | top-level testbench |
+| `tb/` | top-level testbench, and the SRAM fault bench for BIST |
 | `constraints/` | timing constraints by mode |
 | `flow/` | layout stages (Tcl) and their make includes |
 | `scripts/` | own checks: floorplan, scan shift, clocks, TopMetal2 spacing, power, unknown outputs, SRAM idle, BIST |
