@@ -29,6 +29,7 @@ signoff-1     sign-off      c437334     +0.383     0.00      +0.096      0      
 eco-1         ECO           0805fec     +0.383     0.00      +0.096      0      0 (router)      eco.rst
 units-1       synthesis     a6bbff2     n/a        n/a       n/a         n/a    n/a             units.rst
 views-1       views         d6f2129     n/a        n/a       n/a         n/a    n/a             views.rst
+bist-1        BIST faults   72c9573     n/a        n/a       n/a         n/a    n/a             bist.rst
 ============  ============  ==========  =========  ========  ==========  =====  ==============  ====================
 
 The synthesis WNS is the netlist timed without wires and before buffering.
