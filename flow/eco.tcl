@@ -15,6 +15,7 @@ set_propagated_clock [all_clocks]
 
 set rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
 extract_parasitics -for_timing -ext_model_file $rules
+pad_net_parasitics $reports/pad_nets.spef
 puts "eco: extracted before repair"
 report_wns
 report_tns
@@ -89,6 +90,7 @@ save_stage eco
 
 # ---------------------------------------------------------------- after
 extract_parasitics -for_timing -ext_model_file $rules
+pad_net_parasitics $reports/pad_nets.spef
 report_check_types -max_slew -max_capacitance -violators -digits 3 \
   > $reports/electrical_after.rpt
 

@@ -39,6 +39,7 @@ set_propagated_clock [all_clocks]
 extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
 write_spef $base.spef
 read_spef $base.spef
+pad_net_parasitics $reports/pad_nets.spef
 
 set timing $reports/timing_final.rpt
 report_checks -corner slow -path_delay max -group_path_count 5 \

@@ -106,14 +106,11 @@ set route_options [list -droute_time_limit $::env(ROUTE_TIME_LIMIT) -verbose 1]
 detailed_route -output_drc $reports/route_drc_first.rpt {*}$route_options
 
 # ---------------------------------------------------------------- extracted repair
-# Extraction gives every pad's port net about 1.6 pF of pad and bond pad
-# metal, which placement and global routes do not see. The board driver's
-# edge into the input pads then slows their falling delay from 0.7 to over
-# 2 ns at the slow corner, which moves the ADC capture window. Setup and
-# hold are therefore repaired once more on the extracted routes, and only
+# Setup and hold are repaired once more on the extracted routes, and only
 # the touched nets are routed again.
 set rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
 extract_parasitics -for_timing -ext_model_file $rules
+pad_net_parasitics $reports/pad_nets.spef
 puts "route: extracted before repair"
 report_wns
 report_tns
@@ -132,6 +129,7 @@ check_antennas -report_file $reports/antenna.rpt
 save_stage route
 
 extract_parasitics -for_timing -ext_model_file $rules
+pad_net_parasitics $reports/pad_nets.spef
 set timing $reports/timing_route.rpt
 report_checks -corner slow -path_delay max -group_path_count 5 \
   -fields {slew cap fanout} -digits 3 > $timing

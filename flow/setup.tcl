@@ -74,3 +74,57 @@ proc save_stage {stage} {
   write_db $base.odb
   write_def $base.def
 }
+
+# ---------------------------------------------------------------- pad nets
+# Each pad port net joins its port, the bond pad and the pad's own pin by
+# abutment, with no wire. The extractor nonetheless hangs about 1.6 pF on
+# every such net once Liberty is loaded (23 fF on the same shapes without
+# it), while sign-off extraction gives them no metal at all. After each
+# extraction the pad nets are therefore read again without capacitance,
+# as sign-off times them, so that repair does not pad the ADC inputs
+# against a falling pad edge that sign-off never sees.
+proc pad_net_parasitics {file} {
+  set block [ord::get_db_block]
+  set channel [open $file w]
+  puts $channel "*SPEF \"ieee 1481-1999\""
+  puts $channel "*DESIGN \"[$block getName]\""
+  puts $channel "*DATE \"\"\n*VENDOR \"\"\n*PROGRAM \"\"\n*VERSION \"\""
+  puts $channel "*DESIGN_FLOW \"NAME_SCOPE LOCAL\" \"PIN_CAP NONE\""
+  puts $channel "*DIVIDER /\n*DELIMITER :\n*BUS_DELIMITER \[\]"
+  puts $channel "*T_UNIT 1 NS\n*C_UNIT 1 PF\n*R_UNIT 1 OHM\n*L_UNIT 1 HENRY\n"
+  set count 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {[string match sg13g2_IOPad* [$master getName]] || [$master getType] eq "COVER"} {
+        lappend pins $iterm
+      }
+    }
+    if {[llength $pins] == 0} {
+      continue
+    }
+    set port [$bterm getName]
+    puts $channel "*D_NET $port 0\n*CONN"
+    puts $channel "*P $port [expr {[$bterm getIoType] eq "OUTPUT" ? "O" : "I"}]"
+    foreach iterm $pins {
+      set direction [expr {[$iterm getIoType] eq "INOUT" ? "B" : "I"}]
+      puts $channel "*I [[$iterm getInst] getName]:[[$iterm getMTerm] getName] $direction"
+    }
+    puts $channel "*RES"
+    set index 0
+    foreach iterm $pins {
+      puts $channel "[incr index] $port [[$iterm getInst] getName]:[[$iterm getMTerm] getName] 0.01"
+    }
+    puts $channel "*END\n"
+    incr count
+  }
+  close $channel
+  read_spef $file
+  puts "pad nets: $count read without metal"
+}
+

@@ -57,6 +57,7 @@ if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
   estimate_parasitics -placement
   set parasitics estimated
 }
+pad_net_parasitics [file dirname $::env(CLOCK_DB)]/pad_nets_${corner}_$mode.spef
 
 # ============================================================================
 # Measurement
