@@ -222,14 +222,184 @@ foreach point [points_along $trunk_path $trunk_step] {
 set root_net $core_net
 puts "clock: trunk of [llength $trunk_buffers] buffers, root net [$root_net getName]"
 
-# ---------------------------------------------------------------- unit gates
-# Unit gates start in a row just above the root. The tree builder then moves
-# each one towards its own sinks. Held at the root, they left the extracted
-# repair 0.3 ns short on the ADC capture and event port paths.
-set offset 0.0
-foreach gate $unit_gates {
-  move_near $gate [expr {$root_x - 20.0 + $offset}] [expr {$root_y + 8.0}]
-  set offset [expr {$offset + 10.0}]
+# ---------------------------------------------------------------- clock gates
+# Every gate stands at the centroid of the pins that it clocks, deepest
+# gates first, so that the tree builder puts its subtree below the gate and
+# the buffers that a closed gate stops are as many as possible. Gates are
+# found by their cell, so gates added to the RTL are placed the same way.
+proc settle_gates {net} {
+  global gates_settled
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {![regexp {^sg13g2_(slgcp|lgcp|buf|inv)_} $master] || [[$iterm getMTerm] getName] ni {A CLK}} {
+      continue
+    }
+    set output [$inst findITerm [expr {[string match *gcp* $master] ? "GCLK" : ([string match *inv* $master] ? "Y" : "X")}]]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+      continue
+    }
+    settle_gates [$output getNet]
+    if {![string match *gcp* $master]} {
+      continue
+    }
+    set sum_x 0.0
+    set sum_y 0.0
+    set count 0
+    foreach load [[$output getNet] getITerms] {
+      if {![$load isInputSignal]} {
+        continue
+      }
+      lassign [iterm_center $load] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+      incr count
+    }
+    if {$count > 0} {
+      move_near $inst [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+      incr gates_settled
+    }
+  }
+}
+set gates_settled 0
+settle_gates $root_net
+settle_gates $adc_clock_net
+puts "clock: $gates_settled gates placed at their sinks"
+
+# ============================================================================
+# Reset trees
+# ============================================================================
+
+# Placement repair buffers each synchronized reset against fanout and slew
+# as it goes, which strings chains of up to 35 buffers with 5 ns of skew.
+# Those buffers are taken out, and each reset gets a tree of its own: leaf
+# buffers over clusters of at most 8 reset pins, then levels of 8 up to one
+# root, each buffer at the centroid of what it drives.
+# Instance names in the database keep the netlist's escaped brackets, which
+# the timer's patterns take literally.
+proc pin_name {iterm} {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+proc bisect {points size} {
+  if {[llength $points] <= $size} {
+    return [list $points]
+  }
+  set xs [lmap point $points {lindex $point 1}]
+  set ys [lmap point $points {lindex $point 2}]
+  set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+                  [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -real -index [expr {$wide ? 1 : 2}] $points]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [bisect [lrange $sorted 0 [expr {$half - 1}]] $size] \
+                 [bisect [lrange $sorted $half end] $size]]
+}
+
+proc input_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+set reset_sources {}
+foreach inst [$block getInsts] {
+  if {[string match *u_bypass* [$inst getName]] && [string match sg13g2_mux2_* [[$inst getMaster] getName]]} {
+    lappend reset_sources $inst
+  }
+}
+
+set reset_index 0
+foreach source $reset_sources {
+  set net [[$source findITerm X] getNet]
+
+  set strung {}
+  set pending [list $net]
+  while {[llength $pending] > 0} {
+    set pending [lassign $pending current]
+    foreach iterm [input_loads $current] {
+      set inst [$iterm getInst]
+      if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+        lappend strung [$inst getName]
+        lappend pending [[$inst findITerm X] getNet]
+      }
+    }
+  }
+  # An empty or unmatched list would make remove_buffers strip every
+  # buffer of the design, clock trees included, so the count is checked.
+  set strung [lsearch -all -inline -regexp $strung {^[A-Za-z0-9_]+$}]
+  if {[llength $strung] > 0} {
+    set before [llength [$block getInsts]]
+    remove_buffers {*}$strung
+    if {$before - [llength [$block getInsts]] != [llength $strung]} {
+      error "reset: removing [llength $strung] buffers behind [$source getName] took [expr {$before - [llength [$block getInsts]]}]"
+    }
+  }
+
+  set loads [input_loads $net]
+  set level 0
+  set held {}
+  while {[llength $loads] > 1} {
+    set cell [lindex {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} [expr {min($level, 2)}]]
+    set points [lmap iterm $loads {concat [list $iterm] [iterm_center $iterm]}]
+    set next {}
+    foreach cluster [bisect $points 8] {
+      set sum_x 0.0
+      set sum_y 0.0
+      foreach point $cluster {
+        set sum_x [expr {$sum_x + [lindex $point 1]}]
+        set sum_y [expr {$sum_y + [lindex $point 2]}]
+      }
+      set count [llength $cluster]
+      set pins [get_pins [lmap point $cluster {pin_name [lindex $point 0]}]]
+      if {[llength $pins] != $count} {
+        error "reset: [llength $pins] of $count pins found for a cluster behind [$source getName]"
+      }
+      set buffer [insert_buffer -buffer_cell $cell -load_pins $pins \
+        -location [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]] \
+        -buffer_name reset_tree_$reset_index -net_name reset_net_$reset_index]
+      incr reset_index
+      if {[catch {set name [get_full_name $buffer]}]} {
+        set name [$buffer getName]
+      }
+      set inst [$block findInst $name]
+      lappend next [$inst findITerm A]
+      lappend held $inst [[$inst findITerm X] getNet]
+    }
+    set loads $next
+    incr level
+  }
+
+  # Repeaters every 400 um carry the release from the synchronizer in the
+  # south region to the root of its tree.
+  if {$level > 0} {
+    lassign [iterm_center [$source findITerm X]] x0 y0
+    lassign [iterm_center [lindex $loads 0]] x1 y1
+    set path [list [list $x0 $y0] [list $x1 $y0] [list $x1 $y1]]
+    foreach point [lrange [points_along $path 400.0] 0 end-1] {
+      set buffer [insert_buffer -net [$net getName] -buffer_cell sg13g2_buf_16 -location $point \
+        -buffer_name reset_trunk_$reset_index -net_name reset_trunk_$reset_index]
+      incr reset_index
+      set repeater [[$net getFirstOutput] getInst]
+      lappend held $repeater [[$repeater findITerm A] getNet]
+    }
+    lappend held $net
+  }
+
+  # Repair buffers nets ahead of reset pins against crosstalk and would
+  # string its chains into the tree again, and setup repair takes tree
+  # buffers out, so the whole tree is held. Recovery and removal have
+  # over a nanosecond to spare with it.
+  foreach item $held {
+    $item setDoNotTouch 1
+  }
+  puts "reset: [$source getName] [llength $strung] strung buffers out, tree of $level levels"
 }
 
 detailed_placement
@@ -266,6 +436,30 @@ report_cts -out_file $reports/cts.rpt
 
 foreach mux $test_muxes {
   unset_dont_touch [get_cells [$mux getName]]
+}
+
+# The builder puts a root buffer between each clock pad and its test mux,
+# although the mux stands right at the pad. It costs the ADC capture tree
+# 0.14 ns at slow and is taken out. The database is edited directly,
+# because the resizer keeps every buffer that drives a mux.
+foreach {mux pad_net} [list $adc_mux $adc_net $ring_mux $ring_net] {
+  set driver [[[$mux findITerm A0] getNet] getFirstOutput]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  set buffer [$driver getInst]
+  if {[string match sg13g2_buf_* [[$buffer getMaster] getName]] \
+      && [[$buffer findITerm A] getNet] eq $pad_net} {
+    set name [$buffer getName]
+    set buffer_net [[$buffer findITerm X] getNet]
+    [$mux findITerm A0] disconnect
+    [$mux findITerm A0] connect $pad_net
+    odb::dbInst_destroy $buffer
+    if {[llength [$buffer_net getITerms]] == 0} {
+      odb::dbNet_destroy $buffer_net
+    }
+    puts "clock: root buffer $name taken out ahead of [$mux getName]"
+  }
 }
 
 # Test inputs back on the core clock, the ring mux on the trunk that

@@ -93,6 +93,15 @@ clock_report: $(FINAL).odb scripts/clock_report.tcl
 	  done; done; \
 	  exit $$status
 
+# Clock tree buffers above and below the gates, and each reset tree, at slow
+tree_report: $(FINAL).odb scripts/tree_report.tcl
+	@status=0; \
+	  TREE_DB=$(FINAL).odb TREE_SPEF=$(FINAL).spef TREE_CORNER=slow CORNERS=slow \
+	  $(call place_and_route,scripts/tree_report.tcl,$(LAYOUT_DIR)/final/tree_slow.log) \
+	    > /dev/null || status=1; \
+	  grep -E '^(tree|reset|UNREAD)' $(LAYOUT_DIR)/final/tree_slow.log || status=1; \
+	  exit $$status
+
 # TopMetal2 spacing of lines wider than 5 um, on the final GDS
 tm2_spacing: $(FINAL).gds scripts/tm2_spacing.py
 	python3 scripts/tm2_spacing.py $(FINAL).gds
@@ -108,7 +117,7 @@ runs/layout_final.png: $(FINAL).def scripts/layout_picture.tcl
 # Targets
 # ============================================================================
 
-.PHONY: cts route eco final clock_report tm2_spacing layout_final
+.PHONY: cts route eco final clock_report tree_report tm2_spacing layout_final
 
 cts:   $(LAYOUT_DIR)/cts/$(NICK)_cts.odb
 route: $(LAYOUT_DIR)/route/$(NICK)_route.odb
