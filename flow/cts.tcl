@@ -278,6 +278,7 @@ puts "clock: $gates_settled gates placed at their sinks"
 # Those buffers are taken out, and each reset gets a tree of its own: leaf
 # buffers over clusters of at most 8 reset pins, then levels of 8 up to one
 # root, each buffer at the centroid of what it drives.
+
 # Instance names in the database keep the netlist's escaped brackets, which
 # the timer's patterns take literally.
 proc pin_name {iterm} {
@@ -461,6 +462,32 @@ foreach {mux pad_net} [list $adc_mux $adc_net $ring_mux $ring_net] {
     puts "clock: root buffer $name taken out ahead of [$mux getName]"
   }
 }
+
+# The builder balances the capture registers against the FIFO write side
+# with sg13g2_buf_1 and buf_2 stages in the ADC tree. These are raised to
+# sg13g2_buf_4 ahead of the gates to shorten the capture tree.
+set stronger [[ord::get_db] findMaster sg13g2_buf_4]
+set pending [list $adc_clock_net]
+set raised 0
+while {[llength $pending] > 0} {
+  set pending [lassign $pending current]
+  foreach iterm [$current getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {![regexp {^sg13g2_(buf|inv)_} $master]} {
+      continue
+    }
+    if {$master in {sg13g2_buf_1 sg13g2_buf_2}} {
+      $inst swapMaster $stronger
+      incr raised
+    }
+    lappend pending [[$inst findITerm [expr {[string match *inv* $master] ? "Y" : "X"}]] getNet]
+  }
+}
+puts "clock: $raised weak buffers of the ADC tree raised to sg13g2_buf_4"
 
 # Test inputs back on the core clock, the ring mux on the trunk that
 # passes it in the south channel and the ADC mux on the root
