@@ -19,7 +19,9 @@ set root   [file normalize [file join [file dirname [info script]] ..]]
 set core_insertion_ns  3.5
 set core_skew_ns       0.6
 
-# ADC capture registers, from the adc_dclk pad, each edge on its own
+# ADC capture registers, each edge on its own, from the adc_dclk pad's core
+# pin. The pad's own rise and fall delays belong to the port timing, as
+# they do on the data pads.
 set adc_insertion_ns   1.3
 set adc_spread_ns      0.3
 
@@ -90,13 +92,19 @@ proc pin_insertions {pins start_rise start_fall inverted} {
   return $values
 }
 
-# Arrival at the pad pin behind a clock's source port
-proc pad_arrival {clock property} {
+# Arrival at the pad pin behind a clock's source port, or at the pad's
+# core pin
+proc pad_arrival {clock property {side input}} {
   set port [lindex [get_property $clock sources] 0]
   foreach pin [get_pins -quiet -of_objects [get_nets -of_objects $port] -filter "direction==input"] {
-    if {[get_lib_cells -quiet -of_objects [get_cells -of_objects $pin]] ne ""} {
+    set pad [get_cells -of_objects $pin]
+    if {[get_lib_cells -quiet -of_objects $pad] eq ""} {
+      continue
+    }
+    if {$side eq "input"} {
       return [get_property $pin $property]
     }
+    return [get_property [get_pins -of_objects $pad -filter "direction==output"] $property]
   }
   error "no pad behind [get_full_name $port]"
 }
@@ -164,14 +172,17 @@ foreach clock [all_clocks] {
 # their data pin, since the scan inputs also reach chain heads.
 if {$mode ne "scan"} {
   set capture_cells {}
-foreach pin [get_fanout -from [get_ports adc_data*] -endpoints_only] {
-  if {[get_property $pin name] eq "D"} {
-    lappend capture_cells [get_full_name [get_cells -of_objects $pin]]
+  foreach pin [get_fanout -from [get_ports adc_data*] -endpoints_only] {
+    if {[get_property $pin name] eq "D"} {
+      lappend capture_cells [get_full_name [get_cells -of_objects $pin]]
+    }
   }
-}
   set clock [get_clocks adc_dclk]
-  set start_rise [pad_arrival $clock arrival_max_rise]
-  set start_fall [pad_arrival $clock arrival_max_fall]
+  set start_rise [pad_arrival $clock arrival_max_rise output]
+  set start_fall [pad_arrival $clock arrival_max_fall output]
+  puts [format "clock adc_dclk pad %-4s %-4s rise %6.3f ns  fall %6.3f ns" $mode $corner \
+    [expr {$start_rise - [pad_arrival $clock arrival_max_rise]}] \
+    [expr {$start_fall - [pad_arrival $clock arrival_max_fall]}]]
   foreach edge {rise fall} inverted {0 1} {
     set pins {}
     foreach pin [clock_pins $clock $edge] {
