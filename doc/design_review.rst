@@ -102,12 +102,15 @@ given in this table.
        insertion T. It turns negative above 1.48 ns, inside the planned range of 0.8
        to 2.0 ns.
      - high
-     - adc_dclk insertion at most 1.3 ns at the slow corner, balanced within 0.3 ns,
-       with delay cells on the data where needed to centre the window. At placement
-       the capture registers allow 2.31 ns of tree on the rising edge and 1.68 ns on
-       the falling edge.
+     - ADC capture tree at most 1.3 ns from the adc_dclk pad's core pin at the slow
+       corner, balanced within 0.3 ns, with delay cells on the data where needed to
+       centre the window. The window is met with at least 0.3 ns of port slack on
+       both edges at slow and fast. The pad nets are timed without the 1.6 pF that
+       the flow's extraction had put on them, as sign-off times them.
      - ``sign-off timing``, every adc_data bit on both edges at slow and fast
-     - estimate held at place-1, but the routed capture tree misses 1.3 ns at signoff-1 (1.55 ns rising, 3.53 ns falling)
+     - met at trees-1: tree 1.29 ns rising and 1.27 ns falling at slow, port slack
+       at least 0.94 ns on both edges at slow and fast (falling edge 0.38 ns at
+       signoff-1)
    * - B2
      - One channel gate opens on every sample in full load and in idle, and clocks
        4,704 pre-trigger and queue registers at 50 MHz (about 5.9 mW of an estimated

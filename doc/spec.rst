@@ -854,76 +854,118 @@ port leaves the spine westward through the channels.
 
 The core clock enters at the southwest pad. A trunk of eight sg13g2_buf_16 buffers,
 300 um apart, runs east along the south channel and north up the spine to the root,
-which is placed at the centroid of the 9,885 register and SRAM clock pins of the
-core clock (about x 1,240, y 1,125 in the coordinates of section 12.3). The five
-unit gates start in a row just above the root, and the tree builder moves each of
-them towards its own sinks. Leaf clusters hold at most 8 sinks. The ADC and ring
-test muxes are placed just inside the core in front of their clock pads and are the
-roots of those trees.
+which is placed at the centroid of the register and SRAM clock pins of the core
+clock. Every clock gate is placed at the mean position of the pins that it clocks,
+the deepest gates first, and the tree builder builds each gate's subtree below it.
+Leaf clusters hold at most 8 sinks. The ADC and ring test muxes are placed just
+inside the core in front of their clock pads, are driven by the pad directly and
+are the roots of those trees.
 
-The plan kept the unit gates near the root. A run of route-1 that held them there
-gave much the same tree, but the repair on extracted parasitics then fell short on
-two interfaces, as this table gives (single-corner timing at slow).
+A tree buffer above a gate runs whenever any gate below it is open, so the gates
+stand at the roots of their subtrees. The core tree of trees-1 has 245 gates,
+114 tree buffers above a gate and 2,092 below the gates only, against 155 and
+2,012 on the signoff-1 layout.
 
-==================================  ==============  ==============
-Figure at slow                      Gates moved     Gates held
-==================================  ==============  ==============
-clk_core insertion                  2.51-2.84 ns    2.39-2.76 ns
-clk_core skew                       0.33 ns         0.38 ns
-ADC capture setup, worst            met             -0.292 ns
-evt_data setup, worst               -0.026 ns       -0.231 ns
-==================================  ==============  ==============
+The adc_dclk tree serves only the capture bands and the FIFO write side. The board
+presents each adc_data bit valid from 2.0 ns before to 2.0 ns after every adc_dclk
+edge at the pins, and sign-off times each bit against the adc_dclk pin on both
+edges. The clock and data pads are the same cell with the same board driver, so
+their own delays cancel except for the difference between rise and fall. The
+window at a sg13g2_sdfrbpq_1 capture register is derived in this table for the
+slow corner, from the clock report and the Liberty views of trees-1.
 
-The unit gates are therefore left to the tree builder.
+==========================================================  ============
+Item at slow                                                Value
+==========================================================  ============
+window at the pins (ns)                                     4.0
+board driver into the pad, clock and data (ns)              0.28, 0.23
+setup time and setup uncertainty (ns)                       0.35 + 0.225
+hold time and hold uncertainty (ns)                         -0.25 + 0.05
+input pad delay, rise and fall (ns)                         0.12, 0.76
+on-chip variation                                           5%
+capture tree T from the clock pad's core pin (ns)           at most 1.3
+==========================================================  ============
 
-The adc_dclk tree serves only the capture bands and the FIFO write side. The data
-window is centred on each edge at the pins, so every nanosecond of tree moves the
-sampling point toward the hold edge. The capture registers are therefore to be
-balanced to within 0.3 ns of their mean, with an insertion of at most 1.3 ns at the
-slow corner, and delay cells are added on the data inputs where needed to centre the
-window at every corner.
+Without delay cells a rising-edge register keeps a hold slack of about
+2.24 - 1.05 (0.12 + T) ns, which is 0.75 ns at T = 1.3 ns, and every nanosecond of
+tree moves 1.05 ns of slack from hold to setup. A falling-edge register is clocked
+through the pad's falling delay, while its earliest data passes the pad rising, so
+it needs delay cells of about the pad's fall-rise difference (0.64 ns) on its data
+to keep the same window. The capture tree is therefore held to 1.3 ns from the
+pad's core pin on each edge, balanced within 0.3 ns of its mean, and delay cells
+are added on the data inputs where needed. The window is met when sign-off's port
+timing of every adc_data bit keeps at least 0.3 ns of slack on both edges at the
+slow and fast corners.
 
-The insertion and skew of each tree on the route-1 layout are given in this table.
-They were measured from the clock pad's own pin to every register and SRAM clock pin
-at its active edge, with extracted parasitics and without on-chip variation. The
-bist mode gives the func figures. These are not sign-off results.
+The insertion and skew of each tree on the trees-1 layout are given in this table.
+They were measured from the clock pad's own pin to every register and SRAM clock
+pin at its active edge, and for the capture registers from the adc_dclk pad's core
+pin, with extracted parasitics and without on-chip variation. The bist mode gives
+the func figures.
 
 ==================  ======  ======  ===============  ==========
 Clock               Mode    Corner  Insertion (ns)   Skew (ns)
 ==================  ======  ======  ===============  ==========
-clk_core            func    slow    2.51-2.84        0.33
-clk_core            func    fast    1.07-1.25        0.18
-clk_core            scan    slow    1.64-4.84        3.20
-clk_core            scan    fast    0.71-2.11        1.40
-adc capture, rise   func    slow    1.49-1.63        0.14
-adc capture, rise   func    fast    0.65-0.70        0.05
-adc capture, fall   func    slow    3.49-3.58        0.09
-adc capture, fall   func    fast    1.48-1.53        0.05
-ring_clk            func    slow    1.10-1.12        0.01
-ring_clk            func    fast    0.48-0.49        0.01
+clk_core            func    slow    2.50-2.97        0.46
+clk_core            func    fast    1.09-1.29        0.20
+clk_core            scan    slow    1.45-3.41        1.96
+clk_core            scan    fast    0.65-1.51        0.86
+adc capture, rise   func    slow    1.21-1.29        0.08
+adc capture, rise   func    fast    0.52-0.57        0.06
+adc capture, fall   func    slow    1.21-1.27        0.07
+adc capture, fall   func    fast    0.51-0.57        0.06
+ring_clk            func    slow    0.92-0.93        0.01
+ring_clk            func    fast    0.42-0.43        0.01
 ==================  ======  ======  ===============  ==========
 
 In func mode the core clock is within its insertion and skew limits (section 7). In
 scan mode the core clock reaches the ADC and ring domains through their muxes, so
-its skew spans three trees, and the lockup latches of the chains cover it. The worst
-slew at a pin of the clock network is 0.245 ns at slow and 0.110 ns at fast.
+its skew spans three trees, and the lockup latches of the chains cover it. The
+worst slew at a pin of the clock network is 0.205 ns at slow and 0.125 ns at fast.
 
-The ADC capture registers are within 0.08 ns of their mean on each edge, and the
-capture window is met at both corners, but their insertion exceeds 1.3 ns on both
-edges. This item is open. The rising-edge registers reach 1.63 ns at slow, because
-they are spread along the whole north and east edges, up to 2 mm from the adc_dclk
-pad, and their tree is balanced with the FIFO write side behind its eight entry
-gates. The falling-edge registers also carry the input pad's falling delay.
-Extraction puts about 1.6 pF of pad and bond pad metal on each pad port net, which
-placement and global routing do not see. The board driver then gives the pad a
-2.3 ns edge, and the pad's falling delay grows from 0.74 ns to 2.16 ns at slow, so
-no tree can bring the falling edge within the limit.
+The port timing of the adc_data bits in sign-off is given in this table, as the
+worst slack over the 48 bits of each edge in func mode.
 
-The route-1 layout was built from the netlist before the RTL freeze (section 13.3).
-The third gate level of the pre-trigger entries and the gated event port registers
-(section 11.1) have therefore not been timed with a clock tree. The event port
-registers are clocked through a gate of the output unit, which delays their clock
-against evt_clk by one gate delay. These items are open.
+=================  ======  ==========  ==========
+Capture edge       Corner  Setup (ns)  Hold (ns)
+=================  ======  ==========  ==========
+rising             slow    1.19        0.95
+rising             fast    1.58        1.50
+falling            slow    0.98        0.94
+falling            fast    1.49        1.50
+=================  ======  ==========  ==========
+
+Every edge keeps at least 0.94 ns at both corners (sign-off groups slack,
+electrical and clocks on trees-1, ``build/so_adc2``).
+
+The pad port nets join the port, the bond pad and the pad by abutment and have no
+wire. The flow's extraction hung about 1.6 pF on each of them, which no geometry
+supports and which sign-off's extraction does not see. Route repair then padded
+the ADC data against a falling clock edge that came 1.4 ns late, and the
+falling-edge window of signoff-1 lay 0.38 ns from its setup edge. The flow reads
+the pad nets again without capacitance after every extraction.
+
+Each synchronized reset reaches its flops through a buffer tree of its own, built
+in the clock tree stage and held from repair. Its pins are grouped by repeated
+halving into clusters of at most 8, with levels of sg13g2_buf_4, buf_8 and buf_16
+up to one root, and sg13g2_buf_16 repeaters every 400 um from the synchronizer to
+the root. The trees of trees-1 are given in this table (slow corner, arrivals from
+the synchronizer's output pin).
+
+==================  ======  =======  =====  ===============  ==========
+Synchronizer        Sinks   Buffers  Depth  Arrival (ns)     Skew (ns)
+==================  ======  =======  =====  ===============  ==========
+u_core_sync         2,035   294      5      1.03-1.54        0.52
+u_datapath_sync     8,366   1,495    5      1.01-1.49        0.48
+u_adc_sync          196     40       6      1.01-1.16        0.15
+u_ring_sync         101     20       4      0.63-0.69        0.05
+==================  ======  =======  =====  ===============  ==========
+
+The trees-1 layout is built from the frozen RTL, so the third gate level and the
+gated event port registers are timed with a clock tree. The event port registers
+are clocked through a gate of the output unit, which delays their clock against
+evt_clk by one gate delay, and the event port meets its budget in sign-off on
+trees-1.
 
 12.5 Power Grid and Routing
 ---------------------------

@@ -27,6 +27,7 @@ power-2       power check   c437334     n/a        n/a       n/a         n/a    
 power-3       power check   not taken   n/a        n/a       n/a         n/a    n/a             power_partial.rst
 signoff-1     sign-off      c437334     +0.383     0.00      +0.096      0      44 (density)    signoff.rst
 eco-1         ECO           0805fec     +0.383     0.00      +0.096      0      0 (router)      eco.rst
+trees-1       final GDS     9c9070e     +0.714     0.00      +0.112      n/a    0 (router)      adc_tree.rst
 ============  ============  ==========  =========  ========  ==========  =====  ==============  ====================
 
 The synthesis WNS is the netlist timed without wires and before buffering.
@@ -44,4 +45,7 @@ DRC column is the router's own check, since the DRC deck has not run on it.
 route-1 was built in a shared work tree while the RTL of power-2 was being
 written, so its netlist matches no single commit; its figures show the flow
 and the constraints, and signoff-1 repeats them from a clean checkout.
-power-2 is a stitched netlist without a clock tree.
+power-2 is a stitched netlist without a clock tree. trees-1 rebuilt the
+clock tree stage onward from the seeded stitched placement, and its figures
+come from sign-off's groups slack, electrical and clocks; its gates and reset
+trees are recorded in trees.rst.
