@@ -36,7 +36,13 @@ capacitance alone.
 
 The board model of the specification (sg13g2_buf_4 at every input, the
 locked limit) was kept. Into 1.8 pF it gave the pad a 2.3 ns edge, and the
-pad's falling delay grew from 0.74 ns to 2.16 ns. The falling-edge capture
+pad's falling delay grew from 0.74 ns to 2.16 ns. Into the pad's own 0.22 pF
+it gives a 0.26 ns edge at slow, sharper than a 3.3 V CMOS output on a board
+trace. The pad's falling delay grows with the edge, while its rising delay
+hardly moves, so a slower board edge costs hold at the falling edge and setup
+at the rising edge. With the slack of section 3 the window keeps 0.3 ns at
+slow for board edges up to about 1.5 ns at the pads, and the model was not
+changed. The falling-edge capture
 registers inherit the clock pad's falling delay, which explains the 3.53 ns.
 Route repair then saw the falling clock edge 1.4 ns later than sign-off does
 and padded the ADC data with about 2 ns of hold cells, which left the
