@@ -40,10 +40,24 @@ skew (ns)                              0.35          0.46
 
 The signoff-1 insertion is read with the pad nets as sign-off sees them
 (runs/adc_tree.rst). The tree builder still moves and copies some gates after
-they are placed, so a few channel history gates end up to 600 um from the mean
-of their registers. The skew stays within the specification's 0.6 ns. Power
-was not measured on trees-1, so the effect on the idle and partial ratios is
-open.
+they are placed, and a channel history gate, whose loads are its sixteen
+pre-trigger gates and 51 registers some 500 um apart, ends up beside its
+gates, up to 600 um from the mean of its registers. The skew stays within the
+specification's 0.6 ns.
+
+The project's power check on the final netlist of trees-1 (``make power``)
+gives the figures in this table, at the typical corner.
+
+==========  ==============================  ==============================
+Workload    signoff-1 (mW, share)           trees-1 (mW, share)
+==========  ==============================  ==============================
+Full load   29.14                           28.96
+Idle        4.54 (15.6%)                    4.48 (15.5%)
+Partial     19.22 (66.0%)                   19.07 (65.9%)
+==========  ==============================  ==============================
+
+The gates at their sinks take 0.06 mW off idle and 0.15 mW off partial, far
+short of the two targets (15% and 55%), which stay open.
 
 2. Reset trees
 ==============
@@ -76,10 +90,16 @@ and ``build/so_adc2``). Neither figure now lies on a tree: the worst recovery
 path starts at the rst_n pad and the worst removal path ends inside the
 datapath synchronizer.
 
-3. Not checked
-==============
+3. Checks
+=========
+
+Sign-off's groups slack, electrical and clocks (``build/so_adc2``), equiv
+(``build/so_trees_equiv``) and structure, crossings and antenna
+(``build/so_trees_struct``) passed on trees-1, and the workload, idle and
+partial runs of the testbench passed on its final netlist. The tree report
+has no limits and fails only when it cannot read a tree.
 
 The reset trees are held from repair, so a later change that loads them more
 heavily is not buffered by the flow and shows first in sign-off's electrical
-check. Power, the gate-level simulations and the scan shift were not run on
-trees-1.
+check. The scan shift, LVS, DRC and the remaining sign-off groups were not run
+on trees-1.
