@@ -62,10 +62,10 @@ enables in idle and BIST on the final netlist.
 
 Open: idle and partial power ratios, DRC density (no Activ and poly fill
 yet), hold between the clock trees in a scan capture cycle (no capture mode
-in sign-off), and the cell count over plan. The routing check counts the bond pads' TopMetal2 port pins as signal
-routing; that item stands as a fault of the check (`tool:` in
-`signoff/pending`), and the floorplan check stands in for it by holding every
-signal wire to Metal1 to Metal5.
+in sign-off), and the cell count over plan. The routing check counts the bond
+pads' TopMetal2 port pins as signal routing; that item stands as a fault of
+the check (`tool:` in `signoff/pending`), and the floorplan check stands in
+for it by holding every signal wire to Metal1 to Metal5.
 
 ## Use
 
