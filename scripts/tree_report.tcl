@@ -136,7 +136,7 @@ foreach {name net} $tree_roots {
     dict incr counts $place
   }
 
-  # Distance from each gate to the mean of the register pins that it clocks
+  # Distance from each gate to the mean of the pins that it clocks
   set far 0.0
   foreach gate $tree_gates {
     set out [driven_net $gate]
