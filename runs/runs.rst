@@ -30,6 +30,7 @@ eco-1         ECO           0805fec     +0.383     0.00      +0.096      0      
 units-1       synthesis     a6bbff2     n/a        n/a       n/a         n/a    n/a             units.rst
 views-1       views         d6f2129     n/a        n/a       n/a         n/a    n/a             views.rst
 bist-1        BIST faults   72c9573     n/a        n/a       n/a         n/a    n/a             bist.rst
+trees-1       final GDS     9c9070e     +0.714     0.00      +0.112      n/a    0 (router)      adc_tree.rst
 ============  ============  ==========  =========  ========  ==========  =====  ==============  ====================
 
 The synthesis WNS is the netlist timed without wires and before buffering.
@@ -50,4 +51,7 @@ and the constraints, and signoff-1 repeats them from a clean checkout.
 power-2 is a stitched netlist without a clock tree. units-1 counts the cells
 of the frozen RTL by unit in a synthesis that keeps every module. views-1
 writes the hand-off views, the pad list and the pictures from the final
-layout of the routed database of c437334, with the ECO stage as in eco-1.
+layout of the routed database of c437334, with the ECO stage as in eco-1. trees-1
+rebuilt the clock tree stage onward from the seeded stitched placement, and its figures
+come from sign-off's groups slack, electrical and clocks; its gates and reset
+trees are recorded in trees.rst.
