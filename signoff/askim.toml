@@ -54,6 +54,10 @@ sdc  = ["constraints/askim_scan.sdc"]
 name = "bist"
 sdc  = ["constraints/askim_bist.sdc"]
 
+[[mode]]
+name = "capture"
+sdc  = ["constraints/askim_capture.sdc"]
+
 # ---------------------------------------------------------------- board load
 # The output pads' Liberty limits lie below the board's 10 pF, while their
 # tables reach 10 to 30 pF, so the outside pins are held to the tables.
