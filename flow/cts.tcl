@@ -303,35 +303,8 @@ foreach mux $test_muxes {
 # ============================================================================
 
 # Port budgets count from the mean clock arrival once the tree is built, so
-# the constraints are read again with the tree in place. Mission and shift
-# timing are repaired together, each at both corners: the mission
-# constraints replace the loaded ones, so the corners already defined time
-# them, and shift gets scenes of its own.
-set ::clock_tree_built 1
-read_sdc -mode func $::env(FLOW_SDC)
-read_sdc -mode scan $::env(SCAN_SDC)
-foreach corner $corners {
-  define_scene scan_$corner -mode scan -liberty [corner_libs $corner]
-}
-
-# Shift takes data only at the scan pins, with rst_n held high, so the
-# functional data pins and the reset are left out of the shift mode. Their
-# hold checks against the tester's inputs would otherwise pad the ADC
-# capture inputs and break the mission-mode window.
-set_mode scan
-set_propagated_clock [all_clocks]
-set scan_flops [get_cells -hierarchical -filter "ref_name =~ sg13g2_sdfrbp*"]
-set_false_path -to [get_pins -of_objects $scan_flops -filter "name == D"]
-set_false_path -from [get_ports rst_n]
-
-# The scan flops' Liberty puts no condition on SCE, so with scan_en held at 0
-# the timer still checks the scan data pins, and the scan inputs reach them
-# from the ADC pads with an 8 ns input delay. Repair would chase these paths
-# and, with their slack setting the worst, trade setup away elsewhere for
-# hold. They are left out of the mission mode here.
-set_mode func
-set_propagated_clock [all_clocks]
-set_false_path -to [get_pins -hierarchical */SCD]
+# the constraints are read again with the tree in place.
+source [file join [file dirname [info script]] modes.tcl]
 estimate_parasitics -placement
 
 report_clock_latency -corner slow -digits 3 > $reports/latency_cts.rpt

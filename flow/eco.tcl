@@ -9,9 +9,7 @@ set reports $::env(REPORTS_DIR)
 file mkdir $reports
 
 # ---------------------------------------------------------------- before
-set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
-set_propagated_clock [all_clocks]
+source [file join [file dirname [info script]] modes.tcl]
 
 set rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
 extract_parasitics -for_timing -ext_model_file $rules
@@ -22,9 +20,26 @@ report_worst_slack -min
 
 # Every mode holds scan_en and test_mode constant, and the timer then gives
 # their trees no slew at all. Sign-off still checks slew and load on those
-# nets, so the controls are freed for the repair and its reports, and held
-# again for timing at the end.
-unset_case_analysis [get_ports {scan_en test_mode}]
+# nets, so the controls are freed for the electrical repair and its reports,
+# and held again for hold repair and timing.
+proc test_controls {action} {
+  #            mode     scan_en  test_mode
+  foreach {mode scan_en test_mode} {
+               scan     1        1
+               capture  0        1
+               func     0        0
+  } {
+    set_mode $mode
+    if {$action eq "free"} {
+      unset_case_analysis [get_ports {scan_en test_mode}]
+    } else {
+      set_case_analysis $scan_en   [get_ports scan_en]
+      set_case_analysis $test_mode [get_ports test_mode]
+    }
+  }
+}
+
+test_controls free
 report_check_types -max_slew -max_capacitance -violators -digits 3 \
   > $reports/electrical_before.rpt
 
@@ -45,6 +60,11 @@ foreach inst [$block getInsts] {
 # of each slew and capacitance limit in hand.
 global_route -start_incremental
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
+
+# Resizing for slew moves hold on short paths, most of all between the test
+# mode trees, so hold is repaired once more in every mode.
+test_controls hold
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 10
 
 # ---------------------------------------------------------------- legalize
 set locked {}
@@ -89,10 +109,15 @@ save_stage eco
 
 # ---------------------------------------------------------------- after
 extract_parasitics -for_timing -ext_model_file $rules
+test_controls free
 report_check_types -max_slew -max_capacitance -violators -digits 3 \
   > $reports/electrical_after.rpt
 
-set_case_analysis 0 [get_ports {scan_en test_mode}]
+test_controls hold
+set timing $reports/timing_eco.rpt
+report_checks -corner slow -path_delay max -group_path_count 5 \
+  -fields {slew cap fanout} -digits 3 > $timing
+report_checks -corner fast -path_delay min -group_path_count 5 -digits 3 >> $timing
 puts "eco: extracted after repair"
 report_wns
 report_tns

@@ -11,6 +11,7 @@ CTS_FROM ?= $(if $(shell grep -l 'stitch' flow/flow.mk),stitch,place)
 
 export FLOW_SDC ?= constraints/askim_func.sdc
 export SCAN_SDC ?= constraints/askim_scan.sdc
+export CAPTURE_SDC ?= constraints/askim_capture.sdc
 
 # ============================================================================
 # Settings by stage
@@ -31,13 +32,13 @@ route_knobs = $(SETUP_SLACK_MARGIN) $(HOLD_SLACK_MARGIN) $(ROUTE_START_SLACK) $(
 export ECO_SLEW_MARGIN ?= 15
 export ECO_CAP_MARGIN  ?= 15
 
-eco_knobs = $(ECO_SLEW_MARGIN) $(ECO_CAP_MARGIN) $(ROUTE_TIME_LIMIT)
+eco_knobs = $(ECO_SLEW_MARGIN) $(ECO_CAP_MARGIN) $(HOLD_SLACK_MARGIN) $(ROUTE_TIME_LIMIT)
 
 # ============================================================================
 # Stages
 # ============================================================================
 
-route_common := flow/setup.tcl flow/settings.tcl $(FUNC_SDC) $(SCAN_SDC)
+route_common := flow/setup.tcl flow/settings.tcl flow/modes.tcl $(FUNC_SDC) $(SCAN_SDC) $(CAPTURE_SDC)
 
 # $(call route_stage,STAGE,SCRIPT,INPUTS,KNOBS,PREVIOUS)
 define route_stage
