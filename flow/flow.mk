@@ -95,16 +95,28 @@ SCAN_LIBS      := $(SCAN_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.li
 stitch:     $(STITCH_DIR)/$(DESIGN_NICKNAME)_stitch.def $(STITCH_NETLIST) $(SCAN_CHAINS)
 scan_shift: $(SCAN_SHIFT_DIR)/passed
 
-$(SCAN_SHIFT_DIR)/passed: $(STITCH_NETLIST) $(SCAN_CHAINS) scripts/scan_shift.py
+# After the shift test the netlist loads a state, takes one capture clock
+# and unloads. The RTL, forced to the same state, takes the same clock, and
+# every unloaded bit is compared with it. CAPTURE_FLIP=FLOP inverts the
+# expected bit of one flop (name without its $_DFF suffix) to see a miss.
+CAPTURE_FLIP ?=
+
+$(SCAN_SHIFT_DIR)/passed: $(STITCH_NETLIST) $(SCAN_CHAINS) scripts/scan_shift.py $(RTL) \
+  $(if $(CAPTURE_FLIP),FORCE)
 	@rm -f $@
 	@mkdir -p $(SCAN_SHIFT_DIR)
 	@python3 scripts/scan_shift.py build --netlist $(STITCH_NETLIST) --chains $(SCAN_CHAINS) \
-	  $(addprefix --liberty ,$(SCAN_LIBS)) --out $(SCAN_SHIFT_DIR)
-	@status=0; \
+	  $(addprefix --liberty ,$(SCAN_LIBS)) $(addprefix --idle-clock ,$(filter-out clk_core,$(CLOCKS))) \
+	  --rtl $(RTL) --out $(SCAN_SHIFT_DIR)
+	@status=0; reference=0; \
 	  $(call simulate,$(SCAN_SHIFT_DIR)/scan_shift.f,scan_shift_tb,1) \
 	  > $(SCAN_SHIFT_DIR)/shift.log 2>&1 || status=$$?; \
+	  $(call simulate,$(SCAN_SHIFT_DIR)/capture_reference.f,capture_reference_tb,1) \
+	  > $(SCAN_SHIFT_DIR)/reference.log 2>&1 || reference=$$?; \
 	  python3 scripts/scan_shift.py check --chains $(SCAN_CHAINS) \
-	  --log $(SCAN_SHIFT_DIR)/shift.log --status $$status | tee $(SCAN_SHIFT_DIR)/result.txt
+	  --log $(SCAN_SHIFT_DIR)/shift.log --status $$status \
+	  --reference-log $(SCAN_SHIFT_DIR)/reference.log --reference-status $$reference \
+	  $(addprefix --flip-expected ,$(CAPTURE_FLIP)) | tee $(SCAN_SHIFT_DIR)/result.txt
 	@touch $@
 
 # ============================================================================

@@ -4,6 +4,7 @@
 # ----------------------------------------------------------------------------
 
 import argparse
+import random
 import re
 import sys
 from pathlib import Path
@@ -254,12 +255,13 @@ def read_chains(path):
             try:
                 chains.append({'index': int(words[1]), 'in': fields['in'], 'out': fields['out'],
                                'flops': int(fields['flops']), 'lockups': int(fields['lockups']),
-                               'counted': 0, 'latches': 0})
+                               'counted': 0, 'latches': 0, 'names': []})
             except (KeyError, ValueError):
                 raise ReadError(f'{path}:{number}: bad chain line')
         elif len(words) == 6 and chains and int(words[0]) == chains[-1]['index']:
             if words[2] == 'flop':
                 chains[-1]['counted'] += 1
+                chains[-1]['names'].append(words[5].replace('\\', ''))
             elif words[2] == 'lockup':
                 chains[-1]['latches'] += 1
             else:
@@ -307,6 +309,20 @@ module scan_shift_tb;
 
   task automatic apply(int cycle);
 {apply}
+  endtask
+
+  // Load pattern, bit c shifted in at cycle c, and unloaded bits in the
+  // order they leave the chain
+  localparam int LOAD = {load_cycles};
+  logic [LOAD:0] load_bits [CHAINS] = '{{{load_bits}}};
+  logic [LOAD-1:0] unloaded [CHAINS];
+
+  task automatic load(int cycle);
+{load}
+  endtask
+
+  task automatic capture_inputs();
+{capture_inputs}
   endtask
 
   function automatic logic observed(int chain);
@@ -358,6 +374,38 @@ module scan_shift_tb;
       #(PERIOD / 4);
     end
 
+    // Capture: load by shift, one clock with scan enable low, unload. The
+    // last flop shows its captured value right after the capture edge.
+    for (int cycle = 0; cycle < LOAD; cycle++) begin
+      load(cycle);
+      #(PERIOD / 4) {clock} = 1'b1;
+      #(PERIOD / 2) {clock} = 1'b0;
+      #(PERIOD / 4);
+    end
+
+    {scan_enable} = 1'b0;
+    capture_inputs();
+    #(PERIOD / 4) {clock} = 1'b1;
+    #(PERIOD / 4);
+    for (int chain = 0; chain < CHAINS; chain++)
+      unloaded[chain][0] = observed(chain);
+    #(PERIOD / 4) {clock} = 1'b0;
+    #(PERIOD / 4);
+
+    {scan_enable} = 1'b1;
+    for (int cycle = 1; cycle < LOAD; cycle++) begin
+      load(LOAD);
+      #(PERIOD / 4) {clock} = 1'b1;
+      #(PERIOD / 4);
+      for (int chain = 0; chain < CHAINS; chain++)
+        unloaded[chain][cycle] = observed(chain);
+      #(PERIOD / 4) {clock} = 1'b0;
+      #(PERIOD / 4);
+    end
+
+    for (int chain = 0; chain < CHAINS; chain++)
+      $display("UNLOAD chain %0d %b", chain, unloaded[chain]);
+
     failed = 0;
     for (int chain = 0; chain < CHAINS; chain++) begin
       if (misses[chain] == 0)
@@ -377,7 +425,7 @@ endmodule
 '''
 
 
-def testbench(top, top_ports, chains, clock, reset, holds, period):
+def testbench(top, top_ports, chains, clock, reset, holds, period, plan, scan_enable):
     declarations = []
     connections = []
     for direction, width, name in top_ports:
@@ -408,12 +456,182 @@ def testbench(top, top_ports, chains, clock, reset, holds, period):
     if any(chain['index'] != index for index, chain in enumerate(chains)):
         raise ReadError('chains are not numbered from 0 in order')
     longest = max(chain['flops'] for chain in chains)
+    load_bits = []
+    for chain in chains:
+        bits = plan['load'][chain['index']]
+        value = sum(bit << cycle for cycle, bit in enumerate(bits))
+        load_bits.append(f"{longest + 1}'h{value:x}")
+    load = [f'    {chain["in"]} = load_bits[{chain["index"]}][cycle];' for chain in chains]
     return TESTBENCH.format(
         chains=len(chains), cycles=2 * longest, period=period, top=top,
         declarations='\n'.join(declarations), connections=',\n'.join(connections),
         lengths=', '.join(str(chain['flops']) for chain in chains),
         apply='\n'.join(apply), observe='\n'.join(observe), hold='\n'.join(hold),
-        clock=clock, reset=reset)
+        clock=clock, reset=reset, scan_enable=scan_enable, load_cycles=longest,
+        load_bits=', '.join(load_bits), load='\n'.join(load),
+        capture_inputs=capture_inputs(plan))
+
+
+# ============================================================================
+# Capture reference
+# ============================================================================
+
+# The same loaded state is forced into the RTL, which then takes one clock
+# in test mode with scan enable low. Forcing whole variables keeps to the
+# language, which allows no force on a bit of a variable.
+REFERENCE = '''\
+// ----------------------------------------------------------------------------
+// capture_reference_tb.sv  One capture clock of the RTL
+// ----------------------------------------------------------------------------
+
+`timescale 1ns/1ps
+
+module capture_reference_tb;
+
+  localparam real PERIOD = {period};
+
+{declarations}
+
+  {top} dut (
+{connections}
+  );
+
+  logic [{top_bit}:0] scratch;
+
+  initial begin
+{hold}
+    {clock} = 1'b0;
+    {reset} = 1'b0;
+    #(2 * PERIOD) {reset} = 1'b1;
+    #(PERIOD);
+
+    {scan_enable} = 1'b0;
+{capture_inputs}
+
+{loads}
+
+    #(PERIOD / 4) {clock} = 1'b1;
+    #(PERIOD / 2) {clock} = 1'b0;
+    #(PERIOD / 4);
+
+{reports}
+    $finish;
+  end
+
+endmodule
+'''
+
+
+def capture_plan(chains, top_ports, fixed, seed):
+    """Load bits per chain and input values for the capture cycle."""
+    generator = random.Random(seed)
+    longest = max(chain['flops'] for chain in chains)
+    load = {chain['index']: [generator.getrandbits(1) for _ in range(longest)] for chain in chains}
+    inputs = []
+    for direction, width, name in top_ports:
+        if direction != 'input' or name in fixed:
+            continue
+        bits = 1
+        if width:
+            high, low = (int(number) for number in re.findall(r'\d+', width))
+            bits = abs(high - low) + 1
+        inputs.append((name, bits, generator.getrandbits(bits)))
+    return {'load': load, 'inputs': inputs, 'longest': longest}
+
+
+def capture_inputs(plan):
+    return '\n'.join(f"    {name} = {bits}'h{value:x};" for name, bits, value in plan['inputs'])
+
+
+def register_bit(name):
+    """Netlist flop name to its RTL variable (unpacked indices kept) and bit."""
+    base = re.sub(r'\$_\w+$', '', name)
+    match = re.fullmatch(r'(.+)\[(\d+)\]', base)
+    if match:
+        return match.group(1), int(match.group(2))
+    return base, 0
+
+
+def inverted(name):
+    """The scan flops have a clear only, so a register that resets to 1 holds
+    its complement (the name's type ends in 1, as in $_DFF_PN1_)."""
+    return re.search(r'\$_DFFE?_[PN][PN]1P?_$', name) is not None
+
+
+def loaded_state(chains, plan):
+    """Value of every flop after the load, by flop name."""
+    state = {}
+    for chain in chains:
+        bits = plan['load'][chain['index']]
+        for position, name in enumerate(chain['names'], 1):
+            state[name] = bits[plan['longest'] - position]
+    return state
+
+
+def enum_variables(rtl_files):
+    """Variables of enum type, as (module, variable)."""
+    found = set()
+    for path in rtl_files:
+        text = re.sub(r'//.*', '', Path(path).read_text())
+        for module, body in re.findall(r'\bmodule\s+(\w+)(.*?)\bendmodule', text, re.S):
+            types = re.findall(r'typedef\s+enum\b[^{]*\{[^}]*\}\s*(\w+)\s*;', body)
+            for kind in types:
+                for variable in re.findall(rf'^\s*{kind}\s+(\w+)\s*;', body, re.M):
+                    found.add((module, variable))
+    return found
+
+
+def instance_modules(rtl_files):
+    modules = {}
+    for path in rtl_files:
+        text = re.sub(r'//.*', '', Path(path).read_text())
+        for module, instance in re.findall(r'^\s*(\w+)\s*(?:#\s*\([^;]*?\))?\s*(u_\w+)\s*\(', text, re.M | re.S):
+            modules[instance] = module
+    return modules
+
+
+def reference_testbench(top, top_ports, chains, clock, reset, holds, period, plan, scan_enable, rtl_files):
+    declarations = []
+    connections = []
+    for direction, width, name in top_ports:
+        kind = 'logic' if direction == 'input' else 'wire '
+        declarations.append(f'  {kind} {width + " " if width else ""}{name};')
+        connections.append(f'    .{name} ({name})')
+    hold = []
+    for direction, width, name in top_ports:
+        if direction == 'input' and name not in (clock, reset):
+            value = '1' if name in holds else '0'
+            hold.append(f"    {name} = '{value};")
+
+    variables = {}
+    for name, value in loaded_state(chains, plan).items():
+        variable, bit = register_bit(name)
+        value ^= inverted(name)
+        mask, bits = variables.get(variable, (0, 0))
+        variables[variable] = (mask | 1 << bit, bits | value << bit)
+    widest = max(mask.bit_length() for mask, _ in variables.values())
+
+    enums = enum_variables(rtl_files)
+    modules = instance_modules(rtl_files)
+    loads = []
+    reports = []
+    for variable in sorted(variables):
+        mask, bits = variables[variable]
+        scope, _, leaf = variable.rpartition('.')
+        instance = re.sub(r'\[\d+\]$', '', scope.rpartition('.')[2])
+        target = f'dut.{variable}'
+        value = f"type({target})'(scratch)" if (modules.get(instance), leaf) in enums else 'scratch'
+        loads.append(f"    scratch = {target};\n"
+                     f"    scratch = scratch & ~({widest}'h{mask:x} >> $right({target}))"
+                     f" | ({widest}'h{bits:x} >> $right({target}));\n"
+                     f"    force {target} = {value};\n"
+                     f"    release {target};")
+        reports.append(f'    $display("STATE {variable} %0d %b", $right({target}), {target});')
+    return REFERENCE.format(
+        period=period, top=top, declarations='\n'.join(declarations),
+        connections=',\n'.join(connections), top_bit=widest - 1, hold='\n'.join(hold),
+        clock=clock, reset=reset, scan_enable=scan_enable, capture_inputs=capture_inputs(plan),
+        loads='\n'.join(loads), reports='\n'.join(reports))
 
 
 # ============================================================================
@@ -447,10 +665,19 @@ def build(options):
         if stub:
             stubs.append(name)
     (out / 'cells.v').write_text('\n'.join(models))
+    fixed = {options.clock, options.reset, *options.hold, *options.idle_clock}
+    plan = capture_plan(chains, top_ports, fixed, options.seed)
     (out / 'scan_shift_tb.sv').write_text(
-        testbench(top, top_ports, chains, options.clock, options.reset, options.hold, options.period))
+        testbench(top, top_ports, chains, options.clock, options.reset, options.hold, options.period,
+                  plan, options.scan_enable))
     files = [out / 'cells.v', Path(options.netlist), out / 'scan_shift_tb.sv']
     (out / 'scan_shift.f').write_text(''.join(f'{path.resolve()}\n' for path in files))
+
+    (out / 'capture_reference_tb.sv').write_text(
+        reference_testbench(top, top_ports, chains, options.clock, options.reset, options.hold,
+                            options.period, plan, options.scan_enable, options.rtl))
+    files = [out / 'cells.v', *(Path(path) for path in options.rtl), out / 'capture_reference_tb.sv']
+    (out / 'capture_reference.f').write_text(''.join(f'{path.resolve()}\n' for path in files))
 
     print(f'scan shift: {len(cells)} cell models, {len(chains)} chains, '
           f'{sum(chain["flops"] for chain in chains)} flops, longest {max(chain["flops"] for chain in chains)}')
@@ -476,7 +703,64 @@ def check(options):
     print(f'scan shift: {len(chains) - failures} of {len(chains)} chains pass')
     if options.status != 0:
         print(f'FAIL simulation ended with status {options.status}')
-    return 1 if failures or options.status != 0 else 0
+    misses = capture_check(options, chains, text)
+    return 1 if failures or misses or options.status != 0 else 0
+
+
+def capture_check(options, chains, text):
+    """Unloaded bits of the netlist against the RTL's capture, flop by flop."""
+    try:
+        reference = Path(options.reference_log).read_text(errors='replace')
+    except OSError as error:
+        print(f'FAIL capture: {options.reference_log}: {error.strerror}')
+        return 1
+    if options.reference_status != 0:
+        print(f'FAIL capture: reference simulation ended with status {options.reference_status}')
+        return 1
+    unloaded = {int(chain): bits for chain, bits in re.findall(r'^UNLOAD chain (\d+) ([01xz]+)$', text, re.M)}
+    states = {variable: (int(right), bits) for variable, right, bits
+              in re.findall(r'^STATE (\S+) (-?\d+) ([01xz]+)$', reference, re.M)}
+    plan = capture_plan(chains, [], set(), options.seed)
+    loaded = loaded_state(chains, plan)
+    bases = {re.sub(r'\$_\w+$', '', name): name for name in loaded}
+    flipped = {bases.get(name, name) for name in options.flip_expected}
+    unknown = flipped - set(loaded)
+    if unknown:
+        print('FAIL capture: no flop named ' + ', '.join(sorted(unknown)))
+        return 1
+
+    total = changed = misses = 0
+    for chain in chains:
+        bits = unloaded.get(chain['index'])
+        if bits is None:
+            print(f'FAIL capture chain {chain["index"]:2d}  no unloaded bits in the log')
+            misses += 1
+            continue
+        length = chain['flops']
+        wrong = []
+        for position, name in enumerate(chain['names'], 1):
+            observed = bits[len(bits) - 1 - (length - position)]
+            variable, bit = register_bit(name)
+            right, state = states.get(variable, (0, ''))
+            offset = bit - right
+            expected = state[len(state) - 1 - offset] if 0 <= offset < len(state) else '?'
+            if inverted(name) and expected in '01':
+                expected = '10'[int(expected)]
+            if name in flipped and expected in '01':
+                expected = '10'[int(expected)]
+            total += 1
+            changed += expected in '01' and int(expected) != loaded[name]
+            if observed != expected or expected not in '01':
+                wrong.append(f'{name} {observed} not {expected}')
+        misses += len(wrong)
+        verdict = 'PASS' if not wrong else 'FAIL'
+        detail = f'misses {len(wrong)}, first {wrong[0]}' if wrong else 'all match'
+        print(f'{verdict} capture chain {chain["index"]:2d}  {length:4d} flops  {detail}')
+    print(f'scan capture: {total - misses} of {total} flops match the RTL, {changed} changed by the capture clock')
+    if changed == 0:
+        print('FAIL capture: no flop changed, so the capture clock had no effect')
+        return 1
+    return misses
 
 
 def main():
@@ -491,10 +775,20 @@ def main():
     build_parser.add_argument('--reset', default='rst_n')
     build_parser.add_argument('--hold', action='append', default=None)
     build_parser.add_argument('--period', type=float, default=50.0)
+    build_parser.add_argument('--scan-enable', default='scan_en')
+    build_parser.add_argument('--idle-clock', action='append', default=[],
+                              help='clock input held low, unused in test mode')
+    build_parser.add_argument('--rtl', nargs='+', required=True)
+    build_parser.add_argument('--seed', type=int, default=1)
     check_parser = commands.add_parser('check')
     check_parser.add_argument('--chains', required=True)
     check_parser.add_argument('--log', required=True)
     check_parser.add_argument('--status', type=int, default=0)
+    check_parser.add_argument('--reference-log', required=True)
+    check_parser.add_argument('--reference-status', type=int, default=0)
+    check_parser.add_argument('--seed', type=int, default=1)
+    check_parser.add_argument('--flip-expected', action='append', default=[],
+                              help='flop whose expected capture is inverted, to see the check fail')
     options = parser.parse_args()
     if options.command == 'build' and options.hold is None:
         options.hold = ['test_mode', 'scan_en']
