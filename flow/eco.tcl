@@ -61,10 +61,14 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
 
-# Resizing for slew moves hold on short paths, most of all between the test
-# mode trees, so hold is repaired once more in every mode.
+# Resizing for slew can move hold on short paths, most of all between the
+# test mode trees, so hold is repaired again in every mode if it now fails.
+# Repair on a layout that meets hold still pads narrow ends and rips up the
+# wires of every net it touches (1,589 in one run), so it is skipped then.
 test_controls hold
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 10
+if {[sta::worst_slack_cmd min] < 0.0} {
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 10
+}
 
 # ---------------------------------------------------------------- legalize
 set locked {}
