@@ -82,6 +82,9 @@ from   = ["u_core.u_reset_ctrl.u_datapath_sync.held"]
 to     = ["u_core.u_sample_fifo.g_entry[*].value"]
 reason = "read-side reset of the FIFO entries, released only while the write side is held"
 
+# The reset entries hold in the mission modes only. In shift and capture the
+# tester holds rst_n high and test_mode masks the soft resets, so those modes
+# have no reset crossing and need no entry of their own.
 [[crossing]]
 scheme = "reset"
 from   = ["rst_n"]
@@ -91,6 +94,7 @@ reason = "pad reset, asserted asynchronously and released by a synchronizer in e
 [[crossing]]
 scheme = "reset"
 from   = ["u_core.u_config_regs.adc_reset", "u_core.u_reset_ctrl.u_adc_sync.held", "u_core.u_reset_ctrl.u_datapath_sync.held"]
+modes  = ["func", "bist"]
 reason = "ADC soft reset and each FIFO side's reset, into reset synchronizers of the other domain"
 
 [[crossing]]
