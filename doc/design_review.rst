@@ -171,11 +171,14 @@ the Askim-DPP Specification where it applies, and they are listed in this table.
        cycle all three trees run on clk_core and the FIFO Gray pointers cross both
        ways on one edge, so hold between the trees is not checked.
      - medium
-     - Open. The chains are stitched and shift correctly (stitch-1), but capture is
-       neither simulated nor timed. To be closed by a capture mode in sign-off timing
-       or by test control that clocks one domain per capture.
-     - ``sign-off timing``, once a capture mode exists
-     - open
+     - Partly fixed. Capture is a sign-off mode, and the layout flow repairs its hold
+       with the func and scan modes, so every path between the trees meets hold
+       (capture-1). Hold from the 48 adc_data inputs to the rising ADC capture
+       registers misses by up to 1.749 ns at the slow corner and cannot be met
+       inside the func ADC window (Askim-DPP Specification, section 10.1). The shift
+       simulation checks one capture cycle against the RTL.
+     - ``sign-off timing`` (capture mode), ``make scan_shift``
+     - open (ADC inputs)
    * - F3
      - After an ADC reset or a disable, a channel reuses samples from before the gap.
        y[n-2] gives a false trigger across it, and pre-trigger samples come from

@@ -435,7 +435,7 @@ clk_core. Their periods by mode are listed in this table.
 Clock         Source                         Period (ns)      Modes
 ============  =============================  ===============  ==============
 clk_core      pad, southwest corner          7.518            func, bist
-clk_core      same pad                       50.0             scan (shift)
+clk_core      same pad                       50.0             scan (shift), capture
 adc_dclk      pad, east edge                 20.0             func, bist
 ring_clk      pad, south edge                100.0            func, bist
 evt_clk       output port, clk_core / 2      15.036           func, bist
@@ -455,8 +455,8 @@ multicycle exception.
 In test mode (test_mode = 1) the adc_dclk and ring_clk domains take clk_core through
 ``clock_mux``, every clock gate is open while scan_en is 1, and the reset
 synchronizers pass rst_n directly. DP_RESET and ADC_RESET have no effect in test
-mode. The sign-off modes are ``func``, ``scan`` and ``bist``, set by case analysis
-on test_mode, scan_en and the BIST enable. The clock gates are described in
+mode. The sign-off modes are ``func``, ``scan``, ``capture`` and ``bist``, set by
+case analysis on test_mode, scan_en and the BIST enable. The clock gates are described in
 section 11.1.
 
 8. Resets
@@ -594,11 +594,29 @@ synchronizer. Each chain head takes its adc_data pad through a buffer of its own
 is driven through a 2:1 multiplexer (``scan_out_mux_0`` to ``scan_out_mux_15``,
 sg13g2_mux2_1) that selects the chain end while test_mode is 1.
 
-Scan capture (test_mode = 1, scan_en = 0) is not yet a sign-off mode and is not
-simulated. In a capture cycle all three trees run on clk_core and the FIFO Gray
-pointers cross in both directions on one edge, so hold between the trees is not
-checked. This item is open. It is to be closed either by a capture mode in sign-off
-timing or by test control that clocks one domain per capture.
+A capture cycle (test_mode = 1, scan_en = 0) takes one clk_core pulse at the shift
+rate, and the tester holds rst_n high from the first shift cycle to the last unload
+cycle. All three trees then run on clk_core, so the FIFO pointers and words and the
+ring toggles, frame and read data become single-clock paths between trees of
+different insertion. The ``capture`` sign-off mode times these paths with the
+tester timing of the shift mode on every port (inputs 1.0 to 10.0 ns and outputs
+-1.0 to 10.0 ns after the clk_core edge at the pins). The reset synchronizers are
+bypassed and the soft resets are masked, so no reset path is timed in capture. The
+layout flow repairs hold in this mode together with the func and scan modes at both
+corners. The trees are not balanced for capture, and no test control clocks one
+domain at a time.
+
+Hold from the adc_data pins to the rising-edge ADC capture registers cannot be met
+in capture. The tester may change an input 1.0 ns after the edge at the pins, while
+the capture clock reaches these registers about 3.4 ns after it at the slow corner,
+through the core trunk, the ADC test mux and the ADC tree. Each data input would
+need about 2 ns more delay, which the func ADC window does not leave. This item is
+open. It needs a tester rule that holds adc_data for 3.0 ns after a capture edge,
+or a change to the capture clock of the ADC capture registers.
+
+The scan shift simulation also loads a random state, takes one capture clock with
+scan_en at 0 and unloads the chains. Every unloaded bit must equal the RTL forced to
+the same state and taken through the same clock.
 
 10.2 Memory BIST
 ----------------
