@@ -27,6 +27,7 @@ power-2       power check   c437334     n/a        n/a       n/a         n/a    
 power-3       power check   not taken   n/a        n/a       n/a         n/a    n/a             power_partial.rst
 signoff-1     sign-off      c437334     +0.383     0.00      +0.096      0      44 (density)    signoff.rst
 eco-1         ECO           0805fec     +0.383     0.00      +0.096      0      0 (router)      eco.rst
+capture-1     final GDS     7bf3fbc     +0.349     0.00      -1.749      n/a    n/a             capture.rst
 ============  ============  ==========  =========  ========  ==========  =====  ==============  ====================
 
 The synthesis WNS is the netlist timed without wires and before buffering.
@@ -45,3 +46,8 @@ route-1 was built in a shared work tree while the RTL of power-2 was being
 written, so its netlist matches no single commit; its figures show the flow
 and the constraints, and signoff-1 repeats them from a clean checkout.
 power-2 is a stitched netlist without a clock tree.
+
+capture-1 is timed by sign-off in four modes, with the scan capture mode
+added. Its hold figure is the capture mode's, from the 48 ADC data inputs that
+stand in signoff/pending. Hold in func, scan and bist is +0.096 ns at the fast
+corner, and the run covered no overflow or DRC count.

@@ -215,5 +215,6 @@ Hold through a lockup latch                            fast      25.187
   scan sources stops at the lockup latches, which have three inputs, so the
   two flops behind them are taken for heads.
 * Sign-off must allow the two lockup latches.
-* Capture is not simulated, and the hops to the scan outputs (up to 3.3 mm)
-  follow the fixed pairing of chain k with evt_data[k].
+* The hops to the scan outputs (up to 3.3 mm) follow the fixed pairing of
+  chain k with evt_data[k]. One capture cycle is now simulated and compared
+  with the RTL (capture-1).

@@ -47,20 +47,21 @@ run. The design is **not signed off**: the open items are listed in
 | Standard cells | about 31,000 | 43,042 at TAIL_DEPTH 1 | power-2 | over plan |
 | Die | set by the pad ring | 2,810 um square | place-1 | met |
 | Scan | full scan | 16 chains, shift passes | stitch-1 | met |
+| Scan capture | hold met in the capture mode, one capture equal to the RTL | 48 ADC data inputs miss hold by up to 1.749 ns (slow); all 10,732 flops capture as the RTL does | capture-1 | open |
 
 ## Status
 
 Closed: specification and interface documents, reference model, full RTL
 (frozen), testbench with coverage and mutants in CI, constraints for the
-func, scan and bist modes, synthesis with the TAIL_DEPTH choice, floorplan,
+func, scan, capture and bist modes, synthesis with the TAIL_DEPTH choice, floorplan,
 power grid, placement, scan stitching and shift simulation, clock trees,
 routing on Metal1 to Metal5, an ECO stage, fill, seal ring and the merged GDS,
 equivalence, LVS, IR drop, and the own checks for unknown outputs, SRAM
 enables in idle and BIST on the final netlist.
 
 Open: idle and partial power ratios, the ADC capture tree's insertion limit,
-DRC density (no Activ and poly fill yet), hold between the clock trees in a
-scan capture cycle (no capture mode in sign-off), and the cell count over
+DRC density (no Activ and poly fill yet), hold from the ADC data inputs in a
+scan capture cycle (capture-1), and the cell count over
 plan. The routing check counts the bond pads' TopMetal2 port pins as signal
 routing; that item stands as a fault of the check (`tool:` in
 `signoff/pending`), and the floorplan check stands in for it by holding every
