@@ -146,7 +146,11 @@ Run                                   Flops matching      Changed by capture    
 ====================================  ==================  ====================  ===========
 Stitched netlist                      10,732 of 10,732    1,167                 0
 One expected bit inverted             10,731 of 10,732    1,168                 1
+Final routed netlist                  10,732 of 10,732    1,167                 0
 ====================================  ==================  ====================  ===========
+
+The routed netlist was run by hand with the same script and chain list, and
+its 16 chains also shifted correctly.
 
 The seeded failure inverted the expected capture of
 ``u_core.u_ring_if.u_request_sync.meta`` (``CAPTURE_FLIP`` in the make call),
@@ -162,10 +166,13 @@ and its report read::
   capture (-1.749 ns at slow, -0.214 ns at fast) and stands in the pending
   list. It needs a tester rule that holds adc_data for 3.0 ns after a capture
   edge, or a change to the capture clock of those registers.
-* Func and bist setup at the slow corner is 34 ps below signoff-1, though met.
-* The capture simulation runs on the stitched netlist without delays, so it
-  shows the logic of one capture and not its timing. The SRAM outputs are held
-  low in both views, and the lockup latches are not compared.
+* Func and bist setup at the slow corner is 34 ps below signoff-1, though met,
+  and func hold at the slow corner 3 ps below. The loss lies in the reset
+  buffer tree, whose buffers the repair on global routes sized down.
+* The capture simulation runs without delays, so it shows the logic of one
+  capture and not its timing. ``make scan_shift`` runs it on the stitched
+  netlist only. The SRAM outputs are held low in both views, and the lockup
+  latches are not compared.
 * Only one random state and one capture clock are simulated.
 * The other sign-off checks (DRC, LVS, equivalence, power) and the own checks
   on the final netlist were not run on this layout.
