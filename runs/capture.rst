@@ -168,7 +168,7 @@ and its report read::
   edge, or a change to the capture clock of those registers.
 * Func and bist setup at the slow corner is 34 ps below signoff-1, though met,
   and func hold at the slow corner 3 ps below. The loss lies in the reset
-  buffer tree, whose buffers the repair on global routes sized down.
+  buffer tree, whose buffers the route stage's repair sized down.
 * The capture simulation runs without delays, so it shows the logic of one
   capture and not its timing. ``make scan_shift`` runs it on the stitched
   netlist only. The SRAM outputs are held low in both views, and the lockup
