@@ -31,6 +31,7 @@ units-1       synthesis     a6bbff2     n/a        n/a       n/a         n/a    
 views-1       views         d6f2129     n/a        n/a       n/a         n/a    n/a             views.rst
 bist-1        BIST faults   72c9573     n/a        n/a       n/a         n/a    n/a             bist.rst
 trees-1       final GDS     9c9070e     +0.714     0.00      +0.112      n/a    0 (router)      adc_tree.rst
+capture-1     final GDS     7bf3fbc     +0.349     0.00      -1.749      n/a    n/a             capture.rst
 ============  ============  ==========  =========  ========  ==========  =====  ==============  ====================
 
 The synthesis WNS is the netlist timed without wires and before buffering.
@@ -55,3 +56,9 @@ layout of the routed database of c437334, with the ECO stage as in eco-1. trees-
 rebuilt the clock tree stage onward from the seeded stitched placement, and its figures
 come from sign-off's groups slack, electrical and clocks; its gates and reset
 trees are recorded in trees.rst.
+power-2 is a stitched netlist without a clock tree.
+
+capture-1 is timed by sign-off in four modes, with the scan capture mode
+added. Its hold figure is the capture mode's, from the 48 ADC data inputs that
+stand in signoff/pending. Hold in func, scan and bist is +0.096 ns at the fast
+corner, and the run covered no overflow or DRC count.

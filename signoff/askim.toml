@@ -62,6 +62,10 @@ sdc  = ["constraints/askim_scan.sdc"]
 name = "bist"
 sdc  = ["constraints/askim_bist.sdc"]
 
+[[mode]]
+name = "capture"
+sdc  = ["constraints/askim_capture.sdc"]
+
 # ---------------------------------------------------------------- board load
 # The output pads' Liberty limits lie below the board's 10 pF, while their
 # tables reach 10 to 30 pF, so the outside pins are held to the tables.
@@ -86,6 +90,9 @@ from   = ["u_core.u_reset_ctrl.u_datapath_sync.held"]
 to     = ["u_core.u_sample_fifo.g_entry[*].value"]
 reason = "read-side reset of the FIFO entries, released only while the write side is held"
 
+# The reset entries hold in the mission modes only. In shift and capture the
+# tester holds rst_n high and test_mode masks the soft resets, so those modes
+# have no reset crossing and need no entry of their own.
 [[crossing]]
 scheme = "reset"
 from   = ["rst_n"]
@@ -95,6 +102,7 @@ reason = "pad reset, asserted asynchronously and released by a synchronizer in e
 [[crossing]]
 scheme = "reset"
 from   = ["u_core.u_config_regs.adc_reset", "u_core.u_reset_ctrl.u_adc_sync.held", "u_core.u_reset_ctrl.u_datapath_sync.held"]
+modes  = ["func", "bist"]
 reason = "ADC soft reset and each FIFO side's reset, into reset synchronizers of the other domain"
 
 [[crossing]]
