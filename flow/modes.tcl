@@ -33,14 +33,9 @@ set_false_path -from [get_ports rst_n]
 # Capture
 # ============================================================================
 
-# Hold from the ADC data pins cannot be met in capture without the delay
-# that the mission-mode window leaves no room for (0.05 ns of setup at the
-# slow corner). Repair would spend that setup and still miss, so these
-# inputs are left out of the capture repair only. Sign-off times them.
 set_mode capture
 set_propagated_clock [all_clocks]
 set_false_path -to [get_pins -hierarchical */SCD]
-set_false_path -hold -from [get_ports adc_data*]
 
 # ============================================================================
 # Mission

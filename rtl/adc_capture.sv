@@ -7,6 +7,7 @@ module adc_capture
 (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 test_mode,
   input  logic [47:0]          adc_pins,
   output logic                 word_valid,
   output logic [WORD_BITS-1:0] word
@@ -15,14 +16,7 @@ module adc_capture
   // ------------------------------------------------------------ pin capture
   logic [47:0] high_half;
   logic [47:0] low_half;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      high_half <= '0;
-    end else begin
-      high_half <= adc_pins;
-    end
-  end
+  logic [47:0] high_source;
 
   // These falling-edge registers head their scan chains
   always_ff @(negedge clk or negedge rst_n) begin
@@ -30,6 +24,19 @@ module adc_capture
       low_half <= '0;
     end else begin
       low_half <= adc_pins;
+    end
+  end
+
+  // In a scan capture the tester may change the pins 1 ns after the rising
+  // edge, which reaches these registers through the core clock 3 ns later.
+  // In test mode they are therefore loaded from the falling-edge half.
+  assign high_source = test_mode ? low_half : adc_pins;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      high_half <= '0;
+    end else begin
+      high_half <= high_source;
     end
   end
 

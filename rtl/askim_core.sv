@@ -173,6 +173,7 @@ module askim_core
   adc_capture u_adc_capture (
     .clk        (adc_clk),
     .rst_n      (adc_rst_n),
+    .test_mode  (test_mode),
     .adc_pins   (adc_data),
     .word_valid (word_valid),
     .word       (word)
