@@ -6,7 +6,7 @@ VIEWS_DIR    ?= build/views
 VIEW_CORNERS := slow typ fast
 
 # Each mode needs constraints/askim_<mode>.sdc.
-VIEW_MODES ?= func scan bist
+VIEW_MODES ?= func scan capture bist
 
 VIEW_SDC := $(foreach mode,$(VIEW_MODES),constraints/askim_$(mode).sdc)
 
