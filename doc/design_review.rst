@@ -174,14 +174,14 @@ the Askim-DPP Specification where it applies, and they are listed in this table.
        cycle all three trees run on clk_core and the FIFO Gray pointers cross both
        ways on one edge, so hold between the trees is not checked.
      - medium
-     - Partly fixed. Capture is a sign-off mode, and the layout flow repairs its hold
-       with the func and scan modes, so every path between the trees meets hold
-       (capture-1). Hold from the 48 adc_data inputs to the rising ADC capture
-       registers misses by up to 1.749 ns at the slow corner and cannot be met
-       inside the func ADC window (Askim-DPP Specification, section 10.1). The shift
-       simulation checks one capture cycle against the RTL.
+     - Fixed. Capture is a sign-off mode, and the layout flow repairs its hold with
+       the func and scan modes, so every path between the trees meets hold. The
+       rising-edge ADC capture registers take the falling-edge half in test mode,
+       because hold from the adc_data pins to them cannot be met inside the func ADC
+       window (capture-2). The shift simulation checks one capture cycle against the
+       RTL.
      - ``sign-off timing`` (capture mode), ``make scan_shift``
-     - open (ADC inputs)
+     - passes (capture-2)
    * - F3
      - After an ADC reset or a disable, a channel reuses samples from before the gap.
        y[n-2] gives a false trigger across it, and pre-trigger samples come from

@@ -613,13 +613,14 @@ layout flow repairs hold in this mode together with the func and scan modes at b
 corners. The trees are not balanced for capture, and no test control clocks one
 domain at a time.
 
-Hold from the adc_data pins to the rising-edge ADC capture registers cannot be met
-in capture. The tester may change an input 1.0 ns after the edge at the pins, while
-the capture clock reaches these registers about 3.4 ns after it at the slow corner,
-through the core trunk, the ADC test mux and the ADC tree. Each data input would
-need about 2 ns more delay, which the func ADC window does not leave. This item is
-open. It needs a tester rule that holds adc_data for 3.0 ns after a capture edge,
-or a change to the capture clock of the ADC capture registers.
+The tester may change an adc_data pin 1.0 ns after the edge at the pins, while the
+capture clock reaches the ADC capture registers about 3.4 ns after it at the slow
+corner, through the core trunk, the ADC test mux and the ADC tree. The falling-edge
+half captures half a period later and keeps 25 ns of hold. The rising-edge half
+(``high_half``) is therefore loaded from the falling-edge half while test_mode is 1,
+so no capture path starts at a pin on the rising edge. The pins reach the
+rising-edge half only in the func and bist modes, and a capture cycle tests them
+through the falling-edge half.
 
 The scan shift simulation also loads a random state, takes one capture clock with
 scan_en at 0 and unloads the chains. Every unloaded bit must equal the RTL forced to

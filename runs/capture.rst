@@ -176,3 +176,40 @@ and its report read::
 * Only one random state and one capture clock are simulated.
 * The other sign-off checks (DRC, LVS, equivalence, power) and the own checks
   on the final netlist were not run on this layout.
+
+5. capture-2: the ADC inputs
+============================
+
+The rising-edge ADC capture registers now take the falling-edge half while
+test_mode is 1 (commit b24869d), so no capture path starts at an adc_data pin
+on the rising edge, and the flow's capture repair no longer leaves the ADC pins
+out. The falling-edge half captures 25 ns after the pins may change. The mission
+modes are unchanged, and the bench passed 12 of 12 runs. The chip was rebuilt
+from synthesis with ``make final THREADS=6`` at commit a3d2802, together with
+the clock and reset tree work of trees-1, and checked with the same sign-off
+groups (``--out`` in the build's ``so_t1``). Every group passed, and the row in
+signoff/pending had nothing left under it. The report read::
+
+    pass setup/capture/slow_1p08V_125C: 15.273 ns (at least 0), adc_data1[1] to u_core.u_adc_capture.low_half[7]$_DFF_NN0_/D
+    pass hold/capture/slow_1p08V_125C: 0.37126 ns (at least 0), u_core.u_pipeline.u_correction_collar.sram_bist_din$_DFF_PN0_/Q to u_core.u_pipeline.u_correction.u_macro/A_BIST_DIN[15]
+    pass hold/capture/fast_1p32V_m40C: 0.12524 ns (at least 0), u_core.u_pipeline.u_correction_collar.sram_bist_din$_DFF_PN0_/Q to u_core.u_pipeline.u_correction.u_macro/A_BIST_DIN[15]
+
+The worst slack of each mode at the slow and fast corners is given in this
+table (ns).
+
+=======  ===========  ==========  ==========
+Mode     Corner       Setup       Hold
+=======  ===========  ==========  ==========
+func     slow         +0.491      +0.371
+func     fast         +1.462      +0.125
+scan     slow         +16.881     +0.371
+scan     fast         +15.761     +0.113
+bist     slow         +0.491      +0.371
+bist     fast         +1.462      +0.125
+capture  slow         +15.273     +0.371
+capture  fast         +15.090     +0.125
+=======  ===========  ==========  ==========
+
+The scan shift simulation of this netlist matched 10,732 of 10,732 flops after
+the capture cycle, 1,324 of them changed by it. Not checked here: DRC, LVS,
+equivalence and power, which the closing sign-off runs.
