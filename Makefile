@@ -128,7 +128,8 @@ $(EQUIV_DIR)/passed: $(STAMPS)/equiv.md5
 early: $(PLACE_DEF)
 	signoff run signoff/askim.toml --early $(PLACE_DEF) --out build/signoff/early
 
-SIGNOFF_JOBS ?= 8
+SIGNOFF_JOBS  ?= 8
+SIGNOFF_FLAGS ?=
 
 signoff-bench:
 	signoff run signoff/askim.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) \
@@ -138,11 +139,12 @@ check: signoff-bench equiv early check_floorplan scan_shift
 
 # Whole sign-off of the routed chip, then the project's own checks. Every
 # check runs even when an earlier one fails, and the target fails if any did.
+# A release run records its figures with SIGNOFF_FLAGS=--record.
 OWN_CHECKS := scan_shift check_floorplan clock_report tm2_spacing xcheck power sram_idle bist_netlist views
 
 signoff: final
 	@status=0; \
-	  signoff run signoff/askim.toml -j $(SIGNOFF_JOBS) --out build/signoff/askim || status=1; \
+	  signoff run signoff/askim.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/askim || status=1; \
 	  for check in $(OWN_CHECKS); do \
 	    $(MAKE) --no-print-directory $$check || { echo "own check failed: $$check"; status=1; }; \
 	  done; \
