@@ -7,8 +7,10 @@ module adc_capture
 (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 scan_en,
   input  logic [47:0]          adc_pins,
   output logic                 word_valid,
+  output logic                 word_moved,
   output logic [WORD_BITS-1:0] word
 );
 
@@ -49,11 +51,48 @@ module adc_capture
     if (!rst_n) begin
       filled     <= 1'b0;
       word_valid <= 1'b0;
-      word       <= '0;
     end else begin
       filled     <= 1'b1;
       word_valid <= filled;
-      word       <= assembled;
+    end
+  end
+
+  // ------------------------------------------------------------ word lanes
+  // Each channel lane of the word loads only when its sample differs from the
+  // one held
+  logic [CHANNELS-1:0] lane_moves;
+
+  for (genvar n = 0; n < CHANNELS; n++) begin : g_lane
+    logic        lane_clk;
+    logic [11:0] value;
+
+    assign lane_moves[n] = assembled[12*n +: 12] != value;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (lane_moves[n]),
+      .test_enable (scan_en),
+      .gclk        (lane_clk)
+    );
+
+    always_ff @(posedge lane_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        value <= '0;
+      end else begin
+        value <= assembled[12*n +: 12];
+      end
+    end
+
+    assign word[12*n +: 12] = value;
+  end
+
+  // word_moved is high while the word differs from the one of the cycle
+  // before, and after reset
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      word_moved <= 1'b1;
+    end else begin
+      word_moved <= lane_moves != '0;
     end
   end
 

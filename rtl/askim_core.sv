@@ -29,7 +29,7 @@ module askim_core
 
   logic adc_clk;
   logic ring_clock;
-  logic clk_chan;
+  logic [7:0] clk_chan;
   logic clk_pipe;
   logic clk_buffer;
   logic clk_bist;
@@ -40,7 +40,7 @@ module askim_core
   logic adc_rst_n;
   logic ring_rst_n;
 
-  logic chan_wake;
+  logic [7:0] chan_wake;
   logic pipe_wake;
   logic buffer_wake;
   logic bist_wake;
@@ -51,6 +51,7 @@ module askim_core
   // ---------------------------------------------------------------------------
 
   logic             word_valid;
+  logic             word_moved;
   logic [95:0]      word;
 
   logic             sample_valid;
@@ -58,6 +59,7 @@ module askim_core
   logic             sample_mark;
   logic [31:0]      timestamp;
   logic [31:0]      step_timestamp;
+  logic             sample_taken;
 
   chan_cfg_t [7:0]  chan_cfg;
   logic             run;
@@ -97,6 +99,7 @@ module askim_core
   logic              resp_valid;
   logic [31:0]       resp_rdata;
   logic              config_active;
+  logic              settings_write;
 
   logic              table_req;
   logic              table_write;
@@ -125,7 +128,7 @@ module askim_core
   // Unit clock wake-up
   // ---------------------------------------------------------------------------
 
-  assign chan_wake   = sample_valid | (chan_active != 8'd0);
+  assign chan_wake   = chan_active;
   assign pipe_wake   = issue_valid | pipe_active | table_req | bist_busy;
   assign buffer_wake = out_valid | output_active | buffer_active | bist_busy;
   assign bist_wake   = bist_active | bist_start;
@@ -173,8 +176,10 @@ module askim_core
   adc_capture u_adc_capture (
     .clk        (adc_clk),
     .rst_n      (adc_rst_n),
+    .scan_en    (scan_en),
     .adc_pins   (adc_data),
     .word_valid (word_valid),
+    .word_moved (word_moved),
     .word       (word)
   );
 
@@ -182,6 +187,7 @@ module askim_core
     .wr_clk            (adc_clk),
     .wr_rst_n          (adc_rst_n),
     .wr_valid          (word_valid),
+    .wr_moved          (word_moved),
     .wr_data           (word),
     .rd_clk            (clk_core),
     .rd_rst_n          (dp_rst_n),
@@ -191,7 +197,8 @@ module askim_core
     .rd_data           (sample_word),
     .rd_mark           (sample_mark),
     .rd_timestamp      (timestamp),
-    .rd_step_timestamp (step_timestamp)
+    .rd_step_timestamp (step_timestamp),
+    .rd_step_valid     (sample_taken)
   );
 
   // ---------------------------------------------------------------------------
@@ -200,21 +207,23 @@ module askim_core
 
   for (genvar ch = 0; ch < 8; ch++) begin : g_channel
     channel u_channel (
-      .clk          (clk_chan),
-      .rst_n        (dp_rst_n),
-      .scan_en      (scan_en),
-      .cfg          (chan_cfg[ch]),
-      .run          (run),
-      .sample_valid (sample_valid),
-      .sample       (sample_word[12*ch +: 12]),
-      .mark         (sample_mark),
-      .timestamp    (step_timestamp),
-      .queue_valid  (queue_valid[ch]),
-      .queue_head   (queue_head[ch]),
-      .grant        (grant[ch]),
-      .lost         (chan_lost[ch]),
-      .baseline     (baseline[ch]),
-      .active       (chan_active[ch])
+      .clk            (clk_chan[ch]),
+      .rst_n          (dp_rst_n),
+      .scan_en        (scan_en),
+      .cfg            (chan_cfg[ch]),
+      .run            (run),
+      .sample_valid   (sample_valid),
+      .sample_taken   (sample_taken),
+      .sample         (sample_word[12*ch +: 12]),
+      .mark           (sample_mark),
+      .settings_write (settings_write),
+      .timestamp      (step_timestamp),
+      .queue_valid    (queue_valid[ch]),
+      .queue_head     (queue_head[ch]),
+      .grant          (grant[ch]),
+      .lost           (chan_lost[ch]),
+      .baseline       (baseline[ch]),
+      .active         (chan_active[ch])
     );
 
     assign gain[ch] = chan_cfg[ch].gain;
@@ -247,6 +256,7 @@ module askim_core
     .clk           (clk_pipe),
     .core_rst_n    (core_rst_n),
     .dp_rst_n      (dp_rst_n),
+    .scan_en       (scan_en),
     .issue_valid   (issue_valid),
     .issue_channel (issue_channel),
     .issue_event   (issue_event),
@@ -281,6 +291,7 @@ module askim_core
     .clk         (clk_buffer),
     .core_rst_n  (core_rst_n),
     .dp_rst_n    (dp_rst_n),
+    .scan_en     (scan_en),
     .wr_valid    (out_valid),
     .wr_event    (out_event),
     .nonempty    (nonempty),
@@ -322,6 +333,8 @@ module askim_core
   // ---------------------------------------------------------------------------
   // Register ring and configuration
   // ---------------------------------------------------------------------------
+
+  assign settings_write = req_valid & req_write;
 
   ring_if u_ring_if (
     .ring_clk   (ring_clock),

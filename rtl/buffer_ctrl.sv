@@ -6,6 +6,7 @@ module buffer_ctrl (
   input  logic        clk,
   input  logic        core_rst_n,
   input  logic        dp_rst_n,
+  input  logic        scan_en,
   input  logic        wr_valid,
   input  logic [63:0] wr_event,
   output logic [7:0]  nonempty,
@@ -100,72 +101,114 @@ module buffer_ctrl (
     end
   end
 
-  // A buffer is never written and read in one cycle.
-  always_ff @(posedge clk or negedge dp_rst_n) begin
-    if (!dp_rst_n) begin
-      for (int b = 0; b < BUFFERS; b++) begin
-        write_pointer[b] <= '0;
-        read_pointer[b]  <= '0;
-      end
-      nonempty <= '0;
-      full     <= '0;
-      dropped  <= '0;
-      drop     <= '0;
-    end else begin
-      for (int b = 0; b < BUFFERS; b++) begin
-        if (write_hit[b]) begin
-          write_pointer[b] <= write_next[b];
-          nonempty[b]      <= 1'b1;
-          full[b]          <= one_free[b];
-        end else if (read_take[b]) begin
-          read_pointer[b] <= read_next[b];
-          nonempty[b]     <= ~one_held[b];
-          full[b]         <= 1'b0;
-        end
-        if (write_drop[b]) begin
-          dropped[b] <= 1'b1;
-        end else if (write_hit[b]) begin
-          dropped[b] <= 1'b0;
-        end
-      end
-      drop <= write_drop;
-    end
-  end
-
   // ---------------------------------------------------------------------------
-  // SRAM access registers
+  // Buffer registers
   // ---------------------------------------------------------------------------
 
-  // One set per buffer, to be placed next to its macro. Write data is shared
-  // by all eight buffers.
+  // One set per buffer, to be placed next to its macro. A buffer is never
+  // written and read in one cycle.
   logic [7:0]       access_men;
   logic [7:0]       access_wen;
   logic [7:0]       access_ren;
   logic [7:0][7:0]  access_addr;
-  logic [63:0]      write_data;
 
-  always_ff @(posedge clk or negedge dp_rst_n) begin
-    if (!dp_rst_n) begin
-      access_men  <= '0;
-      access_wen  <= '0;
-      access_ren  <= '0;
-      access_addr <= '0;
-      write_data  <= '0;
-    end else begin
-      access_men <= write_hit | read_hit;
-      access_wen <= write_hit;
-      access_ren <= read_hit;
-      for (int b = 0; b < BUFFERS; b++) begin
+  for (genvar b = 0; b < BUFFERS; b++) begin : g_buffer
+    logic buffer_clk;
+
+    // The gate stays open for one cycle after an access or a drop, so that
+    // the pulse registers return to zero.
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (write_select[b] || read_select[b] || access_men[b] || drop[b]),
+      .test_enable (scan_en),
+      .gclk        (buffer_clk)
+    );
+
+    logic [8:0] write_position;
+    logic [8:0] read_position;
+    logic       holding;
+    logic       filled;
+    logic       dropping;
+    logic       drop_pulse;
+    logic       access_enable;
+    logic       access_write;
+    logic       access_read;
+    logic [7:0] address;
+
+    always_ff @(posedge buffer_clk or negedge dp_rst_n) begin
+      if (!dp_rst_n) begin
+        write_position <= '0;
+        read_position  <= '0;
+        holding        <= 1'b0;
+        filled         <= 1'b0;
+        dropping       <= 1'b0;
+        drop_pulse     <= 1'b0;
+      end else begin
         if (write_hit[b]) begin
-          access_addr[b] <= write_pointer[b][7:0];
+          write_position <= write_next[b];
+          holding        <= 1'b1;
+          filled         <= one_free[b];
+        end else if (read_take[b]) begin
+          read_position <= read_next[b];
+          holding       <= ~one_held[b];
+          filled        <= 1'b0;
+        end
+        if (write_drop[b]) begin
+          dropping <= 1'b1;
+        end else if (write_hit[b]) begin
+          dropping <= 1'b0;
+        end
+        drop_pulse <= write_drop[b];
+      end
+    end
+
+    always_ff @(posedge buffer_clk or negedge dp_rst_n) begin
+      if (!dp_rst_n) begin
+        access_enable <= 1'b0;
+        access_write  <= 1'b0;
+        access_read   <= 1'b0;
+        address       <= '0;
+      end else begin
+        access_enable <= write_hit[b] | read_hit[b];
+        access_write  <= write_hit[b];
+        access_read   <= read_hit[b];
+        if (write_hit[b]) begin
+          address <= write_position[7:0];
         end else if (read_hit[b]) begin
-          access_addr[b] <= read_pointer[b][7:0];
+          address <= read_position[7:0];
         end
       end
-      if (wr_valid) begin
-        write_data     <= wr_event;
-        write_data[57] <= wr_event[57] | dropped[write_channel];
-      end
+    end
+
+    assign write_pointer[b] = write_position;
+    assign read_pointer[b]  = read_position;
+    assign nonempty[b]      = holding;
+    assign full[b]          = filled;
+    assign dropped[b]       = dropping;
+    assign drop[b]          = drop_pulse;
+    assign access_men[b]    = access_enable;
+    assign access_wen[b]    = access_write;
+    assign access_ren[b]    = access_read;
+    assign access_addr[b]   = address;
+  end
+
+  // write data shared by all buffers
+  logic [63:0] write_data;
+  logic        write_data_clk;
+
+  clock_gate u_gate_write_data (
+    .clk         (clk),
+    .enable      (wr_valid),
+    .test_enable (scan_en),
+    .gclk        (write_data_clk)
+  );
+
+  always_ff @(posedge write_data_clk or negedge dp_rst_n) begin
+    if (!dp_rst_n) begin
+      write_data <= '0;
+    end else begin
+      write_data     <= wr_event;
+      write_data[57] <= wr_event[57] | dropped[write_channel];
     end
   end
 
@@ -204,25 +247,13 @@ module buffer_ctrl (
   end
 
   // read capture registers
-  // Loaded every cycle straight from the macro pins with no enable, because
-  // the read data arrives late in the cycle. The macro holds its output
-  // between reads.
+  // The read data arrives late in the cycle, so it goes straight from the
+  // macro pins to the flops with no enable. A macro changes its output only
+  // after a read, functional or BIST, and each capture register is clocked
+  // through a gate only in the cycle after a read of its buffer.
   logic [7:0][63:0] sram_dout;
   logic [7:0][63:0] capture;
-
-  always_ff @(posedge clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
-      capture <= '0;
-    end else begin
-      capture <= sram_dout;
-    end
-  end
-
-  assign rd_data = capture[data_channel];
-
-  // ---------------------------------------------------------------------------
-  // Buffers and BIST collars
-  // ---------------------------------------------------------------------------
+  logic [7:0]       sram_read;
 
   logic [7:0]      sram_bist_en;
   logic [7:0]      sram_bist_men;
@@ -231,10 +262,63 @@ module buffer_ctrl (
   logic [7:0][7:0] sram_bist_addr;
   logic [7:0]      sram_bist_din;
 
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      sram_read <= '0;
+    end else begin
+      sram_read <= (access_men & access_ren) | (sram_bist_en & sram_bist_men & sram_bist_ren);
+    end
+  end
+
+  for (genvar b = 0; b < BUFFERS; b++) begin : g_capture
+    logic capture_clk;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (sram_read[b]),
+      .test_enable (scan_en),
+      .gclk        (capture_clk)
+    );
+
+    logic [63:0] value;
+
+    always_ff @(posedge capture_clk or negedge core_rst_n) begin
+      if (!core_rst_n) begin
+        value <= '0;
+      end else begin
+        value <= sram_dout[b];
+      end
+    end
+
+    assign capture[b] = value;
+  end
+
+  assign rd_data = capture[data_channel];
+
+  // ---------------------------------------------------------------------------
+  // Buffers and BIST collars
+  // ---------------------------------------------------------------------------
+
+  // Outside a BIST run the broadcast holds still, so the collars are clocked
+  // only while BIST is enabled or clearing and until their last compare.
+  logic       bist_clear_q;
+  logic [1:0] bist_tail;
+  logic       bist_active;
+  logic       collar_clk;
+
+  assign bist_active = bist_en | bist_clear | bist_clear_q | (|sram_bist_en) | (bist_tail != '0);
+
+  clock_gate u_gate_collar (
+    .clk         (clk),
+    .enable      (bist_active),
+    .test_enable (scan_en),
+    .gclk        (collar_clk)
+  );
+
   mbist_collar #(
     .WIDTH (64)
   ) u_collar [7:0] (
-    .clk            (clk),
+    .clk            (collar_clk),
     .rst_n          (core_rst_n),
     .bist_en        (bist_en),
     .bist_men       (bist_men),
@@ -275,21 +359,23 @@ module buffer_ctrl (
   // ---------------------------------------------------------------------------
 
   // The collars compare a few cycles after their BIST enable drops, so the
-  // clock is kept for three more cycles.
-  logic [1:0] bist_tail;
-
+  // clock is kept for three more cycles. The collar clear takes one cycle
+  // after bist_clear.
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      bist_tail <= '0;
-    end else if (|sram_bist_en) begin
-      bist_tail <= 2'd3;
-    end else if (bist_tail != '0) begin
-      bist_tail <= bist_tail - 2'd1;
+      bist_clear_q <= 1'b0;
+      bist_tail    <= '0;
+    end else begin
+      bist_clear_q <= bist_clear;
+      if (|sram_bist_en) begin
+        bist_tail <= 2'd3;
+      end else if (bist_tail != '0) begin
+        bist_tail <= bist_tail - 2'd1;
+      end
     end
   end
 
   assign active = wr_valid | rd_req | read_waiting | read_issued | read_at_sram
-                | rd_valid | (|access_men) | (|drop)
-                | bist_en | bist_clear | (|sram_bist_en) | (bist_tail != '0);
+                | rd_valid | (|access_men) | (|drop) | bist_active;
 
 endmodule

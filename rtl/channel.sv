@@ -11,8 +11,10 @@ module channel
   input  chan_cfg_t   cfg,
   input  logic        run,
   input  logic        sample_valid,
+  input  logic        sample_taken,
   input  logic [11:0] sample,
   input  logic        mark,
+  input  logic        settings_write,
   input  logic [31:0] timestamp,
   output logic        queue_valid,
   output chan_event_t queue_head,
@@ -47,6 +49,7 @@ module channel
   // ============================================================================
   logic        capture;
   logic        input_moves;
+  logic        front_load;
   logic        front_clk;
   logic        in_valid;
   logic [11:0] in_sample;
@@ -55,10 +58,12 @@ module channel
   // A sample equal to the one held is not loaded again
   assign capture     = sample_valid & enabled;
   assign input_moves = (sample != in_sample) | (mark != in_mark);
+  assign front_load  = capture & input_moves;
+  assign in_valid    = sample_taken & enabled_q;
 
   clock_gate u_gate_front (
     .clk         (clk),
-    .enable      (capture & input_moves),
+    .enable      (front_load),
     .test_enable (scan_en),
     .gclk        (front_clk)
   );
@@ -102,18 +107,20 @@ module channel
   logic signed [20:0] base_step;
   logic [19:0]        base_next;
   logic               base_moves;
+  logic               base_update;
   logic               base_clk;
 
-  assign base_error = $signed({1'b0, in_sample, 8'h00}) - $signed({1'b0, base});
-  assign base_step  = base_error >>> cfg.base_shift;
-  assign base_next  = base + base_step[19:0];
-  assign base_moves = base_next != base;
+  assign base_error  = $signed({1'b0, in_sample, 8'h00}) - $signed({1'b0, base});
+  assign base_step   = base_error >>> cfg.base_shift;
+  assign base_next   = base + base_step[19:0];
+  assign base_moves  = base_next != base;
+  assign base_update = base_load | (accept & holdoff_clear & base_moves);
 
   // The gate holds the baseline, so the loop carries one mux after the adder.
   // An update that would rewrite the same value leaves the gate shut.
   clock_gate u_gate_base (
     .clk         (clk),
-    .enable      (base_load | (accept & holdoff_clear & base_moves)),
+    .enable      (base_update),
     .test_enable (scan_en),
     .gclk        (base_clk)
   );
@@ -492,17 +499,6 @@ module channel
     end
   end
 
-  // ============================================================================
-  // Control on the channel clock
-  // ============================================================================
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      in_valid <= 1'b0;
-    end else begin
-      in_valid <= capture;
-    end
-  end
-
   // ------------------------------------------------------------ mode and window flags
   // An idle channel holds these flags, because a step follows only a decision load
   logic mode_load;
@@ -543,8 +539,27 @@ module channel
     end
   end
 
+  // ------------------------------------------------------------ recheck flag
+  // A taken sample that repeats the one held, while no register has loaded
+  // since the last taken sample, opens no gate of the channel. The channel
+  // clock therefore runs for a taken sample only while recheck is set. Any
+  // load or settings write sets it, and a taken sample that loads nothing
+  // clears it.
+  logic recheck;
+  logic any_load;
+
+  assign any_load = settings_write | front_load | base_update | history_load | decide_load | mode_load;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      recheck <= 1'b1;
+    end else begin
+      recheck <= any_load | (recheck & ~accept);
+    end
+  end
+
   assign baseline = base;
-  assign active   = fresh | (enabled ^ enabled_q) | in_valid | step_valid | window_open
-                  | queue_valid | restart_pending | lost;
+  assign active   = settings_write | front_load | (accept & recheck) | fresh | (enabled ^ enabled_q)
+                  | restart_pending | window_open | step_valid | lost | pop;
 
 endmodule

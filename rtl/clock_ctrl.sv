@@ -3,23 +3,23 @@
 // ----------------------------------------------------------------------------
 
 module clock_ctrl (
-  input  logic clk_core,
-  input  logic adc_dclk,
-  input  logic ring_clk,
-  input  logic test_mode,
-  input  logic scan_en,
-  input  logic chan_wake,
-  input  logic pipe_wake,
-  input  logic buffer_wake,
-  input  logic bist_wake,
-  input  logic config_wake,
-  output logic adc_clk,
-  output logic ring_clock,
-  output logic clk_chan,
-  output logic clk_pipe,
-  output logic clk_buffer,
-  output logic clk_bist,
-  output logic clk_config
+  input  logic       clk_core,
+  input  logic       adc_dclk,
+  input  logic       ring_clk,
+  input  logic       test_mode,
+  input  logic       scan_en,
+  input  logic [7:0] chan_wake,
+  input  logic       pipe_wake,
+  input  logic       buffer_wake,
+  input  logic       bist_wake,
+  input  logic       config_wake,
+  output logic       adc_clk,
+  output logic       ring_clock,
+  output logic [7:0] clk_chan,
+  output logic       clk_pipe,
+  output logic       clk_buffer,
+  output logic       clk_bist,
+  output logic       clk_config
 );
 
   // ---------------------------------------------------------------------------
@@ -44,12 +44,15 @@ module clock_ctrl (
   // Unit clock gates
   // ---------------------------------------------------------------------------
 
-  clock_gate u_chan_gate (
-    .clk         (clk_core),
-    .enable      (chan_wake),
-    .test_enable (scan_en),
-    .gclk        (clk_chan)
-  );
+  // One gate per channel, so that a disabled or settled channel stops at the root of its own tree
+  for (genvar ch = 0; ch < 8; ch++) begin : g_chan_gate
+    clock_gate u_chan_gate (
+      .clk         (clk_core),
+      .enable      (chan_wake[ch]),
+      .test_enable (scan_en),
+      .gclk        (clk_chan[ch])
+    );
+  end
 
   clock_gate u_pipe_gate (
     .clk         (clk_core),

@@ -10,6 +10,7 @@ module event_pipeline
   input  logic             clk,
   input  logic             core_rst_n,
   input  logic             dp_rst_n,
+  input  logic             scan_en,
   input  logic             issue_valid,
   input  logic [2:0]       issue_channel,
   input  chan_event_t      issue_event,
@@ -129,8 +130,15 @@ module event_pipeline
   logic   [USED_HOPS-1:0]           used_q;
   logic   [CORR_HOPS-1:0][15:0]     corr_q;
 
+  info_t  [INFO_HOPS-1:0]           info_source;
+  logic   [INTEGRAL_HOPS-1:0][21:0] integral_source;
+  logic   [GAIN_HOPS-1:0][15:0]     gain_source;
+  logic   [USED_HOPS-1:0]           used_source;
+  logic   [CORR_HOPS-1:0][15:0]     corr_source;
+
   logic [31:0]    start_q;
   logic           restart_q;
+  info_t          info_in;
 
   logic [K-1:0][8:0]  near_low;
   logic [K-1:0]       upper_same;
@@ -144,7 +152,8 @@ module event_pipeline
 
   logic        lane_load;
   lane_t       lane_next;
-  lane_t [1:0] lane_q;
+  lane_t       lane_q;
+  lane_t       lane_hop_q;
   logic        lane_step;
   logic        first_step;
   logic        delta_step;
@@ -193,6 +202,8 @@ module event_pipeline
   logic [31:0] corr_dout;
   logic [31:0] shape_capture_q;
   logic [31:0] corr_capture_q;
+  logic        shape_read_q;
+  logic        corr_read_q;
 
   logic        table_req_q;
   logic        table_pending;
@@ -200,6 +211,8 @@ module event_pipeline
   logic        table_select_q;
   logic [7:0]  table_addr_q;
   logic [31:0] table_wdata_q;
+  logic        table_accept;
+  logic        table_answer;
   logic        table_go;
   logic        shape_table_go;
   logic        corr_table_go;
@@ -251,75 +264,161 @@ module event_pipeline
   end
 
   // ------------------------------------------------------------------------
-  // Window start
+  // Window start and issued fields
   // ------------------------------------------------------------------------
 
-  always_ff @(posedge clk or negedge dp_rst_n) begin
+  logic issue_clk;
+
+  clock_gate u_gate_issue (
+    .clk         (clk),
+    .enable      (stage[0]),
+    .test_enable (scan_en),
+    .gclk        (issue_clk)
+  );
+
+  always_ff @(posedge issue_clk or negedge dp_rst_n) begin
     if (!dp_rst_n) begin
       start_q   <= '0;
       restart_q <= 1'b0;
-    end else if (stage[0]) begin
+    end else begin
       start_q   <= issue_event.trig - 32'(issue_event.pre);
       restart_q <= issue_event.restart;
     end
   end
 
+  assign info_in.channel    = issue_channel;
+  assign info_in.truncated  = issue_event.truncated;
+  assign info_in.lost       = issue_event.lost;
+  assign info_in.unresolved = issue_event.unresolved;
+  assign info_in.len_m1     = issue_event.len_m1;
+  assign info_in.trig       = issue_event.trig;
+
   // ------------------------------------------------------------------------
   // Event fields carried forward
   // ------------------------------------------------------------------------
 
-  always_ff @(posedge clk or negedge dp_rst_n) begin
-    if (!dp_rst_n) begin
-      info_q     <= '0;
-      integral_q <= '0;
-      gain_q     <= '0;
-      used_q     <= '0;
-      corr_q     <= '0;
-    end else begin
-      if (stage[0]) begin
-        info_q[0].channel    <= issue_channel;
-        info_q[0].truncated  <= issue_event.truncated;
-        info_q[0].lost       <= issue_event.lost;
-        info_q[0].unresolved <= issue_event.unresolved;
-        info_q[0].len_m1     <= issue_event.len_m1;
-        info_q[0].trig       <= issue_event.trig;
-        integral_q[0]        <= issue_event.integral;
-        gain_q[0]            <= gain[issue_channel];
-      end
-      for (int h = 1; h < INFO_HOPS; h++) begin
-        if (stage[h*II]) begin
-          info_q[h] <= info_q[h-1];
-        end
-      end
-      for (int h = 1; h < INTEGRAL_HOPS; h++) begin
-        if (stage[h*II]) begin
-          integral_q[h] <= integral_q[h-1];
-        end
-      end
-      for (int h = 1; h < GAIN_HOPS; h++) begin
-        if (stage[h*II]) begin
-          gain_q[h] <= gain_q[h-1];
-        end
-      end
+  // Each hop loads from the one before, and hop 0 from the issued event.
+  assign info_source     = {info_q[INFO_HOPS-2:0], info_in};
+  assign integral_source = {integral_q[INTEGRAL_HOPS-2:0], issue_event.integral};
+  assign gain_source     = {gain_q[GAIN_HOPS-2:0], gain[issue_channel]};
+  assign used_source     = {used_q[USED_HOPS-2:0], |in_range};
+  assign corr_source     = {corr_q[CORR_HOPS-2:0], corr_capture_q[15:0]};
 
-      if (stage[DISTANCE_STAGE]) begin
-        used_q[0] <= |in_range;
-      end
-      for (int h = 1; h < USED_HOPS; h++) begin
-        if (stage[DISTANCE_STAGE + h*II]) begin
-          used_q[h] <= used_q[h-1];
-        end
-      end
+  // Hop h of the event fields loads in stage h*II, and hop 0 shares the
+  // issue gate.
+  for (genvar h = 0; h < INFO_HOPS; h++) begin : g_event_hop
+    logic hop_clk;
 
-      if (stage[CORR_READY]) begin
-        corr_q[0] <= corr_capture_q[15:0];
-      end
-      for (int h = 1; h < CORR_HOPS; h++) begin
-        if (stage[CORR_READY + h*II]) begin
-          corr_q[h] <= corr_q[h-1];
-        end
+    if (h == 0) begin : g_first
+      assign hop_clk = issue_clk;
+    end else begin : g_next
+      clock_gate u_gate (
+        .clk         (clk),
+        .enable      (stage[h*II]),
+        .test_enable (scan_en),
+        .gclk        (hop_clk)
+      );
+    end
+
+    info_t info;
+
+    always_ff @(posedge hop_clk or negedge dp_rst_n) begin
+      if (!dp_rst_n) begin
+        info <= '0;
+      end else begin
+        info <= info_source[h];
       end
     end
+
+    assign info_q[h] = info;
+
+    if (h < INTEGRAL_HOPS) begin : g_integral
+      logic [21:0] integral;
+
+      always_ff @(posedge hop_clk or negedge dp_rst_n) begin
+        if (!dp_rst_n) begin
+          integral <= '0;
+        end else begin
+          integral <= integral_source[h];
+        end
+      end
+
+      assign integral_q[h] = integral;
+    end
+
+    if (h < GAIN_HOPS) begin : g_gain
+      logic [15:0] gain_value;
+
+      always_ff @(posedge hop_clk or negedge dp_rst_n) begin
+        if (!dp_rst_n) begin
+          gain_value <= '0;
+        end else begin
+          gain_value <= gain_source[h];
+        end
+      end
+
+      assign gain_q[h] = gain_value;
+    end
+  end
+
+  // Hop 0 of the used flag shares the gate of the distance registers.
+  logic distance_clk;
+
+  clock_gate u_gate_distance (
+    .clk         (clk),
+    .enable      (stage[DISTANCE_STAGE]),
+    .test_enable (scan_en),
+    .gclk        (distance_clk)
+  );
+
+  for (genvar h = 0; h < USED_HOPS; h++) begin : g_used_hop
+    logic hop_clk;
+
+    if (h == 0) begin : g_first
+      assign hop_clk = distance_clk;
+    end else begin : g_next
+      clock_gate u_gate (
+        .clk         (clk),
+        .enable      (stage[DISTANCE_STAGE + h*II]),
+        .test_enable (scan_en),
+        .gclk        (hop_clk)
+      );
+    end
+
+    logic used;
+
+    always_ff @(posedge hop_clk or negedge dp_rst_n) begin
+      if (!dp_rst_n) begin
+        used <= 1'b0;
+      end else begin
+        used <= used_source[h];
+      end
+    end
+
+    assign used_q[h] = used;
+  end
+
+  for (genvar h = 0; h < CORR_HOPS; h++) begin : g_corr_hop
+    logic hop_clk;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (stage[CORR_READY + h*II]),
+      .test_enable (scan_en),
+      .gclk        (hop_clk)
+    );
+
+    logic [15:0] word;
+
+    always_ff @(posedge hop_clk or negedge dp_rst_n) begin
+      if (!dp_rst_n) begin
+        word <= '0;
+      end else begin
+        word <= corr_source[h];
+      end
+    end
+
+    assign corr_q[h] = word;
   end
 
   assign gain_channel = info_q[(GAIN_STAGE - 1) / II].channel;
@@ -347,13 +446,13 @@ module event_pipeline
     end
   end
 
-  always_ff @(posedge clk or negedge dp_rst_n) begin
+  always_ff @(posedge distance_clk or negedge dp_rst_n) begin
     if (!dp_rst_n) begin
       near_addr_q <= '0;
       far_addr_q  <= '0;
       in_range_q  <= '0;
       far_read_q  <= '0;
-    end else if (stage[DISTANCE_STAGE]) begin
+    end else begin
       for (int k = 0; k < K; k++) begin
         near_addr_q[k] <= near_low[k][7:0];
         far_addr_q[k]  <= far_end[k][7:0];
@@ -388,16 +487,36 @@ module event_pipeline
     end
   end
 
-  always_ff @(posedge clk or negedge dp_rst_n) begin
+  logic lane_load_clk;
+  logic lane_step_clk;
+
+  clock_gate u_gate_lane_load (
+    .clk         (clk),
+    .enable      (lane_load),
+    .test_enable (scan_en),
+    .gclk        (lane_load_clk)
+  );
+
+  clock_gate u_gate_lane_step (
+    .clk         (clk),
+    .enable      (lane_step),
+    .test_enable (scan_en),
+    .gclk        (lane_step_clk)
+  );
+
+  always_ff @(posedge lane_load_clk or negedge dp_rst_n) begin
     if (!dp_rst_n) begin
       lane_q <= '0;
     end else begin
-      if (lane_load) begin
-        lane_q[0] <= lane_next;
-      end
-      if (lane_step) begin
-        lane_q[1] <= lane_q[0];
-      end
+      lane_q <= lane_next;
+    end
+  end
+
+  always_ff @(posedge lane_step_clk or negedge dp_rst_n) begin
+    if (!dp_rst_n) begin
+      lane_hop_q <= '0;
+    end else begin
+      lane_hop_q <= lane_q;
     end
   end
 
@@ -405,39 +524,95 @@ module event_pipeline
   // Tail per history entry
   // ------------------------------------------------------------------------
 
-  assign second_shape = lane_q[1].far_read ? {1'b0, shape_capture_q[15:0]} : SHAPE_ONE;
-  assign delta        = lane_q[1].in_range ? $signed(second_shape - {1'b0, first_shape_q}) : '0;
+  assign second_shape = lane_hop_q.far_read ? {1'b0, shape_capture_q[15:0]} : SHAPE_ONE;
+  assign delta        = lane_hop_q.in_range ? $signed(second_shape - {1'b0, first_shape_q}) : '0;
 
   // The 24 x 17 product is split at bit 9 of dS and summed one cycle later.
   assign tail_full = (41'(tail_high_q) <<< 9) + 41'(tail_low_q) + 41'sd16384;
 
-  always_ff @(posedge clk or negedge dp_rst_n) begin
+  // tail step gates
+  logic first_clk;
+  logic delta_clk;
+  logic product_clk;
+  logic round_clk;
+  logic sum_clk;
+
+  clock_gate u_gate_first (
+    .clk         (clk),
+    .enable      (first_step),
+    .test_enable (scan_en),
+    .gclk        (first_clk)
+  );
+
+  clock_gate u_gate_delta (
+    .clk         (clk),
+    .enable      (delta_step),
+    .test_enable (scan_en),
+    .gclk        (delta_clk)
+  );
+
+  clock_gate u_gate_product (
+    .clk         (clk),
+    .enable      (product_step),
+    .test_enable (scan_en),
+    .gclk        (product_clk)
+  );
+
+  clock_gate u_gate_round (
+    .clk         (clk),
+    .enable      (round_step),
+    .test_enable (scan_en),
+    .gclk        (round_clk)
+  );
+
+  clock_gate u_gate_sum (
+    .clk         (clk),
+    .enable      (sum_step),
+    .test_enable (scan_en),
+    .gclk        (sum_clk)
+  );
+
+  always_ff @(posedge first_clk or negedge dp_rst_n) begin
     if (!dp_rst_n) begin
       first_shape_q <= '0;
+    end else begin
+      first_shape_q <= shape_capture_q[15:0];
+    end
+  end
+
+  always_ff @(posedge delta_clk or negedge dp_rst_n) begin
+    if (!dp_rst_n) begin
       delta_q       <= '0;
       tail_energy_q <= '0;
-      tail_low_q    <= '0;
-      tail_high_q   <= '0;
-      tail_q        <= '0;
-      tail_sum_q    <= '0;
     end else begin
-      if (first_step) begin
-        first_shape_q <= shape_capture_q[15:0];
-      end
-      if (delta_step) begin
-        delta_q       <= delta;
-        tail_energy_q <= lane_q[1].energy;
-      end
-      if (product_step) begin
-        tail_low_q  <= tail_energy_q * $signed({1'b0, delta_q[8:0]});
-        tail_high_q <= tail_energy_q * $signed(delta_q[16:9]);
-      end
-      if (round_step) begin
-        tail_q <= tail_full[40:15];
-      end
-      if (sum_step) begin
-        tail_sum_q <= (stage[SUM_STAGE] ? 28'sd0 : tail_sum_q) + 28'(tail_q);
-      end
+      delta_q       <= delta;
+      tail_energy_q <= lane_hop_q.energy;
+    end
+  end
+
+  always_ff @(posedge product_clk or negedge dp_rst_n) begin
+    if (!dp_rst_n) begin
+      tail_low_q  <= '0;
+      tail_high_q <= '0;
+    end else begin
+      tail_low_q  <= tail_energy_q * $signed({1'b0, delta_q[8:0]});
+      tail_high_q <= tail_energy_q * $signed(delta_q[16:9]);
+    end
+  end
+
+  always_ff @(posedge round_clk or negedge dp_rst_n) begin
+    if (!dp_rst_n) begin
+      tail_q <= '0;
+    end else begin
+      tail_q <= tail_full[40:15];
+    end
+  end
+
+  always_ff @(posedge sum_clk or negedge dp_rst_n) begin
+    if (!dp_rst_n) begin
+      tail_sum_q <= '0;
+    end else begin
+      tail_sum_q <= (stage[SUM_STAGE] ? 28'sd0 : tail_sum_q) + 28'(tail_q);
     end
   end
 
@@ -449,29 +624,72 @@ module event_pipeline
   assign scaled     = (41'(corr_high_q) <<< 8) + 41'(corr_low_q) + 41'sd2048;
   assign amplified  = (41'(gain_high_q) <<< 8) + 41'(gain_low_q) + 41'sd2048;
 
-  always_ff @(posedge clk or negedge dp_rst_n) begin
+  logic difference_clk;
+  logic scale_clk;
+  logic energy_clk;
+  logic gain_clk;
+
+  clock_gate u_gate_difference (
+    .clk         (clk),
+    .enable      (stage[DIFF_STAGE]),
+    .test_enable (scan_en),
+    .gclk        (difference_clk)
+  );
+
+  clock_gate u_gate_scale (
+    .clk         (clk),
+    .enable      (stage[CORR_STAGE]),
+    .test_enable (scan_en),
+    .gclk        (scale_clk)
+  );
+
+  clock_gate u_gate_energy (
+    .clk         (clk),
+    .enable      (stage[ENERGY_STAGE]),
+    .test_enable (scan_en),
+    .gclk        (energy_clk)
+  );
+
+  clock_gate u_gate_gain (
+    .clk         (clk),
+    .enable      (stage[GAIN_STAGE]),
+    .test_enable (scan_en),
+    .gclk        (gain_clk)
+  );
+
+  always_ff @(posedge difference_clk or negedge dp_rst_n) begin
     if (!dp_rst_n) begin
       difference_q <= '0;
-      corr_low_q   <= '0;
-      corr_high_q  <= '0;
-      energy_q     <= '0;
-      gain_low_q   <= '0;
-      gain_high_q  <= '0;
     end else begin
-      if (stage[DIFF_STAGE]) begin
-        difference_q <= saturate24(difference);
-      end
-      if (stage[CORR_STAGE]) begin
-        corr_low_q  <= difference_q * $signed({1'b0, corr_word[7:0]});
-        corr_high_q <= difference_q * $signed({1'b0, corr_word[15:8]});
-      end
-      if (stage[ENERGY_STAGE]) begin
-        energy_q <= saturate24(scaled[40:12]);
-      end
-      if (stage[GAIN_STAGE]) begin
-        gain_low_q  <= energy_q * $signed({1'b0, gain_word[7:0]});
-        gain_high_q <= energy_q * $signed({1'b0, gain_word[15:8]});
-      end
+      difference_q <= saturate24(difference);
+    end
+  end
+
+  always_ff @(posedge scale_clk or negedge dp_rst_n) begin
+    if (!dp_rst_n) begin
+      corr_low_q  <= '0;
+      corr_high_q <= '0;
+    end else begin
+      corr_low_q  <= difference_q * $signed({1'b0, corr_word[7:0]});
+      corr_high_q <= difference_q * $signed({1'b0, corr_word[15:8]});
+    end
+  end
+
+  always_ff @(posedge energy_clk or negedge dp_rst_n) begin
+    if (!dp_rst_n) begin
+      energy_q <= '0;
+    end else begin
+      energy_q <= saturate24(scaled[40:12]);
+    end
+  end
+
+  always_ff @(posedge gain_clk or negedge dp_rst_n) begin
+    if (!dp_rst_n) begin
+      gain_low_q  <= '0;
+      gain_high_q <= '0;
+    end else begin
+      gain_low_q  <= energy_q * $signed({1'b0, gain_word[7:0]});
+      gain_high_q <= energy_q * $signed({1'b0, gain_word[15:8]});
     end
   end
 
@@ -479,18 +697,31 @@ module event_pipeline
   // Output event and retire
   // ------------------------------------------------------------------------
 
+  logic out_clk;
+
+  clock_gate u_gate_out (
+    .clk         (clk),
+    .enable      (stage[OUT_STAGE]),
+    .test_enable (scan_en),
+    .gclk        (out_clk)
+  );
+
+  always_ff @(posedge out_clk or negedge dp_rst_n) begin
+    if (!dp_rst_n) begin
+      out_event <= '0;
+    end else begin
+      out_event <= {1'b1, info_out.channel, info_out.truncated, used_q[USED_HOPS-1],
+                    info_out.lost, info_out.unresolved, info_out.len_m1,
+                    saturate16(amplified[40:12]), info_out.trig};
+    end
+  end
+
   always_ff @(posedge clk or negedge dp_rst_n) begin
     if (!dp_rst_n) begin
       out_valid <= 1'b0;
-      out_event <= '0;
       retire    <= '0;
     end else begin
       out_valid <= stage[OUT_STAGE];
-      if (stage[OUT_STAGE]) begin
-        out_event <= {1'b1, info_out.channel, info_out.truncated, used_q[USED_HOPS-1],
-                      info_out.lost, info_out.unresolved, info_out.len_m1,
-                      saturate16(amplified[40:12]), info_out.trig};
-      end
       retire <= '0;
       if (stage[GAIN_STAGE]) begin
         retire[gain_channel] <= 1'b1;
@@ -505,26 +736,44 @@ module event_pipeline
   // The new entry takes its start once the old entries have been read and its
   // energy when that is known. Nothing else reads the channel in between,
   // because the arbiter issues it again only after retire.
-  always_ff @(posedge clk or negedge dp_rst_n) begin
-    if (!dp_rst_n) begin
-      for (int ch = 0; ch < 8; ch++) begin
-        history[ch] <= '0;
-      end
-    end else begin
-      if (stage[SHIFT_STAGE]) begin
-        for (int k = K - 1; k > 0; k--) begin
-          history[info_q[0].channel][k] <= history[info_q[0].channel][k-1];
-          if (restart_q) begin
-            history[info_q[0].channel][k].valid <= 1'b0;
+  for (genvar ch = 0; ch < 8; ch++) begin : g_history
+    logic shift;
+    logic energy_write;
+    logic history_clk;
+
+    assign shift        = stage[SHIFT_STAGE] && info_q[0].channel == ch;
+    assign energy_write = stage[GAIN_STAGE] && gain_channel == ch;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (shift || energy_write),
+      .test_enable (scan_en),
+      .gclk        (history_clk)
+    );
+
+    entry_t [K-1:0] entry;
+
+    always_ff @(posedge history_clk or negedge dp_rst_n) begin
+      if (!dp_rst_n) begin
+        entry <= '0;
+      end else begin
+        if (shift) begin
+          for (int k = K - 1; k > 0; k--) begin
+            entry[k] <= entry[k-1];
+            if (restart_q) begin
+              entry[k].valid <= 1'b0;
+            end
           end
+          entry[0].valid <= 1'b1;
+          entry[0].start <= start_q;
         end
-        history[info_q[0].channel][0].valid <= 1'b1;
-        history[info_q[0].channel][0].start <= start_q;
-      end
-      if (stage[GAIN_STAGE]) begin
-        history[gain_channel][0].energy <= energy_q;
+        if (energy_write) begin
+          entry[0].energy <= energy_q;
+        end
       end
     end
+
+    assign history[ch] = entry;
   end
 
   // ------------------------------------------------------------------------
@@ -536,33 +785,64 @@ module event_pipeline
   assign shape_table_go = table_go && table_select_q;
   assign corr_table_go  = table_go && !table_select_q;
 
+  assign table_accept = table_req && !table_req_q;
+  assign table_answer = table_step[2] && !table_write_q;
+
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      table_req_q    <= 1'b0;
-      table_pending  <= 1'b0;
-      table_write_q  <= 1'b0;
-      table_select_q <= 1'b0;
-      table_addr_q   <= '0;
-      table_wdata_q  <= '0;
-      table_step     <= '0;
-      table_done     <= 1'b0;
-      table_rdata    <= '0;
+      table_req_q   <= 1'b0;
+      table_pending <= 1'b0;
+      table_step    <= '0;
+      table_done    <= 1'b0;
     end else begin
       table_req_q <= table_req;
-      if (table_req && !table_req_q) begin
-        table_pending  <= 1'b1;
-        table_write_q  <= table_write;
-        table_select_q <= table_select;
-        table_addr_q   <= table_addr;
-        table_wdata_q  <= table_wdata;
+      if (table_accept) begin
+        table_pending <= 1'b1;
       end else if (table_go) begin
         table_pending <= 1'b0;
       end
       table_step <= {table_step[1:0], table_go};
       table_done <= table_step[2];
-      if (table_step[2] && !table_write_q) begin
-        table_rdata <= table_select_q ? shape_capture_q : corr_capture_q;
-      end
+    end
+  end
+
+  // request and answer registers
+  logic table_accept_clk;
+  logic table_answer_clk;
+
+  clock_gate u_gate_table_accept (
+    .clk         (clk),
+    .enable      (table_accept),
+    .test_enable (scan_en),
+    .gclk        (table_accept_clk)
+  );
+
+  clock_gate u_gate_table_answer (
+    .clk         (clk),
+    .enable      (table_answer),
+    .test_enable (scan_en),
+    .gclk        (table_answer_clk)
+  );
+
+  always_ff @(posedge table_accept_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      table_write_q  <= 1'b0;
+      table_select_q <= 1'b0;
+      table_addr_q   <= '0;
+      table_wdata_q  <= '0;
+    end else begin
+      table_write_q  <= table_write;
+      table_select_q <= table_select;
+      table_addr_q   <= table_addr;
+      table_wdata_q  <= table_wdata;
+    end
+  end
+
+  always_ff @(posedge table_answer_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      table_rdata <= '0;
+    end else begin
+      table_rdata <= table_select_q ? shape_capture_q : corr_capture_q;
     end
   end
 
@@ -572,44 +852,100 @@ module event_pipeline
 
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      shape_men_q  <= 1'b0;
-      shape_wen_q  <= 1'b0;
-      shape_ren_q  <= 1'b0;
-      shape_addr_q <= '0;
-      corr_men_q   <= 1'b0;
-      corr_wen_q   <= 1'b0;
-      corr_ren_q   <= 1'b0;
-      corr_addr_q  <= '0;
+      shape_men_q <= 1'b0;
+      shape_wen_q <= 1'b0;
+      shape_ren_q <= 1'b0;
+      corr_men_q  <= 1'b0;
+      corr_wen_q  <= 1'b0;
+      corr_ren_q  <= 1'b0;
     end else begin
       shape_men_q <= shape_pipe_men || shape_table_go;
       shape_wen_q <= shape_table_go && table_write_q;
       shape_ren_q <= shape_pipe_men || (shape_table_go && !table_write_q);
-      if (shape_pipe_men) begin
-        shape_addr_q <= shape_pipe_addr;
-      end else if (shape_table_go) begin
-        shape_addr_q <= table_addr_q;
-      end
-
-      corr_men_q <= corr_pipe_men || corr_table_go;
-      corr_wen_q <= corr_table_go && table_write_q;
-      corr_ren_q <= corr_pipe_men || (corr_table_go && !table_write_q);
-      if (corr_pipe_men) begin
-        corr_addr_q <= issue_event.len_m1;
-      end else if (corr_table_go) begin
-        corr_addr_q <= table_addr_q;
-      end
+      corr_men_q  <= corr_pipe_men || corr_table_go;
+      corr_wen_q  <= corr_table_go && table_write_q;
+      corr_ren_q  <= corr_pipe_men || (corr_table_go && !table_write_q);
     end
   end
 
-  // Read capture registers take the macro output in every cycle, so that
-  // nothing sits between the macro pins and the flops.
+  // address registers
+  logic shape_addr_clk;
+  logic corr_addr_clk;
+
+  clock_gate u_gate_shape_addr (
+    .clk         (clk),
+    .enable      (shape_pipe_men || shape_table_go),
+    .test_enable (scan_en),
+    .gclk        (shape_addr_clk)
+  );
+
+  clock_gate u_gate_corr_addr (
+    .clk         (clk),
+    .enable      (corr_pipe_men || corr_table_go),
+    .test_enable (scan_en),
+    .gclk        (corr_addr_clk)
+  );
+
+  always_ff @(posedge shape_addr_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      shape_addr_q <= '0;
+    end else begin
+      shape_addr_q <= shape_pipe_men ? shape_pipe_addr : table_addr_q;
+    end
+  end
+
+  always_ff @(posedge corr_addr_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      corr_addr_q <= '0;
+    end else begin
+      corr_addr_q <= corr_pipe_men ? issue_event.len_m1 : table_addr_q;
+    end
+  end
+
+  // read capture registers
+  // A macro changes its output only after a read, functional or BIST, so a
+  // capture register is clocked only in the cycle after one. The gate keeps
+  // the path from the macro pins to the flops free of logic.
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
+      shape_read_q <= 1'b0;
+      corr_read_q  <= 1'b0;
+    end else begin
+      shape_read_q <= (shape_men_q && shape_ren_q) || (shape_bist_en && shape_bist_men && shape_bist_ren);
+      corr_read_q  <= (corr_men_q && corr_ren_q) || (corr_bist_en && corr_bist_men && corr_bist_ren);
+    end
+  end
+
+  logic shape_capture_clk;
+  logic corr_capture_clk;
+
+  clock_gate u_gate_shape_capture (
+    .clk         (clk),
+    .enable      (shape_read_q),
+    .test_enable (scan_en),
+    .gclk        (shape_capture_clk)
+  );
+
+  clock_gate u_gate_corr_capture (
+    .clk         (clk),
+    .enable      (corr_read_q),
+    .test_enable (scan_en),
+    .gclk        (corr_capture_clk)
+  );
+
+  always_ff @(posedge shape_capture_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
       shape_capture_q <= '0;
-      corr_capture_q  <= '0;
     end else begin
       shape_capture_q <= shape_dout;
-      corr_capture_q  <= corr_dout;
+    end
+  end
+
+  always_ff @(posedge corr_capture_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      corr_capture_q <= '0;
+    end else begin
+      corr_capture_q <= corr_dout;
     end
   end
 
@@ -649,10 +985,24 @@ module event_pipeline
   // BIST collars
   // ------------------------------------------------------------------------
 
+  // Outside a BIST run the broadcast holds still, so the collars are clocked
+  // only while BIST is enabled or clearing and for the four cycles after.
+  logic bist_active;
+  logic collar_clk;
+
+  assign bist_active = bist_en | bist_clear | (|bist_linger);
+
+  clock_gate u_gate_collar (
+    .clk         (clk),
+    .enable      (bist_active),
+    .test_enable (scan_en),
+    .gclk        (collar_clk)
+  );
+
   mbist_collar #(
     .WIDTH (32)
   ) u_correction_collar (
-    .clk            (clk),
+    .clk            (collar_clk),
     .rst_n          (core_rst_n),
     .bist_en        (bist_en),
     .bist_men       (bist_men),
@@ -675,7 +1025,7 @@ module event_pipeline
   mbist_collar #(
     .WIDTH (32)
   ) u_shape_collar (
-    .clk            (clk),
+    .clk            (collar_clk),
     .rst_n          (core_rst_n),
     .bist_en        (bist_en),
     .bist_men       (bist_men),
@@ -711,6 +1061,6 @@ module event_pipeline
 
   assign active = issue_valid | (|stage_q) | (|retire) | out_valid
                 | table_req | table_req_q | table_pending | (|table_step) | table_done
-                | bist_en | bist_clear | (|bist_linger);
+                | bist_active;
 
 endmodule

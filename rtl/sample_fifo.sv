@@ -8,6 +8,7 @@ module sample_fifo
   input  logic                 wr_clk,
   input  logic                 wr_rst_n,
   input  logic                 wr_valid,
+  input  logic                 wr_moved,
   input  logic [WORD_BITS-1:0] wr_data,
   input  logic                 rd_clk,
   input  logic                 rd_rst_n,
@@ -17,7 +18,8 @@ module sample_fifo
   output logic [WORD_BITS-1:0] rd_data,
   output logic                 rd_mark,
   output logic [31:0]          rd_timestamp,
-  output logic [31:0]          rd_step_timestamp
+  output logic [31:0]          rd_step_timestamp,
+  output logic                 rd_step_valid
 );
 
   localparam int DEPTH = 8;
@@ -108,6 +110,28 @@ module sample_fifo
     end
   end
 
+  // ------------------------------------------------------------ repeated words
+  // After eight writes of the same unmarked word every entry holds it, so a
+  // further write of that word leaves the entry gates shut while the pointer
+  // moves on as before. The count restarts with every write-side reset, which
+  // the read-side reset of the entries always brings with it.
+  logic [3:0] repeats;
+  logic       settled;
+
+  assign settled = (repeats == 4'd8) & ~wr_moved & ~mark_pending;
+
+  always_ff @(posedge wr_clk or negedge write_side_rst_n) begin
+    if (!write_side_rst_n) begin
+      repeats <= '0;
+    end else if (wr_moved) begin
+      repeats <= {3'd0, write & ~mark_pending};
+    end else if (write & mark_pending) begin
+      repeats <= '0;
+    end else if (write & ~settled) begin
+      repeats <= repeats + 4'd1;
+    end
+  end
+
   // ------------------------------------------------------------ entries
   // Entries take the read-side reset only. A write-side reset must not disturb
   // the word that the read side is delivering in that cycle.
@@ -118,7 +142,7 @@ module sample_fifo
 
     clock_gate u_gate (
       .clk         (wr_clk),
-      .enable      (write && write_count[2:0] == i),
+      .enable      (write && !settled && write_count[2:0] == i),
       .test_enable (scan_en),
       .gclk        (entry_clk)
     );
@@ -212,6 +236,7 @@ module sample_fifo
   // The entry under read_index stays still while the strobe is high
   assign {rd_mark, rd_data} = entry[read_index];
   assign rd_timestamp       = delivered;
+  assign rd_step_valid      = strobe_last;
 
   // The channels take a word's time two cycles after its strobe. By then the
   // count has passed that word, and the next word too if its strobe followed
