@@ -10,7 +10,6 @@ module adc_capture
   input  logic                 scan_en,
   input  logic [47:0]          adc_pins,
   output logic                 word_valid,
-  output logic                 word_moved,
   output logic [WORD_BITS-1:0] word
 );
 
@@ -84,16 +83,6 @@ module adc_capture
     end
 
     assign word[12*n +: 12] = value;
-  end
-
-  // word_moved is high while the word differs from the one of the cycle
-  // before, and after reset
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      word_moved <= 1'b1;
-    end else begin
-      word_moved <= lane_moves != '0;
-    end
   end
 
 endmodule

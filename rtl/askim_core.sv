@@ -51,7 +51,6 @@ module askim_core
   // ---------------------------------------------------------------------------
 
   logic             word_valid;
-  logic             word_moved;
   logic [95:0]      word;
 
   logic             sample_valid;
@@ -179,7 +178,6 @@ module askim_core
     .scan_en    (scan_en),
     .adc_pins   (adc_data),
     .word_valid (word_valid),
-    .word_moved (word_moved),
     .word       (word)
   );
 
@@ -187,7 +185,6 @@ module askim_core
     .wr_clk            (adc_clk),
     .wr_rst_n          (adc_rst_n),
     .wr_valid          (word_valid),
-    .wr_moved          (word_moved),
     .wr_data           (word),
     .rd_clk            (clk_core),
     .rd_rst_n          (dp_rst_n),

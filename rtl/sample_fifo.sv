@@ -8,7 +8,6 @@ module sample_fifo
   input  logic                 wr_clk,
   input  logic                 wr_rst_n,
   input  logic                 wr_valid,
-  input  logic                 wr_moved,
   input  logic [WORD_BITS-1:0] wr_data,
   input  logic                 rd_clk,
   input  logic                 rd_rst_n,
@@ -110,28 +109,6 @@ module sample_fifo
     end
   end
 
-  // ------------------------------------------------------------ repeated words
-  // After eight writes of the same unmarked word every entry holds it, so a
-  // further write of that word leaves the entry gates shut while the pointer
-  // moves on as before. The count restarts with every write-side reset, which
-  // the read-side reset of the entries always brings with it.
-  logic [3:0] repeats;
-  logic       settled;
-
-  assign settled = (repeats == 4'd8) & ~wr_moved & ~mark_pending;
-
-  always_ff @(posedge wr_clk or negedge write_side_rst_n) begin
-    if (!write_side_rst_n) begin
-      repeats <= '0;
-    end else if (wr_moved) begin
-      repeats <= {3'd0, write & ~mark_pending};
-    end else if (write & mark_pending) begin
-      repeats <= '0;
-    end else if (write & ~settled) begin
-      repeats <= repeats + 4'd1;
-    end
-  end
-
   // ------------------------------------------------------------ entries
   // Entries take the read-side reset only. A write-side reset must not disturb
   // the word that the read side is delivering in that cycle.
@@ -142,7 +119,7 @@ module sample_fifo
 
     clock_gate u_gate (
       .clk         (wr_clk),
-      .enable      (write && !settled && write_count[2:0] == i),
+      .enable      (write && write_count[2:0] == i),
       .test_enable (scan_en),
       .gclk        (entry_clk)
     );
