@@ -36,7 +36,8 @@ def summary(path):
         words = line.split(None, 1)
         if len(words) == 2:
             values[words[0]] = words[1].strip()
-    for key in ('cells_w', 'total_w', 'vcd_pins', 'unannotated_pins', 'parasitics'):
+    for key in ('cells_w', 'total_w', 'sequential_w', 'combinational_w', 'clock_w', 'clock_tree_w',
+                'clock_gates_w', 'vcd_pins', 'unannotated_pins', 'parasitics'):
         if key not in values:
             raise ReadError(f'{path}: no {key}')
     return values
@@ -72,6 +73,8 @@ def workload(name, folder):
     # Power and annotation
     values = summary(folder / f'{name}.power')
     result['cells_mw'] = float(values['cells_w']) * 1e3
+    for group in ('sequential', 'combinational', 'clock', 'clock_tree', 'clock_gates'):
+        result[f'{group}_mw'] = float(values[f'{group}_w']) * 1e3
     result['macro_mw'] = float(values['macro_w']) * 1e3
     result['pad_mw'] = float(values['pad_w']) * 1e3
     annotated = int(values['vcd_pins'])
@@ -121,6 +124,14 @@ def main():
         print(f'{name:10s} {result["window_us"]:7.1f}us {result["cells_mw"]:7.3f}mW '
               f'{result["macro_mw"]:6.3f}mW {result["pad_mw"]:6.3f}mW {result["annotated"]:9.1%} '
               f'{ratio:7.1%} {"" if target is None else f"{target:.0%}":>7s}  {verdict}')
+
+    # Standard-cell groups of each workload
+    print(f'{"workload":10s} {"sequential":>10s} {"combinational":>13s} {"clock":>9s} {"tree":>9s} '
+          f'{"gates":>9s} {"cells":>9s}')
+    for name, result in results.items():
+        print(f'{name:10s} {result["sequential_mw"]:8.3f}mW {result["combinational_mw"]:11.3f}mW '
+              f'{result["clock_mw"]:7.3f}mW {result["clock_tree_mw"]:7.3f}mW {result["clock_gates_mw"]:7.3f}mW '
+              f'{result["cells_mw"]:7.3f}mW')
     for name, result in results.items():
         for problem in result['problems']:
             print(f'FAIL {name}: {problem}')

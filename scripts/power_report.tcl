@@ -77,6 +77,38 @@ foreach group {Sequential Combinational Clock Macro Pad Total} {
 }
 set cells [expr {[dict get $groups Sequential] + [dict get $groups Combinational] + [dict get $groups Clock]}]
 
+# The clock group holds the tree buffers and the clock gates. The gates are
+# summed from their own rows, and the tree is the rest of the group. Register
+# clock pins stay in the sequential group, because the report gives no power
+# per pin.
+set gate_cells [get_cells -quiet -filter "ref_name =~ sg13g2_*lgcp*" *]
+if {[llength $gate_cells] == 0} {
+  puts "POWER unread: no clock gate in the design"
+  exit 1
+}
+sta::redirect_string_begin
+report_power -instances $gate_cells -digits 8
+set gate_report [sta::redirect_string_end]
+
+set gate_rows 0
+set clock_gates 0.0
+foreach line [split $gate_report "\n"] {
+  if {[regexp {^\s*(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*$} $line -> internal switching leakage total name]
+      && [string is double -strict $total]} {
+    set clock_gates [expr {$clock_gates + $total}]
+    incr gate_rows
+  }
+}
+if {$gate_rows != [llength $gate_cells]} {
+  puts "POWER unread: $gate_rows rows for [llength $gate_cells] clock gates"
+  exit 1
+}
+set clock_tree [expr {[dict get $groups Clock] - $clock_gates}]
+if {$clock_tree < 0.0} {
+  puts "POWER unread: clock gates outside the clock group"
+  exit 1
+}
+
 # The annotation report gives a row of pins read from the activity file,
 # left out where there are none, and one of pins left without activity.
 set read_pins 0
@@ -101,6 +133,9 @@ puts $summary "cells_w           [format %.6e $cells]"
 foreach group {Sequential Combinational Clock Macro Pad Total} {
   puts $summary "[format %-17s [string tolower $group]_w] [dict get $groups $group]"
 }
+puts $summary "clock_gates_w     [format %.6e $clock_gates]"
+puts $summary "clock_tree_w      [format %.6e $clock_tree]"
+puts $summary "clock_gate_count  [llength $gate_cells]"
 puts $summary "vcd_pins          $read_pins"
 puts $summary "unannotated_pins  $unread_pins"
 close $summary
