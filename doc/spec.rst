@@ -69,7 +69,10 @@ K      Run         Logic cells  All cells  Registers
 These runs precede the RTL freeze. The frozen RTL, synthesized at K = 1 for the
 power-2 run, gives 41,161 logic cells, 43,042 cells in all and 10,732 registers,
 with 253 clock gates against 221 before. The difference comes from the gated
-register banks and the shared sample time (sections 3.2 and 11.1).
+register banks and the shared sample time (sections 3.2 and 11.1). The RTL of
+power-4 gives 39,337 logic cells, 40,798 cells in all and 10,743 registers, with
+331 clock gates, because the pipeline and buffer banks hold fewer enable
+multiplexers behind their own gates (section 11.1).
 
 3. ADC Input and Sample Transfer
 ================================
@@ -635,18 +638,19 @@ registers or from the free-running clk_core domain, so that it is valid while th
 gate is off.
 
 The gates are placed at up to three levels below the root of each tree. The first
-level contains the five unit gates and the gates of the units that run on the
+level contains the unit gates and the gates of the units that run on the
 free-running clk_core or on adc_dclk. These are listed in this table.
 
 ============================  ==================================  ================================================
 Unit                          Bank (registers)                    Gate opens on
 ============================  ==================================  ================================================
-channel array (unit gate)     eight channels                      a sample strobe, or any channel active
+channel n (unit gate, 8)      channel n                           a wake-up of channel n (below)
 event_pipeline (unit gate)    pipeline and tail history           an issue, an event in flight, a table access
                                                                   or BIST
 buffer_ctrl (unit gate)       buffers, collars, read capture      an event to store or read, or BIST
 mbist (unit gate)             sequencer                           BIST running or a start
 config_regs (unit gate)       settings, tables, counters          a ring request, a loss, or its own activity
+adc_capture                   each channel lane of the word (12)  a sample that differs from the one held
 sample_fifo                   each entry (97), on adc_dclk        its write
 sample_fifo                   timestamp, low 4 bits               a strobe
 sample_fifo                   timestamp, high 28 bits             a strobe that carries into bit 4
@@ -659,9 +663,26 @@ output_unit                   fetch state (11)                    a non-empty bu
 ring_if                       read data (32)                      a response from the core
 ============================  ==================================  ================================================
 
-The second level contains the gates inside each channel, below the channel array
-gate. They are listed in this table. Only in_valid runs on the channel array clock
-without a gate of its own.
+Each channel has its own unit gate at the root of its tree, so a disabled or
+settled channel stops there. The gate opens on any of these conditions:
+
+- a strobe whose sample or mark differs from the one held (the input gate below),
+- a settings write over the ring, to any register,
+- a sample taken in the cycle after its strobe while recheck is set,
+- an enable change, and the fresh, restart, window and step flags,
+- a lost pulse, or a grant of the arbiter.
+
+The recheck register sits on the channel clock. A load of the input, baseline,
+history, decision or mode bank and any settings write set it, and a taken sample
+that loads none of them clears it. A taken sample that finds recheck clear meets
+the same registers, settings and sample as the last one, so it cannot load these
+banks either, and the other banks load only on the flags, lost pulses and grants
+that open the unit gate themselves. in_valid is no register of its own. It is the
+FIFO strobe of the cycle before (``rd_step_valid``) with the channel enable of the
+cycle before (enabled_q), which is the value the register had.
+
+The second level contains the gates inside each channel, below its unit gate.
+They are listed in this table.
 
 ============================  ==================================  ================================================
 Stage                         Bank (registers)                    Gate opens on
@@ -692,16 +713,52 @@ their clock pins stop whenever the history is held.
 After 16 equal samples every pre-trigger entry holds the same value. A further equal
 sample then leaves the entries, the write pointer and the derivative history
 unchanged, and the write pointer resumes from where it stopped. An armed channel
-without pulses and with a steady input therefore clocks one register (in_valid) per
-sample, besides the clock pins of its gates. A sample that differs from the one
-before also clocks the input (13), the history (51) and one pre-trigger entry (13),
-and the baseline (20) if its update changes it, so at most 98 registers. A disabled
-channel clocks only in_valid. In the idle run of power-2, whose inputs are steady,
-the eight channels took 0.38 mW together.
+without pulses and with a steady input therefore stops its unit gate one sample
+after the input settles, and clocks nothing until the input moves or a setting is
+written. A sample that differs from the one before clocks the input (13), the
+history (51) and one pre-trigger entry (13), and the baseline (20) if its update
+changes it, so at most 98 registers. A disabled channel clocks nothing but the
+recheck register in the cycle of a settings write.
 
-The pipeline and buffer_ctrl have no gates inside their unit clocks, and the read
-capture registers of the buffers load on every cycle of the buffer clock. A_MEN is
-low in every cycle without an access.
+The ADC word follows the same rule. A lane of the word loads only when its sample
+differs from the one held, so with steady inputs only the pin capture registers
+and the FIFO entries load on adc_dclk.
+
+The pipeline and buffer_ctrl have gates inside their unit clocks, which are listed
+in this table (h is the hop number, II = 2 x TAIL_DEPTH).
+
+==============  ===================================================  ===============================================
+Unit            Bank                                                 Gate opens on
+==============  ===================================================  ===============================================
+event_pipeline  start_q, restart_q, hop 0 of the event fields        issue_valid
+event_pipeline  hop h of info, integral and gain                     stage h x II
+event_pipeline  distance registers, hop h of used                    stage 1 + h x II
+event_pipeline  hop h of the correction word                         stage 3 + h x II
+event_pipeline  lane, first shape, delta, products, round, sum       their tail step
+event_pipeline  difference, scaled products, energy, gain products,  their stage
+                out_event
+event_pipeline  history of each channel                              the shift or energy write of that channel
+event_pipeline  table write, select, address and data                a new table request
+event_pipeline  table_rdata                                          a table read being answered
+event_pipeline  shape_addr_q, corr_addr_q                            an access to that table
+event_pipeline  shape and correction read capture (32 each)          a read at the macro in the cycle before
+event_pipeline  both BIST collars                                    bist_en, bist_clear and four cycles after
+buffer_ctrl     pointers, flags and access registers, per buffer     a write or read request to that buffer, or an
+                (33)                                                 access or drop pulse to end
+buffer_ctrl     write_data (64)                                      wr_valid
+buffer_ctrl     read capture, per buffer (64)                        a functional or BIST read of that buffer at
+                                                                     the macro in the cycle before
+buffer_ctrl     eight BIST collars                                   bist_en, bist_clear, a collar BIST enable and
+                                                                     the three cycles to the last compare
+==============  ===================================================  ===============================================
+
+A macro output changes only at a clock edge with its memory and read enables high
+(or their BIST counterparts while A_BIST_EN is high), so a read capture register
+that loads only in the cycle after such a read holds the same data at every use.
+After reset a capture register holds zero until its first read. The stage valid
+chain, the SRAM enable registers, retire, out_valid, the BIST counters and the read
+response registers of buffer_ctrl stay on the unit clock. A_MEN is low in every
+cycle without an access.
 
 11.2 Workloads and Results
 --------------------------
@@ -735,12 +792,28 @@ Idle        12.66 (38.8%)               8.40 (45.6%)                2.17 (13.3%)
 Partial     22.74 (69.7%)               13.22 (71.8%)               11.00 (67.5%)
 ==========  ==========================  ==========================  ==========================
 
-The idle ratio of the frozen RTL meets its target on the stitched netlist, but it
-has not been measured with a clock tree and extracted wires, which added 4.3 mW in
-idle at route-1. The partial ratio misses its target by 12 points. In the partial
-run the pipeline takes 2.30 mW and buffer_ctrl 1.42 mW, against 2.45 mW and 2.03 mW
-at full load with twice the events. No SRAM is enabled in the idle run of either
-netlist. IR drop has not been analysed. These items are open.
+The idle ratio of the frozen RTL met its target on the stitched netlist, but not
+on the final layout of signoff-1, which gave 4.54 of 29.14 mW (15.6%) in idle and
+19.22 mW (66.0%) in the partial run.
+
+power-4 measured the final layout of the gating described in section 11.1 with
+extracted parasitics. Its figures are given in this table. Standard cells are the
+sequential, combinational and clock groups, and the clock group is split into the
+tree and the clock gates. Register clock pins are counted as sequential.
+
+==========  ==========  =============  ==========  ======  ========  ======  =====  =======
+Workload    Sequential  Combinational  Clock tree  Gates   Cells     SRAMs   Pads   Ratio
+            (mW)        (mW)           (mW)        (mW)    (mW)      (mW)    (mW)
+==========  ==========  =============  ==========  ======  ========  ======  =====  =======
+Full load   8.49        3.13           5.19        0.81    17.61     0.44    30.04  100%
+Idle        0.99        0.70           1.56        0.08    3.32      0.002   9.54   18.8%
+Partial     5.04        1.85           3.49        0.46    10.85     0.14    23.18  61.6%
+==========  ==========  =============  ==========  ======  ========  ======  =====  =======
+
+Both ratios miss their targets. In idle the clk_core root and trunk take 0.93 mW,
+the adc_dclk tree 0.37 mW, the FIFO 0.39 mW and the ADC pin capture 0.33 mW, and
+these run in every workload. No SRAM is enabled in the idle run. Static IR drop
+was 0.07% at signoff-1. The ratios remain open.
 
 12. Floorplan
 =============

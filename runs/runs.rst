@@ -27,6 +27,8 @@ power-2       power check   c437334     n/a        n/a       n/a         n/a    
 power-3       power check   not taken   n/a        n/a       n/a         n/a    n/a             power_partial.rst
 signoff-1     sign-off      c437334     +0.383     0.00      +0.096      0      44 (density)    signoff.rst
 eco-1         ECO           0805fec     +0.383     0.00      +0.096      0      0 (router)      eco.rst
+power-4A      final GDS     57b5101     0.00       0.00      +0.12       n/a    n/a             power_4.rst
+power-4B      final GDS     56d1829     +0.355     0.00      +0.100      n/a    n/a             power_4.rst
 ============  ============  ==========  =========  ========  ==========  =====  ==============  ====================
 
 The synthesis WNS is the netlist timed without wires and before buffering.
@@ -45,3 +47,7 @@ route-1 was built in a shared work tree while the RTL of power-2 was being
 written, so its netlist matches no single commit; its figures show the flow
 and the constraints, and signoff-1 repeats them from a clean checkout.
 power-2 is a stitched netlist without a clock tree.
+
+power-4A gives the flow's own timing of its final layout, and power-4B
+sign-off's slack check of its final layout. power-4A failed the mutant run
+and was not taken.
