@@ -28,7 +28,7 @@ BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("d
 XCHECK_INJECT ?=
 SRAM_FORCE_NS ?=
 
-.PHONY: own_checks xcheck power sram_idle bist_netlist rtl_runs
+.PHONY: own_checks xcheck power power_cts sram_idle bist_netlist rtl_runs
 
 own_checks: xcheck power sram_idle bist_netlist
 
@@ -152,6 +152,25 @@ $(POWER_WORKLOADS:%=$(CHECKS_DIR)/gate/%.power): $(CHECKS_DIR)/gate/%.power: \
 power: $(POWER_WORKLOADS:%=$(CHECKS_DIR)/gate/%.power)
 	@python3 scripts/power_report.py --dir $(CHECKS_DIR)/gate --netlist $(CHECK_NETLIST) \
 	  | tee $(CHECKS_DIR)/power.txt
+
+# ============================================================================
+# Power with the clock tree, before routing
+# ============================================================================
+
+# The clock tree stage writes no netlist, so one is written from its database,
+# and power is read with wires estimated from placement.
+CTS_CHECKS_DIR := $(BUILD)/checks_cts
+CTS_NETLIST    := $(CTS_CHECKS_DIR)/askim_cts.v
+
+$(CTS_NETLIST): $(LAYOUT_DIR)/cts/$(NICK)_cts.odb scripts/cts_netlist.tcl
+	@mkdir -p $(@D)
+	@CTS_DB=$< CTS_NETLIST=$@ \
+	  $(call place_and_route,scripts/cts_netlist.tcl,$(CTS_CHECKS_DIR)/netlist.log) > /dev/null \
+	  || { tail -n 20 $(CTS_CHECKS_DIR)/netlist.log; exit 1; }
+
+power_cts: $(CTS_NETLIST)
+	@$(MAKE) --no-print-directory power CHECK_NETLIST=$(CTS_NETLIST) \
+	  CHECK_DEF=$(LAYOUT_DIR)/cts/$(NICK)_cts.def CHECK_SPEF= CHECKS_DIR=$(CTS_CHECKS_DIR)
 
 # ============================================================================
 # SRAM enables in the idle run

@@ -20,9 +20,11 @@ cycles with nothing to load. In the partial run the pipeline registers took
 
 Two candidates were built from synthesis to the final GDS with ``make final
 THREADS=4`` and measured with the power check of flow/checks.mk, first on the
-clock tree stage (the DEF of the cts stage, a netlist written from it, wires
-estimated from placement) and then on the final layout with its extracted
-SPEF. Candidate A is commit 57b5101 and candidate B is commit 56d1829.
+clock tree stage with ``make power_cts`` (the DEF of the cts stage, a netlist
+written from its database, wires estimated from placement) and then on the
+final layout with ``make power`` and its extracted SPEF. Candidate A is commit
+57b5101 and candidate B is commit 56d1829. The figures of A at the clock tree
+stage came from the same steps run by hand, before the target existed.
 
 1. Changes
 ==========
