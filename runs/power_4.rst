@@ -145,7 +145,14 @@ Equivalence, stitched netlist  equivalent, test_mode and scan_en held at 0     p
 Unknown outputs                0 unknown samples in 58 words, RTL and final    pass
 SRAM idle                      no enable interval in the whole idle run        pass
 BIST on the final netlist      629 events, BENCH PASS                          pass
+Sign-off structure, crossings  7 and 13 items, final netlist                   pass
+Sign-off equiv, rtl            6 and 7 items, scan_en and test_mode at 0       pass
+Sign-off gatesim               24 runs on both netlists                        pass
+Sign-off slack, electrical     57 and 28 items, every mode and corner          pass
 =============================  ==============================================  =======
+
+In the rtl check 187 of 34,813 compare points (past_rearm bits of the
+channels among them) rest on 20,000 random cycles instead of a proof.
 
 A passed the testbench and coverage and failed the mutant run. Of the four
 mutants over all modules that survive in B, two need an SRAM fault to be seen
