@@ -9,9 +9,9 @@ power-4: channel unit gates and gated pipeline banks
 
 At signoff-1 the final layout took 4.54 mW in idle and 19.22 mW in the partial
 run, 15.6% and 66.0% of the 29.14 mW full load. Per-instance power of that
-layout showed where the idle figure came from. The clock trees took 2.20 mW, of
-which 0.77 mW was the channel array tree below its unit gate, 0.80 mW the
-clk_core root and trunk and 0.45 mW the adc_dclk tree. The ADC capture
+layout showed where the idle figure came from. The clock tree buffers took
+2.20 mW, of which 0.77 mW was the channel array tree below its unit gate,
+0.80 mW the clk_core root and trunk and 0.45 mW the adc_dclk tree. The ADC capture
 registers took 0.54 mW and the FIFO 0.40 mW. The channel array gate opened on
 every sample strobe and on the cycle after it, because in_valid was a register
 on the array clock, so the array tree ran in about three of every four core
