@@ -162,6 +162,13 @@ the reset from in_mark. The last changes no output, because in_mark is read
 only in the cycle after a capture, when it equals the mark of the captured
 word.
 
+A third candidate, C, kept each FIFO entry gate shut for a write that would
+leave the entry as it is, a compare of the new word with the entry. It passed
+the testbench and coverage, but its mutant run also caught only 25 of 30,
+because the compare stuck at 1 (which only writes an entry again) was neither
+caught nor proved harmless. C was not committed and its power was not
+measured.
+
 The power check now fails on a summary without the new groups. Run on the
 summaries of an earlier check it printed ``FAIL power:
 build/askim/checks/gate/workload.power: no clock_tree_w``.
