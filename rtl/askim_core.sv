@@ -29,7 +29,7 @@ module askim_core
 
   logic adc_clk;
   logic ring_clock;
-  logic clk_chan;
+  logic [7:0] clk_chan;
   logic clk_pipe;
   logic clk_buffer;
   logic clk_bist;
@@ -40,7 +40,7 @@ module askim_core
   logic adc_rst_n;
   logic ring_rst_n;
 
-  logic chan_wake;
+  logic [7:0] chan_wake;
   logic pipe_wake;
   logic buffer_wake;
   logic bist_wake;
@@ -58,6 +58,7 @@ module askim_core
   logic             sample_mark;
   logic [31:0]      timestamp;
   logic [31:0]      step_timestamp;
+  logic             sample_taken;
 
   chan_cfg_t [7:0]  chan_cfg;
   logic             run;
@@ -97,6 +98,7 @@ module askim_core
   logic              resp_valid;
   logic [31:0]       resp_rdata;
   logic              config_active;
+  logic              settings_write;
 
   logic              table_req;
   logic              table_write;
@@ -125,7 +127,7 @@ module askim_core
   // Unit clock wake-up
   // ---------------------------------------------------------------------------
 
-  assign chan_wake   = sample_valid | (chan_active != 8'd0);
+  assign chan_wake   = chan_active;
   assign pipe_wake   = issue_valid | pipe_active | table_req | bist_busy;
   assign buffer_wake = out_valid | output_active | buffer_active | bist_busy;
   assign bist_wake   = bist_active | bist_start;
@@ -174,6 +176,7 @@ module askim_core
     .clk        (adc_clk),
     .rst_n      (adc_rst_n),
     .test_mode  (test_mode),
+    .scan_en    (scan_en),
     .adc_pins   (adc_data),
     .word_valid (word_valid),
     .word       (word)
@@ -192,7 +195,8 @@ module askim_core
     .rd_data           (sample_word),
     .rd_mark           (sample_mark),
     .rd_timestamp      (timestamp),
-    .rd_step_timestamp (step_timestamp)
+    .rd_step_timestamp (step_timestamp),
+    .rd_step_valid     (sample_taken)
   );
 
   // ---------------------------------------------------------------------------
@@ -201,21 +205,23 @@ module askim_core
 
   for (genvar ch = 0; ch < 8; ch++) begin : g_channel
     channel u_channel (
-      .clk          (clk_chan),
-      .rst_n        (dp_rst_n),
-      .scan_en      (scan_en),
-      .cfg          (chan_cfg[ch]),
-      .run          (run),
-      .sample_valid (sample_valid),
-      .sample       (sample_word[12*ch +: 12]),
-      .mark         (sample_mark),
-      .timestamp    (step_timestamp),
-      .queue_valid  (queue_valid[ch]),
-      .queue_head   (queue_head[ch]),
-      .grant        (grant[ch]),
-      .lost         (chan_lost[ch]),
-      .baseline     (baseline[ch]),
-      .active       (chan_active[ch])
+      .clk            (clk_chan[ch]),
+      .rst_n          (dp_rst_n),
+      .scan_en        (scan_en),
+      .cfg            (chan_cfg[ch]),
+      .run            (run),
+      .sample_valid   (sample_valid),
+      .sample_taken   (sample_taken),
+      .sample         (sample_word[12*ch +: 12]),
+      .mark           (sample_mark),
+      .settings_write (settings_write),
+      .timestamp      (step_timestamp),
+      .queue_valid    (queue_valid[ch]),
+      .queue_head     (queue_head[ch]),
+      .grant          (grant[ch]),
+      .lost           (chan_lost[ch]),
+      .baseline       (baseline[ch]),
+      .active         (chan_active[ch])
     );
 
     assign gain[ch] = chan_cfg[ch].gain;
@@ -248,6 +254,7 @@ module askim_core
     .clk           (clk_pipe),
     .core_rst_n    (core_rst_n),
     .dp_rst_n      (dp_rst_n),
+    .scan_en       (scan_en),
     .issue_valid   (issue_valid),
     .issue_channel (issue_channel),
     .issue_event   (issue_event),
@@ -282,6 +289,7 @@ module askim_core
     .clk         (clk_buffer),
     .core_rst_n  (core_rst_n),
     .dp_rst_n    (dp_rst_n),
+    .scan_en     (scan_en),
     .wr_valid    (out_valid),
     .wr_event    (out_event),
     .nonempty    (nonempty),
@@ -323,6 +331,8 @@ module askim_core
   // ---------------------------------------------------------------------------
   // Register ring and configuration
   // ---------------------------------------------------------------------------
+
+  assign settings_write = req_valid & req_write;
 
   ring_if u_ring_if (
     .ring_clk   (ring_clock),

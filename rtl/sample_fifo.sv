@@ -17,7 +17,8 @@ module sample_fifo
   output logic [WORD_BITS-1:0] rd_data,
   output logic                 rd_mark,
   output logic [31:0]          rd_timestamp,
-  output logic [31:0]          rd_step_timestamp
+  output logic [31:0]          rd_step_timestamp,
+  output logic                 rd_step_valid
 );
 
   localparam int DEPTH = 8;
@@ -212,6 +213,7 @@ module sample_fifo
   // The entry under read_index stays still while the strobe is high
   assign {rd_mark, rd_data} = entry[read_index];
   assign rd_timestamp       = delivered;
+  assign rd_step_valid      = strobe_last;
 
   // The channels take a word's time two cycles after its strobe. By then the
   // count has passed that word, and the next word too if its strobe followed

@@ -32,6 +32,8 @@ views-1       views         d6f2129     n/a        n/a       n/a         n/a    
 bist-1        BIST faults   72c9573     n/a        n/a       n/a         n/a    n/a             bist.rst
 trees-1       final GDS     9c9070e     +0.714     0.00      +0.112      n/a    0 (router)      adc_tree.rst
 capture-1     final GDS     7bf3fbc     +0.349     0.00      -1.749      n/a    n/a             capture.rst
+power-4A      final GDS     57b5101     0.00       0.00      +0.12       n/a    n/a             power_4.rst
+power-4B      final GDS     56d1829     +0.355     0.00      +0.100      n/a    n/a             power_4.rst
 ============  ============  ==========  =========  ========  ==========  =====  ==============  ====================
 
 The synthesis WNS is the netlist timed without wires and before buffering.
@@ -62,3 +64,7 @@ capture-1 is timed by sign-off in four modes, with the scan capture mode
 added. Its hold figure is the capture mode's, from the 48 ADC data inputs that
 stand in signoff/pending. Hold in func, scan and bist is +0.096 ns at the fast
 corner, and the run covered no overflow or DRC count.
+
+power-4A gives the flow's own timing of its final layout, and power-4B
+sign-off's slack check of its final layout. power-4A failed the mutant run
+and was not taken.
