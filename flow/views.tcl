@@ -73,7 +73,7 @@ if {$step eq "corner"} {
   extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
   write_spef $views/${name}_$corner.spef
   read_spef $views/${name}_$corner.spef
-  pad_net_parasitics $views/${name}_${corner}_pad_nets.spef
+  pad_net_parasitics $views/work/${name}_${corner}_pad_nets.spef
 
   # ---------------------------------------------------------------- model
   write_timing_model -corner $corner -library_name ${name}_$corner \
