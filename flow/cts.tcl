@@ -463,9 +463,8 @@ foreach {mux pad_net} [list $adc_mux $adc_net $ring_mux $ring_net] {
   }
 }
 
-# The builder balances the capture registers against the FIFO write side
-# with sg13g2_buf_1 and buf_2 stages in the ADC tree. These are raised to
-# sg13g2_buf_4 ahead of the gates to shorten the capture tree.
+# The builder pads the ADC tree with sg13g2_buf_1 and buf_2 stages. These
+# are raised to sg13g2_buf_4 ahead of the gates to shorten the FIFO side.
 set stronger [[ord::get_db] findMaster sg13g2_buf_4]
 set pending [list $adc_clock_net]
 set raised 0
@@ -488,6 +487,145 @@ while {[llength $pending] > 0} {
   }
 }
 puts "clock: $raised weak buffers of the ADC tree raised to sg13g2_buf_4"
+
+# ---------------------------------------------------------------- ADC capture branch
+# The builder balances the capture registers against the FIFO write side,
+# so they inherit the full depth of the ADC tree. They are taken off it and
+# hang on the mux output through a branch of their own for each edge: leaf
+# buffers over clusters of at most 8 registers and a root next to the mux
+# that drives the leaves along the pad edges. The falling-edge half
+# keeps one inverter of the netlist as its root. The registers lie along
+# the north and east edges with the mux in their corner, so a root at
+# their centroid would sit far inside the core and lengthen every path.
+# Inverters and tree buffers left without loads are removed.
+proc capture_clock_pins {pattern} {
+  global block
+  set pins {}
+  foreach inst [$block getInsts] {
+    if {[string match $pattern [$inst getName]] && [regexp {^sg13g2_s?dfrbp} [[$inst getMaster] getName]]} {
+      set pin [$inst findITerm CLK]
+      if {$pin eq "NULL" || [$pin getNet] eq "NULL"} {
+        error "clock: capture register [$inst getName] has no clock"
+      }
+      lappend pins $pin
+    }
+  }
+  if {[llength $pins] == 0} {
+    error "clock: no capture registers match $pattern"
+  }
+  return $pins
+}
+
+proc centroid {iterms} {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm $iterms {
+    lassign [iterm_center $iterm] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set count [llength $iterms]
+  return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+}
+
+# One buffer over loads that share a net
+proc capture_buffer {iterms cell location} {
+  global block capture_index
+  set pins [get_pins [lmap iterm $iterms {pin_name $iterm}]]
+  if {[llength $pins] != [llength $iterms]} {
+    error "clock: [llength $pins] of [llength $iterms] capture pins found"
+  }
+  set buffer [insert_buffer -buffer_cell $cell -load_pins $pins -location $location \
+    -buffer_name adc_capture_$capture_index -net_name adc_capture_net_$capture_index]
+  incr capture_index
+  if {[catch {set name [get_full_name $buffer]}]} {
+    set name [$buffer getName]
+  }
+  return [$block findInst $name]
+}
+
+# Tree buffers and inverters above a net that lost every load
+proc prune_clock_net {name} {
+  global block
+  set net [$block findNet $name]
+  while {$net ne "NULL" && [llength [input_loads $net]] == 0 && [llength [$net getBTerms]] == 0} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    if {![regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
+      break
+    }
+    set above [[$inst findITerm A] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    set net $above
+  }
+}
+
+set capture_index 0
+set capture_held {}
+set emptied {}
+set mux_location [iterm_center [$adc_mux findITerm X]]
+foreach {edge pattern} {rise *u_adc_capture.high_half* fall *u_adc_capture.low_half*} {
+  set pins [capture_clock_pins $pattern]
+
+  if {$edge eq "rise"} {
+    set net $adc_clock_net
+  } else {
+    set root [[[lindex $pins 0] getNet] getFirstOutput]
+    if {$root eq "NULL" || ![string match sg13g2_inv_* [[[$root getInst] getMaster] getName]]} {
+      error "clock: falling-edge capture registers are not behind an inverter"
+    }
+    set root [$root getInst]
+    set net [[$root findITerm Y] getNet]
+    lappend emptied [[[$root findITerm A] getNet] getName]
+    [$root findITerm A] disconnect
+    [$root findITerm A] connect $adc_clock_net
+    $root swapMaster [[ord::get_db] findMaster sg13g2_inv_16]
+  }
+  foreach pin $pins {
+    if {[$pin getNet] ne $net} {
+      lappend emptied [[$pin getNet] getName]
+      $pin disconnect
+      $pin connect $net
+    }
+  }
+
+  set loads $pins
+  set cell sg13g2_buf_8
+  set levels 0
+  while {[llength $loads] > 8} {
+    set points [lmap iterm $loads {concat [list $iterm] [iterm_center $iterm]}]
+    set next {}
+    foreach cluster [bisect $points 8] {
+      set iterms [lmap point $cluster {lindex $point 0}]
+      set buffer [capture_buffer $iterms $cell [centroid $iterms]]
+      lappend next [$buffer findITerm A]
+      lappend capture_held $buffer [[$buffer findITerm X] getNet]
+    }
+    set loads $next
+    set cell sg13g2_buf_16
+    incr levels
+  }
+
+  if {$edge eq "rise"} {
+    set root [capture_buffer $loads sg13g2_buf_16 $mux_location]
+    set net [[$root findITerm X] getNet]
+  } else {
+    move_near $root {*}$mux_location
+  }
+  lappend capture_held $root $net
+  puts "clock: adc capture $edge [llength $pins] registers, $levels levels under [$root getName]"
+}
+
+foreach name [lsort -unique $emptied] {
+  prune_clock_net $name
+}
+foreach item $capture_held {
+  $item setDoNotTouch 1
+}
 
 # Test inputs back on the core clock, the ring mux on the trunk that
 # passes it in the south channel and the ADC mux on the root
