@@ -610,9 +610,15 @@ foreach {edge pattern} {rise *u_adc_capture.high_half* fall *u_adc_capture.low_h
     incr levels
   }
 
+  # Sign-off holds the port registers within 0.6 ns of the mean arrival of
+  # the whole adc_dclk domain, and the pad rises about 0.6 ns faster than
+  # it falls at slow. The rising-edge root is therefore fed through one
+  # more buffer, or that half would sit below the limit.
   if {$edge eq "rise"} {
     set root [capture_buffer $loads sg13g2_buf_16 $mux_location]
     set net [[$root findITerm X] getNet]
+    set feed [capture_buffer [list [$root findITerm A]] sg13g2_buf_4 $mux_location]
+    lappend capture_held $feed [[$feed findITerm X] getNet]
   } else {
     move_near $root {*}$mux_location
   }
