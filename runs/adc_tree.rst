@@ -120,3 +120,135 @@ Neither extraction holds the bond pad's own metal. It is a 70 um square on
 Metal2 to TopMetal2 over Metal1, of the order of 0.1 pF, which would slow both
 the clock and the data pads alike. The typical corner and the scan mode were
 not read for the window, since the port budgets bind only in func and bist.
+
+=========================================
+adc-2: capture branch off the ADC mux
+=========================================
+
+The layout adc-2 was rebuilt from the seeded stitched placement of commit
+a3d2802 with the capture branch of commits edf8aee and 6d571c8 (``make final
+THREADS=4``),
+checked with ``make clock_report THREADS=4``, and run through the sign-off
+groups slack, electrical and clocks with ``--out build/so_adc``.
+
+5. Cause
+========
+
+On the seeded layout the capture registers met the 1.3 ns limit of the
+Askim-DPP Specification, section 12.4, by 1 ps at slow::
+
+    clock adc_capture_rise func slow sinks  48  insertion  1.169 to  1.299 ns  mean  1.231  spread  0.069 ns
+    clock adc_capture_fall func slow sinks  48  insertion  1.194 to  1.263 ns  mean  1.229  spread  0.034 ns
+
+The tree builder balances all 988 sinks of the adc_dclk domain, most of them
+on the FIFO write side. The capture registers therefore sat six or seven
+buffers below the mux, on branches that ran from the mux in the northeast
+corner into the core and back out to the pad edges. Any change that deepens
+the FIFO side of the tree would push them over the limit.
+
+6. Fix
+======
+
+After the tree is built, the registers matching ``*u_adc_capture.high_half*``
+and ``*u_adc_capture.low_half*`` are taken off their leaf nets. Each edge gets
+a branch of its own on the mux output: a root next to the mux that drives
+eight sg13g2_buf_8 leaves, each placed at the centroid of at most 8 registers.
+The rising-edge root is a new sg13g2_buf_16. The falling-edge root is the
+clock inverter of the netlist, sized to sg13g2_inv_16, and the copies of it
+that the builder made are removed with every tree buffer left without loads.
+The branch is held with dont_touch, as the reset trees are.
+
+The shapes that were tried are given in this table, read on the tree stage's
+database with estimated parasitics (func, slow). The last one was kept.
+
+====================================================  ===============
+Capture branch                                        Insertion (ns)
+====================================================  ===============
+root at the centroid of its leaves                    1.34-1.54
+root at the mux, sg13g2_buf_16 over 4 leaves          1.04-1.17
+root at the mux driving the 8 leaves                  0.87-1.10
+the same, with a feed buffer on the rising edge       0.85-1.21
+====================================================  ===============
+
+The centroid of the registers lies about 700 um inside the core, so the
+first shape made the mux drive a long net into both roots, with a 0.62 ns edge
+at their inputs.
+
+The first full build with this branch (commit edf8aee) read 0.870-0.983 ns on
+the rising edge and 0.872-0.971 ns on the falling edge at slow, but sign-off's
+clocks group failed it (its output folder was later reused)::
+
+    fail port_skew/func/slow_1p08V_125C/adc_dclk: 0.61493 ns (at most 0.6),
+      u_core.u_adc_capture.high_half[26]$_DFF_PN0_/CLK at 1.254, mean 1.869;
+      12 of 96 port registers over
+
+The mean is taken over all 989 sinks of adc_dclk, which the FIFO write side
+dominates, and the pad's falling delay puts the falling-edge half about 0.6 ns
+after the rising-edge half. The rising-edge half therefore fell just below the
+limit. Its root is now fed through one sg13g2_buf_4 next to the mux, which
+adds about 0.12 ns to that edge alone (commit 6d571c8).
+
+7. Results
+==========
+
+The clock report gives the capture tree in this table, from the adc_dclk
+pad's core pin with extracted parasitics and without on-chip variation. The
+bist mode gives the func figures.
+
+==================  ======  ========================  ========================
+Capture registers   Corner  Seeded layout (ns)        adc-2 (ns)
+==================  ======  ========================  ========================
+rising edge         slow    1.169-1.299, mean 1.231   0.980-1.087, mean 1.045
+rising edge         fast    not read                  0.407-0.517, mean 0.473
+falling edge        slow    1.194-1.263, mean 1.229   0.838-0.943, mean 0.899
+falling edge        fast    not read                  0.341-0.446, mean 0.404
+==================  ======  ========================  ========================
+
+The adc-2 report lines at slow were::
+
+    clock adc_dclk func slow sinks   988  insertion  1.096 to  1.702 ns  skew  0.606 ns
+    clock adc_capture_rise func slow sinks  48  insertion  0.980 to  1.087 ns  mean  1.045  spread  0.065 ns
+    clock adc_capture_fall func slow sinks  48  insertion  0.838 to  0.943 ns  mean  0.899  spread  0.062 ns
+
+The rest of the adc_dclk domain reads 1.10 to 1.70 ns at slow, against 1.29 to
+2.02 ns on the seeded layout. The slack, electrical and clocks groups of
+sign-off pass on adc-2, with a worst setup slack of +0.691 ns (func and bist,
+slow) and a worst hold slack of +0.096 ns (scan, fast). The port register
+item of the clocks group now reads::
+
+    port_skew/func/slow_1p08V_125C/adc_dclk pass 0.47966 ns (at most 0.6),
+      u_core.u_adc_capture.high_half[20]$_DFF_PN0_/CLK at 1.357, mean 1.836
+
+Sign-off's port timing of the 48 adc_data pins of each edge is given in this
+table, as the worst slack in func mode (bist gives the same), read from
+``timing/func/CORNER/sta.tsv`` as for trees-1.
+
+==================  ======  ==================  ==================
+Capture edge        Corner  Setup (ns)          Hold (ns)
+                            trees-1, adc-2      trees-1, adc-2
+==================  ======  ==================  ==================
+rising              slow    1.187, 1.418        0.946, 1.077
+rising              fast    1.580, 1.649        1.499, 1.539
+falling             slow    0.983, 1.088        0.942, 1.038
+falling             fast    1.494, 1.512        1.502, 1.552
+==================  ======  ==================  ==================
+
+The paths from the capture registers to ``word`` keep at least 7.66 ns of
+setup slack and 0.48 ns of hold slack at slow, and 0.16 ns of hold slack at
+fast, in func and bist.
+
+The capture mode no longer has a path from an adc_data pin to a rising-edge
+capture register, since that half loads from the falling-edge half in test
+mode. The pending row for its hold no longer failed, and sign-off asked for
+it to be removed.
+
+8. Not checked
+==============
+
+The seeded layout was rebuilt before its fast corner and its sign-off port
+timing were read, so the before columns come from its clock report at slow
+and from trees-1. The typical corner was read only by sign-off's groups. The
+capture branch was not tried against the RTL change of the ADC domain that is
+still to come, and its rising-edge half keeps only 0.12 ns to the 0.6 ns
+limit on the domain mean at slow. A deeper FIFO side raises that mean and
+would use up this margin first.

@@ -32,6 +32,7 @@ views-1       views         d6f2129     n/a        n/a       n/a         n/a    
 bist-1        BIST faults   72c9573     n/a        n/a       n/a         n/a    n/a             bist.rst
 trees-1       final GDS     9c9070e     +0.714     0.00      +0.112      n/a    0 (router)      adc_tree.rst
 capture-1     final GDS     7bf3fbc     +0.349     0.00      -1.749      n/a    n/a             capture.rst
+adc-2         final GDS     6d571c8     +0.691     0.00      +0.096      n/a    0 (router)      adc_tree.rst
 ============  ============  ==========  =========  ========  ==========  =====  ==============  ====================
 
 The synthesis WNS is the netlist timed without wires and before buffering.
@@ -62,3 +63,8 @@ capture-1 is timed by sign-off in four modes, with the scan capture mode
 added. Its hold figure is the capture mode's, from the 48 ADC data inputs that
 stand in signoff/pending. Hold in func, scan and bist is +0.096 ns at the fast
 corner, and the run covered no overflow or DRC count.
+
+adc-2 rebuilt the clock tree stage onward from the seeded stitched placement
+of a3d2802, with a capture branch of its own for each edge of adc_dclk. Its
+figures come from sign-off's groups slack, electrical and clocks in all four
+modes, and its hold figure is the scan mode's at the fast corner.

@@ -30,8 +30,8 @@ run. The design is **not signed off**: the open items are listed in
 |---|---|---|---|---|
 | Setup and hold, every mode and corner | slack >= 0 with parasitics and 5% OCV | setup +0.71 ns, hold +0.11 ns | trees-1 | met |
 | Core clock tree, slow corner | insertion <= 3.5 ns, skew <= 0.6 ns | 2.97 ns, 0.46 ns | trees-1 | met |
-| ADC capture tree, slow corner | within 0.3 ns of mean, tree <= 1.3 ns from the pad's core pin | spread 0.05 ns; 1.29 ns rising, 1.27 ns falling | trees-1 | met |
-| ADC window, both edges | port slack >= 0.3 ns at slow and fast | 0.94 ns (falling edge, hold, slow) | trees-1 | met |
+| ADC capture tree, slow corner | within 0.3 ns of mean, tree <= 1.3 ns from the pad's core pin | spread 0.07 ns; 1.09 ns rising, 0.94 ns falling | adc-2 | met |
+| ADC window, both edges | port slack >= 0.3 ns at slow and fast | 1.04 ns (falling edge, hold, slow) | adc-2 | met |
 | Reset trees, slow corner | a tree from each synchronizer | depth 4 to 6, skew 0.52 ns at most | trees-1 | met |
 | Event port, ring, ADC budgets | board timing of the specification | all port budgets met | signoff-1 | met |
 | Event rate | >= 16.6 M events/s | 16.627 M events/s | bench-1 | met |
