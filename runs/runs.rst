@@ -34,6 +34,7 @@ trees-1       final GDS     9c9070e     +0.714     0.00      +0.112      n/a    
 capture-1     final GDS     7bf3fbc     +0.349     0.00      -1.749      n/a    n/a             capture.rst
 power-4A      final GDS     57b5101     0.00       0.00      +0.12       n/a    n/a             power_4.rst
 power-4B      final GDS     56d1829     +0.355     0.00      +0.100      n/a    n/a             power_4.rst
+adc-2         final GDS     6d571c8     +0.691     0.00      +0.096      n/a    0 (router)      adc_tree.rst
 ============  ============  ==========  =========  ========  ==========  =====  ==============  ====================
 
 The synthesis WNS is the netlist timed without wires and before buffering.
@@ -68,3 +69,8 @@ corner, and the run covered no overflow or DRC count.
 power-4A gives the flow's own timing of its final layout, and power-4B
 sign-off's slack check of its final layout. power-4A failed the mutant run
 and was not taken.
+
+adc-2 rebuilt the clock tree stage onward from the seeded stitched placement
+of a3d2802, with a capture branch of its own for each edge of adc_dclk. Its
+figures come from sign-off's groups slack, electrical and clocks in all four
+modes, and its hold figure is the scan mode's at the fast corner.
