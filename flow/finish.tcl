@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# finish.tcl  Fill cells, final views, GDS with seal ring and fill
+# finish.tcl  Fill cells, final views, GDS with seal ring
 # ----------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] setup.tcl]
@@ -83,13 +83,14 @@ exec {*}$klayout -r $kit_tech/scripts/sealring.py \
   -rd input=$final/merged.gds -rd output=$final/sealed.gds \
   >& $reports/sealring.log
 
-# ---------------------------------------------------------------- metal fill
-# The kit's Activ and poly fill does not finish on a die of this size, so
-# only metal and top metal fill run here.
+# ---------------------------------------------------------------- top metal fill
+# Only the kit's TopMetal1 and TopMetal2 fill runs here. Its Activ and poly
+# fill does not finish on a die of this size, and its metal fill leaves the
+# routed core under 25%, so scripts/fill.py adds the rest after this stage.
 exec {*}$klayout -r $kit_tech/scripts/filler.py \
-  -rd output_file=$base.gds -rd no_activ \
-  $final/sealed.gds >& $reports/metal_fill.log
+  -rd output_file=$final/top_metal_fill.gds -rd no_activ -rd no_metal \
+  $final/sealed.gds >& $reports/top_metal_fill.log
 
-puts "finish: wrote $base.gds"
+puts "finish: wrote $final/top_metal_fill.gds"
 
 file rename -force $base.odb.part $base.odb

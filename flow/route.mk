@@ -72,7 +72,21 @@ $(eval $(call route_stage,final,flow/finish.tcl,\
 
 FINAL := $(LAYOUT_DIR)/final/$(NICK)_final
 
-$(FINAL).def $(FINAL).v $(FINAL).gds: $(FINAL).odb ;
+$(FINAL).def $(FINAL).v: $(FINAL).odb ;
+
+# ---------------------------------------------------------------- fill
+# Activ, GatPoly and Metal1 to Metal5 fill on the sealed GDS of the final
+# stage, which holds the TopMetal fill already.
+$(LAYOUT_STAMPS)/fill.md5: $(LAYOUT_STAMPS)/final.md5 scripts/fill.py FORCE
+	$(call write_stamp,$(LAYOUT_STAMPS)/final.md5 scripts/fill.py,)
+
+$(FINAL).gds: $(LAYOUT_STAMPS)/fill.md5 $(FINAL).odb
+	@echo "layout: fill"
+	@start=$$(date +%s); \
+	  python3 scripts/fill.py --threads $(THREADS) \
+	    $(LAYOUT_DIR)/final/top_metal_fill.gds $@ > $(LAYOUT_DIR)/final/fill.log 2>&1 \
+	  || { tail -n 30 $(LAYOUT_DIR)/final/fill.log; exit 1; }; \
+	  echo "layout: fill took $$(( $$(date +%s) - start )) s"
 
 # ============================================================================
 # Checks of the final layout
