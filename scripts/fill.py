@@ -242,9 +242,11 @@ def pieces(region, lines, dbu):
 
     # Opening drops a neck narrower than 1 um but leaves its two sides as
     # close as the neck was long. Of boxes closer than MFil.b, only the
-    # largest of each group stays.
+    # largest of each group stays. The boxes are grown by 2 nm less than
+    # half the space, because boxes exactly 0.42 um apart across a cut lane
+    # would touch and join one group.
     space = to_dbu(METAL_SPACE_UM, dbu)
-    crowded = boxes.sized(space // 2).interacting(boxes, 2)
+    crowded = boxes.sized(space // 2 - 2).interacting(boxes, 2)
     kept = boxes.not_interacting(crowded)
     close = boxes.interacting(crowded)
     for group in crowded.each():
