@@ -189,16 +189,19 @@ def make_cell(layout, name, shapes):
     return cell
 
 
-def fill(top, cell, footprint, pitch_um, margin_um, region, dbu, remaining=None):
+def fill(top, cell, footprint, pitch_um, region, dbu):
     pitch = to_dbu(pitch_um, dbu)
     grid = to_dbu(GRID_UM, dbu)
     if pitch % grid or footprint.width() % grid or footprint.left % grid:
         sys.exit(f"fill: pattern of {cell.name} is off the {GRID_UM} um grid")
-    margin = to_dbu(margin_um, dbu)
     top.fill_region(region, cell.cell_index(), footprint,
-                    db.Vector(pitch, 0), db.Vector(0, pitch),
-                    db.Point(0, 0), remaining,
-                    db.Vector(margin, margin), None, db.Box())
+                    db.Vector(pitch, 0), db.Vector(0, pitch), db.Point(0, 0))
+
+
+def leftover(layout, top, layer, region, margin_um):
+    """What a fill pass left, kept a margin away from its shapes."""
+    placed = db.Region(top.begin_shapes_rec(layout.layer(layer, FILL)))
+    return region - placed.sized(to_dbu(margin_um, layout.dbu))
 
 
 def cut_lines(die, dbu):
@@ -223,7 +226,7 @@ def pieces(region, lines, dbu):
     # largest box instead.
     grid = to_dbu(GRID_UM, dbu)
     least = to_dbu(METAL_MIN_UM, dbu)
-    boxes = db.Region()
+    boxes = []
     for polygon in result.each():
         if polygon.is_box():
             candidates = [polygon.bbox()]
@@ -238,22 +241,33 @@ def pieces(region, lines, dbu):
                 if best is None or box.area() > best.area():
                     best = box
         if best is not None:
-            boxes.insert(best)
+            boxes.append(best)
 
     # Opening drops a neck narrower than 1 um but leaves its two sides as
-    # close as the neck was long. Of boxes closer than MFil.b, only the
-    # largest of each group stays. The boxes are grown by 2 nm less than
-    # half the space, because boxes exactly 0.42 um apart across a cut lane
-    # would touch and join one group.
+    # close as the neck was long. Boxes are taken largest first, and one
+    # closer than MFil.b to a box already taken is dropped.
     space = to_dbu(METAL_SPACE_UM, dbu)
-    crowded = boxes.sized(space // 2 - 2).interacting(boxes, 2)
-    kept = boxes.not_interacting(crowded)
-    close = boxes.interacting(crowded)
-    for group in crowded.each():
-        members = sorted(close.interacting(db.Region(group)).each(),
-                         key=lambda polygon: polygon.area(), reverse=True)
-        kept.insert(members[0])
+    bucket = 10 * space
+    taken = {}
+    kept = []
+    for box in sorted(boxes, key=lambda box: box.area(), reverse=True):
+        columns = range((box.left - space) // bucket, (box.right + space) // bucket + 1)
+        rows = range((box.bottom - space) // bucket, (box.top + space) // bucket + 1)
+        near = {other for column in columns for row in rows
+                for other in taken.get((column, row), ())}
+        if any(box_distance(box, other) < space for other in near):
+            continue
+        kept.append(box)
+        for column in range(box.left // bucket, box.right // bucket + 1):
+            for row in range(box.bottom // bucket, box.top // bucket + 1):
+                taken.setdefault((column, row), []).append(box)
     return kept
+
+
+def box_distance(first, second):
+    dx = max(0, second.left - first.right, first.left - second.right)
+    dy = max(0, second.bottom - first.top, first.bottom - second.top)
+    return (dx * dx + dy * dy) ** 0.5
 
 
 # ============================================================================
@@ -350,11 +364,9 @@ def main():
     small = make_cell(layout, "askim_fill_activ_small", [
         ((ACTIV, FILL), square(ACTIV_SMALL_UM, dbu)),
         ((GATPOLY, FILL), square(small_poly, dbu))])
-    leftover = db.Region()
-    fill(top, big, square(big_poly, dbu), ACTIV_PITCH_UM, POLY_SPACE_UM,
-         activ_region, dbu, leftover)
-    fill(top, small, square(small_poly, dbu), ACTIV_SMALL_PITCH_UM, POLY_SPACE_UM,
-         leftover, dbu)
+    fill(top, big, square(big_poly, dbu), ACTIV_PITCH_UM, activ_region, dbu)
+    gaps = leftover(layout, top, GATPOLY, activ_region, POLY_SPACE_UM)
+    fill(top, small, square(small_poly, dbu), ACTIV_SMALL_PITCH_UM, gaps, dbu)
     log(f"Activ and GatPoly filled, {time.time() - start:.0f} s")
 
     # ------------------------------------------------------------ metals
@@ -372,10 +384,11 @@ def main():
                            extra=(trans, METAL_TRANS_UM))
         big = make_cell(layout, f"askim_fill_{name.lower()}", [
             ((layer, FILL), square(METAL_BIG_UM, dbu))])
-        leftover = db.Region()
-        fill(top, big, square(METAL_BIG_UM, dbu), METAL_BIG_PITCH_UM,
-             METAL_BIG_PITCH_UM - METAL_BIG_UM, region, dbu, leftover)
-        top.shapes(layout.layer(layer, FILL)).insert(pieces(leftover, lines, dbu))
+        fill(top, big, square(METAL_BIG_UM, dbu), METAL_BIG_PITCH_UM, region, dbu)
+        gaps = leftover(layout, top, layer, region, METAL_BIG_PITCH_UM - METAL_BIG_UM)
+        shapes = top.shapes(layout.layer(layer, FILL))
+        for box in pieces(gaps, lines, dbu):
+            shapes.insert(box)
         log(f"{name} filled, {time.time() - start:.0f} s")
 
     # Written under a temporary name, so that make never takes a broken
