@@ -138,12 +138,20 @@ place is therefore the timing of eco-1. The TopMetal2 spacing check
 DRC and LVS ran as ``signoff run signoff/askim.toml --only drc,lvs -j 4 --out
 build/so_drc`` on the GDS of this run (md5 96b508f2...), from 20:33 UTC.
 
-LVS passed::
+The run took 3,600 s. LVS passed, and the DRC deck with its extra rules and
+the density rules found no marker. Its only failures were the seven density
+rows of ``signoff/pending``, which nothing breaks any more and which are
+removed with this record::
 
     PASS  lvs          25 of 25 items passed, 1696 s
+    FAIL  drc          3 of 10 items passed, 3597 s
+            fail pending/rule/AFil.g: nothing fails under the pending row
+            askim:drc:rule/AFil.g: remove the row
+            ... (the same for GFil.g and M1Fil.h to M5Fil.h)
+            note: not counted: 1023 markers inside black boxes, where a bond
+            pad meets its I/O cell (Pad.fR_M2, ..., Pad.fR_TM2)
 
-The DRC deck with its extra rules had not ended when this record was
-written.
+Pad.fR reads drawn metal only, so the fill adds none of those markers.
 
 The routing check ran again as ``signoff run signoff/askim.toml --only
 routing -j 1 --out build/so_routing`` (497 s) on the DEF of this run, which

@@ -27,6 +27,7 @@ power-2       power check   c437334     n/a        n/a       n/a         n/a    
 power-3       power check   not taken   n/a        n/a       n/a         n/a    n/a             power_partial.rst
 signoff-1     sign-off      c437334     +0.383     0.00      +0.096      0      44 (density)    signoff.rst
 eco-1         ECO           0805fec     +0.383     0.00      +0.096      0      0 (router)      eco.rst
+fill-1        fill          fd58782     +0.383     0.00      +0.096      0      0 (deck)        fill.rst
 ============  ============  ==========  =========  ========  ==========  =====  ==============  ====================
 
 The synthesis WNS is the netlist timed without wires and before buffering.
@@ -44,4 +45,6 @@ DRC column is the router's own check, since the DRC deck has not run on it.
 route-1 was built in a shared work tree while the RTL of power-2 was being
 written, so its netlist matches no single commit; its figures show the flow
 and the constraints, and signoff-1 repeats them from a clean checkout.
-power-2 is a stitched netlist without a clock tree.
+power-2 is a stitched netlist without a clock tree. fill-1 changes only the
+GDS, whose fill no extraction sees, so its timing figures are those of eco-1,
+and its DRC column is the kit's deck with the extra and density rules.

@@ -42,7 +42,7 @@ run. The design is **not signed off**: the open items are listed in
 | Slew, load, fanout | within Liberty and SDC limits | met after the ECO stage | eco-1 | met |
 | LVS | clean | clean | signoff-1 | met |
 | TopMetal2 spacing | 5 um beside lines over 5 um wide, over 50 um | 0 violations in 29,966 shapes | signoff-1 | met |
-| DRC | clean, with density | 44 markers, all density (no Activ and poly fill) | signoff-1 | open |
+| DRC | clean, with density | clean, with Activ, GatPoly and metal fill | fill-1 | met |
 | Signal layers | Metal1 to Metal5 | wiring on Metal1 to Metal5; bond pad ports on TopMetal2 | signoff-1 | open (tool) |
 | Standard cells | about 31,000 | 43,042 at TAIL_DEPTH 1 | power-2 | over plan |
 | Die | set by the pad ring | 2,810 um square | place-1 | met |
@@ -59,8 +59,7 @@ equivalence, LVS, IR drop, and the own checks for unknown outputs, SRAM
 enables in idle and BIST on the final netlist.
 
 Open: idle and partial power ratios, the ADC capture tree's insertion limit,
-DRC density (no Activ and poly fill yet), hold between the clock trees in a
-scan capture cycle (no capture mode in sign-off), and the cell count over
+hold between the clock trees in a scan capture cycle (no capture mode in sign-off), and the cell count over
 plan. The routing check counts the bond pads' TopMetal2 port pins as signal
 routing; that item stands as a fault of the check (`tool:` in
 `signoff/pending`), and the floorplan check stands in for it by holding every
