@@ -35,6 +35,7 @@ capture-1     final GDS     7bf3fbc     +0.349     0.00      -1.749      n/a    
 power-4A      final GDS     57b5101     0.00       0.00      +0.12       n/a    n/a             power_4.rst
 power-4B      final GDS     56d1829     +0.355     0.00      +0.100      n/a    n/a             power_4.rst
 adc-2         final GDS     6d571c8     +0.691     0.00      +0.096      n/a    0 (router)      adc_tree.rst
+fill-1        fill          fd58782     +0.383     0.00      +0.096      0      0 (deck)        fill.rst
 ============  ============  ==========  =========  ========  ==========  =====  ==============  ====================
 
 The synthesis WNS is the netlist timed without wires and before buffering.
@@ -59,7 +60,6 @@ layout of the routed database of c437334, with the ECO stage as in eco-1. trees-
 rebuilt the clock tree stage onward from the seeded stitched placement, and its figures
 come from sign-off's groups slack, electrical and clocks; its gates and reset
 trees are recorded in trees.rst.
-power-2 is a stitched netlist without a clock tree.
 
 capture-1 is timed by sign-off in four modes, with the scan capture mode
 added. Its hold figure is the capture mode's, from the 48 ADC data inputs that
@@ -74,3 +74,7 @@ adc-2 rebuilt the clock tree stage onward from the seeded stitched placement
 of a3d2802, with a capture branch of its own for each edge of adc_dclk. Its
 figures come from sign-off's groups slack, electrical and clocks in all four
 modes, and its hold figure is the scan mode's at the fast corner.
+
+fill-1 changes only the
+GDS, whose fill no extraction sees, so its timing figures are those of eco-1,
+and its DRC column is the kit's deck with the extra and density rules.

@@ -45,7 +45,7 @@ run. The design is **not signed off**: the open items are listed in
 | Slew, load, fanout | within Liberty and SDC limits | met after the ECO stage | eco-1 | met |
 | LVS | clean | clean | signoff-1 | met |
 | TopMetal2 spacing | 5 um beside lines over 5 um wide, over 50 um | 0 violations in 29,966 shapes | signoff-1 | met |
-| DRC | clean, with density | 44 markers, all density (no Activ and poly fill) | signoff-1 | open |
+| DRC | clean, with density | clean, with Activ, GatPoly and metal fill | fill-1 | met |
 | Signal layers | Metal1 to Metal5 | wiring on Metal1 to Metal5; bond pad ports on TopMetal2 | signoff-1 | open (tool) |
 | Standard cells | below the locked 62,000 | 43,042 at TAIL_DEPTH 1 (by unit: units-1) | power-2 | met |
 | Die | set by the pad ring | 2,810 um square | place-1 | met |
@@ -62,10 +62,9 @@ routing on Metal1 to Metal5, an ECO stage, fill, seal ring and the merged GDS,
 equivalence, LVS, IR drop, and the own checks for unknown outputs, SRAM
 enables in idle and BIST on the final netlist.
 
-Open: idle and partial power ratios, DRC density (no Activ and poly fill
-yet), and hold from the ADC data inputs in a scan capture cycle
-(capture-1). The routing check counts the bond pads' TopMetal2 port pins as
-signal routing; that item stands as a fault of the check (`tool:` in
+Open: idle and partial power ratios. The routing check counts the bond pads'
+TopMetal2 port pins as signal routing; that item stands as a fault of the
+check (`tool:` in
 `signoff/pending`), and the floorplan check stands in for it by holding every
 signal wire to Metal1 to Metal5.
 
