@@ -955,8 +955,8 @@ port leaves the spine westward through the channels.
 
 Only the ADC capture registers are held in regions, and the spine strip is kept
 free of cells. The other units are placed by the timing-driven placer, so the table
-gives the plan. The placed cells of the final layout of views-1 are shown below,
-coloured by unit. Registers, clock gates and macros are coloured by their instance
+gives the plan. The placed cells of the final layout of release 1.0 (commit 33194eb)
+are shown below, coloured by unit. Registers, clock gates and macros are coloured by their instance
 path, and every other cell takes the unit of most of its neighbours.
 
 .. image:: ../runs/layout_units.png
@@ -1004,9 +1004,9 @@ stand at the roots of their subtrees. The core tree of trees-1 has 245 gates,
 114 tree buffers above a gate and 2,092 below the gates only, against 155 and
 2,012 on the signoff-1 layout.
 
-The clk_core tree of the final layout of views-1 is shown below. Nets that feed
-further buffers or gates are red, and the leaf nets are cyan. The tree has 2,424
-nets, 2,423 buffers and gates and 9,664 sinks, as counted by the picture script,
+The clk_core tree of the final layout of release 1.0 is shown below. Nets that feed
+further buffers or gates are red, and the leaf nets are cyan. The tree has 2,593
+nets, 2,592 buffers and gates and 9,675 sinks, as counted by the picture script,
 which walks from the pad to the sinks and stops at the ADC and ring test muxes.
 
 .. image:: ../runs/layout_clock.png
