@@ -827,24 +827,48 @@ The idle ratio of the frozen RTL met its target on the stitched netlist, but not
 on the final layout of signoff-1, which gave 4.54 of 29.14 mW (15.6%) in idle and
 19.22 mW (66.0%) in the partial run.
 
-power-4 measured the final layout of the gating described in section 11.1 with
-extracted parasitics. Its figures are given in this table. Standard cells are the
-sequential, combinational and clock groups, and the clock group is split into the
-tree and the clock gates. Register clock pins are counted as sequential.
+The power of release 1.0 was measured on the final netlist of signoff-2 with its
+extracted parasitics (SPEF). Each workload is a testbench run (test=workload, idle
+and partial, seed 1) simulated on the final netlist without cell delays, and its
+activity is dumped as VCD over the window of that run in which the stated load is
+applied (56.6 us for full load, 37.4 us for idle and 25.0 us for partial). Power is
+computed at the typical corner (1.20 V, 25 C) by the project's power script, and
+standard-cell power is the sum of the sequential, combinational and clock groups.
+The clock group holds the clock tree buffers and the clock gates, while register
+clock pins count as sequential. SRAMs and pads are shown apart and are not part of
+the ratios. The results are given in this table.
 
-==========  ==========  =============  ==========  ======  ========  ======  =====  =======
-Workload    Sequential  Combinational  Clock tree  Gates   Cells     SRAMs   Pads   Ratio
+==========  ==========  =============  ==========  ======  ========  ======  =====  =======  ======
+Workload    Sequential  Combinational  Clock tree  Gates   Cells     SRAMs   Pads   Ratio    Target
             (mW)        (mW)           (mW)        (mW)    (mW)      (mW)    (mW)
-==========  ==========  =============  ==========  ======  ========  ======  =====  =======
-Full load   8.49        3.13           5.19        0.81    17.61     0.44    30.04  100%
-Idle        0.99        0.70           1.56        0.08    3.32      0.002   9.54   18.8%
-Partial     5.04        1.85           3.49        0.46    10.85     0.14    23.18  61.6%
-==========  ==========  =============  ==========  ======  ========  ======  =====  =======
+==========  ==========  =============  ==========  ======  ========  ======  =====  =======  ======
+Full load   8.50        2.98           5.29        0.80    17.56     0.44    30.05  100%
+Idle        0.99        0.52           1.68        0.07    3.26      0.002   9.55   18.6%    15%
+Partial     5.04        1.69           3.60        0.45    10.79     0.14    23.18  61.4%    55%
+==========  ==========  =============  ==========  ======  ========  ======  =====  =======  ======
 
-Both ratios miss their targets. In idle the clk_core root and trunk take 0.93 mW,
-the adc_dclk tree 0.37 mW, the FIFO 0.39 mW and the ADC pin capture 0.33 mW, and
-these run in every workload. No SRAM is enabled in the idle run. Static IR drop
-was 0.07% at signoff-1. The ratios remain open.
+No SRAM enable was asserted in the idle run (10 SRAMs, 0 enable intervals, own SRAM
+idle check of signoff-2). Sign-off's own power check gave 14.60 mW for the whole
+workload run at the typical corner, averaged over configuration as well as load,
+with the pads (10.04 mW) and SRAMs (0.22 mW) counted apart.
+
+Both ratios miss their targets. Full-load cell power fell from 29.14 mW at
+signoff-1 to 17.56 mW, and idle from 4.54 to 3.26 mW, but about 2 mW does not scale
+with events: the clk_core root and trunk, the adc_dclk tree, the FIFO and the ADC
+capture. With half the events in the partial run, 55% would need that floor under
+0.74 mW. Three attempts are recorded (power-2, power-3 and power-4), and the best
+idle ratio was 15.6% at signoff-1.
+
+The static IR drop of signoff-2 is given in this table. Sign-off feeds each rail
+from its five pads with ideal supplies and judges the drop at the workload's power
+against 1.6%, which is 2% at 1.25 times full load. The pads' own current is left out.
+
+======  ============  ==========  =============================
+Rail    Drop (%)      Drop (mV)   Limit
+======  ============  ==========  =============================
+VDD     0.061         0.73        1.6% (2% at 1.25 x full load)
+VSS     0.068         0.82        1.6% (2% at 1.25 x full load)
+======  ============  ==========  =============================
 
 12. Floorplan
 =============
