@@ -14,7 +14,7 @@ stuck cells into the SRAMs and checks that BIST reports exactly the faulty
 ones, on the RTL through sign-off and on the final netlist through
 ``make bist_netlist``. The RTL is the frozen RTL of c437334. The code is at
 commit 72c9573 with seed 5, and the netlist is ``build/askim/final/askim_final.v``
-of the worktree's own build, an earlier route of the frozen RTL. The figures
+of an earlier route of the frozen RTL. The figures
 below come from the build folders named with them.
 
 1. Fault Model
@@ -173,5 +173,36 @@ release, where the figures are those of the main bench alone (86.7% and 80.0%
 of mutants, 99.4% of lines and 98.5% of branches) and mutants 6, 17 and 97
 survive again. The gate simulation of sign-off runs the main bench only, so
 the fault run reaches netlists only through ``make bist_netlist``. The
-netlist of this record is that of the worktree's build, and the run must be
-repeated on the closing layout.
+netlist of sections 1 to 3 is that of an earlier route of the frozen RTL, and
+section 5 repeats the runs on the release layout.
+
+5. Release 1.0
+==============
+
+``make signoff`` of signoff-2 ran both BIST runs on the final netlist of
+commit 33194eb (``build/askim/final/askim_final.v``) with seed 5, and the
+check passed. The passing run took 67,559 core cycles and checked 615 events
+after BIST, and the fault run took 27,083 core cycles. The log gave these
+lines::
+
+    bist netlist: fault run 1, askim_tb.dut.u_core.u_buffer_ctrl.u_buffer[7].u_macro.A_DOUT[35] stuck at 0 on word 180
+    bist netlist: fault run 2, askim_tb.dut.u_core.u_pipeline.u_shape.u_macro.A_DOUT[0] stuck at 1 on word 66
+      Log       Run  Start (us)  Memories  Cycles  STATUS      BIST_RESULT  Faults
+      pass        1        23.8        10    2560  0x00000045  -            none
+      pass        2       377.3        10    2560  0x00000015  -            none
+      fault       1        23.8        10    2560  0x0000000d  0x080        0x080
+      fault       2       113.4        10    2560  0x0000001d  0x37f        0x37f
+      fault       3       163.8        10    2560  0x00000015  0x000        none
+    bist netlist: PASS
+
+Fault run 2 held one stuck cell in each SRAM but buffer 7. The result of
+each memory, read back over the ring as BIST_RESULT, is given in this table.
+
+==================  ======  ======  =======  =======  =======
+Memory              pass/1  pass/2  fault/1  fault/2  fault/3
+==================  ======  ======  =======  =======  =======
+buffer 0 to 6       pass    pass    pass     FAIL     pass
+buffer 7            pass    pass    FAIL     pass     pass
+correction table    pass    pass    pass     FAIL     pass
+shape table         pass    pass    pass     FAIL     pass
+==================  ======  ======  =======  =======  =======
