@@ -357,27 +357,25 @@ as long as test_mode is 1. The chains and their pins are given in this table.
 =====  ============  ============  =====
 Chain  Scan in       Scan out      Flops
 =====  ============  ============  =====
-0      adc_data0[0]  evt_data[0]   685
-1      adc_data0[1]  evt_data[1]   685
-2      adc_data0[2]  evt_data[2]   685
-3      adc_data0[3]  evt_data[3]   685
-4      adc_data0[4]  evt_data[4]   685
-5      adc_data0[5]  evt_data[5]   685
-6      adc_data1[0]  evt_data[6]   685
-7      adc_data1[1]  evt_data[7]   685
-8      adc_data1[2]  evt_data[8]   685
-9      adc_data1[3]  evt_data[9]   685
-10     adc_data1[4]  evt_data[10]  685
-11     adc_data1[5]  evt_data[11]  684
-12     adc_data2[0]  evt_data[12]  684
-13     adc_data2[1]  evt_data[13]  684
-14     adc_data2[2]  evt_data[14]  684
-15     adc_data2[3]  evt_data[15]  684
+0      adc_data0[0]  evt_data[0]   672
+1      adc_data0[1]  evt_data[1]   672
+2      adc_data0[2]  evt_data[2]   672
+3      adc_data0[3]  evt_data[3]   672
+4      adc_data0[4]  evt_data[4]   672
+5      adc_data0[5]  evt_data[5]   672
+6      adc_data1[0]  evt_data[6]   672
+7      adc_data1[1]  evt_data[7]   671
+8      adc_data1[2]  evt_data[8]   671
+9      adc_data1[3]  evt_data[9]   671
+10     adc_data1[4]  evt_data[10]  671
+11     adc_data1[5]  evt_data[11]  671
+12     adc_data2[0]  evt_data[12]  671
+13     adc_data2[1]  evt_data[13]  671
+14     adc_data2[2]  evt_data[14]  671
+15     adc_data2[3]  evt_data[15]  671
 =====  ============  ============  =====
 
-The lengths are those of the stitch of the netlist before the RTL freeze (Askim-DPP
-Specification, section 13.3), which holds 10,955 flops. The frozen RTL has 10,732
-flops, so the lengths change when its placement is stitched.
+The lengths are those of the stitch of release 1.0, which holds 10,743 flops.
 
 For a chain of L flops, the bit applied at the scan input in shift cycle j appears
 at the scan output after the rising edge of cycle j + L - 1. The falling-edge flops

@@ -575,8 +575,8 @@ clk_core pad, with the scan inputs on 16 of the adc_data pads and the scan outpu
 on evt_data. The chain pins and lengths are given in the Askim-DPP Interface
 Specification, section 7.1.
 
-The flops are stitched by location after global placement into 16 chains, with 685
-flops in chains 0 to 10 and 684 in chains 11 to 15. Each clock tree is ordered along
+The flops are stitched by location after global placement into 16 chains, with 672
+flops in chains 0 to 6 and 671 in chains 7 to 15. Each clock tree is ordered along
 a serpentine of 30 um bands, and the trees follow one another in the order of this
 table before the sequence is cut into chains.
 
@@ -584,19 +584,18 @@ table before the sequence is cut into chains.
 Group                                Flops  Chains
 ===================================  =====  ====================================
 adc_dclk, falling-edge capture       48     head of chain 0
-adc_dclk, rising edge                940    rest of chain 0, first 303 of chain 1
-clk_core                             9,864  rest of chain 1, chains 2 to 14,
-                                            first 581 of chain 15
+adc_dclk, rising edge                940    rest of chain 0, first 316 of chain 1
+clk_core                             9,652  rest of chain 1, chains 2 to 14,
+                                            first 568 of chain 15
 ring_clk                             103    end of chain 15
 ===================================  =====  ====================================
 
-The chain lengths and group sizes above come from the stitch of the netlist before
-the RTL freeze (section 13.3), which holds 10,955 flops. The frozen RTL has 10,732,
-so these figures change when its placement is stitched.
+The chain lengths and group sizes above come from the stitch of release 1.0, which
+holds 10,743 flops (signoff-2).
 
 Only chains 1 and 15 cross from one tree to another, and each crossing has a lockup
 latch (sg13g2_dllrq_1) clocked by the launching flop's clock. These are
-``scan_lockup_0`` in chain 1, from the ADC tree into the core tree after flop 303,
+``scan_lockup_0`` in chain 1, from the ADC tree into the core tree after flop 316,
 and ``scan_lockup_1`` in chain 15, from the core tree into the ring tree after flop
 581. No chain, and no segment ahead of a lockup latch, ends on the first flop of a
 synchronizer. Each chain head takes its adc_data pad through a buffer of its own
