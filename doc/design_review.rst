@@ -108,9 +108,9 @@ given in this table.
        both edges at slow and fast. The pad nets are timed without the 1.6 pF that
        the flow's extraction had put on them, as sign-off times them.
      - ``sign-off timing``, every adc_data bit on both edges at slow and fast
-     - met at trees-1: tree 1.29 ns rising and 1.27 ns falling at slow, port slack
-       at least 0.94 ns on both edges at slow and fast (falling edge 0.38 ns at
-       signoff-1)
+     - met at signoff-2: tree 1.10 ns rising and 0.96 ns falling at slow, port
+       slack at least 1.03 ns on both edges at slow and fast (falling edge 0.38 ns
+       at signoff-1)
    * - B2
      - One channel gate opens on every sample in full load and in idle, and clocks
        4,704 pre-trigger and queue registers at 50 MHz (about 5.9 mW of an estimated
@@ -121,7 +121,9 @@ given in this table.
        the FIFO, still two levels deep.
      - ``power script`` on the activity of ``test=idle``, ``test=partial`` and
        ``test=workload``
-     - open: idle 15.6% and partial 66.0% of full load at signoff-1
+     - open: idle 18.6% and partial 61.4% of 17.56 mW at signoff-2, after three
+       attempts (power-2, power-3, power-4); 15.6% and 66.0% of 29.14 mW at
+       signoff-1
    * - B3
      - The cell ceiling allows three times the estimate, as in M5.
      - medium
