@@ -15,45 +15,46 @@ a 64-bit event that is stored in its channel's buffer and sent over a 16-bit por
 with a forwarded clock.
 
 The chip is one flat level named ``askim`` (top module ``askim_chip``) with 93
-pads, ten SRAM macros and 43,042 standard cells after synthesis of the frozen RTL
-(section 13.3). It is configured and tested over a serial register ring on its own
+pads, ten SRAM macros and 40,819 standard cells after synthesis of the RTL of
+release 1.0 (section 13.3). It is configured and tested over a serial register ring on its own
 clock.
 
 The sizing parameter is ``TAIL_DEPTH`` (K), the number of earlier events that the
 pipeline keeps per channel. The RTL supports 1 to 3. The chip is built with K = 1,
 the smallest value and the one nearest the first size estimate of 31,000 cells.
-That estimate is replaced by the measured size of 43,042 cells (section 2).
+That estimate is replaced by the measured size of 40,819 cells (section 2).
 
 2. Data Flow
 ============
 
 Samples enter on the returned ADC clock, cross into the core clock through one
 FIFO, and are processed at 133 MHz from then on. The units are listed below in
-data-flow order. Their cell counts come from run units-1, a synthesis of the frozen
-RTL at K = 1 that keeps every module but still optimises logic across module
-borders. It gives 44,133 cells in all, 2.5% more than the flat build of 43,042 cells
-from which the chip is made.
+data-flow order. Their cell counts come from ``make cells`` on the RTL of release
+1.0 (commit 33194eb) at K = 1, a synthesis that keeps every module but still
+optimises logic across module borders. It gives 41,637 cells in all, 2.0% more than
+the flat build of 40,819 cells from which the chip is made.
 
 =================================  ===================  ==============================================  ===========
 Unit (module)                      Clock                Function                                        Cells
 =================================  ===================  ==============================================  ===========
-``adc_capture``                    adc_dclk             DDR capture of 48 pins, sample assembly               195
-``sample_fifo``                    adc_dclk, clk_core   8-deep FIFO of 96-bit words, Gray pointers            979
-``channel`` (8)                    clk_core             baseline, trigger, pre-trigger, window, queue   8 x 2,378
-``event_arbiter``                  clk_core             round robin over the channel queues                   666
-``event_pipeline``                 clk_core             correction, tail subtraction, gain, history        12,346
-``buffer_ctrl``                    clk_core             eight circular event buffers in SRAM                3,268
-``output_unit``                    clk_core             buffer drain, serializer, evt_clk, hold               803
-``ring_if``, ``config_regs``       ring_clk, clk_core   register ring, settings, tables, counters           5,335
-``mbist``                          clk_core             March C- sequencer                                    191
-``reset_ctrl``, ``clock_ctrl``     all                  reset synchronizers, test muxes, unit gates            58
-``askim_core``                     all                  logic left between the units by synthesis           1,174
-``askim_chip``                     all                  75 signal pads and scan output multiplexers            94
+``adc_capture``                    adc_dclk             DDR capture of 48 pins, sample assembly                 385
+``sample_fifo``                    adc_dclk, clk_core   8-deep FIFO of 96-bit words, Gray pointers              977
+``channel`` (8)                    clk_core             baseline, trigger, pre-trigger, window, queue     8 x 2,387
+``event_arbiter``                  clk_core             round robin over the channel queues                     679
+``event_pipeline``                 clk_core             correction, tail subtraction, gain, history          10,041
+``buffer_ctrl``                    clk_core             eight circular event buffers in SRAM                  3,116
+``output_unit``                    clk_core             buffer drain, serializer, evt_clk, hold                 806
+``ring_if``, ``config_regs``       ring_clk, clk_core   register ring, settings, tables, counters             5,008
+``mbist``                          clk_core             March C- sequencer                                      182
+``reset_ctrl``, ``clock_ctrl``     all                  reset synchronizers, test muxes, unit gates              58
+``askim_core``                     all                  logic left between the units by synthesis             1,193
+``askim_chip``                     all                  75 signal pads and scan output multiplexers              96
 =================================  ===================  ==============================================  ===========
 
-The channels and the event pipeline hold 31,370 of these cells, against 18,500 in
+The channels and the event pipeline hold 29,137 of these cells, against 18,500 in
 the first estimate. Each channel has 692 registers, mostly its 16-entry
-pre-trigger buffer and its 4-entry event queue, and the pipeline has 1,805. The
+pre-trigger buffer and its 4-entry event queue, and the pipeline has 1,807.
+units-1 counted 44,133 cells by unit on the frozen RTL of c437334. The
 counts are repeated with ``make cells`` after any change to the RTL.
 
 The BIST collars are counted with the units that own their SRAMs. SRAMs, clock
@@ -79,7 +80,9 @@ with 253 clock gates against 221 before. The difference comes from the gated
 register banks and the shared sample time (sections 3.2 and 11.1). The RTL of
 power-4 gives 39,337 logic cells, 40,798 cells in all and 10,743 registers, with
 331 clock gates, because the pipeline and buffer banks hold fewer enable
-multiplexers behind their own gates (section 11.1).
+multiplexers behind their own gates (section 11.1). Release 1.0, which adds the
+test-mode source of the rising-edge ADC capture registers (section 10.1), gives
+39,418 logic cells, 40,819 cells in all and 10,743 registers (signoff-2).
 
 3. ADC Input and Sample Transfer
 ================================
@@ -1168,7 +1171,7 @@ rings as well. Signals and clocks route on Metal1 to Metal5.
 13.1 Flow
 ---------
 
-The flow is flat, because 43,042 cells and ten macros fit one level. Synthesis,
+The flow is flat, because 40,819 cells and ten macros fit one level. Synthesis,
 scan insertion, floorplan, power grid, placement, clock tree, routing and ECO are
 stages of the project's Tcl flow driven by make, and each stage saves a database.
 The sign-off configuration includes the locked limits. Insertion delay, skew,
@@ -1218,11 +1221,10 @@ the channels a shared sample time (sections 3.2 and 11.1). A later change to the
 needs a reason from a run report, a review or a failing test, and its commit names
 that reason.
 
-The twelve testbench runs pass on the frozen RTL, and its stitched netlist is
-equivalent to the RTL with test_mode and scan_en held at 0 (power-2). The power-2
-figures come from that stitched netlist. The cell counts of section 2 also come
-from the frozen RTL: the flat count from power-2 and the count by unit from
-units-1. The route-1 layout, the power-1 figures and
-the scan chain figures of section 10.1 come from the netlist before the freeze and
-are to be repeated on the frozen RTL. The die outline stays at 2,810 um, set by the
-pad ring (section 12.2), as long as the core-limited side stays below it.
+Two changes followed the freeze, each with its reason in its commit. The gating of
+power-4 (one unit gate per channel, gated pipeline and buffer banks, ADC word lanes)
+answers the power ratios of section 11.2, and the test-mode source of the
+rising-edge ADC capture registers answers the capture-mode hold of section 10.1.
+Neither changes an event, and the twelve testbench runs, the fault bench,
+equivalence and the mutant run pass on the RTL of release 1.0 (signoff-2). The die
+outline stays at 2,810 um, set by the pad ring (section 12.2).
