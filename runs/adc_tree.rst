@@ -12,7 +12,7 @@ the rising edge and 3.53 ns on the falling edge at slow, against the 1.3 ns
 limit of the Askim-DPP Specification, section 12.4. The layout trees-1 was
 built from the stitched placement of the frozen RTL with ``make final
 THREADS=4`` on commit 9c9070e, and the sign-off groups slack, electrical and
-clocks were run on it with ``--out build/so_adc2``. The seeded layout of
+clocks were run on it with ``--out build/so_adc2``. The earlier layout of
 signoff-1 was run through the same groups into ``build/so_adc_before``.
 
 1. Cause
@@ -125,7 +125,7 @@ not read for the window, since the port budgets bind only in func and bist.
 adc-2: capture branch off the ADC mux
 =========================================
 
-The layout adc-2 was rebuilt from the seeded stitched placement of commit
+The layout adc-2 was rebuilt from the stitched placement of the frozen RTL of commit
 a3d2802 with the capture branch of commits edf8aee and 6d571c8 (``make final
 THREADS=4``),
 checked with ``make clock_report THREADS=4``, and run through the sign-off
@@ -134,7 +134,7 @@ groups slack, electrical and clocks with ``--out build/so_adc``.
 5. Cause
 ========
 
-On the seeded layout the capture registers met the 1.3 ns limit of the
+On the earlier layout the capture registers met the 1.3 ns limit of the
 Askim-DPP Specification, section 12.4, by 1 ps at slow::
 
     clock adc_capture_rise func slow sinks  48  insertion  1.169 to  1.299 ns  mean  1.231  spread  0.069 ns
@@ -196,7 +196,7 @@ pad's core pin with extracted parasitics and without on-chip variation. The
 bist mode gives the func figures.
 
 ==================  ======  ========================  ========================
-Capture registers   Corner  Seeded layout (ns)        adc-2 (ns)
+Capture registers   Corner  Earlier layout (ns)       adc-2 (ns)
 ==================  ======  ========================  ========================
 rising edge         slow    1.169-1.299, mean 1.231   0.980-1.087, mean 1.045
 rising edge         fast    not read                  0.407-0.517, mean 0.473
@@ -211,7 +211,7 @@ The adc-2 report lines at slow were::
     clock adc_capture_fall func slow sinks  48  insertion  0.838 to  0.943 ns  mean  0.899  spread  0.062 ns
 
 The rest of the adc_dclk domain reads 1.10 to 1.70 ns at slow, against 1.29 to
-2.02 ns on the seeded layout. The slack, electrical and clocks groups of
+2.02 ns on the earlier layout. The slack, electrical and clocks groups of
 sign-off pass on adc-2, with a worst setup slack of +0.691 ns (func and bist,
 slow) and a worst hold slack of +0.096 ns (scan, fast). The port register
 item of the clocks group now reads::
@@ -245,7 +245,7 @@ it to be removed.
 8. Not checked
 ==============
 
-The seeded layout was rebuilt before its fast corner and its sign-off port
+The earlier layout was rebuilt before its fast corner and its sign-off port
 timing were read, so the before columns come from its clock report at slow
 and from trees-1. The typical corner was read only by sign-off's groups. The
 capture branch was not tried against the RTL change of the ADC domain that is

@@ -149,7 +149,7 @@ One expected bit inverted             10,731 of 10,732    1,168                 
 Final routed netlist                  10,732 of 10,732    1,167                 0
 ====================================  ==================  ====================  ===========
 
-The routed netlist was run by hand with the same script and chain list, and
+The routed netlist was run directly with the same script and chain list, and
 its 16 chains also shifted correctly.
 
 The seeded failure inverted the expected capture of

@@ -24,7 +24,7 @@ clock tree stage with ``make power_cts`` (the DEF of the cts stage, a netlist
 written from its database, wires estimated from placement) and then on the
 final layout with ``make power`` and its extracted SPEF. Candidate A is commit
 57b5101 and candidate B is commit 56d1829. The figures of A at the clock tree
-stage came from the same steps run by hand, before the target existed.
+stage came from the same steps run directly, before the target existed.
 
 1. Changes
 ==========

@@ -136,7 +136,7 @@ message ``Error: power_report.tcl, 47 stoll``. The activity reader takes a
 variable identifier that begins with ``#`` after a vector or real value for a
 time step, and the new netlist gave such identifiers to some SRAM model
 variables. The dumps were copied with those identifiers renamed, and
-scripts/power_report.tcl and scripts/power_report.py were then run by hand
+scripts/power_report.tcl and scripts/power_report.py were then run directly
 with the settings of flow/checks.mk.
 
 4. What remains

@@ -59,7 +59,7 @@ power-2 is a stitched netlist without a clock tree. units-1 counts the cells
 of the frozen RTL by unit in a synthesis that keeps every module. views-1
 writes the hand-off views, the pad list and the pictures from the final
 layout of the routed database of c437334, with the ECO stage as in eco-1. trees-1
-rebuilt the clock tree stage onward from the seeded stitched placement, and its figures
+rebuilt the clock tree stage onward from the stitched placement of the frozen RTL, and its figures
 come from sign-off's groups slack, electrical and clocks; its gates and reset
 trees are recorded in trees.rst.
 
@@ -72,7 +72,7 @@ power-4A gives the flow's own timing of its final layout, and power-4B
 sign-off's slack check of its final layout. power-4A failed the mutant run
 and was not taken.
 
-adc-2 rebuilt the clock tree stage onward from the seeded stitched placement
+adc-2 rebuilt the clock tree stage onward from the stitched placement of the frozen RTL
 of a3d2802, with a capture branch of its own for each edge of adc_dclk. Its
 figures come from sign-off's groups slack, electrical and clocks in all four
 modes, and its hold figure is the scan mode's at the fast corner.
