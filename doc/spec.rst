@@ -872,6 +872,82 @@ VDD     0.061         0.73        1.6% (2% at 1.25 x full load)
 VSS     0.068         0.82        1.6% (2% at 1.25 x full load)
 ======  ============  ==========  =============================
 
+11.3 Power Budget
+-----------------
+
+Release 1.0 misses both ratios, so its power is split by group before any change.
+The split comes from the per-instance power of the signoff-2 layout (run budget-1),
+read with the same activity and parasitics as section 11.2. Each register, gate
+and SRAM belongs to its unit by name. A clock buffer belongs to the unit whose
+registers or gates it alone drives, and to the trunk when it drives more than one
+unit. An unnamed logic cell belongs to the unit whose registers its outputs reach
+first. The groups are given in this table (mW).
+
+========================  =========  ======  ========  ===================
+Group                     Full load  Idle    Partial   Partial - 0.55 full
+========================  =========  ======  ========  ===================
+clk_core trunk            0.882      0.879   0.880     +0.395
+adc_dclk tree             0.529      0.486   0.527     +0.236
+ADC capture               0.839      0.429   0.829     +0.367
+FIFO                      0.972      0.538   0.952     +0.417
+Channels 0 to 3           4.758      0.210   4.679     +2.062
+Channels 4 to 7           4.814      0.191   0.160     -2.488
+Pipeline and arbiter      2.876      0.031   1.449     -0.132
+Buffers                   0.895      0.030   0.508     +0.016
+Output unit               0.661      0.166   0.482     +0.118
+Ring and configuration    0.175      0.173   0.165     +0.069
+Clock control, scan       0.162      0.127   0.156     +0.067
+Total                     17.564     3.258   10.787    +1.127
+========================  =========  ======  ========  ===================
+
+The clk_core trunk holds the eight buffers from the southwest pad to the root
+(0.27 mW) and the tree levels above the unit gates, which stand at the centroid of
+their sinks, so the clock runs to every gate in every workload. In the ADC capture,
+the 96 pin registers take every edge (0.33 mW in idle). Every FIFO write clocks a
+whole 97-bit entry (0.22 mW in idle), and the pointers, synchronizers and
+timestamp run with every word. A disabled channel draws 0.04 mW in the core, but
+its ADC lane, word lane, FIFO lane and adc_dclk branch run on as before.
+
+With release 1.0's figures, E = 14.30 mW scales with events and the idle floor
+F = 3.26 mW does not. Idle at 15% of full load needs F <= 0.176 E, so F must fall by
+0.74 mW to about 2.5 mW. For the partial run, the floor is split into a global part
+G that runs whatever is enabled and a part c per channel that stops with its
+channel, and L is what the four disabled channels still draw. With half the events,
+55% then needs 0.45 G - 0.4 c + L <= 0.715 mW. In release 1.0 the ADC side counts
+in G, since it runs for a disabled channel too. The last column of the table
+shows the same need: the partial run is 1.13 mW over 55% of full load, and a cut
+of d in G removes only 0.45 d of it, whereas a cut that stops with a disabled
+channel removes all of it.
+
+The plan for release 1.1 takes these levers, each as an attempt with its own run
+record. They are given in this table with the idle floor that each aims to
+remove.
+
+=================================  ==========================================================  ==========
+Lever                              Change                                                      Idle (mW)
+=================================  ==========================================================  ==========
+ADC pin capture                    each channel's six registers of each edge behind a gate     0.30
+                                   that opens when the pins differ from the held value
+FIFO entries                       each channel lane of an entry behind a gate that opens      0.18
+                                   when the written lane differs from the lane held
+Test clock muxes                   clk_core reaches the test inputs of the ADC and ring        0.05
+                                   muxes only through a gate open in test mode
+Gates near the root                unit gates placed at the root of the core tree, so that     0.20
+                                   the branches to the channels and units stop with them
+Trunk buffers                      pad-to-root trunk sized to its load                         0.10
+Disabled channel on the ADC side   ADC lane, word lane and FIFO lane stop with the channel     0 (partial:
+                                                                                                0.8)
+=================================  ==========================================================  ==========
+
+The first five remove about 0.8 mW of F, which meets the idle target with little
+margin, and about 0.35 mW of the partial run's excess. The partial target is met
+only if a disabled channel stops on the ADC side as well, and that lever must keep
+the words that the channel takes after it is enabled again. The lane has to be
+running before the first of those words is captured at the pins, which is about
+100 ns before the enable is written, so the lever is tried against the testbench
+and kept only if every run passes.
+
+
 12. Floorplan
 =============
 

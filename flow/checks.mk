@@ -166,11 +166,14 @@ $(POWER_WORKLOADS:%=$(CHECKS_DIR)/gate/%.power): $(CHECKS_DIR)/gate/%.power: \
 	@python3 scripts/vcd_ids.py $(@D)/activity/$*.vcd $(@D)/activity/$*.read.vcd
 	@POWER_DEF=$(SIM_DEF) POWER_SPEF=$(SIM_SPEF) POWER_SDC=constraints/askim_func.sdc \
 	  POWER_VCD=$(@D)/activity/$*.read.vcd POWER_SCOPE=askim_tb/dut POWER_WORKLOAD=$* POWER_OUT=$@.new \
+	  POWER_INSTANCES=$(@D)/$*.instances \
 	  openroad -exit -no_splash -no_init -threads $(THREADS) scripts/power_report.tcl \
 	  > $@.log 2>&1 || { tail -n 20 $@.log; exit 1; }
 	@mv $@.new $@
 
 power: $(POWER_WORKLOADS:%=$(CHECKS_DIR)/gate/%.power)
+	@python3 scripts/power_groups.py $(foreach workload,$(POWER_WORKLOADS),$(workload)=$(CHECKS_DIR)/gate/$(workload).instances) \
+	  --detail 0.05 --first idle > $(CHECKS_DIR)/power_groups.txt
 	@python3 scripts/power_report.py --dir $(CHECKS_DIR)/gate --netlist $(CHECK_NETLIST) \
 	  | tee $(CHECKS_DIR)/power.txt
 

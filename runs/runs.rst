@@ -38,6 +38,7 @@ power-4B      final GDS     56d1829     +0.355     0.00      +0.100      n/a    
 adc-2         final GDS     6d571c8     +0.691     0.00      +0.096      n/a    0 (router)      n/a         adc_tree.rst
 fill-1        fill          fd58782     +0.383     0.00      +0.096      0      0 (deck)        1.138       fill.rst
 signoff-2     sign-off      33194eb     +0.091     0.00      +0.109      0      0 (deck)        1.135       signoff_2.rst
+budget-1      power split   33194eb     n/a        n/a       n/a         n/a    n/a             n/a         power_budget.rst
 ============  ============  ==========  =========  ========  ==========  =====  ==============  ==========  ====================
 
 The synthesis WNS is the netlist timed without wires and before buffering.

@@ -139,3 +139,47 @@ puts $summary "clock_gate_count  [llength $gate_cells]"
 puts $summary "vcd_pins          $read_pins"
 puts $summary "unannotated_pins  $unread_pins"
 close $summary
+
+# ============================================================================
+# Power by instance
+# ============================================================================
+
+# With POWER_INSTANCES set, every instance's power is written with the
+# instances that its outputs drive, so that power can be summed by unit.
+if {[info exists ::env(POWER_INSTANCES)] && $::env(POWER_INSTANCES) ne ""} {
+  set instances [get_cells *]
+  sta::redirect_string_begin
+  report_power -instances $instances -digits 9
+  set instance_report [sta::redirect_string_end]
+
+  set dump [open $::env(POWER_INSTANCES).new w]
+  set rows 0
+  foreach line [split $instance_report "\n"] {
+    if {[regexp {^\s*(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*$} $line -> internal switching leakage total name]
+        && [string is double -strict $total]} {
+      puts $dump "power $name $total"
+      incr rows
+    }
+  }
+  if {$rows != [llength $instances]} {
+    puts "POWER unread: $rows rows for [llength $instances] instances"
+    exit 1
+  }
+
+  foreach inst [[ord::get_db_block] getInsts] {
+    set loads {}
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      foreach load [[$iterm getNet] getITerms] {
+        if {[$load isInputSignal]} {
+          lappend loads "[[$load getInst] getName]/[[$load getMTerm] getName]"
+        }
+      }
+    }
+    puts $dump "inst [$inst getName] [[$inst getMaster] getName] $loads"
+  }
+  close $dump
+  file rename -force $::env(POWER_INSTANCES).new $::env(POWER_INSTANCES)
+}
