@@ -30,7 +30,7 @@ XCHECK_INJECT ?=
 SRAM_FORCE_NS ?=
 BIST_STRAY    ?=
 
-.PHONY: own_checks xcheck power power_cts sram_idle bist_netlist rtl_runs
+.PHONY: own_checks xcheck power power_noise power_cts sram_idle bist_netlist rtl_runs
 
 own_checks: xcheck power sram_idle bist_netlist
 
@@ -128,12 +128,17 @@ $(CHECKS_DIR)/gate/bist_faults.log $(CHECKS_DIR)/rtl/bist_faults.log: $(CHECKS_D
 
 # Second run of a workload, dumping its activity over the window that the
 # first run printed
-$(POWER_WORKLOADS:%=$(CHECKS_DIR)/gate/activity/%.log): $(CHECKS_DIR)/gate/activity/%.log: \
-  $(CHECKS_DIR)/gate/%.log
+# $(call activity_run,OPTIONS)
+define activity_run
 	@mkdir -p $(@D)
-	@python3 scripts/netlist_sim.py run --list $(<D)/sim.f --test $* --window $< \
+	@python3 scripts/netlist_sim.py run --list $(CHECKS_DIR)/gate/sim.f --test $* $(1) --window $< \
 	  --activity $(@D)/$*.vcd --out $(@D)/$*.f
 	@$(call bench_run,$(@D)/$*.f,$@,askim_tb)
+endef
+
+$(POWER_WORKLOADS:%=$(CHECKS_DIR)/gate/activity/%.log): $(CHECKS_DIR)/gate/activity/%.log: \
+  $(CHECKS_DIR)/gate/%.log
+	$(call activity_run,)
 
 run_status = $$(sed -n 's/^STATUS //p' $(1))
 
@@ -161,18 +166,56 @@ xcheck: $(CHECKS_DIR)/xcheck_rtl/sim.f $(CHECKS_DIR)/xcheck_gate/sim.f
 POWER_INPUTS := $(LAYOUT_COPY)/copied scripts/power_report.tcl scripts/vcd_ids.py flow/settings.tcl \
                 constraints/askim_func.sdc constraints/askim_mission.sdc
 
-$(POWER_WORKLOADS:%=$(CHECKS_DIR)/gate/%.power): $(CHECKS_DIR)/gate/%.power: \
-  $(CHECKS_DIR)/gate/activity/%.log $(POWER_INPUTS)
+define read_power
 	@python3 scripts/vcd_ids.py $(@D)/activity/$*.vcd $(@D)/activity/$*.read.vcd
 	@POWER_DEF=$(SIM_DEF) POWER_SPEF=$(SIM_SPEF) POWER_SDC=constraints/askim_func.sdc \
 	  POWER_VCD=$(@D)/activity/$*.read.vcd POWER_SCOPE=askim_tb/dut POWER_WORKLOAD=$* POWER_OUT=$@.new \
 	  openroad -exit -no_splash -no_init -threads $(THREADS) scripts/power_report.tcl \
 	  > $@.log 2>&1 || { tail -n 20 $@.log; exit 1; }
 	@mv $@.new $@
+endef
+
+$(POWER_WORKLOADS:%=$(CHECKS_DIR)/gate/%.power): $(CHECKS_DIR)/gate/%.power: \
+  $(CHECKS_DIR)/gate/activity/%.log $(POWER_INPUTS)
+	$(read_power)
 
 power: $(POWER_WORKLOADS:%=$(CHECKS_DIR)/gate/%.power)
 	@python3 scripts/power_report.py --dir $(CHECKS_DIR)/gate --netlist $(CHECK_NETLIST) \
 	  | tee $(CHECKS_DIR)/power.txt
+
+# ============================================================================
+# Power of the three workloads with ADC noise
+# ============================================================================
+
+# The same runs with a uniform offset of up to NOISE_LSB codes on every
+# sample. The trigger compares y[n] - y[n-2] with the threshold (100), so the
+# noise moves that difference by at most 2 x NOISE_LSB and must stay under
+# half the threshold. The ratios are given against full load with and
+# without noise, and the targets are not judged.
+NOISE_DIR   ?= $(CHECKS_DIR)/gate_noise
+NOISE_BENCH := tb/adc_noise.sv
+NOISE_LSB   ?= 2
+NOISE_SEED  ?= 1
+NOISE_RUN   := --source $(NOISE_BENCH) --plusarg +adc_noise=$(NOISE_LSB) --plusarg +adc_noise_seed=$(NOISE_SEED)
+
+$(POWER_WORKLOADS:%=$(NOISE_DIR)/%.log): $(NOISE_DIR)/%.log: \
+  $(CHECKS_DIR)/gate/sim.f $(BENCH_FILES) $(NOISE_BENCH)
+	@mkdir -p $(@D)
+	@python3 scripts/netlist_sim.py run --list $< --test $* $(NOISE_RUN) --out $(@D)/$*.f
+	@$(call bench_run,$(@D)/$*.f,$@,askim_tb)
+
+$(POWER_WORKLOADS:%=$(NOISE_DIR)/activity/%.log): $(NOISE_DIR)/activity/%.log: \
+  $(NOISE_DIR)/%.log
+	$(call activity_run,$(NOISE_RUN))
+
+$(POWER_WORKLOADS:%=$(NOISE_DIR)/%.power): $(NOISE_DIR)/%.power: \
+  $(NOISE_DIR)/activity/%.log $(POWER_INPUTS)
+	$(read_power)
+
+power_noise: $(POWER_WORKLOADS:%=$(NOISE_DIR)/%.power) $(POWER_WORKLOADS:%=$(CHECKS_DIR)/gate/%.log) \
+  $(CHECKS_DIR)/gate/workload.power
+	@python3 scripts/power_report.py --dir $(NOISE_DIR) --noisy --reference $(CHECKS_DIR)/gate \
+	  --netlist $(CHECK_NETLIST) | tee $(NOISE_DIR)/power.txt
 
 # ============================================================================
 # Power with the clock tree, before routing
