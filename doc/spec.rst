@@ -849,6 +849,13 @@ Idle        0.99        0.52           1.68        0.07    3.26      0.002   9.5
 Partial     5.04        1.69           3.60        0.45    10.79     0.14    23.18  61.4%    55%
 ==========  ==========  =============  ==========  ======  ========  ======  =====  =======  ======
 
+The workloads drive noiseless ADC codes, a constant baseline between pulses, so
+the lane compare of the ADC capture saves power in idle that a running ADC would
+not, because its low bits toggle with noise. With a uniform noise of -2 to +2
+codes on every sample (power-noise-1), idle took 11.00 mW, which is 58.0% of full
+load with the same noise (18.97 mW) and 62.6% of the noiseless full load. The
+partial run took 11.63 mW (61.3% and 66.2%).
+
 No SRAM enable was asserted in the idle run (10 SRAMs, 0 enable intervals, own SRAM
 idle check of signoff-2). Sign-off's own power check gave 14.60 mW for the whole
 workload run at the typical corner, averaged over configuration as well as load,
