@@ -269,6 +269,24 @@ settle_gates $root_net
 settle_gates $adc_clock_net
 puts "clock: $gates_settled gates placed at their sinks"
 
+# ---------------------------------------------------------------- unit gates
+# The unit gates stand at the root, each a short step towards its sinks, so
+# that the whole branch to a unit or channel lies below its gate and stops
+# with it. Their enables then meet a clock that arrives early.
+set unit_step 60.0
+foreach gate $unit_gates {
+  if {[string match *test_gate* [$gate getName]]} {
+    continue
+  }
+  lassign [$gate getLocation] x y
+  set x [expr {$x / double($dbu)}]
+  set y [expr {$y / double($dbu)}]
+  set distance [expr {hypot($x - $root_x, $y - $root_y)}]
+  set share [expr {$distance > $unit_step ? $unit_step / $distance : 1.0}]
+  move_near $gate [expr {$root_x + ($x - $root_x) * $share}] [expr {$root_y + ($y - $root_y) * $share}]
+}
+puts "clock: [llength $unit_gates] unit gates moved to the root"
+
 # ============================================================================
 # Reset trees
 # ============================================================================
@@ -427,9 +445,17 @@ set_cts_config -sink_clustering_size 8 -apply_ndr none
 # made while the test input is off would keep it open, and its registers
 # would have no clock in shift mode.
 set test_muxes [list $adc_mux $ring_mux]
+set test_gates {}
 foreach mux $test_muxes {
-  [$mux findITerm A1] disconnect
+  set gate [[[$mux findITerm A1] getNet] getFirstOutput]
+  if {$gate eq "NULL" || ![string match *gcp* [[[$gate getInst] getMaster] getName]]} {
+    error "clock: test input of [$mux getName] is not behind a clock gate"
+  }
+  set gate [$gate getInst]
+  lappend test_gates $gate
+  [$gate findITerm CLK] disconnect
   set_dont_touch [get_cells [$mux getName]]
+  set_dont_touch [get_cells [$gate getName]]
 }
 
 clock_tree_synthesis
@@ -489,43 +515,50 @@ while {[llength $pending] > 0} {
 puts "clock: $raised weak buffers of the ADC tree raised to sg13g2_buf_4"
 
 # ---------------------------------------------------------------- ADC capture branch
-# The builder balances the capture registers against the FIFO write side,
-# so they inherit the full depth of the ADC tree. They are taken off it and
-# hang on the mux output through a branch of their own for each edge: leaf
-# buffers over clusters of at most 8 registers and a root next to the mux
-# that drives the leaves along the pad edges. The falling-edge half
-# keeps one inverter of the netlist as its root. The registers lie along
-# the north and east edges with the mux in their corner, so a root at
-# their centroid would sit far inside the core and lengthen every path.
-# Inverters and tree buffers left without loads are removed.
-proc capture_clock_pins {pattern} {
+# The builder balances the capture gates against the FIFO write side, so
+# their registers inherit the full depth of the ADC tree. The gates of each
+# edge are taken off it and hang on the mux output through a root of their
+# own next to the mux, which drives them along the pad edges. The
+# falling-edge gates keep one inverter of the netlist as their root. The
+# gates lie along the north and east edges with the mux in their corner, so
+# a root at their centroid would sit far inside the core and lengthen every
+# path. Inverters and tree buffers left without loads are removed.
+proc capture_gate_pins {pattern} {
   global block
   set pins {}
   foreach inst [$block getInsts] {
-    if {[string match $pattern [$inst getName]] && [regexp {^sg13g2_s?dfrbp} [[$inst getMaster] getName]]} {
+    if {[string match $pattern [$inst getName]] && [string match *gcp* [[$inst getMaster] getName]]} {
       set pin [$inst findITerm CLK]
       if {$pin eq "NULL" || [$pin getNet] eq "NULL"} {
-        error "clock: capture register [$inst getName] has no clock"
+        error "clock: capture gate [$inst getName] has no clock"
       }
       lappend pins $pin
     }
   }
   if {[llength $pins] == 0} {
-    error "clock: no capture registers match $pattern"
+    error "clock: no capture gates match $pattern"
   }
   return $pins
 }
 
-proc centroid {iterms} {
-  set sum_x 0.0
-  set sum_y 0.0
-  foreach iterm $iterms {
-    lassign [iterm_center $iterm] x y
-    set sum_x [expr {$sum_x + $x}]
-    set sum_y [expr {$sum_y + $y}]
+# The inverter above a net, through the tree's buffers
+proc inverter_above {net} {
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_inv_* $master]} {
+      return $inst
+    }
+    if {![string match sg13g2_buf_* $master]} {
+      break
+    }
+    set net [[$inst findITerm A] getNet]
   }
-  set count [llength $iterms]
-  return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+  error "clock: falling-edge capture gates are not behind an inverter"
 }
 
 # One buffer over loads that share a net
@@ -568,17 +601,13 @@ set capture_index 0
 set capture_held {}
 set emptied {}
 set mux_location [iterm_center [$adc_mux findITerm X]]
-foreach {edge pattern} {rise *u_adc_capture.high_half* fall *u_adc_capture.low_half*} {
-  set pins [capture_clock_pins $pattern]
+foreach {edge pattern} {rise *u_adc_capture.g_pins*u_high_gate* fall *u_adc_capture.g_pins*u_low_gate*} {
+  set pins [capture_gate_pins $pattern]
 
   if {$edge eq "rise"} {
     set net $adc_clock_net
   } else {
-    set root [[[lindex $pins 0] getNet] getFirstOutput]
-    if {$root eq "NULL" || ![string match sg13g2_inv_* [[[$root getInst] getMaster] getName]]} {
-      error "clock: falling-edge capture registers are not behind an inverter"
-    }
-    set root [$root getInst]
+    set root [inverter_above [[lindex $pins 0] getNet]]
     set net [[$root findITerm Y] getNet]
     lappend emptied [[[$root findITerm A] getNet] getName]
     [$root findITerm A] disconnect
@@ -593,29 +622,12 @@ foreach {edge pattern} {rise *u_adc_capture.high_half* fall *u_adc_capture.low_h
     }
   }
 
-  set loads $pins
-  set cell sg13g2_buf_8
-  set levels 0
-  while {[llength $loads] > 8} {
-    set points [lmap iterm $loads {concat [list $iterm] [iterm_center $iterm]}]
-    set next {}
-    foreach cluster [bisect $points 8] {
-      set iterms [lmap point $cluster {lindex $point 0}]
-      set buffer [capture_buffer $iterms $cell [centroid $iterms]]
-      lappend next [$buffer findITerm A]
-      lappend capture_held $buffer [[$buffer findITerm X] getNet]
-    }
-    set loads $next
-    set cell sg13g2_buf_16
-    incr levels
-  }
-
   # Sign-off holds the port registers within 0.6 ns of the mean arrival of
   # the whole adc_dclk domain, and the pad rises about 0.6 ns faster than
   # it falls at slow. The rising-edge root is therefore fed through one
   # more buffer, or that half would sit below the limit.
   if {$edge eq "rise"} {
-    set root [capture_buffer $loads sg13g2_buf_16 $mux_location]
+    set root [capture_buffer $pins sg13g2_buf_16 $mux_location]
     set net [[$root findITerm X] getNet]
     set feed [capture_buffer [list [$root findITerm A]] sg13g2_buf_4 $mux_location]
     lappend capture_held $feed [[$feed findITerm X] getNet]
@@ -623,7 +635,7 @@ foreach {edge pattern} {rise *u_adc_capture.high_half* fall *u_adc_capture.low_h
     move_near $root {*}$mux_location
   }
   lappend capture_held $root $net
-  puts "clock: adc capture $edge [llength $pins] registers, $levels levels under [$root getName]"
+  puts "clock: adc capture $edge [llength $pins] gates under [$root getName]"
 }
 
 foreach name [lsort -unique $emptied] {
@@ -649,14 +661,27 @@ proc nearest_trunk_net {iterm} {
   }
   return $best
 }
-[$ring_mux findITerm A1] connect [nearest_trunk_net [$ring_mux findITerm A1]]
-[$adc_mux findITerm A1] connect $root_net
+# Each test gate stands where its branch leaves the core clock, so that in
+# functional mode no wire beyond the gate toggles.
+lassign $test_gates adc_test_gate ring_test_gate
+set trunk_net [nearest_trunk_net [$ring_mux findITerm A1]]
+move_near $ring_test_gate {*}[iterm_center [$trunk_net getFirstOutput]]
+[$ring_test_gate findITerm CLK] connect $trunk_net
+move_near $adc_test_gate $root_x $root_y
+[$adc_test_gate findITerm CLK] connect $root_net
+foreach gate $test_gates {
+  unset_dont_touch [get_cells [$gate getName]]
+}
+detailed_placement
 repair_clock_nets
 
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {[string match sg13g2_mux2_* $master] && [[$inst findITerm A1] getNet] eq "NULL"} {
     error "clock mux [$inst getName] has no test input"
+  }
+  if {[string match *gcp* $master] && [[$inst findITerm CLK] getNet] eq "NULL"} {
+    error "clock gate [$inst getName] has no clock"
   }
 }
 foreach mux $test_muxes {
