@@ -15,30 +15,61 @@ module adc_capture
 );
 
   // ------------------------------------------------------------ pin capture
-  logic [47:0] high_half;
-  logic [47:0] low_half;
-  logic [47:0] high_source;
+  logic [47:0] high_halves;
+  logic [47:0] low_halves;
+  logic        clk_n;
 
-  // These falling-edge registers head their scan chains
-  always_ff @(negedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      low_half <= '0;
-    end else begin
-      low_half <= adc_pins;
+  assign clk_n = ~clk;
+
+  // Each half of a channel loads only when its source differs from the value
+  // held. The enables come straight from the pins, which hold for only about
+  // 2 ns around the edge that closes the gate latch, so keep each compare a
+  // bare XOR and OR.
+  for (genvar n = 0; n < CHANNELS; n++) begin : g_pins
+    logic       low_clk;
+    logic       high_clk;
+    logic [5:0] low_half;
+    logic [5:0] high_half;
+    logic [5:0] high_source;
+
+    // In a scan capture the tester may change the pins 1 ns after the rising
+    // edge, which reaches these registers through the core clock 3 ns later.
+    // In test mode they are therefore loaded from the falling-edge half.
+    assign high_source = test_mode ? low_half : adc_pins[6*n +: 6];
+
+    clock_gate u_low_gate (
+      .clk         (clk_n),
+      .enable      (adc_pins[6*n +: 6] != low_half),
+      .test_enable (scan_en),
+      .gclk        (low_clk)
+    );
+
+    clock_gate u_high_gate (
+      .clk         (clk),
+      .enable      (high_source != high_half),
+      .test_enable (scan_en),
+      .gclk        (high_clk)
+    );
+
+    // These falling-edge registers head their scan chains
+    always_ff @(posedge low_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        low_half <= '0;
+      end else begin
+        low_half <= adc_pins[6*n +: 6];
+      end
     end
-  end
 
-  // In a scan capture the tester may change the pins 1 ns after the rising
-  // edge, which reaches these registers through the core clock 3 ns later.
-  // In test mode they are therefore loaded from the falling-edge half.
-  assign high_source = test_mode ? low_half : adc_pins;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      high_half <= '0;
-    end else begin
-      high_half <= high_source;
+    always_ff @(posedge high_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        high_half <= '0;
+      end else begin
+        high_half <= high_source;
+      end
     end
+
+    assign low_halves[6*n +: 6]  = low_half;
+    assign high_halves[6*n +: 6] = high_half;
   end
 
   // ------------------------------------------------------------ sample assembly
@@ -46,7 +77,7 @@ module adc_capture
 
   always_comb begin
     for (int n = 0; n < CHANNELS; n++) begin
-      assembled[12*n +: 12] = {high_half[6*n +: 6], low_half[6*n +: 6]};
+      assembled[12*n +: 12] = {high_halves[6*n +: 6], low_halves[6*n +: 6]};
     end
   end
 
