@@ -116,6 +116,7 @@ module sample_fifo
 
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
     logic entry_clk;
+    logic mark;
 
     clock_gate u_gate (
       .clk         (wr_clk),
@@ -124,17 +125,38 @@ module sample_fifo
       .gclk        (entry_clk)
     );
 
-    logic [WORD_BITS:0] value;
-
     always_ff @(posedge entry_clk or negedge rd_rst_n) begin
       if (!rd_rst_n) begin
-        value <= '0;
+        mark <= 1'b0;
       end else begin
-        value <= {mark_pending, wr_data};
+        mark <= mark_pending;
       end
     end
 
-    assign entry[i] = value;
+    assign entry[i][WORD_BITS] = mark;
+
+    // Each channel lane of the entry loads only when the written lane differs
+    for (genvar n = 0; n < CHANNELS; n++) begin : g_lane
+      logic        lane_clk;
+      logic [11:0] value;
+
+      clock_gate u_gate (
+        .clk         (entry_clk),
+        .enable      (wr_data[12*n +: 12] != value),
+        .test_enable (scan_en),
+        .gclk        (lane_clk)
+      );
+
+      always_ff @(posedge lane_clk or negedge rd_rst_n) begin
+        if (!rd_rst_n) begin
+          value <= '0;
+        end else begin
+          value <= wr_data[12*n +: 12];
+        end
+      end
+
+      assign entry[i][12*n +: 12] = value;
+    end
   end
 
   // ------------------------------------------------------------ read side

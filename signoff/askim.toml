@@ -87,7 +87,7 @@ reason = "lockup latches where a scan chain passes from one clock tree to anothe
 [[crossing]]
 scheme = "other"
 from   = ["u_core.u_reset_ctrl.u_datapath_sync.held"]
-to     = ["u_core.u_sample_fifo.g_entry[*].value"]
+to     = ["u_core.u_sample_fifo.g_entry[*].mark", "u_core.u_sample_fifo.g_entry[*].g_lane[*].value"]
 reason = "read-side reset of the FIFO entries, released only while the write side is held"
 
 # The reset entries hold in the mission modes only. In shift and capture the
@@ -132,7 +132,7 @@ reason = "read data held stable until its acknowledge toggle has crossed"
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_core.u_sample_fifo.g_entry[*].value"]
+from   = ["u_core.u_sample_fifo.g_entry[*].mark", "u_core.u_sample_fifo.g_entry[*].g_lane[*].value"]
 reason = "FIFO words read only after the write pointer has crossed"
 
 # ---------------------------------------------------------------- scan
