@@ -26,16 +26,34 @@ module clock_ctrl (
   // Test clock muxes
   // ---------------------------------------------------------------------------
 
+  logic adc_test_clk;
+  logic ring_test_clk;
+
+  // Core clock to the test inputs in test mode only
+  clock_gate u_adc_test_gate (
+    .clk         (clk_core),
+    .enable      (test_mode),
+    .test_enable (scan_en),
+    .gclk        (adc_test_clk)
+  );
+
+  clock_gate u_ring_test_gate (
+    .clk         (clk_core),
+    .enable      (test_mode),
+    .test_enable (scan_en),
+    .gclk        (ring_test_clk)
+  );
+
   clock_mux u_adc_mux (
     .clk0    (adc_dclk),
-    .clk1    (clk_core),
+    .clk1    (adc_test_clk),
     .sel     (test_mode),
     .clk_out (adc_clk)
   );
 
   clock_mux u_ring_mux (
     .clk0    (ring_clk),
-    .clk1    (clk_core),
+    .clk1    (ring_test_clk),
     .sel     (test_mode),
     .clk_out (ring_clock)
   );
