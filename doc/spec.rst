@@ -103,13 +103,27 @@ of every channel is assembled on the next rising edge.
 One 96-bit word per adc_dclk cycle, with channel n at bits [12n+11:12n], is written
 into ``sample_fifo``. The FIFO holds 8 words and a mark bit per word. Its pointers
 are Gray coded and cross through 2-flop synchronizers. Each entry is clocked only
-on its own write and is reset only by the read side, so that an ADC reset never
-corrupts the word being delivered.
+on its own write, and each 12-bit channel lane of it only when the written lane
+differs from the one held. Entries are reset only by the read side, so that an ADC
+reset never corrupts the word being delivered.
 
 The read side runs on clk_core and pops a word whenever one is available. Every pop
 gives all eight channels a one-cycle sample strobe with the word and its mark bit.
 Words arrive every 2.66 core cycles on average, and strobes can come in consecutive
 cycles after a backlog.
+
+The depth is set by the time an entry takes to return to the write side as free,
+not by the rates, because the reader is 2.66 times faster than the writer. A write
+moves the write pointer at an adc_dclk edge. The read side sees it through its
+synchronizer at the second clk_core edge and pops the word at the third, at most
+22.6 ns later. The new read pointer then passes the two flops of the other
+synchronizer on adc_dclk, and the entry can be written again at the fourth adc_dclk
+edge after its own write (80 ns). The write side therefore finds at most 3 entries
+in use when it writes, or 4 if a synchronizer flop takes one cycle more to
+resolve. With 4 entries, the next power of two below, the second case would
+refuse a word, so the depth stays 8 and keeps 4 entries in hand. A smaller depth
+would save area but no switching power, because every write clocks one entry
+whatever the depth.
 
 The timestamp counts the words delivered since the last datapath reset, starts at 0
 and wraps at 2^32, and the time of a sample is its value for that word. The count
