@@ -479,12 +479,12 @@ of evt_clk that coincides with a clk_core edge. Delay cells make each evt_data p
 trail evt_clk by the board hold time (1.0 ns) to meet that check, in place of a
 multicycle exception.
 
-In test mode (test_mode = 1) the adc_dclk and ring_clk domains take clk_core through
-``clock_mux``, every clock gate is open while scan_en is 1, and the reset
-synchronizers pass rst_n directly. DP_RESET and ADC_RESET have no effect in test
-mode. The sign-off modes are ``func``, ``scan``, ``capture`` and ``bist``, set by
-case analysis on test_mode, scan_en and the BIST enable. The clock gates are described in
-section 11.1.
+In test mode (test_mode = 1) the adc_dclk and ring_clk domains take clk_core
+through a clock gate and ``clock_mux``, every clock gate is open while scan_en is
+1, and the reset synchronizers pass rst_n directly. DP_RESET and ADC_RESET have no
+effect in test mode. The sign-off modes are ``func``, ``scan``, ``capture`` and
+``bist``, set by case analysis on test_mode, scan_en and the BIST enable. The clock
+gates are described in section 11.1.
 
 8. Resets
 =========
@@ -697,8 +697,16 @@ event_pipeline (unit gate)    pipeline and tail history           an issue, an e
 buffer_ctrl (unit gate)       buffers, collars, read capture      an event to store or read, or BIST
 mbist (unit gate)             sequencer                           BIST running or a start
 config_regs (unit gate)       settings, tables, counters          a ring request, a loss, or its own activity
+clock_ctrl (2)                test inputs of the ADC and ring     test mode
+                              clock muxes
+adc_capture                   rising-edge pins of each channel    pins that differ from the value held (in test
+                              (6)                                 mode, the falling-edge half)
+adc_capture                   falling-edge pins of each channel   pins that differ from the value held
+                              (6), on the inverted adc_dclk
 adc_capture                   each channel lane of the word (12)  a sample that differs from the one held
-sample_fifo                   each entry (97), on adc_dclk        its write
+sample_fifo                   mark bit of each entry (1)          its write
+sample_fifo                   each channel lane of an entry (12)  its write, with a lane that differs from the
+                                                                  one held
 sample_fifo                   timestamp, low 4 bits               a strobe
 sample_fifo                   timestamp, high 28 bits             a strobe that carries into bit 4
 event_arbiter                 issue registers (76)                an issue
@@ -767,9 +775,23 @@ history (51) and one pre-trigger entry (13), and the baseline (20) if its update
 changes it, so at most 98 registers. A disabled channel clocks nothing but the
 recheck register in the cycle of a settings write.
 
-The ADC word follows the same rule. A lane of the word loads only when its sample
-differs from the one held, so with steady inputs only the pin capture registers
-and the FIFO entries load on adc_dclk.
+The ADC side follows the same rule. Each 6-bit half of a channel at the pins, each
+lane of the word and each lane of a FIFO entry loads only when its new value
+differs from the one held. The lane gates of a FIFO entry are clocked from the gate
+of that entry. With steady inputs an adc_dclk cycle therefore clocks only the mark
+bit of the entry written and the 20 registers on the ungated clock: the FIFO write
+pointer and its two start flags, the read pointer synchronizer, both reset
+synchronizers of the domain, and the two start registers of the word.
+
+The pin gates take their enables straight from the pins, and the gate latch closes
+at the edge. An enable therefore has only the time for which the pins are valid
+before the edge (section 12.4), plus the clock insertion of its gate, to settle,
+and each is kept to a 6-bit XOR and OR. A pin gate and its registers count as
+capture registers for the tree budget of section 12.4.
+
+The core clock reaches the test inputs of the ADC and ring clock muxes through a
+gate of its own, which test_mode opens, so it does not toggle them in the func and
+bist modes.
 
 The pipeline and buffer_ctrl have gates inside their unit clocks, which are listed
 in this table (h is the hop number, II = 2 x TAIL_DEPTH).
