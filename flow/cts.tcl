@@ -664,14 +664,14 @@ proc nearest_trunk_net {iterm} {
 # Each test gate stands where its branch leaves the core clock, so that in
 # functional mode no wire beyond the gate toggles.
 lassign $test_gates adc_test_gate ring_test_gate
+foreach gate $test_gates {
+  unset_dont_touch [get_cells [$gate getName]]
+}
 set trunk_net [nearest_trunk_net [$ring_mux findITerm A1]]
 move_near $ring_test_gate {*}[iterm_center [$trunk_net getFirstOutput]]
 [$ring_test_gate findITerm CLK] connect $trunk_net
 move_near $adc_test_gate $root_x $root_y
 [$adc_test_gate findITerm CLK] connect $root_net
-foreach gate $test_gates {
-  unset_dont_touch [get_cells [$gate getName]]
-}
 detailed_placement
 repair_clock_nets
 
