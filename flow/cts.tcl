@@ -624,12 +624,15 @@ foreach {edge pattern} {rise *u_adc_capture.g_pins*u_high_gate* fall *u_adc_capt
 
   # Sign-off holds the port registers within 0.6 ns of the mean arrival of
   # the whole adc_dclk domain, and the pad rises about 0.6 ns faster than
-  # it falls at slow. The rising-edge root is therefore fed through one
-  # more buffer, or that half would sit below the limit.
+  # it falls at slow. The rising-edge root is therefore fed through two
+  # more buffers, or that half would sit below the limit, since the FIFO's
+  # lane gates put most of the domain one gate deeper.
   if {$edge eq "rise"} {
     set root [capture_buffer $pins sg13g2_buf_16 $mux_location]
     set net [[$root findITerm X] getNet]
     set feed [capture_buffer [list [$root findITerm A]] sg13g2_buf_4 $mux_location]
+    lappend capture_held $feed [[$feed findITerm X] getNet]
+    set feed [capture_buffer [list [$feed findITerm A]] sg13g2_buf_4 $mux_location]
     lappend capture_held $feed [[$feed findITerm X] getNet]
   } else {
     move_near $root {*}$mux_location
