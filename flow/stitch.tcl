@@ -322,9 +322,12 @@ foreach name [lsort -unique $freed] {
 puts "stitch: $scan_chains scan output muxes, $removed test_mode buffers removed"
 
 # ---------------------------------------------------------------- stitch
-# Each scan input leaves its pad's core net through a buffer of its own, so
-# the long wire to the chain head stays off the ADC capture timing.
-set buffer_master [$db findMaster sg13g2_buf_1]
+# Each scan input leaves its pad's core net through a gate of its own, so
+# the long wire to the chain head stays off the ADC capture timing. The gate
+# passes the pin only while scan_en is 1, because the scan inputs are ADC
+# pins, which toggle on every edge of adc_dclk in functional mode.
+set scan_in_master [$db findMaster sg13g2_and2_1]
+set scan_enable    [[$pad_by_port(scan_en) findITerm p2c] getNet]
 set latch_master  [$db findMaster sg13g2_dllrq_1]
 set high_master   [$db findMaster sg13g2_tiehi]
 set lockups 0
@@ -350,8 +353,9 @@ puts $listing [format "# %-5s %-8s %-7s %-5s %-9s %s" chain position kind edge t
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set port [lindex $scan_ports $chain]
   set pad $pad_by_port($port)
-  set scan_in [odb::dbInst_create $block $buffer_master scan_in_buffer_$chain]
+  set scan_in [odb::dbInst_create $block $scan_in_master scan_in_gate_$chain]
   [$scan_in findITerm A] connect [[$pad findITerm p2c] getNet]
+  [$scan_in findITerm B] connect $scan_enable
   set net [odb::dbNet_create $block scan_in_$chain]
   [$scan_in findITerm X] connect $net
   set x [expr {min(max([lindex [center $pad] 0], [$core xMin]), [$core xMax] - 10 * $dbu)}]
@@ -446,7 +450,6 @@ global_connect
 check_placement
 
 # ---------------------------------------------------------------- scan enable
-set scan_enable [[$pad_by_port(scan_en) findITerm p2c] getNet]
 set buffers 0
 set depth 0
 set sinks 0
