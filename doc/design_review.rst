@@ -217,3 +217,140 @@ the Askim-DPP Specification where it applies, and they are listed in this table.
        the ring access is done.
      - ``test=tables``
      - passes (565c4ba)
+
+3. Power Plan Review
+====================
+
+The power budget and levers of section 11.3 of the Askim-DPP Specification were
+read by a reviewer who had only the specification. Its findings are listed in this
+table with the run or test that answers each. Severity is as the reviewer gave it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 7 28 15 10
+
+   * - ID
+     - Finding
+     - Severity
+     - Answer
+     - Covered by
+     - Status
+   * - P1
+     - In the partial run the disabled channels' pins still carry pulses, so the ADC
+       side runs at full load. The first five levers remove far less of the partial
+       excess than the budget claims, and only a disabled channel that stops on the
+       ADC side can meet 55%.
+     - high
+     - Agreed. The partial target stays open unless that lever is exact, and it is
+       not (P7).
+     - power-5A to power-5E
+     - open
+   * - P2
+     - The idle margin of the plan is about 0.1 mW, less than the gap seen before
+       between a stitched netlist and a layout, and every figure comes from one seed.
+     - high
+     - Each lever was judged on the final layout with extracted parasitics. The
+       release figure is the sign-off run's, from seed 1 only.
+     - power-5A to power-5E, release run
+     - seed spread not measured
+   * - P3
+     - Activity without cell delays misses the glitches of the new compare logic,
+       whose inputs swap halves every 10 ns.
+     - medium
+     - Not measured. Section 11.2 states that glitch power is left out.
+     - none
+     - open
+   * - P4
+     - A gate enable taken from the pins would bring back the capture-mode hold path
+       from the adc_data pins that release 1.0 removed.
+     - high
+     - The rising-edge gates compare the register's own source, which is the
+       falling-edge half in test mode, so no pin reaches them in capture.
+     - sign-off timing, capture mode
+     - passes (power-5B)
+   * - P5
+     - The pin compare must fit the ADC window and adds a gate to the capture
+       branch, whose registers must stay within 0.6 ns of the domain's mean arrival.
+     - high
+     - The rising root gets two feed buffers, since the FIFO lane gates deepen the
+       rest of the domain.
+     - sign-off clocks and slack
+     - passes (power-5B)
+   * - P6
+     - A FIFO lane gate must compare with the entry's own lane, not with the last
+       word, and must sit below the entry gate, or 64 gates would run on every edge.
+     - medium
+     - Done as described. Each lane gate is clocked by its entry's gate.
+     - the twelve bench runs, sign-off crossings
+     - passes
+   * - P7
+     - A disabled channel's lanes cannot restart before the first words that it
+       takes after the enable were captured, so stale samples reach it.
+     - high
+     - Confirmed. Both variants fail test=adcreset with a false trigger on stale
+       samples, and the lever is not taken.
+     - power-5D
+     - not taken
+   * - P8
+     - Stopping a disabled channel's lanes adds a crossing from clk_core into the
+       ADC domain and new flops in the chains.
+     - medium
+     - Not taken (P7).
+     - power-5D
+     - n/a
+   * - P9
+     - A unit gate at the root is clocked early, so its enable loses most of the
+       tree's insertion, and a slgcp_1 then drives a long branch.
+     - high
+     - Timing repair after the tree meets every enable. The router's slew and
+       sign-off's electrical check hold the branches.
+     - sign-off slack and electrical
+     - passes (power-5A, release run)
+   * - P10
+     - Branches that split at the root lose common path, and the separate routes
+       can raise full-load power, insertion and skew.
+     - medium
+     - Full-load power fell with the gates at the root (power-5A). Insertion and
+       skew are held by sign-off's clock check and the own clock report.
+     - sign-off clocks, power-5A
+     - passes
+   * - P11
+     - A test clock gate saves power only where its branch leaves the core tree,
+       and it adds a gate delay in scan.
+     - low
+     - The ring gate stands at the trunk buffer that feeds it and the ADC gate at
+       the root. Scan and capture timing pass.
+     - sign-off slack, scan and capture
+     - passes (power-5B)
+   * - P12
+     - The trunk's power is mostly wire, so smaller buffers may save little and
+       slow the clock.
+     - low
+     - The sg13g2_buf_8 trunk saved 0.07 mW in every workload, and insertion stays
+       within 3.5 ns.
+     - power-5C, own clock report
+     - passes
+   * - P13
+     - A gate enable stuck at 1 is invisible to the functional benches.
+     - medium
+     - Sign-off's mutant run replaces a mutant that only adds loads nothing uses
+       with a proof. No power assertion was written.
+     - sign-off mutants
+     - open for power
+   * - P14
+     - The workloads are noiseless, so the idle figure does not hold for a real
+       ADC.
+     - high
+     - Measured with a noise stimulus of its own (power-noise-1). Idle rises more
+       than threefold with two codes of noise.
+     - ``make power_noise``
+     - stated in section 11.2
+   * - P15
+     - The levers interact, so the figure must come from one layout with all kept
+       levers, and the plan lacks an area budget and a fallback.
+     - low
+     - The release run measures the combined layout, and the cell count is
+       checked against the ceiling.
+     - release run, ``make cells``
+     - passes
+

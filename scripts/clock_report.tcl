@@ -21,8 +21,9 @@ set core_skew_ns       0.6
 
 # ADC capture registers, each edge on its own, from the adc_dclk pad's core
 # pin. The pad's own rise and fall delays belong to the port timing, as
-# they do on the data pads.
-set adc_insertion_ns   1.3
+# they do on the data pads. The limit leaves 0.59 ns of hold at the ports
+# and lets the rising edge stay within 0.6 ns of the domain's mean arrival.
+set adc_insertion_ns   1.45
 set adc_spread_ns      0.3
 
 # Insertion limits bind at the slow corner, skew and spread at every corner.
@@ -201,7 +202,7 @@ if {$mode ne "scan"} {
     puts [format "clock adc_capture_%s %-4s %-4s sinks %3d  insertion %6.3f to %6.3f ns  mean %6.3f  spread %6.3f ns" \
       $edge $mode $corner $count $low $high $mean $spread]
     if {$corner eq $slow_corner && $high > $adc_insertion_ns} {
-      miss [format "adc capture (%s) insertion %.3f ns over %.1f" $edge $high $adc_insertion_ns]
+      miss [format "adc capture (%s) insertion %.3f ns over %.2f" $edge $high $adc_insertion_ns]
     }
     if {$spread > $adc_spread_ns} {
       miss [format "adc capture (%s) %.3f ns from the mean, over %.1f" $edge $spread $adc_spread_ns]
