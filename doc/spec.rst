@@ -103,13 +103,27 @@ of every channel is assembled on the next rising edge.
 One 96-bit word per adc_dclk cycle, with channel n at bits [12n+11:12n], is written
 into ``sample_fifo``. The FIFO holds 8 words and a mark bit per word. Its pointers
 are Gray coded and cross through 2-flop synchronizers. Each entry is clocked only
-on its own write and is reset only by the read side, so that an ADC reset never
-corrupts the word being delivered.
+on its own write, and each 12-bit channel lane of it only when the written lane
+differs from the one held. Entries are reset only by the read side, so that an ADC
+reset never corrupts the word being delivered.
 
 The read side runs on clk_core and pops a word whenever one is available. Every pop
 gives all eight channels a one-cycle sample strobe with the word and its mark bit.
 Words arrive every 2.66 core cycles on average, and strobes can come in consecutive
 cycles after a backlog.
+
+The depth is set by the time an entry takes to return to the write side as free,
+not by the rates, because the reader is 2.66 times faster than the writer. A write
+moves the write pointer at an adc_dclk edge. The read side sees it through its
+synchronizer at the second clk_core edge and pops the word at the third, at most
+22.6 ns later. The new read pointer then passes the two flops of the other
+synchronizer on adc_dclk, and the entry can be written again at the fourth adc_dclk
+edge after its own write (80 ns). The write side therefore finds at most 3 entries
+in use when it writes, or 4 if a synchronizer flop takes one cycle more to
+resolve. With 4 entries, the next power of two below, the second case would
+refuse a word, so the depth stays 8 and keeps 4 entries in hand. A smaller depth
+would save area but no switching power, because every write clocks one entry
+whatever the depth.
 
 The timestamp counts the words delivered since the last datapath reset, starts at 0
 and wraps at 2^32, and the time of a sample is its value for that word. The count
@@ -465,12 +479,12 @@ of evt_clk that coincides with a clk_core edge. Delay cells make each evt_data p
 trail evt_clk by the board hold time (1.0 ns) to meet that check, in place of a
 multicycle exception.
 
-In test mode (test_mode = 1) the adc_dclk and ring_clk domains take clk_core through
-``clock_mux``, every clock gate is open while scan_en is 1, and the reset
-synchronizers pass rst_n directly. DP_RESET and ADC_RESET have no effect in test
-mode. The sign-off modes are ``func``, ``scan``, ``capture`` and ``bist``, set by
-case analysis on test_mode, scan_en and the BIST enable. The clock gates are described in
-section 11.1.
+In test mode (test_mode = 1) the adc_dclk and ring_clk domains take clk_core
+through a clock gate and ``clock_mux``, every clock gate is open while scan_en is
+1, and the reset synchronizers pass rst_n directly. DP_RESET and ADC_RESET have no
+effect in test mode. The sign-off modes are ``func``, ``scan``, ``capture`` and
+``bist``, set by case analysis on test_mode, scan_en and the BIST enable. The clock
+gates are described in section 11.1.
 
 8. Resets
 =========
@@ -683,8 +697,16 @@ event_pipeline (unit gate)    pipeline and tail history           an issue, an e
 buffer_ctrl (unit gate)       buffers, collars, read capture      an event to store or read, or BIST
 mbist (unit gate)             sequencer                           BIST running or a start
 config_regs (unit gate)       settings, tables, counters          a ring request, a loss, or its own activity
+clock_ctrl (2)                test inputs of the ADC and ring     test mode
+                              clock muxes
+adc_capture                   rising-edge pins of each channel    pins that differ from the value held (in test
+                              (6)                                 mode, the falling-edge half)
+adc_capture                   falling-edge pins of each channel   pins that differ from the value held
+                              (6), on the inverted adc_dclk
 adc_capture                   each channel lane of the word (12)  a sample that differs from the one held
-sample_fifo                   each entry (97), on adc_dclk        its write
+sample_fifo                   mark bit of each entry (1)          its write
+sample_fifo                   each channel lane of an entry (12)  its write, with a lane that differs from the
+                                                                  one held
 sample_fifo                   timestamp, low 4 bits               a strobe
 sample_fifo                   timestamp, high 28 bits             a strobe that carries into bit 4
 event_arbiter                 issue registers (76)                an issue
@@ -753,9 +775,23 @@ history (51) and one pre-trigger entry (13), and the baseline (20) if its update
 changes it, so at most 98 registers. A disabled channel clocks nothing but the
 recheck register in the cycle of a settings write.
 
-The ADC word follows the same rule. A lane of the word loads only when its sample
-differs from the one held, so with steady inputs only the pin capture registers
-and the FIFO entries load on adc_dclk.
+The ADC side follows the same rule. Each 6-bit half of a channel at the pins, each
+lane of the word and each lane of a FIFO entry loads only when its new value
+differs from the one held. The lane gates of a FIFO entry are clocked from the gate
+of that entry. With steady inputs an adc_dclk cycle therefore clocks only the mark
+bit of the entry written and the 20 registers on the ungated clock: the FIFO write
+pointer and its two start flags, the read pointer synchronizer, both reset
+synchronizers of the domain, and the two start registers of the word.
+
+The pin gates take their enables straight from the pins, and the gate latch closes
+at the edge. An enable therefore has only the time for which the pins are valid
+before the edge (section 12.4), plus the clock insertion of its gate, to settle,
+and each is kept to a 6-bit XOR and OR. A pin gate and its registers count as
+capture registers for the tree budget of section 12.4.
+
+The core clock reaches the test inputs of the ADC and ring clock muxes through a
+gate of its own, which test_mode opens, so it does not toggle them in the func and
+bist modes.
 
 The pipeline and buffer_ctrl have gates inside their unit clocks, which are listed
 in this table (h is the hop number, II = 2 x TAIL_DEPTH).
