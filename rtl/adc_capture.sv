@@ -9,6 +9,7 @@ module adc_capture
   input  logic                 rst_n,
   input  logic                 test_mode,
   input  logic                 scan_en,
+  input  logic [CHANNELS-1:0]  lane_enable,
   input  logic [47:0]          adc_pins,
   output logic                 word_valid,
   output logic [WORD_BITS-1:0] word
@@ -39,14 +40,14 @@ module adc_capture
 
     clock_gate u_low_gate (
       .clk         (clk_n),
-      .enable      (adc_pins[6*n +: 6] != low_half),
+      .enable      (lane_enable[n] & (adc_pins[6*n +: 6] != low_half)),
       .test_enable (scan_en),
       .gclk        (low_clk)
     );
 
     clock_gate u_high_gate (
       .clk         (clk),
-      .enable      (high_source != high_half),
+      .enable      (lane_enable[n] & (high_source != high_half)),
       .test_enable (scan_en),
       .gclk        (high_clk)
     );
@@ -103,7 +104,7 @@ module adc_capture
     logic        lane_clk;
     logic [11:0] value;
 
-    assign lane_moves[n] = assembled[12*n +: 12] != value;
+    assign lane_moves[n] = lane_enable[n] & (assembled[12*n +: 12] != value);
 
     clock_gate u_gate (
       .clk         (clk),

@@ -172,14 +172,27 @@ module askim_core
   // ADC capture and sample FIFO
   // ---------------------------------------------------------------------------
 
+  // The lanes of a disabled channel stop in the ADC domain
+  logic [7:0] lane_enable;
+
+  for (genvar ch = 0; ch < 8; ch++) begin : g_lane_enable
+    sync_cell u_sync (
+      .clk   (adc_clk),
+      .rst_n (adc_rst_n),
+      .d     (chan_cfg[ch].enable),
+      .q     (lane_enable[ch])
+    );
+  end
+
   adc_capture u_adc_capture (
-    .clk        (adc_clk),
-    .rst_n      (adc_rst_n),
-    .test_mode  (test_mode),
-    .scan_en    (scan_en),
-    .adc_pins   (adc_data),
-    .word_valid (word_valid),
-    .word       (word)
+    .clk         (adc_clk),
+    .rst_n       (adc_rst_n),
+    .test_mode   (test_mode),
+    .scan_en     (scan_en),
+    .lane_enable (lane_enable),
+    .adc_pins    (adc_data),
+    .word_valid  (word_valid),
+    .word        (word)
   );
 
   sample_fifo u_sample_fifo (
@@ -187,6 +200,7 @@ module askim_core
     .wr_rst_n          (adc_rst_n),
     .wr_valid          (word_valid),
     .wr_data           (word),
+    .lane_enable       (lane_enable),
     .rd_clk            (clk_core),
     .rd_rst_n          (dp_rst_n),
     .test_mode         (test_mode),

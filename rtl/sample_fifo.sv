@@ -9,6 +9,7 @@ module sample_fifo
   input  logic                 wr_rst_n,
   input  logic                 wr_valid,
   input  logic [WORD_BITS-1:0] wr_data,
+  input  logic [CHANNELS-1:0]  lane_enable,
   input  logic                 rd_clk,
   input  logic                 rd_rst_n,
   input  logic                 test_mode,
@@ -142,7 +143,7 @@ module sample_fifo
 
       clock_gate u_gate (
         .clk         (entry_clk),
-        .enable      (wr_data[12*n +: 12] != value),
+        .enable      (lane_enable[n] & (wr_data[12*n +: 12] != value)),
         .test_enable (scan_en),
         .gclk        (lane_clk)
       );
