@@ -172,13 +172,15 @@ module askim_core
   // ADC capture and sample FIFO
   // ---------------------------------------------------------------------------
 
-  // The lanes of a disabled channel stop in the ADC domain
+  // The lanes of a disabled channel stop in the ADC domain. The synchronizer
+  // takes the core reset, which also clears every enable, so an ADC soft
+  // reset leaves the lanes of enabled channels open.
   logic [7:0] lane_enable;
 
   for (genvar ch = 0; ch < 8; ch++) begin : g_lane_enable
     sync_cell u_sync (
       .clk   (adc_clk),
-      .rst_n (adc_rst_n),
+      .rst_n (core_rst_n),
       .d     (chan_cfg[ch].enable),
       .q     (lane_enable[ch])
     );
