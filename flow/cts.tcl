@@ -174,7 +174,7 @@ puts [format "clock: core root at %.1f %.1f over %d sinks" $root_x $root_y $sink
 
 set south_channel_y [expr {$core_y0 + 115.0}]
 set spine_x         [expr {$core_x0 + 965.0}]
-set trunk_cell      sg13g2_buf_16
+set trunk_cell      sg13g2_buf_8
 set trunk_step      300.0
 
 lassign [iterm_center [$core_pad findITerm p2c]] pad_x pad_y
@@ -458,7 +458,7 @@ foreach mux $test_muxes {
   set_dont_touch [get_cells [$gate getName]]
 }
 
-clock_tree_synthesis
+clock_tree_synthesis -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 report_cts -out_file $reports/cts.rpt
 
 foreach mux $test_muxes {
