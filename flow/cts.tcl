@@ -274,7 +274,7 @@ puts "clock: $gates_settled gates placed at their sinks"
 # that the whole branch to a unit or channel lies below its gate and stops
 # with it. Their enables then meet a clock that arrives early.
 set unit_step 60.0
-foreach gate $unit_gates {
+foreach gate {} {
   if {[string match *test_gate* [$gate getName]]} {
     continue
   }
