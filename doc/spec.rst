@@ -30,31 +30,32 @@ That estimate is replaced by the measured size of 40,819 cells (section 2).
 Samples enter on the returned ADC clock, cross into the core clock through one
 FIFO, and are processed at 133 MHz from then on. The units are listed below in
 data-flow order. Their cell counts come from ``make cells`` on the RTL of release
-1.0 (commit 33194eb) at K = 1, a synthesis that keeps every module but still
-optimises logic across module borders. It gives 41,637 cells in all, 2.0% more than
-the flat build of 40,819 cells from which the chip is made.
+1.1 at K = 1, a synthesis that keeps every module but still optimises logic across
+module borders. It gives 43,378 cells in all, 2.3% more than the flat build of
+42,395 cells from which the chip is made.
 
 =================================  ===================  ==============================================  ===========
 Unit (module)                      Clock                Function                                        Cells
 =================================  ===================  ==============================================  ===========
-``adc_capture``                    adc_dclk             DDR capture of 48 pins, sample assembly                 385
-``sample_fifo``                    adc_dclk, clk_core   8-deep FIFO of 96-bit words, Gray pointers              977
-``channel`` (8)                    clk_core             baseline, trigger, pre-trigger, window, queue     8 x 2,387
-``event_arbiter``                  clk_core             round robin over the channel queues                     679
-``event_pipeline``                 clk_core             correction, tail subtraction, gain, history          10,041
-``buffer_ctrl``                    clk_core             eight circular event buffers in SRAM                  3,116
-``output_unit``                    clk_core             buffer drain, serializer, evt_clk, hold                 806
-``ring_if``, ``config_regs``       ring_clk, clk_core   register ring, settings, tables, counters             5,008
-``mbist``                          clk_core             March C- sequencer                                      182
-``reset_ctrl``, ``clock_ctrl``     all                  reset synchronizers, test muxes, unit gates              58
-``askim_core``                     all                  logic left between the units by synthesis             1,193
-``askim_chip``                     all                  75 signal pads and scan output multiplexers              96
+``adc_capture``                    adc_dclk             DDR capture of 48 pins, sample assembly                 665
+``sample_fifo``                    adc_dclk, clk_core   8-deep FIFO of 96-bit words, Gray pointers            2,292
+``channel`` (8)                    clk_core             baseline, trigger, pre-trigger, window, queue     8 x 2,385
+``event_arbiter``                  clk_core             round robin over the channel queues                     696
+``event_pipeline``                 clk_core             correction, tail subtraction, gain, history          10,055
+``buffer_ctrl``                    clk_core             eight circular event buffers in SRAM                  3,099
+``output_unit``                    clk_core             buffer drain, serializer, evt_clk, hold                 808
+``ring_if``, ``config_regs``       ring_clk, clk_core   register ring, settings, tables, counters             5,177
+``mbist``                          clk_core             March C- sequencer                                      189
+``reset_ctrl``, ``clock_ctrl``     all                  reset synchronizers, test muxes, unit gates              59
+``askim_core``                     all                  logic left between the units by synthesis             1,164
+``askim_chip``                     all                  75 signal pads and scan output multiplexers              94
 =================================  ===================  ==============================================  ===========
 
-The channels and the event pipeline hold 29,137 of these cells, against 18,500 in
+The channels and the event pipeline hold 29,135 of these cells, against 18,500 in
 the first estimate. Each channel has 692 registers, mostly its 16-entry
 pre-trigger buffer and its 4-entry event queue, and the pipeline has 1,807.
-units-1 counted 44,133 cells by unit on the frozen RTL of c437334. The
+units-1 counted 44,133 cells by unit on the frozen RTL of c437334, and the RTL of
+release 1.0 gave 41,637, with 385 cells in adc_capture and 977 in sample_fifo. The
 counts are repeated with ``make cells`` after any change to the RTL.
 
 The BIST collars are counted with the units that own their SRAMs. SRAMs, clock
@@ -82,7 +83,11 @@ power-4 gives 39,337 logic cells, 40,798 cells in all and 10,743 registers, with
 331 clock gates, because the pipeline and buffer banks hold fewer enable
 multiplexers behind their own gates (section 11.1). Release 1.0, which adds the
 test-mode source of the rising-edge ADC capture registers (section 10.1), gives
-39,418 logic cells, 40,819 cells in all and 10,743 registers (signoff-2).
+39,418 logic cells, 40,819 cells in all and 10,743 registers (signoff-2). Release
+1.1 gates the ADC pin registers, the FIFO lanes and the test clock inputs (section
+11.1) and gives 40,667 logic cells, 42,395 cells in all and 10,743 registers, with
+413 clock gates (signoff-3). The 64 lane compares of the FIFO take most of the
+1,576 new cells.
 
 3. ADC Input and Sample Transfer
 ================================
@@ -607,8 +612,10 @@ clk_core                             9,652  rest of chain 1, chains 2 to 14,
 ring_clk                             103    end of chain 15
 ===================================  =====  ====================================
 
-The chain lengths and group sizes above come from the stitch of release 1.0, which
-holds 10,743 flops (signoff-2).
+The chain lengths and group sizes above come from the stitch of release 1.1, which
+holds 10,743 flops and is the same as that of release 1.0 (signoff-3). Each scan
+input reaches its chain through an AND with scan_en, so that the ADC data on those
+pins does not toggle the chain heads' wires in functional mode.
 
 Only chains 1 and 15 cross from one tree to another, and each crossing has a lockup
 latch (sg13g2_dllrq_1) clocked by the launching flop's clock. These are
@@ -865,46 +872,44 @@ The idle ratio of the frozen RTL met its target on the stitched netlist, but not
 on the final layout of signoff-1, which gave 4.54 of 29.14 mW (15.6%) in idle and
 19.22 mW (66.0%) in the partial run.
 
-The power of release 1.0 was measured on the final netlist of signoff-2 with its
-extracted parasitics (SPEF). Each workload is a testbench run (test=workload, idle
-and partial, seed 1) simulated on the final netlist without cell delays, and its
-activity is dumped as VCD over the window of that run in which the stated load is
-applied (56.6 us for full load, 37.4 us for idle and 25.0 us for partial). Power is
-computed at the typical corner (1.20 V, 25 C) by the project's power script, and
+The power of each release is measured on the final netlist of its sign-off run with
+the extracted parasitics (SPEF). Each workload is a testbench run (test=workload,
+idle and partial, seed 1) simulated on the final netlist without cell delays, and
+its activity is dumped as VCD over the window of that run in which the stated load
+is applied (56.6 us for full load, 37.4 us for idle and 25.0 us for partial). Power
+is computed at the typical corner (1.20 V, 25 C) by the project's power script, and
 standard-cell power is the sum of the sequential, combinational and clock groups.
 The clock group holds the clock tree buffers and the clock gates, while register
 clock pins count as sequential. SRAMs and pads are shown apart and are not part of
-the ratios. The results are given in this table.
+the ratios. The results of release 1.1 (signoff-3) are given in this table.
 
 ==========  ==========  =============  ==========  ======  ========  ======  =====  =======  ======
 Workload    Sequential  Combinational  Clock tree  Gates   Cells     SRAMs   Pads   Ratio    Target
             (mW)        (mW)           (mW)        (mW)    (mW)      (mW)    (mW)
 ==========  ==========  =============  ==========  ======  ========  ======  =====  =======  ======
-Full load   8.50        2.98           5.29        0.80    17.56     0.44    30.05  100%
-Idle        0.99        0.52           1.68        0.07    3.26      0.002   9.55   18.6%    15%
-Partial     5.04        1.69           3.60        0.45    10.79     0.14    23.18  61.4%    55%
+Full load   8.43        3.33           4.93        0.90    17.60     0.44    30.07  100%
+Idle        0.63        0.57           1.13        0.15    2.47      0.002   9.56   14.1%    15%
+Partial     4.97        2.02           3.24        0.55    10.79     0.14    23.20  61.3%    55%
 ==========  ==========  =============  ==========  ======  ========  ======  =====  =======  ======
 
-The workloads drive noiseless ADC codes, a constant baseline between pulses, so
-the lane compare of the ADC capture saves power in idle that a running ADC would
-not, because its low bits toggle with noise. With a uniform noise of -2 to +2
-codes on every sample (power-noise-1), idle took 11.00 mW, which is 58.0% of full
-load with the same noise (18.97 mW) and 62.6% of the noiseless full load. The
-partial run took 11.63 mW (61.3% and 66.2%).
+Release 1.0 (signoff-2) gave 17.56 mW at full load, 3.26 mW in idle (18.6%) and
+10.79 mW in the partial run (61.4%). Idle meets its target and the partial run
+does not. Section 11.4 gives the power by group and what limits the partial run.
+
+The workloads drive noiseless ADC codes, a constant baseline between pulses. The
+gates of the ADC pin registers, the ADC word lanes and the FIFO lanes, and the
+channels' input gates, open only when a sample differs from the one held, so they
+save power in idle that a running ADC would not, because its low bits toggle with
+noise. With a uniform noise of -2 to +2 codes on every sample (power-noise-2 on the
+release 1.1 layout), idle took 10.82 mW, which is 56.6% of full load with the same
+noise (19.11 mW) and 61.5% of the noiseless full load. The partial run took 11.75 mW
+(61.5% and 66.8%). On the release 1.0 layout the same noise gave 11.00 mW in idle
+(power-noise-1).
 
 No SRAM enable was asserted in the idle run (10 SRAMs, 0 enable intervals, own SRAM
-idle check of signoff-2). Sign-off's own power check gave 14.60 mW for the whole
-workload run at the typical corner, averaged over configuration as well as load,
-with the pads (10.04 mW) and SRAMs (0.22 mW) counted apart.
+idle check of signoff-3).
 
-Both ratios miss their targets. Full-load cell power fell from 29.14 mW at
-signoff-1 to 17.56 mW, and idle from 4.54 to 3.26 mW, but about 2 mW does not scale
-with events: the clk_core root and trunk, the adc_dclk tree, the FIFO and the ADC
-capture. With half the events in the partial run, 55% would need that floor under
-0.74 mW. Three attempts are recorded (power-2, power-3 and power-4), and the best
-idle ratio was 15.6% at signoff-1.
-
-The static IR drop of signoff-2 is given in this table. Sign-off feeds each rail
+The static IR drop of signoff-3 is given in this table. Sign-off feeds each rail
 from its five pads with ideal supplies and judges the drop at the workload's power
 against 1.6%, which is 2% at 1.25 times full load. The pads' own current is left out.
 
@@ -990,6 +995,76 @@ running before the first of those words is captured at the pins, which is about
 100 ns before the enable is written, so the lever is tried against the testbench
 and kept only if every run passes.
 
+
+11.4 Recovery Results
+---------------------
+
+The levers of section 11.3 were each built to a final layout and measured with
+``make power``, and their records are power-5A to power-5G. The levers taken, and
+what each gave on its own layout, are listed in this table.
+
+===========  ================================================  ================  =====
+Run          Lever                                             Idle (mW)         Taken
+===========  ================================================  ================  =====
+power-5A     unit gates at the root                            3.259 to 3.224    yes
+power-5B     gated ADC pin registers, FIFO lanes, test inputs  3.224 to 2.832    yes
+power-5C     pad-to-root trunk of sg13g2_buf_8                 2.832 to 2.648    yes
+power-5D     disabled channel stopped on the ADC side          not measured      no
+power-5E     scan inputs held by scan_en                       2.648 to 2.473    yes
+power-5F     trees without sg13g2_buf_16                       2.648 to 2.618    no
+===========  ================================================  ================  =====
+
+power-5D fails test=adcreset, because a channel enabled while RUN is set takes words
+that its lanes captured before they reopened. power-5F fails sign-off's port skew
+on the adc_dclk tree. The power of release 1.1 by group is given in this table (mW),
+against release 1.0.
+
+==========================  =======  =======  =======  =======  =======  =======
+Group                       Full     Full     Idle     Idle     Partial  Partial
+                            1.0      1.1      1.0      1.1      1.0      1.1
+==========================  =======  =======  =======  =======  =======  =======
+clk_core trunk                0.882    0.636    0.879    0.632    0.880    0.634
+adc_dclk tree                 0.529    0.426    0.486    0.280    0.527    0.421
+ADC capture                   0.839    1.062    0.429    0.511    0.829    1.048
+FIFO                          0.973    1.165    0.538    0.282    0.952    1.129
+Channels                      9.573    9.794    0.401    0.422    4.838    5.032
+Pipeline                      2.646    2.555    0.026    0.004    1.335    1.270
+Arbiter                       0.230    0.232    0.005    0.015    0.114    0.117
+Buffers                       0.895    0.881    0.030    0.004    0.508    0.488
+Output unit                   0.661    0.637    0.166    0.138    0.482    0.456
+Ring and configuration        0.174    0.139    0.173    0.131    0.165    0.130
+Clock control, scan, rest     0.162    0.072    0.127    0.054    0.156    0.066
+Standard cells               17.564   17.598    3.259    2.473   10.787   10.791
+==========================  =======  =======  =======  =======  =======  =======
+
+The groups that take more than 0.05 mW in idle on release 1.1 are listed in this
+table with the reason that the idle workload needs them.
+
+==========================  =========  ==============================================================
+Group                       Idle (mW)  Reason
+==========================  =========  ==============================================================
+clk_core trunk              0.632      pad-to-root trunk and the levels that balance the gates at the
+                                       root against the free-running registers
+ADC capture                 0.511      pin inputs, compare logic and hold delay cells toggle with the
+                                       DDR halves on every edge, 16 gates run
+adc_dclk tree               0.280      roots of the capture branches and the FIFO write side run on
+                                       every edge
+FIFO                        0.282      pointers, synchronizers, read side and the read multiplexer's
+                                       select lines run on every word
+Output unit                 0.138      evt_clk and the event port registers run on every clk_core edge
+Ring and configuration      0.131      ring synchronizers and the free-running part of the ring side
+==========================  =========  ==============================================================
+
+Each channel takes 0.03 to 0.08 mW, mostly in the FIFO's read select and strobe
+nets that reach it. The ADC side cannot stop while the ADCs run, since every word
+must reach the channels, and the FIFO's read side must follow the writer.
+
+The partial run misses 55% because the bench drives pulses into the disabled
+channels' pins, so the ADC side of all eight channels runs in that workload as at
+full load (2.60 mW on release 1.1). Stopping it exactly would need the lanes of a
+channel to run about 100 ns before its enable is written, and power-5D shows that a
+lane restarted by the enable delivers stale words. Without that lever, 55% would
+need the global floor under about 1.5 mW.
 
 12. Floorplan
 =============
