@@ -1431,3 +1431,11 @@ rising-edge ADC capture registers answers the capture-mode hold of section 10.1.
 Neither changes an event, and the twelve testbench runs, the fault bench,
 equivalence and the mutant run pass on the RTL of release 1.0 (signoff-2). The die
 outline stays at 2,810 um, set by the pad ring (section 12.2).
+
+Release 1.1 adds three changes for the power ratios of section 11.2, each with that
+reason in its commit: the gated ADC pin registers, the gated FIFO entry lanes and
+the gates on the test inputs of the clock muxes (section 11.1). None changes what a
+register holds after a clock edge, and the twelve testbench runs, the fault bench,
+equivalence and the mutant run pass on its RTL (signoff-3). The disabled-channel
+lanes of power-5D change the samples that a channel takes after it is enabled
+again and are not part of the RTL.
