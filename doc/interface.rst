@@ -375,7 +375,10 @@ Chain  Scan in       Scan out      Flops
 15     adc_data2[3]  evt_data[15]  671
 =====  ============  ============  =====
 
-The lengths are those of the stitch of release 1.0, which holds 10,743 flops.
+The lengths are those of the stitch of release 1.1, which holds 10,743 flops and
+is the same as that of release 1.0. A scan input reaches its chain only while
+scan_en is 1, so the chain heads see a constant 0 in functional mode and in the
+capture cycle.
 
 For a chain of L flops, the bit applied at the scan input in shift cycle j appears
 at the scan output after the rising edge of cycle j + L - 1. The falling-edge flops
