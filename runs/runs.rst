@@ -15,31 +15,40 @@ without macros and pads. The record of each run is the file named in the
 last column. Area is given where sign-off's placement check or the flow's
 placement report measured it.
 
-============  ============  ==========  =========  ========  ==========  =====  ==============  ==========  ====================
-Run           Stage         Commit      WNS (ns)   TNS (ns)  Hold (ns)   Ovfl   DRC             Area (mm2)  Record
-============  ============  ==========  =========  ========  ==========  =====  ==============  ==========  ====================
-synth-k1..3   synthesis     f3a51a3     -1.79      n/a       n/a         n/a    n/a             n/a         cells.rst
-place-1       global place  f3a51a3     -0.904     -13.60    -0.661      n/a    n/a             1.081       place_first.rst
-stitch-1      scan stitch   f3a51a3     n/a        n/a       n/a         n/a    n/a             n/a         scan.rst
-bench-1       RTL bench     e92dfdc     n/a        n/a       n/a         n/a    n/a             n/a         bench.rst
-route-1       final GDS     see below   +0.220     0.00      +0.119      0      0 (router)      n/a         route.rst
-power-1       power check   565c4ba     n/a        n/a       n/a         n/a    n/a             n/a         power.rst
-power-2       power check   c437334     n/a        n/a       n/a         n/a    n/a             n/a         power_rtl.rst
-power-3       power check   not taken   n/a        n/a       n/a         n/a    n/a             n/a         power_partial.rst
-signoff-1     sign-off      c437334     +0.383     0.00      +0.096      0      44 (density)    1.138       signoff.rst
-eco-1         ECO           0805fec     +0.383     0.00      +0.096      0      0 (router)      1.138       eco.rst
-units-1       synthesis     a6bbff2     n/a        n/a       n/a         n/a    n/a             n/a         units.rst
-views-1       views         d6f2129     n/a        n/a       n/a         n/a    n/a             n/a         views.rst
-bist-1        BIST faults   72c9573     n/a        n/a       n/a         n/a    n/a             n/a         bist.rst
-trees-1       final GDS     9c9070e     +0.714     0.00      +0.112      n/a    0 (router)      n/a         adc_tree.rst
-capture-1     final GDS     7bf3fbc     +0.349     0.00      -1.749      n/a    n/a             n/a         capture.rst
-power-4A      final GDS     57b5101     0.00       0.00      +0.12       n/a    n/a             n/a         power_4.rst
-power-4B      final GDS     56d1829     +0.355     0.00      +0.100      n/a    n/a             n/a         power_4.rst
-adc-2         final GDS     6d571c8     +0.691     0.00      +0.096      n/a    0 (router)      n/a         adc_tree.rst
-fill-1        fill          fd58782     +0.383     0.00      +0.096      0      0 (deck)        1.138       fill.rst
-signoff-2     sign-off      33194eb     +0.091     0.00      +0.109      0      0 (deck)        1.135       signoff_2.rst
-budget-1      power split   33194eb     n/a        n/a       n/a         n/a    n/a             n/a         power_budget.rst
-============  ============  ==========  =========  ========  ==========  =====  ==============  ==========  ====================
+=============  ============  ==========  =========  ========  ==========  =====  ==============  ==========  ====================
+Run            Stage         Commit      WNS (ns)   TNS (ns)  Hold (ns)   Ovfl   DRC             Area (mm2)  Record
+=============  ============  ==========  =========  ========  ==========  =====  ==============  ==========  ====================
+synth-k1..3    synthesis     f3a51a3     -1.79      n/a       n/a         n/a    n/a             n/a         cells.rst
+place-1        global place  f3a51a3     -0.904     -13.60    -0.661      n/a    n/a             1.081       place_first.rst
+stitch-1       scan stitch   f3a51a3     n/a        n/a       n/a         n/a    n/a             n/a         scan.rst
+bench-1        RTL bench     e92dfdc     n/a        n/a       n/a         n/a    n/a             n/a         bench.rst
+route-1        final GDS     see below   +0.220     0.00      +0.119      0      0 (router)      n/a         route.rst
+power-1        power check   565c4ba     n/a        n/a       n/a         n/a    n/a             n/a         power.rst
+power-2        power check   c437334     n/a        n/a       n/a         n/a    n/a             n/a         power_rtl.rst
+power-3        power check   not taken   n/a        n/a       n/a         n/a    n/a             n/a         power_partial.rst
+signoff-1      sign-off      c437334     +0.383     0.00      +0.096      0      44 (density)    1.138       signoff.rst
+eco-1          ECO           0805fec     +0.383     0.00      +0.096      0      0 (router)      1.138       eco.rst
+units-1        synthesis     a6bbff2     n/a        n/a       n/a         n/a    n/a             n/a         units.rst
+views-1        views         d6f2129     n/a        n/a       n/a         n/a    n/a             n/a         views.rst
+bist-1         BIST faults   72c9573     n/a        n/a       n/a         n/a    n/a             n/a         bist.rst
+trees-1        final GDS     9c9070e     +0.714     0.00      +0.112      n/a    0 (router)      n/a         adc_tree.rst
+capture-1      final GDS     7bf3fbc     +0.349     0.00      -1.749      n/a    n/a             n/a         capture.rst
+power-4A       final GDS     57b5101     0.00       0.00      +0.12       n/a    n/a             n/a         power_4.rst
+power-4B       final GDS     56d1829     +0.355     0.00      +0.100      n/a    n/a             n/a         power_4.rst
+adc-2          final GDS     6d571c8     +0.691     0.00      +0.096      n/a    0 (router)      n/a         adc_tree.rst
+fill-1         fill          fd58782     +0.383     0.00      +0.096      0      0 (deck)        1.138       fill.rst
+signoff-2      sign-off      33194eb     +0.091     0.00      +0.109      0      0 (deck)        1.135       signoff_2.rst
+budget-1       power split   33194eb     n/a        n/a       n/a         n/a    n/a             n/a         power_budget.rst
+power-noise-1  power check   33194eb     n/a        n/a       n/a         n/a    n/a             n/a         power_noise.rst
+power-5A       final GDS     6d1c412     n/a        n/a       +0.10       n/a    n/a             n/a         power_5a.rst
+power-5B       final GDS     c404df1     +0.363     0.00      +0.094      n/a    n/a             n/a         power_5b.rst
+power-5C       final GDS     3aa79ff     n/a        n/a       n/a         n/a    n/a             n/a         power_5c.rst
+power-5D       RTL bench     8e04cca     n/a        n/a       n/a         n/a    n/a             n/a         power_5d.rst
+power-5F       final GDS     3871137     +0.205     0.00      +0.102      n/a    n/a             n/a         power_5c.rst
+power-5G       final GDS     370a463     n/a        n/a       n/a         n/a    n/a             n/a         power_5a.rst
+power-5E       final GDS     c5b4de4     +0.409     0.00      +0.088      n/a    n/a             n/a         power_5e.rst
+power-noise-2  power check   c5b4de4     n/a        n/a       n/a         n/a    n/a             n/a         power_noise.rst
+=============  ============  ==========  =========  ========  ==========  =====  ==============  ==========  ====================
 
 The synthesis WNS is the netlist timed without wires and before buffering.
 place-1 has a standard-cell area of 1.081 mm2 (43.7% utilization with the
