@@ -122,7 +122,27 @@ with the noiseless full-load runs and power read, and 3 min 44 s after ``make
 power``. Each noisy simulation takes 6 to 7 s, and the power reads take the
 rest.
 
-5. What was not measured
+5. Release 1.1
+==============
+
+power-noise-2 repeats the run on the release 1.1 layout (power-5E, commit c5b4de4)
+with the same noise of -2 to +2 codes and seed 1. The results are given in this
+table, against the noiseless runs of the same layout.
+
+==========  ==============  ==============  ===============  ===============
+Workload    Noiseless (mW)  Noisy (mW)      Noisy ratio      Against
+                                                             noiseless full
+==========  ==============  ==============  ===============  ===============
+Full load   17.60           19.11           100%             108.6%
+Idle        2.47 (14.1%)    10.82           56.6%            61.5%
+Partial     10.79 (61.3%)   11.75           61.5%            66.8%
+==========  ==============  ==============  ===============  ===============
+
+The gated ADC side of release 1.1 saves nothing with noise, since every lane
+changes on most samples, and idle with noise is 0.18 mW below release 1.0's. The
+bench verdicts are those of section 3, with the same counts of errors.
+
+6. What was not measured
 ========================
 
 Only uniform white noise with seed 1 and testbench seed 1 was run, at 1 and 2
