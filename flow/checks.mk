@@ -25,14 +25,16 @@ BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("d
 
 # Seeded failures: XCHECK_INJECT=1 drives the data of one ring frame
 # unknown, SRAM_FORCE_NS=T forces one SRAM enable on at T in the idle run,
-# BIST_STRAY=1 holds one SRAM output bit at 1 in the bist run.
+# BIST_STRAY=1 holds one SRAM output bit at 1 in the bist run, and
+# GATE_STRAY=RUN does the same in that run of gate_runs.
 XCHECK_INJECT ?=
 SRAM_FORCE_NS ?=
 BIST_STRAY    ?=
+GATE_STRAY    ?=
 
-.PHONY: own_checks xcheck power power_cts sram_idle bist_netlist rtl_runs
+.PHONY: own_checks xcheck power power_cts sram_idle bist_netlist rtl_runs gate_runs
 
-own_checks: xcheck power sram_idle bist_netlist
+own_checks: xcheck power sram_idle bist_netlist gate_runs
 
 # ============================================================================
 # Simulation sources
@@ -86,10 +88,11 @@ $(CHECKS_DIR)/xcheck_rtl/sim.f: $(RTL) $(SIM_SCRIPTS) scripts/xcheck.sv
 # ============================================================================
 
 # A run's log keeps the simulator's exit status on its last line, so that a
-# failed run is judged by its checker and not lost to make.
-# $(call bench_run,LIST,LOG,TOP)
+# failed run is judged by its checker and not lost to make. PREFIX goes in
+# front of the simulator's command (a time limit, say).
+# $(call bench_run,LIST,LOG,TOP[,PREFIX])
 define bench_run
-	status=0; $(call simulate,$(1),$(3),$(CHECK_SEED)) > $(2) 2>&1 || status=$$?; \
+	status=0; $(4) $(call simulate,$(1),$(3),$(CHECK_SEED)) > $(2) 2>&1 || status=$$?; \
 	  echo "STATUS $$status" >> $(2)
 endef
 
@@ -231,6 +234,87 @@ bist_netlist: $(CHECKS_DIR)/gate/bist.log $(CHECKS_DIR)/gate/bist_faults.log
 	@python3 scripts/bist_netlist.py $(call bist_logs,$(CHECKS_DIR)/gate) --netlist $(CHECK_NETLIST) \
 	  | tee $(CHECKS_DIR)/bist_netlist.txt
 endif
+
+# ============================================================================
+# Every testbench run on the netlist
+# ============================================================================
+
+# The runs of design.json's bench take the gate sources above. Each run of an
+# extra bench in the sign-off configuration has sources of its own, built with
+# that bench's top and files. A missing bench file is left to the simulator,
+# so that it fails its own runs and no others.
+GATE_RUNS_DIR    := $(CHECKS_DIR)/gate_runs
+GATE_BENCH_RUNS  := $(shell python3 scripts/gate_runs.py names bench)
+GATE_EXTRA_RUNS  := $(shell python3 scripts/gate_runs.py names extra)
+GATE_EXTRA_FILES := $(wildcard $(shell python3 scripts/gate_runs.py files))
+GATE_RUN_LOGS    := $(foreach run,$(GATE_BENCH_RUNS) $(GATE_EXTRA_RUNS),$(GATE_RUNS_DIR)/$(run).log)
+
+# Each run takes its share of THREADS by the make -j count. The simulator
+# keeps a busy main thread beside the threads it is given, so the runs are
+# also held to THREADS processors. The wall-clock limit is about twenty times
+# the longest run.
+JOB_COUNT        := $(or $(patsubst -j%,%,$(filter -j%,$(MAKEFLAGS))),$(if $(filter -j,$(MAKEFLAGS)),$(THREADS),1))
+GATE_RUN_THREADS := $(shell jobs=$(JOB_COUNT); echo $$(( $(THREADS) / (jobs < $(THREADS) ? jobs : $(THREADS)) )))
+GATE_CPU_COUNT   := $(THREADS)
+GATE_RUN_CPUS     = $(shell python3 -c 'import os; print(",".join(str(cpu) for cpu in sorted(os.sched_getaffinity(0))[:$(GATE_CPU_COUNT)]))')
+GATE_RUN_SECONDS ?= 300
+GATE_RUN_PREFIX   = taskset -c $(GATE_RUN_CPUS) timeout -k 10 $(GATE_RUN_SECONDS)
+
+# The run lists and the settings are replaced only when they change, so that
+# new plusargs or a seeded fault restart that run alone.
+$(GATE_RUNS_DIR)/settings: FORCE
+	@mkdir -p $(@D)
+	@echo "GATE_RUN_SECONDS=$(GATE_RUN_SECONDS) CHECK_SEED=$(CHECK_SEED)" > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+
+# $(call gate_run_list,SOURCES)
+define gate_run_list
+	@mkdir -p $(@D)
+	@plusargs=$$(python3 scripts/gate_runs.py plusargs $*); \
+	  python3 scripts/netlist_sim.py run --list $(1) $$plusargs $(if $(filter $*,$(GATE_STRAY)),--stray-fault) \
+	    --out $(@D)/$*.next.f
+	@if cmp -s $(@D)/$*.next.f $@; then rm -f $(@D)/$*.next.f; else mv $(@D)/$*.next.f $@; fi
+endef
+
+define gate_run
+	@top=$$(python3 scripts/gate_runs.py top $*); start=$$(date +%s.%N); \
+	  $(call bench_run,$<,$@,$$top,$(GATE_RUN_PREFIX)); \
+	  echo "$$start $$(date +%s.%N)" | awk '{ printf "%.1f\n", $$2 - $$1 }' > $(@D)/$*.seconds
+endef
+
+$(GATE_BENCH_RUNS:%=$(GATE_RUNS_DIR)/%.f): $(GATE_RUNS_DIR)/%.f: $(CHECKS_DIR)/gate/sim.f FORCE
+	$(call gate_run_list,$<)
+
+$(GATE_BENCH_RUNS:%=$(GATE_RUNS_DIR)/%.log): $(GATE_RUNS_DIR)/%.log: \
+  $(GATE_RUNS_DIR)/%.f $(CHECKS_DIR)/gate/sim.f $(BENCH_FILES) $(GATE_RUNS_DIR)/settings
+	$(gate_run)
+
+$(GATE_EXTRA_RUNS:%=$(GATE_RUNS_DIR)/sources/%/sim.f): $(GATE_RUNS_DIR)/sources/%/sim.f: \
+  $(LAYOUT_COPY)/copied $(SIM_SCRIPTS) scripts/gate_runs.py signoff/askim.toml $(GATE_EXTRA_FILES)
+	@mkdir -p $(@D)
+	@sources=$$(python3 scripts/gate_runs.py sources $*); \
+	  $(call sim_sources,$(@D),--netlist $(SIM_NETLIST) $$sources)
+
+$(GATE_EXTRA_RUNS:%=$(GATE_RUNS_DIR)/%.f): $(GATE_RUNS_DIR)/%.f: $(GATE_RUNS_DIR)/sources/%/sim.f FORCE
+	$(call gate_run_list,$<)
+
+$(GATE_EXTRA_RUNS:%=$(GATE_RUNS_DIR)/%.log): $(GATE_RUNS_DIR)/%.log: \
+  $(GATE_RUNS_DIR)/%.f $(GATE_RUNS_DIR)/sources/%/sim.f $(GATE_EXTRA_FILES) $(GATE_RUNS_DIR)/settings
+	$(gate_run)
+
+$(GATE_RUN_LOGS): override THREADS := $(GATE_RUN_THREADS)
+
+# The runs are made with -k, so that every run gets its verdict. A log older
+# than the layout stamp or its run list is left from an earlier call and
+# fails. With no run listed, the configuration could not be read, and the
+# report says why. The shared gate sources are built first, so that checks
+# started beside this one under make -j never write them at the same time.
+gate_runs: $(CHECKS_DIR)/gate/sim.f
+	@$(if $(filter-out $(GATE_BENCH_RUNS) $(GATE_EXTRA_RUNS),$(GATE_STRAY)),echo "FAIL gate runs: no run named $(GATE_STRAY)"; exit 1)
+	@mkdir -p $(GATE_RUNS_DIR)
+	@status=0; $(if $(GATE_RUN_LOGS),$(MAKE) --no-print-directory -k $(GATE_RUN_LOGS) || status=$$?;) \
+	  python3 scripts/gate_runs.py report --dir $(GATE_RUNS_DIR) --after $(CHECKS_DIR)/layout.md5 \
+	    --build-status $$status | tee $(CHECKS_DIR)/gate_runs.txt
 
 # ============================================================================
 # The same runs on RTL, for comparison
