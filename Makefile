@@ -140,7 +140,7 @@ check: signoff-bench equiv early check_floorplan scan_shift
 # Whole sign-off of the routed chip, then the project's own checks. Every
 # check runs even when an earlier one fails, and the target fails if any did.
 # A release run records its figures with SIGNOFF_FLAGS=--record.
-OWN_CHECKS := scan_shift check_floorplan clock_report tm2_spacing xcheck power sram_idle bist_netlist views
+OWN_CHECKS := scan_shift check_floorplan clock_report tm2_spacing xcheck power sram_idle bist_netlist gate_runs views
 
 signoff: final
 	@status=0; \

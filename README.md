@@ -101,7 +101,10 @@ counts the cells by unit, and `make pictures` and `make pad_table` regenerate
 the pictures and the pad list of the documents. `make clock_report` checks the
 insertion and skew of the clock trees on the final layout, and `make
 tree_report` counts the tree buffers above and below the clock gates and reads
-each reset tree. Results go to `build/`, which may be a link to a cache folder.
+each reset tree. `make gate_runs` simulates every run of the bench and of the
+extra benches in the sign-off configuration on the final netlist, and fails
+unless each one ends on BENCH PASS. Results go to `build/`, which may be a
+link to a cache folder.
 
 ## Layout of the repository
 
@@ -112,7 +115,7 @@ each reset tree. Results go to `build/`, which may be a link to a cache folder.
 | `tb/` | top-level testbench, and the SRAM fault bench for BIST |
 | `constraints/` | timing constraints by mode |
 | `flow/` | layout stages (Tcl) and their make includes |
-| `scripts/` | own checks (floorplan, scan shift, clocks, TopMetal2 spacing, power, unknown outputs, SRAM idle, BIST), cells by unit, pad table, layout pictures |
+| `scripts/` | own checks (floorplan, scan shift, clocks, TopMetal2 spacing, power, unknown outputs, SRAM idle, BIST, testbench runs on the netlist), cells by unit, pad table, layout pictures |
 | `tools/` | tool layer: make include, synthesis scripts, equivalence job, notes |
 | `signoff/` | sign-off configuration, locked limits, pending items |
 | `doc/` | specification, interface, integration datasheet, design review |
