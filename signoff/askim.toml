@@ -49,6 +49,53 @@ top      = "askim_tb"
 files    = ["model/askim_model.sv", "tb/sram_fault_pkg.sv", "tb/sram_fault.sv", "tb/askim_tb.sv"]
 plusargs = ["+test=bist +seed=5 +sram_faults"]
 
+# ---------------------------------------------------------------- release and threshold bench
+# The main bench learns each timestamp origin from the first event after a
+# restart and never moves a threshold, so it sees neither the datapath release
+# to the clk_core cycle nor a THRESHOLD write that is lost. This bench checks
+# both at the chip ports.
+#
+# Three mutants of the release 1.0 draw change no output while scan_en is 0,
+# as in every functional run and on the netlist, where scan_en = 1 shifts the
+# scan chains. They stay survivors because the mutant proof leaves scan_en
+# free, and scan_en = 1 opens every clock gate of the RTL. The proofs for
+# scan_en = 0 follow.
+#
+# channel.in_mark never reset (channel 0). in_mark is read only by restart and
+# by the front gate enable (input_moves). restart reaches registers only
+# through enables and data qualified by accept, and an accept needs a capture
+# one cycle earlier, because sample_taken is the FIFO strobe one flop later
+# under the same reset and enabled_q follows enabled by one cycle. A capture
+# leaves in_sample and in_mark equal to the word in both designs, so in_mark
+# can differ only up to the first capture after a reset, before any accept.
+# There the only other effect is front_load, a term of the unit gate enable
+# (active) and of any_load. accept is 0 and recheck still holds its reset
+# value 1 in that cycle, and every other gate of the channel is shut or has
+# its enable among the terms of active, so a missing or extra unit clock
+# pulse changes no register.
+#
+# channel.step_extend stuck at 1 (channel 6). step_extend is read only by the
+# integrator gate enable, step_valid & (step_start | step_extend). The mutant
+# adds integrator clocks on restart steps, the only steps with neither start
+# nor extend. A restarting sample is blocked and sees no open window, so it
+# starts and pushes nothing and clears window_open. The integral is read next
+# at a push of a window that opened with step_start after the restart, and
+# that step loads the integrator from the delayed sample alone. A miter of
+# the channel against this mutant is also proved equivalent by ABC from a
+# start of zeros.
+#
+# config_regs 'table_req && table_done' stuck at 1 for resp_rdata. resp_valid
+# is unchanged, and resp_rdata differs only after clk_config edges that take
+# neither response branch. It is read only by ring_if.read_data, whose gate
+# opens only while resp_valid = 1. resp_valid is 1 only in the cycle after an
+# edge that took one of the two branches, which load the same value in both
+# designs, and read_data takes that value at the next edge, before a reload
+# of resp_rdata can show. read_data, and so ring_dout, is unchanged.
+[[extra_bench]]
+top      = "askim_ext_tb"
+files    = ["tb/askim_ext_tb.sv"]
+plusargs = ["+test=release", "+test=threshold"]
+
 # ---------------------------------------------------------------- modes
 [[mode]]
 name = "func"
