@@ -51,9 +51,10 @@ plusargs = ["+test=bist +seed=5 +sram_faults"]
 
 # ---------------------------------------------------------------- release and threshold bench
 # The main bench learns each timestamp origin from the first event after a
-# restart and never moves a threshold, so it sees neither the datapath release
-# to the clk_core cycle nor a THRESHOLD write that is lost. This bench checks
-# both at the chip ports.
+# restart, and it moves the threshold of one channel and reads none back. It
+# sees neither the datapath release to the clk_core cycle nor a lost
+# THRESHOLD write on the other channels. This bench checks both at the chip
+# ports.
 #
 # Three mutants of the release 1.0 draw change no output while scan_en is 0,
 # as in every functional run and on the netlist, where scan_en = 1 shifts the
