@@ -38,6 +38,7 @@ power-4B      final GDS     56d1829     +0.355     0.00      +0.100      n/a    
 adc-2         final GDS     6d571c8     +0.691     0.00      +0.096      n/a    0 (router)      n/a         adc_tree.rst
 fill-1        fill          fd58782     +0.383     0.00      +0.096      0      0 (deck)        1.138       fill.rst
 signoff-2     sign-off      33194eb     +0.091     0.00      +0.109      0      0 (deck)        1.135       signoff_2.rst
+bench-2       RTL bench     4090578     n/a        n/a       n/a         n/a    n/a             n/a         bench_ext.rst
 ============  ============  ==========  =========  ========  ==========  =====  ==============  ==========  ====================
 
 The synthesis WNS is the netlist timed without wires and before buffering.
@@ -85,3 +86,6 @@ signoff-2 is the release 1.0 run, a ``make signoff`` from a clean checkout of
 commit 33194eb with its figures recorded in runs/signoff.csv. Its overflow
 column is the router's, and its DRC column the deck with the extra and
 density rules on the filled GDS.
+
+bench-2 adds a second bench of the top for the survivors of the release 1.0
+mutant run. Sign-off counts it for coverage and mutants, but not at a release.
