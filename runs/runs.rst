@@ -39,6 +39,7 @@ adc-2          final GDS     6d571c8     +0.691     0.00      +0.096      n/a   
 fill-1         fill          fd58782     +0.383     0.00      +0.096      0      0 (deck)        1.138       fill.rst
 signoff-2      sign-off      33194eb     +0.091     0.00      +0.109      0      0 (deck)        1.135       signoff_2.rst
 budget-1       power split   33194eb     n/a        n/a       n/a         n/a    n/a             n/a         power_budget.rst
+bench-2        RTL bench     4090578     n/a        n/a       n/a         n/a    n/a             n/a         bench_ext.rst
 power-noise-1  power check   33194eb     n/a        n/a       n/a         n/a    n/a             n/a         power_noise.rst
 power-5A       final GDS     6d1c412     n/a        n/a       +0.10       n/a    n/a             n/a         power_5a.rst
 power-5B       final GDS     c404df1     +0.363     0.00      +0.094      n/a    n/a             n/a         power_5b.rst
@@ -95,3 +96,6 @@ signoff-2 is the release 1.0 run, a ``make signoff`` from a clean checkout of
 commit 33194eb with its figures recorded in runs/signoff.csv. Its overflow
 column is the router's, and its DRC column the deck with the extra and
 density rules on the filled GDS.
+
+bench-2 adds a second bench of the top for the survivors of the release 1.0
+mutant run. Sign-off counts it for coverage and mutants, but not at a release.
