@@ -56,7 +56,8 @@ plusargs = ["+test=bist +seed=5 +sram_faults"]
 # THRESHOLD write on the other channels. This bench checks both at the chip
 # ports.
 #
-# Three mutants of the release 1.0 draw change no output while scan_en is 0,
+# Three mutants of the release 1.0 draw and one of the release 1.1 draw change
+# no output while scan_en is 0,
 # as in every functional run and on the netlist, where scan_en = 1 shifts the
 # scan chains. They stay survivors because the mutant proof leaves scan_en
 # free, and scan_en = 1 opens every clock gate of the RTL. The proofs for
@@ -92,6 +93,15 @@ plusargs = ["+test=bist +seed=5 +sram_faults"]
 # edge that took one of the two branches, which load the same value in both
 # designs, and read_data takes that value at the next edge, before a reload
 # of resp_rdata can show. read_data, and so ring_dout, is unchanged.
+#
+# sample_fifo g_entry[i].mark never reset (entry 4, a mutant of the release 1.1
+# draw). An entry's mark is read only through rd_mark, which the channels take
+# with the strobe of that entry. A reset of the read side also resets the
+# write side through read_alive, so both pointers restart at 0 and no entry
+# is strobed before the write side has written it. A write-side reset alone
+# leaves the entries and the read pointer as they are, and a later write
+# loads mark with the rest of the entry. The reset value of a mark is
+# therefore never strobed, and rd_mark differs only while no strobe is high.
 [[extra_bench]]
 top      = "askim_ext_tb"
 files    = ["tb/askim_ext_tb.sv"]
