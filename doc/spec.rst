@@ -907,7 +907,9 @@ noise (19.11 mW) and 61.5% of the noiseless full load. The partial run took 11.7
 (power-noise-1).
 
 No SRAM enable was asserted in the idle run (10 SRAMs, 0 enable intervals, own SRAM
-idle check of signoff-3).
+idle check of signoff-3). Sign-off's own power check gave 13.91 mW for the whole
+workload run at the typical corner, averaged over configuration as well as load,
+with the pads (10.06 mW) and SRAMs (0.22 mW) counted apart.
 
 The static IR drop of signoff-3 is given in this table. Sign-off feeds each rail
 from its five pads with ideal supplies and judges the drop at the workload's power
@@ -916,8 +918,8 @@ against 1.6%, which is 2% at 1.25 times full load. The pads' own current is left
 ======  ============  ==========  =============================
 Rail    Drop (%)      Drop (mV)   Limit
 ======  ============  ==========  =============================
-VDD     0.061         0.73        1.6% (2% at 1.25 x full load)
-VSS     0.068         0.82        1.6% (2% at 1.25 x full load)
+VDD     0.056         0.67        1.6% (2% at 1.25 x full load)
+VSS     0.053         0.64        1.6% (2% at 1.25 x full load)
 ======  ============  ==========  =============================
 
 11.3 Power Budget

@@ -137,7 +137,7 @@ Mutants, all and control        28/30, 17/20    28/30, 18/20
 
 Four figures of release 1.0 got worse, each for a named reason. The cell count
 grew by 1,576, mostly the FIFO's lane compares (power-5B). The hold slack fell
-by 0.021 ns and stays above the 0.05 ns uncertainty's margin at every corner.
+by 0.021 ns, in scan mode at fast, and stays positive.
 The ADC capture branch grew by 0.29 ns and the window slack fell by 0.34 ns,
 because the capture gates and the deeper FIFO side of the adc_dclk tree need a
 longer rising branch to stay within sign-off's port skew (power-5B). The core
