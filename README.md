@@ -128,7 +128,7 @@ and `make power_noise` repeats the workloads with ADC noise. Results go to
 |---|---|
 | `rtl/` | SystemVerilog, one module per file |
 | `model/` | bit-exact reference model |
-| `tb/` | top-level testbench, and the SRAM fault bench for BIST |
+| `tb/` | top-level testbench, the SRAM fault bench for BIST, the release and threshold bench, and the ADC noise stimulus |
 | `constraints/` | timing constraints by mode |
 | `flow/` | layout stages (Tcl) and their make includes |
 | `scripts/` | own checks (floorplan, scan shift, clocks, TopMetal2 spacing, power, unknown outputs, SRAM idle, BIST, testbench runs on the netlist), cells by unit, pad table, layout pictures |
