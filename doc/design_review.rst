@@ -102,15 +102,16 @@ given in this table.
        insertion T. It turns negative above 1.48 ns, inside the planned range of 0.8
        to 2.0 ns.
      - high
-     - ADC capture tree at most 1.3 ns from the adc_dclk pad's core pin at the slow
+     - ADC capture tree at most 1.3 ns (1.45 ns since release 1.1, whose capture
+       gates deepen the domain) from the adc_dclk pad's core pin at the slow
        corner, balanced within 0.3 ns, with delay cells on the data where needed to
        centre the window. The window is met with at least 0.3 ns of port slack on
        both edges at slow and fast. The pad nets are timed without the 1.6 pF that
        the flow's extraction had put on them, as sign-off times them.
      - ``sign-off timing``, every adc_data bit on both edges at slow and fast
-     - met at signoff-2: tree 1.10 ns rising and 0.96 ns falling at slow, port
-       slack at least 1.03 ns on both edges at slow and fast (falling edge 0.38 ns
-       at signoff-1)
+     - met at signoff-3: tree 1.39 ns rising and 1.13 ns falling at slow, port
+       slack at least 0.68 ns on both edges at slow and fast (1.03 ns at signoff-2,
+       falling edge 0.38 ns at signoff-1)
    * - B2
      - One channel gate opens on every sample in full load and in idle, and clocks
        4,704 pre-trigger and queue registers at 50 MHz (about 5.9 mW of an estimated
@@ -121,9 +122,9 @@ given in this table.
        the FIFO, still two levels deep.
      - ``power script`` on the activity of ``test=idle``, ``test=partial`` and
        ``test=workload``
-     - open: idle 18.6% and partial 61.4% of 17.56 mW at signoff-2, after three
-       attempts (power-2, power-3, power-4); 15.6% and 66.0% of 29.14 mW at
-       signoff-1
+     - idle met, partial open: idle 14.1% and partial 61.3% of 17.60 mW at
+       signoff-3, after the attempts power-5A to power-5G; 18.6% and 61.4% of
+       17.56 mW at signoff-2, and 15.6% and 66.0% of 29.14 mW at signoff-1
    * - B3
      - The cell ceiling allows three times the estimate, as in M5.
      - medium

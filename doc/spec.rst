@@ -15,8 +15,8 @@ a 64-bit event that is stored in its channel's buffer and sent over a 16-bit por
 with a forwarded clock.
 
 The chip is one flat level named ``askim`` (top module ``askim_chip``) with 93
-pads, ten SRAM macros and 40,819 standard cells after synthesis of the RTL of
-release 1.0 (section 13.3). It is configured and tested over a serial register ring on its own
+pads, ten SRAM macros and 42,395 standard cells after synthesis of the RTL of
+release 1.1 (section 13.3). It is configured and tested over a serial register ring on its own
 clock.
 
 The sizing parameter is ``TAIL_DEPTH`` (K), the number of earlier events that the
@@ -1177,7 +1177,7 @@ port leaves the spine westward through the channels.
 
 Only the ADC capture registers are held in regions, and the spine strip is kept
 free of cells. The other units are placed by the timing-driven placer, so the table
-gives the plan. The placed cells of the final layout of release 1.0 (commit 33194eb)
+gives the plan. The placed cells of the final layout of release 1.1 (commit 29252fa)
 are shown below, coloured by unit. Registers, clock gates and macros are coloured by their instance
 path, and every other cell takes the unit of most of its neighbours.
 
