@@ -49,6 +49,7 @@ power-5F       final GDS     3871137     +0.205     0.00      +0.102      n/a   
 power-5G       final GDS     370a463     n/a        n/a       n/a         n/a    n/a             n/a         power_5a.rst
 power-5E       final GDS     c5b4de4     +0.409     0.00      +0.088      n/a    n/a             n/a         power_5e.rst
 power-noise-2  power check   c5b4de4     n/a        n/a       n/a         n/a    n/a             n/a         power_noise.rst
+signoff-3      sign-off      29252fa     +0.409     0.00      +0.088      0      0 (deck)        1.157       signoff_3.rst
 =============  ============  ==========  =========  ========  ==========  =====  ==============  ==========  ====================
 
 The synthesis WNS is the netlist timed without wires and before buffering.
@@ -99,3 +100,7 @@ density rules on the filled GDS.
 
 bench-2 adds a second bench of the top for the survivors of the release 1.0
 mutant run. Sign-off counts it for coverage and mutants, but not at a release.
+
+signoff-3 is the release 1.1 run, a ``make signoff`` from a clean checkout of
+commit 29252fa, with its figures recorded in runs/signoff.csv. Its layout is that
+of power-5E, whose figures it repeats.
