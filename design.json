@@ -8,6 +8,7 @@
     "rtl/clock_mux.sv",
     "rtl/sync_cell.sv",
     "rtl/reset_sync.sv",
+    "rtl/pin_gate.sv",
     "rtl/adc_capture.sv",
     "rtl/sample_fifo.sv",
     "rtl/channel.sv",

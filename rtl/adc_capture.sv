@@ -7,12 +7,76 @@ module adc_capture
 (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 chip_rst_n,
   input  logic                 test_mode,
   input  logic                 scan_en,
+  input  logic                 frame_seen,
+  input  logic [CHANNELS-1:0]  chan_on,
   input  logic [47:0]          adc_pins,
   output logic                 word_valid,
   output logic [WORD_BITS-1:0] word
 );
+
+  // ------------------------------------------------------------ lane state
+  // A channel's lanes run while it is active or while a ring frame is in
+  // progress. chan_on is taken only once the frame flag has fallen, when the
+  // channel state has settled, and the two flags after the synchronizer keep
+  // every lane open until that load has been made.
+  logic                frame_flag;
+  logic [1:0]          frame_delay;
+  logic                frame_end;
+  logic                state_clk;
+  logic [CHANNELS-1:0] chan_seen;
+  logic                lanes_all;
+  logic [CHANNELS-1:0] lane_open;
+
+  sync_cell u_frame_sync (
+    .clk   (clk),
+    .rst_n (chip_rst_n),
+    .d     (frame_seen),
+    .q     (frame_flag)
+  );
+
+  always_ff @(posedge clk or negedge chip_rst_n) begin
+    if (!chip_rst_n) begin
+      frame_delay <= '0;
+    end else begin
+      frame_delay <= {frame_delay[0], frame_flag};
+    end
+  end
+
+  assign frame_end = frame_delay[0] & ~frame_flag;
+
+  clock_gate u_state_gate (
+    .clk         (clk),
+    .enable      (frame_end),
+    .test_enable (scan_en),
+    .gclk        (state_clk)
+  );
+
+  always_ff @(posedge state_clk or negedge chip_rst_n) begin
+    if (!chip_rst_n) begin
+      chan_seen <= '0;
+    end else begin
+      chan_seen <= chan_on;
+    end
+  end
+
+  assign lanes_all = frame_flag | (|frame_delay) | test_mode;
+  assign lane_open = chan_seen | {CHANNELS{lanes_all}};
+
+  // ------------------------------------------------------------ pin gates
+  // A closed channel's pins read 0 right behind their pads, so its compare
+  // logic, pin registers, word lane and FIFO lanes settle and stop.
+  logic [47:0] pins;
+
+  for (genvar b = 0; b < 48; b++) begin : g_pin_gate
+    pin_gate u_gate (
+      .pin   (adc_pins[b]),
+      .open  (lane_open[b / 6]),
+      .gated (pins[b])
+    );
+  end
 
   // ------------------------------------------------------------ pin capture
   logic [47:0] high_halves;
@@ -35,11 +99,11 @@ module adc_capture
     // In a scan capture the tester may change the pins 1 ns after the rising
     // edge, which reaches these registers through the core clock 3 ns later.
     // In test mode they are therefore loaded from the falling-edge half.
-    assign high_source = test_mode ? low_half : adc_pins[6*n +: 6];
+    assign high_source = test_mode ? low_half : pins[6*n +: 6];
 
     clock_gate u_low_gate (
       .clk         (clk_n),
-      .enable      (adc_pins[6*n +: 6] != low_half),
+      .enable      (pins[6*n +: 6] != low_half),
       .test_enable (scan_en),
       .gclk        (low_clk)
     );
@@ -56,7 +120,7 @@ module adc_capture
       if (!rst_n) begin
         low_half <= '0;
       end else begin
-        low_half <= adc_pins[6*n +: 6];
+        low_half <= pins[6*n +: 6];
       end
     end
 

@@ -38,6 +38,7 @@ module askim_core
   logic core_rst_n;
   logic dp_rst_n;
   logic adc_rst_n;
+  logic adc_chip_rst_n;
   logic ring_rst_n;
 
   logic [7:0] chan_wake;
@@ -53,12 +54,12 @@ module askim_core
   logic             word_valid;
   logic [95:0]      word;
 
-  logic             sample_valid;
+  logic [7:0]       sample_valid;
   logic [95:0]      sample_word;
-  logic             sample_mark;
+  logic [7:0]       sample_mark;
   logic [31:0]      timestamp;
   logic [31:0]      step_timestamp;
-  logic             sample_taken;
+  logic [7:0]       sample_taken;
 
   chan_cfg_t [7:0]  chan_cfg;
   logic             run;
@@ -97,6 +98,7 @@ module askim_core
   logic [31:0]       req_wdata;
   logic              resp_valid;
   logic [31:0]       resp_rdata;
+  logic              frame_seen;
   logic              config_active;
   logic              settings_write;
 
@@ -164,19 +166,34 @@ module askim_core
     .bist_busy  (bist_busy),
     .core_rst_n (core_rst_n),
     .dp_rst_n   (dp_rst_n),
-    .adc_rst_n  (adc_rst_n),
-    .ring_rst_n (ring_rst_n)
+    .adc_rst_n      (adc_rst_n),
+    .adc_chip_rst_n (adc_chip_rst_n),
+    .ring_rst_n     (ring_rst_n)
   );
 
   // ---------------------------------------------------------------------------
   // ADC capture and sample FIFO
   // ---------------------------------------------------------------------------
 
+  // A channel's ADC lanes and read port run while it is active. The ADC side
+  // also runs during every ring frame, and the read port from the cycle
+  // before a request can make a channel active.
+  logic [7:0] chan_on;
+  logic [7:0] read_open;
+
+  for (genvar ch = 0; ch < 8; ch++) begin : g_lane_state
+    assign chan_on[ch]   = run & chan_cfg[ch].enable;
+    assign read_open[ch] = chan_on[ch] | req_valid;
+  end
+
   adc_capture u_adc_capture (
     .clk        (adc_clk),
     .rst_n      (adc_rst_n),
+    .chip_rst_n (adc_chip_rst_n),
     .test_mode  (test_mode),
     .scan_en    (scan_en),
+    .frame_seen (frame_seen),
+    .chan_on    (chan_on),
     .adc_pins   (adc_data),
     .word_valid (word_valid),
     .word       (word)
@@ -191,6 +208,7 @@ module askim_core
     .rd_rst_n          (dp_rst_n),
     .test_mode         (test_mode),
     .scan_en           (scan_en),
+    .rd_open           (read_open),
     .rd_valid          (sample_valid),
     .rd_data           (sample_word),
     .rd_mark           (sample_mark),
@@ -210,10 +228,10 @@ module askim_core
       .scan_en        (scan_en),
       .cfg            (chan_cfg[ch]),
       .run            (run),
-      .sample_valid   (sample_valid),
-      .sample_taken   (sample_taken),
+      .sample_valid   (sample_valid[ch]),
+      .sample_taken   (sample_taken[ch]),
       .sample         (sample_word[12*ch +: 12]),
-      .mark           (sample_mark),
+      .mark           (sample_mark[ch]),
       .settings_write (settings_write),
       .timestamp      (step_timestamp),
       .queue_valid    (queue_valid[ch]),
@@ -348,7 +366,8 @@ module askim_core
     .req_addr   (req_addr),
     .req_wdata  (req_wdata),
     .resp_valid (resp_valid),
-    .resp_rdata (resp_rdata)
+    .resp_rdata (resp_rdata),
+    .frame_seen (frame_seen)
   );
 
   config_regs #(

@@ -14,6 +14,7 @@ module reset_ctrl (
   output logic core_rst_n,
   output logic dp_rst_n,
   output logic adc_rst_n,
+  output logic adc_chip_rst_n,
   output logic ring_rst_n
 );
 
@@ -26,6 +27,14 @@ module reset_ctrl (
     .rst_n     (rst_n),
     .test_mode (test_mode),
     .rst_n_out (core_rst_n)
+  );
+
+  // The ADC lane state must outlast the ADC soft reset
+  reset_sync u_adc_chip_sync (
+    .clk       (adc_clk),
+    .rst_n     (rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (adc_chip_rst_n)
   );
 
   reset_sync u_ring_sync (

@@ -16,7 +16,8 @@ module ring_if (
   output logic [14:0] req_addr,
   output logic [31:0] req_wdata,
   input  logic        resp_valid,
-  input  logic [31:0] resp_rdata
+  input  logic [31:0] resp_rdata,
+  output logic        frame_seen
 );
 
   // ---------------------------------------------------------------------------
@@ -74,6 +75,22 @@ module ring_if (
 
   assign ring_dout = shift[47];
 
+  // frame in progress
+  // Set by the first shift edge of a frame and held until the frame has been
+  // executed and acknowledged, so that the ADC lanes of every channel run
+  // before any frame can make a channel active.
+  logic frame_open;
+
+  always_ff @(posedge ring_clk or negedge ring_rst_n) begin
+    if (!ring_rst_n) begin
+      frame_open <= 1'b0;
+    end else if (!ring_load) begin
+      frame_open <= 1'b1;
+    end else if (load_seen && idle) begin
+      frame_open <= 1'b0;
+    end
+  end
+
   // frame holding register
   always_ff @(posedge ring_clk or negedge ring_rst_n) begin
     if (!ring_rst_n) begin
@@ -105,6 +122,14 @@ module ring_if (
   );
 
   assign pending = request_seen ^ acknowledge_toggle;
+
+  // frame synchronizer
+  sync_cell u_frame_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (frame_open),
+    .q     (frame_seen)
+  );
 
   // request pulse and acknowledge
   always_ff @(posedge clk or negedge rst_n) begin

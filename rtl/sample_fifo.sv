@@ -13,12 +13,13 @@ module sample_fifo
   input  logic                 rd_rst_n,
   input  logic                 test_mode,
   input  logic                 scan_en,
-  output logic                 rd_valid,
+  input  logic [CHANNELS-1:0]  rd_open,
+  output logic [CHANNELS-1:0]  rd_valid,
   output logic [WORD_BITS-1:0] rd_data,
-  output logic                 rd_mark,
+  output logic [CHANNELS-1:0]  rd_mark,
   output logic [31:0]          rd_timestamp,
   output logic [31:0]          rd_step_timestamp,
-  output logic                 rd_step_valid
+  output logic [CHANNELS-1:0]  rd_step_valid
 );
 
   localparam int DEPTH = 8;
@@ -161,8 +162,8 @@ module sample_fifo
 
   // ------------------------------------------------------------ read side
   logic [3:0]  read_count;
-  logic [2:0]  read_index;
   logic        available;
+  logic        strobe;
   logic        strobe_last;
   logic [31:0] delivered;
 
@@ -181,16 +182,42 @@ module sample_fifo
   // never cuts a strobe short
   always_ff @(posedge rd_clk or negedge rd_rst_n) begin
     if (!rd_rst_n) begin
-      rd_valid    <= 1'b0;
+      strobe      <= 1'b0;
       strobe_last <= 1'b0;
-      read_index  <= '0;
     end else begin
-      rd_valid    <= available;
-      strobe_last <= rd_valid;
-      if (available) begin
-        read_index <= read_count[2:0];
+      strobe      <= available;
+      strobe_last <= strobe;
+    end
+  end
+
+  // ------------------------------------------------------------ channel read ports
+  // Each channel has its own copy of the read index, and its strobes and
+  // select lines move only while it is open. rd_open is high in the cycle
+  // before a channel becomes active, so the copy holds the right entry from
+  // the first strobe that the channel takes.
+  for (genvar n = 0; n < CHANNELS; n++) begin : g_read
+    logic       index_clk;
+    logic [2:0] index;
+
+    clock_gate u_gate (
+      .clk         (rd_clk),
+      .enable      (available & rd_open[n]),
+      .test_enable (scan_en),
+      .gclk        (index_clk)
+    );
+
+    always_ff @(posedge index_clk or negedge rd_rst_n) begin
+      if (!rd_rst_n) begin
+        index <= '0;
+      end else begin
+        index <= read_count[2:0];
       end
     end
+
+    assign rd_data[12*n +: 12] = entry[index][12*n +: 12];
+    assign rd_mark[n]          = entry[index][WORD_BITS];
+    assign rd_valid[n]         = strobe & rd_open[n];
+    assign rd_step_valid[n]    = strobe_last & rd_open[n];
   end
 
   // ------------------------------------------------------------ timestamp
@@ -202,14 +229,14 @@ module sample_fifo
 
   clock_gate u_gate_count_low (
     .clk         (rd_clk),
-    .enable      (rd_valid),
+    .enable      (strobe),
     .test_enable (scan_en),
     .gclk        (count_low_clk)
   );
 
   clock_gate u_gate_count_high (
     .clk         (rd_clk),
-    .enable      (rd_valid & (count_low == 4'hf)),
+    .enable      (strobe & (count_low == 4'hf)),
     .test_enable (scan_en),
     .gclk        (count_high_clk)
   );
@@ -232,10 +259,7 @@ module sample_fifo
 
   assign delivered = {count_high, count_low};
 
-  // The entry under read_index stays still while the strobe is high
-  assign {rd_mark, rd_data} = entry[read_index];
-  assign rd_timestamp       = delivered;
-  assign rd_step_valid      = strobe_last;
+  assign rd_timestamp = delivered;
 
   // The channels take a word's time two cycles after its strobe. By then the
   // count has passed that word, and the next word too if its strobe followed
