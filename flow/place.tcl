@@ -29,14 +29,14 @@ foreach inst [$block getInsts] {
 }
 
 # ---------------------------------------------------------------- ADC capture
-# The first registers behind each ADC data pad, through buffers and delay
-# cells, are held in a small region of the core right in front of that pad.
-# In a band along the whole edge the adc_dclk net pulls them towards the
-# FIFO, hundreds of microns away from their pads.
+# The pin gate and the first registers behind each ADC data pad, through
+# buffers, inverters and delay cells, are held in a small region of the core right in
+# front of that pad. In a band along the whole edge the adc_dclk net pulls
+# them towards the FIFO, hundreds of microns away from their pads.
 proc capture_registers {net} {
   set found {}
   set nets [list $net]
-  for {set depth 0} {$depth < 4 && [llength $nets] > 0} {incr depth} {
+  for {set depth 0} {$depth < 5 && [llength $nets] > 0} {incr depth} {
     set next {}
     foreach net $nets {
       foreach iterm [$net getITerms] {
@@ -47,7 +47,10 @@ proc capture_registers {net} {
         set master [[$inst getMaster] getName]
         if {[regexp {dfrbp|dll|dlh} $master]} {
           lappend found $iterm
-        } elseif {[regexp {_(buf|dlygate)} $master]} {
+        } elseif {[regexp {_(buf|dlygate|inv)_} $master] || [string match *g_pin_gate* [$inst getName]]} {
+          if {[string match *g_pin_gate* [$inst getName]]} {
+            lappend ::pin_gates $inst
+          }
           foreach output [$inst getITerms] {
             if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
               lappend next [$output getNet]
@@ -83,7 +86,12 @@ foreach edge {north east} {
     set region [odb::dbRegion_create $block capture_[$pad getName]]
     odb::dbBox_create $region {*}[lmap value $area {expr {round($value * $dbu)}}]
     set net [[$pad findITerm p2c] getNet]
-    foreach iterm [capture_registers $net] {
+    set ::pin_gates {}
+    set registers [capture_registers $net]
+    foreach inst $::pin_gates {
+      $region addInst $inst
+    }
+    foreach iterm $registers {
       set inst [$iterm getInst]
       $region addInst $inst
       lappend capture_pins $edge [$inst getName]/[[$iterm getMTerm] getName]
