@@ -19,12 +19,13 @@ module adc_capture
 
   // ------------------------------------------------------------ lane state
   // A channel's lanes run while it is active or while a ring frame is in
-  // progress. chan_on is taken only once the frame flag has fallen, when the
-  // channel state has settled, and the two flags after the synchronizer keep
-  // every lane open until that load has been made.
+  // progress. chan_on changes only at a ring write, inside a frame, so it is
+  // taken only while no frame is seen here. The third delayed flag keeps
+  // every lane open for one edge after such a load.
   logic                frame_flag;
-  logic [1:0]          frame_delay;
-  logic                frame_end;
+  logic [2:0]          frame_delay;
+  logic                frame_quiet;
+  logic                state_load;
   logic                state_clk;
   logic [CHANNELS-1:0] chan_seen;
   logic                lanes_all;
@@ -41,15 +42,16 @@ module adc_capture
     if (!chip_rst_n) begin
       frame_delay <= '0;
     end else begin
-      frame_delay <= {frame_delay[0], frame_flag};
+      frame_delay <= {frame_delay[1:0], frame_flag};
     end
   end
 
-  assign frame_end = frame_delay[0] & ~frame_flag;
+  assign frame_quiet = ~frame_flag & ~frame_delay[0];
+  assign state_load  = frame_quiet & (chan_seen != chan_on);
 
   clock_gate u_state_gate (
     .clk         (clk),
-    .enable      (frame_end),
+    .enable      (state_load),
     .test_enable (scan_en),
     .gclk        (state_clk)
   );

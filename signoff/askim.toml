@@ -178,6 +178,23 @@ scheme = "synchroniser"
 from   = ["u_core.u_sample_fifo.write_gray", "u_core.u_sample_fifo.read_gray"]
 reason = "Gray-coded pointers of the sample FIFO"
 
+# A ring frame opens the ADC lanes of every channel from its first shift edge
+# until it has been acknowledged, so that no channel becomes active behind
+# closed lanes.
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core.u_ring_if.frame_open", "u_core.u_ring_if.u_frame_sync.q"]
+reason = "frame-in-progress flag, ring domain to clk_core and clk_core to adc_dclk"
+
+# RUN and ENABLE are taken into the ADC domain only at the edge after the
+# frame flag has fallen there. They change only at a ring write, which comes
+# after the flag has risen and before it falls, so they are stable when taken.
+[[crossing]]
+scheme = "qualified"
+from   = ["u_core.u_config_regs.run", "u_core.u_config_regs.enable"]
+to     = ["u_core.u_adc_capture.chan_seen"]
+reason = "channel state held stable from its ring write until the frame flag has fallen and crossed"
+
 [[crossing]]
 scheme = "qualified"
 from   = ["u_core.u_ring_if.frame"]
