@@ -107,6 +107,16 @@ top      = "askim_ext_tb"
 files    = ["tb/askim_ext_tb.sv"]
 plusargs = ["+test=release", "+test=threshold"]
 
+# ---------------------------------------------------------------- fresh sample bench
+# A channel whose input moved while it was inactive and the ring was quiet
+# must take only fresh words once it is active. With P = 0, H = 0 and the
+# new input as BASE_PRESET it then gives no event and reads back the preset.
+[[extra_bench]]
+top      = "askim_wake_tb"
+files    = ["tb/askim_wake_tb.sv"]
+plusargs = ["+test=enable_phase", "+test=run_enabled", "+test=resets", "+test=short_frame",
+            "+test=ring_pause", "+test=reset_frame"]
+
 # ---------------------------------------------------------------- modes
 [[mode]]
 name = "func"
