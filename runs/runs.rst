@@ -50,6 +50,7 @@ power-5G       final GDS     370a463     n/a        n/a       n/a         n/a   
 power-5E       final GDS     c5b4de4     +0.409     0.00      +0.088      n/a    n/a             n/a         power_5e.rst
 power-noise-2  power check   c5b4de4     n/a        n/a       n/a         n/a    n/a             n/a         power_noise.rst
 signoff-3      sign-off      29252fa     +0.409     0.00      +0.088      0      0 (deck)        1.157       signoff_3.rst
+bench-3        RTL bench     86bb37c     n/a        n/a       n/a         n/a    n/a             n/a         bench_wake.rst
 =============  ============  ==========  =========  ========  ==========  =====  ==============  ==========  ====================
 
 The synthesis WNS is the netlist timed without wires and before buffering.
@@ -104,3 +105,7 @@ mutant run. Sign-off counts it for coverage and mutants, but not at a release.
 signoff-3 is the release 1.1 run, a ``make signoff`` from a clean checkout of
 commit 29252fa, with its figures recorded in runs/signoff.csv. Its layout is that
 of power-5E, whose figures it repeats.
+
+bench-3 adds a third bench of the top, which checks that a channel takes only
+fresh words once it is active, and runs it on the RTL of release 1.1 and on
+both variants of power-5D.
