@@ -60,7 +60,10 @@ adc_data valid after each adc_dclk edge     2.0       ns
 
 The chip captures one sample per channel and adc_dclk period. adc_dclk must also
 run during rst_n and the soft resets, because the ADC domain leaves reset through a
-synchronizer on its own clock (section 4).
+synchronizer on its own clock (section 4). It must run while any channel is active
+(ENABLE and RUN both 1) and during the frame that makes a channel active, because
+the pins of a channel that is not active are blocked and are reopened on adc_dclk
+(Askim-DPP Specification, section 3.3).
 
 3. Event Port
 =============
@@ -177,6 +180,14 @@ out as its last 32 bits.
 If ring_load falls before the acknowledge has been seen, the access still completes
 in the core but sr[31:0] is not loaded, and the next frame shifts out the executed
 frame unchanged.
+
+A frame that makes a channel active (a write of ENABLE = 1 or RUN = 1) must be
+executed after at least two shift edges following the later of the previous execute
+edge and the release of rst_n, with ring_clk no faster than its period in section
+5.3. Every frame of 48 bits meets this. The shift edges open the ADC lanes of every
+channel ahead of the write (Askim-DPP Specification, section 3.3). Between frames
+ring_load should be held at 1, or ring_clk stopped, because every shift edge keeps
+the lanes of all channels open.
 
 5.3 Timing
 ----------

@@ -113,9 +113,13 @@ differs from the one held. Entries are reset only by the read side, so that an A
 reset never corrupts the word being delivered.
 
 The read side runs on clk_core and pops a word whenever one is available. Every pop
-gives all eight channels a one-cycle sample strobe with the word and its mark bit.
+gives each open channel a one-cycle sample strobe with the word and its mark bit.
 Words arrive every 2.66 core cycles on average, and strobes can come in consecutive
-cycles after a backlog.
+cycles after a backlog. A channel is open while it is active (ENABLE and RUN) and in
+the cycle of a ring request, which is the cycle before a write takes effect. The
+strobes and the read select lines of a channel that is not open are held at 0, so
+they stop with the channel, and every strobe that a channel takes comes with the
+entry under the shared read index.
 
 The depth is set by the time an entry takes to return to the write side as free,
 not by the rates, because the reader is 2.66 times faster than the writer. A write
@@ -147,6 +151,79 @@ set on the first word written after every restart of the write side (release of
 rst_n, release of the ADC soft reset, or a restart that follows a reset of the read
 side). A word refused because the FIFO is full is dropped and the next word written
 carries the mark. This cannot happen with a 50 MHz writer and a 133 MHz reader.
+
+3.3 Lanes of Inactive Channels
+------------------------------
+
+A channel is active while its ENABLE and RUN are both 1. The ADC lanes of a channel
+that is not active are closed: its six pins are blocked to 0 by AND cells right
+behind their pads, so its pin registers, compare logic, word lane and FIFO entry
+lanes load 0 once and then stop. Its read port in the FIFO (section 3.2) stops too.
+
+Every frame opens the lanes of all channels before it can make a channel active.
+A flag in the ring domain is set at every rising edge of ring_clk with ring_load =
+0 and is cleared at a later edge with ring_load = 1 once the frame has been
+executed and its acknowledge has been seen. The flag crosses into clk_core and from
+there into adc_dclk, each time through a 2-flop synchronizer. In the ADC domain the
+lanes of every channel are open while the synchronized flag or any of its three
+delayed copies is 1. While neither the flag nor its first delayed copy is 1, the
+channel state (RUN and ENABLE of each channel) is taken into an ADC-domain register
+whenever it differs from the one held, and the lanes of each channel follow that
+register. The state changes only at a ring write, which comes after the flag has
+been set and before it is cleared. The flag is seen in the ADC domain well before
+any write can take effect (see the table below), so the state is stable whenever it
+is taken. The lane
+state has a reset synchronizer of its own on adc_dclk, which rst_n resets and the
+ADC soft reset does not, so an active channel's lanes are open at the first edge
+after an ADC_RESET or DP_RESET ends. In test mode every lane is open.
+
+The first word that a channel takes after becoming active must be fresh, that is
+captured at the pins with its lanes open. The timing of this is given in this
+table, with clk_core at 7.52 ns, adc_dclk at 20 ns and ring_clk at 100 ns, and with
+one extra period for each synchronizer flop that resolves late. Times are from the
+first shift edge s of the frame that writes ENABLE or RUN, and k is the number of
+shift edges from s to the execute edge x.
+
+=========================================================  ==========================
+Event                                                      Time
+=========================================================  ==========================
+Flag set                                                   s
+Flag seen in clk_core (2 flops, 3 edges at most)           at most s + 22.6 ns
+Flag seen in adc_dclk, pins open (edge e)                  at most s + 82.6 ns
+Execute edge x                                             s + 100 k ns
+Write takes effect, channel active (edge a)                at least x + 20.5 ns
+=========================================================  ==========================
+
+The write takes effect at the fourth clk_core edge after the request toggle reaches
+the synchronizer (synchronizer, request pulse, write). The 20.5 ns allow 2 ns for
+the core clock's later insertion (2.8 to 3.3 ns against 1.0 ns for ring_clk). The
+channel takes the words whose strobe follows a, and each of these was written into
+the FIFO at most 30.1 ns before its pop (pointer synchronizer with one late flop,
+and the pop). It was assembled in the word register one adc_dclk period before that
+write (section 3.1), and its high half was captured one period earlier still, at r
+>= a - 70.1 ns. A word is fresh if its high half is captured at least one adc_dclk
+period after e, because the pins open just after e and the high half at e itself is
+still blocked. This needs a - 70.1 >= e + 20, so a - s >= 172.7 ns. With a - s >=
+100 k + 20.5 ns, k = 2 gives 220.5 ns and 47.8 ns to spare, and k = 1 gives 120.5
+ns, which is not enough. A frame that makes a channel active therefore needs at
+least two shift edges after the later of the previous execute edge and the release
+of rst_n. Every frame of the Askim-DPP Interface Specification (section 5.2) has 48,
+so the lanes of every channel are open about 4.7 us before any channel becomes
+active. The clock insertion delays after e (the capture branches and the pin gates)
+are below 5 ns and come out of the spare time.
+
+A channel's lanes close only after its state has been taken. The flag falls at
+least two ring_clk periods after the acknowledge left clk_core, which is after the
+write, and the state is taken one adc_dclk edge after the flag's first delayed copy
+falls. The next write needs a new frame, whose first shift edge sets the flag again
+at least two ring_clk periods ahead. A channel that becomes active at the end of
+BIST (ENABLE written during BIST, after STALE_TABLE has been cleared) has had its
+lanes open since that write, because the lanes follow ENABLE and RUN and not the
+datapath reset.
+
+adc_dclk must run while a channel is active or is being made active. If it stops
+during the frame that makes a channel active, the state is taken at its first edge
+after the restart, and the word whose high half falls on that edge is not fresh.
 
 4. Channel Processing
 =====================
@@ -711,6 +788,8 @@ adc_capture                   rising-edge pins of each channel    pins that diff
 adc_capture                   falling-edge pins of each channel   pins that differ from the value held
                               (6), on the inverted adc_dclk
 adc_capture                   each channel lane of the word (12)  a sample that differs from the one held
+adc_capture                   channel state of the lanes (8)      a state that differs from the one held, with
+                                                                  no ring frame seen (section 3.3)
 sample_fifo                   mark bit of each entry (1)          its write
 sample_fifo                   each channel lane of an entry (12)  its write, with a lane that differs from the
                                                                   one held
@@ -786,15 +865,22 @@ The ADC side follows the same rule. Each 6-bit half of a channel at the pins, ea
 lane of the word and each lane of a FIFO entry loads only when its new value
 differs from the one held. The lane gates of a FIFO entry are clocked from the gate
 of that entry. With steady inputs an adc_dclk cycle therefore clocks only the mark
-bit of the entry written and the 20 registers on the ungated clock: the FIFO write
-pointer and its two start flags, the read pointer synchronizer, both reset
-synchronizers of the domain, and the two start registers of the word.
+bit of the entry written and the 27 registers on the ungated clock: the FIFO write
+pointer and its two start flags, the read pointer synchronizer, the three reset
+synchronizers of the domain, the two start registers of the word, and the frame
+flag's synchronizer and its three delayed copies (section 3.3).
 
-The pin gates take their enables straight from the pins, and the gate latch closes
-at the edge. An enable therefore has only the time for which the pins are valid
-before the edge (section 12.4), plus the clock insertion of its gate, to settle,
-and each is kept to a 6-bit XOR and OR. A pin gate and its registers count as
-capture registers for the tree budget of section 12.4.
+A channel that is not active has its pins blocked to 0 by an AND cell behind each
+pad (section 3.3), so its pin gates, word lane gate and FIFO lane gates stay shut
+whatever its pins carry. The channel state register of the lanes has a gate of its
+own, which opens while no frame is seen and the state differs from the one held.
+
+The pin gates take their enables from the pins through the AND cells, and the gate
+latch closes at the edge. An enable therefore has only the time for which the pins
+are valid before the edge (section 12.4), plus the clock insertion of its gate, to
+settle, and each is kept to the AND cell and a 6-bit XOR and OR. A pin gate, its
+AND cells and its registers count as capture registers for the tree budget of
+section 12.4.
 
 The core clock reaches the test inputs of the ADC and ring clock muxes through a
 gate of its own, which test_mode opens, so it does not toggle them in the func and
