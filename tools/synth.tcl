@@ -69,9 +69,9 @@ set_design_rules -same_polarity
 
 link_design
 
-# Clock gates, clock muxes and the ADC pin gates stay as instantiated, even
-# where an enable or a select is constant.
-set kept [get_cells -hierarchical -filter {ref_name == sg13g2_slgcp_1 || ref_name == sg13g2_mux2_2 || ref_name == sg13g2_and2_1}]
+# Clock gates, clock muxes and the ADC pin gates and test muxes stay as
+# instantiated, even where an enable or a select is constant.
+set kept [get_cells -hierarchical -filter {ref_name == sg13g2_slgcp_1 || ref_name == sg13g2_mux2_2 || ref_name == sg13g2_and2_1 || ref_name == sg13g2_mux2_1}]
 if {[llength $kept]} { set_dont_touch $kept }
 
 read_sdc $option(sdc)

@@ -59,7 +59,7 @@ set_design_rules -same_polarity
 
 link_design
 
-set kept [get_cells -hierarchical -filter {ref_name == sg13g2_slgcp_1 || ref_name == sg13g2_mux2_2 || ref_name == sg13g2_and2_1}]
+set kept [get_cells -hierarchical -filter {ref_name == sg13g2_slgcp_1 || ref_name == sg13g2_mux2_2 || ref_name == sg13g2_and2_1 || ref_name == sg13g2_mux2_1}]
 if {[llength $kept]} { set_dont_touch $kept }
 
 read_sdc $option(sdc)
