@@ -9,6 +9,7 @@
     "rtl/sync_cell.sv",
     "rtl/reset_sync.sv",
     "rtl/pin_gate.sv",
+    "rtl/test_mux.sv",
     "rtl/adc_capture.sv",
     "rtl/sample_fifo.sv",
     "rtl/channel.sv",

@@ -20,12 +20,11 @@ module adc_capture
   // ------------------------------------------------------------ lane state
   // A channel's lanes run while it is active or while a ring frame is in
   // progress. chan_on changes only at a ring write, inside a frame, so it is
-  // taken only while no frame is seen here. The third delayed flag keeps
-  // every lane open for one edge after such a load.
+  // taken at the edge after the frame flag has fallen here. The second
+  // delayed flag keeps every lane open for one edge past that load.
   logic                frame_flag;
-  logic [2:0]          frame_delay;
-  logic                frame_quiet;
-  logic                state_load;
+  logic [1:0]          frame_delay;
+  logic                frame_end;
   logic                state_clk;
   logic [CHANNELS-1:0] chan_seen;
   logic                lanes_all;
@@ -42,16 +41,15 @@ module adc_capture
     if (!chip_rst_n) begin
       frame_delay <= '0;
     end else begin
-      frame_delay <= {frame_delay[1:0], frame_flag};
+      frame_delay <= {frame_delay[0], frame_flag};
     end
   end
 
-  assign frame_quiet = ~frame_flag & ~frame_delay[0];
-  assign state_load  = frame_quiet & (chan_seen != chan_on);
+  assign frame_end = frame_delay[0] & ~frame_flag;
 
   clock_gate u_state_gate (
     .clk         (clk),
-    .enable      (state_load),
+    .enable      (frame_end),
     .test_enable (scan_en),
     .gclk        (state_clk)
   );
@@ -100,8 +98,17 @@ module adc_capture
 
     // In a scan capture the tester may change the pins 1 ns after the rising
     // edge, which reaches these registers through the core clock 3 ns later.
-    // In test mode they are therefore loaded from the falling-edge half.
-    assign high_source = test_mode ? low_half : pins[6*n +: 6];
+    // In test mode they are therefore loaded from the falling-edge half, through
+    // mux cells that case analysis can cut, so that hold repair leaves the
+    // functional pin paths alone.
+    for (genvar b = 0; b < 6; b++) begin : g_source
+      test_mux u_mux (
+        .data0    (pins[6*n + b]),
+        .data1    (low_half[b]),
+        .sel      (test_mode),
+        .data_out (high_source[b])
+      );
+    end
 
     clock_gate u_low_gate (
       .clk         (clk_n),

@@ -56,7 +56,7 @@ module askim_core
 
   logic [7:0]       sample_valid;
   logic [95:0]      sample_word;
-  logic [7:0]       sample_mark;
+  logic             sample_mark;
   logic [31:0]      timestamp;
   logic [31:0]      step_timestamp;
   logic [7:0]       sample_taken;
@@ -231,7 +231,7 @@ module askim_core
       .sample_valid   (sample_valid[ch]),
       .sample_taken   (sample_taken[ch]),
       .sample         (sample_word[12*ch +: 12]),
-      .mark           (sample_mark[ch]),
+      .mark           (sample_mark),
       .settings_write (settings_write),
       .timestamp      (step_timestamp),
       .queue_valid    (queue_valid[ch]),

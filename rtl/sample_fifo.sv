@@ -16,7 +16,7 @@ module sample_fifo
   input  logic [CHANNELS-1:0]  rd_open,
   output logic [CHANNELS-1:0]  rd_valid,
   output logic [WORD_BITS-1:0] rd_data,
-  output logic [CHANNELS-1:0]  rd_mark,
+  output logic                 rd_mark,
   output logic [31:0]          rd_timestamp,
   output logic [31:0]          rd_step_timestamp,
   output logic [CHANNELS-1:0]  rd_step_valid
@@ -162,6 +162,7 @@ module sample_fifo
 
   // ------------------------------------------------------------ read side
   logic [3:0]  read_count;
+  logic [2:0]  read_index;
   logic        available;
   logic        strobe;
   logic        strobe_last;
@@ -184,41 +185,31 @@ module sample_fifo
     if (!rd_rst_n) begin
       strobe      <= 1'b0;
       strobe_last <= 1'b0;
+      read_index  <= '0;
     end else begin
       strobe      <= available;
       strobe_last <= strobe;
+      if (available) begin
+        read_index <= read_count[2:0];
+      end
     end
   end
 
   // ------------------------------------------------------------ channel read ports
-  // Each channel has its own copy of the read index, and its strobes and
-  // select lines move only while it is open. rd_open is high in the cycle
-  // before a channel becomes active, so the copy holds the right entry from
-  // the first strobe that the channel takes.
+  // The select lines and strobes of a channel move only while it is open.
+  // rd_open is high from the cycle before a channel becomes active, so every
+  // strobe that the channel takes comes with the right entry.
   for (genvar n = 0; n < CHANNELS; n++) begin : g_read
-    logic       index_clk;
-    logic [2:0] index;
+    logic [2:0] select;
 
-    clock_gate u_gate (
-      .clk         (rd_clk),
-      .enable      (available & rd_open[n]),
-      .test_enable (scan_en),
-      .gclk        (index_clk)
-    );
-
-    always_ff @(posedge index_clk or negedge rd_rst_n) begin
-      if (!rd_rst_n) begin
-        index <= '0;
-      end else begin
-        index <= read_count[2:0];
-      end
-    end
-
-    assign rd_data[12*n +: 12] = entry[index][12*n +: 12];
-    assign rd_mark[n]          = entry[index][WORD_BITS];
+    assign select              = read_index & {3{rd_open[n]}};
+    assign rd_data[12*n +: 12] = entry[select][12*n +: 12];
     assign rd_valid[n]         = strobe & rd_open[n];
     assign rd_step_valid[n]    = strobe_last & rd_open[n];
   end
+
+  // The entry under read_index stays still while the strobe is high
+  assign rd_mark = entry[read_index][WORD_BITS];
 
   // ------------------------------------------------------------ timestamp
   // The upper 28 bits have their own gate and move once every 16 words
