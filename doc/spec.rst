@@ -165,14 +165,12 @@ A flag in the ring domain is set at every rising edge of ring_clk with ring_load
 0 and is cleared at a later edge with ring_load = 1 once the frame has been
 executed and its acknowledge has been seen. The flag crosses into clk_core and from
 there into adc_dclk, each time through a 2-flop synchronizer. In the ADC domain the
-lanes of every channel are open while the synchronized flag or any of its three
-delayed copies is 1. While neither the flag nor its first delayed copy is 1, the
-channel state (RUN and ENABLE of each channel) is taken into an ADC-domain register
-whenever it differs from the one held, and the lanes of each channel follow that
-register. The state changes only at a ring write, which comes after the flag has
-been set and before it is cleared. The flag is seen in the ADC domain well before
-any write can take effect (see the table below), so the state is stable whenever it
-is taken. The lane
+lanes of every channel are open while the synchronized flag or either of its two
+delayed copies is 1. At the edge after the synchronized flag falls, the channel
+state (RUN and ENABLE of each channel) is taken into an ADC-domain register, and the
+lanes of each channel follow that register. The state changes only at a ring write,
+which comes after the flag has been set and before it is cleared, so it is stable
+when it is taken. The lane
 state has a reset synchronizer of its own on adc_dclk, which rst_n resets and the
 ADC soft reset does not, so an active channel's lanes are open at the first edge
 after an ADC_RESET or DP_RESET ends. In test mode every lane is open.
@@ -212,18 +210,18 @@ so the lanes of every channel are open about 4.7 us before any channel becomes
 active. The clock insertion delays after e (the capture branches and the pin gates)
 are below 5 ns and come out of the spare time.
 
-A channel's lanes close only after its state has been taken. The flag falls at
-least two ring_clk periods after the acknowledge left clk_core, which is after the
-write, and the state is taken one adc_dclk edge after the flag's first delayed copy
-falls. The next write needs a new frame, whose first shift edge sets the flag again
-at least two ring_clk periods ahead. A channel that becomes active at the end of
-BIST (ENABLE written during BIST, after STALE_TABLE has been cleared) has had its
-lanes open since that write, because the lanes follow ENABLE and RUN and not the
-datapath reset.
+A channel's lanes close only after its state has been taken. The flag falls at least
+two ring_clk periods after the acknowledge left clk_core, which is after the write.
+The state is taken at the edge after the synchronized flag falls, and the second
+delayed copy keeps the lanes open for one edge more. The next write needs a new
+frame, whose first shift edge sets the flag again at least two ring_clk periods
+ahead. A channel that becomes active at the end of BIST (ENABLE written during BIST,
+after STALE_TABLE has been cleared) has had its lanes open since that write, because
+the lanes follow ENABLE and RUN and not the datapath reset.
 
 adc_dclk must run while a channel is active or is being made active. If it stops
-during the frame that makes a channel active, the state is taken at its first edge
-after the restart, and the word whose high half falls on that edge is not fresh.
+during the frame that makes a channel active, the ADC domain does not see the flag
+fall, and the channel's lanes stay closed until the end of a later frame.
 
 4. Channel Processing
 =====================
@@ -788,8 +786,7 @@ adc_capture                   rising-edge pins of each channel    pins that diff
 adc_capture                   falling-edge pins of each channel   pins that differ from the value held
                               (6), on the inverted adc_dclk
 adc_capture                   each channel lane of the word (12)  a sample that differs from the one held
-adc_capture                   channel state of the lanes (8)      a state that differs from the one held, with
-                                                                  no ring frame seen (section 3.3)
+adc_capture                   channel state of the lanes (8)      the end of a ring frame (section 3.3)
 sample_fifo                   mark bit of each entry (1)          its write
 sample_fifo                   each channel lane of an entry (12)  its write, with a lane that differs from the
                                                                   one held
@@ -865,15 +862,15 @@ The ADC side follows the same rule. Each 6-bit half of a channel at the pins, ea
 lane of the word and each lane of a FIFO entry loads only when its new value
 differs from the one held. The lane gates of a FIFO entry are clocked from the gate
 of that entry. With steady inputs an adc_dclk cycle therefore clocks only the mark
-bit of the entry written and the 27 registers on the ungated clock: the FIFO write
+bit of the entry written and the 26 registers on the ungated clock: the FIFO write
 pointer and its two start flags, the read pointer synchronizer, the three reset
 synchronizers of the domain, the two start registers of the word, and the frame
-flag's synchronizer and its three delayed copies (section 3.3).
+flag's synchronizer and its two delayed copies (section 3.3).
 
 A channel that is not active has its pins blocked to 0 by an AND cell behind each
 pad (section 3.3), so its pin gates, word lane gate and FIFO lane gates stay shut
 whatever its pins carry. The channel state register of the lanes has a gate of its
-own, which opens while no frame is seen and the state differs from the one held.
+own, which opens at the edge after the frame flag falls in the ADC domain.
 
 The pin gates take their enables from the pins through the AND cells, and the gate
 latch closes at the edge. An enable therefore has only the time for which the pins
