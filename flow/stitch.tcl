@@ -256,19 +256,31 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   if {$gate eq "" || $inversions % 2} {
     error "no test-mode gate behind the $port pad"
   }
-  if {![regexp {_and2_} [[$gate getMaster] getName]]} {
-    error "[$gate getName] in front of $port is [[$gate getMaster] getName], not an AND"
+  # Synthesis gives an AND with an inverted test_mode or a NOR with an
+  # inverted data input, which is the same gate
+  set gate_master [[$gate getMaster] getName]
+  if {[regexp {_and2_} $gate_master]} {
+    set pins {A B}
+    set test_parity 1
+  } elseif {[regexp {_nor2b_} $gate_master]} {
+    set pins {A}
+    set test_parity 0
+  } else {
+    error "[$gate getName] in front of $port is $gate_master, not an AND"
   }
   set functional ""
   set test_pin ""
-  foreach pin {A B} {
+  foreach pin $pins {
     set net [[$gate findITerm $pin] getNet]
     lassign [through_buffers $net] source test_inversions
-    if {$source eq $test_mode && $test_inversions % 2} {
+    if {$source eq $test_mode && $test_inversions % 2 == $test_parity} {
       set test_pin $pin
-    } else {
+    } elseif {[llength $pins] > 1} {
       set functional $net
     }
+  }
+  if {[llength $pins] == 1} {
+    set functional [[$gate findITerm B_N] getNet]
   }
   if {$test_pin eq "" || $functional eq ""} {
     error "[$gate getName] in front of $port has no inverted test_mode input"
