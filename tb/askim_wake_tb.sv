@@ -17,9 +17,13 @@ module askim_wake_tb;
   localparam real SETTLE_NS  = 1000.0;
   localparam real PAUSE_NS   = 4000.0;
   localparam real RESET_NS   = 300.0;
+  localparam int  BIST_CYCLES = 2568;
 
-  localparam bit [14:0] ADDR_CTRL = 15'h0000;
-  localparam bit [14:0] ADDR_ID   = 15'h0004;
+  localparam bit [14:0] ADDR_CTRL      = 15'h0000;
+  localparam bit [14:0] ADDR_STATUS    = 15'h0001;
+  localparam bit [14:0] ADDR_BIST_CTRL = 15'h0002;
+  localparam bit [14:0] ADDR_ID        = 15'h0004;
+  localparam bit [14:0] ADDR_TIMESTAMP = 15'h0005;
 
   localparam int REG_CH_CTRL     = 0;
   localparam int REG_BASE_SHIFT  = 3;
@@ -32,6 +36,10 @@ module askim_wake_tb;
   localparam bit [31:0] DP_RESET  = 32'h2;
   localparam bit [31:0] ADC_RESET = 32'h4;
   localparam bit [31:0] ID_BASE   = 32'h4153_0100;
+
+  localparam bit [31:0] STALE_TABLE = 32'h1;
+  localparam bit [31:0] BIST_BUSY   = 32'h2;
+  localparam bit [31:0] BIST_DONE   = 32'h4;
 
   localparam int BASE_SHIFT_RESET = 8;
 
@@ -249,6 +257,7 @@ module askim_wake_tb;
   bit        want_valid;
   bit [31:0] want_data;
   bit [31:0] want_mask;
+  bit [31:0] want_span;
   string     want_what;
 
   // Load edges between frames. The first frame after rst_n may start at the
@@ -277,32 +286,56 @@ module askim_wake_tb;
   // ends after the seventh load edge, so that a frame that follows at once
   // drops ring_load after the eighth.
   //
+  // With chain set, the 48 bits of downstream go ahead of bits, for a second
+  // chip behind this one. They come out at ring_dout 48 edges later.
+  //
   // pause_at > 0 stops ring_clk for PAUSE_NS after that many shift edges, or
-  // after the one that raises ring_load (48), in its high phase or with
-  // pause_low in its low phase.
+  // after the one that raises ring_load (the frame length), in its high phase
+  // or with pause_low in its low phase.
+  bit        chain;
+  bit [47:0] downstream;
+
   task automatic ring_frame(bit [47:0] bits, int pause_at = 0, bit pause_low = 1'b0);
-    bit [47:0] echo;
+    bit [95:0] stream;
+    bit [95:0] echo;
+    int        length;
     bit        pause;
 
-    for (int m = 0; m <= 48; m++) begin
+    length = chain ? 96 : 48;
+    stream = {downstream, bits};
+    for (int m = 0; m <= length; m++) begin
       @(posedge ring_clk);
       #(ring_drive);
-      ring_load = (m == 48);
-      ring_din  = (m < 48) ? bits[47 - m] : 1'b0;
+      ring_load = (m == length);
+      ring_din  = (m < length) ? stream[length - 1 - m] : 1'b0;
       pause = pause_at > 0 && m == pause_at;
       if (pause && !pause_low)
         hold_ring();
-      if (m < 48) begin
+      if (m < length) begin
         @(negedge ring_clk);
-        echo[47 - m] = ring_dout;
+        echo[length - 1 - m] = ring_dout;
       end
       if (pause && pause_low) begin
-        if (m == 48)
+        if (m == length)
           @(negedge ring_clk);
         hold_ring();
       end
     end
 
+    if (chain) begin
+      check_echo(echo[95:48]);
+      if (echo[47:0] != downstream)
+        fail($sformatf("ring_dout passed %h to the next chip, sent %h", echo[47:0], downstream));
+    end else begin
+      check_echo(echo[47:0]);
+    end
+    ring_last = bits;
+    frame_end();
+  endtask
+
+  // The register holds the last frame, with the read data in place of the
+  // data field after a read
+  function automatic void check_echo(bit [47:0] echo);
     if (ring_after_reset) begin
       if (echo != '0)
         fail($sformatf("ring shift register not cleared by reset: %h", echo));
@@ -310,13 +343,17 @@ module askim_wake_tb;
       fail($sformatf("ring header echo %h, sent %h", echo[47:32], ring_last[47:32]));
     end else if (ring_last[47] && echo[31:0] != ring_last[31:0]) begin
       fail($sformatf("ring write echo %h, sent %h", echo[31:0], ring_last[31:0]));
-    end else if (want_valid && (echo[31:0] & want_mask) != want_data) begin
-      fail($sformatf("%s read 0x%08h, expected 0x%08h", want_what, echo[31:0], want_data));
+    end else if (want_valid && ((echo[31:0] & want_mask) - want_data) > want_span) begin
+      if (want_span == 0)
+        fail($sformatf("%s read 0x%08h, expected 0x%08h", want_what, echo[31:0], want_data));
+      else
+        fail($sformatf("%s read %0d, expected %0d to %0d", want_what, echo[31:0], want_data, want_data + want_span));
     end
     want_valid       = 1'b0;
-    ring_last        = bits;
     ring_after_reset = 1'b0;
+  endfunction
 
+  task automatic frame_end();
     @(posedge ring_clk);
     execute_time  = $realtime;
     execute_phase = adc_phase(execute_time);
@@ -324,6 +361,38 @@ module askim_wake_tb;
     repeat (LOAD_EDGES - 2)
       @(posedge ring_clk);
   endtask
+
+  // Two shift edges after a write frame. The register then holds the written
+  // frame moved left by two with the two new bits, and executes that.
+  task automatic ring_tail(bit [47:0] bits);
+    bit [1:0] echo;
+
+    for (int m = 0; m <= 2; m++) begin
+      @(posedge ring_clk);
+      #(ring_drive);
+      ring_load = (m == 2);
+      ring_din  = (m < 2) ? bits[1 - m] : 1'b0;
+      if (m < 2) begin
+        @(negedge ring_clk);
+        echo[1 - m] = ring_dout;
+      end
+    end
+
+    if (!ring_last[47] || bits[47:2] != ring_last[45:0])
+      fail($sformatf("bench: two-edge frame %h does not follow the write %h", bits, ring_last));
+    if (echo != ring_last[47:46])
+      fail($sformatf("ring echo %b after two edges, expected %b", echo, ring_last[47:46]));
+    want_valid       = 1'b0;
+    ring_after_reset = 1'b0;
+    ring_last        = bits;
+    frame_end();
+  endtask
+
+  // Write frame that leaves bits[47:2] in bits 45:0. For a write its address
+  // lies in 0x2000 to 0x3fff, where nothing is mapped.
+  function automatic bit [47:0] tail_lead(bit [47:0] bits);
+    return {2'b10, bits[47:2]};
+  endfunction
 
   task automatic hold_ring();
     ring_paused = 1'b1;
@@ -351,8 +420,18 @@ module askim_wake_tb;
     want_valid = 1'b1;
     want_data  = want & mask;
     want_mask  = mask;
+    want_span  = 0;
     want_what  = what;
   endtask
+
+  // For a read whose frame has just been sent
+  function automatic void expect_range(bit [31:0] low, bit [31:0] high, string what);
+    want_valid = 1'b1;
+    want_data  = low;
+    want_mask  = '1;
+    want_span  = high - low;
+    want_what  = what;
+  endfunction
 
   task automatic ring_flush();
     ring_frame({1'b0, ADDR_ID, 32'h0});
@@ -796,6 +875,251 @@ module askim_wake_tb;
     drain();
   endtask
 
+  // --------------------------------------------------------------------------
+  // Frames of two shift edges
+  // --------------------------------------------------------------------------
+  // A write to an unmapped address leaves a frame in the register that two
+  // more shift edges turn into the enable, after eight load edges. The input
+  // moves between the two frames, where the lanes of the channel have shut.
+  // RUN is then set in the same way with every channel enabled. Each round
+  // lowers the inputs before RUN is cleared and restores them in the gap.
+  task automatic test_two_edge();
+    int        target [CHANNELS];
+    bit [47:0] enable_bits;
+    bit [47:0] run_bits;
+
+    time_limit = 500000.0;
+    bring_up();
+
+    for (int ch = 0; ch < CHANNELS; ch++) begin
+      level[ch]  = 3700 - 397 * ch;
+      target[ch] = far_level(level[ch], 31 * ch);
+      configure(ch, target[ch]);
+    end
+    ring_write(ADDR_CTRL, RUN);
+
+    // ENABLE
+    for (int trial = 0; trial < PHASES; trial++) begin
+      int ch;
+      ch = (5 * trial + 2) % CHANNELS;
+
+      enable_bits = {1'b1, channel_addr(ch, REG_CH_CTRL), 32'h1};
+      ring_drive  = 2.0 + real'((7 * trial) % 11);
+      align_ring(1.6 + adc_period * real'(trial) / real'(PHASES));
+      ring_frame(tail_lead(enable_bits));
+      level[ch] = target[ch];
+      ring_tail(enable_bits);
+      note($sformatf("channel %0d enabled after two edges, execute edge %0.2f ns after adc_dclk rises, input %0d",
+                     ch, execute_phase, level[ch]));
+      read_check(channel_addr(ch, REG_CH_CTRL), 32'h1, $sformatf("CH_CTRL of channel %0d after two edges", ch));
+      check_baseline(ch, preset_base(target[ch]), "after a two-edge enable");
+    end
+
+    // RUN
+    run_bits = {1'b1, ADDR_CTRL, RUN};
+    for (int round = 0; round < 4; round++) begin
+      drop_inputs(target);
+      ring_write(ADDR_CTRL, 32'h0);
+      ring_drive = 11.0 - 3.0 * real'(round);
+      align_ring(3.1 + 5.0 * real'(round));
+      ring_frame(tail_lead(run_bits));
+      for (int ch = 0; ch < CHANNELS; ch++)
+        level[ch] = target[ch];
+      ring_tail(run_bits);
+      note($sformatf("RUN set after two edges, execute edge %0.2f ns after adc_dclk rises", execute_phase));
+      read_check(ADDR_CTRL, RUN, "CTRL after two edges");
+      check_baseline(2 * round, preset_base(target[2 * round]), $sformatf("after RUN, round %0d", round));
+      check_baseline(2 * round + 1, preset_base(target[2 * round + 1]), $sformatf("after RUN, round %0d", round));
+    end
+    drain();
+  endtask
+
+  // Inputs fall while the channels are active, so that the lanes hold a
+  // level below the one that follows. A fall gives a negative d[n] and
+  // cannot trigger.
+  task automatic drop_inputs(int target [CHANNELS]);
+    for (int ch = 0; ch < CHANNELS; ch++)
+      level[ch] = (target[ch] > 1300) ? target[ch] - 1200 : target[ch] / 4;
+    #(SETTLE_NS);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Input ramping through the enable
+  // --------------------------------------------------------------------------
+  // The input rises and falls by RAMP_STEP codes a sample from 7.5 us before
+  // the execute edge, which falls half way up the second rise, and rests at
+  // RAMP_LOW after the second fall. A rise gives d[n] of at most 40, while a
+  // stale word among the first gives about the preset, 1,900. After the fall
+  // the baseline settles onto the input from above and so ends on it exactly.
+  localparam int  RAMP_LOW  = 400;
+  localparam int  RAMP_STEP = 20;
+  localparam int  RAMP_LEG  = 150;
+  localparam real RAMP_LEAD = 500.0;
+
+  task automatic ramp(int ch);
+    for (int n = 0; n < 4 * RAMP_LEG; n++) begin
+      @(negedge adc_dclk);
+      level[ch] += ((n / RAMP_LEG) % 2 == 0) ? RAMP_STEP : -RAMP_STEP;
+    end
+  endtask
+
+  task automatic test_enable_ramp();
+    int channels [6];
+    int preset;
+
+    time_limit = 400000.0;
+    channels   = '{1, 6, 3, 0, 5, 2};
+    preset     = RAMP_LOW + RAMP_STEP * RAMP_LEG / 2;
+    bring_up();
+
+    foreach (channels[i]) begin
+      level[channels[i]] = RAMP_LOW;
+      configure(channels[i], preset, 4);
+    end
+    ring_write(ADDR_CTRL, RUN);
+
+    // The ramp starts RAMP_LEAD after the aligned edge, and the execute edge
+    // comes 80 ring periods after it
+    foreach (channels[i]) begin
+      int ch;
+      ch = channels[i];
+
+      #(QUIET_NS);
+      ring_drive = 2.0 + real'((5 * i) % 11);
+      align_ring(0.3 + adc_period * real'(i) / 6.0);
+      fork
+        begin
+          #(RAMP_LEAD);
+          ramp(ch);
+        end
+        begin
+          repeat (30)
+            @(posedge ring_clk);
+          enable_channel(ch, 1'b1);
+        end
+      join
+      #(SETTLE_NS);
+      check_baseline(ch, preset_base(RAMP_LOW), "after a ramp");
+    end
+    drain();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Channels enabled around BIST
+  // --------------------------------------------------------------------------
+  // Channel 2 is enabled during the first BIST, and DP_RESET is cleared
+  // before BIST ends, so that the channel becomes active at the end of BIST
+  // with the ring quiet. TIMESTAMP then counts the words since that release.
+  // Channel 5 runs until the first BIST clears its ENABLE, and is enabled
+  // after the second BIST while DP_RESET holds the datapath. Each input moves
+  // while its lanes are shut. The tables are not reloaded, since no event is
+  // expected.
+  task automatic test_bist_enable();
+    int  target [CHANNELS];
+    real start;
+    int  words;
+
+    time_limit = 300000.0;
+    bring_up();
+
+    level[2]  = 700;
+    target[2] = far_level(level[2], 0);
+    level[5]  = 3300;
+    target[5] = far_level(level[5], 59);
+    configure(2, target[2]);
+    configure(5, level[5]);
+    ring_write(ADDR_CTRL, RUN);
+    enable_channel(5, 1'b1);
+
+    // ENABLE during BIST
+    #(QUIET_NS);
+    level[2] = target[2];
+    #(SETTLE_NS);
+    ring_write(ADDR_CTRL, RUN | DP_RESET);
+    ring_write(ADDR_BIST_CTRL, 32'h1);
+    start = execute_time;
+    ring_write(ADDR_STATUS, STALE_TABLE);
+    enable_channel(2, 1'b1);
+    ring_write(ADDR_CTRL, RUN);
+    if (execute_time > start + real'(BIST_CYCLES) * core_period)
+      fail("bench: DP_RESET cleared after the end of BIST");
+    #(QUIET_NS);
+
+    read_check(ADDR_STATUS, BIST_DONE, "STATUS after the first BIST");
+    read_check(channel_addr(2, REG_CH_CTRL), 32'h1, "CH_CTRL of channel 2 written during BIST");
+    read_check(channel_addr(5, REG_CH_CTRL), 32'h0, "CH_CTRL of channel 5 after the BIST start");
+    check_baseline(2, preset_base(target[2]), "enabled during BIST");
+
+    // Words from the end of BIST, three clk_core cycles after BIST_DONE, to
+    // the read, counted from the execute edges. The crossings of both frames
+    // and the restart of the write side lower the count by up to seven words.
+    // A release at the CTRL write would give over 100 more.
+    ring_frame({1'b0, ADDR_TIMESTAMP, 32'h0});
+    words = int'((execute_time - start - real'(BIST_CYCLES + 3) * core_period) / adc_period);
+    expect_range(32'(words - 7), 32'(words), "TIMESTAMP after the release at the end of BIST");
+
+    // ENABLE after BIST, DP_RESET still set
+    ring_write(channel_addr(5, REG_BASE_PRESET), 32'(target[5]));
+    ring_write(ADDR_CTRL, RUN | DP_RESET);
+    ring_write(ADDR_BIST_CTRL, 32'h1);
+    start = execute_time;
+    #(QUIET_NS);
+    level[5] = target[5];
+    #(SETTLE_NS);
+    read_check(ADDR_STATUS, STALE_TABLE | BIST_BUSY, "STATUS during the second BIST");
+    if ($realtime > start + real'(BIST_CYCLES) * core_period)
+      fail("bench: second BIST over before its busy read");
+    else
+      #(start + real'(BIST_CYCLES) * core_period - $realtime);
+    read_check(ADDR_STATUS, STALE_TABLE | BIST_DONE, "STATUS after the second BIST");
+    ring_write(ADDR_STATUS, STALE_TABLE);
+    enable_channel(5, 1'b1);
+    read_check(ADDR_STATUS, BIST_DONE, "STATUS after the enable");
+    ring_write(ADDR_CTRL, RUN);
+    read_check(channel_addr(5, REG_CH_CTRL), 32'h1, "CH_CTRL of channel 5 written after BIST");
+    read_check(channel_addr(2, REG_CH_CTRL), 32'h0, "CH_CTRL of channel 2 after the BIST start");
+    check_baseline(5, preset_base(target[5]), "enabled after BIST");
+    drain();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Frames of a chain of two chips
+  // --------------------------------------------------------------------------
+  // Every frame has 96 shift edges, and this chip keeps the last 48. The
+  // first 48 enable channel 7 of the chip behind, so they must come out at
+  // ring_dout and leave channel 7 here disabled.
+  task automatic test_chained();
+    int target [CHANNELS];
+
+    time_limit = 600000.0;
+    chain      = 1'b1;
+    downstream = {1'b1, channel_addr(7, REG_CH_CTRL), 32'h1};
+    bring_up();
+
+    for (int ch = 0; ch < 6; ch++) begin
+      level[ch]  = 500 + 530 * ch;
+      target[ch] = far_level(level[ch], 47 * ch);
+      configure(ch, target[ch]);
+    end
+    ring_write(ADDR_CTRL, RUN);
+
+    for (int trial = 0; trial < 6; trial++) begin
+      int ch;
+      ch = (5 * trial + 3) % 6;
+
+      #(QUIET_NS);
+      level[ch] = target[ch];
+      #(SETTLE_NS);
+      ring_drive = 12.0 - real'((3 * trial) % 11);
+      align_ring(4.7 + adc_period * real'(trial) / 6.0);
+      enable_channel(ch, 1'b1);
+      read_check(channel_addr(ch, REG_CH_CTRL), 32'h1, $sformatf("CH_CTRL of channel %0d", ch));
+      check_baseline(ch, preset_base(target[ch]), "after a chained enable");
+    end
+    read_check(channel_addr(7, REG_CH_CTRL), 32'h0, "CH_CTRL of channel 7, written only in the next chip");
+    drain();
+  endtask
+
   // ==========================================================================
   // Run
   // ==========================================================================
@@ -846,8 +1170,11 @@ module askim_wake_tb;
     want_valid       = 1'b0;
     want_data        = '0;
     want_mask        = '1;
+    want_span        = 0;
     load_run         = 0;
     load_reset       = 1'b0;
+    chain            = 1'b0;
+    downstream       = '0;
     time_limit       = 100000.0;
 
     if (!$value$plusargs("test=%s", test_name))
@@ -873,6 +1200,10 @@ module askim_wake_tb;
       "short_frame":  test_short_frame();
       "ring_pause":   test_ring_pause();
       "reset_frame":  test_reset_frame();
+      "two_edge":     test_two_edge();
+      "enable_ramp":  test_enable_ramp();
+      "bist_enable":  test_bist_enable();
+      "chained":      test_chained();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
