@@ -111,11 +111,14 @@ plusargs = ["+test=release", "+test=threshold"]
 # A channel whose input moved while it was inactive and the ring was quiet
 # must take only fresh words once it is active. With P = 0, H = 0 and the
 # new input as BASE_PRESET it then gives no event and reads back the preset.
+# The later runs cover the shortest legal frame, an input that ramps through
+# the enable, channels enabled around BIST and 96-edge chained frames.
 [[extra_bench]]
 top      = "askim_wake_tb"
 files    = ["tb/askim_wake_tb.sv"]
 plusargs = ["+test=enable_phase", "+test=run_enabled", "+test=resets", "+test=short_frame",
-            "+test=ring_pause", "+test=reset_frame"]
+            "+test=ring_pause", "+test=reset_frame", "+test=two_edge", "+test=enable_ramp",
+            "+test=bist_enable", "+test=chained"]
 
 # ---------------------------------------------------------------- modes
 [[mode]]
