@@ -21,6 +21,14 @@ this at the chip ports. It was run at commit 86bb37c on the RTL of release 1.1
 (as at commit 9870014, unchanged since signoff-3) and on both variants of
 power-5D.
 
+Four runs were added at commit 5a90cd1 for the frame rules of the Askim-DPP
+Interface Specification, section 5.2, which ask for at least two shift edges
+between the previous execute edge and the execute edge of a frame that makes
+a channel active. They were run on release 1.1, on the lane stop at commit
+1699b21, on the lane stop at commit 2b2eef5 (shared FIFO read index, lane
+state taken at the end of each frame, RTL unchanged at 7af1472), and on both
+variants of power-5D.
+
 1. Method
 =========
 
@@ -41,10 +49,46 @@ by less than one adc_dclk period. Because the ring period is five adc_dclk
 periods, this places the execute edge of the next frame at a chosen phase of
 adc_dclk. clk_core runs at 7.518 ns, asynchronous to both.
 
+In two_edge the first frame is a write to an address in 0x2000 to 0x3fff,
+where nothing is mapped. Its bits shifted left by two, with the two new
+ring_din bits, form the CH_CTRL or CTRL write. A write frame stays in the
+register after it has executed, so the second frame executes after the eight
+load edges of the first and two shift edges. The input moves between the two
+frames, when the lanes of the channel have shut.
+
+In enable_ramp the input moves by 20 codes a sample in four legs of 150
+samples (up, down, up, down) from 400 codes. The execute edge falls 7.5 us
+after the start, half way up the second rise at 1,900 codes, which is the
+preset. BASE_SHIFT is 4. A rise of 20 codes a sample gives a derivative d[n]
+= y[n] - y[n-2] (Askim-DPP Specification, section 4.2) of 40 less the rise
+of the baseline, and at most 80 where a fall turns into a rise, which
+happens only before the enable. The threshold of 100 is never reached, so
+HYSTERESIS plays no part. A stale word of 0 among the first samples gives
+d[n] of about 1,900, and a word held from before the ramp about 1,500. The
+input rests at 400 after the last fall. The baseline comes from above and
+stops exactly at the input (section 4.3), so BASELINE must still read
+{400, 8'h00}.
+
+bist_enable follows the Askim-DPP Interface Specification, sections 6.2 and
+7.2. DP_RESET is set before each start, and STALE_TABLE is cleared before
+ENABLE is written. The tables are not reloaded, because no event is
+expected. In the first case DP_RESET is cleared 2.5 us before BIST ends, so
+that the datapath leaves reset at the end of BIST (Askim-DPP Specification,
+section 8.1) with the ring quiet. TIMESTAMP, read later, counts the words
+since that release. Counted from the execute edge of the start plus 2,571
+clk_core cycles, it may be up to seven words lower, which covers the two
+frame crossings and the restart of the write side. A release at the CTRL
+write would give about 125 words more.
+
+In chained every frame has 96 shift edges, as in a chain of two chips that
+share ring_clk and ring_load. The first 48 bits, a write of ENABLE = 1 to
+channel 7 of the second chip, must come out at ring_dout 48 edges later, and
+channel 7 of this chip must stay disabled.
+
 2. Runs
 =======
 
-The six runs are listed in this table.
+The ten runs are listed in this table.
 
 ============  ==============================================================================
 Run           Content
@@ -70,6 +114,18 @@ ring_pause    ring_clk stopped for 4 us within the enable frames of channels 4 t
 reset_frame   rst_n asserted after 29 shift edges of a frame, and again 150 ns after the
               execute edge of an enable. One input moves during each reset. The chip is
               then set up again and two channels are enabled.
+two_edge      Channels 0 to 7 enabled by two-edge frames at 1.6 ns plus 0 to 7 eighths
+              of the adc_dclk period. Then four rounds with every channel enabled, in
+              which the inputs fall while active, RUN is cleared and a two-edge frame sets
+              RUN at 3.1 to 18.1 ns. CH_CTRL or CTRL is read back after each.
+enable_ramp   Channels 1, 6, 3, 0, 5 and 2 enabled through the ramp at phases 3.3 ns
+              apart from 0.3 ns.
+bist_enable   Channel 2 enabled during BIST, with the datapath released at the end of
+              BIST. Channel 5 runs until that BIST clears its ENABLE and is enabled after
+              a second BIST with DP_RESET still set. STATUS, CH_CTRL and TIMESTAMP are
+              read back.
+chained       Channels 0 to 5 enabled by 96-edge frames at six phases 3.3 ns apart.
+              CH_CTRL is read back after each enable.
 ============  ==============================================================================
 
 The expected values follow the Askim-DPP Specification, sections 4.3 and 4.5.
@@ -158,10 +214,86 @@ later shift edge opens its lanes again before the execute edge::
 
    BENCH ERROR 174534.800 ns: BASELINE of channel 7 after a paused frame read 0x000543c1, expected 0x00053b00
 
-The simulated length and time of each run on release 1.1 are given in this
-table. The simulator times are wall-clock times with 4 threads. The Verilator
-times come from a build like sign-off's (``--binary --timing``) on the same
-machine, which took 2.4 s for test=threshold of bench-2 at the time.
+The four later runs were simulated in the same way at commit 5a90cd1. The
+results are given in this table. The six earlier runs also passed on 1699b21
+and 2b2eef5.
+
+============  ===========  =======  =======  ================  ================
+Run           release 1.1  1699b21  2b2eef5  A (f22a151)       B (8e04cca)
+============  ===========  =======  =======  ================  ================
+two_edge      PASS         PASS     PASS     FAIL (16 errors)  FAIL (16 errors)
+enable_ramp   PASS         PASS     PASS     FAIL (6 errors)   FAIL (6 errors)
+bist_enable   PASS         PASS     PASS     FAIL (1 error)    FAIL (1 error)
+chained       PASS         PASS     PASS     FAIL (12 errors)  FAIL (12 errors)
+============  ===========  =======  =======  ================  ================
+
+The first error of each failing run is the same on both variants and is
+given in this table.
+
+============  =================================================================
+Run           First BENCH ERROR
+============  =================================================================
+two_edge      155636.659 ns: event a03f000000001db4 (ch 2 ... trig 7604)
+enable_ramp   163470.415 ns: event 903f000000001f3c (ch 1 ... trig 7996)
+bist_enable   53617.399 ns: event d03f0000000009c7 (ch 5 ... trig 2503)
+chained       228726.655 ns: event b03f000000002bfb (ch 3 ... trig 11259)
+============  =================================================================
+
+bist_enable fails on the variants only at the first enable of channel 5,
+before any BIST, which is the fault that enable_phase finds. Its BIST cases
+cannot fail there, because ENABLE is written at least one frame before the
+datapath is released and the variants open the lanes on ENABLE alone. For the
+same reason the RUN rounds of two_edge pass on them. Copy C fails two_edge
+with 56 errors, 40 of them in the RUN rounds. Further copies were made
+outside the repository from the RTL of 2b2eef5, except copy I. Their results
+are given in this table.
+
+=========================================================  =========================================
+Copy                                                       Result
+=========================================================  =========================================
+F: lanes open five adc_dclk edges (100 ns) late            two_edge fails (34 errors), the other
+                                                           nine pass
+F4: lanes open four adc_dclk edges late                    all ten runs pass
+G: flag set only at a shift edge that follows another      all ten runs pass
+H: lane state closed while the datapath is in reset        bist_enable fails (2 errors), the other
+                                                           nine pass
+I: commit 1699b21 with the per-channel read index loaded   enable_ramp fails (1 error), the other
+only while the channel is active                           nine pass
+J: BIST does not hold the datapath                         bist_enable fails (1 error), the other
+                                                           nine pass
+=========================================================  =========================================
+
+Their first errors were::
+
+   F  BENCH ERROR 209570.791 ns: event 903f00000000283d (ch 1 trunc 0 lost 0 unres 0 len 64 trig 10301), none expected
+   H  BENCH ERROR 95206.975 ns: event a03f0000000000d1 (ch 2 trunc 0 lost 0 unres 0 len 64 trig 209), none expected
+   I  BENCH ERROR 263865.787 ns: event d03f0000000032d8 (ch 5 trunc 0 lost 0 unres 0 len 64 trig 13016), none expected
+   J  BENCH ERROR 126278.000 ns: TIMESTAMP after the release at the end of BIST read 1690, expected 1562 to 1569
+
+Copy F fails at execute phases of 9.1 and 16.6 ns and in the last three of
+the four RUN rounds. In simulation the lanes open about 40 ns after the first
+shift edge and the write takes effect about 30 ns after the execute edge, so
+the lanes of a two-edge frame may open up to 80 ns later without a stale
+word. The worst case of the Askim-DPP Specification, section 3.3, which adds
+a late flop to each synchronizer, leaves 47.8 ns. Copy G, whose flag is set
+only at the second shift edge (k = 1 in that section), still passed every
+run, since the worst case is not reached here.
+
+In copy H the lane state is taken only at the end of a frame, so the release
+at the end of BIST leaves the lanes of channel 2 shut until the next frame.
+The channel takes words of 0 until then and triggers when the lanes open
+(trig 209).
+
+Copy I fails only with a moving input. Its first strobe after the enable
+comes with the entry of an older pop, which holds a true sample of the
+input, so a steady input hides it. It failed at one of the six phases
+(channel 5, 13.6 ns).
+
+The simulated length and time of each run are given in this table, the first
+six on release 1.1 and the last four on 2b2eef5. The simulator times are
+wall-clock times with 4 threads. The Verilator times come from a build like
+sign-off's (``--binary --timing``) on the same machine, which took 2.4 s for
+test=threshold of bench-2 at the time of the first six.
 
 ============  ===============  ===============  ===============
 Run           Simulated (us)   Simulator (s)    Verilator (s)
@@ -172,10 +304,16 @@ resets        297.0            0.6              2.7
 short_frame   162.7            0.3              1.9
 ring_pause    178.2            0.4              1.8
 reset_frame   197.3            0.4              2.4
+two_edge      420.8            0.6              5.2
+enable_ramp   307.0            0.6              5.0
+bist_enable   210.3            0.6              2.8
+chained       463.8            0.6              7.2
 ============  ===============  ===============  ===============
 
-In Verilator every run also passed from a start of all ones and from random
-starts with seeds 1 and 7, and variant B failed as in the first table.
+When the last four were timed, enable_phase took 4.2 s in Verilator on
+2b2eef5, against 2.7 s before. In Verilator the first six runs also passed from a start of all
+ones and from random starts with seeds 1 and 7, and variant B failed as in
+the first table. The last four were run from the default start only.
 
 4. Sign-off
 ===========
@@ -194,14 +332,23 @@ With all benches it covers 987 of 991 lines (99.6%) and 398 of 403 branches
 (98.8%). The bench check noted that the twelve main runs took 44 s in all on
 the loaded machine, against 40 s aimed at.
 
+With the ten runs, ``--only coverage`` passed in 114 s on the RTL of commit
+1699b21, which has no shared read index. All benches then cover 1,006 of
+1,010 lines (99.6%) and 406 of 411 branches (98.8%). Its build ran each of
+the four later runs in 0.8 to 2.7 s.
+
 5. Not Checked
 ==============
 
 The mutant run and the netlist runs of ``make gate_runs`` were not made with
-this bench. No input moves within 1 us of an execute edge, so a lane that
-closes for the few cycles between the execute edge and the arrival of the new
-channel state is not seen. Only the 7.518 ns clk_core period and the 100 ns
-ring_clk period are used, apart from the stretched low phases and the pauses.
-Events are only counted, not compared with the model. The variants of power-5D
-were run with the simulator and variant B also in Verilator, but neither with
-sign-off.
+this bench. Only the 7.518 ns clk_core period and the 100 ns ring_clk period
+are used, apart from the stretched low phases and the pauses. Events are only
+counted, not compared with the model. The variants of power-5D were run with
+the simulator and variant B also in Verilator, but neither with sign-off. The
+copies F to J were run with the simulator only.
+
+Every synchronizer resolves at once in simulation, so the worst-case timing
+of the Askim-DPP Specification, section 3.3, is not reached, and two_edge
+leaves about 80 ns to spare rather than 47.8 ns. bist_enable does not reload
+the tables and reads STATUS at fixed times instead of polling it. chained
+models this chip alone, with no second chip behind it.
