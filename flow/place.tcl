@@ -112,6 +112,39 @@ if {$::env(GPL_ROUTABILITY_DRIVEN)} {
 }
 global_placement -density $::env(PLACE_DENSITY) {*}$timing_driven {*}$routability_driven
 
+# ---------------------------------------------------------------- ADC lane state
+# The lane state registers run on adc_dclk but take their inputs from the
+# ring and configuration logic, which pulls them hundreds of microns from the
+# rest of the ADC domain. The tree builder then balances them with extra
+# levels on every adc_dclk edge. They go beside the FIFO write pointer.
+set anchor_x 0
+set anchor_y 0
+set anchors 0
+foreach inst [$block getInsts] {
+  if {[string match *u_sample_fifo.write_gray* [$inst getName]]} {
+    lassign [$inst getLocation] x y
+    set anchor_x [expr {$anchor_x + $x}]
+    set anchor_y [expr {$anchor_y + $y}]
+    incr anchors
+  }
+}
+if {$anchors == 0} {
+  error "place: no FIFO write pointer to hold the ADC lane state beside"
+}
+set lane_state_patterns {*u_adc_capture.u_frame_sync.* *u_adc_capture.frame_delay* *u_adc_capture.chan_seen*
+  *u_adc_capture.u_state_gate.* *u_reset_ctrl.u_adc_chip_sync.*}
+set moved 0
+foreach inst [$block getInsts] {
+  foreach pattern $lane_state_patterns {
+    if {[string match $pattern [$inst getName]]} {
+      $inst setLocation [expr {$anchor_x / $anchors}] [expr {$anchor_y / $anchors}]
+      incr moved
+      break
+    }
+  }
+}
+puts "lane state: $moved cells beside the FIFO write pointer"
+
 estimate_parasitics -placement
 repair_design
 detailed_placement
