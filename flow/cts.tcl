@@ -458,6 +458,15 @@ foreach mux $test_muxes {
   set_dont_touch [get_cells [$gate getName]]
 }
 
+# The tree builder moves clock gates towards their sinks. The unit gates
+# are held where they stand, at the root, or the always-running tree reaches
+# across the die to them and their branches no longer stop with them.
+foreach gate $unit_gates {
+  if {![string match *test_gate* [$gate getName]]} {
+    $gate setPlacementStatus FIRM
+  }
+}
+
 clock_tree_synthesis
 report_cts -out_file $reports/cts.rpt
 
