@@ -355,3 +355,155 @@ table with the run or test that answers each. Severity is as the reviewer gave i
      - release run, ``make cells``
      - passes
 
+
+4. Lane Wake-up Review
+======================
+
+The scheme of section 3.3 of the Askim-DPP Specification, which closes the ADC lanes
+of a channel that is not active and opens them with every ring frame, was read as a
+plan by a reviewer who had only the specification and the plan. Its findings are
+listed in this table with the change or run that answers each. Severity is as the
+reviewer gave it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 7 28 15 10
+
+   * - ID
+     - Finding
+     - Severity
+     - Answer
+     - Covered by
+     - Status
+   * - W1
+     - The planned per-channel copies of the FIFO read index load only at a pop while
+       the channel is open, so a channel could read its first word from a stale
+       index.
+     - error
+     - Each copy did load at the pop of every word that the channel takes, but the
+       copies cost 0.2 mW in idle and were dropped before layout. Each channel's
+       select lines are now the shared read index ANDed with its open signal, which
+       is high in every cycle in which the channel takes a strobe.
+     - main bench, fresh sample bench, ``make gate_runs``
+     - closed
+   * - W2
+     - The state is taken only when the frame flag falls in the ADC domain, so a
+       frame made while adc_dclk is stopped leaves an active channel's lanes shut.
+     - error
+     - A load at every edge without a frame was built and dropped, because its gate
+       enable takes RUN and ENABLE across the domains unqualified. The interface now
+       requires adc_dclk to run while a channel is being made active, and section 3.3
+       states what happens otherwise.
+     - Askim-DPP Interface Specification, section 2
+     - limit stated
+   * - W3
+     - Nothing keeps a host from shifting between frames, which holds every lane
+       open, and frames inside the partial window would open them too.
+     - risk
+     - The partial workload runs no frame in its window and holds ring_load at 1
+       between frames. The interface asks for ring_load at 1, or ring_clk stopped,
+       between frames.
+     - power-6
+     - measured
+   * - W4
+     - A channel's strobe is masked with its open signal of the current cycle, which
+       could drop the strobe in the cycle of a disable.
+     - risk
+     - The channel's enable is RUN and ENABLE themselves, the same signals as its
+       open term, and a strobe reaches registers only through an accept that
+       requires them. A masked strobe is one that the channel would not accept.
+     - main bench, fresh sample bench
+     - closed
+   * - W5
+     - The flag could be cleared at the execute edge of a back-to-back frame, before
+       its write.
+     - risk
+     - The clear needs ring_load to have been 1 at the edge before, so it never falls
+       at an execute edge, and an accepted frame's request keeps it set until its
+       acknowledge is seen.
+     - test=short_frame, test=two_edge
+     - closed
+   * - W6
+     - The arithmetic assumes three core cycles from the execute edge to the write,
+       ignores clock insertion, and takes 100 ns as the fastest ring_clk although the
+       interface gives it as a plain value.
+     - error
+     - The write takes effect at the fourth clk_core edge after the toggle reaches
+       the synchronizer. Section 3.3 allows 2 ns for the insertion difference and
+       keeps 47.8 ns to spare at two shift edges. The interface states the limit with
+       ring_clk no faster than its period.
+     - section 3.3, test=two_edge
+     - closed
+   * - W7
+     - The budget has no margin, and the new logic runs in every workload, where it
+       raises idle too.
+     - risk
+     - Measured by group on the final layout. The first layout put the new ADC-side
+       registers far apart, which deepened the adc_dclk tree, and they are now placed
+       beside the FIFO write pointer.
+     - power-6
+     - see power-6
+   * - W8
+     - The tests use 48-edge frames and steady inputs only, simulate no
+       metastability and leave out chained chips, BIST and a two-edge frame.
+     - risk
+     - Runs two_edge, enable_ramp, bist_enable and chained were added. The
+       synchronizers have a fixed latency in simulation, so a late flop is covered by
+       the arithmetic of section 3.3 only.
+     - fresh sample bench
+     - metastability not simulated
+   * - W9
+     - The AND cell on each pin path adds delay to the ADC window, and the lane state
+       reaches the pins through new single-clock paths.
+     - risk
+     - Both are timed by sign-off in every mode and corner, and the ADC window is
+       judged by its port table.
+     - sign-off slack, own clock report
+     - see signoff-4
+   * - W10
+     - A channel enabled during BIST becomes active at the datapath release, not at a
+       ring write.
+     - note
+     - Its lanes follow RUN and ENABLE, which were written in a frame, so they are
+       open long before the release. Section 3.3 says so.
+     - test=bist_enable
+     - closed
+   * - W11
+     - test_mode opens every lane, so scan does not test the lane state, and mutants
+       of it only cost power.
+     - risk
+     - Agreed. The lane state and its AND inputs are not covered by scan patterns,
+       and a mutant that keeps lanes open changes no output.
+     - sign-off mutants
+     - open
+   * - W12
+     - The channel state crosses as a combinational AND of configuration registers,
+       and a direct ring to adc_dclk synchronizer would be simpler.
+     - note
+     - The flag passes through clk_core, so that the qualifier of RUN and ENABLE comes
+       from their own domain, which sign-off's qualified scheme requires. Both
+       crossings are listed and pass.
+     - sign-off crossings
+     - closed
+   * - W13
+     - The two-edge rule needs a reference after rst_n.
+     - note
+     - The interface counts from the later of the previous execute edge and the
+       release of rst_n.
+     - Askim-DPP Interface Specification, section 5.2
+     - closed
+   * - W14
+     - The plan gave the wrong reason for the last delayed flag.
+     - note
+     - It keeps the lanes of a channel just made active open for one edge past the
+       load of its state, as section 3.3 now says.
+     - section 3.3
+     - closed
+   * - W15
+     - Judging should include port timing, scan, equivalence, mutants and the cell
+       count, and several sections need the new figures.
+     - note
+     - The release run judges all of them, and the sections named were brought up to
+       date.
+     - signoff-4
+     - see signoff-4

@@ -1080,6 +1080,36 @@ running before the first of those words is captured at the pins, which is about
 100 ns before the enable is written, so the lever is tried against the testbench
 and kept only if every run passes.
 
+Release 1.1 misses only the partial ratio, with 10.79 of 17.60 mW (61.3%). At an
+unchanged full load, 55% is 9.68 mW, so the partial run must lose 1.11 mW. Release
+1.2 closes the lanes of every channel that is not active and opens them with each
+ring frame (section 3.3). What each part of the release 1.1 groups (section 11.4)
+gives is derived in this table.
+
+===================================  ===============================================  ==========
+Part                                 Derivation                                       Gain (mW)
+===================================  ===============================================  ==========
+Pulses of channels 4 to 7 on the     ADC side (adc_dclk tree, capture, FIFO) 2.65 at  0.79
+ADC side                             full load and 1.07 in idle, so 0.20 a channel
+Pins of channels 4 to 7              the DDR halves toggle the pins, compare logic    up to 0.25
+                                     and delay cells in every workload, about half
+                                     of the capture floor of 0.51
+Read select and strobe nets of       channels in the partial run 5.03 against half    0.13
+channels 4 to 7                      of full load 4.90
+New logic                            48 AND cells on the pins, 6 ungated ADC          -0.07
+                                     registers and the frame flag, about 0.15 in
+                                     every workload, of which 0.45 counts
+Total                                                                                 1.10
+===================================  ===============================================  ==========
+
+The parts give about 1.10 mW against the 1.11 mW needed, which leaves no margin.
+A cut d of a part that runs in both workloads gains only 0.45 d, so the further
+cuts that would close a gap come from the global floor: the clk_core trunk and root
+tree (0.63 mW in every workload), the FIFO's pointers and read side (0.28 mW) and
+the output unit's free-running branch (0.14 mW). The new logic also adds about
+0.15 mW to idle, which leaves idle with about 0.02 mW of margin on the release 1.1
+figures.
+
 
 11.4 Recovery Results
 ---------------------
