@@ -603,7 +603,9 @@ datapath. Their effect and minimum length are given in this table.
      - set by BIST
 
 DP_RESET and BIST busy are merged in one clk_core register ahead of a 2-flop
-synchronizer, which gives the release of 3 cycles.
+synchronizer, which gives the release of 3 cycles. The ADC domain has a second
+synchronizer of rst_n alone for the lane state of section 3.3, which the ADC soft
+reset does not reset.
 
 rst_n must stay asserted for at least 200 ns (two ring_clk periods) with all three
 clocks running. A domain whose clock is stopped enters reset at once and leaves it
@@ -1115,8 +1117,8 @@ figures.
 ---------------------
 
 The levers of section 11.3 were each built to a final layout and measured with
-``make power``, and their records are power-5A to power-5G. The levers taken, and
-what each gave on its own layout, are listed in this table.
+``make power``, and their records are power-5A to power-5G and power-6. The levers
+taken, and what each gave on its own layout, are listed in this table.
 
 ===========  ================================================  ================  =====
 Run          Lever                                             Idle (mW)         Taken
@@ -1127,59 +1129,67 @@ power-5C     pad-to-root trunk of sg13g2_buf_8                 2.832 to 2.648   
 power-5D     disabled channel stopped on the ADC side          not measured      no
 power-5E     scan inputs held by scan_en                       2.648 to 2.473    yes
 power-5F     trees without sg13g2_buf_16                       2.648 to 2.618    no
+power-6      lanes of inactive channels closed, woken by ring  2.473 to 2.578    yes
+             frames, unit gates held at the root
 ===========  ================================================  ================  =====
 
 power-5D fails test=adcreset, because a channel enabled while RUN is set takes words
 that its lanes captured before they reopened. power-5F fails sign-off's port skew
-on the adc_dclk tree. The power of release 1.1 by group is given in this table (mW),
-against release 1.0.
+on the adc_dclk tree. power-6 opens the lanes with every ring frame (section 3.3)
+and takes the partial run from 10.79 to 9.67 mW. It also found that the tree
+builder had moved the unit gates of power-5A away from the root in every layout
+since, and holds them there while the trees are built. The power of release 1.2 by
+group is given in this table (mW), against release 1.1.
 
 ==========================  =======  =======  =======  =======  =======  =======
 Group                       Full     Full     Idle     Idle     Partial  Partial
-                            1.0      1.1      1.0      1.1      1.0      1.1
+                            1.1      1.2      1.1      1.2      1.1      1.2
 ==========================  =======  =======  =======  =======  =======  =======
-clk_core trunk                0.882    0.636    0.879    0.632    0.880    0.634
-adc_dclk tree                 0.529    0.426    0.486    0.280    0.527    0.421
-ADC capture                   0.839    1.062    0.429    0.511    0.829    1.048
-FIFO                          0.973    1.165    0.538    0.282    0.952    1.129
-Channels                      9.573    9.794    0.401    0.422    4.838    5.032
-Pipeline                      2.646    2.555    0.026    0.004    1.335    1.270
-Arbiter                       0.230    0.232    0.005    0.015    0.114    0.117
-Buffers                       0.895    0.881    0.030    0.004    0.508    0.488
-Output unit                   0.661    0.637    0.166    0.138    0.482    0.456
-Ring and configuration        0.174    0.139    0.173    0.131    0.165    0.130
-Clock control, scan, rest     0.162    0.072    0.127    0.054    0.156    0.066
-Standard cells               17.564   17.598    3.259    2.473   10.787   10.791
+clk_core trunk                0.636    0.474    0.632    0.470    0.634    0.472
+adc_dclk tree                 0.426    0.462    0.280    0.314    0.421    0.388
+ADC capture                   1.062    1.076    0.511    0.578    1.048    0.554
+FIFO                          1.165    1.218    0.282    0.343    1.129    0.760
+Channels 0 to 3               4.947    4.914    0.195    0.233    4.855    4.832
+Channels 4 to 7               4.847    4.974    0.227    0.229    0.178    0.079
+Pipeline                      2.555    2.562    0.004    0.015    1.270    1.274
+Arbiter                       0.232    0.226    0.015    0.012    0.117    0.114
+Buffers                       0.881    0.839    0.004    0.004    0.488    0.458
+Output unit                   0.637    0.676    0.138    0.120    0.456    0.465
+Ring and configuration        0.139    0.160    0.131    0.154    0.130    0.150
+Clock control, scan, rest     0.072    0.137    0.054    0.107    0.066    0.125
+Standard cells               17.598   17.718    2.473    2.578   10.791    9.672
 ==========================  =======  =======  =======  =======  =======  =======
 
-The groups that take more than 0.05 mW in idle on release 1.1 are listed in this
+The groups that take more than 0.05 mW in idle on release 1.2 are listed in this
 table with the reason that the idle workload needs them.
 
 ==========================  =========  ==============================================================
 Group                       Idle (mW)  Reason
 ==========================  =========  ==============================================================
-clk_core trunk              0.632      pad-to-root trunk and the levels that balance the gates at the
-                                       root against the free-running registers
-ADC capture                 0.511      pin inputs, compare logic and hold delay cells toggle with the
-                                       DDR halves on every edge, 16 gates run
-adc_dclk tree               0.280      roots of the capture branches and the FIFO write side run on
-                                       every edge
-FIFO                        0.282      pointers, synchronizers, read side and the read multiplexer's
+ADC capture                 0.578      pin inputs, AND cells, compare logic and hold delay cells toggle
+                                       with the DDR halves on every edge, 16 gates run
+clk_core trunk              0.470      pad-to-root trunk and the always-running tree above the unit
+                                       gates and the free-running registers
+FIFO                        0.343      pointers, synchronizers, read side and the read multiplexer's
                                        select lines run on every word
-Output unit                 0.138      evt_clk and the event port registers run on every clk_core edge
-Ring and configuration      0.131      ring synchronizers and the free-running part of the ring side
+adc_dclk tree               0.314      roots of the capture branches, the FIFO write side and the lane
+                                       state synchronizers run on every edge
+Ring and configuration      0.154      ring synchronizers, the frame flag's synchronizer and the
+                                       free-running part of the ring side
+Output unit                 0.120      evt_clk and the event port registers run on every clk_core edge
+Clock control, scan, rest   0.107      reset synchronizers and the clock branches of the test and
+                                       reset logic
 ==========================  =========  ==============================================================
 
-Each channel takes 0.03 to 0.08 mW, mostly in the FIFO's read select and strobe
-nets that reach it. The ADC side cannot stop while the ADCs run, since every word
-must reach the channels, and the FIFO's read side must follow the writer.
+Each channel takes 0.03 to 0.08 mW in idle, mostly in the FIFO's read select and
+strobe nets that reach it. In idle every channel is active, so its lanes and read
+port run. The ADC side cannot stop while the ADCs run, since every word must reach
+the active channels, and the FIFO's read side must follow the writer.
 
-The partial run misses 55% because the bench drives pulses into the disabled
-channels' pins, so the ADC side of all eight channels runs in that workload as at
-full load (2.60 mW on release 1.1). Stopping it exactly would need the lanes of a
-channel to run about 100 ns before its enable is written, and power-5D shows that a
-lane restarted by the enable delivers stale words. Without that lever, 55% would
-need the global floor under about 1.5 mW.
+The partial run meets 55% with 0.07 mW to spare and idle meets 15% with 0.08 mW.
+The tree builder's results moved by up to 0.3 mW with small changes of placement
+during power-6, several times either margin, so each release measures both ratios
+on its own layout.
 
 12. Floorplan
 =============
@@ -1337,7 +1347,10 @@ directly and are the roots of those trees.
 A tree buffer above a gate runs whenever any gate below it is open. The unit gates
 and the other gates on the free-running core clock therefore stand at the root, each
 60 um from it towards its sinks, so that the whole branch to a unit or channel lies
-below its gate (power-5A). clk_core reaches each test mux through a gate that is open
+below its gate (power-5A). The tree builder moves clock gates towards their sinks,
+so the unit gates are held in place while the trees are built. Before release 1.2
+they were not, and the unit gates of release 1.1 stood up to 0.8 mm from the root
+(power-6). clk_core reaches each test mux through a gate that is open
 in test mode only. The ring mux's gate stands at the trunk buffer that feeds it and
 the ADC mux's gate at the root, so that in functional mode no wire beyond them
 toggles.
