@@ -50,7 +50,8 @@ power-5G       final GDS     370a463     n/a        n/a       n/a         n/a   
 power-5E       final GDS     c5b4de4     +0.409     0.00      +0.088      n/a    n/a             n/a         power_5e.rst
 power-noise-2  power check   c5b4de4     n/a        n/a       n/a         n/a    n/a             n/a         power_noise.rst
 signoff-3      sign-off      29252fa     +0.409     0.00      +0.088      0      0 (deck)        1.157       signoff_3.rst
-bench-3        RTL bench     86bb37c     n/a        n/a       n/a         n/a    n/a             n/a         bench_wake.rst
+bench-3        RTL bench     5a90cd1     n/a        n/a       n/a         n/a    n/a             n/a         bench_wake.rst
+power-6        final GDS     bf90977     +0.460     0.00      +0.122      n/a    n/a             n/a         power_6.rst
 =============  ============  ==========  =========  ========  ==========  =====  ==============  ==========  ====================
 
 The synthesis WNS is the netlist timed without wires and before buffering.
@@ -107,5 +108,8 @@ commit 29252fa, with its figures recorded in runs/signoff.csv. Its layout is tha
 of power-5E, whose figures it repeats.
 
 bench-3 adds a third bench of the top, which checks that a channel takes only
-fresh words once it is active, and runs it on the RTL of release 1.1 and on
-both variants of power-5D.
+fresh words once it is active, and runs it on the RTL of release 1.1, on both
+variants of power-5D and on the RTL of power-6.
+
+power-6 gives sign-off's slack and clock checks of the final layout of its last
+step. Its earlier steps are in its record.
