@@ -368,26 +368,26 @@ as long as test_mode is 1. The chains and their pins are given in this table.
 =====  ============  ============  =====
 Chain  Scan in       Scan out      Flops
 =====  ============  ============  =====
-0      adc_data0[0]  evt_data[0]   672
-1      adc_data0[1]  evt_data[1]   672
-2      adc_data0[2]  evt_data[2]   672
-3      adc_data0[3]  evt_data[3]   672
-4      adc_data0[4]  evt_data[4]   672
-5      adc_data0[5]  evt_data[5]   672
-6      adc_data1[0]  evt_data[6]   672
-7      adc_data1[1]  evt_data[7]   671
-8      adc_data1[2]  evt_data[8]   671
-9      adc_data1[3]  evt_data[9]   671
-10     adc_data1[4]  evt_data[10]  671
-11     adc_data1[5]  evt_data[11]  671
-12     adc_data2[0]  evt_data[12]  671
-13     adc_data2[1]  evt_data[13]  671
-14     adc_data2[2]  evt_data[14]  671
-15     adc_data2[3]  evt_data[15]  671
+0      adc_data0[0]  evt_data[0]   673
+1      adc_data0[1]  evt_data[1]   673
+2      adc_data0[2]  evt_data[2]   673
+3      adc_data0[3]  evt_data[3]   673
+4      adc_data0[4]  evt_data[4]   673
+5      adc_data0[5]  evt_data[5]   673
+6      adc_data1[0]  evt_data[6]   673
+7      adc_data1[1]  evt_data[7]   673
+8      adc_data1[2]  evt_data[8]   672
+9      adc_data1[3]  evt_data[9]   672
+10     adc_data1[4]  evt_data[10]  672
+11     adc_data1[5]  evt_data[11]  672
+12     adc_data2[0]  evt_data[12]  672
+13     adc_data2[1]  evt_data[13]  672
+14     adc_data2[2]  evt_data[14]  672
+15     adc_data2[3]  evt_data[15]  672
 =====  ============  ============  =====
 
-The lengths are those of the stitch of release 1.1, which holds 10,743 flops and
-is the same as that of release 1.0. A scan input reaches its chain only while
+The lengths are those of the stitch of release 1.2, which holds 10,760 flops, 17
+more than release 1.1 for the lane state of the ADC inputs. A scan input reaches its chain only while
 scan_en is 1, so the chain heads see a constant 0 in functional mode and in the
 capture cycle.
 

@@ -674,8 +674,8 @@ clk_core pad, with the scan inputs on 16 of the adc_data pads and the scan outpu
 on evt_data. The chain pins and lengths are given in the Askim-DPP Interface
 Specification, section 7.1.
 
-The flops are stitched by location after global placement into 16 chains, with 672
-flops in chains 0 to 6 and 671 in chains 7 to 15. Each clock tree is ordered along
+The flops are stitched by location after global placement into 16 chains, with 673
+flops in chains 0 to 7 and 672 in chains 8 to 15. Each clock tree is ordered along
 a serpentine of 30 um bands, and the trees follow one another in the order of this
 table before the sequence is cut into chains.
 
@@ -683,14 +683,15 @@ table before the sequence is cut into chains.
 Group                                Flops  Chains
 ===================================  =====  ====================================
 adc_dclk, falling-edge capture       48     head of chain 0
-adc_dclk, rising edge                940    rest of chain 0, first 316 of chain 1
-clk_core                             9,652  rest of chain 1, chains 2 to 14,
+adc_dclk, rising edge                954    rest of chain 0, first 329 of chain 1
+clk_core                             9,654  rest of chain 1, chains 2 to 14,
                                             first 568 of chain 15
-ring_clk                             103    end of chain 15
+ring_clk                             104    end of chain 15
 ===================================  =====  ====================================
 
-The chain lengths and group sizes above come from the stitch of release 1.1, which
-holds 10,743 flops and is the same as that of release 1.0 (signoff-3). Each scan
+The chain lengths and group sizes above come from the stitch of release 1.2, which
+holds 10,760 flops (signoff-4), 17 more than release 1.1 for the lane state of
+section 3.3. Each scan
 input reaches its chain through an AND with scan_en, so that the ADC data on those
 pins does not toggle the chain heads' wires in functional mode.
 
@@ -985,11 +986,12 @@ The workloads drive noiseless ADC codes, a constant baseline between pulses. The
 gates of the ADC pin registers, the ADC word lanes and the FIFO lanes, and the
 channels' input gates, open only when a sample differs from the one held, so they
 save power in idle that a running ADC would not, because its low bits toggle with
-noise. With a uniform noise of -2 to +2 codes on every sample (power-noise-2 on the
-release 1.1 layout), idle took 10.82 mW, which is 56.6% of full load with the same
-noise (19.11 mW) and 61.5% of the noiseless full load. The partial run took 11.75 mW
-(61.5% and 66.8%). On the release 1.0 layout the same noise gave 11.00 mW in idle
-(power-noise-1).
+noise. With a uniform noise of -2 to +2 codes on every sample (power-noise-3 on the
+release 1.2 layout), idle took 10.97 mW, which is 57.1% of full load with the same
+noise (19.22 mW) and 61.9% of the noiseless full load. The partial run took 10.47 mW
+(54.5% and 59.1%), because the pins of the disabled channels are blocked. On the
+release 1.1 layout the same noise gave 10.82 mW in idle and 11.75 mW in the partial
+run (power-noise-2).
 
 No SRAM enable was asserted in the idle run (10 SRAMs, 0 enable intervals, own SRAM
 idle check of signoff-3). Sign-off's own power check gave 13.91 mW for the whole

@@ -142,7 +142,29 @@ The gated ADC side of release 1.1 saves nothing with noise, since every lane
 changes on most samples, and idle with noise is 0.18 mW below release 1.0's. The
 bench verdicts are those of section 3, with the same counts of errors.
 
-6. What was not measured
+6. Release 1.2
+==============
+
+power-noise-3 repeats the run on the power-6 layout (commit bf90977), which is the
+release 1.2 layout, with the same noise and seeds. The results are given in this
+table, against the noiseless runs of the same layout.
+
+==========  ==============  ==============  ===============  ===============
+Workload    Noiseless (mW)  Noisy (mW)      Noisy ratio      Against
+                                                             noiseless full
+==========  ==============  ==============  ===============  ===============
+Full load   17.72           19.22           100%             108.5%
+Idle        2.58 (14.6%)    10.97           57.1%            61.9%
+Partial     9.67 (54.6%)    10.47           54.5%            59.1%
+==========  ==============  ==============  ===============  ===============
+
+The closed lanes of the disabled channels save as much with noise as without,
+because their pins are blocked, so the partial run with noise stays at 54.5% of
+noisy full load. Idle with noise rises by 0.15 mW over release 1.1, about the
+new logic of power-6. The bench verdicts are those of section 3, with the same
+counts of errors.
+
+7. What was not measured
 ========================
 
 Only uniform white noise with seed 1 and testbench seed 1 was run, at 1 and 2

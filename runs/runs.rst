@@ -52,6 +52,7 @@ power-noise-2  power check   c5b4de4     n/a        n/a       n/a         n/a   
 signoff-3      sign-off      29252fa     +0.409     0.00      +0.088      0      0 (deck)        1.157       signoff_3.rst
 bench-3        RTL bench     5a90cd1     n/a        n/a       n/a         n/a    n/a             n/a         bench_wake.rst
 power-6        final GDS     bf90977     +0.460     0.00      +0.122      n/a    n/a             n/a         power_6.rst
+power-noise-3  power check   bf90977     n/a        n/a       n/a         n/a    n/a             n/a         power_noise.rst
 =============  ============  ==========  =========  ========  ==========  =====  ==============  ==========  ====================
 
 The synthesis WNS is the netlist timed without wires and before buffering.
