@@ -30,28 +30,28 @@ That estimate is replaced by the measured size of 40,819 cells (section 2).
 Samples enter on the returned ADC clock, cross into the core clock through one
 FIFO, and are processed at 133 MHz from then on. The units are listed below in
 data-flow order. Their cell counts come from ``make cells`` on the RTL of release
-1.1 at K = 1, a synthesis that keeps every module but still optimises logic across
-module borders. It gives 43,378 cells in all, 2.3% more than the flat build of
-42,395 cells from which the chip is made.
+1.2 at K = 1, a synthesis that keeps every module but still optimises logic across
+module borders. It gives 43,435 cells in all, 1.1% more than the flat build of
+42,975 cells from which the chip is made.
 
 =================================  ===================  ==============================================  ===========
 Unit (module)                      Clock                Function                                        Cells
 =================================  ===================  ==============================================  ===========
-``adc_capture``                    adc_dclk             DDR capture of 48 pins, sample assembly                 665
-``sample_fifo``                    adc_dclk, clk_core   8-deep FIFO of 96-bit words, Gray pointers            2,292
-``channel`` (8)                    clk_core             baseline, trigger, pre-trigger, window, queue     8 x 2,385
-``event_arbiter``                  clk_core             round robin over the channel queues                     696
-``event_pipeline``                 clk_core             correction, tail subtraction, gain, history          10,055
-``buffer_ctrl``                    clk_core             eight circular event buffers in SRAM                  3,099
-``output_unit``                    clk_core             buffer drain, serializer, evt_clk, hold                 808
-``ring_if``, ``config_regs``       ring_clk, clk_core   register ring, settings, tables, counters             5,177
+``adc_capture``                    adc_dclk             DDR capture of 48 pins, lane state, assembly            794
+``sample_fifo``                    adc_dclk, clk_core   8-deep FIFO of 96-bit words, Gray pointers            2,308
+``channel`` (8)                    clk_core             baseline, trigger, pre-trigger, window, queue     8 x 2,375
+``event_arbiter``                  clk_core             round robin over the channel queues                     689
+``event_pipeline``                 clk_core             correction, tail subtraction, gain, history           9,998
+``buffer_ctrl``                    clk_core             eight circular event buffers in SRAM                  3,079
+``output_unit``                    clk_core             buffer drain, serializer, evt_clk, hold                 805
+``ring_if``, ``config_regs``       ring_clk, clk_core   register ring, settings, tables, counters             4,950
 ``mbist``                          clk_core             March C- sequencer                                      189
-``reset_ctrl``, ``clock_ctrl``     all                  reset synchronizers, test muxes, unit gates              59
-``askim_core``                     all                  logic left between the units by synthesis             1,164
-``askim_chip``                     all                  75 signal pads and scan output multiplexers              94
+``reset_ctrl``, ``clock_ctrl``     all                  reset synchronizers, test muxes, unit gates              62
+``askim_core``                     all                  logic left between the units by synthesis             1,466
+``askim_chip``                     all                  75 signal pads and scan output multiplexers              95
 =================================  ===================  ==============================================  ===========
 
-The channels and the event pipeline hold 29,135 of these cells, against 18,500 in
+The channels and the event pipeline hold 28,998 of these cells, against 18,500 in
 the first estimate. Each channel has 692 registers, mostly its 16-entry
 pre-trigger buffer and its 4-entry event queue, and the pipeline has 1,807.
 units-1 counted 44,133 cells by unit on the frozen RTL of c437334, and the RTL of
@@ -87,7 +87,9 @@ test-mode source of the rising-edge ADC capture registers (section 10.1), gives
 1.1 gates the ADC pin registers, the FIFO lanes and the test clock inputs (section
 11.1) and gives 40,667 logic cells, 42,395 cells in all and 10,743 registers, with
 413 clock gates (signoff-3). The 64 lane compares of the FIFO take most of the
-1,576 new cells.
+1,576 new cells. Release 1.2 adds the lane state of the ADC inputs, the pin gates
+and the channels' read strobes and selects (section 3.3) and gives 40,955 logic
+cells, 42,975 cells in all and 10,760 registers, with 414 clock gates (signoff-4).
 
 3. ADC Input and Sample Transfer
 ================================
