@@ -53,6 +53,7 @@ signoff-3      sign-off      29252fa     +0.409     0.00      +0.088      0     
 bench-3        RTL bench     5a90cd1     n/a        n/a       n/a         n/a    n/a             n/a         bench_wake.rst
 power-6        final GDS     bf90977     +0.460     0.00      +0.122      n/a    n/a             n/a         power_6.rst
 power-noise-3  power check   bf90977     n/a        n/a       n/a         n/a    n/a             n/a         power_noise.rst
+signoff-4      sign-off      6816fd5     +0.460     0.00      +0.122      0      0 (deck)        1.167       signoff_4.rst
 =============  ============  ==========  =========  ========  ==========  =====  ==============  ==========  ====================
 
 The synthesis WNS is the netlist timed without wires and before buffering.
@@ -114,3 +115,7 @@ variants of power-5D and on the RTL of power-6.
 
 power-6 gives sign-off's slack and clock checks of the final layout of its last
 step. Its earlier steps are in its record.
+
+signoff-4 is the release 1.2 run, a ``make signoff`` from a clean checkout of
+commit 6816fd5, with its figures recorded in runs/signoff.csv. Its layout is that
+of power-6, whose figures it repeats.
