@@ -15,8 +15,8 @@ a 64-bit event that is stored in its channel's buffer and sent over a 16-bit por
 with a forwarded clock.
 
 The chip is one flat level named ``askim`` (top module ``askim_chip``) with 93
-pads, ten SRAM macros and 42,395 standard cells after synthesis of the RTL of
-release 1.1 (section 13.3). It is configured and tested over a serial register ring on its own
+pads, ten SRAM macros and 42,975 standard cells after synthesis of the RTL of
+release 1.2 (section 13.3). It is configured and tested over a serial register ring on its own
 clock.
 
 The sizing parameter is ``TAIL_DEPTH`` (K), the number of earlier events that the
@@ -969,20 +969,21 @@ is computed at the typical corner (1.20 V, 25 C) by the project's power script, 
 standard-cell power is the sum of the sequential, combinational and clock groups.
 The clock group holds the clock tree buffers and the clock gates, while register
 clock pins count as sequential. SRAMs and pads are shown apart and are not part of
-the ratios. The results of release 1.1 (signoff-3) are given in this table.
+the ratios. The results of release 1.2 (signoff-4) are given in this table.
 
 ==========  ==========  =============  ==========  ======  ========  ======  =====  =======  ======
 Workload    Sequential  Combinational  Clock tree  Gates   Cells     SRAMs   Pads   Ratio    Target
             (mW)        (mW)           (mW)        (mW)    (mW)      (mW)    (mW)
 ==========  ==========  =============  ==========  ======  ========  ======  =====  =======  ======
-Full load   8.43        3.33           4.93        0.90    17.60     0.44    30.07  100%
-Idle        0.63        0.57           1.13        0.15    2.47      0.002   9.56   14.1%    15%
-Partial     4.97        2.02           3.24        0.55    10.79     0.14    23.20  61.3%    55%
+Full load   8.43        3.40           4.99        0.90    17.72     0.44    30.04  100%
+Idle        0.64        0.68           1.11        0.15    2.58      0.002   9.54   14.6%    15%
+Partial     4.34        1.68           3.14        0.51    9.67      0.14    23.18  54.6%    55%
 ==========  ==========  =============  ==========  ======  ========  ======  =====  =======  ======
 
-Release 1.0 (signoff-2) gave 17.56 mW at full load, 3.26 mW in idle (18.6%) and
-10.79 mW in the partial run (61.4%). Idle meets its target and the partial run
-does not. Section 11.4 gives the power by group and what limits the partial run.
+Release 1.1 (signoff-3) gave 17.60 mW at full load, 2.47 mW in idle (14.1%) and
+10.79 mW in the partial run (61.3%), and release 1.0 (signoff-2) 17.56 mW, 3.26 mW
+(18.6%) and 10.79 mW (61.4%). Both targets are met. Section 11.4 gives the power by
+group and what each workload still needs.
 
 The workloads drive noiseless ADC codes, a constant baseline between pulses. The
 gates of the ADC pin registers, the ADC word lanes and the FIFO lanes, and the
@@ -996,19 +997,19 @@ release 1.1 layout the same noise gave 10.82 mW in idle and 11.75 mW in the part
 run (power-noise-2).
 
 No SRAM enable was asserted in the idle run (10 SRAMs, 0 enable intervals, own SRAM
-idle check of signoff-3). Sign-off's own power check gave 13.91 mW for the whole
+idle check of signoff-4). Sign-off's own power check gave 13.92 mW for the whole
 workload run at the typical corner, averaged over configuration as well as load,
-with the pads (10.06 mW) and SRAMs (0.22 mW) counted apart.
+with the pads (10.04 mW) and SRAMs (0.22 mW) counted apart.
 
-The static IR drop of signoff-3 is given in this table. Sign-off feeds each rail
+The static IR drop of signoff-4 is given in this table. Sign-off feeds each rail
 from its five pads with ideal supplies and judges the drop at the workload's power
 against 1.6%, which is 2% at 1.25 times full load. The pads' own current is left out.
 
 ======  ============  ==========  =============================
 Rail    Drop (%)      Drop (mV)   Limit
 ======  ============  ==========  =============================
-VDD     0.056         0.67        1.6% (2% at 1.25 x full load)
-VSS     0.053         0.64        1.6% (2% at 1.25 x full load)
+VDD     0.057         0.68        1.6% (2% at 1.25 x full load)
+VSS     0.054         0.65        1.6% (2% at 1.25 x full load)
 ======  ============  ==========  =============================
 
 11.3 Power Budget
@@ -1304,7 +1305,7 @@ port leaves the spine westward through the channels.
 
 Only the ADC capture registers are held in regions, and the spine strip is kept
 free of cells. The other units are placed by the timing-driven placer, so the table
-gives the plan. The placed cells of the final layout of release 1.1 (commit 29252fa)
+gives the plan. The placed cells of the final layout of release 1.2 (commit 6816fd5)
 are shown below, coloured by unit. Registers, clock gates and macros are coloured by their instance
 path, and every other cell takes the unit of most of its neighbours.
 
@@ -1359,9 +1360,9 @@ in test mode only. The ring mux's gate stands at the trunk buffer that feeds it 
 the ADC mux's gate at the root, so that in functional mode no wire beyond them
 toggles.
 
-The clk_core tree of the final layout of release 1.1 is shown below. Nets that feed
-further buffers or gates are red, and the leaf nets are cyan. The tree has 2,593
-nets, 2,592 buffers and gates and 9,675 sinks, as counted by the picture script,
+The clk_core tree of the final layout of release 1.2 is shown below. Nets that feed
+further buffers or gates are red, and the leaf nets are cyan. The tree has 2,679
+nets, 2,678 buffers and gates and 9,677 sinks, as counted by the picture script,
 which walks from the pad to the sinks and stops at the ADC and ring test muxes.
 
 .. image:: ../runs/layout_clock.png
@@ -1418,8 +1419,8 @@ a gate that is clocked about 0.3 ns before its registers. The window is met when
 timing of every adc_data bit keeps at least 0.3 ns of slack on both edges at the
 slow and fast corners.
 
-The insertion and skew of each tree on the layout of release 1.1 (power-5E, the
-layout that signoff-3 rebuilds) are given in this table. They were measured from the
+The insertion and skew of each tree on the layout of release 1.2 (power-6, the
+layout that signoff-4 rebuilds) are given in this table. They were measured from the
 clock pad's own pin to every register and SRAM clock pin at its active edge, and for
 the capture registers from the adc_dclk pad's core pin, with extracted parasitics
 and without on-chip variation. The bist mode gives the func figures.
@@ -1427,23 +1428,23 @@ and without on-chip variation. The bist mode gives the func figures.
 ==================  ======  ======  ===============  ==========
 Clock               Mode    Corner  Insertion (ns)   Skew (ns)
 ==================  ======  ======  ===============  ==========
-clk_core            func    slow    2.81-3.25        0.44
-clk_core            func    fast    1.18-1.42        0.25
-clk_core            scan    slow    1.82-4.22        2.40
-clk_core            scan    fast    0.78-1.80        1.02
-adc capture, rise   func    slow    1.26-1.39        0.13
-adc capture, rise   func    fast    0.53-0.63        0.09
-adc capture, fall   func    slow    1.02-1.13        0.10
-adc capture, fall   func    fast    0.42-0.51        0.09
-ring_clk            func    slow    1.01-1.02        0.01
-ring_clk            func    fast    0.44-0.44        0.01
+clk_core            func    slow    2.66-3.14        0.48
+clk_core            func    fast    1.15-1.40        0.25
+clk_core            scan    slow    1.81-4.15        2.34
+clk_core            scan    fast    0.78-1.77        0.99
+adc capture, rise   func    slow    1.29-1.43        0.14
+adc capture, rise   func    fast    0.54-0.65        0.12
+adc capture, fall   func    slow    1.04-1.13        0.09
+adc capture, fall   func    fast    0.43-0.52        0.09
+ring_clk            func    slow    1.02-1.02        0.00
+ring_clk            func    fast    0.45-0.45        0.00
 ==================  ======  ======  ===============  ==========
 
 In func mode the core clock is within its insertion and skew limits (section 7). In
 scan mode the core clock reaches the ADC and ring domains through their muxes and
 test gates, so its skew spans three trees, and the lockup latches of the chains
-cover it. The worst slew at a pin of the clock network is 0.347 ns at slow and
-0.197 ns at fast.
+cover it. The worst slew at a pin of the clock network is 0.335 ns at slow and
+0.215 ns at fast.
 
 The port timing of the adc_data bits in sign-off is given in this table, as the
 worst slack over the 48 bits of each edge in func mode, to the capture registers
@@ -1452,15 +1453,18 @@ and their gate enables.
 =================  ======  ==========  ==========
 Capture edge       Corner  Setup (ns)  Hold (ns)
 =================  ======  ==========  ==========
-rising             slow    0.68        0.99
-rising             fast    1.39        1.53
-falling            slow    1.10        0.95
-falling            fast    1.54        1.55
+rising             slow    0.72        0.97
+rising             fast    1.38        > 0.36
+falling            slow    0.95        0.92
+falling            fast    1.50        1.48
 =================  ======  ==========  ==========
 
-Every edge keeps at least 0.68 ns at both corners, against 1.04 ns in release 1.0.
-The rising-edge setup is now set by the gate enables, which compare the pins at a
-gate clocked ahead of its registers (sign-off groups slack and clocks on power-5E).
+Every edge keeps at least 0.36 ns at both corners (0.68 ns in release 1.1). The
+rising-edge setup is set by the gate enables, which compare the pins at a gate
+clocked ahead of its registers (signoff-4). At the fast corner the worst hold path
+into the rising-edge registers and gates starts at those registers (0.37 ns), and
+sign-off keeps only the worst path of each endpoint, so the rising-edge hold of the
+pins is given as a bound.
 
 The pad port nets join the port, the bond pad and the pad by abutment and have no
 wire. The flow's extraction hung about 1.6 pF on each of them, which no geometry
@@ -1473,16 +1477,17 @@ Each synchronized reset reaches its flops through a buffer tree of its own, buil
 in the clock tree stage and held from repair. Its pins are grouped by repeated
 halving into clusters of at most 8, with levels of sg13g2_buf_4, buf_8 and buf_16
 up to one root, and sg13g2_buf_16 repeaters every 400 um from the synchronizer to
-the root. The trees of trees-1 are given in this table (slow corner, arrivals from
-the synchronizer's output pin).
+the root. The trees of the release 1.2 layout (``make tree_report`` on power-6) are
+given in this table (slow corner, arrivals from the synchronizer's output pin).
 
 ==================  ======  =======  =====  ===============  ==========
 Synchronizer        Sinks   Buffers  Depth  Arrival (ns)     Skew (ns)
 ==================  ======  =======  =====  ===============  ==========
-u_core_sync         2,035   294      5      1.03-1.54        0.52
-u_datapath_sync     8,366   1,495    5      1.01-1.49        0.48
-u_adc_sync          196     40       6      1.01-1.16        0.15
-u_ring_sync         101     20       4      0.63-0.69        0.05
+u_core_sync         2,048   297      5      0.94-1.63        0.69
+u_datapath_sync     8,366   1,495    6      1.15-1.73        0.58
+u_adc_sync          196     39       5      0.98-1.10        0.12
+u_adc_chip_sync     12      3        2      0.30-0.30        0.00
+u_ring_sync         102     19       3      0.48-0.50        0.02
 ==================  ======  =======  =====  ===============  ==========
 
 The trees-1 layout is built from the frozen RTL, so the third gate level and the
@@ -1571,3 +1576,12 @@ register holds after a clock edge, and the twelve testbench runs, the fault benc
 equivalence and the mutant run pass on its RTL (signoff-3). The disabled-channel
 lanes of power-5D change the samples that a channel takes after it is enabled
 again and are not part of the RTL.
+
+Release 1.2 adds the lanes of inactive channels (section 3.3) for the partial
+ratio of section 11.2, with that reason in each of its commits: the frame flag and
+its synchronizers, the lane state and the pin gates, the channels' read strobes and
+selects, and the test-mode muxes as instantiated cells. The lanes open with every
+ring frame, before any channel can become active, so every word that a channel
+takes is the one that release 1.1 would give it. The twelve testbench runs, the
+fault bench, the release and threshold bench, the ten runs of the fresh sample
+bench, equivalence and the mutant run pass on its RTL (signoff-4).
