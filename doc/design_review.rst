@@ -440,9 +440,10 @@ reviewer gave it.
      - risk
      - Measured by group on the final layout. The first layout put the new ADC-side
        registers far apart, which deepened the adc_dclk tree, and they are now placed
-       beside the FIFO write pointer.
-     - power-6
-     - see power-6
+       beside the FIFO write pointer, and the unit gates are held at the root.
+       Idle is 14.6% and the partial run 54.6%, each with under 0.1 mW to spare.
+     - power-6, signoff-4
+     - met, small margin
    * - W8
      - The tests use 48-edge frames and steady inputs only, simulate no
        metastability and leave out chained chips, BIST and a two-edge frame.
@@ -450,16 +451,16 @@ reviewer gave it.
      - Runs two_edge, enable_ramp, bist_enable and chained were added. The
        synchronizers have a fixed latency in simulation, so a late flop is covered by
        the arithmetic of section 3.3 only.
-     - fresh sample bench
+     - fresh sample bench, 25 runs on the final netlist
      - metastability not simulated
    * - W9
      - The AND cell on each pin path adds delay to the ADC window, and the lane state
        reaches the pins through new single-clock paths.
      - risk
-     - Both are timed by sign-off in every mode and corner, and the ADC window is
-       judged by its port table.
-     - sign-off slack, own clock report
-     - see signoff-4
+     - Both are timed by sign-off in every mode and corner. The ADC window keeps
+       0.72 ns of setup at slow and at least 0.37 ns of hold at fast.
+     - signoff-4
+     - passes
    * - W10
      - A channel enabled during BIST becomes active at the datapath release, not at a
        ring write.
@@ -503,7 +504,7 @@ reviewer gave it.
      - Judging should include port timing, scan, equivalence, mutants and the cell
        count, and several sections need the new figures.
      - note
-     - The release run judges all of them, and the sections named were brought up to
+     - The release run judged all of them, and the sections named were brought up to
        date.
      - signoff-4
-     - see signoff-4
+     - passes
