@@ -243,9 +243,10 @@ table with the run or test that answers each. Severity is as the reviewer gave i
        ADC side can meet 55%.
      - high
      - Agreed. The partial target stays open unless that lever is exact, and it is
-       not (P7).
-     - power-5A to power-5E
-     - open
+       not (P7). Release 1.2 closes the lanes exactly by opening them with every
+       ring frame, and meets 55% (section 4 of this review).
+     - power-5A to power-5E, power-6
+     - met in release 1.2
    * - P2
      - The idle margin of the plan is about 0.1 mW, less than the gap seen before
        between a stitched netlist and a layout, and every figure comes from one seed.
@@ -289,16 +290,19 @@ table with the run or test that answers each. Severity is as the reviewer gave i
        takes after the enable were captured, so stale samples reach it.
      - high
      - Confirmed. Both variants fail test=adcreset with a false trigger on stale
-       samples, and the lever is not taken.
-     - power-5D
-     - not taken
+       samples, and the lever is not taken. Release 1.2 opens the lanes with every
+       ring frame instead, at least 4.7 us before any channel becomes active.
+     - power-5D, fresh sample bench, power-6
+     - answered in release 1.2
    * - P8
      - Stopping a disabled channel's lanes adds a crossing from clk_core into the
        ADC domain and new flops in the chains.
      - medium
-     - Not taken (P7).
-     - power-5D
-     - n/a
+     - Not taken in release 1.1 (P7). Release 1.2 adds a ring to clk_core and a
+       clk_core to ADC crossing and 17 flops in the chains, listed in sign-off's
+       crossings and stitched like every other flop.
+     - signoff-4 crossings and scan checks
+     - passes
    * - P9
      - A unit gate at the root is clocked early, so its enable loses most of the
        tree's insertion, and a slgcp_1 then drives a long branch.
