@@ -33,7 +33,7 @@ PLACE_NETLIST := $(PLACE_DIR)/askim_place.v
 
 FUNC_SDC := constraints/askim_func.sdc constraints/askim_mission.sdc
 
-.PHONY: all synth cells floorplan place equiv early check ci signoff-bench signoff clean FORCE
+.PHONY: all synth cells floorplan place equiv early check ci signoff-bench signoff timing_fill clean FORCE
 all: synth
 
 # ============================================================================
@@ -140,9 +140,18 @@ check: signoff-bench equiv early check_floorplan scan_shift
 # Whole sign-off of the routed chip, then the project's own checks. Every
 # check runs even when an earlier one fails, and the target fails if any did.
 # A release run records its figures with SIGNOFF_FLAGS=--record.
-OWN_CHECKS := scan_shift check_floorplan clock_report tm2_spacing xcheck power sram_idle bist_netlist gate_runs views
+OWN_CHECKS := scan_shift check_floorplan clock_report tm2_spacing fill_compare timing_fill xcheck power \
+              sram_idle bist_netlist gate_runs views view_readback
 
-signoff: final
+# Sign-off's timing checks on the copy of the layout whose fill is the wiring
+# of a ground net, since its extraction passes over the DEF's fill. Grounded
+# fill adds at least the capacitance of floating fill, so these figures bound
+# the chip's (runs/fill_2.rst).
+timing_fill: $(FINAL)_fill_ground.def
+	signoff run signoff/askim.toml --only timing -j $(SIGNOFF_JOBS) -D layout_def=$< \
+	  --out build/signoff/fill_ground
+
+signoff: final $(FINAL)_fill.def
 	@status=0; \
 	  signoff run signoff/askim.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/askim || status=1; \
 	  for check in $(OWN_CHECKS); do \

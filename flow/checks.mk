@@ -11,7 +11,7 @@
 FINAL_DIR     ?= $(BUILD)/final
 CHECK_NETLIST ?= $(firstword $(wildcard $(FINAL_DIR)/askim_final.v) $(BUILD)/stitch/askim_stitch.v)
 CHECK_DEF     ?= $(firstword $(wildcard $(FINAL_DIR)/askim_final.def) $(BUILD)/stitch/askim_stitch.def)
-CHECK_SPEF    ?= $(if $(findstring $(FINAL_DIR),$(CHECK_NETLIST)),$(wildcard $(FINAL_DIR)/askim_final.spef))
+CHECK_SPEF    ?= $(if $(findstring $(FINAL_DIR),$(CHECK_NETLIST)),$(FINAL_DIR)/askim_final_fill_ground.spef)
 
 CHECKS_DIR := $(BUILD)/checks
 CHECK_SEED ?= 1
@@ -41,8 +41,10 @@ own_checks: xcheck power sram_idle bist_netlist gate_runs
 # ============================================================================
 
 # The layout is read through a content stamp, so the checks never start the
-# layout flow. Build the netlist first (make place stitch).
-$(CHECKS_DIR)/layout.md5: FORCE
+# layout stages. Build the netlist first (make place stitch). The routed
+# layout is read with the parasitics of its grounded fill, which are made
+# from the final GDS where missing.
+$(CHECKS_DIR)/layout.md5: FORCE $(CHECK_SPEF)
 	$(call write_stamp,$(CHECK_NETLIST) $(CHECK_DEF) $(CHECK_SPEF),)
 
 # The checks read a copy, because the routing stages may rewrite the layout

@@ -77,17 +77,62 @@ $(FINAL).def $(FINAL).v: $(FINAL).odb ;
 
 # ---------------------------------------------------------------- fill
 # Activ, GatPoly and Metal1 to Metal5 fill on the sealed GDS of the final
-# stage, which holds the TopMetal fill already.
-$(LAYOUT_STAMPS)/fill.md5: $(LAYOUT_STAMPS)/final.md5 scripts/fill.py FORCE
-	$(call write_stamp,$(LAYOUT_STAMPS)/final.md5 scripts/fill.py,)
+# stage, which holds the TopMetal fill already. The fill keeps a wider space
+# from the clock nets, whose routed shapes are read from the database.
+$(LAYOUT_STAMPS)/fill.md5: $(LAYOUT_STAMPS)/final.md5 scripts/fill.py scripts/clock_wires.tcl FORCE
+	$(call write_stamp,$(LAYOUT_STAMPS)/final.md5 scripts/fill.py scripts/clock_wires.tcl,)
 
 $(FINAL).gds: $(LAYOUT_STAMPS)/fill.md5 $(FINAL).odb
 	@echo "layout: fill"
 	@start=$$(date +%s); \
-	  python3 scripts/fill.py --threads $(THREADS) \
+	  WIRES_DB=$(FINAL).odb WIRES_OUT=$(LAYOUT_DIR)/final/clock_wires.txt \
+	  $(call place_and_route,scripts/clock_wires.tcl,$(LAYOUT_DIR)/final/clock_wires.log) > /dev/null \
+	  || { tail -n 20 $(LAYOUT_DIR)/final/clock_wires.log; exit 1; }; \
+	  python3 scripts/fill.py --threads $(THREADS) --clock-wires $(LAYOUT_DIR)/final/clock_wires.txt \
 	    $(LAYOUT_DIR)/final/top_metal_fill.gds $@ > $(LAYOUT_DIR)/final/fill.log 2>&1 \
 	  || { tail -n 30 $(LAYOUT_DIR)/final/fill.log; exit 1; }; \
 	  echo "layout: fill took $$(( $$(date +%s) - start )) s"
+
+# ---------------------------------------------------------------- fill in the DEF
+# The metal fill of the GDS, Metal1 to TopMetal2, copied into the DEF that
+# sign-off reads. Activ and GatPoly fill stay in the GDS alone.
+$(LAYOUT_STAMPS)/fill_def.md5: $(LAYOUT_STAMPS)/fill.md5 scripts/fill_def.py FORCE
+	$(call write_stamp,$(LAYOUT_STAMPS)/fill.md5 scripts/fill_def.py,)
+
+$(FINAL)_fill.def: $(LAYOUT_STAMPS)/fill_def.md5 $(FINAL).gds
+	@echo "layout: fill into the DEF"
+	@start=$$(date +%s); \
+	  python3 scripts/fill_def.py $(FINAL).gds $(FINAL).def $@ > $(LAYOUT_DIR)/final/fill_def.log 2>&1 \
+	  || { tail -n 30 $(LAYOUT_DIR)/final/fill_def.log; exit 1; }; \
+	  echo "layout: fill into the DEF took $$(( $$(date +%s) - start )) s"
+
+# Timing copy in which the fill is the wiring of a ground net, since the
+# extractor passes over fill shapes (runs/fill_2.rst).
+$(FINAL)_fill_ground.def: $(LAYOUT_STAMPS)/fill_def.md5 $(FINAL).gds
+	@python3 scripts/fill_def.py --ground fill_ground $(FINAL).gds $(FINAL).def $@ \
+	  > $(LAYOUT_DIR)/final/fill_ground.log 2>&1 \
+	  || { tail -n 30 $(LAYOUT_DIR)/final/fill_ground.log; exit 1; }
+
+# Parasitics of that copy, extracted as the final stage extracts its own
+FILL_SPEF := $(FINAL)_fill_ground.spef
+
+$(FILL_SPEF): $(FINAL)_fill_ground.def flow/fill_extract.tcl
+	@echo "layout: extraction with grounded fill"
+	@start=$$(date +%s); \
+	  EXTRACT_DEF=$< EXTRACT_SPEF=$@ \
+	  $(call place_and_route,flow/fill_extract.tcl,$(LAYOUT_DIR)/final/fill_extract.log) > /dev/null \
+	  || { tail -n 30 $(LAYOUT_DIR)/final/fill_extract.log; exit 1; }; \
+	  echo "layout: extraction with grounded fill took $$(( $$(date +%s) - start )) s"
+
+# The database's fill, read back from the DEF, against the GDS fill
+FILL_DEF ?= $(FINAL)_fill.def
+
+fill_compare: $(FILL_DEF) $(FINAL).gds scripts/fill_dump.tcl scripts/fill_compare.py
+	@FILL_DEF=$(FILL_DEF) FILL_DUMP=$(LAYOUT_DIR)/final/fill_dump.txt CORNERS=typ \
+	  $(call place_and_route,scripts/fill_dump.tcl,$(LAYOUT_DIR)/final/fill_dump.log) > /dev/null \
+	  || { tail -n 20 $(LAYOUT_DIR)/final/fill_dump.log; exit 1; }
+	@grep '^fill_dump' $(LAYOUT_DIR)/final/fill_dump.log
+	python3 scripts/fill_compare.py $(FINAL).gds $(LAYOUT_DIR)/final/fill_dump.txt
 
 # ============================================================================
 # Checks of the final layout
@@ -97,10 +142,14 @@ $(FINAL).gds: $(LAYOUT_STAMPS)/fill.md5 $(FINAL).odb
 CLOCK_CORNERS := slow fast
 CLOCK_MODES   := func scan bist
 
-clock_report: $(FINAL).odb scripts/clock_report.tcl
+# The trees are timed with the grounded fill (CLOCK_SPEF= extracts the layout
+# without fill in the session).
+CLOCK_SPEF ?= $(FILL_SPEF)
+
+clock_report: $(FINAL).odb $(CLOCK_SPEF) scripts/clock_report.tcl
 	@status=0; \
 	  for corner in $(CLOCK_CORNERS); do for mode in $(CLOCK_MODES); do \
-	    CLOCK_DB=$(FINAL).odb CLOCK_SPEF= CLOCK_CORNER=$$corner CLOCK_MODE=$$mode \
+	    CLOCK_DB=$(FINAL).odb CLOCK_SPEF=$(CLOCK_SPEF) CLOCK_CORNER=$$corner CLOCK_MODE=$$mode \
 	    CORNERS=$$corner \
 	    $(call place_and_route,scripts/clock_report.tcl,$(LAYOUT_DIR)/final/clock_$${corner}_$${mode}.log) \
 	      > /dev/null || status=1; \
@@ -109,9 +158,9 @@ clock_report: $(FINAL).odb scripts/clock_report.tcl
 	  exit $$status
 
 # Clock tree buffers above and below the gates, and each reset tree, at slow
-tree_report: $(FINAL).odb scripts/tree_report.tcl
+tree_report: $(FINAL).odb $(FILL_SPEF) scripts/tree_report.tcl
 	@status=0; \
-	  TREE_DB=$(FINAL).odb TREE_SPEF=$(FINAL).spef TREE_CORNER=slow CORNERS=slow \
+	  TREE_DB=$(FINAL).odb TREE_SPEF=$(FILL_SPEF) TREE_CORNER=slow CORNERS=slow \
 	  $(call place_and_route,scripts/tree_report.tcl,$(LAYOUT_DIR)/final/tree_slow.log) \
 	    > /dev/null || status=1; \
 	  grep -E '^(tree|reset|UNREAD)' $(LAYOUT_DIR)/final/tree_slow.log || status=1; \
@@ -157,7 +206,7 @@ runs/layout_clock.png: $(FINAL).def scripts/layout_picture.tcl
 # Targets
 # ============================================================================
 
-.PHONY: cts route eco final clock_report tree_report tm2_spacing layout_final pictures
+.PHONY: cts route eco final clock_report tree_report tm2_spacing fill_compare layout_final pictures
 
 cts:   $(LAYOUT_DIR)/cts/$(NICK)_cts.odb
 route: $(LAYOUT_DIR)/route/$(NICK)_route.odb

@@ -4,7 +4,7 @@
 # ----------------------------------------------------------------------------
 """Fill a sealed chip GDS in tiles and write the filled GDS.
 
-Usage: fill.py INPUT.gds OUTPUT.gds [--top CELL] [--threads N] [--report]
+Usage: fill.py INPUT.gds OUTPUT.gds [--clock-wires FILE] [--top CELL] [--threads N] [--report]
 """
 
 import argparse
@@ -81,6 +81,25 @@ FILL_OVER_PREFIXES = ("Via", "via", "Met", "TM1_FILL", "TM2_FILL", "sealring")
 # of these layers and leave Metal5 over the macros open.
 MACRO_PREFIX = "RM_IHPSG13"
 MACRO_METALS = ("Metal1", "Metal2", "Metal3", "Metal4")
+
+# ---------------------------------------------------------------- clock nets
+# Fill keeps further from the clock nets than from other metal, on their own
+# layer and on the layers above and below, since the trees were balanced
+# without it. It keeps further still from the ADC clock tree, whose mean
+# arrival sets the capture registers' skew, and furthest from the capture
+# tree, whose rising branch has least to spare (runs/fill_2.rst).
+KEEP_OUT_UM = {
+    #            own layer  layers above and below
+    "clock":    (1.0,       1.0),
+    "adc":      (3.0,       2.0),
+    "capture":  (5.0,       5.0),
+}
+METAL_ORDER = ("Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1")
+
+# The kit's TopMetal1 squares are large, so they give way to the capture
+# tree alone, which keeps the layer's windows as they were.
+KIT_FILL_CELLS = {"TopMetal1": "TM1_FILL"}
+KIT_FILL_KINDS = ("capture",)
 
 TILE_UM = 250.0
 
@@ -171,6 +190,50 @@ def free_area(layout, top, layers, space_um, frame, blocks, threads, extra=None)
     processor.execute("fill area")
     result.merge()
     return result
+
+
+def clock_keep_out(path, dbu, kinds=tuple(KEEP_OUT_UM)):
+    """Keep-out of each layer around the clock wires listed in a file."""
+    wires = {(name, kind): db.Region() for name in METAL_ORDER for kind in KEEP_OUT_UM}
+    with open(path) as listing:
+        for number, line in enumerate(listing, 1):
+            fields = line.split()
+            if len(fields) != 6 or (fields[0], fields[5]) not in wires:
+                sys.exit(f"fill: {path}:{number}: cannot read '{line.strip()}'")
+            wires[(fields[0], fields[5])].insert(db.Box(*(int(field) for field in fields[1:5])))
+    for kind in KEEP_OUT_UM:
+        if all(wires[(name, kind)].is_empty() for name in METAL_ORDER):
+            sys.exit(f"fill: no {kind} wires in {path}")
+    keep = {}
+    for index, name in enumerate(METAL_ORDER):
+        region = db.Region()
+        for kind in kinds:
+            own, adjacent = KEEP_OUT_UM[kind]
+            region += wires[(name, kind)].sized(to_dbu(own, dbu))
+            for other in (index - 1, index + 1):
+                if 0 <= other < len(METAL_ORDER):
+                    region += wires[(METAL_ORDER[other], kind)].sized(to_dbu(adjacent, dbu))
+        keep[name] = region.merged()
+    return keep
+
+
+def remove_kit_fill(top, prefix, keep):
+    """Drop the kit's fill cells that touch a keep-out."""
+    # The kit places its fill as arrays, which are split first, so that only
+    # the cells that touch are dropped.
+    for inst in [inst for inst in top.each_inst() if inst.cell.name.startswith(prefix)]:
+        if inst.is_regular_array():
+            inst.explode()
+    placed = [inst for inst in top.each_inst() if inst.cell.name.startswith(prefix)]
+    outlines = db.Region([inst.bbox() for inst in placed])
+    outlines.merged_semantics = False
+    touched = {(box.left, box.bottom, box.right, box.top)
+               for box in (polygon.bbox() for polygon in outlines.interacting(keep).each())}
+    doomed = [inst for inst in placed
+              if (inst.bbox().left, inst.bbox().bottom, inst.bbox().right, inst.bbox().top) in touched]
+    for inst in doomed:
+        top.erase(inst)
+    return len(doomed)
 
 
 # ============================================================================
@@ -331,6 +394,7 @@ def main():
     parser.add_argument("--top", default="askim_chip")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--report", action="store_true")
+    parser.add_argument("--clock-wires", help="clock net shapes, 'LAYER X1 Y1 X2 Y2' in GDS units")
     args = parser.parse_args()
     check_patterns()
 
@@ -373,8 +437,15 @@ def main():
     lines = cut_lines(die, dbu)
     trans = db.Region(top.begin_shapes_rec(layout.layer(TRANS, DRAWING)))
     no_metal = db.Region(top.begin_shapes_rec(layout.layer(*NO_METAL_FILL)))
+    clock = clock_keep_out(args.clock_wires, dbu) if args.clock_wires else None
+    if clock is not None:
+        kit_keep = clock_keep_out(args.clock_wires, dbu, KIT_FILL_KINDS)
+        for name, prefix in KIT_FILL_CELLS.items():
+            log(f"{remove_kit_fill(top, prefix, kit_keep[name])} {prefix} cells kept off the clock nets")
     for name, layer in METALS.items():
         blocks = no_metal + db.Region(top.begin_shapes_rec(layout.layer(layer, NOFILL)))
+        if clock is not None:
+            blocks += clock[name]
         if name in MACRO_METALS:
             blocks += macros.sized(to_dbu(METAL_SPACE_UM, dbu))
         blocks += corners

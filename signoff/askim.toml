@@ -5,9 +5,16 @@
 include = "signoff/askim.limits.toml"
 design  = "design.json"
 
+# The DEF carries the GDS's metal fill as FILLS. The extractor passes over
+# them, so timing with fill is read from a copy in which the fill is the
+# wiring of a ground net (-D layout_def=build/askim/final/askim_final_fill_ground.def),
+# and without fill from build/askim/final/askim_final.def.
+[vars]
+layout_def = "build/askim/final/askim_final_fill.def"
+
 [files]
 synth = "build/askim/synth/askim_synth.v"
-def   = "build/askim/final/askim_final.def"
+def   = "$layout_def"
 gds   = "build/askim/final/askim_final.gds"
 
 # ---------------------------------------------------------------- views
