@@ -9,7 +9,13 @@ set step  $::env(VIEWS_STEP)
 set name  $::env(DESIGN_NICKNAME)
 file mkdir $views/work
 
-read_db $::env(RESULTS_ROOT)/final/${name}_final.odb
+# Parasitics and timing models come from the copy whose fill is the wiring
+# of a ground net, since the extractor passes over fill shapes.
+if {$step eq "corner" && $::env(VIEWS_FILL_DEF) ne ""} {
+  read_def $::env(VIEWS_FILL_DEF)
+} else {
+  read_db $::env(VIEWS_DB)
+}
 
 # ============================================================================
 # Abstract and netlists
@@ -70,6 +76,46 @@ if {$step eq "corner"} {
   # ---------------------------------------------------------------- parasitics
   # The kit's extraction rules hold one process corner, so every corner gets
   # the same resistance and capacitance.
+  #
+  # Once Liberty is loaded, the extractor prices the shapes of a load pin
+  # without capacitance as wire of its net. The bond pad has no Liberty view,
+  # so its 70 um squares on six layers put 1.6 pF on each pad port net. A
+  # view that gives its pin 1e-12 pF keeps those shapes a pin and leaves the
+  # other nets as they were. With that value and no area, the timing model
+  # comes out as before.
+  set bond_lib $views/work/bondpad_70x70.lib
+  set channel [open $bond_lib w]
+  puts $channel {library (bondpad_70x70) {
+    delay_model : table_lookup;
+    time_unit : "1ns";
+    voltage_unit : "1V";
+    current_unit : "1uA";
+    pulling_resistance_unit : "1kohm";
+    capacitive_load_unit (1,pf);
+    nom_process : 1;
+    nom_temperature : 25;
+    nom_voltage : 1.2;
+    input_threshold_pct_rise : 50;
+    input_threshold_pct_fall : 50;
+    output_threshold_pct_rise : 50;
+    output_threshold_pct_fall : 50;
+    slew_lower_threshold_pct_rise : 10;
+    slew_lower_threshold_pct_fall : 10;
+    slew_upper_threshold_pct_rise : 90;
+    slew_upper_threshold_pct_fall : 90;
+    cell (bondpad_70x70) {
+      area : 0;
+      dont_use : true;
+      dont_touch : true;
+      pin (pad) {
+        direction : input;
+        capacitance : 1e-12;
+      }
+    }
+  }}
+  close $channel
+  read_liberty -corner $corner $bond_lib
+
   extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
   write_spef $views/${name}_$corner.spef
   read_spef $views/${name}_$corner.spef
