@@ -164,7 +164,29 @@ noisy full load. Idle with noise rises by 0.15 mW over release 1.1, about the
 new logic of power-6. The bench verdicts are those of section 3, with the same
 counts of errors.
 
-7. What was not measured
+7. Release 1.3
+==============
+
+power-noise-4 repeats the run on the release 1.3 layout, the routing of release
+1.2 with the fill of fill-2 taken as grounded metal, with the same noise and
+seeds (``make power_noise THREADS=4`` on the work tree of commit 92b2a8c). The
+results are given in this table, against the noiseless runs of the same layout
+and parasitics.
+
+==========  ==============  ==============  ===============  ===============
+Workload    Noiseless (mW)  Noisy (mW)      Noisy ratio      Against
+                                                             noiseless full
+==========  ==============  ==============  ===============  ===============
+Full load   18.10           19.63           100%             108.5%
+Idle        2.65 (14.7%)    11.20           57.0%            61.9%
+Partial     9.89 (54.6%)    10.70           54.5%            59.1%
+==========  ==============  ==============  ===============  ===============
+
+The fill adds about 0.2 mW to each noisy run, and every ratio stays within 0.1
+points of power-noise-3. The bench verdicts are those of section 3, with the same
+counts of errors.
+
+8. What was not measured
 ========================
 
 Only uniform white noise with seed 1 and testbench seed 1 was run, at 1 and 2

@@ -54,6 +54,9 @@ bench-3        RTL bench     5a90cd1     n/a        n/a       n/a         n/a   
 power-6        final GDS     bf90977     +0.460     0.00      +0.122      n/a    n/a             n/a         power_6.rst
 power-noise-3  power check   bf90977     n/a        n/a       n/a         n/a    n/a             n/a         power_noise.rst
 signoff-4      sign-off      6816fd5     +0.460     0.00      +0.122      0      0 (deck)        1.167       signoff_4.rst
+fill-2         fill, timing  92b2a8c     +0.045     0.00      +0.128      n/a    n/a             n/a         fill_2.rst
+views-2        views         69f0231     n/a        n/a       n/a         n/a    n/a             n/a         views_2.rst
+power-noise-4  power check   92b2a8c     n/a        n/a       n/a         n/a    n/a             n/a         power_noise.rst
 =============  ============  ==========  =========  ========  ==========  =====  ==============  ==========  ====================
 
 The synthesis WNS is the netlist timed without wires and before buffering.
@@ -119,3 +122,9 @@ step. Its earlier steps are in its record.
 signoff-4 is the release 1.2 run, a ``make signoff`` from a clean checkout of
 commit 6816fd5, with its figures recorded in runs/signoff.csv. Its layout is that
 of power-6, whose figures it repeats.
+
+fill-2 copies the metal fill into the DEF that sign-off reads and times the chip
+with the fill taken as grounded metal, a bound, since sign-off's extraction
+passes over the DEF's fill. Its slack figures are sign-off's on that copy, with
+the fill rule that keeps the fill further from the clock nets. views-2 writes
+the hand-off views from the same copy and reads every timing model back.
