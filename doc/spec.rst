@@ -16,7 +16,7 @@ with a forwarded clock.
 
 The chip is one flat level named ``askim`` (top module ``askim_chip``) with 93
 pads, ten SRAM macros and 42,975 standard cells after synthesis of the RTL of
-release 1.2 (section 13.3). It is configured and tested over a serial register ring on its own
+release 1.2, which release 1.3 keeps (section 13.3). It is configured and tested over a serial register ring on its own
 clock.
 
 The sizing parameter is ``TAIL_DEPTH`` (K), the number of earlier events that the
@@ -1419,26 +1419,32 @@ a gate that is clocked about 0.3 ns before its registers. The window is met when
 timing of every adc_data bit keeps at least 0.3 ns of slack on both edges at the
 slow and fast corners.
 
-The insertion and skew of each tree on the layout of release 1.2 (power-6, the
-layout that signoff-4 rebuilds) are given in this table. They were measured from the
+The insertion and skew of each tree on the layout of release 1.3 (fill-2, the
+layout that signoff-5 rebuilds) are given in this table. They were measured from the
 clock pad's own pin to every register and SRAM clock pin at its active edge, and for
-the capture registers from the adc_dclk pad's core pin, with extracted parasitics
-and without on-chip variation. The bist mode gives the func figures.
+the capture registers from the adc_dclk pad's core pin, with the parasitics of the
+layout whose fill is taken as grounded metal (section 12.6) and without on-chip
+variation. The bist mode gives the func figures.
 
 ==================  ======  ======  ===============  ==========
 Clock               Mode    Corner  Insertion (ns)   Skew (ns)
 ==================  ======  ======  ===============  ==========
-clk_core            func    slow    2.66-3.14        0.48
-clk_core            func    fast    1.15-1.40        0.25
-clk_core            scan    slow    1.81-4.15        2.34
-clk_core            scan    fast    0.78-1.77        0.99
-adc capture, rise   func    slow    1.29-1.43        0.14
-adc capture, rise   func    fast    0.54-0.65        0.12
-adc capture, fall   func    slow    1.04-1.13        0.09
-adc capture, fall   func    fast    0.43-0.52        0.09
-ring_clk            func    slow    1.02-1.02        0.00
-ring_clk            func    fast    0.45-0.45        0.00
+clk_core            func    slow    2.78-3.35        0.57
+clk_core            func    fast    1.24-1.56        0.32
+clk_core            scan    slow    2.00-4.44        2.44
+clk_core            scan    fast    0.89-1.96        1.07
+adc capture, rise   func    slow    1.30-1.453       0.15
+adc capture, rise   func    fast    0.57-0.68        0.11
+adc capture, fall   func    slow    1.05-1.16        0.11
+adc capture, fall   func    fast    0.45-0.56        0.11
 ==================  ======  ======  ===============  ==========
+
+The rising capture branch is 3 ps over its 1.45 ns with the fill, and 1.448 ns
+without it, read from the same DEF. Release 1.2 reported 1.43 ns and a clk_core
+skew of 0.48 ns from an extraction of the database, which leaves out the router's
+patches. A shorter capture branch would put the rising-edge registers more than
+0.6 ns ahead of the mean arrival of the ADC clock domain, which sign-off's port
+skew check fails, so the item is open (fill-2).
 
 In func mode the core clock is within its insertion and skew limits (section 7). In
 scan mode the core clock reaches the ADC and ring domains through their muxes and
@@ -1453,25 +1459,27 @@ and their gate enables.
 =================  ======  ==========  ==========
 Capture edge       Corner  Setup (ns)  Hold (ns)
 =================  ======  ==========  ==========
-rising             slow    0.72        0.97
-rising             fast    1.38        > 0.36
-falling            slow    0.95        0.92
-falling            fast    1.50        1.48
+rising             slow    0.63        0.98
+rising             fast    1.37        > 0.37
+falling            slow    0.86        0.95
+falling            fast    1.48        1.49
 =================  ======  ==========  ==========
 
-Every edge keeps at least 0.36 ns at both corners (0.68 ns in release 1.1). The
-rising-edge setup is set by the gate enables, which compare the pins at a gate
-clocked ahead of its registers (signoff-4). At the fast corner the worst hold path
-into the rising-edge registers and gates starts at those registers (0.37 ns), and
-sign-off keeps only the worst path of each endpoint, so the rising-edge hold of the
-pins is given as a bound.
+Every edge keeps at least 0.37 ns at both corners with the fill taken as grounded
+metal (fill-2), and 0.72 ns of rising-edge setup without it. The rising-edge setup
+is set by the gate enables, which compare the pins at a gate clocked ahead of its
+registers. At the fast corner the worst hold path into the rising-edge registers
+and gates starts at those registers (0.37 ns), and sign-off keeps only the worst
+path of each endpoint, so the rising-edge hold of the pins is given as a bound.
 
 The pad port nets join the port, the bond pad and the pad by abutment and have no
-wire. The flow's extraction hung about 1.6 pF on each of them, which no geometry
-supports and which sign-off's extraction does not see. Route repair then padded
-the ADC data against a falling clock edge that came 1.4 ns late, and the
-falling-edge window of signoff-1 lay 0.38 ns from its setup edge. The flow reads
-the pad nets again without capacitance after every extraction.
+wire. Once Liberty is loaded, the flow's extraction prices the shapes of a load pin
+without capacitance as wire, and the bond pad, which has no Liberty view, then puts
+about 1.6 pF of its six 70 um squares on each of them. Sign-off's extraction, which
+reads no Liberty, does not. Route repair once padded the ADC data against a falling
+clock edge that came 1.4 ns late, so the flow reads the pad nets again without
+capacitance after every extraction, and the hand-off SPEF is extracted with a bond
+pad view whose pin carries 1e-12 pF (views-2).
 
 Each synchronized reset reaches its flops through a buffer tree of its own, built
 in the clock tree stage and held from repair. Its pins are grouped by repeated
@@ -1504,6 +1512,34 @@ stripes and TopMetal2 straps over the core, Metal1 rails, and Metal5 straps acro
 every SRAM to its Metal4 supply pins. TopMetal2 lines wider than 5 um keep 5 um from
 a neighbour that runs beside them for more than 50 um (rule TM2.bR), in straps and
 rings as well. Signals and clocks route on Metal1 to Metal5.
+
+12.6 Metal Fill
+---------------
+
+The fill is drawn on the sealed GDS in 250 um tiles: Activ squares under GatPoly
+squares where no cell stands, and on Metal1 to Metal5 2 um squares at a 3.2 um
+pitch with leftover pieces of 1 to 5 um, 0.42 um from drawn metal. TopMetal1 and
+TopMetal2 take the kit's own fill. The fill keeps the wider spaces of this table
+from the clock nets, on the net's own layer and on the layers above and below,
+because the trees were balanced without fill. The kit's TopMetal1 squares give way
+to the capture tree only.
+
+=================================================  ==========  ============
+Nets                                               Own layer   Layers beside
+=================================================  ==========  ============
+other metal                                        0.42 um     none
+clock nets                                         1.0 um      1.0 um
+ADC clock tree below the clock mux                 3.0 um      2.0 um
+ADC capture tree, up from the capture registers    5.0 um      5.0 um
+=================================================  ==========  ============
+
+Every 800 um window of Metal1 to Metal5 keeps at least 27.3% and every layer at
+least 37.7% over the die, against the kit's 25% and 35% (fill-2). The metal fill of
+the GDS is also the FILLS section of the DEF that sign-off reads, written from the
+GDS and compared with it by count and XOR. Sign-off's extraction passes over FILLS,
+so the chip is timed and its power measured on a copy of the DEF in which the fill
+is the wiring of a ground net. Grounded fill adds at least the capacitance of
+floating fill, so these figures are a bound.
 
 13. Implementation and Sign-off
 ===============================
@@ -1585,3 +1621,8 @@ ring frame, before any channel can become active, so every word that a channel
 takes is the one that release 1.1 would give it. The twelve testbench runs, the
 fault bench, the release and threshold bench, the ten runs of the fresh sample
 bench, equivalence and the mutant run pass on its RTL (signoff-4).
+
+Release 1.3 changes no RTL and keeps the placement, trees and routing of release
+1.2. It puts the metal fill into the DEF that sign-off reads, times and measures
+the chip with the fill taken as grounded metal, and keeps the fill further from
+the clock nets (section 12.6).
