@@ -57,6 +57,7 @@ signoff-4      sign-off      6816fd5     +0.460     0.00      +0.122      0     
 fill-2         fill, timing  92b2a8c     +0.045     0.00      +0.128      n/a    n/a             n/a         fill_2.rst
 views-2        views         69f0231     n/a        n/a       n/a         n/a    n/a             n/a         views_2.rst
 power-noise-4  power check   92b2a8c     n/a        n/a       n/a         n/a    n/a             n/a         power_noise.rst
+signoff-5      sign-off      d032c60     +0.045     0.00      +0.128      0      0 (deck)        1.167       signoff_5.rst
 =============  ============  ==========  =========  ========  ==========  =====  ==============  ==========  ====================
 
 The synthesis WNS is the netlist timed without wires and before buffering.
@@ -128,3 +129,10 @@ with the fill taken as grounded metal, a bound, since sign-off's extraction
 passes over the DEF's fill. Its slack figures are sign-off's on that copy, with
 the fill rule that keeps the fill further from the clock nets. views-2 writes
 the hand-off views from the same copy and reads every timing model back.
+
+signoff-5 is the release 1.3 run, a ``make signoff`` from a clean checkout of
+commit d032c60, with its figures recorded in runs/signoff.csv, which it wrote
+unchanged. Its routing is that of signoff-4, and its slack figures are those of
+sign-off's timing checks on the grounded-fill copy (``make timing_fill``). The
+sign-off run itself, which sees no fill, repeats the +0.460 and +0.122 ns of
+signoff-4.
