@@ -969,17 +969,21 @@ is computed at the typical corner (1.20 V, 25 C) by the project's power script, 
 standard-cell power is the sum of the sequential, combinational and clock groups.
 The clock group holds the clock tree buffers and the clock gates, while register
 clock pins count as sequential. SRAMs and pads are shown apart and are not part of
-the ratios. The results of release 1.2 (signoff-4) are given in this table.
+the ratios. The parasitics are those of the layout whose metal fill is taken as
+grounded metal (section 12.6). The results of release 1.3 (signoff-5) are given in
+this table.
 
 ==========  ==========  =============  ==========  ======  ========  ======  =====  =======  ======
 Workload    Sequential  Combinational  Clock tree  Gates   Cells     SRAMs   Pads   Ratio    Target
             (mW)        (mW)           (mW)        (mW)    (mW)      (mW)    (mW)
 ==========  ==========  =============  ==========  ======  ========  ======  =====  =======  ======
-Full load   8.43        3.40           4.99        0.90    17.72     0.44    30.04  100%
-Idle        0.64        0.68           1.11        0.15    2.58      0.002   9.54   14.6%    15%
-Partial     4.34        1.68           3.14        0.51    9.67      0.14    23.18  54.6%    55%
+Full load   8.49        3.58           5.13        0.90    18.10     0.44    30.21  100%
+Idle        0.64        0.71           1.15        0.15    2.65      0.002   9.60   14.7%    15%
+Partial     4.37        1.78           3.23        0.51    9.89      0.14    23.31  54.6%    55%
 ==========  ==========  =============  ==========  ======  ========  ======  =====  =======  ======
 
+Without fill the same netlist and activity gave 17.72 mW at full load, 2.58 mW in
+idle (14.6%) and 9.67 mW in the partial run (54.6%), as in release 1.2 (signoff-4).
 Release 1.1 (signoff-3) gave 17.60 mW at full load, 2.47 mW in idle (14.1%) and
 10.79 mW in the partial run (61.3%), and release 1.0 (signoff-2) 17.56 mW, 3.26 mW
 (18.6%) and 10.79 mW (61.4%). Both targets are met. Section 11.4 gives the power by
@@ -989,19 +993,21 @@ The workloads drive noiseless ADC codes, a constant baseline between pulses. The
 gates of the ADC pin registers, the ADC word lanes and the FIFO lanes, and the
 channels' input gates, open only when a sample differs from the one held, so they
 save power in idle that a running ADC would not, because its low bits toggle with
-noise. With a uniform noise of -2 to +2 codes on every sample (power-noise-3 on the
-release 1.2 layout), idle took 10.97 mW, which is 57.1% of full load with the same
-noise (19.22 mW) and 61.9% of the noiseless full load. The partial run took 10.47 mW
-(54.5% and 59.1%), because the pins of the disabled channels are blocked. On the
-release 1.1 layout the same noise gave 10.82 mW in idle and 11.75 mW in the partial
-run (power-noise-2).
+noise. With a uniform noise of -2 to +2 codes on every sample (power-noise-4 on the
+release 1.3 layout with its fill), idle took 11.20 mW, which is 57.0% of full load
+with the same noise (19.63 mW) and 61.9% of the noiseless full load. The partial run
+took 10.70 mW (54.5% and 59.1%), because the pins of the disabled channels are
+blocked. Without fill the release 1.2 layout gave 10.97 mW and 10.47 mW
+(power-noise-3), and the release 1.1 layout 10.82 mW in idle and 11.75 mW in the
+partial run (power-noise-2).
 
 No SRAM enable was asserted in the idle run (10 SRAMs, 0 enable intervals, own SRAM
-idle check of signoff-4). Sign-off's own power check gave 13.92 mW for the whole
+idle check of signoff-5). Sign-off's own power check gave 13.92 mW for the whole
 workload run at the typical corner, averaged over configuration as well as load,
-with the pads (10.04 mW) and SRAMs (0.22 mW) counted apart.
+with the pads (10.04 mW) and SRAMs (0.22 mW) counted apart. Its extraction passes
+over the fill, so that figure and the drop below are of the layout without fill.
 
-The static IR drop of signoff-4 is given in this table. Sign-off feeds each rail
+The static IR drop of signoff-5 is given in this table. Sign-off feeds each rail
 from its five pads with ideal supplies and judges the drop at the workload's power
 against 1.6%, which is 2% at 1.25 times full load. The pads' own current is left out.
 
