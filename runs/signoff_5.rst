@@ -150,9 +150,10 @@ with 0.53 ns of skew.
 4. Not checked
 ==============
 
-Floating fill was not extracted by any tool that sign-off runs, so the figures with
-fill are the grounded bound, and sign-off's own power and IR figures are of the
-layout without fill. The noisy power runs (power-noise-4) were made on the work
-tree, not in this run. Glitch power, other seeds, metastability and the lane state
-under scan remain as in signoff-4. The timing models were read back by OpenSTA
-alone, and in func mode only.
+These were not run: floating fill in any extraction that sign-off runs, so the
+figures with fill are the grounded bound; sign-off's own power and drop with the
+fill, which are of the layout without it; the noisy power runs inside this run
+(power-noise-4 was run on the work tree); glitch power and other seeds;
+metastability; a scan test of the lane state; any timing model reader other than
+OpenSTA; the scan and bist modes as timing models; and the bond pad's own metal
+(about 0.1 pF on each pad net) in the SPEF or the models.
