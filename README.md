@@ -118,7 +118,7 @@ the layout flow through scan stitching, the equivalence proof of the
 stitched netlist against the RTL, `signoff run --early` on the placed DEF,
 the floorplan check and the scan shift simulation. `make signoff` builds the
 chip to the filled GDS, runs the whole sign-off (the `signoff` command), every
-own check and the views; release 1.0 was run as `make signoff THREADS=8
+own check (sign-off's timing checks with the fill among them) and the views; release 1.0 was run as `make signoff THREADS=8
 SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--record`, which took 64 minutes, release 1.1
 the same way in 80 minutes, release 1.2 in 88 minutes and release 1.3 in
 87 minutes.
@@ -149,7 +149,7 @@ and `make power_noise` repeats the workloads with ADC noise. Results go to
 | `tb/` | top-level testbench, the SRAM fault bench for BIST, the release and threshold bench, the fresh sample bench, and the ADC noise stimulus |
 | `constraints/` | timing constraints by mode |
 | `flow/` | layout stages (Tcl) and their make includes |
-| `scripts/` | own checks (floorplan, scan shift, clocks, TopMetal2 spacing, power, unknown outputs, SRAM idle, BIST, testbench runs on the netlist), cells by unit, pad table, layout pictures |
+| `scripts/` | own checks (floorplan, scan shift, clocks, TopMetal2 spacing, fill against the DEF, pad nets of the SPEF, model read-back, power, unknown outputs, SRAM idle, BIST, testbench runs on the netlist), the fill and its copy into the DEF, model arcs, cells by unit, pad table, layout pictures |
 | `tools/` | tool layer: make include, synthesis scripts, equivalence job, notes |
 | `signoff/` | sign-off configuration, locked limits, pending items |
 | `doc/` | specification, interface, integration datasheet, design review |
