@@ -182,6 +182,14 @@ rising ADC capture         1.285 to 1.425        1.299 to 1.448        1.303 to 
 falling ADC capture        1.043 to 1.128        1.045 to 1.154        1.052 to 1.162
 =========================  ====================  ====================  ====================
 
+The clock report reads nominal parasitics at every corner, while sign-off times
+the slow corner with 1.12 times the capacitance. Read with sign-off's slow
+parasitics of the release 1.2 layout without fill, the report gave the rising
+capture branch 1.478 ns and clk_core 2.759 to 3.354 ns with 0.595 ns of skew, and
+with the fill of rule C (grounded) 1.482 ns and 0.600 ns. This probe was not
+repeated for the final rule, and the limits are judged on the report's own
+parasitics.
+
 The port slack of the board interfaces with the final rule is given in this
 table (ns, func mode, from sign-off's ``sta.tsv``), against the layout without
 fill. The rising-edge hold at fast is a bound, for the reason given in signoff-4.

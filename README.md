@@ -94,7 +94,10 @@ that item stands as a fault of the check (`tool:` in `signoff/pending`, tried
 again with sign-off 1.6d on this layout), and the floorplan check stands in
 for it by holding every signal wire to Metal1 to Metal5. The timing with fill
 is a bound from grounded fill, since no extraction that sign-off runs sees
-floating fill. Setup keeps 0.045 ns and the ADC port skew 0.015 ns with it.
+floating fill. The clock report reads nominal parasitics; with sign-off's slow
+parasitics (1.12 times the capacitance) the release 1.2 layout without fill
+already read 1.478 ns on the rising capture branch and 0.595 ns of clk_core
+skew. Setup keeps 0.045 ns and the ADC port skew 0.015 ns with it.
 Both power ratios are met with about 0.06 mW to spare, against changes of up
 to 0.3 mW in the clock trees from small changes of placement (power-6). The
 power figures rest on one seed per workload and leave out glitches. The lane
