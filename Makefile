@@ -140,16 +140,29 @@ check: signoff-bench equiv early check_floorplan scan_shift
 # Whole sign-off of the routed chip, then the project's own checks. Every
 # check runs even when an earlier one fails, and the target fails if any did.
 # A release run records its figures with SIGNOFF_FLAGS=--record.
-OWN_CHECKS := scan_shift check_floorplan clock_report tm2_spacing fill_compare timing_fill xcheck power \
+OWN_CHECKS := scan_shift check_floorplan timing_fill clock_report tm2_spacing fill_compare xcheck power \
               sram_idle bist_netlist gate_runs views view_readback
 
 # Sign-off's timing checks on the copy of the layout whose fill is the wiring
 # of a ground net, since its extraction passes over the DEF's fill. Grounded
 # fill adds at least the capacitance of floating fill, so these figures bound
-# the chip's (runs/fill_2.rst).
-timing_fill: $(FINAL)_fill_ground.def
-	signoff run signoff/askim.toml --only timing -j $(SIGNOFF_JOBS) -D layout_def=$< \
-	  --out build/signoff/fill_ground
+# the chip's (runs/fill_2.rst). The run is kept with its exit status and
+# repeated when the copy, the configuration or the constraints change; its
+# parasitics, max RC at slow and min RC at fast, are those that the clock
+# report reads.
+$(LAYOUT_STAMPS)/timing_fill.md5: $(FINAL)_fill_ground.def FORCE
+	$(call write_stamp,$(FINAL)_fill_ground.def signoff/askim.toml signoff/askim.limits.toml $(wildcard constraints/*.sdc),)
+
+$(FILL_TIMING).status: $(LAYOUT_STAMPS)/timing_fill.md5
+	@rm -f $@
+	@mkdir -p $(@D)
+	@status=0; signoff run signoff/askim.toml --only timing -j $(SIGNOFF_JOBS) \
+	  -D layout_def=$(FINAL)_fill_ground.def --out $(FILL_TIMING) > $(FILL_TIMING).log 2>&1 || status=$$?; \
+	  echo $$status > $@
+
+timing_fill: $(FILL_TIMING).status
+	@cat $(FILL_TIMING).log
+	@exit $$(cat $<)
 
 signoff: final $(FINAL)_fill.def
 	@status=0; \

@@ -142,15 +142,20 @@ fill_compare: $(FILL_DEF) $(FINAL).gds scripts/fill_dump.tcl scripts/fill_compar
 CLOCK_CORNERS := slow fast
 CLOCK_MODES   := func scan bist
 
-# The trees are timed with the grounded fill (CLOCK_SPEF= extracts the layout
-# without fill in the session).
-CLOCK_SPEF ?= $(FILL_SPEF)
+# The trees are timed with sign-off's own parasitics of the layout with
+# grounded fill, max RC at slow and min RC at fast, from its timing run
+# (make timing_fill). CLOCK_SPEF_DIR= CLOCK_SPEF=FILE reads one file at
+# every corner instead.
+FILL_TIMING    ?= build/signoff/fill_ground
+CLOCK_SPEF_DIR ?= $(FILL_TIMING)/parasitics
+CLOCK_SPEF     ?=
+CLOCK_INPUTS   := $(if $(CLOCK_SPEF_DIR),$(FILL_TIMING).status,$(CLOCK_SPEF))
 
-clock_report: $(FINAL).odb $(CLOCK_SPEF) scripts/clock_report.tcl
+clock_report: $(FINAL).odb $(CLOCK_INPUTS) scripts/clock_report.tcl
 	@status=0; \
 	  for corner in $(CLOCK_CORNERS); do for mode in $(CLOCK_MODES); do \
-	    CLOCK_DB=$(FINAL).odb CLOCK_SPEF=$(CLOCK_SPEF) CLOCK_CORNER=$$corner CLOCK_MODE=$$mode \
-	    CORNERS=$$corner \
+	    CLOCK_DB=$(FINAL).odb CLOCK_SPEF_DIR=$(CLOCK_SPEF_DIR) CLOCK_SPEF=$(CLOCK_SPEF) \
+	    CLOCK_CORNER=$$corner CLOCK_MODE=$$mode CORNERS=$$corner \
 	    $(call place_and_route,scripts/clock_report.tcl,$(LAYOUT_DIR)/final/clock_$${corner}_$${mode}.log) \
 	      > /dev/null || status=1; \
 	    grep -E '^(clock|MISS)' $(LAYOUT_DIR)/final/clock_$${corner}_$${mode}.log || status=1; \
@@ -158,9 +163,10 @@ clock_report: $(FINAL).odb $(CLOCK_SPEF) scripts/clock_report.tcl
 	  exit $$status
 
 # Clock tree buffers above and below the gates, and each reset tree, at slow
-tree_report: $(FINAL).odb $(FILL_SPEF) scripts/tree_report.tcl
+# with sign-off's parasitics
+tree_report: $(FINAL).odb $(FILL_TIMING).status scripts/tree_report.tcl
 	@status=0; \
-	  TREE_DB=$(FINAL).odb TREE_SPEF=$(FILL_SPEF) TREE_CORNER=slow CORNERS=slow \
+	  TREE_DB=$(FINAL).odb TREE_SPEF=$(FILL_TIMING)/parasitics/slow_1p08V_125C.spef TREE_CORNER=slow CORNERS=slow \
 	  $(call place_and_route,scripts/tree_report.tcl,$(LAYOUT_DIR)/final/tree_slow.log) \
 	    > /dev/null || status=1; \
 	  grep -E '^(tree|reset|UNREAD)' $(LAYOUT_DIR)/final/tree_slow.log || status=1; \

@@ -49,9 +49,24 @@ foreach net [[ord::get_db_block] getNets] {
     break
   }
 }
-if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
-  read_spef $::env(CLOCK_SPEF)
-  set parasitics spef
+# CLOCK_SPEF_DIR names the folder of sign-off's parasitics, one SPEF for each
+# corner whose name starts with the corner's (max RC at slow, min RC at
+# fast). CLOCK_SPEF names one file for every corner. Without either the
+# session extracts or estimates its own, with nominal RC.
+set spef ""
+if {[info exists ::env(CLOCK_SPEF_DIR)] && $::env(CLOCK_SPEF_DIR) ne ""} {
+  set found [glob -nocomplain -directory $::env(CLOCK_SPEF_DIR) ${corner}_*.spef]
+  if {[llength $found] != 1} {
+    puts "MISS $mode $corner: [llength $found] parasitics files for $corner in $::env(CLOCK_SPEF_DIR), not one"
+    exit 1
+  }
+  set spef [lindex $found 0]
+} elseif {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
+  set spef $::env(CLOCK_SPEF)
+}
+if {$spef ne ""} {
+  read_spef $spef
+  set parasitics "[file tail $spef]"
 } elseif {$routed} {
   extract_parasitics -for_timing \
     -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
@@ -60,7 +75,34 @@ if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
   estimate_parasitics -placement
   set parasitics estimated
 }
-pad_net_parasitics [file dirname $::env(CLOCK_DB)]/pad_nets_${corner}_$mode.spef
+# Sign-off's own parasitics of the pad port nets stand as they are. The
+# layout tool's extraction prices the bond pads as wire, so with its
+# parasitics those nets are read as sign-off reads them.
+if {![info exists ::env(CLOCK_SPEF_DIR)] || $::env(CLOCK_SPEF_DIR) eq ""} {
+  pad_net_parasitics [file dirname $::env(CLOCK_DB)]/pad_nets_${corner}_$mode.spef
+}
+
+# Net names that a SPEF file gives parasitics, without their escapes
+proc spef_net_names {file} {
+  set channel [open $file]
+  set names {}
+  array set map {}
+  while {[gets $channel line] >= 0} {
+    if {[string index $line 0] ne "*"} {
+      continue
+    }
+    if {[regexp {^\*([0-9]+) (\S+)$} $line -> index name]} {
+      set map($index) $name
+    } elseif {[regexp {^\*D_NET (\S+) } $line -> name]} {
+      if {[regexp {^\*([0-9]+)$} $name -> index] && [info exists map($index)]} {
+        set name $map($index)
+      }
+      lappend names [string map {\\ {}} $name]
+    }
+  }
+  close $channel
+  return $names
+}
 
 # ============================================================================
 # Measurement
@@ -316,6 +358,38 @@ puts [format "clock slew %-4s %-4s %d pins  worst %6.3f ns at %s  limit %s" \
   [expr {$slew_limit eq "" ? "none in the SDC" : "$slew_limit ns"}]]
 if {$over > 0} {
   miss "$over clock pin slews over $slew_limit ns"
+}
+
+# ============================================================================
+# Parasitics of the clock network
+# ============================================================================
+
+# Every net of the clock network must have parasitics in the file read, or
+# the timer would take it as a wire of no length.
+if {$spef ne ""} {
+  array set annotated {}
+  foreach name [spef_net_names $spef] {
+    set annotated($name) 1
+  }
+  set clock_nets {}
+  foreach pin $network {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net ne ""} {
+      lappend clock_nets [string map {\\ {}} [get_full_name $net]]
+    }
+  }
+  set clock_nets [lsort -unique $clock_nets]
+  set bare {}
+  foreach name $clock_nets {
+    if {![info exists annotated($name)]} {
+      lappend bare $name
+    }
+  }
+  puts [format "clock parasitics %-4s %-4s %d clock nets, %d without parasitics in %s" \
+    $mode $corner [llength $clock_nets] [llength $bare] [file tail $spef]]
+  if {[llength $bare] > 0} {
+    miss "[llength $bare] clock nets without parasitics, such as [lrange $bare 0 2]"
+  }
 }
 
 # ============================================================================
