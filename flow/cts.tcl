@@ -174,8 +174,8 @@ puts [format "clock: core root at %.1f %.1f over %d sinks" $root_x $root_y $sink
 
 set south_channel_y [expr {$core_y0 + 115.0}]
 set spine_x         [expr {$core_x0 + 965.0}]
-set trunk_cell      sg13g2_buf_8
-set trunk_step      300.0
+set trunk_cell      $::env(CTS_TRUNK_CELL)
+set trunk_step      $::env(CTS_TRUNK_STEP)
 
 lassign [iterm_center [$core_pad findITerm p2c]] pad_x pad_y
 set trunk_path [list \
@@ -436,6 +436,10 @@ foreach inst $trunk_buffers {
 # Liberty limits every net to a fanout of 8, clock nets too, so leaf
 # clusters hold 8 sinks at most.
 set_cts_config -sink_clustering_size 8 -apply_ndr none
+# The tree takes no cells weaker than sg13g2_buf_4 and sg13g2_inv_4: weaker
+# ones (buf_1, buf_2) drove long nets at up to 0.34 ns a stage in release
+# 1.3 and set its latest branches (runs/trees_2.rst).
+set_cts_config -buf_list $::env(CTS_BUF_LIST)
 
 # ---------------------------------------------------------------- build
 # The test inputs of the ADC and ring muxes are taken off the core clock
@@ -526,12 +530,12 @@ puts "clock: $raised weak buffers of the ADC tree raised to sg13g2_buf_4"
 # ---------------------------------------------------------------- ADC capture branch
 # The builder balances the capture gates against the FIFO write side, so
 # their registers inherit the full depth of the ADC tree. The gates of each
-# edge are taken off it and hang on the mux output through a root of their
-# own next to the mux, which drives them along the pad edges. The
-# falling-edge gates keep one inverter of the netlist as their root. The
-# gates lie along the north and east edges with the mux in their corner, so
-# a root at their centroid would sit far inside the core and lengthen every
-# path. Inverters and tree buffers left without loads are removed.
+# clock edge are taken off it and hang on the mux output through a branch
+# of their own: a feed next to the mux (the netlist's inverter for the
+# falling edge) and one root for the four gates of each pad edge, at their
+# centroid on that edge. The gates lie along the north and east edges with
+# the mux in their corner. Inverters and tree buffers left without loads
+# are removed.
 proc capture_gate_pins {pattern} {
   global block
   set pins {}
@@ -631,28 +635,119 @@ foreach {edge pattern} {rise *u_adc_capture.g_pins*u_high_gate* fall *u_adc_capt
     }
   }
 
+  # No gate is more than about 0.8 mm of wire from its root; a single root
+  # at the mux drove 3.6 mm of wire (0.47 pF), which spread the branch by
+  # 0.1 ns and read far later still on global-route estimates.
+  lassign $mux_location mux_x mux_y
+  set north {}
+  set east {}
+  foreach pin $pins {
+    lassign [iterm_center $pin] x y
+    if {abs($mux_y - $y) < abs($mux_x - $x)} {
+      lappend north $pin
+    } else {
+      lappend east $pin
+    }
+  }
+  set roots {}
+  foreach group [list $north $east] {
+    if {[llength $group] > 0} {
+      set sum_x 0.0
+      set sum_y 0.0
+      foreach pin $group {
+        lassign [iterm_center $pin] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+      }
+      set centre [list [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]]
+      set edge_root [capture_buffer $group sg13g2_buf_16 $centre]
+      lappend roots $edge_root
+      lappend capture_held $edge_root [[$edge_root findITerm X] getNet]
+    }
+  }
   # Sign-off holds the port registers within 0.6 ns of the mean arrival of
   # the whole adc_dclk domain, and the pad rises about 0.6 ns faster than
-  # it falls at slow. The rising-edge root is therefore fed through two
-  # more buffers, or that half would sit below the limit, since the FIFO's
-  # lane gates put most of the domain one gate deeper.
+  # it falls at slow. The rising-edge roots are therefore fed through an
+  # sg13g2_buf_4 and an sg13g2_buf_16, or that half would sit below the
+  # limit, since the FIFO's lane gates put most of the domain one gate
+  # deeper.
   if {$edge eq "rise"} {
-    set root [capture_buffer $pins sg13g2_buf_16 $mux_location]
-    set net [[$root findITerm X] getNet]
-    set feed [capture_buffer [list [$root findITerm A]] sg13g2_buf_4 $mux_location]
+    set feed [capture_buffer [lmap root $roots {$root findITerm A}] sg13g2_buf_16 $mux_location]
     lappend capture_held $feed [[$feed findITerm X] getNet]
     set feed [capture_buffer [list [$feed findITerm A]] sg13g2_buf_4 $mux_location]
     lappend capture_held $feed [[$feed findITerm X] getNet]
+    puts "clock: adc capture rise [llength $north] and [llength $east] gates under [join [lmap root $roots {$root getName}] { and }]"
   } else {
     move_near $root {*}$mux_location
+    lappend capture_held $root $net
+    puts "clock: adc capture fall [llength $north] and [llength $east] gates under [join [lmap edge_root $roots {$edge_root getName}] { and }] behind [$root getName]"
   }
-  lappend capture_held $root $net
-  puts "clock: adc capture $edge [llength $pins] gates under [$root getName]"
 }
 
 foreach name [lsort -unique $emptied] {
   prune_clock_net $name
 }
+
+# Below each capture gate the builder left one buffer on some gates and a
+# pair of inverters on others, which spread the branch by a stage. Every
+# gate now drives its registers through one buffer at their centroid.
+proc capture_leaves {gate cell} {
+  global block capture_held
+  set registers {}
+  set removed {}
+  set pending [list [list [[$gate findITerm GCLK] getNet] 0]]
+  while {[llength $pending] > 0} {
+    set pending [lassign $pending item]
+    lassign $item net parity
+    foreach iterm [input_loads $net] {
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^sg13g2_(buf|inv)_} $master]} {
+        set out [$inst findITerm [expr {[string match *inv* $master] ? "Y" : "X"}]]
+        lappend pending [list [$out getNet] [expr {$parity ^ [string match *inv* $master]}]]
+        lappend removed $inst
+      } else {
+        if {$parity} {
+          error "clock: [$inst getName] lies behind an odd number of inverters below [$gate getName]"
+        }
+        lappend registers $iterm
+      }
+    }
+  }
+  set gclk [[$gate findITerm GCLK] getNet]
+  foreach iterm $registers {
+    $iterm disconnect
+    $iterm connect $gclk
+  }
+  foreach inst $removed {
+    set out [lindex [lmap t [$inst getITerms] {expr {[$t isOutputSignal] ? $t : [continue]}}] 0]
+    set net [$out getNet]
+    odb::dbInst_destroy $inst
+    if {$net ne "NULL" && [llength [$net getITerms]] == 0} {
+      odb::dbNet_destroy $net
+    }
+  }
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm $registers {
+    lassign [iterm_center $iterm] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set count [llength $registers]
+  set buffer [capture_buffer $registers $cell [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]]
+  lappend capture_held $buffer [[$buffer findITerm X] getNet]
+  return [list [llength $removed] $count]
+}
+set leaf_cells 0
+foreach pattern {*u_adc_capture.g_pins*u_high_gate* *u_adc_capture.g_pins*u_low_gate*} {
+  foreach pin [capture_gate_pins $pattern] {
+    lassign [capture_leaves [$pin getInst] $::env(CTS_CAPTURE_LEAF)] removed count
+    incr leaf_cells $removed
+  }
+}
+puts "clock: capture gates each drive their registers through one $::env(CTS_CAPTURE_LEAF), $leaf_cells cells taken out"
+
 foreach item $capture_held {
   $item setDoNotTouch 1
 }
@@ -700,6 +795,50 @@ foreach mux $test_muxes {
   set_dont_touch [get_cells [$mux getName]]
 }
 
+# ---------------------------------------------------------------- wide wires
+# Every clock net that drives no register or SRAM clock pin (trunk, root,
+# gate inputs and the upper levels of each tree) is routed at double width
+# and spacing on Metal4 and Metal5, which halves its resistance and its
+# coupling. The leaf nets keep the default rule, since they end on many
+# pins in the dense rows.
+if {$::env(CTS_NDR) ne "none"} {
+  create_ndr -name clock_wide -width {Metal4 *2 Metal5 *2} -spacing {Metal4 *2 Metal5 *2}
+  set wide 0
+  set pending [list $core_net $adc_net $ring_net]
+  array set visited {}
+  while {[llength $pending] > 0} {
+    set pending [lassign $pending net]
+    if {[info exists visited([$net getName])]} {
+      continue
+    }
+    set visited([$net getName]) 1
+    set leaf 0
+    set below {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[is_clock_cell $master]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend below [$output getNet]
+          }
+        }
+      } else {
+        set leaf 1
+      }
+    }
+    if {!$leaf && [llength [$net getBTerms]] == 0} {
+      assign_ndr -ndr clock_wide -net [$net getName]
+      incr wide
+    }
+    lappend pending {*}$below
+  }
+  puts "clock: $wide clock nets above the leaves on the wide rule"
+}
+
 # ============================================================================
 # Timing after the tree
 # ============================================================================
@@ -708,6 +847,122 @@ foreach mux $test_muxes {
 # the constraints are read again with the tree in place.
 source [file join [file dirname [info script]] modes.tcl]
 estimate_parasitics -placement
+
+# ---------------------------------------------------------------- balance
+# The builder leaves a few far branches of clk_core late (ungated registers
+# by the west pads, the SRAM branch) and a few near ones early. In rounds,
+# the drivers of the latest pins and the two cells above them are raised a
+# size, and the driver of the earliest pins is lowered one, as long as the
+# estimated skew of the clock falls. Gates, muxes and held cells are kept.
+proc core_sink_arrivals {} {
+  set arrivals {}
+  foreach pin [all_registers -clock_pins -edge_triggered -rise_clock [get_clocks clk_core]] {
+    if {[lsearch -exact [get_name [get_property $pin clocks]] clk_core] < 0} {
+      continue
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival ne "" && abs($arrival) < 1e6} {
+      lappend arrivals [list $pin $arrival]
+    }
+  }
+  return [lsort -real -index 1 $arrivals]
+}
+
+proc tree_driver {pin} {
+  global block
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net eq ""} {
+    return NULL
+  }
+  set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+  if {[llength $driver] != 1} {
+    return NULL
+  }
+  set inst [$block findInst [get_full_name [get_cells -of_objects $driver]]]
+  if {$inst eq "NULL" || [$inst isDoNotTouch] || ![regexp {^sg13g2_(buf|inv)_(\d+)$} [[$inst getMaster] getName]]} {
+    return NULL
+  }
+  return $inst
+}
+
+proc resize_step {inst step} {
+  regexp {^(sg13g2_(?:buf|inv)_)(\d+)$} [[$inst getMaster] getName] -> base size
+  set sizes {4 8 16}
+  set index [expr {[lsearch -exact $sizes $size] + $step}]
+  if {[lsearch -exact $sizes $size] < 0 || $index < 0 || $index >= [llength $sizes]} {
+    return ""
+  }
+  set master [[ord::get_db] findMaster $base[lindex $sizes $index]]
+  set old [[$inst getMaster] getName]
+  $inst swapMaster $master
+  return [list $inst $old]
+}
+
+proc balance_core_tree {rounds late_band early_band} {
+  global block
+  estimate_parasitics -placement
+  set arrivals [core_sink_arrivals]
+  set skew [expr {[lindex $arrivals end 1] - [lindex $arrivals 0 1]}]
+  puts [format "clock: balance start, clk_core estimated skew %.3f ns" $skew]
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set high [lindex $arrivals end 1]
+    set low  [lindex $arrivals 0 1]
+    set swaps {}
+    array unset done
+    foreach item [lreverse $arrivals] {
+      lassign $item pin arrival
+      if {$arrival < $high - $late_band} {
+        break
+      }
+      set inst [tree_driver $pin]
+      for {set level 0} {$level < 3 && $inst ne "NULL"} {incr level} {
+        if {![info exists done([$inst getName])]} {
+          set done([$inst getName]) 1
+          set swap [resize_step $inst 1]
+          if {$swap ne ""} {
+            lappend swaps $swap
+          }
+        }
+        set input [get_pins -quiet [$inst getName]/A]
+        if {$input eq ""} {
+          break
+        }
+        set inst [tree_driver $input]
+      }
+    }
+    foreach item $arrivals {
+      lassign $item pin arrival
+      if {$arrival > $low + $early_band} {
+        break
+      }
+      set inst [tree_driver $pin]
+      if {$inst ne "NULL" && ![info exists done([$inst getName])]} {
+        set done([$inst getName]) 1
+        set swap [resize_step $inst -1]
+        if {$swap ne ""} {
+          lappend swaps $swap
+        }
+      }
+    }
+    estimate_parasitics -placement
+    set next [core_sink_arrivals]
+    set next_skew [expr {[lindex $next end 1] - [lindex $next 0 1]}]
+    if {$next_skew >= $skew} {
+      foreach swap $swaps {
+        lassign $swap inst old
+        $inst swapMaster [[ord::get_db] findMaster $old]
+      }
+      estimate_parasitics -placement
+      puts [format "clock: balance round %d, %d cells resized, skew %.3f ns, taken back" $round [llength $swaps] $next_skew]
+      break
+    }
+    puts [format "clock: balance round %d, %d cells resized, skew %.3f ns" $round [llength $swaps] $next_skew]
+    set arrivals $next
+    set skew $next_skew
+  }
+}
+set_mode func
+balance_core_tree $::env(CTS_BALANCE_ROUNDS) $::env(CTS_BALANCE_LATE) $::env(CTS_BALANCE_EARLY)
 
 report_clock_latency -corner slow -digits 3 > $reports/latency_cts.rpt
 report_clock_latency -corner fast -digits 3 >> $reports/latency_cts.rpt

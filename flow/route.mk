@@ -18,14 +18,28 @@ export CAPTURE_SDC ?= constraints/askim_capture.sdc
 # ============================================================================
 
 # ---------------------------------------------------------------- cts
+# Trunk cell and the most microns between trunk buffers; the rule of double
+# width and spacing for clock nets above the leaves (none to leave it off);
+# the cell under each ADC capture gate; rounds and bands (ns) of the balance
+# pass; and the cells that the tree builder may use (runs/trees_2.rst).
 export SETUP_SLACK_MARGIN ?= 0.05
-export HOLD_SLACK_MARGIN  ?= 0.10
+export HOLD_SLACK_MARGIN  ?= 0.12
+export CTS_TRUNK_CELL     ?= sg13g2_buf_8
+export CTS_TRUNK_STEP     ?= 550
+export CTS_NDR            ?= clock_wide
+export CTS_CAPTURE_LEAF   ?= sg13g2_buf_4
+export CTS_BALANCE_ROUNDS ?= 4
+export CTS_BALANCE_LATE   ?= 0.06
+export CTS_BALANCE_EARLY  ?= 0.03
+export CTS_BUF_LIST       ?= sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16
 
 # ---------------------------------------------------------------- route
-export ROUTE_START_SLACK ?= 0.5
-export ROUTE_TIME_LIMIT  ?= 7200
+export ROUTE_START_SLACK  ?= 0.5
+export ROUTE_TIME_LIMIT   ?= 7200
 
-route_knobs = $(SETUP_SLACK_MARGIN) $(HOLD_SLACK_MARGIN) $(ROUTE_START_SLACK) $(ROUTE_TIME_LIMIT)
+route_knobs  = $(SETUP_SLACK_MARGIN) $(HOLD_SLACK_MARGIN) $(CTS_TRUNK_CELL) $(CTS_TRUNK_STEP) $(CTS_NDR) \
+               $(CTS_CAPTURE_LEAF) $(CTS_BALANCE_ROUNDS) $(CTS_BALANCE_LATE) $(CTS_BALANCE_EARLY) \
+               $(CTS_BUF_LIST) $(ROUTE_START_SLACK) $(ROUTE_TIME_LIMIT)
 
 # ---------------------------------------------------------------- eco
 # Percent of each slew and capacitance limit kept in hand (runs/eco.rst)
