@@ -34,17 +34,27 @@ export CTS_BALANCE_EARLY  ?= 0.03
 export CTS_BUF_LIST       ?= sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16
 
 # ---------------------------------------------------------------- route
+# Slew kept below the Liberty limit on global routes (percent), and the
+# hold margin, setup kept in hand and extra SRAM clock hold uncertainty (ns)
+# of the hold repair on extracted routes (runs/trees_2.rst, section 6)
 export ROUTE_START_SLACK  ?= 0.5
 export ROUTE_TIME_LIMIT   ?= 7200
+export ROUTE_SLEW_MARGIN  ?= 60
+export ROUTE_HOLD_MARGIN  ?= 0.14
+export ROUTE_SETUP_MARGIN ?= 0.3
+export ROUTE_SRAM_HOLD    ?= 0.08
 
 route_knobs  = $(SETUP_SLACK_MARGIN) $(HOLD_SLACK_MARGIN) $(CTS_TRUNK_CELL) $(CTS_TRUNK_STEP) $(CTS_NDR) \
                $(CTS_CAPTURE_LEAF) $(CTS_BALANCE_ROUNDS) $(CTS_BALANCE_LATE) $(CTS_BALANCE_EARLY) \
                $(CTS_BUF_LIST) $(ROUTE_START_SLACK) $(ROUTE_TIME_LIMIT)
+repair_knobs = $(ROUTE_SLEW_MARGIN) $(ROUTE_HOLD_MARGIN) $(ROUTE_SETUP_MARGIN) $(ROUTE_SRAM_HOLD)
 
 # ---------------------------------------------------------------- eco
-# Percent of each slew and capacitance limit kept in hand (runs/eco.rst)
+# Percent of each slew and capacitance limit kept in hand (runs/eco.rst). The
+# fill and sign-off's max RC add about a quarter to the load of a long net,
+# and two nets broke the capacitance limit with 15% (runs/trees_2.rst).
 export ECO_SLEW_MARGIN ?= 15
-export ECO_CAP_MARGIN  ?= 15
+export ECO_CAP_MARGIN  ?= 25
 
 eco_knobs = $(ECO_SLEW_MARGIN) $(ECO_CAP_MARGIN) $(HOLD_SLACK_MARGIN) $(ROUTE_TIME_LIMIT)
 
@@ -74,7 +84,7 @@ $(eval $(call route_stage,cts,flow/cts.tcl,\
   $(LAYOUT_DIR)/$(CTS_FROM)/$(NICK)_$(CTS_FROM).odb))
 
 $(eval $(call route_stage,route,flow/route.tcl,\
-  $(LAYOUT_STAMPS)/cts.md5 $(route_common) flow/route.tcl,$(route_knobs),\
+  $(LAYOUT_STAMPS)/cts.md5 $(route_common) flow/route.tcl,$(route_knobs) $(repair_knobs),\
   $(LAYOUT_DIR)/cts/$(NICK)_cts.odb))
 
 $(eval $(call route_stage,eco,flow/eco.tcl,\
