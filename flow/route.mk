@@ -186,6 +186,23 @@ clock_report: $(FINAL).odb $(CLOCK_INPUTS) scripts/clock_report.tcl
 	  done; done; \
 	  exit $$status
 
+# Port slack of the adc_data bits on each capture edge at slow and fast,
+# with sign-off's parasitics of the grounded-fill copy; each edge must keep
+# WINDOW_LIMIT ns of setup and hold (section 12.4 of the specification).
+WINDOW_LIMIT ?= 0.3
+
+adc_window: $(FINAL).odb $(FILL_TIMING).status scripts/adc_window.tcl
+	@status=0; \
+	  for corner in slow fast; do \
+	    spef=$$(ls $(FILL_TIMING)/parasitics/$${corner}_*.spef); \
+	    WINDOW_DB=$(FINAL).odb WINDOW_SPEF=$$spef WINDOW_CORNER=$$corner WINDOW_LIMIT=$(WINDOW_LIMIT) \
+	    CORNERS=$$corner \
+	    $(call place_and_route,scripts/adc_window.tcl,$(LAYOUT_DIR)/final/window_$${corner}.log) \
+	      > /dev/null || status=1; \
+	    grep -E '^(window|MISS)' $(LAYOUT_DIR)/final/window_$${corner}.log || status=1; \
+	  done; \
+	  exit $$status
+
 # Clock tree buffers above and below the gates, and each reset tree, at slow
 # with sign-off's parasitics
 tree_report: $(FINAL).odb $(FILL_TIMING).status scripts/tree_report.tcl
@@ -236,7 +253,7 @@ runs/layout_clock.png: $(FINAL).def scripts/layout_picture.tcl
 # Targets
 # ============================================================================
 
-.PHONY: cts route eco final clock_report tree_report tm2_spacing fill_compare layout_final pictures
+.PHONY: cts route eco final clock_report adc_window tree_report tm2_spacing fill_compare layout_final pictures
 
 cts:   $(LAYOUT_DIR)/cts/$(NICK)_cts.odb
 route: $(LAYOUT_DIR)/route/$(NICK)_route.odb
