@@ -512,3 +512,141 @@ reviewer gave it.
        date.
      - signoff-4
      - passes
+
+5. Clock Tree Review
+====================
+
+The changed plan for section 12.4 of the Askim-DPP Specification (trunk of five
+buffers 550 um apart, a rule of double width and spacing for clock nets above the
+leaves, no tree cell weaker than sg13g2_buf_4, a balance pass, new ADC capture
+leaves, and the repair of the ring read-back path) was read by a reviewer who had
+only the specification and the plan, before the release layout was built. The
+findings are listed in this table with the change or run that answers each. The
+trials and their figures are in trees-2; the release figures are signoff-6's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 7 28 15 10
+
+   * - ID
+     - Finding
+     - Severity
+     - Answer
+     - Covered by
+     - Status
+   * - R1
+     - The trunk removes no skew, so the whole drop from 0.637 ns must come from the
+       other changes, and the first trial met the 0.50 ns aim with no margin. The
+       current figures and section 12.4's table stood on different parasitics.
+     - risk
+     - Every limit, aim and table now uses sign-off's parasitics (max RC at slow,
+       min RC at fast) with the fill taken as grounded metal. The balance pass and
+       the trunk of sg13g2_buf_8 took the skew to 0.385 ns. ``make clock_report``
+       prints each corner and mode, and ``scripts/tree_sinks.tcl`` splits the 20
+       earliest and latest pins into trunk, gate levels and leaves.
+     - trees-2 (t14, t16), signoff-6
+     - measured
+   * - R2
+     - The SRAM clock pins lie in the middle of each macro's bottom edge, so a leaf
+       that joins two channels runs about 1 mm round the macro, which no estimate
+       of placement sees.
+     - risk
+     - The latest SRAM clock pin now reads 2.875 ns against 2.880 ns for the latest
+       pin of the clock, within the skew aim. No buffer per SRAM was built.
+     - trees-2 (t16), ``scripts/tree_sinks.tcl``
+     - measured
+   * - R3
+     - The balance pass judges on estimated wires, with bands smaller than the
+       estimate's error, works at slow only, and has no lever on the early side.
+     - risk
+     - The pass keeps a round only if the estimated skew falls, and its effect was
+       judged on the routed layout with sign-off's parasitics at slow and fast
+       (0.476 to 0.425 ns in t5, fast skew 0.207 ns). On the release layout one
+       round was kept. The pass on global-route parasitics was not tried.
+     - trees-2 (t5, t12, t14)
+     - measured
+   * - R4
+     - The wide rule blocks three tracks per net on Metal4 and Metal5; the count
+       fits the channels between the SRAM strips, but the pin edges and the space
+       over the macros are tight.
+     - risk
+     - The routed layout has 0 router violations and sign-off's DRC is clean. The
+       rule was not restricted to long nets. Without it (t13) the skew rose by
+       0.05 ns.
+     - trees-2 (t13), signoff-6 DRC
+     - closed
+   * - R5
+     - Fill density beside wide clock nets, most of all near the northeast corner
+       and the spine, may fall below 25% in an 800 um window.
+     - risk
+     - Sign-off's DRC with the density rules on the filled GDS passes. The per-layer
+       window figures are in the signoff-6 record.
+     - signoff-6 DRC
+     - closed
+   * - R6
+     - Wide wires halve the wire allowed into a gate before an antenna violation,
+       and diodes come after the balancing.
+     - risk
+     - The route stage repairs antennas before detailed routing, and the final
+       check of the layout tool and sign-off's antenna check pass. The trees are
+       timed after that repair.
+     - signoff-6 antenna
+     - closed
+   * - R7
+     - The plan did not say which trunk buffer feeds the ring test gate, and gave
+       no scan port skew.
+     - note
+     - The ring test gate stands at the trunk buffer nearest the ring mux, as
+       before; sign-off's scan port skew reads 1.31 ns against its 1.5 ns, and the
+       lockup latches are unchanged.
+     - signoff-6 clocks
+     - passes
+   * - R8
+     - Moving the BIST collars earlier against their SRAM takes hold from about 140
+       BIST inputs per macro.
+     - risk
+     - The route stage repairs hold at the SRAM clock pins with 0.08 ns more
+       uncertainty; sign-off's hold passes at slow and fast in func and bist.
+     - signoff-6 slack
+     - passes
+   * - R9
+     - The binding pair is capture branch at most 1.40 ns and ADC port skew at most
+       0.55 ns; a feed buffer less would fail the port skew.
+     - risk
+     - One root per pad edge at the centroid of its gates, fed by an sg13g2_buf_4
+       and an sg13g2_buf_16, gives 1.352-1.379 ns and a port skew of 0.510 ns. No
+       feed buffer was removed (t10 estimated 0.70 ns).
+     - trees-2 (t9 to t11, t16), signoff-6
+     - measured
+   * - R10
+     - Bigger cells in the free-running tree can use up the 0.065 mW left under the
+       idle target.
+     - risk
+     - ``make power`` was run on each candidate layout. The trunk of sg13g2_buf_8
+       and the repair changes brought idle from 15.1% (t11) to 14.3%.
+     - trees-2 (t4, t5, t11 to t16), signoff-6
+     - measured
+   * - R11
+     - The ring read-back needs a named fix, and its slack may depend on the core
+       clock's insertion.
+     - risk
+     - The path is a maximum delay from register to register; the fix buffers its
+       weak drivers in repair, and it reads +0.596 ns. A placement region near the
+       ring pads made it worse and was not taken.
+     - trees-2 section 6, signoff-6
+     - closed
+   * - R12
+     - Hold sat on its aim before the trees moved, and the event port's offset
+       could shift.
+     - risk
+     - Hold repair on extracted routes aims at 0.14 ns; sign-off's hold and the
+       event port checks pass in every mode.
+     - signoff-6 slack and clocks
+     - passes
+   * - R13
+     - Slew, load and fanout of the clock nets; nothing may be added to the ADC
+       roots.
+     - note
+     - Sign-off's electrical checks pass; each ADC capture root drives four gates.
+     - signoff-6 electrical
+     - passes

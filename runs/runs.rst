@@ -58,6 +58,7 @@ fill-2         fill, timing  92b2a8c     +0.045     0.00      +0.128      n/a   
 views-2        views         69f0231     n/a        n/a       n/a         n/a    n/a             n/a         views_2.rst
 power-noise-4  power check   92b2a8c     n/a        n/a       n/a         n/a    n/a             n/a         power_noise.rst
 signoff-5      sign-off      d032c60     +0.045     0.00      +0.128      0      0 (deck)        1.167       signoff_5.rst
+trees-2        final GDS     be3a857     +0.571     0.00      +0.117      n/a    0 (router)      n/a         trees_2.rst
 =============  ============  ==========  =========  ========  ==========  =====  ==============  ==========  ====================
 
 The synthesis WNS is the netlist timed without wires and before buffering.
@@ -136,3 +137,8 @@ unchanged. Its routing is that of signoff-4, and its slack figures are those of
 sign-off's timing checks on the grounded-fill copy (``make timing_fill``). The
 sign-off run itself, which sees no fill, repeats the +0.460 and +0.122 ns of
 signoff-4.
+
+trees-2 rebuilds the clock trees, the ADC capture branches and the route stage's
+repair from the stitched placement of release 1.3. Its figures are those of its
+last trial (t16), sign-off's timing checks on the grounded-fill copy, whose final
+DEF is the one that signoff-6 rebuilds; the other trials are in its record.
