@@ -16,7 +16,7 @@ with a forwarded clock.
 
 The chip is one flat level named ``askim`` (top module ``askim_chip``) with 93
 pads, ten SRAM macros and 42,975 standard cells after synthesis of the RTL of
-release 1.2, which release 1.3 keeps (section 13.3). It is configured and tested over a serial register ring on its own
+release 1.2, which releases 1.3 and 1.4 keep (section 13.3). It is configured and tested over a serial register ring on its own
 clock.
 
 The sizing parameter is ``TAIL_DEPTH`` (K), the number of earlier events that the
@@ -970,36 +970,40 @@ standard-cell power is the sum of the sequential, combinational and clock groups
 The clock group holds the clock tree buffers and the clock gates, while register
 clock pins count as sequential. SRAMs and pads are shown apart and are not part of
 the ratios. The parasitics are those of the layout whose metal fill is taken as
-grounded metal (section 12.6). The results of release 1.3 (signoff-5) are given in
+grounded metal (section 12.6). The results of release 1.4 (signoff-6) are given in
 this table.
 
 ==========  ==========  =============  ==========  ======  ========  ======  =====  =======  ======
 Workload    Sequential  Combinational  Clock tree  Gates   Cells     SRAMs   Pads   Ratio    Target
             (mW)        (mW)           (mW)        (mW)    (mW)      (mW)    (mW)
 ==========  ==========  =============  ==========  ======  ========  ======  =====  =======  ======
-Full load   8.49        3.58           5.13        0.90    18.10     0.44    30.21  100%
-Idle        0.64        0.71           1.15        0.15    2.65      0.002   9.60   14.7%    15%
-Partial     4.37        1.78           3.23        0.51    9.89      0.14    23.31  54.6%    55%
+Full load   8.50        3.59           5.98        0.92    18.98     0.44    30.21  100%
+Idle        0.64        0.68           1.24        0.15    2.71      0.002   9.60   14.3%    15%
+Partial     4.38        1.77           3.70        0.52    10.37     0.14    23.31  54.6%    55%
 ==========  ==========  =============  ==========  ======  ========  ======  =====  =======  ======
 
-Without fill the same netlist and activity gave 17.72 mW at full load, 2.58 mW in
-idle (14.6%) and 9.67 mW in the partial run (54.6%), as in release 1.2 (signoff-4).
-Release 1.1 (signoff-3) gave 17.60 mW at full load, 2.47 mW in idle (14.1%) and
-10.79 mW in the partial run (61.3%), and release 1.0 (signoff-2) 17.56 mW, 3.26 mW
-(18.6%) and 10.79 mW (61.4%). Both targets are met. Section 11.4 gives the power by
-group and what each workload still needs.
+Both targets are met, idle with 0.139 mW and partial with 0.072 mW to spare. The
+clock trees of release 1.4 (section 12.4) take 0.9 mW more at full load than those
+of release 1.3, which gave 18.10 mW at full load, 2.65 mW in idle (14.7%) and
+9.89 mW in the partial run (54.6%) with the same fill rule (signoff-5). Most of the
+rise lies in branches that run in the partial workload too, so the partial ratio
+stays where it was (trees-2, section 7). Release 1.2 without fill gave 17.72, 2.58
+(14.6%) and 9.67 mW (54.6%, signoff-4), release 1.1 (signoff-3) 17.60 mW, 2.47 mW
+(14.1%) and 10.79 mW (61.3%), and release 1.0 (signoff-2) 17.56 mW, 3.26 mW
+(18.6%) and 10.79 mW (61.4%). Section 11.4 gives the power by group and what each
+workload still needs.
 
 The workloads drive noiseless ADC codes, a constant baseline between pulses. The
 gates of the ADC pin registers, the ADC word lanes and the FIFO lanes, and the
 channels' input gates, open only when a sample differs from the one held, so they
 save power in idle that a running ADC would not, because its low bits toggle with
-noise. With a uniform noise of -2 to +2 codes on every sample (power-noise-4 on the
-release 1.3 layout with its fill), idle took 11.20 mW, which is 57.0% of full load
-with the same noise (19.63 mW) and 61.9% of the noiseless full load. The partial run
-took 10.70 mW (54.5% and 59.1%), because the pins of the disabled channels are
-blocked. Without fill the release 1.2 layout gave 10.97 mW and 10.47 mW
-(power-noise-3), and the release 1.1 layout 10.82 mW in idle and 11.75 mW in the
-partial run (power-noise-2).
+noise. With a uniform noise of -2 to +2 codes on every sample (power-noise-5 on the
+release 1.4 layout with its fill), idle took 11.66 mW, which is 56.7% of full load
+with the same noise (20.54 mW) and 61.4% of the noiseless full load. The partial run
+took 11.20 mW (54.5% and 59.0%), because the pins of the disabled channels are
+blocked. The release 1.3 layout gave 11.20 mW and 10.70 mW (power-noise-4), the
+release 1.2 layout without fill 10.97 mW and 10.47 mW (power-noise-3), and the
+release 1.1 layout 10.82 mW in idle and 11.75 mW in the partial run (power-noise-2).
 
 No SRAM enable was asserted in the idle run (10 SRAMs, 0 enable intervals, own SRAM
 idle check of signoff-5). Sign-off's own power check gave 13.92 mW for the whole
@@ -1346,30 +1350,38 @@ column.
 12.4 Clock Trees
 ----------------
 
-The core clock enters at the southwest pad. A trunk of eight sg13g2_buf_8 buffers,
-300 um apart, runs east along the south channel and north up the spine to the root,
-which is placed at the centroid of the register and SRAM clock pins of the core
-clock. Every clock gate below a unit gate is placed at the mean position of the pins
-that it clocks, the deepest gates first, and the tree builder builds each gate's
-subtree below it. Leaf clusters hold at most 8 sinks. The ADC and ring test muxes are
-placed just inside the core in front of their clock pads, are driven by the pad
-directly and are the roots of those trees.
+The core clock enters at the southwest pad. A trunk of sg13g2_buf_8 buffers, at most
+550 um apart (five on the release layout), runs east along the south channel and
+north up the spine to the root, which is placed at the centroid of the register and
+SRAM clock pins of the core clock. Every clock gate below a unit gate is placed at
+the mean position of the pins that it clocks, the deepest gates first, and the tree
+builder builds each gate's subtree below it from sg13g2_buf_4, buf_8 and buf_16 and
+inv_4, inv_8 and inv_16 only, since weaker cells on long nets set the latest branches
+of release 1.3 (trees-2). Leaf clusters hold at most 8 sinks. Every clock net that
+drives no register or SRAM clock pin (the trunk, the root, the nets into gates and
+muxes and the upper levels of each tree, about 1,350 nets) is routed at double width
+and double spacing on Metal4 and Metal5; the leaf nets keep the default rule. The
+ADC and ring test muxes are placed just inside the core in front of their clock
+pads, are driven by the pad directly and are the roots of those trees.
+
+After the build, a balance pass resizes tree cells in rounds, with wires estimated
+from the placement at slow: the drivers of the pins within 0.06 ns of the latest
+and the two tree cells above each are raised one size, and the driver of the pins
+within 0.03 ns of the earliest is lowered one, never below sg13g2_buf_4. Gates, muxes
+and held cells are kept, and a round that does not lower the estimated skew is
+taken back and ends the pass.
 
 A tree buffer above a gate runs whenever any gate below it is open. The unit gates
 and the other gates on the free-running core clock therefore stand at the root, each
 60 um from it towards its sinks, so that the whole branch to a unit or channel lies
 below its gate (power-5A). The tree builder moves clock gates towards their sinks,
-so the unit gates are held in place while the trees are built. Before release 1.2
-they were not, and the unit gates of release 1.1 stood up to 0.8 mm from the root
-(power-6). clk_core reaches each test mux through a gate that is open
-in test mode only. The ring mux's gate stands at the trunk buffer that feeds it and
-the ADC mux's gate at the root, so that in functional mode no wire beyond them
-toggles.
+so the unit gates are held in place while the trees are built. clk_core reaches
+each test mux through a gate that is open in test mode only. The ring mux's gate
+stands at the trunk buffer that feeds it and the ADC mux's gate at the root, so
+that in functional mode no wire beyond them toggles.
 
-The clk_core tree of the final layout of release 1.2 is shown below. Nets that feed
-further buffers or gates are red, and the leaf nets are cyan. The tree has 2,679
-nets, 2,678 buffers and gates and 9,677 sinks, as counted by the picture script,
-which walks from the pad to the sinks and stops at the ADC and ring test muxes.
+The clk_core tree of the final layout is shown below. Nets that feed further
+buffers or gates are red, and the leaf nets are cyan.
 
 .. image:: ../runs/layout_clock.png
    :width: 560
@@ -1383,14 +1395,22 @@ capture registers of u_adc_capture load behind 16 gates, one for each channel an
 edge, and the gates are taken off the tree that the builder makes for the domain,
 because the builder balances them against the FIFO write side and they would
 inherit its depth. They lie along the north and east pad edges with the test mux in
-the corner between them, and each edge has a branch of its own on the mux output.
-Its root is placed next to the mux (a sg13g2_buf_16 for the rising-edge half and the
-netlist's clock inverter, sized to sg13g2_inv_16, for the falling-edge half) and
-drives the eight gates of its edge, each at the centroid of its six registers. Every
-register on a port path must lie within 0.6 ns of the mean clock arrival of all 988
-adc_dclk sinks at each corner, and the pad rises about 0.64 ns faster than it falls
-at slow. The FIFO's lane gates put most of the domain one gate deeper, so the
-rising-edge root is fed through two sg13g2_buf_4. The branch is held from repair.
+the corner between them. Each clock edge has a feed next to the mux and one root
+for the four gates of each pad edge, an sg13g2_buf_16 at their centroid on that
+edge, so that no gate is more than about 0.8 mm of wire from its root. The feed of
+the rising edge is an sg13g2_buf_4 and an sg13g2_buf_16, and that of the falling
+edge the netlist's clock inverter, sized to sg13g2_inv_16. Each gate drives its six
+registers through one sg13g2_buf_4 at their centroid. Every register on a port path
+must lie within 0.6 ns of the mean clock arrival of all adc_dclk sinks at each
+corner, and the pad rises about 0.64 ns faster than it falls at slow. The FIFO's
+lane gates put most of the domain one gate deeper, so the rising edge keeps its
+two feed stages. The branch is held from repair.
+
+A single root at the mux, as in release 1.3, drove 3.6 mm of wire (0.47 pF); its
+farthest gates came 0.1 ns after the nearest, and on global-route estimates the
+falling root read 0.87 ns to its farthest gate against 0.35 ns once extracted, so
+that hold repair padded the falling-edge data with delay cells that sign-off did
+not need (trees-2, section 5).
 
 The board presents each adc_data bit valid from 2.0 ns before to 2.0 ns after
 every adc_dclk edge at the pins, and sign-off times each bit against the adc_dclk
@@ -1425,58 +1445,70 @@ a gate that is clocked about 0.3 ns before its registers. The window is met when
 timing of every adc_data bit keeps at least 0.3 ns of slack on both edges at the
 slow and fast corners.
 
-The insertion and skew of each tree on the layout of release 1.3 (fill-2, the
-layout that signoff-5 rebuilds) are given in this table. They were measured from the
-clock pad's own pin to every register and SRAM clock pin at its active edge, and for
-the capture registers from the adc_dclk pad's core pin, with the parasitics of the
-layout whose fill is taken as grounded metal (section 12.6) and without on-chip
-variation. The bist mode gives the func figures.
+The insertion and skew of each tree are given in this table. They are measured by
+``make clock_report`` with sign-off's own parasitics of the layout whose fill is
+taken as grounded metal (section 12.6), max RC at slow and min RC at fast, from the
+clock pad's own pin to every register and SRAM clock pin at its active edge, and
+for the capture registers from the adc_dclk pad's core pin, without on-chip
+variation. The bist mode gives the func figures. The design aims, tighter than the
+limits, are 0.50 ns of core skew, 3.35 ns of core insertion and 1.40 ns for each
+capture branch.
 
-==================  ======  ======  ===============  ==========
-Clock               Mode    Corner  Insertion (ns)   Skew (ns)
-==================  ======  ======  ===============  ==========
-clk_core            func    slow    2.78-3.35        0.57
-clk_core            func    fast    1.24-1.56        0.32
-clk_core            scan    slow    2.00-4.44        2.44
-clk_core            scan    fast    0.89-1.96        1.07
-adc capture, rise   func    slow    1.30-1.453       0.15
-adc capture, rise   func    fast    0.57-0.68        0.11
-adc capture, fall   func    slow    1.05-1.16        0.11
-adc capture, fall   func    fast    0.45-0.56        0.11
-==================  ======  ======  ===============  ==========
+=================  ====  ======  ==============  =========  =========
+Clock              Mode  Corner  Insertion (ns)  Skew (ns)  Limit
+=================  ====  ======  ==============  =========  =========
+clk_core           func  slow    2.495-2.880     0.385      3.5, 0.6
+clk_core           func  fast    1.037-1.245     0.208      3.5, 0.6
+clk_core           scan  slow    1.924-4.172     2.248      --
+clk_core           scan  fast    0.797-1.740     0.943      --
+adc_dclk           func  slow    1.471-2.167     0.696      --
+adc_dclk           func  fast    0.638-0.950     0.312      --
+ring_clk           func  slow    1.066-1.076     0.009      --
+ring_clk           func  fast    0.466-0.474     0.008      --
+adc capture, rise  func  slow    1.352-1.379     0.015      1.45, 0.3
+adc capture, rise  func  fast    0.591-0.607     0.008      --, 0.3
+adc capture, fall  func  slow    1.224-1.265     0.021      1.45, 0.3
+adc capture, fall  func  fast    0.525-0.547     0.012      --, 0.3
+=================  ====  ======  ==============  =========  =========
 
-The rising capture branch is 3 ps over its 1.45 ns with the fill, and 1.448 ns
-without it, read from the same DEF. Release 1.2 reported 1.43 ns and a clk_core
-skew of 0.48 ns from an extraction of the database, which leaves out the router's
-patches. A shorter capture branch would put the rising-edge registers more than
-0.6 ns ahead of the mean arrival of the ADC clock domain, which sign-off's port
-skew check fails, so the item is open (fill-2).
+The capture figures' skew column is the spread about the branch's mean, whose limit
+is 0.3 ns. Release 1.3, read the same way, had clk_core at 2.848-3.485 ns with
+0.637 ns of skew and a rising capture branch of 1.320-1.483 ns, both over their
+limits, where the nominal parasitics that its report used had read 0.57 and
+1.453 ns (trees-2).
 
-In func mode the core clock is within its insertion and skew limits (section 7). In
-scan mode the core clock reaches the ADC and ring domains through their muxes and
-test gates, so its skew spans three trees, and the lockup latches of the chains
-cover it. The worst slew at a pin of the clock network is 0.335 ns at slow and
-0.215 ns at fast.
+Of the mean core insertion of 2.641 ns at slow, 1.076 ns are the trunk, 1.128 ns the
+gate levels and 0.437 ns the leaves (``scripts/tree_sinks.tcl``). The latest pins are
+the event clock register by the west pads, the SRAM clock pins and the buffer
+control's read registers, and the earliest lie below channel gates near the root.
+In func mode the core clock is within its insertion and skew limits and aims (section
+7). In scan mode the core clock reaches the ADC and ring domains through their muxes
+and test gates, so its skew spans three trees, and the lockup latches cover it;
+sign-off's scan port skew reads 1.316 ns against its 1.5 ns. The worst slew at a pin
+of the clock network is 0.365 ns at slow and 0.167 ns at fast. Sign-off's port
+skew of adc_dclk reads 0.510 ns at slow, 0.321 ns at typical and 0.211 ns at
+fast against its 0.6 ns, and of clk_core (the event port registers) 0.120 ns against
+its 0.5 ns.
 
-The port timing of the adc_data bits in sign-off is given in this table, as the
-worst slack over the 48 bits of each edge in func mode, to the capture registers
-and their gate enables.
+The port timing of the adc_data bits is given in this table, as the worst slack over
+the 48 bits of each edge in func mode, to the capture registers and their gate
+enables, timed with sign-off's parasitics of the grounded-fill copy.
 
-=================  ======  ==========  ==========
-Capture edge       Corner  Setup (ns)  Hold (ns)
-=================  ======  ==========  ==========
-rising             slow    0.63        0.98
-rising             fast    1.37        > 0.37
-falling            slow    0.86        0.95
-falling            fast    1.48        1.49
-=================  ======  ==========  ==========
+============  ======  ==========  =========
+Capture edge  Corner  Setup (ns)  Hold (ns)
+============  ======  ==========  =========
+rising        slow    0.65        1.00
+rising        fast    1.37        1.51
+falling       slow    0.99        0.45
+falling       fast    1.53        1.30
+============  ======  ==========  =========
 
-Every edge keeps at least 0.37 ns at both corners with the fill taken as grounded
-metal (fill-2), and 0.72 ns of rising-edge setup without it. The rising-edge setup
-is set by the gate enables, which compare the pins at a gate clocked ahead of its
-registers. At the fast corner the worst hold path into the rising-edge registers
-and gates starts at those registers (0.37 ns), and sign-off keeps only the worst
-path of each endpoint, so the rising-edge hold of the pins is given as a bound.
+Every edge keeps at least 0.45 ns at both corners with the fill taken as grounded
+metal. The rising-edge setup is set by the gate enables, which compare the pins at
+a gate clocked ahead of its registers. The figures are each endpoint's worst path
+from an adc_data port in a session of the timer on the final database with
+sign-off's SPEF files (``make adc_window`` on signoff-6); sign-off's own report keeps only each endpoint's
+worst path over all its startpoints.
 
 The pad port nets join the port, the bond pad and the pad by abutment and have no
 wire. Once Liberty is loaded, the flow's extraction prices the shapes of a load pin
@@ -1539,8 +1571,9 @@ ADC clock tree below the clock mux                 3.0 um      2.0 um
 ADC capture tree, up from the capture registers    5.0 um      5.0 um
 =================================================  ==========  ============
 
-Every 800 um window of Metal1 to Metal5 keeps at least 27.3% and every layer at
-least 37.7% over the die, against the kit's 25% and 35% (fill-2). The metal fill of
+Every 800 um window of Metal1 to Metal5 keeps at least 27.0% and every layer at
+least 37.7% over the die on the release 1.4 layout, against the kit's 25% and 35%
+(the fill script's count on the final GDS of trees-2; 27.3% on release 1.3, fill-2). The metal fill of
 the GDS is also the FILLS section of the DEF that sign-off reads, written from the
 GDS and compared with it by count and XOR. Sign-off's extraction passes over FILLS,
 so the chip is timed and its power measured on a copy of the DEF in which the fill
@@ -1632,3 +1665,9 @@ Release 1.3 changes no RTL and keeps the placement, trees and routing of release
 1.2. It puts the metal fill into the DEF that sign-off reads, times and measures
 the chip with the fill taken as grounded metal, and keeps the fill further from
 the clock nets (section 12.6).
+
+Release 1.4 changes no RTL and keeps the placement of release 1.3. It rebuilds the
+clock trees and the ADC capture branches (section 12.4) and the route stage's
+repair (slew on global routes, hold on extracted routes only), measured with
+sign-off's own parasitics of the layout whose fill is taken as grounded metal
+(trees-2).

@@ -186,7 +186,29 @@ The fill adds about 0.2 mW to each noisy run, and every ratio stays within 0.1
 points of power-noise-3. The bench verdicts are those of section 3, with the same
 counts of errors.
 
-8. What was not measured
+8. Release 1.4
+==============
+
+power-noise-5 repeats the run on the release 1.4 layout (trees-2, the layout that
+signoff-6 rebuilds), with the grounded fill and the same noise and seeds (``make
+power_noise -j3 THREADS=3`` on the work tree of commit e21f82d). The results are
+given in this table, against the noiseless runs of the same layout and parasitics.
+
+==========  ==============  ==============  ===============  ===============
+Workload    Noiseless (mW)  Noisy (mW)      Noisy ratio      Against
+                                                             noiseless full
+==========  ==============  ==============  ===============  ===============
+Full load   18.98           20.54           100%             108.2%
+Idle        2.71 (14.3%)    11.66           56.7%            61.4%
+Partial     10.37 (54.6%)   11.20           54.5%            59.0%
+==========  ==============  ==============  ===============  ===============
+
+The new trees add about 0.9 mW to the noisy full load and 0.46 mW to the noisy
+idle run, whose ADC word lanes and FIFO lanes then run and take the clock branches
+with them. The bench verdicts are those of section 3: the noise makes the model's
+events differ (694, 8 and 253 errors).
+
+9. What was not measured
 ========================
 
 Only uniform white noise with seed 1 and testbench seed 1 was run, at 1 and 2
