@@ -83,15 +83,65 @@ was 0.585 ns, setup +0.045 ns and hold +0.128 ns (fill-2).
   u_buffer[0] and u_buffer[1] (3.356 and 3.410 ns) and the read registers
   sram_read[0..2] (3.405 to 3.485 ns), all at depth 19 below the unit gate
   u_buffer_gate or the collar gate.
-* Latest 20 against earliest 20, the spread of 0.521 ns is 0.223 ns of wire and
-  0.297 ns of cells at equal depth. The gate levels are 0.381 ns shorter on the late
+* Latest 20 against earliest 20, the spread of 0.521 ns is 0.223 ns of wire (43%)
+  and 0.297 ns of cells (57%). Both groups are 19 cells deep, so no share of the
+  spread is due to depth: it comes from slower cells and longer wires at the same
+  depth. The gate levels are 0.381 ns shorter on the late
   pins and the leaves 0.901 ns longer: the late branch below u_buffer_gate runs
-  1.2 mm west from the root at (1573, 1432) um to the SRAM column through chains
-  that end in sg13g2_buf_1, buf_2 and buf_4 cells, one of which (a buf_4 into
-  0.157 pF) took 0.339 ns.
+  west from the root at (1573, 1432) um to the SRAM clock pins, which lie in the
+  middle of each macro's bottom edge at x 762 um, through chains that end in
+  sg13g2_buf_1, buf_2 and buf_4 cells, one of which (a buf_4 into 0.157 pF) took
+  0.339 ns.
 * By branch, u_buffer_gate (35 pins, 3.07 to 3.49 ns), the collar gate (168 pins,
   3.25 to 3.37 ns), u_gate_energy (24 pins, 2.85 ns) and u_gate_gain (58 pins, 2.90
   to 2.97 ns) set the spread. Without these four the skew would be 0.38 ns.
+
+
+The 20 earliest and the 20 latest pins were these (pin, insertion in ns, position of
+the cell's origin in um, depth in cells below the pad, last clock gate above it;
+the SRAM's origin is its lower left corner)::
+
+    u_pipeline.energy_q[8]/CLK                       2.848   1567.2   616.1  19  u_pipeline.u_gate_energy.u_cell
+    u_pipeline.energy_q[7]/CLK                       2.848   1567.7   612.4  19  u_pipeline.u_gate_energy.u_cell
+    u_pipeline.energy_q[6]/CLK                       2.848   1561.9   608.6  19  u_pipeline.u_gate_energy.u_cell
+    u_pipeline.energy_q[9]/CLK                       2.848   1568.2   619.9  19  u_pipeline.u_gate_energy.u_cell
+    u_pipeline.energy_q[18]/CLK                      2.848   1568.2   623.7  19  u_pipeline.u_gate_energy.u_cell
+    u_pipeline.energy_q[11]/CLK                      2.849   1567.7   631.3  19  u_pipeline.u_gate_energy.u_cell
+    u_pipeline.energy_q[17]/CLK                      2.849   1569.1   635.0  19  u_pipeline.u_gate_energy.u_cell
+    u_pipeline.energy_q[20]/CLK                      2.849   1551.4   623.7  19  u_pipeline.u_gate_energy.u_cell
+    u_pipeline.energy_q[23]/CLK                      2.850   1534.1   627.5  19  u_pipeline.u_gate_energy.u_cell
+    u_pipeline.energy_q[19]/CLK                      2.850   1550.9   627.5  19  u_pipeline.u_gate_energy.u_cell
+    u_pipeline.energy_q[1]/CLK                       2.850   1550.4   638.8  19  u_pipeline.u_gate_energy.u_cell
+    u_pipeline.energy_q[13]/CLK                      2.850   1556.6   661.5  19  u_pipeline.u_gate_energy.u_cell
+    u_pipeline.energy_q[14]/CLK                      2.850   1557.6   665.3  19  u_pipeline.u_gate_energy.u_cell
+    u_pipeline.energy_q[3]/CLK                       2.850   1544.2   619.9  19  u_pipeline.u_gate_energy.u_cell
+    u_pipeline.energy_q[4]/CLK                       2.850   1544.2   612.4  19  u_pipeline.u_gate_energy.u_cell
+    u_pipeline.energy_q[5]/CLK                       2.850   1544.6   608.6  19  u_pipeline.u_gate_energy.u_cell
+    u_pipeline.energy_q[12]/CLK                      2.850   1557.6   646.4  19  u_pipeline.u_gate_energy.u_cell
+    u_pipeline.energy_q[2]/CLK                       2.851   1533.6   638.8  19  u_pipeline.u_gate_energy.u_cell
+    u_pipeline.energy_q[21]/CLK                      2.851   1536.5   642.6  19  u_pipeline.u_gate_energy.u_cell
+    u_pipeline.energy_q[0]/CLK                       2.851   1542.2   650.2  19  u_pipeline.u_gate_energy.u_cell
+
+    u_buffer_ctrl.u_collar[1].expect_delay[1]/CLK    3.345    886.1   801.4  19  u_buffer_ctrl.u_gate_collar.u_cell
+    u_buffer_ctrl.u_collar[0].expect_delay[1]/CLK    3.345    879.8   786.2  19  u_buffer_ctrl.u_gate_collar.u_cell
+    u_buffer_ctrl.u_collar[1].read_delay[1]/CLK      3.345    885.6   808.9  19  u_buffer_ctrl.u_gate_collar.u_cell
+    u_buffer_ctrl.u_collar[1].read_delay[0]/CLK      3.349    868.8   808.9  19  u_buffer_ctrl.u_gate_collar.u_cell
+    u_buffer_ctrl.u_collar[1].expect_delay[0]/CLK    3.349    875.5   805.1  19  u_buffer_ctrl.u_gate_collar.u_cell
+    u_buffer_ctrl.u_collar[0].expect_delay[0]/CLK    3.349    868.8   793.8  19  u_buffer_ctrl.u_gate_collar.u_cell
+    u_buffer_ctrl.u_collar[0].read_delay[0]/CLK      3.349    877.0   797.6  19  u_buffer_ctrl.u_gate_collar.u_cell
+    u_buffer_ctrl.u_collar[0].sram_bist_din/CLK      3.350    806.9   790.0  19  u_buffer_ctrl.u_gate_collar.u_cell
+    u_buffer_ctrl.u_collar[1].sram_bist_din/CLK      3.351    804.5   824.0  19  u_buffer_ctrl.u_gate_collar.u_cell
+    u_buffer_ctrl.u_buffer[0].u_macro/A_CLK          3.356    375.2   625.3  19  u_clock_ctrl.u_buffer_gate.u_cell
+    u_buffer_ctrl.u_collar[2].sram_bist_addr[1]/CLK  3.367    746.9  1047.1  19  u_buffer_ctrl.u_gate_collar.u_cell
+    u_buffer_ctrl.u_collar[2].sram_bist_addr[7]/CLK  3.368    740.6  1043.3  19  u_buffer_ctrl.u_gate_collar.u_cell
+    u_buffer_ctrl.u_collar[2].sram_bist_addr[6]/CLK  3.368    737.8  1039.5  19  u_buffer_ctrl.u_gate_collar.u_cell
+    u_buffer_ctrl.u_collar[2].sram_bist_addr[0]/CLK  3.368    757.4  1043.3  19  u_buffer_ctrl.u_gate_collar.u_cell
+    u_buffer_ctrl.u_collar[2].sram_bist_men/CLK      3.368    759.8  1035.7  19  u_buffer_ctrl.u_gate_collar.u_cell
+    u_buffer_ctrl.u_collar[2].sram_bist_wen/CLK      3.368    763.2  1028.2  19  u_buffer_ctrl.u_gate_collar.u_cell
+    u_buffer_ctrl.sram_read[0]/CLK                   3.405    792.5   786.2  19  u_clock_ctrl.u_buffer_gate.u_cell
+    u_buffer_ctrl.sram_read[1]/CLK                   3.405    792.5   812.7  19  u_clock_ctrl.u_buffer_gate.u_cell
+    u_buffer_ctrl.u_buffer[1].u_macro/A_CLK          3.410    375.2   845.3  19  u_clock_ctrl.u_buffer_gate.u_cell
+    u_buffer_ctrl.sram_read[2]/CLK                   3.485    793.4  1031.9  19  u_clock_ctrl.u_buffer_gate.u_cell
 
 4. Trials
 =========
