@@ -59,6 +59,7 @@ views-2        views         69f0231     n/a        n/a       n/a         n/a   
 power-noise-4  power check   92b2a8c     n/a        n/a       n/a         n/a    n/a             n/a         power_noise.rst
 signoff-5      sign-off      d032c60     +0.045     0.00      +0.128      0      0 (deck)        1.167       signoff_5.rst
 trees-2        final GDS     be3a857     +0.571     0.00      +0.117      n/a    0 (router)      n/a         trees_2.rst
+signoff-6      sign-off      cbc2e8f     +0.571     0.00      +0.117      0      0 (deck)        1.188       signoff_6.rst
 =============  ============  ==========  =========  ========  ==========  =====  ==============  ==========  ====================
 
 The synthesis WNS is the netlist timed without wires and before buffering.
@@ -142,3 +143,9 @@ trees-2 rebuilds the clock trees, the ADC capture branches and the route stage's
 repair from the stitched placement of release 1.3. Its figures are those of its
 last trial (t16), sign-off's timing checks on the grounded-fill copy, whose final
 DEF is the one that signoff-6 rebuilds; the other trials are in its record.
+
+signoff-6 is the release 1.4 run, a ``make signoff`` from a clean checkout of
+commit cbc2e8f, with its figures recorded in runs/signoff.csv. Its layout is that
+of trees-2's last trial, and its slack figures are those of sign-off's timing
+checks on the grounded-fill copy; the sign-off run itself, which sees no fill, read
++0.711 ns of setup and +0.125 ns of hold.
