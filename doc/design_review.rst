@@ -540,8 +540,10 @@ trials and their figures are in trees-2; the release figures are signoff-6's.
        current figures and section 12.4's table stood on different parasitics.
      - risk
      - Every limit, aim and table now uses sign-off's parasitics (max RC at slow,
-       min RC at fast) with the fill taken as grounded metal. The balance pass and
-       the trunk of sg13g2_buf_8 took the skew to 0.385 ns. ``make clock_report``
+       min RC at fast) with the fill taken as grounded metal. Without weak tree cells
+       the skew fell to 0.500 ns (t3), and with the ADC roots and the trunk of
+       sg13g2_buf_8 the builder's tree read 0.385 ns; the balance pass kept no round
+       on that layout. ``make clock_report``
        prints each corner and mode, and ``scripts/tree_sinks.tcl`` splits the 20
        earliest and latest pins into trunk, gate levels and leaves.
      - trees-2 (t14, t16), signoff-6
@@ -561,8 +563,9 @@ trials and their figures are in trees-2; the release figures are signoff-6's.
      - risk
      - The pass keeps a round only if the estimated skew falls, and its effect was
        judged on the routed layout with sign-off's parasitics at slow and fast
-       (0.476 to 0.425 ns in t5, fast skew 0.207 ns). On the release layout one
-       round was kept. The pass on global-route parasitics was not tried.
+       (0.476 to 0.425 ns in t5, fast skew 0.207 ns). On the release layout its
+       first round raised the estimated skew and was taken back, so it resized no
+       cell there. The pass on global-route parasitics was not tried.
      - trees-2 (t5, t12, t14)
      - measured
    * - R4
@@ -579,8 +582,9 @@ trials and their figures are in trees-2; the release figures are signoff-6's.
      - Fill density beside wide clock nets, most of all near the northeast corner
        and the spine, may fall below 25% in an 800 um window.
      - risk
-     - Sign-off's DRC with the density rules on the filled GDS passes. The per-layer
-       window figures are in the signoff-6 record.
+     - Sign-off's DRC with the density rules on the filled GDS passes, and the fill
+       script's count of 800 um windows reads at least 27.0% on Metal1 to Metal5
+       (section 12.6 of the specification).
      - signoff-6 DRC
      - closed
    * - R6
@@ -631,7 +635,7 @@ trials and their figures are in trees-2; the release figures are signoff-6's.
        clock's insertion.
      - risk
      - The path is a maximum delay from register to register; the fix buffers its
-       weak drivers in repair, and it reads +0.596 ns. A placement region near the
+       weak drivers in repair, and it reads +0.769 ns. A placement region near the
        ring pads made it worse and was not taken.
      - trees-2 section 6, signoff-6
      - closed

@@ -1006,20 +1006,20 @@ release 1.2 layout without fill 10.97 mW and 10.47 mW (power-noise-3), and the
 release 1.1 layout 10.82 mW in idle and 11.75 mW in the partial run (power-noise-2).
 
 No SRAM enable was asserted in the idle run (10 SRAMs, 0 enable intervals, own SRAM
-idle check of signoff-5). Sign-off's own power check gave 13.92 mW for the whole
+idle check of signoff-6). Sign-off's own power check gave 13.99 mW for the whole
 workload run at the typical corner, averaged over configuration as well as load,
 with the pads (10.04 mW) and SRAMs (0.22 mW) counted apart. Its extraction passes
 over the fill, so that figure and the drop below are of the layout without fill.
 
-The static IR drop of signoff-5 is given in this table. Sign-off feeds each rail
+The static IR drop of signoff-6 is given in this table. Sign-off feeds each rail
 from its five pads with ideal supplies and judges the drop at the workload's power
 against 1.6%, which is 2% at 1.25 times full load. The pads' own current is left out.
 
 ======  ============  ==========  =============================
 Rail    Drop (%)      Drop (mV)   Limit
 ======  ============  ==========  =============================
-VDD     0.057         0.68        1.6% (2% at 1.25 x full load)
-VSS     0.054         0.65        1.6% (2% at 1.25 x full load)
+VDD     0.049         0.59        1.6% (2% at 1.25 x full load)
+VSS     0.055         0.66        1.6% (2% at 1.25 x full load)
 ======  ============  ==========  =============================
 
 11.3 Power Budget
@@ -1369,7 +1369,9 @@ from the placement at slow: the drivers of the pins within 0.06 ns of the latest
 and the two tree cells above each are raised one size, and the driver of the pins
 within 0.03 ns of the earliest is lowered one, never below sg13g2_buf_4. Gates, muxes
 and held cells are kept, and a round that does not lower the estimated skew is
-taken back and ends the pass.
+taken back and ends the pass. On the release 1.4 layout the first round raised
+the estimated skew from 0.198 to 0.287 ns and was taken back, so no cell was
+resized (trees-2).
 
 A tree buffer above a gate runs whenever any gate below it is open. The unit gates
 and the other gates on the free-running core clock therefore stand at the root, each
@@ -1523,18 +1525,25 @@ Each synchronized reset reaches its flops through a buffer tree of its own, buil
 in the clock tree stage and held from repair. Its pins are grouped by repeated
 halving into clusters of at most 8, with levels of sg13g2_buf_4, buf_8 and buf_16
 up to one root, and sg13g2_buf_16 repeaters every 400 um from the synchronizer to
-the root. The trees of the release 1.2 layout (``make tree_report`` on power-6) are
-given in this table (slow corner, arrivals from the synchronizer's output pin).
+the root. The trees of the release 1.4 layout (``make tree_report`` on the work
+tree's build of signoff-6's layout, with sign-off's slow parasitics of the
+grounded-fill copy) are given in this table (arrivals from the synchronizer's
+output pin).
 
 ==================  ======  =======  =====  ===============  ==========
 Synchronizer        Sinks   Buffers  Depth  Arrival (ns)     Skew (ns)
 ==================  ======  =======  =====  ===============  ==========
-u_core_sync         2,048   297      5      0.94-1.63        0.69
-u_datapath_sync     8,366   1,495    6      1.15-1.73        0.58
-u_adc_sync          196     39       5      0.98-1.10        0.12
-u_adc_chip_sync     12      3        2      0.30-0.30        0.00
-u_ring_sync         102     19       3      0.48-0.50        0.02
+u_core_sync         2,048   297      5      1.09-2.24        1.14
+u_datapath_sync     8,366   1,495    6      1.29-2.18        0.88
+u_adc_sync          196     39       5      1.12-1.24        0.12
+u_adc_chip_sync     12      3        2      0.31-0.31        0.00
+u_ring_sync         102     19       3      0.51-0.53        0.02
 ==================  ======  =======  =====  ===============  ==========
+
+The release 1.2 layout read 0.69 and 0.58 ns of skew on the first two with nominal
+parasitics. The trees have no skew limit of their own: recovery and removal are
+timed by sign-off, and keep at least 2.78 ns (slow) and 0.38 ns (fast) in
+signoff-6.
 
 The trees-1 layout is built from the frozen RTL, so the third gate level and the
 gated event port registers are timed with a clock tree. The event port registers

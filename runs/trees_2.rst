@@ -267,8 +267,9 @@ grounded fill); the power columns are ``make power`` at the typical corner.
 The trials decided these points.
 
 * **Trunk** (t1). Five sg13g2_buf_16 550 um apart took 0.41 ns off every pin. The
-  trunk is common to all pins and moved no skew. Five sg13g2_buf_8 (t14) cost about
-  0.09 ns of that and saved 0.01 to 0.1 mW.
+  trunk is common to all pins and moved no skew by itself. Five sg13g2_buf_8 (t14)
+  gave back about 0.09 ns of insertion and saved 0.01 to 0.1 mW, and the tree that
+  the builder made below them read 0.380 ns of skew against 0.458 ns in t11.
 * **Weak tree cells** (t3). Without sg13g2_buf_1, buf_2, inv_1 and inv_2 the skew
   fell from 0.644 to 0.500 ns; allowing buf_2 and inv_2 again (t15) put it back at
   0.529 ns. The latest branch had been a chain of such cells on long nets.
@@ -278,6 +279,9 @@ The trials decided these points.
   0.425 ns; the second round raised the estimated skew and was taken back. Held to
   cells below a gate (t12) it changed nothing, because the latest pin on estimated
   wires is a free-running register (the event clock register at (449, 1421) um).
+  Below the trunk of sg13g2_buf_8 (t14, t16 and the release layout) the estimated
+  skew started at 0.198 ns and the first round, 69 cells, raised it to 0.287 ns, so
+  it was taken back: the release layout has no cell resized by the pass.
 * **The layout tool's own skew limit** (t2) balanced the core tree but put the
   ADC domain 0.4 ns later, and was not taken.
 * **Capture roots** (t9, t11). With one root for each pad edge at the centroid of
@@ -378,6 +382,7 @@ falling capture branch, slow (ns)       1.077-1.194          1.224-1.265        
 ADC port skew, slow, typ, fast (ns)     0.585, 0.375, 0.248  0.510, 0.321, 0.211  <= 0.55
 ADC window, least port slack (ns)       0.37 (a bound)       0.45                 >= 0.3
 setup, slow, every mode (ns)            +0.045               +0.571               >= +0.15
+ring read-back setup, slow (ns)         +0.045               +0.769               --
 hold, slow and fast, every mode (ns)    +0.346, +0.128       +0.408, +0.117       >= +0.10
 scan port skew, slow (ns)               1.405                1.316                <= 1.5
 worst clock slew, slow (ns)             0.416                0.365                --
