@@ -97,7 +97,9 @@ floorplan check stands in for it by holding every signal wire to Metal1 to
 Metal5. Both power ratios are met, but with less than the 0.15 mW aimed at:
 idle keeps 0.139 mW and partial 0.072 mW, because trees without weak cells and
 with wide upper nets take 0.9 mW more at full load, mostly in branches that
-also run in the partial workload (`runs/trees_2.rst`, section 7). The timing
+also run in the partial workload (`runs/trees_2.rst`, section 7). No trial
+did better on partial: without the wide rule (t13) it kept 0.044 mW, and with a
+trunk of sg13g2_buf_16 (t11) idle went over 15%. The timing
 with fill is a bound from grounded fill, since no extraction that sign-off
 runs sees floating fill. The flow times with the kit's standard-cell Liberty
 views and sign-off with the open flow's copy of an earlier revision; on
