@@ -654,3 +654,124 @@ trials and their figures are in trees-2; the release figures are signoff-6's.
      - Sign-off's electrical checks pass; each ADC capture root drives four gates.
      - signoff-6 electrical
      - passes
+
+6. Revision B Plan Review
+=========================
+
+The revision B sections of the Askim-DPP Specification (section 14: pile-up
+rejection, the reject counter, the ID field, the registers and their clock, and the
+ECO plan) and the new rows of the interface's access rules were read by a reviewer
+who had only those sections and the sections that they cite, before the RTL patch
+was written. The findings are listed in this table with the change that answers
+each and the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 7 28 15 10
+
+   * - ID
+     - Finding
+     - Severity
+     - Answer
+     - Covered by
+     - Status
+   * - B1
+     - A rejected event that carries the channel's lost flag, followed by a stored
+       event: the plan had no pending flag and did not list the bit-57 logic, so
+       the loss would go unreported. A hand-made list of changed endpoints can miss
+       such logic.
+     - high
+     - The pending flag is the buffer's existing dropped flag, which a rejected
+       event with bit 57 now sets (section 14.1). The changed endpoints are those
+       whose cones differ between the synthesized revisions, and equivalence of
+       the ECO netlist with the revision B RTL compares every register, clock gate
+       enable, SRAM input and port.
+     - bench run test=reject, ECO equivalence
+     - open
+   * - B2
+     - Resynthesizing the configuration read multiplexer and launching the new
+       bits from leaves far from it can cost more than the read-back path's
+       +0.769 ns.
+     - high
+     - The new registers select their 16 read bits next to the counters, so only
+       16 wires join the read multiplexer (section 14.4). Repair on the changed
+       paths reads sign-off's parasitics, and sign-off times every path into the
+       response register.
+     - ECO record, sign-off slack of revision B
+     - open
+   * - B3
+     - The added loads shift the arrival of the other sinks of the chosen leaves,
+       and the plan did not time the final layout with its new fill.
+     - high
+     - Sign-off of revision B times every path in every mode and corner with the
+       parasitics of its final layout and grounded fill, and the clock report runs
+       on it (section 14.5).
+     - sign-off of revision B, clock report
+     - open
+   * - B4
+     - The wake-up of the buffer unit's clock by a ring request, the reset and scan
+       enable of the new flops, and the bank clock enables were missing from the
+       timing list.
+     - medium
+     - They are listed in section 14.5. Sign-off's gating, recovery and removal
+       checks cover them.
+     - sign-off of revision B
+     - open
+   * - B5
+     - A rejected event with its lost flag, then a datapath reset: the text did not
+       say whether the pending flag survives, and two sentences contradicted each
+       other.
+     - medium
+     - The pending flag is the dropped flag, cleared by rst_n and the datapath
+       reset, and section 14.1 states the case where the loss is not reported.
+     - bench run test=reject_resets
+     - open
+   * - B6
+     - Inserting each new flop next to the nearest flop of its clock puts all of
+       them into two or three chains, one of 817 flops.
+     - medium
+     - The new flops are spread over the 16 chains (section 14.5), and the chain
+       lengths are recorded. Shift hold is timed by sign-off in scan mode.
+     - ECO record, scan shift run, sign-off scan mode
+     - open
+   * - B7
+     - Writing PILEUP_REJECT on an active channel fell under the rule that a setting
+       written while active is not specified.
+     - medium
+     - A CH_CTRL write that keeps ENABLE at 1 changes only PILEUP_REJECT, and it
+       has its own row.
+     - bench run test=reject_switch
+     - open
+   * - B8
+     - No rows for CH_CTRL while STALE_TABLE is 1, the datapath reset in a reject
+       cycle, a REJECT_COUNT read in a reject cycle, and a reject against a read of
+       the same buffer.
+     - medium
+     - Each has a row in section 6.2 of the interface specification.
+     - bench runs test=reject_clear, test=reject_full
+     - open
+   * - B9
+     - The sampling cycle cannot be seen at the ports, because the core access and
+       the arrival at the buffers move by several cycles.
+     - medium
+     - The rule is kept, and section 14.1 tells the host to change PILEUP_REJECT
+       with no event of the channel queued or in flight for a defined outcome. The
+       bench accepts either outcome only for events within the stated uncertainty.
+     - bench run test=reject_switch
+     - open
+   * - B10
+     - A pending lost flag from a reject can reach a later event after
+       PILEUP_REJECT is set back to 0, and the scan ports differ, so revision B is
+       not identical to revision A whenever PILEUP_REJECT is 0.
+     - low
+     - The claim is limited to functional mode with PILEUP_REJECT = 0 since rst_n.
+     - every revision A run on revision B
+     - open
+   * - B11
+     - The new flops have no clock gate of their own, and leakage and the wake-up
+       by ring requests add a little power. The partial ratio is not threatened.
+     - low
+     - Section 14.4 states both. The power check runs the three workloads on the
+       ECO netlist.
+     - power on the ECO layout
+     - open

@@ -344,6 +344,47 @@ address or resource is given in this table.
    * - LOST_COUNT write in the same cycle as a loss on that channel
      - The clear goes first. The count afterwards holds the losses of that cycle,
        which is 1, or 2 if the channel and its buffer both drop in that cycle.
+   * - Revision B: reject of an event for a full buffer
+     - The event is rejected and not dropped. REJECT_COUNT counts 1 and
+       LOST_COUNT is unchanged. If the event's own lost flag is set, it sets the
+       buffer's dropped flag, and bit 57 of the next stored event is set.
+   * - Revision B: reject and output read on one buffer in one cycle
+     - The read goes ahead in that cycle, since nothing is written.
+   * - Revision B: REJECT_COUNT write in the same cycle as a reject on that
+       channel
+     - The clear goes first. The count afterwards is 1.
+   * - Revision B: REJECT_COUNT read in the same cycle as a reject on that
+       channel
+     - The read returns the count before the reject.
+   * - Revision B: reject and loss on one channel in one cycle
+     - Both are counted. The window dropped by the channel adds 1 to LOST_COUNT,
+       the rejected event adds 1 to REJECT_COUNT, and bit 57 of the next stored
+       event is set.
+   * - Revision B: PILEUP_REJECT written while an event of that channel is in the
+       pipeline
+     - The event is judged with the value in force in the cycle in which it
+       reaches the buffers. A write whose core access falls in that cycle or later
+       does not apply to it. Events that reach the buffers later are judged with
+       the new value.
+   * - Revision B: CH_CTRL written while the channel is active, with ENABLE = 1
+     - Only PILEUP_REJECT changes, as in the previous row. The channel is not
+       restarted.
+   * - Revision B: CH_CTRL written with ENABLE = 1 while STALE_TABLE is 1
+     - ENABLE stays 0 and ENABLE_REFUSED is set, and PILEUP_REJECT is written.
+   * - Revision B: reject in the first cycle after rst_n
+     - Cannot occur. PILEUP_REJECT is 0 after rst_n, and the first write of 1
+       applies from the cycle after its core access.
+   * - Revision B: datapath reset while a rejected event would reach the buffers
+     - The reset clears the pipeline, so the event never reaches the buffers and
+       is neither stored nor counted.
+   * - Revision B: reject in the first cycle after the datapath reset or BIST
+     - Cannot occur, because the pipeline is empty. The first event reaches the
+       buffers at least 13 + 2K cycles after its issue and is judged with the
+       PILEUP_REJECT and counted in the REJECT_COUNT that were kept over the
+       reset. The buffer's dropped flag is cleared by the reset.
+   * - Revision B: reject in the first cycle after ADC_RESET
+     - Judged and counted as at any other time. ADC_RESET does not reach the
+       pipeline, the buffers or the counters.
    * - evt_hold rising during traffic
      - The event in progress is finished, and no event starts later than 2 clk_core
        cycles after the rise (section 3.3).
@@ -426,3 +467,29 @@ The datapath stays in reset until BIST is done even if DP_RESET is cleared early
 BIST_RESULT and BIST_DONE keep their values until the next accepted start clears
 them. A datapath reset, a write to STATUS and a refused start leave them unchanged,
 so the result can still be read after the datapath has been released.
+
+8. Revision B
+=============
+
+Revision B adds pile-up rejection (Askim-DPP Specification, section 14). In
+functional mode, with PILEUP_REJECT = 0 in every channel since rst_n, it behaves at
+every port exactly as revision A, except for the ID register and reads of the new
+bits. The scan chains hold the new flops, so their lengths differ. The registers that differ
+from revision A are listed in this table. The access rules of revision B are the
+rows of section 6.2 marked with it.
+
+=======  ============  ============  ==========  =============================================
+Offset   Name          Access        Reset       Content
+=======  ============  ============  ==========  =============================================
+0x0004   ID            R             0x41530201  [31:16] 0x4153, [15:8] revision, [7:0] K
+ch + 0   CH_CTRL       RW            0x0         [0] ENABLE, [1] PILEUP_REJECT
+ch + 12  REJECT_COUNT  R, W clears   0           [15:0] rejected events, saturating
+=======  ============  ============  ==========  =============================================
+
+Here ch is 0x0100 + 16 x ch, and offsets 13 to 15 stay unmapped. The revision
+field of ID is 0x01 in revision A and 0x02 in revision B. PILEUP_REJECT and
+REJECT_COUNT are cleared only by rst_n. A BIST start clears ENABLE but leaves
+PILEUP_REJECT unchanged. An event with bit 56 set is rejected while its channel's
+PILEUP_REJECT is 1, and the lost flags that it carries are set in bit 57 of the
+channel's next stored event. PILEUP_REJECT may be written while the channel is
+active, by a CH_CTRL write that keeps ENABLE at 1.

@@ -1680,3 +1680,119 @@ clock trees and the ADC capture branches (section 12.4) and the route stage's
 repair (slew on global routes, hold on extracted routes only), measured with
 sign-off's own parasitics of the layout whose fill is taken as grounded metal
 (trees-2).
+
+14. Revision B
+==============
+
+Revision B adds optional pile-up rejection to release 1.4 (revision A). It is made
+as a functional ECO on the routed database of release 1.4, so the placement, the
+clock trees and the routing of revision A stay in place and only the new logic is
+added. In functional mode, with PILEUP_REJECT = 0 in every channel since rst_n,
+revision B behaves exactly as revision A at every port, except for the ID register
+and reads of the new bits. The scan chains hold the new flops (section 14.5), so
+their lengths and contents differ in test mode.
+
+14.1 Pile-up Rejection
+----------------------
+
+Each channel has a setting PILEUP_REJECT (CH_CTRL bit 1, reset 0). An event of a
+channel whose PILEUP_REJECT is 1 and whose unresolved flag (bit 56) is 1 is
+rejected: it is not written to the channel's buffer. The setting is sampled in the
+core cycle in which the event reaches the buffers, 13 + 2K cycles after its issue
+(section 5.1). A ring write to CH_CTRL takes effect at the end of its core access
+cycle, so an event that reaches the buffers in that cycle or earlier is judged
+with the old value, and every later event with the new value. The core access
+follows the ring frame by a synchronizer, and the issue of an event depends on the
+queue and the round robin, so the host that needs a defined outcome for every
+event changes PILEUP_REJECT while the channel has no event queued or in the
+pipeline, as for the gain (section 13.2).
+
+A rejected event is processed by the pipeline like any other. It enters the
+channel's tail history (section 5.3), so the energies of later events are the same
+as in revision A. A rejected event is neither stored nor dropped, so a read of the
+same buffer in that cycle is not delayed.
+
+A rejection is never counted as a loss. It adds nothing to LOST_COUNT, even when
+the buffer is full. A rejected event may carry the channel's lost flag (its own bit
+57). That flag then sets the buffer's dropped flag (section 6.2), which stays
+pending and sets bit 57 of the channel's next stored event. A pending dropped flag
+is kept over rejected events. Bit 57 of a stored event is therefore the OR of its
+own lost flag and the buffer's dropped flag, which holds every loss of that channel
+since its last stored event, rejected events included. Like every dropped flag, it
+is cleared by rst_n and by the datapath reset, and it is not reported while every
+later event of the channel is rejected.
+
+14.2 Reject Counter
+-------------------
+
+Each channel counts its rejected events in REJECT_COUNT (channel offset 12), a
+16-bit counter that saturates at 65,535. A ring write to it clears it. A clear and a
+reject in the same core cycle leave 1, because the clear goes first. A read returns
+the count at the time of the core access, before a reject of that cycle. The
+counter is cleared by rst_n and keeps its value over the datapath reset and
+ADC_RESET. An event in the pipeline when the datapath reset is asserted never
+reaches the buffers, so it is neither stored nor counted. PILEUP_REJECT is also
+cleared only by rst_n. Every CH_CTRL write sets it, also one whose ENABLE is
+refused while STALE_TABLE is 1, and a BIST start leaves it unchanged.
+
+14.3 Identification
+-------------------
+
+The ID register holds the revision in bits 15:8: 0x01 for revision A and 0x02 for
+revision B. Revision B therefore reads 0x415302KK, which is 0x41530201 at K = 1.
+
+14.4 Registers and Clocking
+---------------------------
+
+The new registers are 8 PILEUP_REJECT bits and 8 counters of 16 bits, 136 flops,
+in a new unit beside the buffer control. The pending lost flag of a rejected event
+is the existing dropped flag of each buffer, so it adds no flop. The new flops are
+clocked by the buffer unit's gated clock (section 11.1), which runs while events
+are written or read and is woken in addition by every ring request, so that a
+write to them always sees a clock edge. Each setting or counter bit loads only
+on its write or count enable, as the settings and counters of the configuration
+block do. They are not on the configuration clock, because its 114 leaves already
+drive 908 of their 912 loads at the fanout limit of 8, and an ECO adds no clock
+buffer. In idle the buffer unit's clock is stopped, so the new flops add leakage
+but no clock power there.
+
+The reject decision is made in the write cycle from the write request, bit 56 and
+PILEUP_REJECT. It removes the event from the buffer's write and drop conditions,
+while the buffer's clock enable sees the write request as before.
+The read data of the new registers is selected next to the counters, and 16 bits
+join the configuration read multiplexer.
+
+14.5 Implementation by ECO
+--------------------------
+
+The revision B RTL is revision A with a patch applied to a copy. It is synthesized
+with the settings of release 1.4, and the fan-in cones of the changed and new
+registers are copied from that netlist into the routed database of release 1.4.
+The changed endpoints are those whose function differs between the two RTLs:
+registers, clock gate enables, SRAM inputs and ports. They include the write and
+drop conditions of the eight buffers (pointers, flags, dropped flag and SRAM
+enables), the buffer unit's wake-up, the configuration response register and the
+ID constant. Equivalence of the ECO netlist with the revision B RTL compares every
+one of these points. Gates of revision A that no longer drive anything are
+removed. The flops keep their RTL names.
+
+New cells are placed in free sites next to the cells that they drive or are driven
+by, with every cell of release 1.4 locked in place. Each new flop is connected to
+a leaf of the buffer unit's tree that drives fewer than 8 loads (35 leaves, 211
+free loads), chosen near the flop, so no root, trunk, gate or clock buffer is
+added. The added load moves the arrival of the other sinks of those leaves, which
+sign-off's hold and skew checks measure. Each new flop is replaced by its scan twin
+and inserted into a chain on the core clock, spread over the 16 chains so that no
+chain grows by more than about 9 flops, and the chain lengths are recorded.
+
+Only the nets whose pins changed are rerouted, incrementally. Setup and hold are
+then repaired on the changed paths only, timed with sign-off's parasitics of the
+grounded-fill copy and with the standard-cell Liberty that sign-off reads. The
+paths that the change touches are the ring read-back from the new registers to the
+configuration response register, the buffer write decision from the pipeline's
+output register to the buffer flags and SRAM enables, the reject count, the wake-up
+of the buffer unit's clock gate from the ring request, and the reset and scan
+enable of the new flops. The fill is redrawn where the ECO changed wiring, and the
+GDS and the views of revision B are written from the result. The whole sign-off
+then times every path of revision B in every mode and corner with the final
+parasitics.
