@@ -1,0 +1,916 @@
+--- a/tb/askim_tb.sv
++++ b/tb/askim_tb.sv
+@@ -41,8 +41,9 @@
+   localparam int REG_BASE_PRESET = 9;
+   localparam int REG_BASELINE    = 10;
+   localparam int REG_LOST_COUNT  = 11;
++  localparam int REG_REJECT      = 12;
+ 
+-  localparam bit [31:0] ID_BASE  = 32'h4153_0100;
++  localparam bit [31:0] ID_BASE  = MODEL_ID_BASE;
+ 
+   localparam int STATUS_STALE     = 0;
+   localparam int STATUS_BUSY      = 1;
+@@ -100,6 +101,7 @@
+   typedef struct {
+     bit [63:0] word;
+     int        era;
++    bit        either;
+   } expected_t;
+ 
+   // Static members and methods keep one copy of the checking code, because
+@@ -132,6 +134,13 @@
+     static int          block_era;
+     static int          block_trigger [CHANNELS];
+ 
++    // Pile-up rejection. An unresolved event collected while its channel is
++    // uncertain may be stored or rejected.
++    static bit          rejecting [CHANNELS];
++    static bit          uncertain [CHANNELS];
++    static int          either_stored [CHANNELS];
++    static int          either_rejected [CHANNELS];
++
+     // pulse generator and model feed
+     static real         pulse_shape [PULSE_SPAN];
+     static int          future [CHANNELS][FUTURE_SIZE];
+@@ -141,6 +150,7 @@
+     static int          amplitude_high [CHANNELS];
+     static bit [11:0]   sample [CHANNELS];
+     static int          adc_index;
++    static real         sample_time;
+     static longint      pulses_sent;
+     static bit          feeding;
+     static bit          mark_next;
+@@ -200,6 +210,7 @@
+       flag_count      = '{0, 0, 0, 0};
+       block_era       = -1;
+       adc_index       = 0;
++      sample_time     = 0.0;
+       pulses_sent     = 0;
+       feeding         = 1'b0;
+       mark_next       = 1'b0;
+@@ -214,6 +225,10 @@
+         skipped[ch]         = 0;
+         lost_flags[ch]      = 0;
+         block_trigger[ch]   = -1;
++        rejecting[ch]       = 1'b0;
++        uncertain[ch]       = 1'b0;
++        either_stored[ch]   = 0;
++        either_rejected[ch] = 0;
+         received[ch]        = 0;
+         pulse_rate[ch]      = 0.0;
+         amplitude_low[ch]   = 250;
+@@ -261,8 +276,9 @@
+       expected_t item;
+       for (int ch = 0; ch < CHANNELS; ch++)
+         while (model.pending(ch) > 0) begin
+-          item.word = model.pop(ch);
+-          item.era  = era;
++          item.word   = model.pop(ch);
++          item.era    = era;
++          item.either = uncertain[ch] && item.word[56];
+           expected[ch].push_back(item);
+         end
+     endfunction
+@@ -312,6 +328,7 @@
+ 
+     static function void check_event(bit [63:0] got);
+       int ch;
++      bit carried;
+ 
+       ch = int'(got[62:60]);
+       events_received++;
+@@ -320,12 +337,33 @@
+         flag_count[i] += got[56 + i];
+       if (got[57])
+         lost_flags[ch]++;
++      if (got[56] && rejecting[ch])
++        fail($sformatf("unresolved event of a rejecting channel %s", describe(got)));
+       collect_model();
+ 
++      // events allowed either way that did not come out were rejected
++      carried = 1'b0;
++      while (expected[ch].size() > 0 && expected[ch][0].either) begin
++        if (event_matches(got, expected[ch][0], carried)) begin
++          either_stored[ch]++;
++          void'(expected[ch].pop_front());
++          return;
++        end
++        either_rejected[ch]++;
++        carried |= expected[ch].pop_front().word[57];
++      end
++
+       if (expected[ch].size() == 0) begin
+         fail($sformatf("unexpected event %s", describe(got)));
+         return;
+       end
++      if (carried) begin
++        if (!event_matches(got, expected[ch][0], 1'b1))
++          fail($sformatf("event after a rejected uncertain event\n      got      %s\n      expected %s with the lost flag",
++                         describe(got), describe(expected[ch][0].word)));
++        void'(expected[ch].pop_front());
++        return;
++      end
+       if (expected[ch][0].era == block_era && block_trigger[ch] >= 0) begin
+         check_block_event(got, ch);
+         return;
+@@ -369,10 +407,15 @@
+ 
+     static function void check_drained();
+       collect_model();
+-      for (int ch = 0; ch < CHANNELS; ch++)
++      for (int ch = 0; ch < CHANNELS; ch++) begin
++        while (expected[ch].size() > 0 && expected[ch][0].either) begin
++          either_rejected[ch]++;
++          void'(expected[ch].pop_front());
++        end
+         if (expected[ch].size() != 0)
+           fail($sformatf("channel %0d: %0d expected events never came out, first %s",
+                          ch, expected[ch].size(), describe(expected[ch][0].word)));
++      end
+     endfunction
+ 
+     static function void require_events(int ch, int minimum);
+@@ -445,6 +488,7 @@
+       int value;
+ 
+       adc_index++;
++      sample_time = $realtime;
+       slot = adc_index % FUTURE_SIZE;
+       for (int ch = 0; ch < CHANNELS; ch++) begin
+         if (pulse_rate[ch] > 0.0 && random_unit() < pulse_rate[ch])
+@@ -552,10 +596,20 @@
+     return value > target - 0.01 && value < target + 0.01;
+   endfunction
+ 
++  // A stretch delays the following edges, by at most 4 ps a half period so
++  // that the port's clock checks still hold
++  real core_stretch;
++
+   task automatic run_core_clock();
++    real half;
++    real step;
+     #(random_unit() * core_period);
+-    forever
+-      #(core_period / 2.0) clk_core = ~clk_core;
++    forever begin
++      step          = (core_stretch > 0.004) ? 0.004 : core_stretch;
++      half          = core_period / 2.0 + step;
++      core_stretch -= step;
++      #(half) clk_core = ~clk_core;
++    end
+   endtask
+ 
+   task automatic run_adc_clock();
+@@ -564,10 +618,17 @@
+       #(adc_period / 2.0) adc_dclk = ~adc_dclk;
+   endtask
+ 
++  // A stretch lengthens the next half period once
++  real ring_stretch;
++
+   task automatic run_ring_clock();
++    real half;
+     #(random_unit() * ring_period);
+-    forever
+-      #(ring_period / 2.0) ring_clk = ~ring_clk;
++    forever begin
++      half         = ring_period / 2.0 + ring_stretch;
++      ring_stretch = 0.0;
++      #(half) ring_clk = ~ring_clk;
++    end
+   endtask
+ 
+   // ==========================================================================
+@@ -736,6 +797,7 @@
+   int        ring_finished;
+   bit        ring_double_execute;
+   bit        ring_glitch_bit;
++  bit [31:0] id_value;
+ 
+   // The ring shifts on clk_core in test mode
+   wire ring_timing = test_mode ? clk_core : ring_clk;
+@@ -778,8 +840,8 @@
+             fail($sformatf("ring write echo %h, sent %h", echo[31:0], ring_last[31:0]));
+         end else begin
+           ring_data = echo[31:0];
+-          if (ring_last[46:32] == ADDR_ID && tail_depth != 0 && ring_data != ID_BASE + 32'(tail_depth))
+-            fail($sformatf("ID read %h, expected %h", ring_data, ID_BASE + 32'(tail_depth)));
++          if (ring_last[46:32] == ADDR_ID && tail_depth != 0 && ring_data != id_value)
++            fail($sformatf("ID read %h, expected %h", ring_data, id_value));
+         end
+       end
+       ring_last        = frame_bits;
+@@ -869,7 +931,7 @@
+   // latency. Inputs are kept flat around each of them, so the exact word
+   // does not matter.
+   typedef enum int {
+-    ACT_STOP_FEED, ACT_RESUME_FEED, ACT_DP_FLUSH, ACT_SET_RUN, ACT_SET_CFG
++    ACT_STOP_FEED, ACT_RESUME_FEED, ACT_DP_FLUSH, ACT_SET_RUN, ACT_SET_CFG, ACT_UNCERTAIN
+   } action_kind_t;
+ 
+   typedef struct {
+@@ -924,6 +986,14 @@
+           bench::model.set_run(item.value);
+         ACT_SET_CFG:
+           bench::model.set_cfg(item.ch, item.cfg);
++
++        // The model stores every event while either outcome is allowed
++        ACT_UNCERTAIN: begin
++          bench::uncertain[item.ch] = item.value;
++          if (item.value)
++            item.cfg.reject = 1'b0;
++          bench::model.set_cfg(item.ch, item.cfg);
++        end
+         default: ;
+       endcase
+     end
+@@ -983,11 +1053,12 @@
+ 
+     settled        = cfg;
+     settled.enable = chip_cfg[ch].enable;
++    settled.reject = chip_cfg[ch].reject;
+     chip_cfg[ch]   = settled;
+     bench::model.set_cfg(ch, settled);
+ 
+-    if (cfg.enable != settled.enable) begin
+-      ring_shift({1'b1, channel_addr(ch, REG_CH_CTRL), 31'h0, cfg.enable});
++    if (cfg.enable != settled.enable || cfg.reject != settled.reject) begin
++      ring_shift({1'b1, channel_addr(ch, REG_CH_CTRL), 30'h0, cfg.reject, cfg.enable});
+       chip_cfg[ch] = cfg;
+       schedule(ring_exec_time + 100.0, ACT_SET_CFG, ch, 1'b0, cfg);
+       ring_end();
+@@ -1171,12 +1242,16 @@
+     #(10.0 * ring_period);
+     chip_reset(200.0 + random_unit() * 300.0);
+     ring_read(ADDR_ID, id);
+-    if (id[31:8] != ID_BASE[31:8] || id[7:0] < 1 || id[7:0] > 3)
++    if (id[7:0] < 1 || id[7:0] > 3)
+       fail($sformatf("ID read %h", id));
+     else if (tail_depth == 0) begin
+       tail_depth = int'(id[7:0]);
+       bench::set_depth(tail_depth);
+       note($sformatf("tail depth %0d", tail_depth));
++
++      // Later reads must repeat the first, which is checked once here
++      id_value = id;
++      bench::expect_equal("ID", id, bench::model.id());
+     end
+   endtask
+ 
+@@ -2291,6 +2366,570 @@
+     check_lost_counts();
+   endtask
+ 
++  // --------------------------------------------------------------------------
++  // Pile-up rejection
++  // --------------------------------------------------------------------------
++  task automatic check_reject_counts();
++    bit [14:0] addrs [$];
++    bit [31:0] wants [$];
++    for (int ch = 0; ch < CHANNELS; ch++) begin
++      addrs.push_back(channel_addr(ch, REG_REJECT));
++      wants.push_back(bench::model.reject_count(ch) + bench::either_rejected[ch]);
++    end
++    check_reads(addrs, wants, "REJECT_COUNT");
++  endtask
++
++  task automatic require_rejects(int ch, int minimum);
++    if (bench::model.reject_count(ch) < minimum)
++      fail($sformatf("bench: channel %0d rejected only %0d events, the run needs %0d",
++                     ch, bench::model.reject_count(ch), minimum));
++  endtask
++
++  // Two pulses whose second trigger falls inside the first window
++  function automatic void add_pileup(int ch, int index, int spacing);
++    bench::add_pulse(ch, index, random_range(800, 1400));
++    bench::add_pulse(ch, index + spacing, random_range(1200, 1500));
++  endfunction
++
++  function automatic void pileup_burst(int first, int last, int count);
++    int start;
++    start = bench::adc_index + 60;
++    for (int i = 0; i < count; i++)
++      for (int ch = first; ch <= last; ch++)
++        add_pileup(ch, start + 70 * i + 3 * ch, random_range(4, 7));
++  endfunction
++
++  task automatic start_rejecting(int first, int last, bit [CHANNELS-1:0] reject, model_cfg_t cfg);
++    for (int ch = first; ch <= last; ch++) begin
++      cfg.reject           = reject[ch];
++      bench::rejecting[ch] = reject[ch];
++      start_channel(ch, cfg);
++    end
++    if (!ctrl_run)
++      set_run(1'b1);
++    sync_pulses(first, last);
++  endtask
++
++  // Channels 0 and 1 have a window open when the ADC reset starts, and every
++  // channel sees a pile-up as its first window after it. Pulses 150 samples
++  // ahead freeze every baseline across the gap.
++  task automatic reject_gap();
++    real exec;
++    int  gap;
++
++    exec = ring_exec_estimate();
++    gap  = bench::index_at(exec + 60.0);
++    fork
++      traffic_off_at(exec + 60.0 - 100.0 * adc_period);
++    join_none
++    for (int ch = 0; ch < CHANNELS; ch++)
++      bench::add_pulse(ch, gap - 150, random_range(600, 1500));
++    bench::add_pulse(0, gap - 20, random_range(600, 1500));
++    bench::add_pulse(1, gap - 25, random_range(600, 1500));
++    ctrl_write(ctrl_run, ctrl_dp, 1'b1);
++
++    exec = ring_exec_estimate();
++    gap  = bench::index_at(exec + 60.0);
++    for (int ch = 0; ch < CHANNELS; ch++)
++      add_pileup(ch, gap + 60, 5);
++    ctrl_write(ctrl_run, ctrl_dp, 1'b0);
++    wait_until(exec + 110.0 * adc_period);
++    bench::set_traffic(0, CHANNELS - 1, 2.0);
++  endtask
++
++  // Rejection on the even channels under full load, with pairs, an ADC
++  // reset that leaves lost flags and a clear of the counters
++  task automatic test_reject();
++    model_cfg_t cfg;
++    bit [14:0]  addrs [$];
++    bit [31:0]  wants [$];
++
++    time_limit = 1.5e6;
++    bench::set_levels(0);
++    bring_up();
++    load_small_tables();
++    cfg = model_cfg_default();
++    start_rejecting(0, CHANNELS - 1, 8'b0101_0101, cfg);
++    for (int ch = 0; ch < CHANNELS; ch++) begin
++      addrs.push_back(channel_addr(ch, REG_CH_CTRL));
++      wants.push_back({30'h0, bench::rejecting[ch], 1'b1});
++    end
++    check_reads(addrs, wants, "CH_CTRL with PILEUP_REJECT");
++    #(2500.0);
++    bench::set_traffic(0, CHANNELS - 1, 2.0);
++    #(10000.0);
++
++    pileup_burst(0, CHANNELS - 1, 12);
++    #(900.0 * adc_period);
++    reject_gap();
++    #(12000.0);
++    drain(100000.0);
++
++    note($sformatf("rejected: %0d %0d %0d %0d %0d %0d %0d %0d, %0d lost flags carried",
++                   bench::model.reject_count(0), bench::model.reject_count(1), bench::model.reject_count(2),
++                   bench::model.reject_count(3), bench::model.reject_count(4), bench::model.reject_count(5),
++                   bench::model.reject_count(6), bench::model.reject_count(7), bench::model.lost_carries));
++    for (int ch = 0; ch < CHANNELS; ch += 2)
++      require_rejects(ch, 10);
++    if (bench::model.lost_carries == 0)
++      fail("bench: no rejected event carried a lost flag");
++    if (bench::flag_count[0] < 10)
++      fail("bench: too few unresolved events on the channels that keep them");
++    check_reject_counts();
++    check_lost_counts();
++    for (int ch = 0; ch < CHANNELS; ch++)
++      bench::require_events(ch, 20);
++
++    // a write clears the counter
++    ring_write(channel_addr(2, REG_REJECT), 32'hffff_ffff);
++    bench::model.clear_reject_count(2);
++    check_reject_counts();
++  endtask
++
++  // --------------------------------------------------------------------------
++  // Rejection while the buffer is full
++  // --------------------------------------------------------------------------
++  task automatic test_reject_full();
++    model_cfg_t cfg;
++    int         at;
++    int         drops;
++
++    time_limit = 1.5e6;
++    bench::set_levels(0);
++    bring_up();
++    run_bist();
++    load_table_range(1'b0, 0, 7);
++    load_table_range(1'b1, 0, 15);
++    cfg        = config_with(100, 8, 8, 0, 8, 7, 'h1000, 256);
++    cfg.reject = 1'b1;
++    start_channel(3, cfg);
++    cfg        = config_with(100, 8, 8, 4, 8, 7, 'h1000, 256);
++    cfg.reject = 1'b1;
++    start_channel(4, cfg);
++    bench::rejecting[3] = 1'b1;
++    bench::rejecting[4] = 1'b1;
++    set_run(1'b1);
++    sync_pulses(3, 4);
++    #(2500.0);
++
++    bench::allow_drops = 1'b1;
++    evt_hold           = 1'b1;
++    #(1000.0);
++    bench::set_traffic(4, 4, 0.5);
++
++    // about 340 stored and 110 rejected events of channel 3 against a
++    // 256-event buffer
++    at = bench::adc_index + 10;
++    for (int i = 0; i < 450; i++) begin
++      if (i % 4 == 1)
++        add_pileup(3, at, 5);
++      else
++        bench::add_pulse(3, at, random_range(800, 1500));
++      at += 12;
++      if (i % 100 == 99)
++        while (bench::adc_index < at - 200)
++          #(1000.0);
++    end
++    while (bench::adc_index < at + 20)
++      #(1000.0);
++    #(2000.0);
++    evt_hold = 1'b0;
++
++    at = bench::adc_index + 10;
++    for (int i = 0; i < 20; i++) begin
++      if (i % 2 == 1)
++        add_pileup(3, at, 5);
++      else
++        bench::add_pulse(3, at, random_range(800, 1500));
++      at += 30;
++    end
++    #(20000.0);
++    drain(100000.0);
++
++    drops = bench::skipped[3];
++    note($sformatf("channel 3: %0d events dropped by the full buffer, %0d rejected, %0d lost flags",
++                   drops, bench::model.reject_count(3), bench::lost_flags[3]));
++    if (drops < 20)
++      fail($sformatf("channel 3: only %0d events dropped, the buffer did not overflow", drops));
++    if (bench::lost_flags[3] == 0)
++      fail("channel 3: no event carries the lost flag after the overflow");
++    require_rejects(3, 100);
++    check_reject_counts();
++    check_lost_counts();
++    bench::require_events(3, 256);
++  endtask
++
++  // --------------------------------------------------------------------------
++  // PILEUP_REJECT written while events are in flight
++  // --------------------------------------------------------------------------
++  // A write applies from its core access, 3 to 4 core cycles after the
++  // execute edge. An event is written to its buffer 27 to 30 + 2K core
++  // cycles after its closing sample is driven: capture, FIFO crossing,
++  // channel, queue and grant, then 13 + 2K pipeline cycles. Only events
++  // whose closing sample is driven between those two bounds before the
++  // execute edge may take either value.
++  task automatic test_reject_switch();
++    model_cfg_t cfg;
++    model_cfg_t after;
++    real        exec;
++    real        early;
++    real        late;
++    int         offset;
++    int         index;
++    bit         value;
++
++    time_limit = 1.5e6;
++    bench::set_levels(0);
++    bring_up();
++    run_bist();
++    load_table_range(1'b0, 0, 7);
++    load_table_range(1'b1, 0, 15);
++    cfg = config_with(100, 8, 8, 0, 8, 7, 'h1000, 256);
++    start_rejecting(2, 2, 8'b0000_0100, cfg);
++    #(2500.0);
++    early = 3.0 * core_period - (30.0 + 2.0 * real'(tail_depth)) * core_period;
++    late  = 4.0 * core_period - 27.0 * core_period;
++
++    // Closing samples from 300 to 100 ns before the execute edge, with pairs
++    // well before and after every write
++    bench::rejecting[2] = 1'b0;
++    value               = 1'b1;
++    for (int trial = 0; trial < 44; trial++) begin
++      offset = -300 + 20 * (trial % 11);
++      exec   = ring_exec_estimate();
++      index  = bench::index_at(exec + real'(offset)) - 7;
++      add_pileup(2, bench::index_at(exec - 3000.0), 5);
++      add_pileup(2, index, 5);
++      add_pileup(2, bench::index_at(exec + 1500.0), 5);
++
++      value        = !value;
++      after        = chip_cfg[2];
++      after.reject = value;
++      schedule(exec + early, ACT_UNCERTAIN, 2, 1'b1, chip_cfg[2]);
++      schedule(exec + late, ACT_UNCERTAIN, 2, 1'b0, after);
++      ring_shift({1'b1, channel_addr(2, REG_CH_CTRL), 30'h0, value, 1'b1});
++      if (!near(ring_exec_time, exec))
++        fail($sformatf("bench: execute edge at %0.1f, estimated %0.1f", ring_exec_time, exec));
++      chip_cfg[2] = after;
++      ring_end();
++      #(3000.0);
++    end
++    drain(100000.0);
++    note($sformatf("events within the bounds of a write: %0d stored, %0d rejected",
++                   bench::either_stored[2], bench::either_rejected[2]));
++    if (bench::either_stored[2] + bench::either_rejected[2] < 8)
++      fail("bench: too few events in flight at a write");
++    require_rejects(2, 40);
++    bench::require_events(2, 40);
++    check_reject_counts();
++  endtask
++
++  // --------------------------------------------------------------------------
++  // REJECT_COUNT cleared in the cycle of a reject
++  // --------------------------------------------------------------------------
++  // Each pair is a clear and a read of the count with one reject each, at the
++  // same distance from the execute edge. The two execute edges lie a whole
++  // number of core cycles apart, the few picoseconds left over being taken
++  // up by a stretch of the core clock, so both rejects meet their access in
++  // the same way. The read sees the reject only if it came before its access,
++  // and the clear leaves it only if it came in the access cycle or later, so
++  // the read returns 1 in every pair.
++  //
++  // For one distance between closing sample and execute edge, the reject
++  // falls in one of two adjacent cycles relative to the access, whichever
++  // the core clock phase gives. Where some reads at one distance see the
++  // reject and others do not, the two cycles are the access cycle and the
++  // one before, so the clears of the pairs whose read did not see it met
++  // their reject. The ring is stretched by 1.5 ns between groups, a fifth of
++  // a core cycle, and each distance is taken at four core clock phases.
++  localparam int CLEAR_GROUPS = 12;
++
++  int  clear_seen [CLEAR_GROUPS][2];
++  real clear_distance [CLEAR_GROUPS];
++
++  task automatic test_reject_clear();
++    model_cfg_t cfg;
++    real        exec;
++    real        phase;
++    real        best;
++    real        target;
++    real        start;
++    real        distance;
++    real        drift;
++    int         spacing;
++    int         index;
++    int         group;
++    int         earlier;
++    int         met;
++    bit [31:0]  first;
++    bit [31:0]  second;
++
++    time_limit = 1.5e6;
++    bench::set_levels(0);
++    bring_up();
++    run_bist();
++    load_table_range(1'b0, 0, 7);
++    load_table_range(1'b1, 0, 15);
++    cfg = config_with(100, 8, 8, 0, 8, 7, 'h1000, 256);
++    start_rejecting(6, 6, 8'b0100_0000, cfg);
++    #(2500.0);
++
++    // ring periods between the two execute edges, closest above whole core
++    // cycles
++    best    = 1.0;
++    spacing = 60;
++    for (int n = 60; n < 200; n++) begin
++      phase = real'(n) * ring_period / core_period;
++      phase = phase - $floor(phase);
++      if (phase < best) begin
++        best    = phase;
++        spacing = n;
++      end
++    end
++    drift = best * core_period;
++    note($sformatf("pairs %0d ring periods apart, %0.3f ns over whole core cycles", spacing, drift));
++
++    // Distances from about 181 ns up, around the reject time less the access
++    // time. The core clock phase at the execute edge moves by 0.3 cycles
++    // with each ring period of delay. The last read of a pair answers during
++    // the clear of the next.
++    start = 181.0;
++    for (int pair = 0; pair <= 4 * CLEAR_GROUPS; pair++) begin
++      earlier = group;
++      group   = pair / 4;
++      if (pair == 4 * CLEAR_GROUPS) begin
++        ring_shift({1'b0, ADDR_ID, 32'h0});
++      end else begin
++        if (pair % 4 == 0 && pair > 0) begin
++          ring_stretch = 1.5;
++          #(3.0 * ring_period);
++        end
++        ring_extra = pair % 4;
++        exec       = ring_exec_estimate();
++        target     = exec + real'(spacing) * ring_period;
++        index      = bench::adc_index + int'((exec - start - 1.5 * real'(group) - bench::sample_time) / adc_period);
++        distance   = exec - bench::sample_time - real'(index - bench::adc_index) * adc_period;
++        if (pair == 0)
++          start = distance;
++        clear_distance[group] = distance;
++        add_pileup(6, index - 7, 5);
++        add_pileup(6, index - 7 + 5 * spacing, 5);
++        ring_shift({1'b1, channel_addr(6, REG_REJECT), 32'h0});
++        core_stretch = drift;
++      end
++
++      // the pair before
++      second = ring_data;
++      if (pair > 0 && (second < 1 || second > 2))
++        fail($sformatf("REJECT_COUNT %0d after a clear and two rejects", second));
++      else if (pair > 0) begin
++        bench::expect_equal("REJECT_COUNT read at the distance of its clear", first, 1);
++        if (first <= second)
++          clear_seen[earlier][first - (second - 1)]++;
++      end
++      ring_end();
++      if (pair == 4 * CLEAR_GROUPS)
++        break;
++
++      ring_extra = int'((target - ring_exec_estimate()) / ring_period);
++      ring_shift({1'b0, channel_addr(6, REG_REJECT), 32'h0});
++      if (!near(ring_exec_time, target))
++        fail($sformatf("bench: read of a pair at %0.1f, its clear at %0.1f", ring_exec_time, exec));
++      ring_end();
++      ring_shift({1'b0, channel_addr(6, REG_REJECT), 32'h0});
++      first = ring_data;
++      ring_end();
++    end
++
++    met = 0;
++    for (int i = 0; i < CLEAR_GROUPS; i++) begin
++      note($sformatf("closing sample %0.1f ns before the execute edge: read before the reject %0d, after %0d",
++                     clear_distance[i], clear_seen[i][0], clear_seen[i][1]));
++      if (clear_seen[i][0] > 0 && clear_seen[i][1] > 0)
++        met += clear_seen[i][0];
++    end
++    note($sformatf("%0d clears met their reject", met));
++    if (met == 0)
++      fail("bench: no clear met its reject");
++    require_rejects(6, 50);
++    ring_write(channel_addr(6, REG_REJECT), 32'h0);
++    bench::model.clear_reject_count(6);
++    drain(100000.0);
++    check_reject_counts();
++  endtask
++
++  // --------------------------------------------------------------------------
++  // Every reset in traffic with rejection on
++  // --------------------------------------------------------------------------
++  // The first frame after each reset reads the new registers
++  task automatic check_after_reset(string what, bit cleared);
++    bit [14:0] addrs [$];
++    bit [31:0] wants [$];
++    for (int ch = 0; ch < 4; ch++) begin
++      addrs.push_back(channel_addr(ch, REG_REJECT));
++      wants.push_back(cleared ? 0 : bench::model.reject_count(ch));
++    end
++    for (int ch = 0; ch < 4; ch++) begin
++      addrs.push_back(channel_addr(ch, REG_CH_CTRL));
++      wants.push_back({30'h0, chip_cfg[ch].reject, chip_cfg[ch].enable});
++    end
++    addrs.push_back(ADDR_ID);
++    wants.push_back(bench::model.id());
++    check_reads(addrs, wants, what);
++  endtask
++
++  // The port is held with the buffers filling and released just before the
++  // reset. Traffic stops 2 us ahead, so that no reject is in flight.
++  task automatic busy_port_ahead();
++    evt_hold = 1'b1;
++    #(8000.0);
++    bench::set_traffic(0, CHANNELS - 1, 0.0);
++    #(2000.0);
++    fork
++      release_hold_at(ring_exec_estimate() - 1000.0);
++    join_none
++  endtask
++
++  task automatic test_reject_resets();
++    model_cfg_t cfg;
++    real        exec;
++
++    time_limit = 2.0e6;
++    bench::set_levels(0);
++    bring_up();
++    load_small_tables();
++    cfg = model_cfg_default();
++    start_rejecting(0, 3, 8'b0000_0011, cfg);
++    #(2500.0);
++    bench::set_traffic(0, 3, 2.0);
++    pileup_burst(0, 3, 8);
++    #(15000.0);
++
++    note("datapath reset with rejection on");
++    busy_port_ahead();
++    ctrl_write(1'b1, 1'b1, 1'b0);
++    ctrl_write(1'b1, 1'b0, 1'b0);
++    check_after_reset("after the datapath reset", 1'b0);
++    sync_pulses(0, 3);
++    bench::set_traffic(0, 3, 2.0);
++    pileup_burst(0, 3, 8);
++    #(15000.0);
++
++    note("ADC reset with rejection on");
++    exec = ring_exec_estimate();
++    fork
++      traffic_off_at(exec + 60.0 - 100.0 * adc_period);
++    join_none
++    ctrl_write(1'b1, 1'b0, 1'b1);
++    ctrl_write(1'b1, 1'b0, 1'b0);
++    check_after_reset("after the ADC reset", 1'b0);
++    bench::set_traffic(0, 3, 2.0);
++    pileup_burst(0, 3, 8);
++    #(15000.0);
++
++    note("BIST with rejection on");
++    busy_port_ahead();
++    ctrl_write(1'b1, 1'b1, 1'b0);
++    ring_write(ADDR_BIST_CTRL, 32'h1);
++    clear_enables();
++    wait_bist_done(12);
++    check_after_reset("after BIST", 1'b0);
++    ring_write(ADDR_STATUS, 32'h1 << STATUS_STALE);
++    bench::clear_tables();
++    load_small_set();
++    ctrl_write(1'b1, 1'b0, 1'b0);
++    start_rejecting(0, 3, 8'b0000_0011, cfg);
++    #(2500.0);
++    bench::set_traffic(0, 3, 2.0);
++    pileup_burst(0, 3, 8);
++    #(15000.0);
++
++    note("rst_n with rejection on");
++    #(random_unit() * 1000.0);
++    assert_reset();
++    #(200.0);
++    @(negedge ring_clk);
++    release_reset();
++    repeat (2)
++      @(posedge ring_clk);
++    check_after_reset("after rst_n", 1'b1);
++    for (int ch = 0; ch < 4; ch++)
++      bench::rejecting[ch] = 1'b0;
++    bench::set_traffic(0, CHANNELS - 1, 0.0);
++    #(real'(PULSE_SPAN + 20) * adc_period);
++    start_rejecting(0, 3, 8'b0000_0110, cfg);
++    #(2500.0);
++    bench::set_traffic(0, 3, 2.0);
++    pileup_burst(0, 3, 8);
++    #(15000.0);
++
++    drain(100000.0);
++    check_reject_counts();
++    check_lost_counts();
++    for (int ch = 1; ch < 3; ch++)
++      require_rejects(ch, 5);
++    for (int ch = 0; ch < 4; ch++)
++      bench::require_events(ch, 15);
++  endtask
++
++  // --------------------------------------------------------------------------
++  // Reject counter saturation
++  // --------------------------------------------------------------------------
++  // The preset bench deposits a count near the top, because 65,535 real
++  // rejects do not fit the run's time
++  bit        preset_request;
++  int        preset_channel;
++  bit [15:0] preset_value;
++
++  task automatic test_reject_saturate();
++    model_cfg_t cfg;
++
++    time_limit = 1.5e6;
++    bench::set_levels(0);
++    bring_up();
++    if (!$test$plusargs("reject_preset")) begin
++      fail("the saturation run needs the preset bench (+reject_preset)");
++      return;
++    end
++    run_bist();
++    load_table_range(1'b0, 0, 7);
++    load_table_range(1'b1, 0, 15);
++    cfg = config_with(100, 8, 8, 0, 8, 7, 'h1000, 256);
++    start_rejecting(4, 5, 8'b0011_0000, cfg);
++    #(2500.0);
++    pileup_burst(4, 5, 6);
++    #(30000.0);
++    check_reject_counts();
++
++    // deposit with the traffic over and the ring quiet
++    preset_channel = 5;
++    preset_value   = 16'hfff0;
++    preset_request = 1'b1;
++    #(100.0);
++    preset_request = 1'b0;
++    bench::model.channels[5].reject_count = 'hfff0;
++    check_reject_counts();
++
++    // 20 rejects reach the top and 6 more stay there
++    pileup_burst(4, 5, 20);
++    #(35000.0);
++    check_reject_counts();
++    pileup_burst(4, 5, 6);
++    #(15000.0);
++    check_reject_counts();
++    if (bench::model.reject_count(5) != 'hffff)
++      fail("bench: channel 5 did not saturate");
++
++    // cleared, then counting again from 0
++    ring_write(channel_addr(5, REG_REJECT), 32'h0);
++    bench::model.clear_reject_count(5);
++    pileup_burst(4, 5, 3);
++    #(15000.0);
++    drain(100000.0);
++    check_reject_counts();
++    check_lost_counts();
++  endtask
++
+   // ==========================================================================
+   // Run
+   // ==========================================================================
+@@ -2329,6 +2968,12 @@
+   initial begin wait (test_index == 10); test_adcreset(); finish_run(); end
+   initial begin wait (test_index == 11); test_baseline(); finish_run(); end
+   initial begin wait (test_index == 12); test_tables();   finish_run(); end
++  initial begin wait (test_index == 13); test_reject();        finish_run(); end
++  initial begin wait (test_index == 14); test_reject_full();   finish_run(); end
++  initial begin wait (test_index == 15); test_reject_switch(); finish_run(); end
++  initial begin wait (test_index == 16); test_reject_clear();  finish_run(); end
++  initial begin wait (test_index == 17); test_reject_resets(); finish_run(); end
++  initial begin wait (test_index == 18); test_reject_saturate(); finish_run(); end
+ 
+   initial begin
+     string known [$];
+@@ -2376,6 +3021,11 @@
+     ring_finished      = 0;
+     ring_double_execute = 1'b0;
+     ring_glitch_bit    = 1'b0;
++    ring_stretch       = 0.0;
++    core_stretch       = 0.0;
++    preset_request     = 1'b0;
++    preset_channel     = 0;
++    preset_value       = '0;
+     rate_channel       = '0;
+     ctrl_run           = 1'b0;
+     ctrl_dp            = 1'b0;
+@@ -2396,7 +3046,8 @@
+     note($sformatf("test %s, seed %0d, clk_core period %0.3f ns", test_name, seed, core_period));
+ 
+     known = '{"workload", "idle", "partial", "resets", "bist", "pileup", "grants",
+-              "overflow", "dpreset", "adcreset", "baseline", "tables"};
++              "overflow", "dpreset", "adcreset", "baseline", "tables", "reject", "reject_full",
++              "reject_switch", "reject_clear", "reject_resets", "reject_saturate"};
+     selected = 0;
+     foreach (known[i])
+       if (known[i] == test_name)
+--- a/tb/askim_ext_tb.sv
++++ b/tb/askim_ext_tb.sv
+@@ -25,7 +25,7 @@
+   localparam int REG_THRESHOLD  = 1;
+   localparam int REG_BASE_SHIFT = 3;
+ 
+-  localparam bit [31:0] ID_BASE  = 32'h4153_0100;
++  localparam bit [31:0] ID_BASE  = 32'h4153_0200;
+   localparam bit [31:0] GAIN_ONE = 32'h1000;
+ 
+   // ==========================================================================
+--- a/tb/askim_wake_tb.sv
++++ b/tb/askim_wake_tb.sv
+@@ -35,7 +35,7 @@
+   localparam bit [31:0] RUN       = 32'h1;
+   localparam bit [31:0] DP_RESET  = 32'h2;
+   localparam bit [31:0] ADC_RESET = 32'h4;
+-  localparam bit [31:0] ID_BASE   = 32'h4153_0100;
++  localparam bit [31:0] ID_BASE   = 32'h4153_0200;
+ 
+   localparam bit [31:0] STALE_TABLE = 32'h1;
+   localparam bit [31:0] BIST_BUSY   = 32'h2;
+--- /dev/null
++++ b/tb/reject_preset.sv
+@@ -0,0 +1,25 @@
++// ----------------------------------------------------------------------------
++// reject_preset.sv  Reject counter preset for the saturation run
++// ----------------------------------------------------------------------------
++
++`timescale 1ns/1ps
++
++// 65,535 real rejects take about 8 ms of chip time, far beyond the run's
++// budget, so the count is deposited near saturation instead. The main bench
++// asks for it while the buffer unit's clock is stopped.
++module reject_preset (
++  input bit        request,
++  input int        channel,
++  input bit [15:0] value
++);
++
++  always @(posedge request)
++    askim_tb.dut.u_core.u_reject_regs.reject_count[channel] = value;
++
++endmodule
++
++bind askim_tb reject_preset u_reject_preset (
++  .request (preset_request),
++  .channel (preset_channel),
++  .value   (preset_value)
++);
