@@ -17,9 +17,10 @@ TOP        := askim_chip
 TAIL_DEPTH ?= 1
 CLOCKS     := clk_core adc_dclk ring_clk
 
-RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+DESIGN ?= design.json
+RTL    := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["files"]))')
 
-BUILD  := build/askim
+BUILD  ?= build/askim
 STAMPS := $(BUILD)/stamps
 
 SYNTH_DIR     := $(BUILD)/synth
@@ -96,6 +97,15 @@ $(UNITS_DIR)/cells.txt: $(STAMPS)/synth.md5 $(UNITS_SCRIPT) tools/units.mk scrip
 -include flow/route.mk
 -include flow/views.mk
 
+# Revision B: the patched copy and the ECO stages on revision A's routed
+# database. A make that finishes a given final database (FINAL_GIVEN, see
+# flow/route.mk) leaves the ECO stages out, so that it never rewrites them.
+-include eco/eco.mk
+ifeq ($(FINAL_GIVEN),)
+-include flow/eco_b_netlist.mk
+-include flow/eco_b.mk
+endif
+
 # ============================================================================
 # Equivalence
 # ============================================================================
@@ -137,9 +147,10 @@ signoff-bench:
 
 check: signoff-bench equiv early check_floorplan scan_shift
 
-# Whole sign-off of the routed chip, then the project's own checks. Every
-# check runs even when an earlier one fails, and the target fails if any did.
-# A release run records its figures with SIGNOFF_FLAGS=--record.
+# Whole sign-off of the routed chip, then the project's own checks, then the
+# same for revision B (flow/checks_b.mk). Every check runs even when an
+# earlier one fails, and the target fails if any did. A release run records
+# its figures with SIGNOFF_FLAGS=--record.
 OWN_CHECKS := scan_shift check_floorplan timing_fill clock_report tm2_spacing fill_compare xcheck power \
               sram_idle bist_netlist gate_runs views view_readback
 
@@ -150,13 +161,16 @@ OWN_CHECKS := scan_shift check_floorplan timing_fill clock_report tm2_spacing fi
 # repeated when the copy, the configuration or the constraints change; its
 # parasitics, max RC at slow and min RC at fast, are those that the clock
 # report reads.
+SIGNOFF_CONFIG  ?= signoff/askim.toml
+SIGNOFF_DEFINES ?=
+
 $(LAYOUT_STAMPS)/timing_fill.md5: $(FINAL)_fill_ground.def FORCE
-	$(call write_stamp,$(FINAL)_fill_ground.def signoff/askim.toml signoff/askim.limits.toml $(wildcard constraints/*.sdc),)
+	$(call write_stamp,$(FINAL)_fill_ground.def $(SIGNOFF_CONFIG) signoff/askim.limits.toml $(wildcard constraints/*.sdc),$(SIGNOFF_DEFINES))
 
 $(FILL_TIMING).status: $(LAYOUT_STAMPS)/timing_fill.md5
 	@rm -f $@
 	@mkdir -p $(@D)
-	@status=0; signoff run signoff/askim.toml --only timing -j $(SIGNOFF_JOBS) \
+	@status=0; signoff run $(SIGNOFF_CONFIG) --only timing -j $(SIGNOFF_JOBS) $(SIGNOFF_DEFINES) \
 	  -D layout_def=$(FINAL)_fill_ground.def --out $(FILL_TIMING) > $(FILL_TIMING).log 2>&1 || status=$$?; \
 	  echo $$status > $@
 
@@ -164,15 +178,21 @@ timing_fill: $(FILL_TIMING).status
 	@cat $(FILL_TIMING).log
 	@exit $$(cat $<)
 
+# Revision B's ECO starts from revision A's routed database and runs beside
+# revision A's sign-off, with its output in build/signoff/revision_b.log.
 signoff: final $(FINAL)_fill.def
+	@mkdir -p build/signoff
 	@status=0; \
+	  $(MAKE) --no-print-directory revision_b > build/signoff/revision_b.log 2>&1 & revision_b=$$!; \
 	  signoff run signoff/askim.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/askim || status=1; \
-	  for check in $(OWN_CHECKS); do \
+	  for check in $(OWN_CHECKS) adc_window; do \
 	    $(MAKE) --no-print-directory $$check || { echo "own check failed: $$check"; status=1; }; \
 	  done; \
+	  wait $$revision_b || { echo "revision B failed"; status=1; }; \
+	  cat build/signoff/revision_b.log; \
 	  exit $$status
 
-ci: check
+ci: check ci_b
 
 # ============================================================================
 # Housekeeping
@@ -186,3 +206,4 @@ clean:
 # ============================================================================
 
 -include flow/checks.mk
+-include flow/checks_b.mk

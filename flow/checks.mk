@@ -20,8 +20,16 @@ SRAM_VIEWS := $(KIT)/sg13g2_sram/verilog
 CELL_VIEWS := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
               $(KIT)/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib
 
-SIM_SCRIPTS := scripts/netlist_sim.py scripts/scan_shift.py design.json
-BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+# The design list and sign-off configuration give the bench and the extra
+# benches, so that a revision with patched benches can point at its own.
+DESIGN         ?= design.json
+SIGNOFF_CONFIG ?= signoff/askim.toml
+
+SIM_SCRIPTS := scripts/netlist_sim.py scripts/scan_shift.py $(DESIGN)
+BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["bench"]["files"]))')
+
+# Revision field of the ID register that the unknown-output bench reads
+CHIP_REVISION ?= 1
 
 # Seeded failures: XCHECK_INJECT=1 drives the data of one ring frame
 # unknown, SRAM_FORCE_NS=T forces one SRAM enable on at T in the idle run,
@@ -66,7 +74,7 @@ $(LAYOUT_COPY)/copied: $(CHECKS_DIR)/layout.md5
 	@touch $@
 
 # $(call sim_sources,OUT_DIR,EXTRA_OPTIONS)
-sim_sources = python3 scripts/netlist_sim.py build $(addprefix --liberty ,$(CELL_VIEWS)) \
+sim_sources = python3 scripts/netlist_sim.py build --design $(DESIGN) $(addprefix --liberty ,$(CELL_VIEWS)) \
               --sram-dir $(SRAM_VIEWS) --out $(1) $(2) | tee $(1).log
 
 $(CHECKS_DIR)/gate/sim.f: $(LAYOUT_COPY)/copied $(SIM_SCRIPTS)
@@ -115,19 +123,19 @@ $(RTL_TESTS:%=$(CHECKS_DIR)/rtl/%.log): $(CHECKS_DIR)/rtl/%.log: \
 # The BIST runs take the seed of the bench's own bist run. The fault run adds
 # the stuck cells that the fault bench binds into the SRAMs.
 BIST_SEED ?= $(shell python3 -c 'import json, re; print(next(re.search(r"seed=(\d+)", entry).group(1) \
-               for entry in json.load(open("design.json"))["bench"]["plusargs"] if "test=bist " in entry + " "))')
-FAULT_BENCH  := tb/sram_fault.sv
+               for entry in json.load(open("$(DESIGN)"))["bench"]["plusargs"] if "test=bist " in entry + " "))')
+FAULT_BENCH  ?= tb/sram_fault.sv
 FAULT_RUN     = --test bist --plusarg +seed=$(BIST_SEED) --plusarg +sram_faults --source $(FAULT_BENCH)
 
 $(CHECKS_DIR)/gate/bist.log $(CHECKS_DIR)/rtl/bist.log: $(CHECKS_DIR)/%/bist.log: \
   $(CHECKS_DIR)/%/sim.f $(BENCH_FILES)
-	@test -n "$(BIST_SEED)" || { echo "FAIL bist netlist: design.json has no seed for the bist run"; exit 1; }
+	@test -n "$(BIST_SEED)" || { echo "FAIL bist netlist: $(DESIGN) has no seed for the bist run"; exit 1; }
 	@python3 scripts/netlist_sim.py run --list $< --test bist --plusarg +seed=$(BIST_SEED) --out $(@D)/bist.f
 	@$(call bench_run,$(@D)/bist.f,$@,askim_tb)
 
 $(CHECKS_DIR)/gate/bist_faults.log $(CHECKS_DIR)/rtl/bist_faults.log: $(CHECKS_DIR)/%/bist_faults.log: \
   $(CHECKS_DIR)/%/sim.f $(BENCH_FILES) $(FAULT_BENCH)
-	@test -n "$(BIST_SEED)" || { echo "FAIL bist netlist: design.json has no seed for the bist run"; exit 1; }
+	@test -n "$(BIST_SEED)" || { echo "FAIL bist netlist: $(DESIGN) has no seed for the bist run"; exit 1; }
 	@python3 scripts/netlist_sim.py run --list $< $(FAULT_RUN) --out $(@D)/bist_faults.f
 	@$(call bench_run,$(@D)/bist_faults.f,$@,askim_tb)
 
@@ -154,7 +162,8 @@ run_status = $$(sed -n 's/^STATUS //p' $(1))
 xcheck: $(CHECKS_DIR)/xcheck_rtl/sim.f $(CHECKS_DIR)/xcheck_gate/sim.f
 	@for view in rtl gate; do \
 	  python3 scripts/netlist_sim.py run --list $(CHECKS_DIR)/xcheck_$$view/sim.f \
-	    $(if $(XCHECK_INJECT),--plusarg +inject_x) --out $(CHECKS_DIR)/xcheck_$$view/run.f; \
+	    $(if $(XCHECK_INJECT),--plusarg +inject_x) --plusarg +revision=$(CHIP_REVISION) \
+	    --out $(CHECKS_DIR)/xcheck_$$view/run.f; \
 	  $(call bench_run,$(CHECKS_DIR)/xcheck_$$view/run.f,$(CHECKS_DIR)/xcheck_$$view/run.log,xcheck_tb); \
 	done
 	@python3 scripts/xcheck.py \
@@ -201,7 +210,7 @@ power: $(POWER_WORKLOADS:%=$(CHECKS_DIR)/gate/%.power)
 # half the threshold. The ratios are given against full load with and
 # without noise, and the targets are not judged.
 NOISE_DIR   ?= $(CHECKS_DIR)/gate_noise
-NOISE_BENCH := tb/adc_noise.sv
+NOISE_BENCH ?= tb/adc_noise.sv
 NOISE_LSB   ?= 2
 NOISE_SEED  ?= 1
 NOISE_RUN   := --source $(NOISE_BENCH) --plusarg +adc_noise=$(NOISE_LSB) --plusarg +adc_noise_seed=$(NOISE_SEED)
@@ -284,14 +293,15 @@ endif
 # Every testbench run on the netlist
 # ============================================================================
 
-# The runs of design.json's bench take the gate sources above. Each run of an
-# extra bench in the sign-off configuration has sources of its own, built with
-# that bench's top and files. A missing bench file is left to the simulator,
-# so that it fails its own runs and no others.
+# The runs of the design list's bench take the gate sources above. Each run
+# of an extra bench in the sign-off configuration has sources of its own,
+# built with that bench's top and files. A missing bench file is left to the
+# simulator, so that it fails its own runs and no others.
 GATE_RUNS_DIR    := $(CHECKS_DIR)/gate_runs
-GATE_BENCH_RUNS  := $(shell python3 scripts/gate_runs.py names bench)
-GATE_EXTRA_RUNS  := $(shell python3 scripts/gate_runs.py names extra)
-GATE_EXTRA_FILES := $(wildcard $(shell python3 scripts/gate_runs.py files))
+GATE_RUNS_TOOL   := python3 scripts/gate_runs.py --design $(DESIGN) --config $(SIGNOFF_CONFIG)
+GATE_BENCH_RUNS  := $(shell $(GATE_RUNS_TOOL) names bench)
+GATE_EXTRA_RUNS  := $(shell $(GATE_RUNS_TOOL) names extra)
+GATE_EXTRA_FILES := $(wildcard $(shell $(GATE_RUNS_TOOL) files))
 GATE_RUN_LOGS    := $(foreach run,$(GATE_BENCH_RUNS) $(GATE_EXTRA_RUNS),$(GATE_RUNS_DIR)/$(run).log)
 
 # Each run takes its share of THREADS by the make -j count. The simulator
@@ -315,14 +325,14 @@ $(GATE_RUNS_DIR)/settings: FORCE
 # $(call gate_run_list,SOURCES)
 define gate_run_list
 	@mkdir -p $(@D)
-	@plusargs=$$(python3 scripts/gate_runs.py plusargs $*); \
+	@plusargs=$$($(GATE_RUNS_TOOL) plusargs $*); \
 	  python3 scripts/netlist_sim.py run --list $(1) $$plusargs $(if $(filter $*,$(GATE_STRAY)),--stray-fault) \
 	    --out $(@D)/$*.next.f
 	@if cmp -s $(@D)/$*.next.f $@; then rm -f $(@D)/$*.next.f; else mv $(@D)/$*.next.f $@; fi
 endef
 
 define gate_run
-	@top=$$(python3 scripts/gate_runs.py top $*); start=$$(date +%s.%N); \
+	@top=$$($(GATE_RUNS_TOOL) top $*); start=$$(date +%s.%N); \
 	  $(call bench_run,$<,$@,$$top,$(GATE_RUN_PREFIX)); \
 	  echo "$$start $$(date +%s.%N)" | awk '{ printf "%.1f\n", $$2 - $$1 }' > $(@D)/$*.seconds
 endef
@@ -335,9 +345,9 @@ $(GATE_BENCH_RUNS:%=$(GATE_RUNS_DIR)/%.log): $(GATE_RUNS_DIR)/%.log: \
 	$(gate_run)
 
 $(GATE_EXTRA_RUNS:%=$(GATE_RUNS_DIR)/sources/%/sim.f): $(GATE_RUNS_DIR)/sources/%/sim.f: \
-  $(LAYOUT_COPY)/copied $(SIM_SCRIPTS) scripts/gate_runs.py signoff/askim.toml $(GATE_EXTRA_FILES)
+  $(LAYOUT_COPY)/copied $(SIM_SCRIPTS) scripts/gate_runs.py $(SIGNOFF_CONFIG) $(GATE_EXTRA_FILES)
 	@mkdir -p $(@D)
-	@sources=$$(python3 scripts/gate_runs.py sources $*); \
+	@sources=$$($(GATE_RUNS_TOOL) sources $*); \
 	  $(call sim_sources,$(@D),--netlist $(SIM_NETLIST) $$sources)
 
 $(GATE_EXTRA_RUNS:%=$(GATE_RUNS_DIR)/%.f): $(GATE_RUNS_DIR)/%.f: $(GATE_RUNS_DIR)/sources/%/sim.f FORCE
@@ -358,7 +368,7 @@ gate_runs: $(CHECKS_DIR)/gate/sim.f
 	@$(if $(filter-out $(GATE_BENCH_RUNS) $(GATE_EXTRA_RUNS),$(GATE_STRAY)),echo "FAIL gate runs: no run named $(GATE_STRAY)"; exit 1)
 	@mkdir -p $(GATE_RUNS_DIR)
 	@status=0; $(if $(GATE_RUN_LOGS),$(MAKE) --no-print-directory -k $(GATE_RUN_LOGS) || status=$$?;) \
-	  python3 scripts/gate_runs.py report --dir $(GATE_RUNS_DIR) --after $(CHECKS_DIR)/layout.md5 \
+	  $(GATE_RUNS_TOOL) report --dir $(GATE_RUNS_DIR) --after $(CHECKS_DIR)/layout.md5 \
 	    --build-status $$status | tee $(CHECKS_DIR)/gate_runs.txt
 
 # ============================================================================

@@ -79,6 +79,13 @@ $(LAYOUT_DIR)/$(1)/$(NICK)_$(1).odb: $(LAYOUT_STAMPS)/$(1).md5 $(5)
 	  echo "layout: $(1) took $$$$(( $$$$(date +%s) - start )) s"
 endef
 
+# FINAL_GIVEN=1 takes a final database that was written elsewhere, such as
+# by an ECO on a routed copy. Its files are then stamped as they lie, and the
+# stages that would rebuild them are left undefined, so that nothing after
+# the final stage can start them.
+FINAL_GIVEN ?=
+
+ifeq ($(FINAL_GIVEN),)
 $(eval $(call route_stage,cts,flow/cts.tcl,\
   $(LAYOUT_STAMPS)/$(CTS_FROM).md5 $(route_common) flow/cts.tcl,$(route_knobs),\
   $(LAYOUT_DIR)/$(CTS_FROM)/$(NICK)_$(CTS_FROM).odb))
@@ -94,8 +101,25 @@ $(eval $(call route_stage,eco,flow/eco.tcl,\
 $(eval $(call route_stage,final,flow/finish.tcl,\
   $(LAYOUT_STAMPS)/eco.md5 $(route_common) flow/finish.tcl,,\
   $(LAYOUT_DIR)/eco/$(NICK)_eco.odb))
+endif
 
 FINAL := $(LAYOUT_DIR)/final/$(NICK)_final
+
+ifneq ($(FINAL_GIVEN),)
+$(LAYOUT_STAMPS)/final.md5: $(FINAL).odb $(FINAL).def $(FINAL).v FORCE
+	$(call write_stamp,$(FINAL).odb $(FINAL).def $(FINAL).v scripts/final_gds.tcl,)
+
+# The sealed GDS with TopMetal fill, which the final stage writes itself
+$(LAYOUT_DIR)/final/top_metal_fill.gds: $(LAYOUT_STAMPS)/final.md5
+	@echo "layout: sealed GDS"
+	@start=$$(date +%s); \
+	  GDS_DEF=$(FINAL).def GDS_DIR=$(LAYOUT_DIR)/final CORNERS=slow \
+	  $(call place_and_route,scripts/final_gds.tcl,$(LAYOUT_DIR)/final/final_gds.log) > /dev/null \
+	  || { tail -n 20 $(LAYOUT_DIR)/final/final_gds.log; exit 1; }; \
+	  echo "layout: sealed GDS took $$(( $$(date +%s) - start )) s"
+
+$(FINAL).gds: $(LAYOUT_DIR)/final/top_metal_fill.gds
+endif
 
 $(FINAL).def $(FINAL).v: $(FINAL).odb ;
 

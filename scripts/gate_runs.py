@@ -14,6 +14,7 @@ from dataclasses import dataclass
 from pathlib import Path
 
 CONFIG = 'signoff/askim.toml'
+DESIGN = 'design.json'
 TIME_OUT = 124
 VARIABLE = re.compile(r'\$(?:\{(\w+)\}|(\w+))')
 
@@ -93,10 +94,10 @@ def run_name(words, number, taken):
     return name
 
 
-def read_runs(config_path):
-    """Every run of the bench in design.json, then of each extra bench."""
+def read_runs(config_path, design_path=DESIGN):
+    """Every run of the bench in the design list, then of each extra bench."""
     try:
-        design = json.loads(Path('design.json').read_text())
+        design = json.loads(Path(design_path).read_text())
         bench = design['bench']
         top, files, entries = bench['top'], bench['files'], bench['plusargs']
         clocks = design.get('clocks') or []
@@ -104,7 +105,7 @@ def read_runs(config_path):
         # Sign-off adds the first clock's period to every run.
         period = [f'+period_ns={clocks[0]["period_ns"]:g}'] if clocks else []
     except (OSError, ValueError, KeyError, TypeError) as error:
-        raise ConfigError(f'design.json: {error!r}')
+        raise ConfigError(f'{design_path}: {error!r}')
 
     runs = []
     taken = set()
@@ -179,7 +180,7 @@ def seconds(path):
 def report(options):
     folder = Path(options.dir)
     try:
-        runs = read_runs(options.config)
+        runs = read_runs(options.config, options.design)
     except ConfigError as error:
         print(f'FAIL gate runs: {error}')
         runs = []
@@ -212,6 +213,7 @@ def report(options):
 def main():
     parser = argparse.ArgumentParser(description='Testbench runs on the netlist and their verdict')
     parser.add_argument('--config', default=CONFIG, help='sign-off configuration with the extra benches')
+    parser.add_argument('--design', default=DESIGN, help='design list with the bench')
     commands = parser.add_subparsers(dest='command', required=True)
 
     names_parser = commands.add_parser('names', help='names of the runs of one kind')
@@ -231,7 +233,7 @@ def main():
         return report(options)
 
     try:
-        runs = read_runs(options.config)
+        runs = read_runs(options.config, options.design)
         if options.command == 'names':
             print(' '.join(run.name for run in runs if run.extra == (options.kind == 'extra')))
         elif options.command == 'files':

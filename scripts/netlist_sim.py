@@ -202,7 +202,7 @@ def build(options):
     out = Path(options.out)
     out.mkdir(parents=True, exist_ok=True)
     root = Path(options.root).resolve()
-    design = json.loads((root / 'design.json').read_text())
+    design = json.loads((root / options.design).read_text())
     bench = design['bench']
     top = options.top or bench['top']
 
@@ -334,6 +334,7 @@ def main():
 
     build_parser = commands.add_parser('build', help='cell models, probes and the file list')
     build_parser.add_argument('--root', default='.')
+    build_parser.add_argument('--design', default='design.json', help='design list, from the root')
     build_parser.add_argument('--netlist', help='netlist to simulate; the RTL of design.json without it')
     build_parser.add_argument('--liberty', action='append', required=True)
     build_parser.add_argument('--sram-dir', required=True)

@@ -206,8 +206,12 @@ module xcheck_tb;
   initial begin
     bit [31:0] data;
     bit        inject;
+    int        revision;
 
+    // The ID register's revision field, 1 unless +revision=N gives another
     inject    = $test$plusargs("inject_x");
+    if (!$value$plusargs("revision=%d", revision))
+      revision = 1;
     armed     = 1'b0;
     unknown   = 0;
     words     = 0;
@@ -230,7 +234,7 @@ module xcheck_tb;
       @(posedge ring_clk);
 
     ring_read(ADDR_ID, data);
-    if (data[31:8] != 24'h415301 || data[7:0] < 1 || data[7:0] > 3)
+    if (data[31:16] != 16'h4153 || data[15:8] != revision[7:0] || data[7:0] < 1 || data[7:0] > 3)
       fail($sformatf("ID read %h", data));
 
     // BIST in datapath reset, so every SRAM sees A_BIST_EN rise and fall
