@@ -693,10 +693,12 @@ each and the test or run that covers it.
        bits from leaves far from it can cost more than the read-back path's
        +0.769 ns.
      - high
-     - The new registers select their 16 read bits next to the counters, so only
-       16 wires join the read multiplexer (section 14.4). Repair on the changed
-       paths reads sign-off's parasitics, and sign-off times every path into the
-       response register.
+     - The new unit selects its 16 read bits next to the counters and registers
+       them at the core access. They join the configuration block's response in
+       front of the ring interface's response register, so the read multiplexer
+       and the configuration block stay as in release 1.4 (section 14.4). Ring
+       writes into the unit are registered too, since the first layout read -1.01
+       ns from the ring's frame register to a counter.
      - ECO record, sign-off slack of revision B
      - open
    * - B3

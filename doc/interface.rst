@@ -350,8 +350,8 @@ address or resource is given in this table.
        buffer's dropped flag, and bit 57 of the next stored event is set.
    * - Revision B: reject and output read on one buffer in one cycle
      - The read goes ahead in that cycle, since nothing is written.
-   * - Revision B: REJECT_COUNT write in the same cycle as a reject on that
-       channel
+   * - Revision B: REJECT_COUNT write whose clear falls in the cycle of a reject
+       on that channel (the cycle after the write's core access)
      - The clear goes first. The count afterwards is 1.
    * - Revision B: REJECT_COUNT read in the same cycle as a reject on that
        channel
@@ -363,7 +363,8 @@ address or resource is given in this table.
    * - Revision B: PILEUP_REJECT written while an event of that channel is in the
        pipeline
      - The event is judged with the value in force in the cycle in which it
-       reaches the buffers. A write whose core access falls in that cycle or later
+       reaches the buffers. A write applies from the second cycle after its core
+       access, so one whose core access falls in the cycle before that one or later
        does not apply to it. Events that reach the buffers later are judged with
        the new value.
    * - Revision B: CH_CTRL written while the channel is active, with ENABLE = 1
@@ -373,7 +374,7 @@ address or resource is given in this table.
      - ENABLE stays 0 and ENABLE_REFUSED is set, and PILEUP_REJECT is written.
    * - Revision B: reject in the first cycle after rst_n
      - Cannot occur. PILEUP_REJECT is 0 after rst_n, and the first write of 1
-       applies from the cycle after its core access.
+       applies from the second cycle after its core access.
    * - Revision B: datapath reset while a rejected event would reach the buffers
      - The reset clears the pipeline, so the event never reaches the buffers and
        is neither stored nor counted.
@@ -474,9 +475,9 @@ so the result can still be read after the datapath has been released.
 Revision B adds pile-up rejection (Askim-DPP Specification, section 14). In
 functional mode, with PILEUP_REJECT = 0 in every channel since rst_n, it behaves at
 every port exactly as revision A, except for the ID register and reads of the new
-bits. The scan chains hold the new flops, so their lengths differ. The registers that differ
-from revision A are listed in this table. The access rules of revision B are the
-rows of section 6.2 marked with it.
+bits. The scan chains hold the new flops, so their lengths differ. The registers
+that differ from revision A are listed in this table. The access rules of revision
+B are the rows of section 6.2 marked with it.
 
 =======  ============  ============  ==========  =============================================
 Offset   Name          Access        Reset       Content
@@ -492,4 +493,6 @@ REJECT_COUNT are cleared only by rst_n. A BIST start clears ENABLE but leaves
 PILEUP_REJECT unchanged. An event with bit 56 set is rejected while its channel's
 PILEUP_REJECT is 1, and the lost flags that it carries are set in bit 57 of the
 channel's next stored event. PILEUP_REJECT may be written while the channel is
-active, by a CH_CTRL write that keeps ENABLE at 1.
+active, by a CH_CTRL write that keeps ENABLE at 1. A write to PILEUP_REJECT or
+REJECT_COUNT takes effect at the end of the cycle after its core access, one cycle
+after ENABLE.

@@ -1699,9 +1699,10 @@ Each channel has a setting PILEUP_REJECT (CH_CTRL bit 1, reset 0). An event of a
 channel whose PILEUP_REJECT is 1 and whose unresolved flag (bit 56) is 1 is
 rejected: it is not written to the channel's buffer. The setting is sampled in the
 core cycle in which the event reaches the buffers, 13 + 2K cycles after its issue
-(section 5.1). A ring write to CH_CTRL takes effect at the end of its core access
-cycle, so an event that reaches the buffers in that cycle or earlier is judged
-with the old value, and every later event with the new value. The core access
+(section 5.1). A ring write to CH_CTRL sets PILEUP_REJECT at the end of the core
+cycle after its core access, one cycle after ENABLE. An event that reaches the
+buffers in that cycle or earlier is judged with the old value, and every later
+event with the new value. The core access
 follows the ring frame by a synchronizer, and the issue of an event depends on the
 queue and the round robin, so the host that needs a defined outcome for every
 event changes PILEUP_REJECT while the channel has no event queued or in the
@@ -1726,9 +1727,10 @@ later event of the channel is rejected.
 -------------------
 
 Each channel counts its rejected events in REJECT_COUNT (channel offset 12), a
-16-bit counter that saturates at 65,535. A ring write to it clears it. A clear and a
-reject in the same core cycle leave 1, because the clear goes first. A read returns
-the count at the time of the core access, before a reject of that cycle. The
+16-bit counter that saturates at 65,535. A ring write to it clears it at the end of
+the core cycle after its core access. A clear and a reject in that cycle leave 1,
+because the clear goes first. A read returns the count at the time of the core
+access, before a reject of that cycle. The
 counter is cleared by rst_n and keeps its value over the datapath reset and
 ADC_RESET. An event in the pipeline when the datapath reset is asserted never
 reaches the buffers, so it is neither stored nor counted. PILEUP_REJECT is also
@@ -1745,11 +1747,16 @@ revision B. Revision B therefore reads 0x415302KK, which is 0x41530201 at K = 1.
 ---------------------------
 
 The new registers are 8 PILEUP_REJECT bits and 8 counters of 16 bits, 136 flops,
-in a new unit beside the buffer control. The pending lost flag of a rejected event
-is the existing dropped flag of each buffer, so it adds no flop. The new flops are
+in a new unit beside the buffer control. A ring write is first taken into 6 flops
+(the write strobes, the channel and the bit) and applied in the next cycle, and the
+read data is taken into 16 flops at the core access, so the unit holds 158 flops.
+Both registers cut the paths from the ring's frame register, which lies near the
+ring pads, to the unit, which lies at the buffer SRAMs. The pending lost flag of a
+rejected event is the existing dropped flag of each buffer, so it adds no flop.
+The new flops are
 clocked by the buffer unit's gated clock (section 11.1), which runs while events
-are written or read and is woken in addition by every ring request, so that a
-write to them always sees a clock edge. Each setting or counter bit loads only
+are written or read and is woken in addition by every ring request and by a
+pending write, so that a write to them always sees its clock edges. Each setting or counter bit loads only
 on its write or count enable, as the settings and counters of the configuration
 block do. They are not on the configuration clock, because its 114 leaves already
 drive 908 of their 912 loads at the fanout limit of 8, and an ECO adds no clock
@@ -1759,8 +1766,11 @@ but no clock power there.
 The reject decision is made in the write cycle from the write request, bit 56 and
 PILEUP_REJECT. It removes the event from the buffer's write and drop conditions,
 while the buffer's clock enable sees the write request as before.
-The read data of the new registers is selected next to the counters, and 16 bits
-join the configuration read multiplexer.
+The read data of the new registers is selected next to the counters and joins
+the configuration block's response by an XOR in front of the ring interface's
+response register. The configuration block reads 0 in every new bit, so the XOR
+acts as an OR there, and for an ID read the unit returns 0x0300, which turns the
+revision field from 0x01 into 0x02. The configuration block is therefore unchanged.
 
 14.5 Implementation by ECO
 --------------------------
@@ -1771,25 +1781,24 @@ registers are copied from that netlist into the routed database of release 1.4.
 The changed endpoints are those whose function differs between the two RTLs:
 registers, clock gate enables, SRAM inputs and ports. They include the write and
 drop conditions of the eight buffers (pointers, flags, dropped flag and SRAM
-enables), the buffer unit's wake-up, the configuration response register and the
-ID constant. Equivalence of the ECO netlist with the revision B RTL compares every
+enables), the buffer unit's wake-up and the ring interface's response register. Equivalence of the ECO netlist with the revision B RTL compares every
 one of these points. Gates of revision A that no longer drive anything are
 removed. The flops keep their RTL names.
 
 New cells are placed in free sites next to the cells that they drive or are driven
 by, with every cell of release 1.4 locked in place. Each new flop is connected to
 a leaf of the buffer unit's tree that drives fewer than 8 loads (35 leaves, 211
-free loads), chosen near the flop, so no root, trunk, gate or clock buffer is
+free loads) near the others of its register, so no root, trunk, gate or clock buffer is
 added. The added load moves the arrival of the other sinks of those leaves, which
 sign-off's hold and skew checks measure. Each new flop is replaced by its scan twin
 and inserted into a chain on the core clock, spread over the 16 chains so that no
-chain grows by more than about 9 flops, and the chain lengths are recorded.
+chain grows by more than about 12 flops, and the chain lengths are recorded.
 
 Only the nets whose pins changed are rerouted, incrementally. Setup and hold are
 then repaired on the changed paths only, timed with sign-off's parasitics of the
 grounded-fill copy and with the standard-cell Liberty that sign-off reads. The
-paths that the change touches are the ring read-back from the new registers to the
-configuration response register, the buffer write decision from the pipeline's
+paths that the change touches are the ring requests into the new unit, its read
+data to the ring interface's response register, the buffer write decision from the pipeline's
 output register to the buffer flags and SRAM enables, the reject count, the wake-up
 of the buffer unit's clock gate from the ring request, and the reset and scan
 enable of the new flops. The fill is redrawn where the ECO changed wiring, and the

@@ -145,7 +145,7 @@
 +      return channels[ch].reject_count;
 +    endfunction
 +
-+    // A ring write clears the count before the rejects of its cycle
++    // A clear comes ahead of a reject in the cycle where it applies
 +    function void clear_reject_count(int ch);
 +      channels[ch].reject_count = 0;
 +    endfunction

@@ -1,26 +1,28 @@
 diff -ruN a/rtl/askim_core.sv b/rtl/askim_core.sv
 --- a/rtl/askim_core.sv	2026-12-26 16:47:37.054182119 +0000
-+++ b/rtl/askim_core.sv	2026-12-26 16:47:48.728969046 +0000
-@@ -89,6 +89,9 @@
++++ b/rtl/askim_core.sv	2026-12-26 19:01:37.254459327 +0000
+@@ -89,6 +89,11 @@
    logic              rd_valid;
    logic [63:0]       rd_data;
    logic [7:0]        buffer_lost;
 +  logic [7:0]        buffer_reject;
 +  logic [7:0]        pileup_reject;
 +  logic [15:0]       reject_read;
++  logic              reject_write;
++  logic [31:0]       ring_rdata;
    logic              buffer_active;
    logic              output_active;
  
-@@ -131,7 +134,7 @@
+@@ -131,7 +136,7 @@
  
    assign chan_wake   = chan_active;
    assign pipe_wake   = issue_valid | pipe_active | table_req | bist_busy;
 -  assign buffer_wake = out_valid | output_active | buffer_active | bist_busy;
-+  assign buffer_wake = out_valid | output_active | buffer_active | bist_busy | req_valid;
++  assign buffer_wake = out_valid | output_active | buffer_active | bist_busy | req_valid | reject_write;
    assign bist_wake   = bist_active | bist_start;
    assign config_wake = req_valid | (chan_lost != 8'd0) | (buffer_lost != 8'd0) | config_active;
  
-@@ -304,28 +307,44 @@
+@@ -304,28 +309,45 @@
    // ---------------------------------------------------------------------------
  
    buffer_ctrl u_buffer_ctrl (
@@ -73,7 +75,7 @@ diff -ruN a/rtl/askim_core.sv b/rtl/askim_core.sv
 +  );
 +
 +  // Pile-up rejection settings and counters, on the buffer clock, which every
-+  // ring request wakes
++  // ring request and every pending write wakes
 +  reject_regs u_reject_regs (
 +    .clk           (clk_buffer),
 +    .rst_n         (core_rst_n),
@@ -83,32 +85,34 @@ diff -ruN a/rtl/askim_core.sv b/rtl/askim_core.sv
 +    .req_wdata     (req_wdata),
 +    .reject        (buffer_reject),
 +    .pileup_reject (pileup_reject),
-+    .read_data     (reject_read)
++    .read_data     (reject_read),
++    .write_pending (reject_write)
    );
  
    // The output unit takes the datapath reset as a level and applies it at the
-@@ -393,6 +412,7 @@
-     .chan_lost    (chan_lost),
-     .buffer_lost  (buffer_lost),
-     .timestamp    (timestamp),
-+    .reject_read  (reject_read),
-     .table_req    (table_req),
-     .table_write  (table_write),
-     .table_select (table_select),
-diff -ruN a/rtl/askim_pkg.sv b/rtl/askim_pkg.sv
---- a/rtl/askim_pkg.sv	2026-12-26 16:47:37.054231592 +0000
-+++ b/rtl/askim_pkg.sv	2026-12-26 16:48:06.867515141 +0000
-@@ -61,4 +61,7 @@
+@@ -352,6 +374,10 @@
  
-   localparam logic [31:0] CHIP_ID          = 32'h4153_0100;
+   assign settings_write = req_valid & req_write;
  
-+  // Revision B counts one up in the revision field, ID bits 15:8.
-+  localparam logic [31:0] CHIP_REVISION    = 32'h0000_0100;
++  // The new registers' read data joins the configuration response here, so
++  // that the configuration block stays as it is.
++  assign ring_rdata = resp_rdata ^ 32'(reject_read);
 +
- endpackage
+   ring_if u_ring_if (
+     .ring_clk   (ring_clock),
+     .ring_rst_n (ring_rst_n),
+@@ -366,7 +392,7 @@
+     .req_addr   (req_addr),
+     .req_wdata  (req_wdata),
+     .resp_valid (resp_valid),
+-    .resp_rdata (resp_rdata),
++    .resp_rdata (ring_rdata),
+     .frame_seen (frame_seen)
+   );
+ 
 diff -ruN a/rtl/buffer_ctrl.sv b/rtl/buffer_ctrl.sv
 --- a/rtl/buffer_ctrl.sv	2026-12-26 16:47:37.054268851 +0000
-+++ b/rtl/buffer_ctrl.sv	2026-12-26 16:47:41.971304023 +0000
++++ b/rtl/buffer_ctrl.sv	2026-12-26 19:01:31.087970766 +0000
 @@ -15,6 +15,8 @@
    output logic        rd_valid,
    output logic [63:0] rd_data,
@@ -154,39 +158,10 @@ diff -ruN a/rtl/buffer_ctrl.sv b/rtl/buffer_ctrl.sv
            dropping <= 1'b1;
          end else if (write_hit[b]) begin
            dropping <= 1'b0;
-diff -ruN a/rtl/config_regs.sv b/rtl/config_regs.sv
---- a/rtl/config_regs.sv	2026-12-26 16:47:37.055072799 +0000
-+++ b/rtl/config_regs.sv	2026-12-26 16:47:45.978565548 +0000
-@@ -27,6 +27,7 @@
-   input  logic [7:0]            chan_lost,
-   input  logic [7:0]            buffer_lost,
-   input  logic [31:0]           timestamp,
-+  input  logic [15:0]           reject_read,
-   output logic                  table_req,
-   output logic                  table_write,
-   output logic                  table_select,
-@@ -54,7 +55,7 @@
-   localparam logic [3:0] REG_BASELINE    = 4'd10;
-   localparam logic [3:0] REG_LOST_COUNT  = 4'd11;
- 
--  localparam logic [31:0] ID_VALUE = CHIP_ID + 32'(TAIL_DEPTH);
-+  localparam logic [31:0] ID_VALUE = CHIP_ID + CHIP_REVISION + 32'(TAIL_DEPTH);
- 
-   logic       is_channel;
-   logic       is_table;
-@@ -275,7 +276,7 @@
-   always_comb begin
-     read_data = 32'd0;
-     if (is_channel) begin
--      read_data = channel_data[channel_index];
-+      read_data = channel_data[channel_index] | 32'(reject_read);
-     end else begin
-       case (req_addr)
-         ADDR_CTRL        : read_data = {29'd0, adc_reset, dp_reset, run};
 diff -ruN a/rtl/reject_regs.sv b/rtl/reject_regs.sv
 --- a/rtl/reject_regs.sv	1970-01-01 00:00:00.000000000 +0000
-+++ b/rtl/reject_regs.sv	2026-12-26 16:47:37.060968693 +0000
-@@ -0,0 +1,86 @@
++++ b/rtl/reject_regs.sv	2026-12-26 19:01:31.091832487 +0000
+@@ -0,0 +1,128 @@
 +// ----------------------------------------------------------------------------
 +// reject_regs.sv  Pile-up rejection settings and reject counters
 +// ----------------------------------------------------------------------------
@@ -202,21 +177,50 @@ diff -ruN a/rtl/reject_regs.sv b/rtl/reject_regs.sv
 +  input  logic [31:0] req_wdata,
 +  input  logic [7:0]  reject,
 +  output logic [7:0]  pileup_reject,
-+  output logic [15:0] read_data
++  output logic [15:0] read_data,
++  output logic        write_pending
 +);
 +
-+  localparam logic [3:0] REG_CH_CTRL      = 4'd0;
-+  localparam logic [3:0] REG_REJECT_COUNT = 4'd12;
++  localparam logic [3:0]  REG_CH_CTRL      = 4'd0;
++  localparam logic [3:0]  REG_REJECT_COUNT = 4'd12;
++  localparam logic [15:0] REVISION_STEP    = 16'h0300;
 +
 +  logic       is_channel;
 +  logic [2:0] channel_index;
 +  logic [3:0] register_index;
-+  logic       channel_write;
 +
 +  assign is_channel     = req_addr[14:7] == ADDR_CHANNEL[14:7];
 +  assign channel_index  = req_addr[6:4];
 +  assign register_index = req_addr[3:0];
-+  assign channel_write  = req_valid & req_write & is_channel;
++
++  // ---------------------------------------------------------------------------
++  // Ring requests
++  // ---------------------------------------------------------------------------
++
++  // The request fields come straight from the ring-domain frame register, so
++  // a write is taken into registers first and applied one cycle later.
++  logic       ctrl_write;
++  logic       count_clear;
++  logic [2:0] write_channel;
++  logic       write_value;
++
++  always_ff @(posedge clk or negedge rst_n) begin
++    if (!rst_n) begin
++      ctrl_write    <= 1'b0;
++      count_clear   <= 1'b0;
++      write_channel <= '0;
++      write_value   <= 1'b0;
++    end else begin
++      ctrl_write  <= req_valid & req_write & is_channel & (register_index == REG_CH_CTRL);
++      count_clear <= req_valid & req_write & is_channel & (register_index == REG_REJECT_COUNT);
++      if (req_valid) begin
++        write_channel <= channel_index;
++        write_value   <= req_wdata[1];
++      end
++    end
++  end
++
++  assign write_pending = ctrl_write | count_clear;
 +
 +  // ---------------------------------------------------------------------------
 +  // Settings and counters
@@ -226,20 +230,20 @@ diff -ruN a/rtl/reject_regs.sv b/rtl/reject_regs.sv
 +
 +  for (genvar ch = 0; ch < 8; ch++) begin : g_channel
 +    logic        selected;
-+    logic        count_clear;
++    logic        clear;
 +    logic [15:0] count_base;
 +
-+    assign selected    = channel_write & (channel_index == 3'(ch));
-+    assign count_clear = selected & (register_index == REG_REJECT_COUNT);
-+    assign count_base  = count_clear ? 16'd0 : reject_count[ch];
++    assign selected   = write_channel == 3'(ch);
++    assign clear      = count_clear & selected;
++    assign count_base = clear ? 16'd0 : reject_count[ch];
 +
 +    // PILEUP_REJECT is written by every CH_CTRL write, also one whose
 +    // ENABLE is refused.
 +    always_ff @(posedge clk or negedge rst_n) begin
 +      if (!rst_n) begin
 +        pileup_reject[ch] <= 1'b0;
-+      end else if (selected && register_index == REG_CH_CTRL) begin
-+        pileup_reject[ch] <= req_wdata[1];
++      end else if (ctrl_write && selected) begin
++        pileup_reject[ch] <= write_value;
 +      end
 +    end
 +
@@ -247,7 +251,7 @@ diff -ruN a/rtl/reject_regs.sv b/rtl/reject_regs.sv
 +    always_ff @(posedge clk or negedge rst_n) begin
 +      if (!rst_n) begin
 +        reject_count[ch] <= '0;
-+      end else if (count_clear || reject[ch]) begin
++      end else if (clear || reject[ch]) begin
 +        if (count_base != 16'hffff) begin
 +          reject_count[ch] <= count_base + 16'(reject[ch]);
 +        end
@@ -259,16 +263,29 @@ diff -ruN a/rtl/reject_regs.sv b/rtl/reject_regs.sv
 +  // Read data
 +  // ---------------------------------------------------------------------------
 +
-+  // Selected here, next to the counters, so that only 16 bits join the
-+  // configuration read multiplexer.
++  // Registered at the core access, like the configuration block's response,
++  // and combined with it by an XOR. The configuration block reads 0 in every
++  // new bit, and an ID read flips the revision field from 0x01 to 0x02.
++  logic [15:0] read_value;
++
 +  always_comb begin
-+    read_data = 16'd0;
-+    if (is_channel) begin
++    read_value = 16'd0;
++    if (!req_write && is_channel) begin
 +      case (register_index)
-+        REG_CH_CTRL      : read_data = {14'd0, pileup_reject[channel_index], 1'b0};
-+        REG_REJECT_COUNT : read_data = reject_count[channel_index];
-+        default          : read_data = 16'd0;
++        REG_CH_CTRL      : read_value = {14'd0, pileup_reject[channel_index], 1'b0};
++        REG_REJECT_COUNT : read_value = reject_count[channel_index];
++        default          : read_value = 16'd0;
 +      endcase
++    end else if (!req_write && req_addr == ADDR_ID) begin
++      read_value = REVISION_STEP;
++    end
++  end
++
++  always_ff @(posedge clk or negedge rst_n) begin
++    if (!rst_n) begin
++      read_data <= '0;
++    end else if (req_valid) begin
++      read_data <= read_value;
 +    end
 +  end
 +

@@ -258,7 +258,33 @@
      end
    endtask
  
-@@ -2291,6 +2366,570 @@
+@@ -1229,6 +1304,13 @@
+     load_table_range(1'b0, 7, 63);
+     load_table_range(1'b1, 0, 47);
+     cfg = model_cfg_default();
++
++    // Revision B's power at full load with pile-up rejection
++    if ($test$plusargs("reject_all")) begin
++      cfg.reject = 1'b1;
++      for (int ch = 0; ch < CHANNELS; ch++)
++        bench::rejecting[ch] = 1'b1;
++    end
+     start_channels(0, CHANNELS - 1, cfg);
+     #(6000.0);
+ 
+@@ -1268,6 +1350,11 @@
+       fail("too few backlogged events for the drain rate");
+     if (lost_total != 0)
+       fail($sformatf("%0d events lost at full load", lost_total));
++    if ($test$plusargs("reject_all"))
++      note($sformatf("rejected: %0d %0d %0d %0d %0d %0d %0d %0d",
++                     bench::model.reject_count(0), bench::model.reject_count(1), bench::model.reject_count(2),
++                     bench::model.reject_count(3), bench::model.reject_count(4), bench::model.reject_count(5),
++                     bench::model.reject_count(6), bench::model.reject_count(7)));
+   endtask
+ 
+   // --------------------------------------------------------------------------
+@@ -2291,6 +2378,616 @@
      check_lost_counts();
    endtask
  
@@ -458,12 +484,13 @@
 +  // --------------------------------------------------------------------------
 +  // PILEUP_REJECT written while events are in flight
 +  // --------------------------------------------------------------------------
-+  // A write applies from its core access, 3 to 4 core cycles after the
-+  // execute edge. An event is written to its buffer 27 to 30 + 2K core
-+  // cycles after its closing sample is driven: capture, FIFO crossing,
-+  // channel, queue and grant, then 13 + 2K pipeline cycles. Only events
-+  // whose closing sample is driven between those two bounds before the
-+  // execute edge may take either value.
++  // The core access comes 3 to 4 core cycles after the execute edge, and a
++  // write applies to events written from two cycles after the access on, 4
++  // to 5 cycles after the execute edge. An event is written to its buffer 27
++  // to 30 + 2K core cycles after its closing sample is driven: capture, FIFO
++  // crossing, channel, queue and grant, then 13 + 2K pipeline cycles. Only
++  // events whose closing sample is driven between those two bounds before
++  // the execute edge may take either value.
 +  task automatic test_reject_switch();
 +    model_cfg_t cfg;
 +    model_cfg_t after;
@@ -483,8 +510,8 @@
 +    cfg = config_with(100, 8, 8, 0, 8, 7, 'h1000, 256);
 +    start_rejecting(2, 2, 8'b0000_0100, cfg);
 +    #(2500.0);
-+    early = 3.0 * core_period - (30.0 + 2.0 * real'(tail_depth)) * core_period;
-+    late  = 4.0 * core_period - 27.0 * core_period;
++    early = 4.0 * core_period - (30.0 + 2.0 * real'(tail_depth)) * core_period;
++    late  = 5.0 * core_period - 27.0 * core_period;
 +
 +    // Closing samples from 300 to 100 ns before the execute edge, with pairs
 +    // well before and after every write
@@ -523,19 +550,20 @@
 +  // --------------------------------------------------------------------------
 +  // REJECT_COUNT cleared in the cycle of a reject
 +  // --------------------------------------------------------------------------
-+  // Each pair is a clear and a read of the count with one reject each, at the
-+  // same distance from the execute edge. The two execute edges lie a whole
-+  // number of core cycles apart, the few picoseconds left over being taken
-+  // up by a stretch of the core clock, so both rejects meet their access in
-+  // the same way. The read sees the reject only if it came before its access,
-+  // and the clear leaves it only if it came in the access cycle or later, so
-+  // the read returns 1 in every pair.
++  // Each pair is a clear and a read of the count with one reject each. The
++  // rejects lie a whole number of core cycles apart, the few picoseconds
++  // left over being taken up by a stretch of the core clock, and the read's
++  // execute edge one core cycle more than that after the clear's. A clear
++  // applies at the end of the cycle after its core access and leaves the
++  // reject only if it came in that cycle or later. The read sees the reject
++  // only if it came before its access, which is one cycle later relative to
++  // its reject, so the read returns 1 in every pair.
 +  //
 +  // For one distance between closing sample and execute edge, the reject
 +  // falls in one of two adjacent cycles relative to the access, whichever
 +  // the core clock phase gives. Where some reads at one distance see the
 +  // reject and others do not, the two cycles are the access cycle and the
-+  // one before, so the clears of the pairs whose read did not see it met
++  // one after, so the clears of the pairs whose read did not see it met
 +  // their reject. The ring is stretched by 1.5 ns between groups, a fifth of
 +  // a core cycle, and each distance is taken at four core clock phases.
 +  localparam int CLEAR_GROUPS = 12;
@@ -585,11 +613,16 @@
 +    drift = best * core_period;
 +    note($sformatf("pairs %0d ring periods apart, %0.3f ns over whole core cycles", spacing, drift));
 +
-+    // Distances from about 181 ns up, around the reject time less the access
-+    // time. The core clock phase at the execute edge moves by 0.3 cycles
++    // Distances from 177 ns up, around the reject time less the access time.
++    // A first stretch of the ring brings the closing sample to exactly that
++    // distance. The core clock phase at the execute edge moves by 0.3 cycles
 +    // with each ring period of delay. The last read of a pair answers during
 +    // the clear of the next.
-+    start = 181.0;
++    start        = 177.0;
++    exec         = ring_exec_estimate();
++    index        = int'($floor((exec - start - bench::sample_time) / adc_period));
++    ring_stretch = start + adc_period - (exec - bench::sample_time - real'(index) * adc_period);
++    #(3.0 * ring_period);
 +    for (int pair = 0; pair <= 4 * CLEAR_GROUPS; pair++) begin
 +      earlier = group;
 +      group   = pair / 4;
@@ -602,11 +635,13 @@
 +        end
 +        ring_extra = pair % 4;
 +        exec       = ring_exec_estimate();
-+        target     = exec + real'(spacing) * ring_period;
++        target     = exec + real'(spacing) * ring_period + core_period;
 +        index      = bench::adc_index + int'((exec - start - 1.5 * real'(group) - bench::sample_time) / adc_period);
 +        distance   = exec - bench::sample_time - real'(index - bench::adc_index) * adc_period;
 +        if (pair == 0)
 +          start = distance;
++        if (pair % 4 != 0 && !near(distance, clear_distance[group]))
++          fail($sformatf("bench: clear %0d at %0.1f ns from its sample, its group at %0.1f", pair, distance, clear_distance[group]));
 +        clear_distance[group] = distance;
 +        add_pileup(6, index - 7, 5);
 +        add_pileup(6, index - 7 + 5 * spacing, 5);
@@ -627,6 +662,9 @@
 +      if (pair == 4 * CLEAR_GROUPS)
 +        break;
 +
++      // the read one core cycle later
++      ring_stretch = core_period;
++      #(2.0 * ring_period);
 +      ring_extra = int'((target - ring_exec_estimate()) / ring_period);
 +      ring_shift({1'b0, channel_addr(6, REG_REJECT), 32'h0});
 +      if (!near(ring_exec_time, target))
@@ -635,6 +673,11 @@
 +      ring_shift({1'b0, channel_addr(6, REG_REJECT), 32'h0});
 +      first = ring_data;
 +      ring_end();
++
++      // The ring is stretched on to a whole ring period, so that the next
++      // clear keeps the distance of its group.
++      ring_stretch = ring_period - core_period;
++      #(3.0 * ring_period);
 +    end
 +
 +    met = 0;
@@ -771,56 +814,85 @@
 +  // --------------------------------------------------------------------------
 +  // Reject counter saturation
 +  // --------------------------------------------------------------------------
-+  // The preset bench deposits a count near the top, because 65,535 real
-+  // rejects do not fit the run's time
-+  bit        preset_request;
-+  int        preset_channel;
-+  bit [15:0] preset_value;
++  // Every channel takes a comb of steps, low for two samples and high for two.
++  // With R = 8 and L = 8 each window sees a second trigger after four samples
++  // and closes after eight, so every channel rejects one event in 8 samples.
++  // The 50 M events/s of the eight channels stay below the pipeline's 66.5 at
++  // K = 1. Over 65,535 rejects take about 10.5 ms, so this run is kept out of
++  // the sign-off bench.
++  localparam int COMB_HEIGHT = 400;
++  localparam int COMB_WINDOW = 8;
++
++  // Windows of comb on every channel, starting on a multiple of 4 so that the
++  // triggers pair up
++  task automatic reject_comb(int windows);
++    int next;
++    int last;
++
++    next = bench::adc_index + 60;
++    next = next - next % 4;
++    last = next + windows * COMB_WINDOW;
++    while (next < last) begin
++      while (next < last && next < bench::adc_index + 1800) begin
++        if (next % 4 >= 2)
++          for (int ch = 0; ch < CHANNELS; ch++)
++            bench::add_value(ch, next, COMB_HEIGHT);
++        next++;
++      end
++      #(10000.0);
++    end
++    while (bench::adc_index < last + 20)
++      #(1000.0);
++    #(2000.0);
++  endtask
++
++  task automatic expect_reject_counts(bit [31:0] want, string what);
++    bit [14:0] addrs [$];
++    bit [31:0] wants [$];
++    for (int ch = 0; ch < CHANNELS; ch++) begin
++      addrs.push_back(channel_addr(ch, REG_REJECT));
++      wants.push_back(want);
++    end
++    check_reads(addrs, wants, what);
++  endtask
 +
 +  task automatic test_reject_saturate();
 +    model_cfg_t cfg;
 +
-+    time_limit = 1.5e6;
++    time_limit = 14.0e6;
 +    bench::set_levels(0);
 +    bring_up();
-+    if (!$test$plusargs("reject_preset")) begin
-+      fail("the saturation run needs the preset bench (+reject_preset)");
-+      return;
-+    end
-+    run_bist();
-+    load_table_range(1'b0, 0, 7);
-+    load_table_range(1'b1, 0, 15);
++    load_small_tables();
 +    cfg = config_with(100, 8, 8, 0, 8, 7, 'h1000, 256);
-+    start_rejecting(4, 5, 8'b0011_0000, cfg);
++    start_rejecting(0, CHANNELS - 1, 8'hff, cfg);
 +    #(2500.0);
-+    pileup_burst(4, 5, 6);
-+    #(30000.0);
++
++    // 16 below the top
++    reject_comb(65519);
++    note($sformatf("rejected before the top: %0d %0d %0d %0d %0d %0d %0d %0d",
++                   bench::model.reject_count(0), bench::model.reject_count(1), bench::model.reject_count(2),
++                   bench::model.reject_count(3), bench::model.reject_count(4), bench::model.reject_count(5),
++                   bench::model.reject_count(6), bench::model.reject_count(7)));
 +    check_reject_counts();
 +
-+    // deposit with the traffic over and the ring quiet
-+    preset_channel = 5;
-+    preset_value   = 16'hfff0;
-+    preset_request = 1'b1;
-+    #(100.0);
-+    preset_request = 1'b0;
-+    bench::model.channels[5].reject_count = 'hfff0;
++    // 40 more reach the top and 100 more stay there
++    reject_comb(40);
++    expect_reject_counts(32'hffff, "REJECT_COUNT at the top");
++    reject_comb(100);
++    expect_reject_counts(32'hffff, "REJECT_COUNT held at the top");
++    for (int ch = 0; ch < CHANNELS; ch++)
++      if (bench::model.reject_count(ch) != 'hffff)
++        fail($sformatf("bench: channel %0d did not saturate", ch));
 +    check_reject_counts();
-+
-+    // 20 rejects reach the top and 6 more stay there
-+    pileup_burst(4, 5, 20);
-+    #(35000.0);
-+    check_reject_counts();
-+    pileup_burst(4, 5, 6);
-+    #(15000.0);
-+    check_reject_counts();
-+    if (bench::model.reject_count(5) != 'hffff)
-+      fail("bench: channel 5 did not saturate");
 +
 +    // cleared, then counting again from 0
-+    ring_write(channel_addr(5, REG_REJECT), 32'h0);
-+    bench::model.clear_reject_count(5);
-+    pileup_burst(4, 5, 3);
-+    #(15000.0);
++    for (int ch = 0; ch < CHANNELS; ch++) begin
++      ring_write(channel_addr(ch, REG_REJECT), 32'h0);
++      bench::model.clear_reject_count(ch);
++    end
++    expect_reject_counts(32'h0, "REJECT_COUNT after the clear");
++    reject_comb(30);
++    expect_reject_counts(32'd30, "REJECT_COUNT counting again");
 +    drain(100000.0);
 +    check_reject_counts();
 +    check_lost_counts();
@@ -829,7 +901,7 @@
    // ==========================================================================
    // Run
    // ==========================================================================
-@@ -2329,6 +2968,12 @@
+@@ -2329,6 +3026,12 @@
    initial begin wait (test_index == 10); test_adcreset(); finish_run(); end
    initial begin wait (test_index == 11); test_baseline(); finish_run(); end
    initial begin wait (test_index == 12); test_tables();   finish_run(); end
@@ -842,19 +914,16 @@
  
    initial begin
      string known [$];
-@@ -2376,6 +3021,11 @@
+@@ -2376,6 +3079,8 @@
      ring_finished      = 0;
      ring_double_execute = 1'b0;
      ring_glitch_bit    = 1'b0;
 +    ring_stretch       = 0.0;
 +    core_stretch       = 0.0;
-+    preset_request     = 1'b0;
-+    preset_channel     = 0;
-+    preset_value       = '0;
      rate_channel       = '0;
      ctrl_run           = 1'b0;
      ctrl_dp            = 1'b0;
-@@ -2396,7 +3046,8 @@
+@@ -2396,7 +3101,8 @@
      note($sformatf("test %s, seed %0d, clk_core period %0.3f ns", test_name, seed, core_period));
  
      known = '{"workload", "idle", "partial", "resets", "bist", "pileup", "grants",
@@ -886,31 +955,3 @@
  
    localparam bit [31:0] STALE_TABLE = 32'h1;
    localparam bit [31:0] BIST_BUSY   = 32'h2;
---- /dev/null
-+++ b/tb/reject_preset.sv
-@@ -0,0 +1,25 @@
-+// ----------------------------------------------------------------------------
-+// reject_preset.sv  Reject counter preset for the saturation run
-+// ----------------------------------------------------------------------------
-+
-+`timescale 1ns/1ps
-+
-+// 65,535 real rejects take about 8 ms of chip time, far beyond the run's
-+// budget, so the count is deposited near saturation instead. The main bench
-+// asks for it while the buffer unit's clock is stopped.
-+module reject_preset (
-+  input bit        request,
-+  input int        channel,
-+  input bit [15:0] value
-+);
-+
-+  always @(posedge request)
-+    askim_tb.dut.u_core.u_reject_regs.reject_count[channel] = value;
-+
-+endmodule
-+
-+bind askim_tb reject_preset u_reject_preset (
-+  .request (preset_request),
-+  .channel (preset_channel),
-+  .value   (preset_value)
-+);

@@ -123,7 +123,10 @@ It runs the bench, coverage and mutants through sign-off (`signoff run
 signoff/askim.toml --only lock,design,bench,coverage,mutants`), synthesis and
 the layout flow through scan stitching, the equivalence proof of the
 stitched netlist against the RTL, `signoff run --early` on the placed DEF,
-the floorplan check and the scan shift simulation. `make signoff` builds the
+the floorplan check and the scan shift simulation. It then applies the
+revision B patches to a copy of the sources and runs sign-off's lock, design
+and bench checks of revision B (`signoff run signoff/askim_b.toml --only
+lock,design,bench`). `make signoff` builds the
 chip to the filled GDS, runs the whole sign-off (the `signoff` command), every
 own check (sign-off's timing checks with the fill among them) and the views; release 1.0 was run as `make signoff THREADS=8
 SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--record`, which took 64 minutes, release 1.1
