@@ -160,8 +160,8 @@ diff -ruN a/rtl/buffer_ctrl.sv b/rtl/buffer_ctrl.sv
            dropping <= 1'b0;
 diff -ruN a/rtl/reject_regs.sv b/rtl/reject_regs.sv
 --- a/rtl/reject_regs.sv	1970-01-01 00:00:00.000000000 +0000
-+++ b/rtl/reject_regs.sv	2026-12-26 19:01:31.091832487 +0000
-@@ -0,0 +1,128 @@
++++ b/rtl/reject_regs.sv	2026-12-26 19:40:05.051557277 +0000
+@@ -0,0 +1,137 @@
 +// ----------------------------------------------------------------------------
 +// reject_regs.sv  Pile-up rejection settings and reject counters
 +// ----------------------------------------------------------------------------
@@ -231,11 +231,22 @@ diff -ruN a/rtl/reject_regs.sv b/rtl/reject_regs.sv
 +  for (genvar ch = 0; ch < 8; ch++) begin : g_channel
 +    logic        selected;
 +    logic        clear;
-+    logic [15:0] count_base;
++    logic [15:0] count_next;
 +
-+    assign selected   = write_channel == 3'(ch);
-+    assign clear      = count_clear & selected;
-+    assign count_base = clear ? 16'd0 : reject_count[ch];
++    assign selected = write_channel == 3'(ch);
++    assign clear    = count_clear & selected;
++
++    // The reject arrives late from the pipeline's output register, so it
++    // only selects between the held and the incremented count.
++    always_comb begin
++      if (clear) begin
++        count_next = 16'(reject[ch]);
++      end else if (reject_count[ch] == 16'hffff) begin
++        count_next = reject_count[ch];
++      end else begin
++        count_next = reject_count[ch] + 16'd1;
++      end
++    end
 +
 +    // PILEUP_REJECT is written by every CH_CTRL write, also one whose
 +    // ENABLE is refused.
@@ -252,9 +263,7 @@ diff -ruN a/rtl/reject_regs.sv b/rtl/reject_regs.sv
 +      if (!rst_n) begin
 +        reject_count[ch] <= '0;
 +      end else if (clear || reject[ch]) begin
-+        if (count_base != 16'hffff) begin
-+          reject_count[ch] <= count_base + 16'(reject[ch]);
-+        end
++        reject_count[ch] <= count_next;
 +      end
 +    end
 +  end
