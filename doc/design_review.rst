@@ -686,8 +686,8 @@ each and the test or run that covers it.
        whose cones differ between the synthesized revisions, and equivalence of
        the ECO netlist with the revision B RTL compares every register, clock gate
        enable, SRAM input and port.
-     - bench run test=reject, ECO equivalence
-     - open
+     - bench run test=reject on the RTL, equivalence of the ECO netlist
+     - passes
    * - B2
      - Resynthesizing the configuration read multiplexer and launching the new
        bits from leaves far from it can cost more than the read-back path's
@@ -726,32 +726,32 @@ each and the test or run that covers it.
      - medium
      - The pending flag is the dropped flag, cleared by rst_n and the datapath
        reset, and section 14.1 states the case where the loss is not reported.
-     - bench run test=reject_resets
-     - open
+     - bench run test=reject_resets on the RTL
+     - passes
    * - B6
      - Inserting each new flop next to the nearest flop of its clock puts all of
        them into two or three chains, one of 817 flops.
      - medium
      - The new flops are spread over the 16 chains (section 14.5), and the chain
        lengths are recorded. Shift hold is timed by sign-off in scan mode.
-     - ECO record, scan shift run, sign-off scan mode
-     - open
+     - scan shift run on the eco-b-4 layout, sign-off scan mode
+     - shift passes
    * - B7
      - Writing PILEUP_REJECT on an active channel fell under the rule that a setting
        written while active is not specified.
      - medium
      - A CH_CTRL write that keeps ENABLE at 1 changes only PILEUP_REJECT, and it
        has its own row.
-     - bench run test=reject_switch
-     - open
+     - bench run test=reject_switch on the RTL
+     - passes
    * - B8
      - No rows for CH_CTRL while STALE_TABLE is 1, the datapath reset in a reject
        cycle, a REJECT_COUNT read in a reject cycle, and a reject against a read of
        the same buffer.
      - medium
      - Each has a row in section 6.2 of the interface specification.
-     - bench runs test=reject_clear, test=reject_full
-     - open
+     - bench runs test=reject_clear and test=reject_full on the RTL
+     - passes
    * - B9
      - The sampling cycle cannot be seen at the ports, because the core access and
        the arrival at the buffers move by several cycles.
@@ -759,16 +759,17 @@ each and the test or run that covers it.
      - The rule is kept, and section 14.1 tells the host to change PILEUP_REJECT
        with no event of the channel queued or in flight for a defined outcome. The
        bench accepts either outcome only for events within the stated uncertainty.
-     - bench run test=reject_switch
-     - open
+     - bench run test=reject_switch on the RTL, which cannot tell a one-cycle
+       shift apart; test=reject_clear can
+     - passes
    * - B10
      - A pending lost flag from a reject can reach a later event after
        PILEUP_REJECT is set back to 0, and the scan ports differ, so revision B is
        not identical to revision A whenever PILEUP_REJECT is 0.
      - low
      - The claim is limited to functional mode with PILEUP_REJECT = 0 since rst_n.
-     - every revision A run on revision B
-     - open
+     - the twelve revision A runs on the revision B RTL
+     - passes
    * - B11
      - The new flops have no clock gate of their own, and leakage and the wake-up
        by ring requests add a little power. The partial ratio is not threatened.

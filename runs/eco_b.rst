@@ -1,0 +1,122 @@
+..
+   ----------------------------------------------------------------------------
+   eco_b.rst  Revision B by functional ECO on the release 1.4 database
+   ----------------------------------------------------------------------------
+
+=======================================================
+eco-b: revision B by functional ECO on release 1.4
+=======================================================
+
+Revision B adds pile-up rejection with a reject count per channel (Askim-DPP
+Specification, section 14) to the routed database of release 1.4 (commit cbc2e8f,
+signoff-6). The RTL, model and testbench changes are the patches of ``eco/``, which
+``make eco_b_src`` applies to a copy in ``build/askim_b/src``. Revision A's files
+are unchanged, and ``signoff lock`` passes. The base rebuilds exactly: a clean
+checkout of commit c1de681 built release 1.4's final DEF again with the same md5
+(7244f0ac) in 6 minutes at 8 threads.
+
+The ECO has three stages, each a make target on the stage before it:
+
+=================  ==============================================================
+Target             Content
+=================  ==============================================================
+eco_b_netlist      synthesis of the patched RTL with release 1.4's settings, and
+                   the netlist patch against the routed netlist
+eco_b              the patch on the routed database, placement of the new cells
+                   with every start cell locked, clock leaves, scan, reset and
+                   scan-enable buffers, incremental routing, a first repair
+eco_b_repair       repair of the changed paths on sign-off's parasitics of the
+                   grounded-fill copy, with the Liberty that sign-off reads
+=================  ==============================================================
+
+``make final_b`` then finishes the database as revision A's final stage does
+(sealed GDS, fill, fill in the DEF, grounded-fill copy), and ``make signoff_b``
+and ``make own_checks_b`` run sign-off at level askim-b and every own check on it.
+
+1. The Change and its Cones
+===========================
+
+The netlist patch compares the next-state function of every endpoint (register
+inputs, clock gate enables, SRAM inputs and ports) of the revision B synthesis
+with the routed netlist's, by random simulation and then an exact check of every
+endpoint that the change can reach. An endpoint whose function differs gets its
+cone copied from the revision B netlist, or a last-stage term where one is proved
+equal, and the gates that drive nothing afterwards are swept. Equivalence of the
+patched netlist with the revision B RTL (``make eco_b_equiv``) is the proof, and it
+fails on a bad patch: with one endpoint connection dropped it stopped with
+"candidate-undriven-net ... has no source and is compared" (exit 3), and with one
+connection swapped it ended undecided after 12.5 minutes, which fails too.
+
+The endpoints of the final patch are listed in this table.
+
+=====================================================  =========  ==========================
+Endpoints                                              Count      Patch
+=====================================================  =========  ==========================
+buffer bank pointers, address, flags, SRAM enables     255        cone, 31 by last stage
+buffer read arbitration (read_waiting, read_issued)    2          cone
+buffer unit clock gate enable                          1          cone
+ring interface response register, bits 15:0            16         cone
+new unit u_reject_regs (158 flops)                     158        new
+=====================================================  =========  ==========================
+
+2. Development Runs
+===================
+
+Four patches were laid out before the one of the release. Their figures are in this
+table. Sign-off's setup and hold are those of ``make timing_fill_b``, with max RC
+at slow and min RC at fast and the fill taken as grounded metal.
+
+==========  ===========================  ==========  ========  =============  ============
+Run         Patch                        Added       Removed   Setup (ns)     Hold (ns)
+==========  ===========================  ==========  ========  =============  ============
+eco-b-1     cones of a touched set       2,979       2,251     -1.010         +0.058
+eco-b-2     functional endpoints         2,777       1,557     not reached    not reached
+eco-b-3     registered ring fields       2,002       912       -4.202 (flow)  -0.009 (flow)
+eco-b-4     reject out of the carry      1,975       895       see section 3  see section 3
+==========  ===========================  ==========  ========  =============  ============
+
+eco-b-1 copied the cones of every endpoint in the units that the change touches,
+including the whole configuration read multiplexer (775 a22oi cells), because the
+RTL joined the new read data there. The new flops were spread over 22 leaves of
+the buffer unit's tree, up to 1.77 mm from their logic. Sign-off's worst path ran
+from the ring's frame register near the ring pads to a reject counter:
+
+    setup/func/slow_1p08V_125C: -0.73621 ns, u_core.u_ring_if.frame[36]$_DFFE_PN0P_/Q
+    to u_core.u_reject_regs.reject_count[15]$_DFFE_PN0P_/D; 31 of 12670 endpoints miss
+
+(this line is from a whole sign-off run of eco-b-1 before its repair round). The
+scan insertion broke chains 8, 10 and 11 and added a 17th chain head, so the shift
+simulation failed from about cycle 670. Sign-off's other checks passed on that
+layout, DRC (3 of 3, 87 minutes), LVS (25 of 25), equivalence, antennas, the grid,
+IR drop, crossings, the clock checks, gate simulation (24 of 24) and coverage
+(99.1% of lines, 97.6% of branches) among them.
+
+eco-b-2 chose the endpoints by function and kept the configuration read
+multiplexer's upper half and the write data register, but its first repair round
+left 1,243 routing violations. New and repair cells now keep one free site on each
+side, and the routing of the edit stage fell from about 700 violations to 44, and
+to none with the later patches.
+
+eco-b-3 answers the read-back and ring paths in the RTL (section 14.4 of the
+specification): the unit takes ring writes into registers and applies them one
+cycle later, and registers its read data at the core access, which joins the
+configuration block's response in front of the ring interface's response register.
+The configuration block is then unchanged. The worst path moved to the reject
+itself, which came from the pipeline's output register and rippled through the
+16-bit increment of a counter (-4.202 ns after the first repair, flow's extraction):
+
+    u_core.u_pipeline.out_event[62]$_DFF_PN0_/CLK ... eco_b_3345/Y (sg13g2_xnor2_1)
+    ... u_core.u_reject_regs.reject_count[63]$_DFFE_PN0P_/D   slack -4.202
+
+eco-b-4 takes the increment from the count alone and lets the reject select it,
+which leaves the reject two gates from the counter's flops.
+
+3. Result
+=========
+
+To be completed with the run of the release.
+
+4. What Failed or Went Unchecked
+================================
+
+To be completed with the run of the release.

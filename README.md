@@ -109,6 +109,30 @@ opened by test_mode, so scan does not test it, and the synchronizer timing of
 section 3.3 of the specification rests on its arithmetic, since simulation has
 no metastability.
 
+## Revision B (in work)
+
+Revision B adds optional pile-up rejection with a reject count per channel
+(Askim-DPP Specification, section 14, and Askim-DPP Interface Specification,
+section 8, in `doc/`). It is made as a functional ECO on the routed database
+of release 1.4, which stays as it is: the RTL, model and bench changes are
+patches in `eco/` that `make eco_b_src` applies to a copy, `make
+eco_b_netlist` patches the routed netlist and `make eco_b_equiv` proves it
+equal to the revision B RTL, `make eco_b` lays the patch out with every
+release 1.4 cell locked and no clock cell added, and `signoff/askim_b.toml`
+signs it off at level askim-b with a `[frozen]` table. `make signoff` runs
+revision B beside revision A.
+
+Closed for revision B: the specification and its plan review (Askim-DPP Design
+Review, section 6), the patches, all revision A runs and six rejection runs on
+the revision B RTL (each seen to fail on revision A), the saturation run at
+the real 16-bit width (`make reject_saturation`), the netlist patch and its
+equivalence proof, scan insertion with every chain shifting, and a routed ECO
+layout with no DRC. Open: revision B is **not released**. Its layouts miss
+setup inside the new counters (best so far -1.72 ns at slow in eco-b-4, with
+sign-off's parasitics of the grounded-fill copy), so the release run of
+revision B has not been made; the runs and their causes are in
+`runs/eco_b.rst`. Every figure of the table above is release 1.4's.
+
 ## Use
 
 The project needs the IHP SG13G2 PDK in `$PDK_ROOT`, the open flow in
@@ -163,6 +187,7 @@ and `make power_noise` repeats the workloads with ADC noise. Results go to
 | `flow/` | layout stages (Tcl) and their make includes |
 | `scripts/` | own checks (floorplan, scan shift, clocks, ADC window, TopMetal2 spacing, fill against the DEF, pad nets of the SPEF, model read-back, power, unknown outputs, SRAM idle, BIST, testbench runs on the netlist), the fill and its copy into the DEF, model arcs, cells by unit, pad table, layout pictures, the tree trace by level |
 | `tools/` | tool layer: make include, synthesis scripts, equivalence job, notes |
-| `signoff/` | sign-off configuration, locked limits, pending items |
+| `eco/` | revision B: RTL, model and bench patches, their design list and the make include that applies them |
+| `signoff/` | sign-off configurations of both revisions, locked limits, pending items |
 | `doc/` | specification, interface, integration datasheet, design review |
 | `runs/` | run table and run records |
