@@ -72,7 +72,8 @@ Run         Patch                        Added       Removed   Setup (ns)     Ho
 eco-b-1     cones of a touched set       2,979       2,251     -1.010         +0.058
 eco-b-2     functional endpoints         2,777       1,557     not reached    not reached
 eco-b-3     registered ring fields       2,002       912       -4.202 (flow)  -0.009 (flow)
-eco-b-4     reject out of the carry      1,975       895       see section 3  see section 3
+eco-b-4     reject out of the carry      2,990       895       -1.724         +0.105
+eco-b-5     repair kept in its band      see below   895       -0.091         +0.109
 ==========  ===========================  ==========  ========  =============  ============
 
 eco-b-1 copied the cones of every endpoint in the units that the change touches,
@@ -109,7 +110,36 @@ itself, which came from the pipeline's output register and rippled through the
     ... u_core.u_reject_regs.reject_count[63]$_DFFE_PN0P_/D   slack -4.202
 
 eco-b-4 takes the increment from the count alone and lets the reject select it,
-which leaves the reject two gates from the counter's flops.
+which leaves the reject two gates from the counter's flops. Its cells are placed
+by a relaxation in which each new gate moves to the centroid of the cells that it
+connects, with the new flops at their clock leaves and every start cell as fixed
+anchors, and each counter's 16 flops and its PILEUP_REJECT bit sit on adjacent
+leaves of one band between two buffer SRAMs. The edit stage added 2,021 cells
+(1,817 gates, 158 flops, 26 reset and 20 scan-enable buffers) and removed 895, and
+the first repair added 969 more and resized 136. No start cell moved, and no clock
+cell was added. Routing took 59 s with no violation, where eco-b-1 took 905 s,
+because the scattered flops of the earlier runs had pulled their logic across the
+SRAM column. Sign-off read -1.72 ns inside one counter:
+
+    u_core.u_reject_regs.reject_count[49] to reject_count[54]: about 8.1 ns of
+    logic, 12 inverter pairs of the repair among it
+
+The repair's legalization had held every cell placed before it, so resized carry
+gates were pushed about 200 um into the next band, across an SRAM. In eco-b-5 it
+holds only the start cells. New flop loads more than 300 um from the rest of their
+net get a buffer beside the flop (58 nets). The counters then met timing (the
+worst counter path +0.20 ns), and three endpoints of a revision A path missed:
+
+    setup/func/slow_1p08V_125C: -0.09063 ns, u_core.u_ring_if.frame[36]$_DFFE_PN0P_/Q
+    to u_core.u_config_regs.resp_rdata[3]$_DFFE_PN0P_/D; 3 of 12692 endpoints miss
+
+The patch hung three loads of the new unit's address decode 590 to 880 um away on
+the frame register's output, 224 fF with a slew of 1.41 ns. Hold read +0.109 ns
+at fast, and one capacitance miss remained (303 fF against 300 fF on
+u_core.u_buffer_ctrl.g_capture[2].value[25], a net of start cells only). The
+repair round on sign-off's parasitics (``eco_b_repair``) made setup worse in
+eco-b-4 (-3.85 ns), because an upsized buffer was legalized away from its driver,
+and it is left out (``B_REPAIR`` empty) until it keeps repaired cells in place.
 
 3. Result
 =========

@@ -11,642 +11,26 @@ reason = """the old cones of the reject change are swept from the routed databas
 and rebuilt from the new synthesis; the added flops are the reject registers, \
 new sinks of the clk_buffer tree"""
 except = [
-  # added flops (136)
+  # added flops (158)
   "u_core.u_reject_regs.*",
-  # swept cells (1557)
-  "_33293_",
+  # swept cells (895)
   "_33367_",
   "_33846_",
   "_33847_",
-  "_37544_",
-  "_37545_",
-  "_38381_",
-  "_38860_",
-  "_39863_",
   "_41472_",
   "_41474_",
   "_41481_",
   "_41483_",
-  "_41530_",
   "_41532_",
   "_55803_",
-  "_56221_",
-  "_56222_",
-  "_56223_",
-  "_56224_",
-  "_56225_",
-  "_56227_",
-  "_56228_",
-  "_56229_",
-  "_56259_",
-  "_56261_",
-  "_56262_",
-  "_56266_",
-  "_56267_",
-  "_56268_",
-  "_56271_",
-  "_56272_",
-  "_56273_",
-  "_56274_",
-  "_56275_",
-  "_56278_",
-  "_56279_",
-  "_56280_",
-  "_56281_",
-  "_56282_",
-  "_56283_",
-  "_56284_",
-  "_56285_",
-  "_56286_",
-  "_56287_",
-  "_56288_",
-  "_56289_",
-  "_56290_",
-  "_56291_",
-  "_56292_",
-  "_56293_",
-  "_56294_",
-  "_56295_",
-  "_56296_",
-  "_56297_",
-  "_56298_",
-  "_56299_",
-  "_56300_",
-  "_56301_",
-  "_56302_",
-  "_56303_",
-  "_56304_",
-  "_56305_",
-  "_56306_",
-  "_56307_",
-  "_56308_",
-  "_56309_",
-  "_56310_",
-  "_56311_",
-  "_56312_",
-  "_56313_",
-  "_56314_",
-  "_56315_",
-  "_56316_",
-  "_56317_",
-  "_56318_",
-  "_56319_",
-  "_56320_",
-  "_56321_",
-  "_56322_",
-  "_56323_",
-  "_56324_",
-  "_56327_",
-  "_56329_",
-  "_56330_",
-  "_56331_",
-  "_56332_",
-  "_56333_",
-  "_56334_",
-  "_56335_",
-  "_56336_",
-  "_56337_",
-  "_56338_",
-  "_56339_",
-  "_56340_",
-  "_56341_",
-  "_56342_",
-  "_56343_",
-  "_56344_",
-  "_56345_",
-  "_56346_",
-  "_56347_",
-  "_56348_",
-  "_56349_",
-  "_56350_",
-  "_56351_",
-  "_56353_",
-  "_56354_",
-  "_56355_",
-  "_56356_",
-  "_56357_",
-  "_56358_",
-  "_56359_",
-  "_56360_",
-  "_56361_",
-  "_56362_",
-  "_56364_",
-  "_56365_",
-  "_56366_",
-  "_56367_",
-  "_56368_",
-  "_56369_",
-  "_56383_",
-  "_56384_",
-  "_56385_",
-  "_56387_",
-  "_56396_",
-  "_56397_",
-  "_56398_",
-  "_56399_",
-  "_56400_",
-  "_56412_",
-  "_56417_",
-  "_56418_",
-  "_56426_",
-  "_56430_",
-  "_56434_",
-  "_56435_",
-  "_56442_",
-  "_56443_",
-  "_56449_",
-  "_56455_",
-  "_56456_",
-  "_56458_",
-  "_56461_",
-  "_56466_",
-  "_56469_",
-  "_56470_",
-  "_56471_",
-  "_56476_",
-  "_56480_",
-  "_56485_",
-  "_56488_",
-  "_56489_",
-  "_56493_",
-  "_56496_",
-  "_56500_",
-  "_56507_",
-  "_56508_",
-  "_56517_",
-  "_56522_",
-  "_56525_",
-  "_56529_",
-  "_56530_",
-  "_56536_",
-  "_56541_",
-  "_56544_",
-  "_56547_",
-  "_56548_",
-  "_56549_",
-  "_56553_",
-  "_56556_",
-  "_56559_",
-  "_56562_",
-  "_56563_",
-  "_56604_",
-  "_56605_",
-  "_56606_",
-  "_56610_",
-  "_56611_",
-  "_56613_",
-  "_56616_",
-  "_56617_",
-  "_56621_",
-  "_56624_",
-  "_56626_",
-  "_56629_",
-  "_56630_",
-  "_56633_",
-  "_56636_",
-  "_56641_",
-  "_56643_",
-  "_56644_",
-  "_56648_",
-  "_56653_",
-  "_56654_",
-  "_56655_",
-  "_56663_",
-  "_56664_",
-  "_56665_",
-  "_56666_",
-  "_56667_",
-  "_56669_",
-  "_56672_",
-  "_56673_",
-  "_56675_",
-  "_56676_",
-  "_56678_",
-  "_56679_",
-  "_56683_",
-  "_56685_",
-  "_56686_",
-  "_56687_",
-  "_56688_",
-  "_56692_",
-  "_56695_",
-  "_56698_",
-  "_56699_",
-  "_56700_",
-  "_56701_",
-  "_56702_",
-  "_56703_",
-  "_56704_",
-  "_56705_",
-  "_56706_",
-  "_56708_",
-  "_56710_",
-  "_56711_",
-  "_56712_",
-  "_56713_",
-  "_56714_",
-  "_56715_",
-  "_56716_",
-  "_56717_",
-  "_56718_",
-  "_56719_",
-  "_56720_",
-  "_56721_",
-  "_56722_",
-  "_56723_",
-  "_56724_",
-  "_56725_",
-  "_56726_",
-  "_56727_",
-  "_56728_",
-  "_56730_",
-  "_56731_",
-  "_56733_",
-  "_56739_",
-  "_56740_",
-  "_56741_",
-  "_56742_",
-  "_56743_",
-  "_56744_",
-  "_56745_",
-  "_56747_",
-  "_56748_",
-  "_56749_",
-  "_56750_",
-  "_56752_",
-  "_56755_",
-  "_56756_",
-  "_56757_",
-  "_56758_",
-  "_56760_",
-  "_56761_",
-  "_56762_",
-  "_56763_",
-  "_56764_",
-  "_56766_",
-  "_56767_",
-  "_56768_",
-  "_56769_",
-  "_56770_",
-  "_56771_",
-  "_56808_",
-  "_56809_",
-  "_56810_",
-  "_56811_",
-  "_56866_",
-  "_56867_",
-  "_56868_",
-  "_56871_",
-  "_56872_",
-  "_56874_",
-  "_56875_",
-  "_56876_",
-  "_56877_",
-  "_56878_",
-  "_56879_",
-  "_56881_",
-  "_56882_",
-  "_56883_",
-  "_56884_",
-  "_56885_",
-  "_56886_",
-  "_56888_",
-  "_56889_",
-  "_56890_",
-  "_56891_",
-  "_56892_",
-  "_56893_",
-  "_56894_",
-  "_56895_",
-  "_56896_",
-  "_56897_",
-  "_56898_",
-  "_56899_",
-  "_56901_",
-  "_56902_",
-  "_56903_",
-  "_56904_",
-  "_56905_",
-  "_56906_",
-  "_56907_",
-  "_56908_",
-  "_56909_",
-  "_56910_",
-  "_56911_",
-  "_56912_",
-  "_56913_",
-  "_56914_",
-  "_56915_",
-  "_56916_",
-  "_56917_",
-  "_56918_",
-  "_56919_",
-  "_56920_",
-  "_56921_",
-  "_56922_",
-  "_56923_",
-  "_56924_",
-  "_56925_",
-  "_56926_",
-  "_56927_",
-  "_56928_",
-  "_56929_",
-  "_56930_",
-  "_56932_",
-  "_56933_",
-  "_56934_",
-  "_56935_",
-  "_56936_",
-  "_56937_",
-  "_56938_",
-  "_56939_",
-  "_56940_",
-  "_56941_",
-  "_56943_",
-  "_56944_",
-  "_56945_",
-  "_56946_",
-  "_56947_",
-  "_56949_",
-  "_56950_",
-  "_56951_",
-  "_56952_",
-  "_56953_",
-  "_56954_",
-  "_56956_",
-  "_56957_",
-  "_56958_",
-  "_56959_",
-  "_56960_",
-  "_56962_",
-  "_56964_",
-  "_56965_",
-  "_56966_",
-  "_56967_",
-  "_56968_",
-  "_56970_",
-  "_56972_",
-  "_56973_",
-  "_56974_",
-  "_56975_",
-  "_56976_",
-  "_56977_",
-  "_56978_",
-  "_56979_",
-  "_56980_",
-  "_56981_",
-  "_56982_",
-  "_56984_",
-  "_56985_",
-  "_56986_",
-  "_56987_",
-  "_56988_",
-  "_56989_",
-  "_56990_",
-  "_56991_",
-  "_56992_",
-  "_56993_",
-  "_56994_",
-  "_56995_",
-  "_56996_",
-  "_56997_",
-  "_56998_",
-  "_56999_",
-  "_57000_",
-  "_57002_",
-  "_57003_",
-  "_57004_",
-  "_57005_",
-  "_57006_",
-  "_57008_",
-  "_57009_",
-  "_57010_",
-  "_57011_",
-  "_57012_",
-  "_57013_",
-  "_57014_",
-  "_57015_",
-  "_57018_",
-  "_57020_",
-  "_57022_",
-  "_57023_",
-  "_57024_",
-  "_57025_",
-  "_57027_",
-  "_57029_",
-  "_57030_",
-  "_57031_",
-  "_57032_",
-  "_57033_",
-  "_57046_",
-  "_57047_",
-  "_57048_",
-  "_57049_",
-  "_57050_",
-  "_57052_",
-  "_57053_",
-  "_57054_",
-  "_57055_",
-  "_57056_",
-  "_57057_",
-  "_57058_",
-  "_57059_",
-  "_57060_",
-  "_57061_",
-  "_57062_",
-  "_57063_",
-  "_57064_",
-  "_57065_",
-  "_57066_",
-  "_57067_",
-  "_57068_",
-  "_57069_",
-  "_57070_",
-  "_57071_",
-  "_57072_",
-  "_57073_",
-  "_57120_",
-  "_57121_",
-  "_57122_",
-  "_57123_",
-  "_57124_",
-  "_57125_",
-  "_57127_",
-  "_57129_",
-  "_57131_",
-  "_57132_",
-  "_57133_",
-  "_57134_",
-  "_57135_",
-  "_57136_",
-  "_57137_",
-  "_57138_",
-  "_57140_",
-  "_57141_",
-  "_57142_",
-  "_57143_",
-  "_57144_",
-  "_57145_",
-  "_57146_",
-  "_57147_",
-  "_57148_",
-  "_57149_",
-  "_57150_",
-  "_57151_",
-  "_57152_",
-  "_57153_",
-  "_57154_",
-  "_57155_",
-  "_57156_",
-  "_57157_",
-  "_57158_",
-  "_57159_",
-  "_57160_",
-  "_57161_",
-  "_57162_",
-  "_57163_",
-  "_57164_",
-  "_57165_",
-  "_57166_",
-  "_57168_",
-  "_57169_",
-  "_57170_",
-  "_57171_",
-  "_57173_",
-  "_57174_",
-  "_57175_",
-  "_57176_",
-  "_57177_",
-  "_57178_",
-  "_57179_",
-  "_57180_",
-  "_57181_",
-  "_57182_",
-  "_57183_",
-  "_57184_",
-  "_57185_",
-  "_57186_",
-  "_57187_",
-  "_57188_",
-  "_57189_",
-  "_57190_",
-  "_57191_",
-  "_57192_",
-  "_57193_",
-  "_57194_",
-  "_57195_",
-  "_57196_",
-  "_57197_",
-  "_57198_",
-  "_57199_",
-  "_57200_",
-  "_57201_",
-  "_57202_",
-  "_57203_",
-  "_57204_",
-  "_57205_",
-  "_57206_",
-  "_57207_",
-  "_57208_",
-  "_57209_",
-  "_57210_",
-  "_57211_",
-  "_57212_",
-  "_57213_",
-  "_57214_",
-  "_57215_",
-  "_57216_",
-  "_57217_",
-  "_57218_",
-  "_57219_",
-  "_57220_",
-  "_57221_",
-  "_57223_",
-  "_57224_",
-  "_57225_",
-  "_57226_",
-  "_57227_",
-  "_57228_",
-  "_57229_",
-  "_57230_",
-  "_57231_",
-  "_57232_",
-  "_57233_",
-  "_57234_",
-  "_57235_",
-  "_57285_",
-  "_57286_",
-  "_57287_",
-  "_57288_",
-  "_57289_",
-  "_57290_",
-  "_57291_",
-  "_57292_",
-  "_57293_",
-  "_57294_",
-  "_57295_",
-  "_57296_",
-  "_57297_",
-  "_57298_",
-  "_57299_",
-  "_57300_",
-  "_57301_",
-  "_57302_",
-  "_57303_",
-  "_57304_",
-  "_57305_",
-  "_57306_",
-  "_57307_",
-  "_57308_",
-  "_57309_",
-  "_57310_",
-  "_57311_",
-  "_57312_",
-  "_57313_",
-  "_57314_",
-  "_57315_",
-  "_57316_",
-  "_57317_",
-  "_57318_",
-  "_57319_",
-  "_57320_",
-  "_57321_",
-  "_57322_",
-  "_57323_",
-  "_57324_",
-  "_57325_",
-  "_57326_",
-  "_57327_",
-  "_57328_",
-  "_57329_",
-  "_57330_",
-  "_57331_",
-  "_57332_",
-  "_57333_",
-  "_57334_",
-  "_57335_",
-  "_57336_",
-  "_57337_",
-  "_57338_",
-  "_57339_",
-  "_57340_",
-  "_57341_",
-  "_57342_",
-  "_57343_",
-  "_57344_",
   "_59286_",
   "_59288_",
-  "_59289_",
-  "_59290_",
   "_59291_",
   "_59292_",
   "_59295_",
-  "_59296_",
   "_59297_",
   "_59298_",
-  "_59299_",
   "_59300_",
-  "_59301_",
   "_59302_",
   "_59303_",
   "_59304_",
@@ -659,11 +43,9 @@ except = [
   "_59313_",
   "_59314_",
   "_59315_",
-  "_59316_",
   "_59319_",
   "_59320_",
   "_59323_",
-  "_59324_",
   "_59326_",
   "_59327_",
   "_59328_",
@@ -703,7 +85,6 @@ except = [
   "_59369_",
   "_59370_",
   "_59371_",
-  "_59372_",
   "_59373_",
   "_59374_",
   "_59375_",
@@ -731,7 +112,6 @@ except = [
   "_59409_",
   "_59411_",
   "_59412_",
-  "_59413_",
   "_59414_",
   "_59415_",
   "_59417_",
@@ -795,15 +175,16 @@ except = [
   "_59492_",
   "_59493_",
   "_59495_",
-  "_59497_",
   "_59498_",
   "_59499_",
+  "_59500_",
   "_59502_",
   "_59503_",
   "_59504_",
   "_59505_",
   "_59506_",
   "_59507_",
+  "_59508_",
   "_59509_",
   "_59510_",
   "_59513_",
@@ -816,8 +197,6 @@ except = [
   "_59520_",
   "_59521_",
   "_59522_",
-  "_59523_",
-  "_59524_",
   "_59527_",
   "_59528_",
   "_59529_",
@@ -873,9 +252,6 @@ except = [
   "_59587_",
   "_59588_",
   "_59591_",
-  "_59592_",
-  "_59594_",
-  "_59596_",
   "_59597_",
   "_59598_",
   "_59601_",
@@ -893,11 +269,8 @@ except = [
   "_59616_",
   "_59618_",
   "_59619_",
-  "_59620_",
   "_59621_",
   "_59622_",
-  "_59623_",
-  "_59624_",
   "_59627_",
   "_59628_",
   "_59631_",
@@ -923,6 +296,13 @@ except = [
   "_59652_",
   "_59653_",
   "_59654_",
+  "_59658_",
+  "_59659_",
+  "_59660_",
+  "_59661_",
+  "_59662_",
+  "_59663_",
+  "_59664_",
   "_59665_",
   "_59666_",
   "_59667_",
@@ -957,7 +337,6 @@ except = [
   "_59704_",
   "_59710_",
   "_59711_",
-  "_59712_",
   "_59714_",
   "_59715_",
   "_59716_",
@@ -981,6 +360,7 @@ except = [
   "_59736_",
   "_59740_",
   "_59741_",
+  "_59743_",
   "_59744_",
   "_59745_",
   "_59746_",
@@ -1057,7 +437,6 @@ except = [
   "_59834_",
   "_59835_",
   "_59836_",
-  "_59837_",
   "_59838_",
   "_59839_",
   "_59841_",
@@ -1065,7 +444,6 @@ except = [
   "_59845_",
   "_59846_",
   "_59848_",
-  "_59850_",
   "_59851_",
   "_59852_",
   "_59853_",
@@ -1088,14 +466,18 @@ except = [
   "_59880_",
   "_59882_",
   "_59883_",
-  "_59885_",
+  "_59886_",
   "_59887_",
   "_59888_",
   "_59889_",
+  "_59890_",
+  "_59891_",
   "_59892_",
   "_59893_",
+  "_59894_",
   "_59895_",
   "_59896_",
+  "_59897_",
   "_59899_",
   "_59900_",
   "_59901_",
@@ -1109,8 +491,9 @@ except = [
   "_59909_",
   "_59911_",
   "_59913_",
+  "_59914_",
+  "_59915_",
   "_59916_",
-  "_59918_",
   "_59919_",
   "_59920_",
   "_59921_",
@@ -1141,11 +524,13 @@ except = [
   "_59949_",
   "_59950_",
   "_59951_",
+  "_59952_",
   "_59953_",
   "_59954_",
   "_59955_",
   "_59956_",
   "_59957_",
+  "_59958_",
   "_59959_",
   "_59960_",
   "_59961_",
@@ -1210,6 +595,7 @@ except = [
   "_60039_",
   "_60042_",
   "_60043_",
+  "_60046_",
   "_60047_",
   "_60048_",
   "_60051_",
@@ -1217,16 +603,11 @@ except = [
   "_60053_",
   "_60054_",
   "_60055_",
-  "_60057_",
-  "_60058_",
-  "_60059_",
   "_60060_",
   "_60061_",
   "_60062_",
   "_60063_",
   "_60064_",
-  "_60065_",
-  "_60066_",
   "_60067_",
   "_60068_",
   "_60069_",
@@ -1259,7 +640,6 @@ except = [
   "_60104_",
   "_60105_",
   "_64216_",
-  "_64217_",
   "_64218_",
   "_64219_",
   "_64220_",
@@ -1278,7 +658,6 @@ except = [
   "_64234_",
   "_64235_",
   "_64237_",
-  "_64238_",
   "_64239_",
   "_64240_",
   "_64241_",
@@ -1304,13 +683,13 @@ except = [
   "_64262_",
   "_64263_",
   "_64264_",
-  "_64266_",
   "_64267_",
   "_64268_",
   "_64269_",
   "_64270_",
   "_64271_",
   "_64272_",
+  "_64273_",
   "_64274_",
   "_64275_",
   "_64276_",
@@ -1329,9 +708,13 @@ except = [
   "_64291_",
   "_64292_",
   "_64293_",
+  "_64294_",
+  "_64295_",
   "_64296_",
+  "_64298_",
   "_64299_",
   "_64300_",
+  "_64301_",
   "_64302_",
   "_64303_",
   "_64304_",
@@ -1384,7 +767,6 @@ except = [
   "_64386_",
   "_64387_",
   "_64388_",
-  "_64389_",
   "_64390_",
   "_64391_",
   "_64392_",
@@ -1427,10 +809,8 @@ except = [
   "_64437_",
   "_64438_",
   "_64439_",
-  "_64440_",
   "_64441_",
   "_64442_",
-  "_64443_",
   "_64444_",
   "_64445_",
   "_64447_",
@@ -1450,11 +830,10 @@ except = [
   "_64462_",
   "_64463_",
   "_64464_",
+  "_64465_",
   "_64469_",
   "_64470_",
-  "_64471_",
   "_64472_",
-  "_64473_",
   "_64474_",
   "_64475_",
   "_64476_",
@@ -1467,34 +846,28 @@ except = [
   "_64483_",
   "_64484_",
   "_64505_",
-  "fanout14528",
-  "fanout14547",
-  "fanout14548",
   "fanout14549",
-  "fanout14605",
-  "fanout14906",
-  "fanout14911",
-  "fanout14912",
-  "fanout14918",
-  "load_slew20849",
-  "load_slew20854",
-  "load_slew20988",
-  "rebuffer11757",
-  "rebuffer11852",
-  "rebuffer11877",
-  "rebuffer11949",
+  "hold20497",
+  "hold20690",
+  "hold21654",
+  "hold21656",
+  "hold21664",
+  "hold21667",
+  "hold21698",
+  "hold21755",
+  "hold21819",
+  "hold21871",
+  "hold21978",
+  "hold23647",
+  "hold24083",
   "rebuffer12112",
   "rebuffer12135",
-  "rebuffer12453",
   "rebuffer12636",
   "rebuffer12788",
-  "rebuffer12791",
   "rebuffer12810",
   "rebuffer13035",
-  "rebuffer17171",
-  "rebuffer17172",
+  "rebuffer17168",
   "rebuffer17173",
-  "rebuffer17333",
   "rebuffer17334",
   "rebuffer17335",
   "rebuffer17358",
@@ -1507,43 +880,19 @@ except = [
   "rebuffer18102",
   "rebuffer18117",
   "rebuffer4306",
-  "rebuffer4311",
-  "rebuffer4419",
-  "rebuffer4442",
-  "rebuffer4671",
-  "rebuffer4675",
-  "rebuffer4733",
-  "rebuffer4797",
-  "rebuffer5041",
   "rebuffer5089",
-  "rebuffer5123",
-  "rebuffer6625",
-  "rebuffer6990",
-  "rebuffer6995",
-  "rebuffer7119",
-  "rebuffer7120",
-  "rebuffer7121",
-  "rebuffer7134",
   "rebuffer7135",
-  "rebuffer7136",
   "rebuffer7140",
   "rebuffer7142",
   "rebuffer7143",
-  "rebuffer7321",
-  "rebuffer7501",
   "rebuffer7502",
-  "rebuffer7503",
   "rebuffer7558",
   "rebuffer7562",
   "rebuffer7563",
   "rebuffer7565",
   "rebuffer7567",
-  "rebuffer7686",
-  "rebuffer7687",
-  "rebuffer7688",
   "rebuffer7768",
   "rebuffer7769",
-  "rebuffer7913",
   "rebuffer7993",
   "rebuffer7994",
   "rebuffer7995",
@@ -1551,20 +900,9 @@ except = [
   "rebuffer8001",
   "rebuffer8181",
   "rebuffer8182",
-  "rebuffer8346",
   "rebuffer8362",
   "rebuffer8363",
   "rebuffer8364",
-  "rebuffer8587",
-  "rebuffer8651",
-  "rebuffer8666",
-  "rebuffer8667",
-  "rebuffer8670",
-  "rebuffer8671",
-  "rebuffer8672",
-  "rebuffer8676",
-  "rebuffer8678",
-  "rebuffer8693",
   "remap17773",
   "remap17791",
   "remap17797",
@@ -1574,15 +912,15 @@ except = [
 ]
 
 # ---------------------------------------------------------------- size of the change
-# The patch is 2777 cells of the new synthesis (gates, ties and
-# registers) and touches 5588 nets of the database (its own, those it
+# The patch is 1975 cells of the new synthesis (gates, ties and
+# registers) and touches 3349 nets of the database (its own, those it
 # reconnects and those of the swept cells). The layout adds at most one
 # repair buffer for every two patch cells, and each buffer splits one net,
 # so both figures may reach 1.5 times the patch.
 [[goal]]
 figure = "cells_added"
-max    = 4166
+max    = 2963
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 8382
+max    = 5024
