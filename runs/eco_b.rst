@@ -62,8 +62,8 @@ new unit u_reject_regs (158 flops)                     158        new
 2. Development Runs
 ===================
 
-Four patches were laid out before the one of the release. Their figures are in this
-table. Sign-off's setup and hold are those of ``make timing_fill_b``, with max RC
+Six layouts of four patches were made. Their figures are in this table, and none
+of them meets setup yet. Sign-off's setup and hold are those of ``make timing_fill_b``, with max RC
 at slow and min RC at fast and the fill taken as grounded metal.
 
 ==========  ===========================  ==========  ========  =============  ============
@@ -73,7 +73,8 @@ eco-b-1     cones of a touched set       2,979       2,251     -1.010         +0
 eco-b-2     functional endpoints         2,777       1,557     not reached    not reached
 eco-b-3     registered ring fields       2,002       912       -4.202 (flow)  -0.009 (flow)
 eco-b-4     reject out of the carry      2,990       895       -1.724         +0.105
-eco-b-5     repair kept in its band      see below   895       -0.091         +0.109
+eco-b-5     repair kept in its band      n/a         895       -0.091         +0.109
+eco-b-6     far new loads behind taps    n/a         895       -0.554         +0.110
 ==========  ===========================  ==========  ========  =============  ============
 
 eco-b-1 copied the cones of every endpoint in the units that the change touches,
@@ -141,12 +142,56 @@ repair round on sign-off's parasitics (``eco_b_repair``) made setup worse in
 eco-b-4 (-3.85 ns), because an upsized buffer was legalized away from its driver,
 and it is left out (``B_REPAIR`` empty) until it keeps repaired cells in place.
 
+eco-b-6 puts the new loads of a start flop that lie more than 300 um away behind
+one sg13g2_buf_4 beside the flop (34 nets, frame[36] among them). The frame path
+then read +0.59 ns and the capacitance miss was gone (37 of 37 electrical items
+pass), but two counters sharing a band between two SRAMs missed again, and two
+release 1.4 paths into an event buffer's data pins moved just below zero:
+
+    reject_count[64] to reject_count[68]   -0.554 ns   (func and bist, slow)
+    reject_count[49] to reject_count[54]   -0.450 ns
+    write_data[31] to u_buffer[7] A_DIN[31]  -0.079 ns
+    12 endpoints miss, by 2.025 ns in all; hold +0.110 ns at fast
+
+The taps took free sites in that band, and the legalizer moved 17 cells more than
+12 rows. The shift simulation passes on all 16 chains with 10,918 flops, and the
+capture matches on every flop, but the floorplan check finds a 17th chain head:
+the scan input of g_channel[7].pretrig_write[1] comes from req_valid through six
+buffers and inverters, four of them added by the first repair, and the check
+follows at most six cells.
+
 3. Result
 =========
 
-To be completed with the run of the release.
+Revision B is not released. The patches, the netlist patch and its proof, the
+bench and the saturation run are complete, and the ECO stage builds a routed
+layout with no DRC, no start cell moved and no clock cell added in about 2.5
+minutes. Setup is not met: the best layout, eco-b-5, reads -0.091 ns at slow with
+sign-off's parasitics of its grounded-fill copy, and the latest, eco-b-6, -0.554
+ns. Its cause is the placement of the new logic in the bands between the buffer
+SRAMs, where every leaf of the buffer unit's clock lies, and a first repair that
+times with the flow's extraction, which reads about 0.75 ns better than sign-off
+on these paths. The release run (signoff-7) has not been made. The figures of the
+README remain release 1.4's.
 
 4. What Failed or Went Unchecked
 ================================
 
-To be completed with the run of the release.
+* Setup at slow in func and bist (section 2), so sign-off of level askim-b has
+  not been run on a current layout. The one whole run (eco-b-1, before its repair
+  round) failed on setup, on mutants (a bench file of an earlier patch), on
+  frozen (an older exception list) and on the goals, and passed DRC, LVS,
+  equivalence and the rest.
+* The repair on sign-off's parasitics (``eco_b_repair``) is built and matches
+  sign-off within 5 ps on release 1.4, but it is left out of ``make signoff``
+  because it legalized an upsized buffer away from its driver in eco-b-4.
+* The bounds of cells_added and nets_rerouted are 1.5 times the patch (2,963
+  cells, 5,024 nets); eco-b-4 added 2,990 cells, so the factor has to be derived
+  from the repair's share before the release.
+* The floorplan check's trace depth of six cells (eco-b-6).
+* Power was measured on eco-b-1 only: full load 19.535 mW, idle 13.9%, partial
+  54.7%, with rejection off.
+* The saturation run is not run on the ECO netlist, because the netlist runs take
+  only the bench's and extra benches' runs, and sign-off's mutants do not see it.
+* test=reject_switch cannot tell a one-cycle shift of the sampling point apart;
+  test=reject_clear can.

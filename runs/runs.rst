@@ -60,7 +60,18 @@ power-noise-4  power check   92b2a8c     n/a        n/a       n/a         n/a   
 signoff-5      sign-off      d032c60     +0.045     0.00      +0.128      0      0 (deck)        1.167       signoff_5.rst
 trees-2        final GDS     be3a857     +0.571     0.00      +0.117      n/a    0 (router)      n/a         trees_2.rst
 signoff-6      sign-off      cbc2e8f     +0.571     0.00      +0.117      0      0 (deck)        1.188       signoff_6.rst
+eco-b-1        ECO, timing   c1de681     -1.010     n/a       +0.058      n/a    0 (router)      n/a         eco_b.rst
+eco-b-2        ECO, route    c1de681     n/a        n/a       n/a         n/a    1243 (router)   n/a         eco_b.rst
+eco-b-3        ECO, repair   d7804d1     -4.202     n/a       -0.009      n/a    0 (router)      n/a         eco_b.rst
+eco-b-4        ECO, timing   eb16dec     -1.724     n/a       +0.105      n/a    0 (router)      n/a         eco_b.rst
+eco-b-5        ECO, timing   eb16dec     -0.091     -0.17     +0.109      n/a    0 (router)      n/a         eco_b.rst
+eco-b-6        ECO, timing   eb16dec     -0.554     -2.03     +0.110      n/a    0 (router)      n/a         eco_b.rst
 =============  ============  ==========  =========  ========  ==========  =====  ==============  ==========  ====================
+
+The eco-b runs are revision B's layouts on the routed database of release 1.4.
+Their WNS and hold are sign-off's timing of the grounded-fill copy, except
+eco-b-3's, which is the ECO stage's own estimate, and the commit is that of the
+RTL patch; the layout scripts of those runs were committed with eco-b-6's.
 
 The synthesis WNS is the netlist timed without wires and before buffering.
 place-1 has a standard-cell area of 1.081 mm2 (43.7% utilization with the

@@ -128,10 +128,13 @@ the revision B RTL (each seen to fail on revision A), the saturation run at
 the real 16-bit width (`make reject_saturation`), the netlist patch and its
 equivalence proof, scan insertion with every chain shifting, and a routed ECO
 layout with no DRC. Open: revision B is **not released**. Its layouts miss
-setup inside the new counters (best so far -1.72 ns at slow in eco-b-4, with
-sign-off's parasitics of the grounded-fill copy), so the release run of
-revision B has not been made; the runs and their causes are in
-`runs/eco_b.rst`. Every figure of the table above is release 1.4's.
+setup at slow with sign-off's parasitics of the grounded-fill copy (best so
+far -0.091 ns in eco-b-5, -0.554 ns inside two new counters in eco-b-6),
+because the new logic lies in the bands between the buffer SRAMs, where every
+leaf of its clock tree lies, and the repair on sign-off's parasitics is not
+yet in use. The release run of revision B has therefore not been made; the
+runs and their causes are in `runs/eco_b.rst`. Every figure of the table above
+is release 1.4's.
 
 ## Use
 
