@@ -149,10 +149,8 @@ signoff_b: final_b
 # timing of the finished layout and the ECO's repair on its parasitics
 # (B_REPAIR, empty to leave it out), then sign-off and the own checks. The
 # timing run before the repair may fail, since the repair mends what it
-# shows. Sign-off and the own checks run even when the other fails. The
-# repair on sign-off's parasitics is left out for now, since on eco-b-4 it
-# legalized an upsized buffer away from its driver (runs/eco_b.rst).
-B_REPAIR ?=
+# shows. Sign-off and the own checks run even when the other fails.
+B_REPAIR ?= eco_b_repair
 
 revision_b:
 	@$(MAKE) --no-print-directory eco_b_netlist eco_b

@@ -66,12 +66,14 @@ eco-b-3        ECO, repair   d7804d1     -4.202     n/a       -0.009      n/a   
 eco-b-4        ECO, timing   eb16dec     -1.724     n/a       +0.105      n/a    0 (router)      n/a         eco_b.rst
 eco-b-5        ECO, timing   eb16dec     -0.091     -0.17     +0.109      n/a    0 (router)      n/a         eco_b.rst
 eco-b-6        ECO, timing   eb16dec     -0.554     -2.03     +0.110      n/a    0 (router)      n/a         eco_b.rst
+eco-b-7        ECO, repair   eb16dec     -0.395     -1.11     +0.115      n/a    0 (router)      n/a         eco_b.rst
 =============  ============  ==========  =========  ========  ==========  =====  ==============  ==========  ====================
 
 The eco-b runs are revision B's layouts on the routed database of release 1.4.
 Their WNS and hold are sign-off's timing of the grounded-fill copy, except
 eco-b-3's, which is the ECO stage's own estimate, and the commit is that of the
-RTL patch; the layout scripts of those runs were committed with eco-b-6's.
+RTL patch; the layout scripts of those runs were committed with eco-b-6's and
+eco-b-7's.
 
 The synthesis WNS is the netlist timed without wires and before buffering.
 place-1 has a standard-cell area of 1.081 mm2 (43.7% utilization with the

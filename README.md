@@ -129,12 +129,12 @@ the real 16-bit width (`make reject_saturation`), the netlist patch and its
 equivalence proof, scan insertion with every chain shifting, and a routed ECO
 layout with no DRC. Open: revision B is **not released**. Its layouts miss
 setup at slow with sign-off's parasitics of the grounded-fill copy (best so
-far -0.091 ns in eco-b-5, -0.554 ns inside two new counters in eco-b-6),
-because the new logic lies in the bands between the buffer SRAMs, where every
-leaf of its clock tree lies, and the repair on sign-off's parasitics is not
-yet in use. The release run of revision B has therefore not been made; the
-runs and their causes are in `runs/eco_b.rst`. Every figure of the table above
-is release 1.4's.
+far -0.091 ns in eco-b-5, and -0.395 ns inside two new counters in eco-b-7
+after the repair on sign-off's parasitics), because the new logic lies in the
+bands between the buffer SRAMs, where every leaf of its clock tree lies, and
+that repair only resizes and buffers. The release run of revision B has
+therefore not been made; the runs and their causes are in `runs/eco_b.rst`.
+Every figure of the table above is release 1.4's.
 
 ## Use
 
