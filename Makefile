@@ -199,7 +199,7 @@ ci: check ci_b
 # ============================================================================
 
 clean:
-	rm -rf $(BUILD) build/signoff
+	rm -rf $(BUILD) $(ECO_B_DIR) build/signoff
 
 # ============================================================================
 # Own checks on the latest netlist
