@@ -350,12 +350,15 @@ address or resource is given in this table.
        buffer's dropped flag, and bit 57 of the next stored event is set.
    * - Revision B: reject and output read on one buffer in one cycle
      - The read goes ahead in that cycle, since nothing is written.
-   * - Revision B: REJECT_COUNT write whose clear falls in the cycle of a reject
-       on that channel (the cycle after the write's core access)
-     - The clear goes first. The count afterwards is 1.
-   * - Revision B: REJECT_COUNT read in the same cycle as a reject on that
-       channel
-     - The read returns the count before the reject.
+   * - Revision B: REJECT_COUNT write whose core access falls in the cycle in
+       which an event of that channel is rejected at the buffers
+     - The reject is counted at the end of the next cycle, the cycle of the clear.
+       The clear goes first, so the count afterwards is 1. Events rejected earlier
+       are cleared.
+   * - Revision B: REJECT_COUNT read whose core access falls in the cycle in which
+       an event of that channel is rejected, or in the cycle after it
+     - The read returns the count before that reject, which is counted at the end
+       of the cycle after it reaches the buffers.
    * - Revision B: reject and loss on one channel in one cycle
      - Both are counted. The window dropped by the channel adds 1 to LOST_COUNT,
        the rejected event adds 1 to REJECT_COUNT, and bit 57 of the next stored
@@ -495,4 +498,5 @@ PILEUP_REJECT is 1, and the lost flags that it carries are set in bit 57 of the
 channel's next stored event. PILEUP_REJECT may be written while the channel is
 active, by a CH_CTRL write that keeps ENABLE at 1. A write to PILEUP_REJECT or
 REJECT_COUNT takes effect at the end of the cycle after its core access, one cycle
-after ENABLE.
+after ENABLE. A rejected event is counted at the end of the cycle after the one in
+which it reaches the buffers.

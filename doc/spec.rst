@@ -1727,15 +1727,21 @@ later event of the channel is rejected.
 -------------------
 
 Each channel counts its rejected events in REJECT_COUNT (channel offset 12), a
-16-bit counter that saturates at 65,535. A ring write to it clears it at the end of
-the core cycle after its core access. A clear and a reject in that cycle leave 1,
-because the clear goes first. A read returns the count at the time of the core
-access, before a reject of that cycle. The
-counter is cleared by rst_n and keeps its value over the datapath reset and
-ADC_RESET. An event in the pipeline when the datapath reset is asserted never
-reaches the buffers, so it is neither stored nor counted. PILEUP_REJECT is also
-cleared only by rst_n. Every CH_CTRL write sets it, also one whose ENABLE is
-refused while STALE_TABLE is 1, and a BIST start leaves it unchanged.
+16-bit counter that saturates at 65,535. A rejected event is counted at the end of
+the core cycle after the one in which it reaches the buffers, because its reject
+strobe is registered next to the buffer (section 14.4). A ring write to
+REJECT_COUNT clears it at the end of the core cycle after its core access. An
+event rejected in the cycle of that core access is counted in the same cycle as
+the clear and leaves 1, because the clear goes first. Every event rejected earlier
+is cleared. A read returns the count at the time of its core access, which holds
+the events rejected up to two cycles before it. An event rejected in the cycle just
+before the core access, or later, is not in the value read. The counter is cleared
+by rst_n and keeps its value over the datapath reset and ADC_RESET. An event in the
+pipeline when the datapath reset is asserted never reaches the buffers, so it is
+neither stored nor counted. A reject strobe already registered is counted, since
+the strobe is cleared only by rst_n. PILEUP_REJECT is also cleared only by rst_n.
+Every CH_CTRL write sets it, also one whose ENABLE is refused while STALE_TABLE is
+1, and a BIST start leaves it unchanged.
 
 14.3 Identification
 -------------------
@@ -1747,21 +1753,29 @@ revision B. Revision B therefore reads 0x415302KK, which is 0x41530201 at K = 1.
 ---------------------------
 
 The new registers are 8 PILEUP_REJECT bits and 8 counters of 16 bits, 136 flops,
-in a new unit beside the buffer control. A ring write is first taken into 6 flops
-(the write strobes, the channel and the bit) and applied in the next cycle, and the
-read data is taken into 16 flops at the core access, so the unit holds 158 flops.
-Both registers cut the paths from the ring's frame register, which lies near the
-ring pads, to the unit, which lies at the buffer SRAMs. The pending lost flag of a
-rejected event is the existing dropped flag of each buffer, so it adds no flop.
-The new flops are
-clocked by the buffer unit's gated clock (section 11.1), which runs while events
-are written or read and is woken in addition by every ring request and by a
-pending write, so that a write to them always sees its clock edges. Each setting or counter bit loads only
-on its write or count enable, as the settings and counters of the configuration
-block do. They are not on the configuration clock, because its 114 leaves already
-drive 908 of their 912 loads at the fanout limit of 8, and an ECO adds no clock
-buffer. In idle the buffer unit's clock is stopped, so the new flops add leakage
-but no clock power there.
+in a new unit, u_reject_regs. A ring write is first taken into 6 flops (the write
+strobes, the channel and the bit) and applied in the next cycle, and the read data
+is taken into 16 flops at the core access, so the unit holds 158 flops. These
+registers cut the paths from the ring's frame register to the unit. The buffer
+control registers each buffer's reject decision in a strobe flop next to that
+buffer, 8 flops in all, so that a counter far from the buffers has a whole cycle of
+wire from its strobe. The pending lost flag of a rejected event is the existing
+dropped flag of each buffer, so it adds no flop. Revision B therefore adds 166
+flops.
+
+The unit is clocked by a clock gate of its own, u_reject_gate, which stands at the
+root beside the other unit gates (section 11.1). Its enable is the OR of the ring
+request, a pending write of the unit and the eight reject strobes, so it is off in
+idle and open in every cycle in which a register of the unit can load. The gate's
+test enable is scan_en, as for every unit gate, so scan shifts through it. The
+strobes are clocked by the buffer unit's gated clock, and they keep that clock
+running for the cycle that clears them, so a strobe is held while that clock is
+off and the unit gate's enable is valid then, as section 11.1 requires. Revision
+B therefore adds one row to the unit gates of section 11.1 (the reject unit, its
+158 flops, opened by a ring request, a pending write or a reject strobe), and the
+buffer unit's gate also opens for a strobe to clear. Each setting or counter bit loads only on
+its write or count enable, as the settings and counters of the configuration block
+do.
 
 The reject decision is made in the write cycle from the write request, bit 56 and
 PILEUP_REJECT. It removes the event from the buffer's write and drop conditions,
@@ -1785,23 +1799,58 @@ enables), the buffer unit's wake-up and the ring interface's response register. 
 one of these points. Gates of revision A that no longer drive anything are
 removed. The flops keep their RTL names.
 
-New cells are placed in free sites next to the cells that they drive or are driven
-by, with every cell of release 1.4 locked in place. Each new flop is connected to
-a leaf of the buffer unit's tree that drives fewer than 8 loads (35 leaves, 211
-free loads) near the others of its register, so no root, trunk, gate or clock buffer is
-added. The added load moves the arrival of the other sinks of those leaves, which
-sign-off's hold and skew checks measure. Each new flop is replaced by its scan twin
-and inserted into a chain on the core clock, spread over the 16 chains so that no
-chain grows by more than about 12 flops, and the chain lengths are recorded.
+Every cell of release 1.4 is held in place while the new cells are placed. The
+unit's 158 flops and the 773 gates that feed only them form one group, which is
+placed in a region of free rows east of the correction SRAM, x 2,060 to 2,380 um
+and y 640 to 880 um in die coordinates (about 44,000 um2 of rows for about
+17,000 um2 of cells). The box is chosen from the unit's connections, which are
+given in this table as Manhattan distances from the box's centre (2,220, 760) to
+the centroid of the cells at the other end, against the free rows of the south
+strip (centre 1,400, 470).
 
-Only the nets whose pins changed are rerouted, incrementally. Setup and hold are
-then repaired on the changed paths only, timed with sign-off's parasitics of the
-grounded-fill copy and with the standard-cell Liberty that sign-off reads. The
-paths that the change touches are the ring requests into the new unit, its read
-data to the ring interface's response register, the buffer write decision from the pipeline's
-output register to the buffer flags and SRAM enables, the reject count, the wake-up
-of the buffer unit's clock gate from the ring request, and the reset and scan
-enable of the new flops. The fill is redrawn where the ECO changed wiring, and the
-GDS and the views of revision B are written from the result. The whole sign-off
-then times every path of revision B in every mode and corner with the final
-parasitics.
+=====================================================  ====  ===========  ============
+Connection                                             Nets  East box     South strip
+=====================================================  ====  ===========  ============
+ring request fields (frame register, 1,992, 1,070)     18    0.54 mm      1.19 mm
+ring interface response register (1,951, 1,062)        16    0.57 mm      1.14 mm
+reject strobes in, PILEUP_REJECT out, per buffer band  2     1.53 to      1.00 to
+                                                             2.72 mm      2.19 mm
+unit clock from the root (1,580, 1,440)                1     1.32 mm      1.15 mm
+total of all nets                                            54.2 mm      66.6 mm
+=====================================================  ====  ===========  ============
+
+The ring side has twice as many nets as the bands and carries the unit's only
+paths with logic on both ends (the read select from the request address, and the
+read data into the response register), so the unit stands next to the ring
+interface. The strobe nets run up to 2.7 mm from a register to the counters' enables.
+PILEUP_REJECT runs as far into the band's reject decision, and from there through
+the buffer's write and drop conditions into its pointers, flags and SRAM enables,
+so its path to the band's registers is the longest of the change.
+
+The other new gates are placed by the global placer with the start cells fixed.
+Each reject strobe and the gate that makes its decision are placed at the centroid
+of the start cells of their buffer, and the strobe joins the nearest leaf of the
+buffer unit's tree that has a load to spare. The unit's gate stands at the root
+beside the other unit gates, on a root net of theirs with a load to spare, and the
+tree builder builds its tree below it only (20 leaves of at most 8 sinks). The
+new flops' resets and scan enables are fed by one new buffer each at the unit,
+from the nearest net of the start's trees, and split by fanout in the repair that
+follows. That repair runs on the placement, with every start cell and every
+unchanged net held, and fixes slew, capacitance and fanout and then setup with
+0.5 ns in hand. Each new flop is replaced by its scan twin and inserted into a
+chain on the core clock, spread over the 16 chains so that no chain grows by more
+than about 12 flops, and the chain lengths are recorded.
+
+Only the nets whose pins changed are rerouted, incrementally. The routed result is
+finished as release 1.4's final stage does it, and timed by sign-off with its own
+parasitics of the grounded-fill copy. One repair round then works on the changed
+paths only, timed with those parasitics and with the standard-cell Liberty that
+sign-off reads, and it first prints its timing of the five worst changed paths
+beside sign-off's. The paths that the change touches are the ring requests into
+the new unit, its read data to the ring interface's response register, the buffer
+write decision from the pipeline's output register to the buffer flags and SRAM
+enables, the reject strobes and PILEUP_REJECT between the bands and the unit, the
+count, the wake-up of the unit's gate, and the reset and scan enable of the new
+flops. The fill is redrawn where the ECO changed wiring, and the GDS and the views
+of revision B are written from the result. The whole sign-off then times every
+path of revision B in every mode and corner with the final parasitics.

@@ -1,7 +1,23 @@
 diff -ruN a/rtl/askim_core.sv b/rtl/askim_core.sv
---- a/rtl/askim_core.sv	2026-12-26 16:47:37.054182119 +0000
-+++ b/rtl/askim_core.sv	2026-12-26 19:01:37.254459327 +0000
-@@ -89,6 +89,11 @@
+--- a/rtl/askim_core.sv	2026-12-26 22:16:58.014713143 +0000
++++ b/rtl/askim_core.sv	2026-12-26 22:17:20.067450632 +0000
+@@ -34,6 +34,7 @@
+   logic clk_buffer;
+   logic clk_bist;
+   logic clk_config;
++  logic clk_reject;
+ 
+   logic core_rst_n;
+   logic dp_rst_n;
+@@ -46,6 +47,7 @@
+   logic buffer_wake;
+   logic bist_wake;
+   logic config_wake;
++  logic reject_wake;
+ 
+   // ---------------------------------------------------------------------------
+   // Unit interconnect
+@@ -89,6 +91,11 @@
    logic              rd_valid;
    logic [63:0]       rd_data;
    logic [7:0]        buffer_lost;
@@ -13,16 +29,32 @@ diff -ruN a/rtl/askim_core.sv b/rtl/askim_core.sv
    logic              buffer_active;
    logic              output_active;
  
-@@ -131,7 +136,7 @@
- 
+@@ -132,6 +139,7 @@
    assign chan_wake   = chan_active;
    assign pipe_wake   = issue_valid | pipe_active | table_req | bist_busy;
--  assign buffer_wake = out_valid | output_active | buffer_active | bist_busy;
-+  assign buffer_wake = out_valid | output_active | buffer_active | bist_busy | req_valid | reject_write;
+   assign buffer_wake = out_valid | output_active | buffer_active | bist_busy;
++  assign reject_wake = req_valid | reject_write | (buffer_reject != 8'd0);
    assign bist_wake   = bist_active | bist_start;
    assign config_wake = req_valid | (chan_lost != 8'd0) | (buffer_lost != 8'd0) | config_active;
  
-@@ -304,28 +309,45 @@
+@@ -146,13 +154,15 @@
+     .buffer_wake (buffer_wake),
+     .bist_wake   (bist_wake),
+     .config_wake (config_wake),
++    .reject_wake (reject_wake),
+     .adc_clk     (adc_clk),
+     .ring_clock  (ring_clock),
+     .clk_chan    (clk_chan),
+     .clk_pipe    (clk_pipe),
+     .clk_buffer  (clk_buffer),
+     .clk_bist    (clk_bist),
+-    .clk_config  (clk_config)
++    .clk_config  (clk_config),
++    .clk_reject  (clk_reject)
+   );
+ 
+   reset_ctrl u_reset_ctrl (
+@@ -304,28 +314,45 @@
    // ---------------------------------------------------------------------------
  
    buffer_ctrl u_buffer_ctrl (
@@ -74,10 +106,10 @@ diff -ruN a/rtl/askim_core.sv b/rtl/askim_core.sv
 +    .active        (buffer_active)
 +  );
 +
-+  // Pile-up rejection settings and counters, on the buffer clock, which every
-+  // ring request and every pending write wakes
++  // Pile-up rejection settings and counters, on a clock of their own that
++  // every ring request, pending write and reject strobe wakes
 +  reject_regs u_reject_regs (
-+    .clk           (clk_buffer),
++    .clk           (clk_reject),
 +    .rst_n         (core_rst_n),
 +    .req_valid     (req_valid),
 +    .req_write     (req_write),
@@ -90,7 +122,7 @@ diff -ruN a/rtl/askim_core.sv b/rtl/askim_core.sv
    );
  
    // The output unit takes the datapath reset as a level and applies it at the
-@@ -352,6 +374,10 @@
+@@ -352,6 +379,10 @@
  
    assign settings_write = req_valid & req_write;
  
@@ -101,7 +133,7 @@ diff -ruN a/rtl/askim_core.sv b/rtl/askim_core.sv
    ring_if u_ring_if (
      .ring_clk   (ring_clock),
      .ring_rst_n (ring_rst_n),
-@@ -366,7 +392,7 @@
+@@ -366,7 +397,7 @@
      .req_addr   (req_addr),
      .req_wdata  (req_wdata),
      .resp_valid (resp_valid),
@@ -111,8 +143,8 @@ diff -ruN a/rtl/askim_core.sv b/rtl/askim_core.sv
    );
  
 diff -ruN a/rtl/buffer_ctrl.sv b/rtl/buffer_ctrl.sv
---- a/rtl/buffer_ctrl.sv	2026-12-26 16:47:37.054268851 +0000
-+++ b/rtl/buffer_ctrl.sv	2026-12-26 19:01:31.087970766 +0000
+--- a/rtl/buffer_ctrl.sv	2026-12-26 22:16:58.014851613 +0000
++++ b/rtl/buffer_ctrl.sv	2026-12-26 22:17:20.066768954 +0000
 @@ -15,6 +15,8 @@
    output logic        rd_valid,
    output logic [63:0] rd_data,
@@ -122,15 +154,16 @@ diff -ruN a/rtl/buffer_ctrl.sv b/rtl/buffer_ctrl.sv
    input  logic        bist_en,
    input  logic        bist_men,
    input  logic        bist_wen,
-@@ -44,6 +46,7 @@
+@@ -44,6 +46,8 @@
    logic [7:0]  write_select;
    logic [7:0]  write_hit;
    logic [7:0]  write_drop;
 +  logic [7:0]  write_store;
++  logic [7:0]  write_reject;
  
    logic        read_waiting;
    logic [2:0]  waiting_channel;
-@@ -56,11 +59,14 @@
+@@ -56,11 +60,14 @@
  
    assign write_channel = wr_event[62:60];
  
@@ -140,27 +173,79 @@ diff -ruN a/rtl/buffer_ctrl.sv b/rtl/buffer_ctrl.sv
        write_select[b] = wr_valid && (write_channel == 3'(b));
 -      write_hit[b]    = write_select[b] & ~full[b];
 -      write_drop[b]   = write_select[b] &  full[b];
-+      reject[b]       = write_select[b] & wr_event[56] & pileup_reject[b];
-+      write_store[b]  = write_select[b] & ~reject[b];
++      write_reject[b] = write_select[b] & wr_event[56] & pileup_reject[b];
++      write_store[b]  = write_select[b] & ~write_reject[b];
 +      write_hit[b]    = write_store[b] & ~full[b];
 +      write_drop[b]   = write_store[b] &  full[b];
      end
    end
  
-@@ -153,7 +159,9 @@
+@@ -153,7 +160,9 @@
            holding       <= ~one_held[b];
            filled        <= 1'b0;
          end
 -        if (write_drop[b]) begin
 +        // The lost flag of a rejected event stays pending here for the
 +        // next stored event.
-+        if (write_drop[b] || (reject[b] && wr_event[57])) begin
++        if (write_drop[b] || (write_reject[b] && wr_event[57])) begin
            dropping <= 1'b1;
          end else if (write_hit[b]) begin
            dropping <= 1'b0;
+@@ -375,7 +384,18 @@
+     end
+   end
+ 
++  // Reject strobes
++  // The strobe is registered next to its buffer, so that the reject counters
++  // get a whole cycle of wire. The clock stays on for the cycle that clears it.
++  always_ff @(posedge clk or negedge core_rst_n) begin
++    if (!core_rst_n) begin
++      reject <= '0;
++    end else begin
++      reject <= write_reject;
++    end
++  end
++
+   assign active = wr_valid | rd_req | read_waiting | read_issued | read_at_sram
+-                | rd_valid | (|access_men) | (|drop) | bist_active;
++                | rd_valid | (|access_men) | (|drop) | (|reject) | bist_active;
+ 
+ endmodule
+diff -ruN a/rtl/clock_ctrl.sv b/rtl/clock_ctrl.sv
+--- a/rtl/clock_ctrl.sv	2026-12-26 22:16:58.014995543 +0000
++++ b/rtl/clock_ctrl.sv	2026-12-26 22:17:20.065476541 +0000
+@@ -13,13 +13,15 @@
+   input  logic       buffer_wake,
+   input  logic       bist_wake,
+   input  logic       config_wake,
++  input  logic       reject_wake,
+   output logic       adc_clk,
+   output logic       ring_clock,
+   output logic [7:0] clk_chan,
+   output logic       clk_pipe,
+   output logic       clk_buffer,
+   output logic       clk_bist,
+-  output logic       clk_config
++  output logic       clk_config,
++  output logic       clk_reject
+ );
+ 
+   // ---------------------------------------------------------------------------
+@@ -100,4 +102,11 @@
+     .gclk        (clk_config)
+   );
+ 
++  clock_gate u_reject_gate (
++    .clk         (clk_core),
++    .enable      (reject_wake),
++    .test_enable (scan_en),
++    .gclk        (clk_reject)
++  );
++
+ endmodule
 diff -ruN a/rtl/reject_regs.sv b/rtl/reject_regs.sv
 --- a/rtl/reject_regs.sv	1970-01-01 00:00:00.000000000 +0000
-+++ b/rtl/reject_regs.sv	2026-12-26 19:40:05.051557277 +0000
++++ b/rtl/reject_regs.sv	2026-12-26 22:17:23.341062578 +0000
 @@ -0,0 +1,137 @@
 +// ----------------------------------------------------------------------------
 +// reject_regs.sv  Pile-up rejection settings and reject counters
@@ -236,8 +321,8 @@ diff -ruN a/rtl/reject_regs.sv b/rtl/reject_regs.sv
 +    assign selected = write_channel == 3'(ch);
 +    assign clear    = count_clear & selected;
 +
-+    // The reject arrives late from the pipeline's output register, so it
-+    // only selects between the held and the incremented count.
++    // The reject strobe comes from a flop next to its buffer, far from here,
++    // so it only selects between the held and the incremented count.
 +    always_comb begin
 +      if (clear) begin
 +        count_next = 16'(reject[ch]);
