@@ -22,41 +22,53 @@ ECO_B_ROUTE_THREADS := 8
 # ============================================================================
 
 # ---------------------------------------------------------------- edits
-# Gate of the clock that the new registers share and the fanout limit of
-# its leaves and of the reset and scan enable nets. What a leaf of SRAM
-# clocks or of clock gates costs over one of flops alone, and the reach in
-# um beyond which a new flop gets a reset or scan enable buffer of its own.
-export ECO_CLOCK_GATE  ?= u_core.u_clock_ctrl.u_buffer_gate.u_cell
+# The reject unit (ECO_UNIT) and the logic that feeds only it are placed in
+# a region of free rows east of the correction SRAM (ECO_UNIT_BOX, x0 y0 x1
+# y1 in um), near the ring interface that sends its requests and takes its
+# read data. The specification, section 14.5, derives the box.
+export ECO_UNIT        ?= u_core.u_reject_regs
+export ECO_UNIT_BOX    ?= 2060 640 2380 880
+export ECO_DENSITY     ?= 0.6
+
+# Tree cells within this reach (um) of the box join the unit's region
+export ECO_UNIT_REACH  ?= 60
+
+# The unit's clock gate joins the unit gates at the root, and each reject
+# strobe a leaf of the buffer unit's clock in its band.
+export ECO_UNIT_GATE   ?= u_core.u_clock_ctrl.u_reject_gate.u_cell
+export ECO_ROOT_GATES  ?= u_core.u_clock_ctrl.u_buffer_gate.u_cell u_core.u_clock_ctrl.u_config_gate.u_cell \
+                          u_core.u_clock_ctrl.u_pipe_gate.u_cell u_core.u_clock_ctrl.u_bist_gate.u_cell
+export ECO_GATE_REACH  ?= 20
+export ECO_STROBES     ?= u_core.u_buffer_ctrl.reject
+export ECO_STROBE_GATE ?= u_core.u_clock_ctrl.u_buffer_gate.u_cell
+export ECO_STROBE_REACH ?= 150
+export ECO_BANDS       ?= ^u_core\.u_buffer_ctrl\.g_buffer\\?\[(\d)\\?\]\.
+
+# Fanout limit of clock, reset and scan enable nets, and the buffer that
+# feeds the unit's reset and scan enable
 export ECO_MAX_FANOUT  ?= 8
-export ECO_SRAM_LEAF   ?= 1000
-export ECO_GATE_LEAF   ?= 3000
-export ECO_REACH       ?= 80
-export ECO_TREE_BUFFER ?= sg13g2_buf_2
+export ECO_TREE_BUFFER ?= sg13g2_buf_8
 
-# Reach in um beyond which the loads of a new flop that also drives near
-# ones get a buffer of their own
-export ECO_SPLIT ?= 300
-
-# Buffer for the far new loads of a start flop
-export ECO_START_TAP_BUFFER ?= sg13g2_buf_4
+# Setup slack (ns) that the repair on the placement keeps in hand
+export ECO_PLACE_SETUP ?= 0.5
 
 # Free sites kept on each side of a new cell, and the new flops that one
 # scan chain may take
 export ECO_PADDING      ?= 1
 export ECO_CHAIN_GROWTH ?= 12
 
-eco_b_knobs = $(ECO_CLOCK_GATE) $(ECO_MAX_FANOUT) $(ECO_SRAM_LEAF) $(ECO_GATE_LEAF) \
-              $(ECO_REACH) $(ECO_TREE_BUFFER) $(ECO_SPLIT) $(ECO_START_TAP_BUFFER) $(ECO_PADDING) $(ECO_CHAIN_GROWTH) $(ROUTE_TIME_LIMIT)
+eco_b_knobs = $(ECO_UNIT) $(ECO_UNIT_BOX) $(ECO_DENSITY) $(ECO_UNIT_REACH) $(ECO_UNIT_GATE) $(ECO_ROOT_GATES) $(ECO_STROBES) \
+              $(ECO_STROBE_GATE) $(ECO_BANDS) $(ECO_GATE_REACH) $(ECO_STROBE_REACH) $(ECO_MAX_FANOUT) $(ECO_TREE_BUFFER) $(ECO_PLACE_SETUP) $(ECO_PADDING) \
+              $(ECO_CHAIN_GROWTH) $(CTS_BUF_LIST) $(ROUTE_TIME_LIMIT)
 
 # ---------------------------------------------------------------- repair
-# Setup and hold slack (ns) that the repair of the changed paths aims at.
-# The first repair, on the flow's own extraction, keeps more in hand for
-# sign-off's max and min RC and the fill. The second reads sign-off's
-# parasitics of the grounded-fill copy from its timing run of revision B.
+# Setup and hold slack (ns) that the repair of the changed paths aims at,
+# with sign-off's parasitics of the grounded-fill copy from its timing run of
+# revision B. The first round after the edits, on the flow's extraction,
+# repairs only slew and capacitance: its timing read about 0.75 ns better
+# than sign-off's on the changed paths of eco-b-7.
 ECO_B_TIMING         ?= build/signoff/fill_ground_b
 ECO_B_PAD_SPEF       ?= build/askim/final/reports/pad_nets.spef
-ECO_FIRST_SETUP      ?= 1.6
-ECO_FIRST_HOLD       ?= 0.15
 ECO_SIGNOFF_SETUP    ?= 0.2
 ECO_SIGNOFF_HOLD     ?= 0.12
 export BIST_SDC      ?= constraints/askim_bist.sdc
@@ -101,7 +113,7 @@ $(ECO_B_ROOT)/eco/touched_nets.txt $(ECO_B_ROOT)/eco/start_cells.txt $(ECO_B_ROO
 
 # ---------------------------------------------------------------- first repair
 $(ECO_B_STAMPS)/eco_b_first.md5: $(ECO_B_STAMPS)/eco_b.md5 FORCE
-	$(call write_stamp,$< flow/eco_b_repair.tcl $(ECO_B_PAD_SPEF),$(eco_b_repair_knobs) $(ECO_FIRST_SETUP) $(ECO_FIRST_HOLD))
+	$(call write_stamp,$< flow/eco_b_repair.tcl $(ECO_B_PAD_SPEF),$(eco_b_repair_knobs))
 
 $(ECO_B_FINAL).odb: $(ECO_B_STAMPS)/eco_b_first.md5 $(ECO_B_EDITED)
 	@echo "layout: eco_b first repair"
@@ -110,7 +122,7 @@ $(ECO_B_FINAL).odb: $(ECO_B_STAMPS)/eco_b_first.md5 $(ECO_B_EDITED)
 	  ECO_TOUCHED=$(ECO_B_ROOT)/eco/touched_nets.txt ECO_TIMING= ECO_PAD_SPEF=$(ECO_B_PAD_SPEF) \
 	  ECO_START_FILL=$(ECO_B_ROOT)/eco/start_fill.txt ECO_START_CELLS=$(ECO_B_ROOT)/eco/start_cells.txt \
 	  ECO_REPAIRED=$(ECO_B_ROOT)/eco_first \
-	  ECO_SETUP_MARGIN=$(ECO_FIRST_SETUP) ECO_HOLD_MARGIN=$(ECO_FIRST_HOLD))
+	  ECO_REPAIR_TIMING=0)
 
 $(ECO_B_FINAL).def $(ECO_B_FINAL).v $(ECO_B_FINAL).sdc $(ECO_B_ROOT)/final/touched_nets.txt \
   $(ECO_B_ROOT)/final/scan_chains.txt: $(ECO_B_FINAL).odb ;
@@ -147,7 +159,7 @@ $(ECO_B_ROOT)/eco_repair/done: $(ECO_B_STAMPS)/eco_b_repair.md5 $(ECO_B_TIMED)
 	  ECO_TIMING=$(ECO_B_TIMING) ECO_PAD_SPEF=$(ECO_B_PAD_SPEF) ECO_START_FILL=$(ECO_B_ROOT)/eco/start_fill.txt \
 	  ECO_START_CELLS=$(ECO_B_ROOT)/eco/start_cells.txt \
 	  ECO_REPAIRED=$(ECO_B_ROOT)/eco_repair \
-	  ECO_SETUP_MARGIN=$(ECO_SIGNOFF_SETUP) ECO_HOLD_MARGIN=$(ECO_SIGNOFF_HOLD))
+	  ECO_REPAIR_TIMING=1 ECO_SETUP_MARGIN=$(ECO_SIGNOFF_SETUP) ECO_HOLD_MARGIN=$(ECO_SIGNOFF_HOLD))
 	@cp $< $@
 
 # ============================================================================

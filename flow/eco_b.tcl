@@ -183,391 +183,18 @@ puts "eco_b: [llength $new_flops] new flops swapped to scan flops"
 step_done edits
 
 # ============================================================================
-# Clock leaves
-# ============================================================================
-
-# The new flops hang on leaves of the buffer unit's gated clock that have
-# room under the fanout limit, and the tree gets no new cell. Leaves that
-# drive buffers are left out. A leaf of an SRAM clock costs ECO_SRAM_LEAF
-# and one of clock gates ECO_GATE_LEAF, so that the leaves of flops fill
-# first: a later SRAM edge takes hold slack from the SRAM inputs, and a
-# later gate edge moves the whole subtree below.
-set max_fanout $::env(ECO_MAX_FANOUT)
-set clock_root [[[$block findInst $::env(ECO_CLOCK_GATE)] findITerm GCLK] getNet]
-set leaves {}
-foreach net [$block getNets] {
-  if {![string match "clknet_leaf_*_[$clock_root getName]" [$net getName]]} continue
-  set sinks [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]}}]
-  set penalty 0
-  foreach inst $sinks {
-    if {[is_buffer $inst]} {
-      set penalty -1
-      break
-    } elseif {[[$inst getMaster] isBlock]} {
-      set penalty [expr {max($penalty, $::env(ECO_SRAM_LEAF))}]
-    } elseif {[regexp {_s?lgcp_} [[$inst getMaster] getName]]} {
-      set penalty [expr {max($penalty, $::env(ECO_GATE_LEAF))}]
-    }
-  }
-  if {$penalty < 0 || [llength $sinks] >= $max_fanout} continue
-  lappend leaves [list $net [center [[driver $net] getInst]] [expr {$max_fanout - [llength $sinks]}] \
-    [expr {round($penalty * $dbu)}]]
-}
-set room [tcl::mathop::+ 0 {*}[lmap leaf $leaves {lindex $leaf 2}]]
-puts "eco_b: clock [$clock_root getName] has [llength $leaves] leaves with $room free loads"
-
-# ---------------------------------------------------------------- groups
-# The registered request fields and read data serve the ring side, each
-# channel's pileup flag and reject counter the buffer control's write
-# decision.
-set groups [dict create]
-foreach inst $new_flops {
-  set name [$inst getName]
-  if {[regexp {reject_count\\?\[(\d+)\\?\]} $name -> bit]} {
-    dict lappend groups "channel [expr {$bit / 16}]" $inst
-  } elseif {[regexp {pileup_reject\\?\[(\d+)\\?\]} $name -> channel]} {
-    dict lappend groups "channel $channel" $inst
-  } else {
-    dict lappend groups ring $inst
-  }
-}
-
-# Each side's region is the centroid of the cells of its unit that its new
-# cells meet within three nets of its flops. Clock, reset and scan pins and
-# nets of more than 24 pins count as no link.
-set quiet_pins {CLK RESET_B SCE SCD GATE_N}
-
-proc neighbours {inst} {
-  global quiet_pins
-  set others {}
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [[$iterm getMTerm] getName] in $quiet_pins} continue
-    if {[llength [$net getITerms]] > 24} continue
-    foreach other [$net getITerms] {
-      if {[$other getInst] ne $inst && [[$other getMTerm] getName] ni $quiet_pins} {
-        lappend others [$other getInst]
-      }
-    }
-  }
-  return [lsort -unique $others]
-}
-
-proc region {flops unit} {
-  global start_cells
-  set seen [dict create]
-  set level $flops
-  foreach inst $flops {
-    dict set seen $inst 1
-  }
-  set points {}
-  for {set depth 0} {$depth < 3} {incr depth} {
-    set next {}
-    foreach inst $level {
-      foreach other [neighbours $inst] {
-        if {[dict exists $seen $other]} continue
-        dict set seen $other 1
-        if {[dict exists $start_cells [$other getName]]} {
-          if {[string match $unit [$other getName]]} {
-            lappend points [center $other]
-          }
-        } else {
-          lappend next $other
-        }
-      }
-    }
-    set level $next
-  }
-  return [centroid $points]
-}
-
-dict for {key flops} $groups {
-  set target($key) [region $flops [expr {$key eq "ring" ? "u_core.u_ring_if.*" : "u_core.u_buffer_ctrl.*"}]]
-  puts "eco_b: $key region at ([microns [lindex $target($key) 0]], [microns [lindex $target($key) 1]]) um"
-}
-
-# ---------------------------------------------------------------- bands
-# The buffer SRAMs split the leaves into bands, the rows between two
-# macros. A net from one band to the next runs round a macro, 800 um or
-# more, and a counter spread over two bands missed setup by 39 ns before
-# repair, so each group keeps to one band.
-set macros [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? [$inst getBBox] : [continue]}}]
-
-# Lowest and highest row between the macros below and above a point
-proc rows {point} {
-  global macros block
-  lassign $point x y
-  set low [[$block getCoreArea] yMin]
-  set high [[$block getCoreArea] yMax]
-  foreach box $macros {
-    if {[$box xMin] < $x && $x < [$box xMax]} {
-      if {[$box yMax] <= $y} {
-        set low [expr {max($low, [$box yMax])}]
-      } elseif {[$box yMin] >= $y} {
-        set high [expr {min($high, [$box yMin])}]
-      }
-    }
-  }
-  return [list $low $high]
-}
-
-set bands [dict create]
-foreach leaf $leaves {
-  dict lappend bands [rows [lindex $leaf 1]] $leaf
-}
-
-# Each group, the ring side first, takes the band with room nearest its
-# region, and there the cheapest leaves. Each flop starts at its leaf driver: drawn towards its region, the
-# legalizer pushed flops up to 420 um along the crowded bands.
-set position [dict create]
-set farthest_leaf 0
-foreach key [concat ring [lsort -dictionary [lsearch -all -inline [dict keys $groups] channel*]]] {
-  set flops [dict get $groups $key]
-  set best ""
-  dict for {band members} $bands {
-    set room [tcl::mathop::+ {*}[lmap leaf $members {lindex $leaf 2}]]
-    set gap [distance [centroid [lmap leaf $members {lindex $leaf 1}]] $target($key)]
-    if {$room >= [llength $flops] && ($best eq "" || $gap < $best_gap)} {
-      set best $band
-      set best_gap $gap
-    }
-  }
-  if {$best eq ""} {
-    error "eco_b: no band of clock leaves with room for the [llength $flops] flops of $key"
-  }
-  set members {}
-  foreach leaf [lsort -integer -index 3 [lsort -integer -index {1 0} [dict get $bands $best]]] {
-    lassign $leaf net point room penalty
-    while {$room > 0 && [llength $flops] > 0} {
-      set flops [lassign $flops inst]
-      incr room -1
-      rewire [$inst findITerm CLK] $net
-      dict set position $inst $point
-      set farthest_leaf [expr {max($farthest_leaf, [distance $point $target($key)])}]
-    }
-    if {$room > 0} {
-      lappend members [list $net $point $room $penalty]
-    }
-  }
-  dict set bands $best $members
-  if {[llength $members] == 0} {
-    dict unset bands $best
-  }
-  puts "eco_b: $key between [microns [lindex $best 0]] and [microns [lindex $best 1]] um"
-}
-
-set used [lsort -unique [lmap inst $new_flops {[[$inst findITerm CLK] getNet] getName}]]
-puts "eco_b: [llength $new_flops] flops on [llength $used] clock leaves, the farthest leaf\
-  [microns $farthest_leaf] um from its region"
-dict for {key flops} $groups {
-  puts "eco_b:   $key on [lsort -unique [lmap inst $flops {regsub {clknet_leaf_(\d+)_.*} [[[$inst findITerm CLK] getNet] getName] {\1}}]]"
-}
-
-# ============================================================================
 # Placement
 # ============================================================================
 
-# Only the cells given move: every other cell is locked while the
-# legalizer runs, and a start cell that moved all the same stops the stage.
-# New cells keep ECO_PADDING free sites on each side, since the router found
-# too few ways into the pins of new cells packed into the crowded rows by
-# the SRAMs.
-proc legalize {cells} {
-  global block start_cells
-  set movable [dict create]
-  foreach inst $cells {
-    dict set movable $inst 1
-  }
-  set locked {}
-  foreach inst [$block getInsts] {
-    if {![dict exists $movable $inst] && [$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  set fresh [lmap inst $cells {sta::db_inst_to_sta $inst}]
-  set_placement_padding -instances $fresh -left $::env(ECO_PADDING) -right $::env(ECO_PADDING)
-  detailed_placement
-  set_placement_padding -instances $fresh -left 0 -right 0
-  set moved 0
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-    if {[dict exists $start_cells [$inst getName]]} {
-      lassign [dict get $start_cells [$inst getName]] master x y orient
-      if {[list {*}[$inst getLocation] [$inst getOrient]] ne [list $x $y $orient]} {
-        incr moved
-      }
-    }
-  }
-  if {$moved > 0} {
-    error "eco_b: $moved start cells moved"
+# Every start cell is fixed while the new cells are placed, and a start
+# cell found moved afterwards stops the stage.
+set held_cells {}
+foreach inst [$block getInsts] {
+  if {[dict exists $start_cells [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus FIRM
+    lappend held_cells $inst
   }
 }
-
-# The flops find their sites first, then the gates settle at the centroid
-# of the cells they drive and read. A gate that reads only large nets goes
-# by their drivers instead.
-foreach inst $new_flops {
-  place_at $inst [dict get $position $inst]
-}
-legalize $new_flops
-foreach inst $new_flops {
-  dict set position $inst [center $inst]
-}
-
-set links [dict create]
-foreach inst $gates {
-  dict set links $inst [neighbours $inst]
-}
-foreach inst $gates {
-  if {[llength [dict get $links $inst]] == 0} {
-    dict set links $inst [lmap iterm [$inst getITerms] {
-      expr {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [driver [$iterm getNet]] ne ""
-            ? [[driver [$iterm getNet]] getInst] : [continue]}
-    }]
-  }
-}
-
-# A gate next to a new flop keeps to the rows between the macros below and
-# above that flop, so that a counter's gates stay in its band. Held so
-# further into their cones, the gates crowded the bands and routing took
-# four times as long.
-set home [dict create]
-foreach inst $gates {
-  foreach other [dict get $links $inst] {
-    if {$other in $new_flops} {
-      dict set home $inst [rows [dict get $position $other]]
-      break
-    }
-  }
-}
-for {set round 0} {$round < 20} {incr round} {
-  foreach inst $gates {
-    set points {}
-    foreach other [dict get $links $inst] {
-      if {[dict exists $start_cells [$other getName]]} {
-        lappend points [center $other]
-      } elseif {[dict exists $position $other]} {
-        lappend points [dict get $position $other]
-      }
-    }
-    if {[llength $points] == 0} continue
-    lassign [centroid $points] x y
-    if {[dict exists $home $inst]} {
-      lassign [dict get $home $inst] low high
-      set y [expr {min(max($y, $low), $high)}]
-    }
-    dict set position $inst [list $x $y]
-  }
-}
-foreach inst $gates {
-  if {![dict exists $position $inst]} {
-    error "eco_b: [$inst getName] connects to no placed cell"
-  }
-  place_at $inst [dict get $position $inst]
-}
-legalize $gates
-
-# Spread of the result: new flops from their leaf drivers, gates from the
-# flops of their own group
-set flop_leaf 0
-foreach inst $new_flops {
-  set flop_leaf [expr {max($flop_leaf, [distance [center $inst] [center [[driver [[$inst findITerm CLK] getNet]] getInst]]])}]
-}
-set gate_flop 0
-foreach inst $gates {
-  set nearest ""
-  foreach other [dict get $links $inst] {
-    if {$other in $new_flops} {
-      set gap [distance [center $inst] [center $other]]
-      set nearest [expr {$nearest eq "" ? $gap : min($nearest, $gap)}]
-    }
-  }
-  if {$nearest ne ""} {
-    set gate_flop [expr {max($gate_flop, $nearest)}]
-  }
-}
-puts "eco_b: farthest flop [microns $flop_leaf] um from its leaf driver, farthest gate next to a new flop\
-  [microns $gate_flop] um from it"
-step_done placement
-
-# ---------------------------------------------------------------- far loads
-# A counter bit also feeds the read mux by the ring side, up to 1 mm away,
-# and that wire loaded the carry chain. Loads of a new flop that lie beyond
-# ECO_SPLIT um move behind a buffer beside the flop whenever the net also
-# has loads near it, so that the near loads see a short net.
-set split [expr {round($::env(ECO_SPLIT) * $dbu)}]
-set taps 0
-foreach inst $new_flops {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {![$iterm isOutputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
-    set here [center $inst]
-    set far {}
-    set near 0
-    foreach load [$net getITerms] {
-      if {![$load isInputSignal]} continue
-      if {[distance $here [center [$load getInst]]] > $split} {
-        lappend far $load
-      } else {
-        incr near
-      }
-    }
-    if {[llength $far] == 0 || $near == 0} continue
-    incr taps
-    set buffer [odb::dbInst_create $block [$db findMaster $::env(ECO_TREE_BUFFER)] eco_b_tap_buffer_$taps]
-    set output [odb::dbNet_create $block eco_b_tap_net_$taps]
-    rewire [$buffer findITerm A] $net
-    rewire [$buffer findITerm X] $output
-    foreach load $far {
-      rewire $load $output
-    }
-    place_at $buffer $here
-    lappend added $buffer
-  }
-}
-puts "eco_b: $taps nets split from their far loads"
-
-# ---------------------------------------------------------------- far loads of start flops
-# The read decode of the new unit hung its gates up to 900 um from ring
-# frame flops, and the 220 fF broke a revision A path to the read data.
-# New loads beyond ECO_SPLIT um of a start flop move behind a buffer beside
-# it, and the start loads stay on the flop. Only flop drivers are split,
-# because splitting the nets of start gates as well lost setup elsewhere.
-set flop_taps 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "SIGNAL" || ![dict exists $start_pins [$net getName]]} continue
-  set source [driver $net]
-  if {$source eq "" || ![dict exists $start_cells [[$source getInst] getName]]
-      || ![string match sg13g2_sdfrbp* [[[$source getInst] getMaster] getName]]} continue
-  set here [center [$source getInst]]
-  set far {}
-  foreach load [$net getITerms] {
-    if {[$load isInputSignal] && ![dict exists $start_cells [[$load getInst] getName]]
-        && [distance $here [center [$load getInst]]] > $split} {
-      lappend far $load
-    }
-  }
-  if {[llength $far] == 0} continue
-  incr flop_taps
-  set buffer [odb::dbInst_create $block [$db findMaster $::env(ECO_START_TAP_BUFFER)] eco_b_start_tap_$flop_taps]
-  set output [odb::dbNet_create $block eco_b_start_tap_net_$flop_taps]
-  rewire [$buffer findITerm A] $net
-  rewire [$buffer findITerm X] $output
-  foreach load $far {
-    rewire $load $output
-  }
-  place_at $buffer $here
-  lappend added $buffer
-  puts "eco_b:   [$net getName] keeps [expr {[llength [$net getITerms]] - 2}] loads, [llength $far] behind [$buffer getName]"
-}
-puts "eco_b: $flop_taps start flop nets split from their far new loads"
-
-# ============================================================================
-# Reset and scan enable
-# ============================================================================
-
-set reach [expr {round($::env(ECO_REACH) * $dbu)}]
 
 # Nets of a buffer tree below the root, each with its parity
 proc tree_nets {root} {
@@ -639,44 +266,273 @@ proc nearest {nets here kinds} {
   return [list $best $best_gap]
 }
 
-# Each flop's pin joins the nearest net with room. Beyond the reach a new
-# buffer serves the flop and its neighbours instead, fed from the nearest
-# net of the start with room, so that new buffers never feed each other.
-set buffers [dict create]
-proc attach {flops pin nets kind} {
-  global block reach buffers max_fanout db
-  set longest 0
-  foreach inst $flops {
-    set here [center $inst]
-    lassign [nearest $nets $here {last new}] best gap
-    if {$best < 0 || $gap > $reach} {
-      lassign [nearest $nets $here {last upper}] feeder
-      if {$feeder < 0} {
-        error "eco_b: no $kind net of the start with room for a buffer"
+proc check_start {} {
+  global block start_cells
+  set moved 0
+  dict for {name record} $start_cells {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} continue
+    if {[list {*}[$inst getLocation] [$inst getOrient]] ne [lrange $record 1 3]} {
+      incr moved
+    }
+  }
+  if {$moved > 0} {
+    error "eco_b: $moved start cells moved"
+  }
+}
+
+proc new_cells {} {
+  global block start_cells
+  return [lmap inst [$block getInsts] {expr {[dict exists $start_cells [$inst getName]] ? [continue] : $inst}}]
+}
+
+# ---------------------------------------------------------------- reject unit
+# The unit's flops and the gates that feed only them form one group in a
+# region of free rows (ECO_UNIT_BOX, um).
+set members [dict create]
+foreach inst $new_flops {
+  if {[string match $::env(ECO_UNIT).* [$inst getName]]} {
+    dict set members $inst 1
+  }
+}
+set unit_flops [dict size $members]
+set unit_gate [$block findInst $::env(ECO_UNIT_GATE)]
+set grown 1
+while {$grown} {
+  set grown 0
+  foreach inst $gates {
+    if {[dict exists $members $inst] || $inst eq $unit_gate} continue
+    set loads {}
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+      foreach load [[$iterm getNet] getITerms] {
+        if {[$load isInputSignal]} {
+          lappend loads [$load getInst]
+        }
       }
-      lset nets $feeder 2 [expr {[lindex $nets $feeder 2] - 1}]
-      dict incr buffers $kind
-      set count [dict get $buffers $kind]
-      set buffer [odb::dbInst_create $block [$db findMaster $::env(ECO_TREE_BUFFER)] eco_b_${kind}_buffer_$count]
-      set output [odb::dbNet_create $block eco_b_${kind}_net_$count]
-      rewire [$buffer findITerm A] [lindex $nets $feeder 0]
-      rewire [$buffer findITerm X] $output
-      place_at $buffer $here
-      lappend ::added $buffer
-      lappend nets [list $output $here $max_fanout new]
-      set best [expr {[llength $nets] - 1}]
-      set gap 0
+    }
+    if {[llength $loads] > 0 && [llength [lmap load $loads {expr {[dict exists $members $load] ? [continue] : 1}}]] == 0} {
+      dict set members $inst 1
+      set grown 1
+    }
+  }
+}
+
+set unit_box [lmap value $::env(ECO_UNIT_BOX) {expr {round($value * $dbu)}}]
+# Tree and repair buffers of the unit join no group, and the region lets
+# them in.
+set unit_region [odb::dbRegion_create $block reject_unit]
+$unit_region setRegionType INCLUSIVE
+odb::dbBox_create $unit_region {*}$unit_box
+foreach inst [dict keys $members] {
+  $unit_region addInst $inst
+}
+puts "eco_b: reject unit of $unit_flops flops and [expr {[dict size $members] - $unit_flops}] gates in $::env(ECO_UNIT_BOX)"
+
+# ---------------------------------------------------------------- clock gate
+# The unit's gate stands at the root beside the other unit gates, on a root
+# net and a scan enable net of theirs with a load to spare.
+proc spare_net {pin} {
+  global block
+  set best ""
+  foreach name $::env(ECO_ROOT_GATES) {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "eco_b: no unit gate $name"
+    }
+    set net [[$inst findITerm $pin] getNet]
+    set loads [llength [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? 1 : [continue]}}]]
+    if {$loads < $::env(ECO_MAX_FANOUT) && ($best eq "" || $loads < [lindex $best 1])} {
+      set best [list $net $loads $inst]
+    }
+  }
+  if {$best eq ""} {
+    error "eco_b: no $pin net of the unit gates has room"
+  }
+  return $best
+}
+
+lassign [spare_net CLK] root_net root_loads root_peer
+rewire [$unit_gate findITerm CLK] $root_net
+lassign [spare_net SCE] enable_net
+rewire [$unit_gate findITerm SCE] $enable_net
+foreach iterm [[$block findNet scan_en] getITerms] {
+  if {[[$iterm getInst] findITerm p2c] ne "NULL"} {
+    set scan_root [[[$iterm getInst] findITerm p2c] getNet]
+  }
+}
+if {[tree_root $enable_net] ne [list $scan_root 0]} {
+  error "eco_b: [$enable_net getName] is not a scan_en net"
+}
+puts "eco_b: [$unit_gate getName] on [$root_net getName] beside [$root_peer getName]"
+
+# ---------------------------------------------------------------- global placement
+global_placement -density $::env(ECO_DENSITY) -skip_routability
+step_done global_place
+
+# Each reject strobe stands in its buffer's band, at the centroid of the
+# band's start cells, and so does the gate that makes its decision.
+set band_cells [dict create]
+foreach inst [$block getInsts] {
+  if {[dict exists $start_cells [$inst getName]] && [regexp $::env(ECO_BANDS) [$inst getName] -> band]} {
+    dict lappend band_cells $band [center $inst]
+  }
+}
+set strobes [lmap inst $new_flops {expr {[string match $::env(ECO_STROBES)* [$inst getName]] ? $inst : [continue]}}]
+foreach inst $strobes {
+  regexp {(\d+)\\?\]} [$inst getName] -> band
+  set here [centroid [dict get $band_cells $band]]
+  set source [[driver [[$inst findITerm D] getNet]] getInst]
+  puts "eco_b: [$inst getName] placed at [lmap value $here {microns $value}], its decision [$source getName]\
+    was at [lmap value [center $source] {microns $value}]"
+  place_at $inst $here
+  place_at $source $here
+}
+
+# The placer moves clock gates to their sinks, so the unit's gate is put
+# back beside its peer at the root and held there.
+place_at $unit_gate [center $root_peer]
+
+set fresh [lmap inst $added {sta::db_inst_to_sta $inst}]
+set_placement_padding -instances $fresh -left $::env(ECO_PADDING) -right $::env(ECO_PADDING)
+detailed_placement
+check_start
+$unit_gate setPlacementStatus FIRM
+set gap [distance [center $unit_gate] [center $root_peer]]
+puts "eco_b: [$unit_gate getName] at [lmap value [center $unit_gate] {microns $value}], [microns $gap] um from its peer"
+if {$gap > $::env(ECO_GATE_REACH) * $dbu} {
+  error "eco_b: the unit's gate is more than $::env(ECO_GATE_REACH) um from its peer"
+}
+
+# Every member of the unit lies in its box, and every strobe near its band
+lassign $unit_box x0 y0 x1 y1
+foreach inst [dict keys $members] {
+  lassign [center $inst] x y
+  if {$x < $x0 || $x > $x1 || $y < $y0 || $y > $y1} {
+    error "eco_b: [$inst getName] lies outside the unit's box"
+  }
+}
+foreach inst $strobes {
+  regexp {(\d+)\\?\]} [$inst getName] -> band
+  set gap [distance [center $inst] [centroid [dict get $band_cells $band]]]
+  if {$gap > $::env(ECO_STROBE_REACH) * $dbu} {
+    error "eco_b: [$inst getName] is [microns $gap] um from its band"
+  }
+}
+
+set spread {}
+foreach inst [dict keys $members] {
+  lappend spread [center $inst]
+}
+set xs [lmap point $spread {lindex $point 0}]
+set ys [lmap point $spread {lindex $point 1}]
+puts "eco_b: unit cells span [microns [tcl::mathfunc::min {*}$xs]] [microns [tcl::mathfunc::min {*}$ys]]\
+  to [microns [tcl::mathfunc::max {*}$xs]] [microns [tcl::mathfunc::max {*}$ys]]"
+step_done detailed_place
+
+# ============================================================================
+# Clocks
+# ============================================================================
+
+# Each strobe joins the nearest leaf of the buffer unit's clock that has a
+# load to spare and drives no clock buffer.
+set buffer_clock [[[$block findInst $::env(ECO_STROBE_GATE)] findITerm GCLK] getNet]
+set leaves {}
+foreach net [$block getNets] {
+  if {![string match "clknet_leaf_*_[$buffer_clock getName]" [$net getName]]} continue
+  set sinks [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]}}]
+  if {[llength $sinks] >= $::env(ECO_MAX_FANOUT) || [llength [lmap inst $sinks {expr {[is_buffer $inst] ? 1 : [continue]}}]]} continue
+  lappend leaves [list $net [center [[driver $net] getInst]] [expr {$::env(ECO_MAX_FANOUT) - [llength $sinks]}]]
+}
+foreach inst $strobes {
+  set best -1
+  for {set index 0} {$index < [llength $leaves]} {incr index} {
+    lassign [lindex $leaves $index] net point room
+    if {$room > 0 && ($best < 0 || [distance [center $inst] $point] < $best_gap)} {
+      set best $index
+      set best_gap [distance [center $inst] $point]
+    }
+  }
+  if {$best < 0 || $best_gap > $::env(ECO_STROBE_REACH) * $dbu} {
+    error "eco_b: no leaf of the buffer unit's clock with room within $::env(ECO_STROBE_REACH) um of [$inst getName]"
+  }
+  lset leaves $best 2 [expr {[lindex $leaves $best 2] - 1}]
+  rewire [$inst findITerm CLK] [lindex $leaves $best 0]
+  puts "eco_b: [$inst getName] on [[lindex $leaves $best 0] getName], [microns $best_gap] um away"
+}
+
+# The unit's own tree, built below its gate only. The tree builder names
+# its cells after the net, so the net takes the RTL's name first.
+set unit_clock [[$unit_gate findITerm GCLK] getNet]
+$unit_clock rename clk_reject
+set before_tree [llength [$block getInsts]]
+clock_tree_synthesis -clk_nets [$unit_clock getName] -buf_list $::env(CTS_BUF_LIST) \
+  -sink_clustering_size $::env(ECO_MAX_FANOUT) -apply_ndr none
+# Tree cells at the unit join its region, the ones on the way from the root
+# stay where the builder put them.
+set tree_cells [lmap inst [new_cells] {expr {[lsearch -exact $added $inst] < 0 ? $inst : [continue]}}]
+set reach [expr {round($::env(ECO_UNIT_REACH) * $dbu)}]
+lassign $unit_box x0 y0 x1 y1
+foreach inst $tree_cells {
+  lassign [center $inst] x y
+  if {$x > $x0 - $reach && $x < $x1 + $reach && $y > $y0 - $reach && $y < $y1 + $reach} {
+    $unit_region addInst $inst
+  }
+}
+puts "eco_b: [llength $tree_cells] tree cells below [$unit_gate getName]"
+set added [new_cells]
+set fresh [lmap inst $added {sta::db_inst_to_sta $inst}]
+set_placement_padding -instances $fresh -left $::env(ECO_PADDING) -right $::env(ECO_PADDING)
+detailed_placement
+check_start
+step_done clock
+
+# ============================================================================
+# Reset and scan enable
+# ============================================================================
+
+set max_fanout $::env(ECO_MAX_FANOUT)
+
+# Each unit flop's pin joins one new buffer at the unit, fed from the
+# nearest net of the start's tree with a load to spare, and the repair below
+# splits its net by fanout. A strobe joins the nearest net of the tree with
+# room, of the last level or above.
+set root_buffers 0
+proc hookup {flops pin root parity label} {
+  global block db
+  set nets [candidates $root $parity]
+  set unit {}
+  foreach inst $flops {
+    if {[dict exists $::members $inst]} {
+      lappend unit $inst
+      continue
+    }
+    lassign [nearest $nets [center $inst] {last upper}] best gap
+    if {$best < 0} {
+      error "eco_b: no $label net of the start with room for [$inst getName]"
     }
     lset nets $best 2 [expr {[lindex $nets $best 2] - 1}]
     rewire [$inst findITerm $pin] [lindex $nets $best 0]
-    set longest [expr {max($longest, $gap)}]
   }
-  puts "eco_b: [llength $flops] flops on the $kind tree, farthest [microns $longest] um from its driver"
+  if {[llength $unit] == 0} return
+  set here [centroid [lmap inst $unit {center $inst}]]
+  lassign [nearest $nets $here {last upper}] best gap
+  if {$best < 0} {
+    error "eco_b: no $label net of the start with room for the unit's buffer"
+  }
+  set count [incr ::root_buffers]
+  set buffer [odb::dbInst_create $block [$db findMaster $::env(ECO_TREE_BUFFER)] eco_b_${label}_buffer_$count]
+  set output [odb::dbNet_create $block eco_b_${label}_net_$count]
+  rewire [$buffer findITerm A] [lindex $nets $best 0]
+  rewire [$buffer findITerm X] $output
+  place_at $buffer $here
+  lappend ::added $buffer
+  foreach inst $unit {
+    rewire [$inst findITerm $pin] $output
+  }
+  puts "eco_b: [llength $unit] unit flops on [$output getName], fed [microns $gap] um from [[lindex $nets $best 0] getName]"
 }
 
-# ---------------------------------------------------------------- reset
-# The edits name the reset net of each new flop. Its tree, traced back to
-# the reset root, gives the nets of the same polarity that can take it.
 set reset_groups [dict create]
 foreach inst $new_flops {
   set net [[$inst findITerm RESET_B] getNet]
@@ -686,19 +542,10 @@ foreach inst $new_flops {
   dict lappend reset_groups [tree_root $net] $inst
 }
 dict for {key flops} $reset_groups {
-  attach $flops RESET_B [candidates {*}$key] reset
+  hookup $flops RESET_B {*}$key reset
 }
 
-# ---------------------------------------------------------------- scan enable
-foreach iterm [[$block findNet scan_en] getITerms] {
-  if {[[$iterm getInst] findITerm p2c] ne "NULL"} {
-    set scan_root [[[$iterm getInst] findITerm p2c] getNet]
-  }
-}
-attach $new_flops SCE [candidates $scan_root 0] scan_enable
-dict for {kind count} $buffers {
-  puts "eco_b: $count $kind buffers"
-}
+hookup $new_flops SCE $scan_root 0 scan_enable
 step_done trees
 
 # ============================================================================
@@ -898,11 +745,50 @@ if {$total != $sources} {
 puts "eco_b: $total flops in [llength $chains] chains, longest new hop [microns $longest_hop] um"
 step_done scan
 
-# ---------------------------------------------------------------- legalize
-# The reset and scan enable buffers find their sites
-legalize [lrange $added [llength $gates]+[llength $new_flops] end]
-puts "eco_b: [llength $added] cells added, [llength $removed] removed, no start cell moved"
-step_done legalize
+# ============================================================================
+# Repair on the placement
+# ============================================================================
+
+# Only new cells and nets whose pins changed may be sized or buffered, the
+# scan links from start flops to new ones among them. Wires are estimated
+# from the placement, so setup keeps ECO_PLACE_SETUP ns in hand for the
+# routing and sign-off's extraction.
+set kept {}
+foreach inst [$block getInsts] {
+  if {[dict exists $start_cells [$inst getName]] && ![$inst isDoNotTouch]} {
+    $inst setDoNotTouch 1
+    lappend kept $inst
+  }
+}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$net isDoNotTouch] || [$net getSigType] in {POWER GROUND}} continue
+  if {[dict exists $start_pins $name] && [dict get $start_pins $name] eq [net_pins $net]} {
+    $net setDoNotTouch 1
+    lappend kept $net
+  }
+}
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set before_repair [llength [new_cells]]
+repair_design
+repair_timing -setup -setup_margin $::env(ECO_PLACE_SETUP) -skip_last_gasp
+foreach object $kept {
+  $object setDoNotTouch 0
+}
+puts "eco_b: repair on the placement added [expr {[llength [new_cells]] - $before_repair}] cells"
+set added [new_cells]
+set fresh [lmap inst $added {sta::db_inst_to_sta $inst}]
+set_placement_padding -instances $fresh -left $::env(ECO_PADDING) -right $::env(ECO_PADDING)
+detailed_placement
+set_placement_padding -instances $fresh -left 0 -right 0
+check_start
+foreach inst $held_cells {
+  $inst setPlacementStatus PLACED
+}
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+step_done repair
 
 # ============================================================================
 # Routing

@@ -430,17 +430,16 @@ dict for {key slack} $before {
     set worst_hold [expr {min($worst_hold, $slack)}]
   }
 }
-# The new counters are long ripple chains, and setup repair stops early on
-# them at the default price of area. No cone is rebuilt, so that every new
-# gate keeps its name and function for the frozen and equivalence checks.
-# The first repair keeps a wide setup margin, since sign-off's extraction
-# and Liberty take about 0.75 ns more from these paths than the flow's.
+# Timing is repaired only on sign-off's parasitics (ECO_REPAIR_TIMING). Setup
+# repair stops early on long paths at the default price of area. No cone is
+# rebuilt, so that every new gate keeps its name and function for the frozen
+# and equivalence checks.
 set_mode func
 set_opt_config -area_per_period $::env(ECO_AREA_PER_PERIOD)
-if {$worst_setup < $::env(ECO_SETUP_MARGIN)} {
+if {$::env(ECO_REPAIR_TIMING) && $worst_setup < $::env(ECO_SETUP_MARGIN)} {
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_last_gasp -skip_cell_moves -skip_remap
 }
-if {$worst_hold < $::env(ECO_HOLD_MARGIN)} {
+if {$::env(ECO_REPAIR_TIMING) && $worst_hold < $::env(ECO_HOLD_MARGIN)} {
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(ECO_SETUP_MARGIN) \
     -hold_missed_only -max_buffer_percent 10 -skip_cell_moves
 }
@@ -470,9 +469,11 @@ foreach inst [$block getInsts] {
     lappend fresh [sta::db_inst_to_sta $inst]
   }
 }
-set_placement_padding -instances $fresh -left $::env(ECO_PADDING) -right $::env(ECO_PADDING)
-detailed_placement
-set_placement_padding -instances $fresh -left 0 -right 0
+if {[llength $fresh] > 0} {
+  set_placement_padding -instances $fresh -left $::env(ECO_PADDING) -right $::env(ECO_PADDING)
+  detailed_placement
+  set_placement_padding -instances $fresh -left 0 -right 0
+}
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
