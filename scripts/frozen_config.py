@@ -7,10 +7,10 @@
 Usage: frozen_config.py EDITS.json (--out FILE | --check FILE)
 
 The ECO's netlist patch lists the cells it sweeps from revision A's routed
-database and the flops it adds. Those are the only cells that may leave the
-start's placement or join its clock tree, so they are the exceptions. The
-patch's size also bounds the cells that the layout may add and the nets it
-may reroute.
+database and the flops and clock gate it adds. Those and the new unit's tree
+are the only cells that may leave the start's placement or join its clock
+tree, so they are the exceptions. The patch's size and the plan's allowances
+bound the cells that the layout may add and the nets it may reroute.
 """
 
 import argparse
@@ -20,26 +20,55 @@ import sys
 from pathlib import Path
 
 # The new register bank is one module, and every one of its flops is added.
+# Its clock gate and the tree below it are new too; the tree builder names
+# its cells after the gate's output net, which the ECO stage calls
+# clk_reject.
 ADDED_FLOPS = 'u_core.u_reject_regs.*'
+UNIT_GATE = 'u_core.u_clock_ctrl.u_reject_gate.u_cell'
+UNIT_TREE = 'clkbuf_*_clk_reject'
 
-# Share of the patch that the layout's repair may add on top, in buffers and
-# in the nets that they split
-REPAIR_FACTOR = 1.5
-
+# Bounds of the layout's additions, from the plan (runs/eco_b.rst, section 3)
+FANOUT = 8                # sinks of a leaf, loads of a reset or scan enable buffer
+TREE_PER_LEAF = 2         # tree cells for each leaf, repeaters from the root included
+BAND_NETS = 16            # reject strobes in and PILEUP_REJECT out, 2.2 mm on average
+BAND_BUFFERS = 8          # one buffer for each 300 um of such a net
+RING_NETS = 34            # request fields in and read data out, about 0.5 mm
+RING_BUFFERS = 2
+GATES_PER_REPAIR = 4      # one fanout or setup buffer for every four patch gates
+NEIGHBOUR_SHARE = 0.2     # nets next to changed ones that the router moves too
 
 def quoted(name):
     return json.dumps(name)
 
 
+def bounds(edits, unit_flops):
+    patch_cells = len(edits['added_cells'])
+    patch_gates = patch_cells - len(edits['added_flops'])
+    leaves = math.ceil(unit_flops / FANOUT)
+    allowance = {
+        'clock tree': TREE_PER_LEAF * leaves,
+        'reset and scan enable': 2 * (1 + leaves),
+        'band nets': BAND_NETS * BAND_BUFFERS,
+        'ring nets': RING_NETS * RING_BUFFERS,
+        'fanout and setup': math.ceil(patch_gates / GATES_PER_REPAIR),
+    }
+    cells_added = patch_cells + sum(allowance.values())
+    nets = len(edits['touched_nets']) + sum(allowance.values())
+    nets_rerouted = math.ceil(nets * (1 + NEIGHBOUR_SHARE))
+    return patch_cells, allowance, cells_added, nets_rerouted
+
+
 def render(edits, source):
     swept = sorted(cell['name'] for cell in edits['removed_cells'])
     flops = sorted(cell['name'] for cell in edits['added_flops'])
-    outside = [name for name in flops if not name.startswith(ADDED_FLOPS.rstrip('*'))]
+    unit = [name for name in flops if name.startswith(ADDED_FLOPS.rstrip('*'))]
+    gates = [name for name in flops if name == UNIT_GATE]
+    strobes = [name for name in flops if name not in unit and name not in gates]
+    if len(gates) != 1:
+        raise ValueError(f'{UNIT_GATE} is not among the added cells')
 
-    patch_cells = len(edits['added_cells'])
+    patch_cells, allowance, cells_added, nets_rerouted = bounds(edits, len(unit))
     patch_nets = len(edits['touched_nets'])
-    cells_added = math.ceil(REPAIR_FACTOR * patch_cells)
-    nets_rerouted = math.ceil(REPAIR_FACTOR * patch_nets)
 
     lines = [
         '# ----------------------------------------------------------------------------',
@@ -52,24 +81,36 @@ def render(edits, source):
         '',
         '[frozen]',
         'reason = """the old cones of the reject change are swept from the routed database \\',
-        'and rebuilt from the new synthesis; the added flops are the reject registers, \\',
-        'new sinks of the clk_buffer tree"""',
+        'and rebuilt from the new synthesis; the reject unit is added with a clock gate at \\',
+        'the root and a tree of its own, and the reject strobes are new sinks of leaves of \\',
+        'the buffer unit\'s tree"""',
         'except = [',
-        f'  # added flops ({len(flops)})',
+        f'  # added flops of the reject unit ({len(unit)}), sinks of its own tree',
         f'  {quoted(ADDED_FLOPS)},',
+        f'  # reject strobes ({len(strobes)}), new sinks of leaves of the buffer unit\'s tree',
     ]
-    lines += [f'  {quoted(name)},' for name in outside]
+    lines += [f'  {quoted(name)},' for name in strobes]
+    lines += [
+        '  # clock gate of the reject unit, beside the unit gates at the root',
+        f'  {quoted(UNIT_GATE)},',
+        '  # cells of the reject unit\'s tree, below its gate only',
+        f'  {quoted(UNIT_TREE)},',
+    ]
     lines.append(f'  # swept cells ({len(swept)})')
     lines += [f'  {quoted(name)},' for name in swept]
     lines += [
         ']',
         '',
         '# ---------------------------------------------------------------- size of the change',
-        f'# The patch is {patch_cells} cells of the new synthesis (gates, ties and',
-        f'# registers) and touches {patch_nets} nets of the database (its own, those it',
-        '# reconnects and those of the swept cells). The layout adds at most one',
-        '# repair buffer for every two patch cells, and each buffer splits one net,',
-        f'# so both figures may reach {REPAIR_FACTOR:g} times the patch.',
+        f'# The patch is {patch_cells} cells of the new synthesis (gates, ties, registers',
+        f'# and the clock gate) and touches {patch_nets} nets of the database. The layout',
+        '# may add, for a unit of',
+        f'# {len(unit)} flops in leaves of {FANOUT}:',
+    ]
+    lines += [f'#   {label:<24} {count:>5}' for label, count in allowance.items()]
+    lines += [
+        '# and each added cell splits one net. The router may move',
+        f'# {NEIGHBOUR_SHARE:.0%} more nets next to those it reroutes.',
         '[[goal]]',
         'figure = "cells_added"',
         f'max    = {cells_added}',

@@ -8,12 +8,26 @@
 
 [frozen]
 reason = """the old cones of the reject change are swept from the routed database \
-and rebuilt from the new synthesis; the added flops are the reject registers, \
-new sinks of the clk_buffer tree"""
+and rebuilt from the new synthesis; the reject unit is added with a clock gate at \
+the root and a tree of its own, and the reject strobes are new sinks of leaves of \
+the buffer unit's tree"""
 except = [
-  # added flops (158)
+  # added flops of the reject unit (158), sinks of its own tree
   "u_core.u_reject_regs.*",
-  # swept cells (895)
+  # reject strobes (8), new sinks of leaves of the buffer unit's tree
+  "u_core.u_buffer_ctrl.reject[0]$_DFF_PN0_",
+  "u_core.u_buffer_ctrl.reject[1]$_DFF_PN0_",
+  "u_core.u_buffer_ctrl.reject[2]$_DFF_PN0_",
+  "u_core.u_buffer_ctrl.reject[3]$_DFF_PN0_",
+  "u_core.u_buffer_ctrl.reject[4]$_DFF_PN0_",
+  "u_core.u_buffer_ctrl.reject[5]$_DFF_PN0_",
+  "u_core.u_buffer_ctrl.reject[6]$_DFF_PN0_",
+  "u_core.u_buffer_ctrl.reject[7]$_DFF_PN0_",
+  # clock gate of the reject unit, beside the unit gates at the root
+  "u_core.u_clock_ctrl.u_reject_gate.u_cell",
+  # cells of the reject unit's tree, below its gate only
+  "clkbuf_*_clk_reject",
+  # swept cells (905)
   "_33367_",
   "_33846_",
   "_33847_",
@@ -30,11 +44,13 @@ except = [
   "_59295_",
   "_59297_",
   "_59298_",
+  "_59299_",
   "_59300_",
   "_59302_",
   "_59303_",
   "_59304_",
   "_59305_",
+  "_59306_",
   "_59307_",
   "_59308_",
   "_59310_",
@@ -42,10 +58,10 @@ except = [
   "_59312_",
   "_59313_",
   "_59314_",
-  "_59315_",
   "_59319_",
   "_59320_",
   "_59323_",
+  "_59324_",
   "_59326_",
   "_59327_",
   "_59328_",
@@ -96,9 +112,9 @@ except = [
   "_59381_",
   "_59382_",
   "_59383_",
-  "_59388_",
   "_59389_",
-  "_59390_",
+  "_59394_",
+  "_59395_",
   "_59396_",
   "_59397_",
   "_59398_",
@@ -107,17 +123,19 @@ except = [
   "_59404_",
   "_59405_",
   "_59406_",
-  "_59407_",
   "_59408_",
   "_59409_",
   "_59411_",
   "_59412_",
+  "_59413_",
   "_59414_",
   "_59415_",
   "_59417_",
   "_59418_",
   "_59420_",
   "_59421_",
+  "_59423_",
+  "_59424_",
   "_59427_",
   "_59428_",
   "_59430_",
@@ -184,7 +202,6 @@ except = [
   "_59505_",
   "_59506_",
   "_59507_",
-  "_59508_",
   "_59509_",
   "_59510_",
   "_59513_",
@@ -194,7 +211,6 @@ except = [
   "_59517_",
   "_59518_",
   "_59519_",
-  "_59520_",
   "_59521_",
   "_59522_",
   "_59527_",
@@ -252,6 +268,9 @@ except = [
   "_59587_",
   "_59588_",
   "_59591_",
+  "_59592_",
+  "_59594_",
+  "_59596_",
   "_59597_",
   "_59598_",
   "_59601_",
@@ -261,7 +280,6 @@ except = [
   "_59605_",
   "_59606_",
   "_59607_",
-  "_59608_",
   "_59609_",
   "_59611_",
   "_59612_",
@@ -269,8 +287,11 @@ except = [
   "_59616_",
   "_59618_",
   "_59619_",
+  "_59620_",
   "_59621_",
   "_59622_",
+  "_59623_",
+  "_59624_",
   "_59627_",
   "_59628_",
   "_59631_",
@@ -296,13 +317,6 @@ except = [
   "_59652_",
   "_59653_",
   "_59654_",
-  "_59658_",
-  "_59659_",
-  "_59660_",
-  "_59661_",
-  "_59662_",
-  "_59663_",
-  "_59664_",
   "_59665_",
   "_59666_",
   "_59667_",
@@ -335,6 +349,7 @@ except = [
   "_59700_",
   "_59702_",
   "_59704_",
+  "_59709_",
   "_59710_",
   "_59711_",
   "_59714_",
@@ -342,10 +357,8 @@ except = [
   "_59716_",
   "_59717_",
   "_59718_",
-  "_59719_",
   "_59720_",
   "_59721_",
-  "_59722_",
   "_59723_",
   "_59724_",
   "_59726_",
@@ -358,6 +371,7 @@ except = [
   "_59733_",
   "_59734_",
   "_59736_",
+  "_59737_",
   "_59740_",
   "_59741_",
   "_59743_",
@@ -420,6 +434,7 @@ except = [
   "_59813_",
   "_59814_",
   "_59815_",
+  "_59816_",
   "_59817_",
   "_59819_",
   "_59820_",
@@ -493,14 +508,12 @@ except = [
   "_59913_",
   "_59914_",
   "_59915_",
-  "_59916_",
   "_59919_",
   "_59920_",
   "_59921_",
   "_59923_",
   "_59924_",
   "_59925_",
-  "_59926_",
   "_59927_",
   "_59928_",
   "_59929_",
@@ -524,16 +537,12 @@ except = [
   "_59949_",
   "_59950_",
   "_59951_",
-  "_59952_",
   "_59953_",
   "_59954_",
-  "_59955_",
   "_59956_",
   "_59957_",
-  "_59958_",
   "_59959_",
   "_59960_",
-  "_59961_",
   "_59962_",
   "_59963_",
   "_59964_",
@@ -575,7 +584,6 @@ except = [
   "_60016_",
   "_60017_",
   "_60018_",
-  "_60019_",
   "_60020_",
   "_60021_",
   "_60022_",
@@ -595,19 +603,27 @@ except = [
   "_60039_",
   "_60042_",
   "_60043_",
+  "_60045_",
   "_60046_",
   "_60047_",
   "_60048_",
+  "_60049_",
+  "_60050_",
   "_60051_",
   "_60052_",
   "_60053_",
   "_60054_",
   "_60055_",
+  "_60056_",
+  "_60058_",
+  "_60059_",
   "_60060_",
   "_60061_",
   "_60062_",
   "_60063_",
   "_60064_",
+  "_60065_",
+  "_60066_",
   "_60067_",
   "_60068_",
   "_60069_",
@@ -640,6 +656,7 @@ except = [
   "_60104_",
   "_60105_",
   "_64216_",
+  "_64217_",
   "_64218_",
   "_64219_",
   "_64220_",
@@ -683,6 +700,7 @@ except = [
   "_64262_",
   "_64263_",
   "_64264_",
+  "_64266_",
   "_64267_",
   "_64268_",
   "_64269_",
@@ -709,7 +727,6 @@ except = [
   "_64292_",
   "_64293_",
   "_64294_",
-  "_64295_",
   "_64296_",
   "_64298_",
   "_64299_",
@@ -726,7 +743,6 @@ except = [
   "_64310_",
   "_64311_",
   "_64313_",
-  "_64314_",
   "_64315_",
   "_64316_",
   "_64317_",
@@ -767,6 +783,7 @@ except = [
   "_64386_",
   "_64387_",
   "_64388_",
+  "_64389_",
   "_64390_",
   "_64391_",
   "_64392_",
@@ -797,20 +814,20 @@ except = [
   "_64421_",
   "_64422_",
   "_64423_",
-  "_64424_",
   "_64425_",
   "_64429_",
   "_64430_",
   "_64431_",
-  "_64432_",
   "_64433_",
   "_64434_",
   "_64435_",
   "_64437_",
   "_64438_",
   "_64439_",
+  "_64440_",
   "_64441_",
   "_64442_",
+  "_64443_",
   "_64444_",
   "_64445_",
   "_64447_",
@@ -833,7 +850,9 @@ except = [
   "_64465_",
   "_64469_",
   "_64470_",
+  "_64471_",
   "_64472_",
+  "_64473_",
   "_64474_",
   "_64475_",
   "_64476_",
@@ -846,6 +865,7 @@ except = [
   "_64483_",
   "_64484_",
   "_64505_",
+  "fanout14528",
   "fanout14549",
   "hold20497",
   "hold20690",
@@ -866,11 +886,11 @@ except = [
   "rebuffer12788",
   "rebuffer12810",
   "rebuffer13035",
-  "rebuffer17168",
-  "rebuffer17173",
+  "rebuffer17171",
   "rebuffer17334",
   "rebuffer17335",
   "rebuffer17358",
+  "rebuffer17448",
   "rebuffer17449",
   "rebuffer18037",
   "rebuffer18054",
@@ -879,9 +899,13 @@ except = [
   "rebuffer18101",
   "rebuffer18102",
   "rebuffer18117",
+  "rebuffer18119",
   "rebuffer4306",
+  "rebuffer5041",
   "rebuffer5089",
+  "rebuffer7134",
   "rebuffer7135",
+  "rebuffer7136",
   "rebuffer7140",
   "rebuffer7142",
   "rebuffer7143",
@@ -912,15 +936,21 @@ except = [
 ]
 
 # ---------------------------------------------------------------- size of the change
-# The patch is 1975 cells of the new synthesis (gates, ties and
-# registers) and touches 3349 nets of the database (its own, those it
-# reconnects and those of the swept cells). The layout adds at most one
-# repair buffer for every two patch cells, and each buffer splits one net,
-# so both figures may reach 1.5 times the patch.
+# The patch is 2002 cells of the new synthesis (gates, ties, registers
+# and the clock gate) and touches 3378 nets of the database. The layout
+# may add, for a unit of
+# 158 flops in leaves of 8:
+#   clock tree                  40
+#   reset and scan enable       42
+#   band nets                  128
+#   ring nets                   68
+#   fanout and setup           459
+# and each added cell splits one net. The router may move
+# 20% more nets next to those it reroutes.
 [[goal]]
 figure = "cells_added"
-max    = 2963
+max    = 2739
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 5024
+max    = 4938
