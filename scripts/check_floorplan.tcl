@@ -294,9 +294,13 @@ if {$plain > 0} {
 }
 
 # A flop whose scan input comes from no other flop heads a chain; before
-# stitching every scan input is tied and there is no chain to count.
+# stitching every scan input is tied and there is no chain to count. The
+# trace follows any number of buffers, inverters, delay cells and lockup
+# latches, and stops at a cell seen before.
 proc scan_source {inst} {
-  for {set depth 0} {$depth < 6} {incr depth} {
+  set seen [dict create]
+  for {set depth 0} {![dict exists $seen $inst]} {incr depth} {
+    dict set seen $inst 1
     # Flops are followed from SCD, lockup latches from D, buffers from
     # their only input
     set pin ""
