@@ -33,7 +33,40 @@
      trimmed.threshold   = cfg.threshold   & 'h1fff;
      trimmed.hysteresis  = cfg.hysteresis  & 'hfff;
      trimmed.base_shift  = cfg.base_shift  & 'hf;
-@@ -95,11 +101,16 @@
+@@ -65,6 +71,32 @@
+   } model_window_t;
+ 
+   // ==========================================================================
++  // Register timing at the buffers
++  // ==========================================================================
++  // Core cycles are counted from the core access of a ring request (cycle 0),
++  // and w is the cycle in which an event reaches its buffer. A write applies
++  // at the end of cycle 1. A reject is counted at the end of cycle w + 1,
++  // because the reject strobe is registered at the buffer.
++  localparam int WRITE_APPLY_CYCLE  = 1;
++  localparam int REJECT_COUNT_DELAY = 1;
++
++  // The event is judged with the PILEUP_REJECT value of the write
++  function automatic bit judged_after_write(int w);
++    return w > WRITE_APPLY_CYCLE;
++  endfunction
++
++  // A read returns a count that holds the reject
++  function automatic bit counted_before_read(int w);
++    return w + REJECT_COUNT_DELAY < 0;
++  endfunction
++
++  // The reject is counted after a clear, which goes first in their common
++  // cycle
++  function automatic bit counted_after_clear(int w);
++    return w + REJECT_COUNT_DELAY >= WRITE_APPLY_CYCLE;
++  endfunction
++
++  // ==========================================================================
+   // Channel
+   // ==========================================================================
+ 
+@@ -95,11 +127,16 @@
      bit            restart_pending;
      int unsigned   lost_count;
  
@@ -50,7 +83,7 @@
        clear();
      endfunction
  
-@@ -128,6 +139,7 @@
+@@ -128,6 +165,7 @@
        unresolved      = 1'b0;
        lost_pending    = 1'b0;
        restart_pending = 1'b0;
@@ -58,7 +91,7 @@
        delay_write     = 0;
        y_previous[0]   = 0;
        y_previous[1]   = 0;
-@@ -141,6 +153,11 @@
+@@ -141,6 +179,11 @@
          lost_count++;
      endfunction
  
@@ -70,7 +103,7 @@
      // ------------------------------------------------------------------------
      // Restart on a mark or on becoming active
      // ------------------------------------------------------------------------
-@@ -296,6 +313,7 @@
+@@ -296,6 +339,7 @@
      int                 history_energy [8][3];
  
      bit [63:0]          events [8][$];
@@ -78,7 +111,7 @@
  
      function new(int tail_depth = 2);
        depth = (tail_depth < 1) ? 1 : (tail_depth > 3) ? 3 : tail_depth;
-@@ -305,6 +323,7 @@
+@@ -305,6 +349,7 @@
          shape[a] = '0;
        foreach (channels[ch])
          channels[ch] = new();
@@ -86,7 +119,7 @@
        hard_reset();
      endfunction
  
-@@ -322,13 +341,14 @@
+@@ -322,13 +367,14 @@
      function void hard_reset();
        run = 1'b0;
        foreach (channels[ch]) begin
@@ -104,7 +137,7 @@
      function void datapath_reset();
        count = '0;
        clear_history();
-@@ -448,13 +468,31 @@
+@@ -448,13 +494,31 @@
      endfunction
  
      // ------------------------------------------------------------------------
@@ -137,7 +170,7 @@
        end
        count++;
      endfunction
-@@ -480,6 +518,19 @@
+@@ -480,6 +544,18 @@
        return channels[ch].lost_count;
      endfunction
  
@@ -145,7 +178,6 @@
 +      return channels[ch].reject_count;
 +    endfunction
 +
-+    // A clear comes ahead of a reject in the cycle where it applies
 +    function void clear_reject_count(int ch);
 +      channels[ch].reject_count = 0;
 +    endfunction

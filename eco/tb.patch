@@ -139,13 +139,14 @@
        slot = adc_index % FUTURE_SIZE;
        for (int ch = 0; ch < CHANNELS; ch++) begin
          if (pulse_rate[ch] > 0.0 && random_unit() < pulse_rate[ch])
-@@ -552,10 +596,20 @@
+@@ -552,10 +596,23 @@
      return value > target - 0.01 && value < target + 0.01;
    endfunction
  
 +  // A stretch delays the following edges, by at most 4 ps a half period so
 +  // that the port's clock checks still hold
 +  real core_stretch;
++  real core_rise;
 +
    task automatic run_core_clock();
 +    real half;
@@ -158,11 +159,13 @@
 +      half          = core_period / 2.0 + step;
 +      core_stretch -= step;
 +      #(half) clk_core = ~clk_core;
++      if (clk_core)
++        core_rise = $realtime;
 +    end
    endtask
  
    task automatic run_adc_clock();
-@@ -564,10 +618,17 @@
+@@ -564,10 +621,17 @@
        #(adc_period / 2.0) adc_dclk = ~adc_dclk;
    endtask
  
@@ -182,7 +185,7 @@
    endtask
  
    // ==========================================================================
-@@ -736,6 +797,7 @@
+@@ -736,6 +800,7 @@
    int        ring_finished;
    bit        ring_double_execute;
    bit        ring_glitch_bit;
@@ -190,7 +193,7 @@
  
    // The ring shifts on clk_core in test mode
    wire ring_timing = test_mode ? clk_core : ring_clk;
-@@ -778,8 +840,8 @@
+@@ -778,8 +843,8 @@
              fail($sformatf("ring write echo %h, sent %h", echo[31:0], ring_last[31:0]));
          end else begin
            ring_data = echo[31:0];
@@ -201,7 +204,7 @@
          end
        end
        ring_last        = frame_bits;
-@@ -869,7 +931,7 @@
+@@ -869,7 +934,7 @@
    // latency. Inputs are kept flat around each of them, so the exact word
    // does not matter.
    typedef enum int {
@@ -210,7 +213,7 @@
    } action_kind_t;
  
    typedef struct {
-@@ -924,6 +986,14 @@
+@@ -924,6 +989,14 @@
            bench::model.set_run(item.value);
          ACT_SET_CFG:
            bench::model.set_cfg(item.ch, item.cfg);
@@ -225,7 +228,7 @@
          default: ;
        endcase
      end
-@@ -983,11 +1053,12 @@
+@@ -983,11 +1056,12 @@
  
      settled        = cfg;
      settled.enable = chip_cfg[ch].enable;
@@ -240,7 +243,7 @@
        chip_cfg[ch] = cfg;
        schedule(ring_exec_time + 100.0, ACT_SET_CFG, ch, 1'b0, cfg);
        ring_end();
-@@ -1171,12 +1242,16 @@
+@@ -1171,12 +1245,16 @@
      #(10.0 * ring_period);
      chip_reset(200.0 + random_unit() * 300.0);
      ring_read(ADDR_ID, id);
@@ -258,7 +261,7 @@
      end
    endtask
  
-@@ -1229,6 +1304,13 @@
+@@ -1229,6 +1307,13 @@
      load_table_range(1'b0, 7, 63);
      load_table_range(1'b1, 0, 47);
      cfg = model_cfg_default();
@@ -272,7 +275,7 @@
      start_channels(0, CHANNELS - 1, cfg);
      #(6000.0);
  
-@@ -1268,6 +1350,11 @@
+@@ -1268,6 +1353,11 @@
        fail("too few backlogged events for the drain rate");
      if (lost_total != 0)
        fail($sformatf("%0d events lost at full load", lost_total));
@@ -284,7 +287,7 @@
    endtask
  
    // --------------------------------------------------------------------------
-@@ -2291,6 +2378,616 @@
+@@ -2291,6 +2381,789 @@
      check_lost_counts();
    endtask
  
@@ -482,218 +485,391 @@
 +  endtask
 +
 +  // --------------------------------------------------------------------------
++  // Rejects timed against ring requests
++  // --------------------------------------------------------------------------
++  // The frames of a trial lie whole spacings of the ring apart, plus offsets
++  // of whole core cycles. A stretch of the core clock by the excess of each
++  // spacing over whole core cycles keeps the phase of all three clocks, and
++  // the events lie the same spacings apart. The write cycle of each event,
++  // counted from its frame's core access, is then that of the first event
++  // less the frame's offset. The first frame sets PILEUP_REJECT, and the fate
++  // of its event shows on which side of the switch that cycle lies. The
++  // offsets of the reads and clears are chosen so that the model gives one
++  // outcome for every cycle on one side, so each trial is checked exactly.
++  //
++  // At one distance between closing sample and execute edge, the core clock
++  // phase decides between two adjacent write cycles. A group of four trials
++  // at one distance and four phases that gives both fates has them in the
++  // two cycles either side of the switch. The ring is stretched by 1.5 ns
++  // between groups, a fifth of a core cycle.
++  localparam int TIMED_GROUPS = 8;
++
++  // The switch lies at about 176 ns at K = 1, and each step of K moves it by
++  // two core cycles of pipeline.
++  localparam real TIMED_START = 171.0;
++
++  int  timed_spacing;
++  real timed_drift;
++  real timed_start;
++  real timed_exec;
++  real timed_shift;
++  int  timed_sample;
++  real timed_sample_at;
++  int  timed_fates [TIMED_GROUPS][2];
++  real timed_distance [TIMED_GROUPS];
++
++  // Offset in core cycles at which a read or clear changes its outcome
++  // where a PILEUP_REJECT write does
++  function automatic int matching_offset(bit clear);
++    bit same;
++    for (int offset = 0; offset < 8; offset++) begin
++      same = 1'b1;
++      for (int w = -10; w < 10; w++)
++        if ((clear ? counted_after_clear(w - offset) : !counted_before_read(w - offset)) != judged_after_write(w))
++          same = 1'b0;
++      if (same)
++        return offset;
++    end
++    fail("bench: no read or clear offset follows the PILEUP_REJECT switch");
++    return 0;
++  endfunction
++
++  // Write cycle next to the switch on the side that the event showed
++  function automatic int switch_side(bit judged_new);
++    int w;
++    w = -10;
++    while (!judged_after_write(w))
++      w++;
++    return judged_new ? w : w - 1;
++  endfunction
++
++  // Spacing closest above whole core cycles, and a first stretch of the ring
++  // that brings the closing samples to the start distance
++  task automatic timed_setup();
++    real start;
++    real phase;
++    real best;
++    real exec;
++    int  index;
++
++    best          = 1.0;
++    timed_spacing = 60;
++    for (int n = 60; n < 200; n++) begin
++      phase = real'(n) * ring_period / core_period;
++      phase = phase - $floor(phase);
++      if (phase < best) begin
++        best          = phase;
++        timed_spacing = n;
++      end
++    end
++    timed_drift = best * core_period;
++    note($sformatf("frames %0d ring periods apart, %0.3f ns over whole core cycles", timed_spacing, timed_drift));
++
++    start        = TIMED_START + 2.0 * real'(tail_depth - 1) * core_period;
++    timed_start  = start;
++    exec         = ring_exec_estimate();
++    index        = int'($floor((exec - start - bench::sample_time) / adc_period));
++    ring_stretch = start + adc_period - (exec - bench::sample_time - real'(index) * adc_period);
++    #(3.0 * ring_period);
++  endtask
++
++  // Distance and first sample of a trial, before its first frame. The
++  // trials of a group take their execute edges a quarter of a core cycle
++  // apart, each within a tenth, by a delay of up to 12 ring periods.
++  task automatic timed_begin(int trial);
++    int  group;
++    int  extra;
++    real distance;
++    real phase;
++    real error;
++    real best;
++
++    group = trial / 4;
++    if (trial % 4 == 0 && trial > 0) begin
++      ring_stretch = 1.5;
++      #(3.0 * ring_period);
++    end
++    best  = 1.0;
++    extra = 0;
++    for (int periods = 0; periods < 13; periods++) begin
++      ring_extra = periods;
++      phase      = (ring_exec_estimate() - core_rise) / core_period - (real'(trial % 4) + 0.5) / 4.0;
++      error      = phase - $floor(phase + 0.5);
++      error      = (error < 0.0) ? -error : error;
++      if (error < best) begin
++        best  = error;
++        extra = periods;
++      end
++    end
++    ring_extra      = extra;
++    timed_exec      = ring_exec_estimate();
++    timed_shift     = 0.0;
++    timed_sample    = bench::adc_index +
++                      int'((timed_exec - timed_start - 1.5 * real'(group) - bench::sample_time) / adc_period);
++    timed_sample_at = bench::sample_time + real'(timed_sample - bench::adc_index) * adc_period;
++    distance        = timed_exec - timed_sample_at;
++    if (trial == 0)
++      timed_start = distance;
++    if (trial % 4 != 0 && !near(distance, timed_distance[group]))
++      fail($sformatf("bench: trial %0d at %0.1f ns from its sample, its group at %0.1f", trial, distance,
++                     timed_distance[group]));
++    timed_distance[group] = distance;
++  endtask
++
++  // Time at which a later sample of the trial is driven
++  function automatic real timed_sample_time(int offset);
++    return timed_sample_at + real'(offset) * adc_period;
++  endfunction
++
++  // Frame at whole spacings and core cycles after the first of its trial
++  task automatic timed_frame(bit [47:0] frame_bits, int spacings, int cycles);
++    real stretch;
++    real target;
++
++    target = timed_exec + real'(spacings * timed_spacing) * ring_period + real'(cycles) * core_period;
++    if (spacings > 0) begin
++      stretch = real'(cycles) * core_period - timed_shift;
++      if (stretch < 0.0)
++        stretch += ring_period;
++      timed_shift = real'(cycles) * core_period;
++      if (stretch > 0.0) begin
++        ring_stretch = stretch;
++        #(3.0 * ring_period);
++      end
++      ring_extra = int'((target - ring_exec_estimate()) / ring_period);
++    end
++    ring_shift(frame_bits);
++    if (!near(ring_exec_time, target))
++      fail($sformatf("bench: execute edge at %0.1f, aligned at %0.1f", ring_exec_time, target));
++    core_stretch = timed_drift;
++  endtask
++
++  // The ring back on whole ring periods, so that the next trial keeps the
++  // distance of its group
++  task automatic timed_end();
++    if (timed_shift > 0.0) begin
++      ring_stretch = ring_period - timed_shift;
++      #(3.0 * ring_period);
++    end
++  endtask
++
++  function automatic string fate(bit rejected);
++    return rejected ? "rejected" : "stored";
++  endfunction
++
++  // Groups that gave both fates, and their trials on each side of the switch
++  task automatic timed_summary(string what, output int last_old, output int first_new);
++    last_old  = 0;
++    first_new = 0;
++    for (int group = 0; group < TIMED_GROUPS; group++) begin
++      note($sformatf("closing sample %0.1f ns before the switch: %0d events stored, %0d rejected",
++                     timed_distance[group], timed_fates[group][0], timed_fates[group][1]));
++      if (timed_fates[group][0] > 0 && timed_fates[group][1] > 0) begin
++        last_old  += timed_fates[group][0];
++        first_new += timed_fates[group][1];
++      end
++    end
++    note($sformatf("%s: %0d trials in the last cycle before the switch, %0d in the first after",
++                   what, last_old, first_new));
++    if (last_old == 0 || first_new == 0)
++      fail($sformatf("bench: no group of %s trials met the switch", what));
++  endtask
++
++  // --------------------------------------------------------------------------
 +  // PILEUP_REJECT written while events are in flight
 +  // --------------------------------------------------------------------------
-+  // The core access comes 3 to 4 core cycles after the execute edge, and a
-+  // write applies to events written from two cycles after the access on, 4
-+  // to 5 cycles after the execute edge. An event is written to its buffer 27
-+  // to 30 + 2K core cycles after its closing sample is driven: capture, FIFO
-+  // crossing, channel, queue and grant, then 13 + 2K pipeline cycles. Only
-+  // events whose closing sample is driven between those two bounds before
-+  // the execute edge may take either value.
++  // Each trial switches PILEUP_REJECT on with one event and off with another
++  // at the same cycle, and reads the count between them with a reject at the
++  // offset that matches the switch. An event is stored only on one side of
++  // each switch, and the read returns exactly one more reject, so a shift of
++  // the sampling point by one cycle either way fails the trials next to it.
++  // The count is read again at the end of each trial, and an event after the
++  // second switch is stored.
 +  task automatic test_reject_switch();
 +    model_cfg_t cfg;
-+    model_cfg_t after;
-+    real        exec;
-+    real        early;
-+    real        late;
-+    int         offset;
-+    int         index;
-+    bit         value;
++    model_cfg_t on;
++    model_cfg_t off;
++    real        first;
++    int         read_offset;
++    int         side;
++    int         second;
++    int         last_old;
++    int         first_new;
++    int         mark_first;
++    int         mark_second;
++    bit         rejected;
++    bit         rejected_second;
++    bit [31:0]  count;
++    bit [31:0]  want;
 +
-+    time_limit = 1.5e6;
++    time_limit = 2.5e6;
 +    bench::set_levels(0);
 +    bring_up();
 +    run_bist();
 +    load_table_range(1'b0, 0, 7);
 +    load_table_range(1'b1, 0, 15);
 +    cfg = config_with(100, 8, 8, 0, 8, 7, 'h1000, 256);
-+    start_rejecting(2, 2, 8'b0000_0100, cfg);
++    start_rejecting(2, 2, 8'b0000_0000, cfg);
 +    #(2500.0);
-+    early = 4.0 * core_period - (30.0 + 2.0 * real'(tail_depth)) * core_period;
-+    late  = 5.0 * core_period - 27.0 * core_period;
 +
-+    // Closing samples from 300 to 100 ns before the execute edge, with pairs
-+    // well before and after every write
-+    bench::rejecting[2] = 1'b0;
-+    value               = 1'b1;
-+    for (int trial = 0; trial < 44; trial++) begin
-+      offset = -300 + 20 * (trial % 11);
-+      exec   = ring_exec_estimate();
-+      index  = bench::index_at(exec + real'(offset)) - 7;
-+      add_pileup(2, bench::index_at(exec - 3000.0), 5);
-+      add_pileup(2, index, 5);
-+      add_pileup(2, bench::index_at(exec + 1500.0), 5);
++    read_offset = matching_offset(1'b0);
++    timed_setup();
++    count = 0;
++    for (int trial = 0; trial <= 4 * TIMED_GROUPS; trial++) begin
 +
-+      value        = !value;
-+      after        = chip_cfg[2];
-+      after.reject = value;
-+      schedule(exec + early, ACT_UNCERTAIN, 2, 1'b1, chip_cfg[2]);
-+      schedule(exec + late, ACT_UNCERTAIN, 2, 1'b0, after);
-+      ring_shift({1'b1, channel_addr(2, REG_CH_CTRL), 30'h0, value, 1'b1});
-+      if (!near(ring_exec_time, exec))
-+        fail($sformatf("bench: execute edge at %0.1f, estimated %0.1f", ring_exec_time, exec));
-+      chip_cfg[2] = after;
++      // The last count read of a trial answers during the first frame of the
++      // next.
++      if (trial == 4 * TIMED_GROUPS) begin
++        ring_shift({1'b0, ADDR_ID, 32'h0});
++      end else begin
++        timed_begin(trial);
++        mark_first = bench::either_stored[2];
++        second     = 10 * timed_spacing;
++        first      = timed_sample_time(0);
++        on         = chip_cfg[2];
++        on.reject  = 1'b1;
++        off        = chip_cfg[2];
++        off.reject = 1'b0;
++        add_pileup(2, timed_sample - 7, 5);
++        add_pileup(2, timed_sample - 7 + second / 2, 5);
++        add_pileup(2, timed_sample - 7 + second, 5);
++        add_pileup(2, timed_sample - 7 + second + 75, 5);
++        schedule(first - 100.0, ACT_UNCERTAIN, 2, 1'b1, off);
++        schedule(first + 100.0, ACT_UNCERTAIN, 2, 1'b0, on);
++        schedule(timed_sample_time(second) - 100.0, ACT_UNCERTAIN, 2, 1'b1, on);
++        schedule(timed_sample_time(second) + 100.0, ACT_UNCERTAIN, 2, 1'b0, off);
++        timed_frame({1'b1, channel_addr(2, REG_CH_CTRL), 30'h0, 2'b11}, 0, 0);
++        chip_cfg[2] = on;
++      end
++
++      // the trial before
++      if (trial > 0) begin
++        rejected_second = (bench::either_stored[2] == mark_second);
++        if (rejected_second != !judged_after_write(side))
++          fail($sformatf("trial %0d: the event at the second switch was %s, the first %s", trial - 1,
++                         fate(rejected_second), fate(rejected)));
++        want = count + 32'(rejected) + 32'd1 + 32'(rejected_second);
++        bench::expect_equal("REJECT_COUNT at the end of a trial", ring_data, want);
++        count = ring_data;
++      end
 +      ring_end();
-+      #(3000.0);
++      if (trial == 4 * TIMED_GROUPS)
++        break;
++
++      // the read, then the second switch at the cycle of the first
++      timed_frame({1'b0, channel_addr(2, REG_REJECT), 32'h0}, 1, read_offset);
++      ring_end();
++      timed_frame({1'b1, channel_addr(2, REG_CH_CTRL), 30'h0, 2'b01}, 2, 0);
++      chip_cfg[2] = off;
++      rejected    = (bench::either_stored[2] == mark_first);
++      side        = switch_side(rejected);
++      mark_second = bench::either_stored[2];
++      timed_fates[trial / 4][rejected]++;
++      want = count + 32'(rejected) + 32'(counted_before_read(side - read_offset));
++      if (ring_data != want)
++        fail($sformatf("REJECT_COUNT read %0d cycles after a switch with the event %s: %0d, expected %0d",
++                       read_offset, fate(rejected), ring_data, want));
++      ring_end();
++      ring_shift({1'b0, channel_addr(2, REG_REJECT), 32'h0});
++      ring_end();
++      timed_end();
 +    end
++
++    timed_summary("switch", last_old, first_new);
 +    drain(100000.0);
-+    note($sformatf("events within the bounds of a write: %0d stored, %0d rejected",
++    note($sformatf("events at a switch: %0d stored, %0d rejected",
 +                   bench::either_stored[2], bench::either_rejected[2]));
-+    if (bench::either_stored[2] + bench::either_rejected[2] < 8)
-+      fail("bench: too few events in flight at a write");
-+    require_rejects(2, 40);
-+    bench::require_events(2, 40);
++    require_rejects(2, 4 * TIMED_GROUPS);
++    bench::require_events(2, 8 * TIMED_GROUPS);
 +    check_reject_counts();
 +  endtask
 +
 +  // --------------------------------------------------------------------------
 +  // REJECT_COUNT cleared in the cycle of a reject
 +  // --------------------------------------------------------------------------
-+  // Each pair is a clear and a read of the count with one reject each. The
-+  // rejects lie a whole number of core cycles apart, the few picoseconds
-+  // left over being taken up by a stretch of the core clock, and the read's
-+  // execute edge one core cycle more than that after the clear's. A clear
-+  // applies at the end of the cycle after its core access and leaves the
-+  // reject only if it came in that cycle or later. The read sees the reject
-+  // only if it came before its access, which is one cycle later relative to
-+  // its reject, so the read returns 1 in every pair.
-+  //
-+  // For one distance between closing sample and execute edge, the reject
-+  // falls in one of two adjacent cycles relative to the access, whichever
-+  // the core clock phase gives. Where some reads at one distance see the
-+  // reject and others do not, the two cycles are the access cycle and the
-+  // one after, so the clears of the pairs whose read did not see it met
-+  // their reject. The ring is stretched by 1.5 ns between groups, a fifth of
-+  // a core cycle, and each distance is taken at four core clock phases.
-+  localparam int CLEAR_GROUPS = 12;
-+
-+  int  clear_seen [CLEAR_GROUPS][2];
-+  real clear_distance [CLEAR_GROUPS];
-+
++  // Each trial switches PILEUP_REJECT on with one event, then clears the
++  // count and reads it, each with a reject at the offset that matches the
++  // switch. Next to the switch the clear's reject is counted in the cycle
++  // where the clear applies, and the read's reject is written in the cycle
++  // before its access. The count is read again once the read's reject is
++  // counted, and PILEUP_REJECT is switched off.
 +  task automatic test_reject_clear();
 +    model_cfg_t cfg;
-+    real        exec;
-+    real        phase;
-+    real        best;
-+    real        target;
-+    real        start;
-+    real        distance;
-+    real        drift;
-+    int         spacing;
-+    int         index;
-+    int         group;
-+    int         earlier;
-+    int         met;
-+    bit [31:0]  first;
-+    bit [31:0]  second;
++    model_cfg_t on;
++    model_cfg_t off;
++    real        first;
++    int         clear_offset;
++    int         read_offset;
++    int         side;
++    int         mark;
++    int         last_old;
++    int         first_new;
++    bit         rejected;
++    bit         kept;
++    bit         seen;
 +
-+    time_limit = 1.5e6;
++    time_limit = 2.5e6;
 +    bench::set_levels(0);
 +    bring_up();
 +    run_bist();
 +    load_table_range(1'b0, 0, 7);
 +    load_table_range(1'b1, 0, 15);
 +    cfg = config_with(100, 8, 8, 0, 8, 7, 'h1000, 256);
-+    start_rejecting(6, 6, 8'b0100_0000, cfg);
++    start_rejecting(6, 6, 8'b0000_0000, cfg);
 +    #(2500.0);
 +
-+    // ring periods between the two execute edges, closest above whole core
-+    // cycles
-+    best    = 1.0;
-+    spacing = 60;
-+    for (int n = 60; n < 200; n++) begin
-+      phase = real'(n) * ring_period / core_period;
-+      phase = phase - $floor(phase);
-+      if (phase < best) begin
-+        best    = phase;
-+        spacing = n;
-+      end
-+    end
-+    drift = best * core_period;
-+    note($sformatf("pairs %0d ring periods apart, %0.3f ns over whole core cycles", spacing, drift));
-+
-+    // Distances from 177 ns up, around the reject time less the access time.
-+    // A first stretch of the ring brings the closing sample to exactly that
-+    // distance. The core clock phase at the execute edge moves by 0.3 cycles
-+    // with each ring period of delay. The last read of a pair answers during
-+    // the clear of the next.
-+    start        = 177.0;
-+    exec         = ring_exec_estimate();
-+    index        = int'($floor((exec - start - bench::sample_time) / adc_period));
-+    ring_stretch = start + adc_period - (exec - bench::sample_time - real'(index) * adc_period);
-+    #(3.0 * ring_period);
-+    for (int pair = 0; pair <= 4 * CLEAR_GROUPS; pair++) begin
-+      earlier = group;
-+      group   = pair / 4;
-+      if (pair == 4 * CLEAR_GROUPS) begin
-+        ring_shift({1'b0, ADDR_ID, 32'h0});
-+      end else begin
-+        if (pair % 4 == 0 && pair > 0) begin
-+          ring_stretch = 1.5;
-+          #(3.0 * ring_period);
-+        end
-+        ring_extra = pair % 4;
-+        exec       = ring_exec_estimate();
-+        target     = exec + real'(spacing) * ring_period + core_period;
-+        index      = bench::adc_index + int'((exec - start - 1.5 * real'(group) - bench::sample_time) / adc_period);
-+        distance   = exec - bench::sample_time - real'(index - bench::adc_index) * adc_period;
-+        if (pair == 0)
-+          start = distance;
-+        if (pair % 4 != 0 && !near(distance, clear_distance[group]))
-+          fail($sformatf("bench: clear %0d at %0.1f ns from its sample, its group at %0.1f", pair, distance, clear_distance[group]));
-+        clear_distance[group] = distance;
-+        add_pileup(6, index - 7, 5);
-+        add_pileup(6, index - 7 + 5 * spacing, 5);
-+        ring_shift({1'b1, channel_addr(6, REG_REJECT), 32'h0});
-+        core_stretch = drift;
-+      end
-+
-+      // the pair before
-+      second = ring_data;
-+      if (pair > 0 && (second < 1 || second > 2))
-+        fail($sformatf("REJECT_COUNT %0d after a clear and two rejects", second));
-+      else if (pair > 0) begin
-+        bench::expect_equal("REJECT_COUNT read at the distance of its clear", first, 1);
-+        if (first <= second)
-+          clear_seen[earlier][first - (second - 1)]++;
-+      end
++    clear_offset = matching_offset(1'b1);
++    read_offset  = matching_offset(1'b0);
++    timed_setup();
++    for (int trial = 0; trial < 4 * TIMED_GROUPS; trial++) begin
++      timed_begin(trial);
++      first      = timed_sample_time(0);
++      on         = chip_cfg[6];
++      on.reject  = 1'b1;
++      off        = chip_cfg[6];
++      off.reject = 1'b0;
++      add_pileup(6, timed_sample - 7, 5);
++      add_pileup(6, timed_sample - 7 + 5 * timed_spacing, 5);
++      add_pileup(6, timed_sample - 7 + 10 * timed_spacing, 5);
++      schedule(first - 100.0, ACT_UNCERTAIN, 6, 1'b1, off);
++      schedule(first + 100.0, ACT_UNCERTAIN, 6, 1'b0, on);
++      mark = bench::either_stored[6];
++      timed_frame({1'b1, channel_addr(6, REG_CH_CTRL), 30'h0, 2'b11}, 0, 0);
++      chip_cfg[6] = on;
 +      ring_end();
-+      if (pair == 4 * CLEAR_GROUPS)
-+        break;
++      timed_frame({1'b1, channel_addr(6, REG_REJECT), 32'h0}, 1, clear_offset);
++      ring_end();
++      timed_frame({1'b0, channel_addr(6, REG_REJECT), 32'h0}, 2, read_offset);
++      ring_end();
 +
-+      // the read one core cycle later
-+      ring_stretch = core_period;
-+      #(2.0 * ring_period);
-+      ring_extra = int'((target - ring_exec_estimate()) / ring_period);
++      // the read's answer, and the count once its reject is in
 +      ring_shift({1'b0, channel_addr(6, REG_REJECT), 32'h0});
-+      if (!near(ring_exec_time, target))
-+        fail($sformatf("bench: read of a pair at %0.1f, its clear at %0.1f", ring_exec_time, exec));
++      rejected = (bench::either_stored[6] == mark);
++      side     = switch_side(rejected);
++      kept     = counted_after_clear(side - clear_offset);
++      seen     = counted_before_read(side - read_offset);
++      timed_fates[trial / 4][rejected]++;
++      if (ring_data != 32'(kept) + 32'(seen))
++        fail($sformatf("REJECT_COUNT read after a clear with the switch's event %s: %0d, expected %0d",
++                       fate(rejected), ring_data, 32'(kept) + 32'(seen)));
 +      ring_end();
-+      ring_shift({1'b0, channel_addr(6, REG_REJECT), 32'h0});
-+      first = ring_data;
++      ring_shift({1'b1, channel_addr(6, REG_CH_CTRL), 30'h0, 2'b01});
++      schedule(ring_exec_time + 100.0, ACT_SET_CFG, 6, 1'b0, off);
++      chip_cfg[6] = off;
++      if (ring_data != 32'(kept) + 32'd1)
++        fail($sformatf("REJECT_COUNT after a clear with the switch's event %s: %0d, expected %0d",
++                       fate(rejected), ring_data, 32'(kept) + 32'd1));
 +      ring_end();
-+
-+      // The ring is stretched on to a whole ring period, so that the next
-+      // clear keeps the distance of its group.
-+      ring_stretch = ring_period - core_period;
-+      #(3.0 * ring_period);
++      timed_end();
 +    end
 +
-+    met = 0;
-+    for (int i = 0; i < CLEAR_GROUPS; i++) begin
-+      note($sformatf("closing sample %0.1f ns before the execute edge: read before the reject %0d, after %0d",
-+                     clear_distance[i], clear_seen[i][0], clear_seen[i][1]));
-+      if (clear_seen[i][0] > 0 && clear_seen[i][1] > 0)
-+        met += clear_seen[i][0];
-+    end
-+    note($sformatf("%0d clears met their reject", met));
-+    if (met == 0)
-+      fail("bench: no clear met its reject");
-+    require_rejects(6, 50);
++    timed_summary("clear", last_old, first_new);
++    note($sformatf("%0d clears met their reject in the cycle where they applied", first_new));
++    require_rejects(6, 8 * TIMED_GROUPS);
++    drain(100000.0);
 +    ring_write(channel_addr(6, REG_REJECT), 32'h0);
 +    bench::model.clear_reject_count(6);
-+    drain(100000.0);
++    bench::either_rejected[6] = 0;
 +    check_reject_counts();
 +  endtask
 +
@@ -901,7 +1077,7 @@
    // ==========================================================================
    // Run
    // ==========================================================================
-@@ -2329,6 +3026,12 @@
+@@ -2329,6 +3202,12 @@
    initial begin wait (test_index == 10); test_adcreset(); finish_run(); end
    initial begin wait (test_index == 11); test_baseline(); finish_run(); end
    initial begin wait (test_index == 12); test_tables();   finish_run(); end
@@ -914,7 +1090,7 @@
  
    initial begin
      string known [$];
-@@ -2376,6 +3079,8 @@
+@@ -2376,6 +3255,8 @@
      ring_finished      = 0;
      ring_double_execute = 1'b0;
      ring_glitch_bit    = 1'b0;
@@ -923,7 +1099,7 @@
      rate_channel       = '0;
      ctrl_run           = 1'b0;
      ctrl_dp            = 1'b0;
-@@ -2396,7 +3101,8 @@
+@@ -2396,7 +3277,8 @@
      note($sformatf("test %s, seed %0d, clk_core period %0.3f ns", test_name, seed, core_period));
  
      known = '{"workload", "idle", "partial", "resets", "bist", "pileup", "grants",
