@@ -16,7 +16,7 @@ B_FILL_TIMING ?= build/signoff/fill_ground_b
 B_SIGNOFF_DIR ?= build/signoff/askim_b
 B_SCAN_CHAINS := $(B_LAYOUT_DIR)/final/scan_chains.txt
 
-B_OWN_CHECKS := $(OWN_CHECKS) adc_window reject_saturation
+B_OWN_CHECKS := $(OWN_CHECKS) adc_window reject_saturation reject_saturation_netlist power_reject
 
 # ============================================================================
 # Second make
@@ -103,8 +103,54 @@ reject_saturation: eco_b_src
 	    echo "FAIL reject saturation: the run did not end with BENCH PASS"; exit 1; fi; \
 	  echo "PASS reject saturation"
 
+# ---------------------------------------------------------------- reject counter saturation on the netlist
+# The same run on revision B's routed ECO netlist, with the kit's cell and
+# SRAM views. Its design list is revision B's with the netlist as the only
+# design file, so the bench and its files stay those of the RTL run.
+NETLIST_SATURATION_DIR     ?= $(ECO_B_DIR)/checks/reject_saturation_netlist
+NETLIST_SATURATION_SECONDS ?= 2700
+
+.PHONY: reject_saturation_netlist
+
+reject_saturation_netlist:
+	@test -s $(B_FINAL).v || { echo "FAIL reject saturation on the netlist: $(B_FINAL).v missing"; exit 1; }
+	@rm -rf $(NETLIST_SATURATION_DIR)
+	@mkdir -p $(NETLIST_SATURATION_DIR)
+	@python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); design["files"] = [sys.argv[2]]; \
+	  json.dump(design, open(sys.argv[3], "w"), indent=2)' $(B_DESIGN) $(B_FINAL).v $(NETLIST_SATURATION_DIR)/design.json
+	@$(MAKE) --no-print-directory reject_saturation SATURATION_DESIGN=$(NETLIST_SATURATION_DIR)/design.json \
+	  SATURATION_DIR=$(NETLIST_SATURATION_DIR)/run SATURATION_SECONDS=$(NETLIST_SATURATION_SECONDS) \
+	  || { echo "FAIL reject saturation on the netlist $(B_FINAL).v"; exit 1; }
+
 $(addsuffix _b,$(B_OWN_CHECKS) tree_report power_noise): %_b: final_b
 	@$(MAKE) $(b_vars) $*
+
+# ---------------------------------------------------------------- power with rejection
+# Full load with PILEUP_REJECT set in every channel, for information: the
+# bench sets it before the traffic starts, and no target is judged.
+REJECT_POWER_DIR := $(CHECKS_DIR)/gate_reject
+REJECT_POWER_RUN := --plusarg +reject_all
+
+$(REJECT_POWER_DIR)/workload.log: $(CHECKS_DIR)/gate/sim.f $(BENCH_FILES)
+	@mkdir -p $(@D)
+	@python3 scripts/netlist_sim.py run --list $< --test workload $(REJECT_POWER_RUN) --out $(@D)/workload.f
+	@$(call bench_run,$(@D)/workload.f,$@,askim_tb)
+
+$(REJECT_POWER_DIR)/activity/workload.log: $(REJECT_POWER_DIR)/activity/%.log: $(REJECT_POWER_DIR)/%.log
+	$(call activity_run,$(REJECT_POWER_RUN))
+
+$(REJECT_POWER_DIR)/workload.power: $(REJECT_POWER_DIR)/%.power: $(REJECT_POWER_DIR)/activity/%.log $(POWER_INPUTS)
+	$(read_power)
+
+.PHONY: power_reject
+
+power_reject: $(REJECT_POWER_DIR)/workload.power $(CHECKS_DIR)/gate/workload.power
+	@log=$(REJECT_POWER_DIR)/workload.log; \
+	  if [ "$$(grep '^BENCH' $$log | tail -n 1)" != "BENCH PASS" ]; then \
+	    echo "FAIL power with rejection: the run did not end with BENCH PASS"; exit 1; fi
+	@awk '$$1 == "cells_w" { printf "full load, rejection off: %.3f mW\n", $$2 * 1000 }' $(CHECKS_DIR)/gate/workload.power
+	@awk '$$1 == "cells_w" { printf "full load, rejection on in every channel: %.3f mW\n", $$2 * 1000 }' \
+	  $(REJECT_POWER_DIR)/workload.power | tee $(REJECT_POWER_DIR)/power.txt
 
 # Every check runs, each in its own second make, then the fill by tile, and
 # the target fails if any did.
