@@ -41,7 +41,7 @@ export ECO_ROOT_GATES  ?= u_core.u_clock_ctrl.u_buffer_gate.u_cell u_core.u_cloc
 export ECO_GATE_REACH  ?= 20
 export ECO_STROBES     ?= u_core.u_buffer_ctrl.reject
 export ECO_STROBE_GATE ?= u_core.u_clock_ctrl.u_buffer_gate.u_cell
-export ECO_STROBE_REACH ?= 150
+export ECO_STROBE_REACH ?= 200
 export ECO_BANDS       ?= ^u_core\.u_buffer_ctrl\.g_buffer\\?\[(\d)\\?\]\.
 
 # Fanout limit of clock, reset and scan enable nets, and the buffer that

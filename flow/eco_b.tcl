@@ -435,13 +435,17 @@ step_done detailed_place
 # ============================================================================
 
 # Each strobe joins the nearest leaf of the buffer unit's clock that has a
-# load to spare and drives no clock buffer.
+# load to spare and drives flops or SRAMs only. A leaf of clock gates or tree
+# buffers comes up to 0.5 ns before the flops of the unit.
 set buffer_clock [[[$block findInst $::env(ECO_STROBE_GATE)] findITerm GCLK] getNet]
 set leaves {}
 foreach net [$block getNets] {
   if {![string match "clknet_leaf_*_[$buffer_clock getName]" [$net getName]]} continue
   set sinks [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]}}]
-  if {[llength $sinks] >= $::env(ECO_MAX_FANOUT) || [llength [lmap inst $sinks {expr {[is_buffer $inst] ? 1 : [continue]}}]]} continue
+  set other [lmap inst $sinks {
+    expr {[string match sg13g2_sdfrbp* [[$inst getMaster] getName]] || [[$inst getMaster] isBlock] ? [continue] : 1}
+  }]
+  if {[llength $sinks] >= $::env(ECO_MAX_FANOUT) || [llength $other] > 0} continue
   lappend leaves [list $net [center [[driver $net] getInst]] [expr {$::env(ECO_MAX_FANOUT) - [llength $sinks]}]]
 }
 foreach inst $strobes {
