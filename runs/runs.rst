@@ -67,13 +67,22 @@ eco-b-4        ECO, timing   eb16dec     -1.724     n/a       +0.105      n/a   
 eco-b-5        ECO, timing   eb16dec     -0.091     -0.17     +0.109      n/a    0 (router)      n/a         eco_b.rst
 eco-b-6        ECO, timing   eb16dec     -0.554     -2.03     +0.110      n/a    0 (router)      n/a         eco_b.rst
 eco-b-7        ECO, repair   eb16dec     -0.395     -1.11     +0.115      n/a    0 (router)      n/a         eco_b.rst
+eco-b-8        ECO, timing   5f40bf8     +0.356     0.00      -0.034      n/a    0 (router)      n/a         eco_b.rst
+eco-b-9        ECO, timing   5f40bf8     +0.158     0.00      +0.053      n/a    0 (router)      n/a         eco_b.rst
+eco-b-10       ECO, timing   3a157f6     +0.437     0.00      +0.049      n/a    0 (router)      n/a         eco_b.rst
+eco-b-11       ECO, repair   3a157f6     +0.437     0.00      +0.117      n/a    0 (router)      n/a         eco_b.rst
+eco-b-12       ECO, repair   65fa5b4     +0.533     0.00      +0.117      n/a    0 (router)      n/a         eco_b.rst
+signoff-7      sign-off      46ebeea     +0.571     0.00      +0.117      0      0 (deck)        1.188       signoff_7.rst
+signoff-7 B    sign-off      46ebeea     +0.533     0.00      +0.117      0      0 (deck)        1.210       signoff_7.rst
 =============  ============  ==========  =========  ========  ==========  =====  ==============  ==========  ====================
 
 The eco-b runs are revision B's layouts on the routed database of release 1.4.
 Their WNS and hold are sign-off's timing of the grounded-fill copy, except
 eco-b-3's, which is the ECO stage's own estimate, and the commit is that of the
 RTL patch; the layout scripts of those runs were committed with eco-b-6's and
-eco-b-7's.
+eco-b-7's. eco-b-8 and eco-b-9 ran the scripts that commit 3a157f6 committed in
+their final form, before the changes that its message names. signoff-7 B is
+revision B of release 1.5, whose layout is eco-b-12's.
 
 The synthesis WNS is the netlist timed without wires and before buffering.
 place-1 has a standard-cell area of 1.081 mm2 (43.7% utilization with the
