@@ -700,7 +700,7 @@ each and the test or run that covers it.
        writes into the unit are registered too, since the first layout read -1.01
        ns from the ring's frame register to a counter.
      - ECO record, sign-off slack of revision B
-     - open
+     - closed: the ring read-back keeps +0.583 ns (signoff-7)
    * - B3
      - The added loads shift the arrival of the other sinks of the chosen leaves,
        and the plan did not time the final layout with its new fill.
@@ -709,16 +709,18 @@ each and the test or run that covers it.
        parasitics of its final layout and grounded fill, and the clock report runs
        on it (section 14.5).
      - sign-off of revision B, clock report
-     - open
+     - closed: every path met with grounded fill, core skew 0.411 ns
+       (signoff-7)
    * - B4
      - The wake-up of the buffer unit's clock by a ring request, the reset and scan
        enable of the new flops, and the bank clock enables were missing from the
        timing list.
      - medium
-     - They are listed in section 14.5. Sign-off's gating, recovery and removal
-       checks cover them.
+     - They are listed in section 14.5; with the third layout plan the ring
+       request wakes the unit's own gate instead of the buffer unit's. Sign-off's
+       gating, recovery and removal checks cover them.
      - sign-off of revision B
-     - open
+     - closed: slack passes in every mode and corner (signoff-7)
    * - B5
      - A rejected event with its lost flag, then a datapath reset: the text did not
        say whether the pending flag survives, and two sentences contradicted each
@@ -759,8 +761,8 @@ each and the test or run that covers it.
      - The rule is kept, and section 14.1 tells the host to change PILEUP_REJECT
        with no event of the channel queued or in flight for a defined outcome. The
        bench accepts either outcome only for events within the stated uncertainty.
-     - bench run test=reject_switch on the RTL, which cannot tell a one-cycle
-       shift apart; test=reject_clear can
+     - bench run test=reject_switch on the RTL, which fails on a copy that
+       samples PILEUP_REJECT one cycle earlier or later
      - passes
    * - B10
      - A pending lost flag from a reject can reach a later event after
@@ -774,7 +776,159 @@ each and the test or run that covers it.
      - The new flops have no clock gate of their own, and leakage and the wake-up
        by ring requests add a little power. The partial ratio is not threatened.
      - low
-     - Section 14.4 states both. The power check runs the three workloads on the
-       ECO netlist.
+     - The third layout plan gives the unit a gate of its own, off in idle
+       (section 14.4). The power check runs the three workloads on the ECO
+       netlist.
      - power on the ECO layout
-     - open
+     - closed: idle 14.2%, partial 54.6%, +0.096 mW at full load (signoff-7)
+
+7. Revision B Layout Plan Review
+================================
+
+The third layout plan of revision B (the reject unit as one group in free rows on
+a clock gate of its own, with a registered reject strobe next to each buffer) was
+read by a reviewer who had only section 14 of the Askim-DPP Specification, its
+section 11.1, the revision B section and rows of the interface specification, the
+RTL patch and the ECO stage's script and settings, before the layouts of that plan
+were judged. The findings are listed in this table with the change that answers
+each and the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 7 28 15 10
+
+   * - ID
+     - Finding
+     - Severity
+     - Answer
+     - Covered by
+     - Status
+   * - R1
+     - The unit's clock gate was put beside its peer at the root before global
+       placement, which moves every cell that is not held, so it could land
+       near its sinks, 1.2 mm away.
+     - high
+     - The gate is put beside its peer after global placement and held there,
+       and the stage stops if it lies more than 20 um from the peer.
+     - ECO stage log (11.3 um)
+     - closed
+   * - R2
+     - The root net and eight leaves of the buffer unit's tree gain a pin, so the
+       arrival at start sinks below them moves, and paths that start or end there
+       are not all in the repair's set of changed paths.
+     - high
+     - Sign-off times every path in every mode and corner, and the clock report
+       measures every sink's arrival against the aims. The repair's set takes in
+       the data pins of every sink of a touched leaf.
+     - sign-off slack, clock report
+     - closed: setup +0.533 ns and hold +0.117 ns over all paths, core skew 0.411 ns (eco-b-12)
+   * - R3
+     - The gate's clock and scan enable nets were chosen among gates matched by a
+       wildcard that also matches the test-input gates of the clock muxes.
+     - high
+     - The peers are named (the pipeline, buffer, BIST and configuration gates),
+       and the stage stops unless the scan enable net traces back to scan_en
+       through buffers of even parity.
+     - ECO stage log
+     - closed
+   * - R4
+     - The ECO stage reads release 1.4's synthesis constraints, whose exceptions
+       might name configuration instances and miss the new paths.
+     - medium
+     - The ring crossing is constrained by clock (clk_core and ring_clk both
+       ways), so the new paths are covered. The stage's constraints serve only the
+       repair on the placement; sign-off and the repair on sign-off's parasitics
+       read the constraints of every mode.
+     - sign-off constrained, exceptions and slack
+     - closed: constrained, exceptions and slack pass (eco-b-12)
+   * - R5
+     - Hold from the frame register into the unit and from the unit's read data
+       into the response register in capture and shift, with the unit's tree
+       built apart from the ring interface's.
+     - medium
+     - The repair on sign-off's parasitics works on hold in every mode on the
+       changed paths, with 0.12 ns in hand.
+     - sign-off hold in scan and capture
+     - closed: hold +0.117 ns in scan and +0.137 ns in capture at fast (eco-b-12)
+   * - R6
+     - PILEUP_REJECT does not end at the AND of the reject decision. It runs
+       through the buffer's whole write decision into its registers and SRAM
+       enables, the longest path of the change.
+     - medium
+     - Section 14.5 says so. The path is timed by sign-off with the rest.
+     - sign-off slack
+     - closed: worst setup +0.533 ns, on a release 1.4 path (eco-b-12)
+   * - R7
+     - New scan links cross from one gated tree to another, and a hop can be more
+       than a millimetre long.
+     - medium
+     - Shift hold on the new links is repaired in scan mode with the other
+       changed paths, and the longest new hop is recorded. The shift and capture
+       simulation runs on the final netlist. The project has no test pattern set
+       to regenerate.
+     - sign-off hold in scan, scan shift and capture simulation
+     - closed: 16 chains shift and capture on 10,926 flops; longest new hop 1,280 um (eco-b-11)
+   * - R8
+     - A strobe could join a far leaf of the buffer unit's tree, and a full tree
+       stopped the stage with a bare index error.
+     - low
+     - The stage stops with a message when no leaf of flops or SRAMs with room
+       lies within 200 um of a strobe. Leaves of clock gates are left out, since
+       they come up to 0.5 ns early.
+     - ECO stage log
+     - closed
+   * - R9
+     - Nothing checked that the unit's cells stay in their box and each strobe
+       near its buffer.
+     - low
+     - The stage stops if a member lies outside the box or a strobe more than
+       200 um from the centroid of its buffer's start cells.
+     - ECO stage log
+     - closed
+   * - R10
+     - The XOR acts as an OR only if the configuration block reads 0 in the new
+       bits, a read next to a reject must not be delayed, and LOST_COUNT must not
+       count rejects.
+     - medium
+     - The configuration block is unchanged and decodes neither bit; the bench
+       reads every new bit and checks LOST_COUNT and the read port in the reject
+       runs.
+     - bench runs test=reject, test=reject_full, test=reject_clear
+     - closed: the five rejection runs pass on the RTL and fail on revision A
+   * - R11
+     - The gate's enable opens in every cycle in which a unit register loads, if
+       req_valid lasts one cycle for each access.
+     - harmless
+     - req_valid is a one-cycle pulse for each access in the ring interface.
+     - bench runs of the rejection unit on the RTL and the final netlist
+     - closed
+   * - R12
+     - The counting rules of section 14.2 and the interface's rows match the
+       RTL; a reject one cycle after a clear's core access also leaves 1, which
+       the text only implies.
+     - harmless
+     - Section 14.2 states the cycle for every reject around a clear or read.
+     - bench run test=reject_clear
+     - closed
+   * - R13
+     - The strobe to counter and strobe to enable paths cross two gated clocks.
+     - harmless
+     - A whole cycle for at most 2.7 mm, timed by sign-off.
+     - sign-off slack
+     - closed
+   * - R14
+     - The new gate adds a clock pin on the free-running root, the strobes toggle
+       their clock pins while the buffer unit runs, and every ring request clocks
+       the unit for one or two cycles.
+     - low
+     - The idle and partial runs on the ECO netlist give the ratios.
+     - power on the ECO layout
+     - closed: idle 14.2% and partial 54.6% of full load (eco-b-11)
+   * - R15
+     - Section 11.1 lacks the new gate, the buffer unit's gate now also opens for a
+       strobe to clear, and the box centre in section 14.5 was misstated.
+     - low
+     - Section 14.4 adds both to section 11.1, and section 14.5 gives the box
+       centre (2,220, 760) and its distances.
+     - specification
+     - closed

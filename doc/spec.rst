@@ -1769,13 +1769,13 @@ request, a pending write of the unit and the eight reject strobes, so it is off 
 idle and open in every cycle in which a register of the unit can load. The gate's
 test enable is scan_en, as for every unit gate, so scan shifts through it. The
 strobes are clocked by the buffer unit's gated clock, and they keep that clock
-running for the cycle that clears them, so a strobe is held while that clock is
-off and the unit gate's enable is valid then, as section 11.1 requires. Revision
-B therefore adds one row to the unit gates of section 11.1 (the reject unit, its
-158 flops, opened by a ring request, a pending write or a reject strobe), and the
-buffer unit's gate also opens for a strobe to clear. Each setting or counter bit loads only on
-its write or count enable, as the settings and counters of the configuration block
-do.
+running for the cycle that clears them, so a strobe is held while that clock is off
+and the unit gate's enable is valid then, as section 11.1 requires. Revision B
+therefore adds one row to the unit gates of section 11.1 (the reject unit, its 158
+flops, opened by a ring request, a pending write or a reject strobe), and the buffer
+unit's gate also opens for a strobe to clear. Each setting or counter bit loads only
+on its write or count enable, as the settings and counters of the configuration
+block do.
 
 The reject decision is made in the write cycle from the write request, bit 56 and
 PILEUP_REJECT. It removes the event from the buffer's write and drop conditions,
@@ -1791,13 +1791,14 @@ revision field from 0x01 into 0x02. The configuration block is therefore unchang
 
 The revision B RTL is revision A with a patch applied to a copy. It is synthesized
 with the settings of release 1.4, and the fan-in cones of the changed and new
-registers are copied from that netlist into the routed database of release 1.4.
-The changed endpoints are those whose function differs between the two RTLs:
-registers, clock gate enables, SRAM inputs and ports. They include the write and
-drop conditions of the eight buffers (pointers, flags, dropped flag and SRAM
-enables), the buffer unit's wake-up and the ring interface's response register. Equivalence of the ECO netlist with the revision B RTL compares every
-one of these points. Gates of revision A that no longer drive anything are
-removed. The flops keep their RTL names.
+registers are copied from that netlist into the routed database of release 1.4. The
+changed endpoints are those whose function differs between the two RTLs: registers,
+clock gate enables, SRAM inputs and ports. They include the write and drop
+conditions of the eight buffers (pointers, flags, dropped flag and SRAM enables),
+the buffer unit's wake-up and the ring interface's response register. Equivalence of
+the ECO netlist with the revision B RTL compares every one of these points. Gates of
+revision A that no longer drive anything are removed. The flops keep their RTL
+names.
 
 Every cell of release 1.4 is held in place while the new cells are placed. The
 unit's 158 flops and the 773 gates that feed only them form one group, which is
@@ -1819,20 +1820,21 @@ unit clock from the root (1,580, 1,440)                1     1.32 mm      1.15 m
 total of all nets                                            54.2 mm      66.6 mm
 =====================================================  ====  ===========  ============
 
-The ring side has twice as many nets as the bands and carries the unit's only
-paths with logic on both ends (the read select from the request address, and the
-read data into the response register), so the unit stands next to the ring
-interface. The strobe nets run up to 2.7 mm from a register to the counters' enables.
-PILEUP_REJECT runs as far into the band's reject decision, and from there through
-the buffer's write and drop conditions into its pointers, flags and SRAM enables,
-so its path to the band's registers is the longest of the change.
+The ring side has twice as many nets as the bands and carries the unit's only paths
+with logic on both ends (the read select from the request address, and the read data
+into the response register), so the unit stands next to the ring interface. The
+strobe nets run up to 2.7 mm from a register to the counters' enables. PILEUP_REJECT
+runs as far into the band's reject decision, and from there through the buffer's
+write and drop conditions into its pointers, flags and SRAM enables, so its path to
+the band's registers is the longest of the change.
 
 The other new gates are placed by the global placer with the start cells fixed.
 Each reject strobe and the gate that makes its decision are placed at the centroid
 of the start cells of their buffer, and the strobe joins the nearest leaf of the
 buffer unit's tree that has a load to spare. The unit's gate stands at the root
 beside the other unit gates, on a root net of theirs with a load to spare, and the
-tree builder builds its tree below it only (20 leaves of at most 8 sinks). The
+tree builder builds its tree below it only (20 leaves of at most 8 sinks and 13
+upper and repeater cells on the 1.3 mm from the root). The
 new flops' resets and scan enables are fed by one new buffer each at the unit,
 from the nearest net of the start's trees, and split by fanout in the repair that
 follows. That repair runs on the placement, with every start cell and every

@@ -22,9 +22,11 @@ Target             Content
 =================  ==============================================================
 eco_b_netlist      synthesis of the patched RTL with release 1.4's settings, and
                    the netlist patch against the routed netlist
-eco_b              the patch on the routed database, placement of the new cells
-                   with every start cell locked, clock leaves, scan, reset and
-                   scan-enable buffers, incremental routing, a first repair
+eco_b              the patch on the routed database with every start cell fixed:
+                   the reject unit placed in its region, the unit's clock gate at
+                   the root and its tree, the strobes in their bands, reset and
+                   scan-enable buffers, scan, a repair on the placement,
+                   incremental routing, then the views (no timing repair)
 eco_b_repair       repair of the changed paths on sign-off's parasitics of the
                    grounded-fill copy, with the Liberty that sign-off reads
 =================  ==============================================================
@@ -47,22 +49,28 @@ fails on a bad patch: with one endpoint connection dropped it stopped with
 "candidate-undriven-net ... has no source and is compared" (exit 3), and with one
 connection swapped it ended undecided after 12.5 minutes, which fails too.
 
-The endpoints of the final patch are listed in this table.
+The endpoints of the final patch (RTL of commit 5f40bf8) are listed in this
+table.
 
 =====================================================  =========  ==========================
 Endpoints                                              Count      Patch
 =====================================================  =========  ==========================
-buffer bank pointers, address, flags, SRAM enables     255        cone, 31 by last stage
+buffer bank pointers, address, flags, SRAM enables     264        cone, 31 by last stage
 buffer read arbitration (read_waiting, read_issued)    2          cone
 buffer unit clock gate enable                          1          cone
 ring interface response register, bits 15:0            16         cone
 new unit u_reject_regs (158 flops)                     158        new
+reject strobes u_buffer_ctrl.reject (8 flops)          8          new
+reject unit clock gate u_reject_gate                   1          new
 =====================================================  =========  ==========================
 
-2. Development Runs
-===================
+The patch adds 2,002 cells (1,835 gates and ties, 166 flops and the clock gate),
+sweeps 905 and touches 3,378 nets of the database.
 
-Seven layouts of four patches were made. Their figures are in this table, and none
+2. First Two Plans
+==================
+
+Seven layouts of four patches were made with the first two plans. Their figures are in this table, and none
 of them meets setup yet. Sign-off's setup and hold are those of ``make timing_fill_b``, with max RC
 at slow and min RC at fast and the fill taken as grounded metal.
 
@@ -180,38 +188,207 @@ two counters in the crowded band, and on the rerouted nets its own extraction
 reads up to 0.13 ns better than sign-off's. The shift and capture simulation pass
 on the result (16 chains, 10,918 flops).
 
-3. Result
+3. Third Plan
+=============
+
+The earlier plans held every new flop to a free load of an existing leaf of the
+buffer unit's gated clock, and those leaves lie only in the bands between the
+buffer SRAMs. The third plan (specification, sections 14.4 and 14.5) gives the
+reject unit a clock gate of its own at the root, registers each buffer's reject
+decision in a strobe flop in its band, and places the unit's 158 flops and the 773
+gates that feed only them as one group in a region of free rows east of the
+correction SRAM (x 2,060 to 2,380 um, y 640 to 880 um), next to the ring
+interface. The ECO stage is a sequence of tool commands: every start cell fixed,
+the region and its group, global placement, the gate put back beside its peer at
+the root and held, each strobe and its decision gate at the centroid of its
+buffer's start cells, detailed placement, the tree builder on the gate's net
+alone, reset and scan enable fed by one buffer each at the unit, scan links,
+repair of slew, fanout and setup on the placement with only new cells and changed
+nets free, and incremental routing. It takes about 30 s. The first round after it
+times with the flow's extraction and repairs only slew and capacitance; the only
+timing repair reads sign-off's parasitics.
+
+The plan was reviewed before these layouts were judged (design review, section
+7). Five layouts were made. Timing is sign-off's, from ``make timing_fill_b``,
+with max RC at slow and min RC at fast on the grounded-fill copy.
+
+==========  ============================================  ==========  ============  ============
+Run         Layout                                        Added       Setup (ns)    Hold (ns)
+==========  ============================================  ==========  ============  ============
+eco-b-8     gate placed before global placement           2,306       +0.356        -0.034
+eco-b-9     gate held at the root                         2,315       +0.158        +0.053
+eco-b-10    scan links stitched before the repair         2,333       +0.437        +0.049
+eco-b-11    eco-b-10 and ``eco_b_repair``                 2,335       +0.437        +0.117
+eco-b-12    strobes on leaves of flops or SRAMs only      2,337       +0.533        +0.117
+==========  ============================================  ==========  ============  ============
+
+In eco-b-8 the global placer pulled the unit's gate 380 um from the root towards
+its sinks, because it was placed only afterwards. Setup met, and one scan link
+from a reject strobe into a start flop missed hold in shift by 0.034 ns at fast.
+eco-b-9 puts the gate beside its peer after global placement and holds it (11.3 um
+away). Its tree below the gate has 33 cells, with repeaters on the 1.3 mm from the
+root to the unit. Setup fell to +0.158 ns on a release 1.4 path inside channel 5::
+
+    setup/func/slow: 0.943 ns in release 1.4, 0.158 ns in eco-b-9
+    u_core.g_channel[5].u_channel.base[11]/Q (177 fF, slew 1.118 ns)
+    to u_core.g_channel[5].u_channel.u_gate_base.u_cell/GATE
+
+base[11] had been taken as the anchor of a new scan segment, and its output now
+also drove 1.2 mm of wire to the first new flop in the unit. The scan links were
+stitched after the repair on the placement, so that wire was never buffered.
+eco-b-10 stitches them first, and the repair buffers the long hops. Setup then read
++0.437 ns, and one hold path of release 1.4 read +0.049 ns at fast::
+
+    hold/func/fast: u_core.u_buffer_ctrl.g_buffer[2].access_enable/Q
+    to u_core.u_buffer_ctrl.u_buffer[2].u_macro/A_MEN   0.193 -> 0.049 ns
+
+The patch rebuilt access_enable's own cone and swept gates that read its output,
+so the rerouted output net carries less load and the data reaches the SRAM
+earlier. The net is a changed one, so ``eco_b_repair`` could pad it. Before it
+acted, its timing of the five worst changed paths of each mode and corner agreed
+with sign-off's within 4 ps (the worst setup path 0.600 against 0.599 ns, the worst
+hold path 0.049 against 0.049 ns), and of all paths within 1 ps. It added two
+hold buffers and resized one cell, with no start cell moved, and rerouted 12 nets.
+eco-b-11 reads::
+
+    setup, every mode, slow     +0.437 ns (channel 4 and 5 paths of release 1.4)
+    hold, func, fast            +0.137 ns
+    hold, scan, fast            +0.117 ns (a new scan link into pileup_reject[4])
+    electrical                  37 of 37 items; clocks 32 of 32
+
+Its clock report missed the core skew limit (0.717 ns against 0.6) and the aim of
+0.50 ns::
+
+    clock clk_core func slow sinks  9830  insertion  2.178 to  2.895 ns  skew  0.717 ns
+
+The unit's 158 flops arrived at 2.51 to 2.53 ns from the clock pad's core pin,
+within the other units' range, but a strobe hung on a leaf that drives the band's
+clock gates came at 2.06 ns. eco-b-12 hangs each strobe only on a leaf of flops or
+SRAMs with a load to spare within 200 um (the farthest is 153 um), and runs the
+same repair, which again added two hold buffers and resized three cells. Its
+strobes arrive at 2.59 to 2.79 ns, and it reads::
+
+    setup, every mode, slow     +0.533 ns (write_data[31] to u_buffer[7] A_DIN[31],
+                                a release 1.4 path at +0.571 ns)
+    hold, func, fast            +0.137 ns
+    hold, scan, fast            +0.117 ns
+    clk_core, slow              2.495 to 2.907 ns, skew 0.411 ns
+    clk_core, fast              1.037 to 1.251 ns, skew 0.214 ns
+    ADC capture, slow           rising 1.352 to 1.379 ns, falling 1.224 to 1.265 ns
+    electrical, clocks          37 of 37 and 32 of 32 items
+
+4. Size of the Change
+=====================
+
+The bounds of ``[[goal]]`` cells_added and nets_rerouted in
+``signoff/askim_b.frozen.toml`` are written by ``scripts/frozen_config.py`` from
+the netlist patch and the plan, before the third plan's layouts were judged. They
+are derived in this table.
+
+===================================================  ========  ==========================================
+Item                                                 Cells     Reason
+===================================================  ========  ==========================================
+patch of the new synthesis                           2,002     gates, ties, 166 flops and the clock gate
+unit's clock tree                                    40        two cells for each of 20 leaves of 8 sinks,
+                                                               repeaters from the root included
+reset and scan enable                                42        one buffer at the unit and 20 fanout
+                                                               buffers for each
+band nets (strobes in, PILEUP_REJECT out)            128       16 nets of 2.2 mm on average, one buffer
+                                                               for each 300 um
+ring nets (request fields in, read data out)         68        34 nets of about 0.5 mm, two buffers each
+fanout and setup repair                              459       one buffer for every four patch gates
+cells_added                                          2,739     the sum
+nets_rerouted                                        4,938     the 3,378 nets that the patch touches and
+                                                               one for each allowed cell, and 20% more
+                                                               for nets that the router moves beside them
+===================================================  ========  ==========================================
+
+The final layout's figures are given with the result (section 6).
+
+5. Release 1.4 Paths that Lost Slack
+====================================
+
+``scripts/slack_compare.py`` lists every endpoint whose sign-off slack fell by
+more than 0.1 ns from release 1.4 (signoff-6's timing run of the grounded-fill
+copy) and is left with less than 1 ns, marked kept where the patch left its cone
+alone. On the final layout these are the kept endpoints, with their cause:
+
+============================================  ==================  =============  ==============================
+Endpoints (kept)                              Check, mode         Release 1.4    Cause
+                                                                  to eco-b-12
+============================================  ==================  =============  ==============================
+config_regs.resp_rdata[0], [10], [13], [17]   setup, func, slow   +1.090 to      the frame register's outputs
+from ring_if.frame[34], [37]                                      +0.583 ns      now also drive the unit's
+                                                                                 request registers and read
+                                                                                 select 0.5 mm away
+u_buffer[0], [1], [2] A_MEN from              hold, every mode    +0.818 to      the patch rebuilt the cone of
+access_enable                                                     +0.616 ns      access_enable and swept gates
+                                                                  (slow)         that read its output, so the
+                                                                                 rerouted output is lighter
+u_buffer[7] A_ADDR[0], [1] from address       hold, slow          +0.900 to      as above, for the address
+                                                                  +0.773 ns      register's output
+config_regs.pretrig, dp_reset, max_len_m1     hold, capture,      +1.003 to      the frame register's outputs
+from ring_if.frame[38], [44]                  slow                +0.724 ns      were rerouted and their far
+                                                                                 new loads buffered, so the
+                                                                                 near loads see less wire
+g_buffer[1].read_position[7] SCD from         hold, scan, fast    +0.312 to      the scan link shares the
+access_enable of buffer 2                                         +0.201 ns      lighter output of
+                                                                                 access_enable
+============================================  ==================  =============  ==============================
+
+Every one of them keeps more than the aims (setup +0.15 ns, hold +0.10 ns), so no
+fix is needed beyond the repair's two hold buffers on the A_MEN path of buffer 2,
+which had fallen from +0.193 to +0.049 ns at fast before the repair. The worst
+setup path of eco-b-12, write_data[31] to u_buffer[7] A_DIN[31], is a release 1.4
+path that lost 0.038 ns. In eco-b-7, with the new cells packed into the bands
+between the buffer SRAMs, it had fallen to -0.081 ns.
+
+6. Result
 =========
 
-Revision B is not released. The patches, the netlist patch and its proof, the
-bench and the saturation run are complete, and the ECO stage builds a routed
-layout with no DRC, no start cell moved and no clock cell added in about 2.5
-minutes. Setup is not met: the best layout, eco-b-5, reads -0.091 ns at slow with
-sign-off's parasitics of its grounded-fill copy, and the latest, eco-b-7, -0.395
-ns, with hold +0.115 ns and no electrical miss. Its cause is the placement of the new logic in the bands between the buffer
-SRAMs, where every leaf of the buffer unit's clock lies, and a first repair that
-times with the flow's extraction, which reads about 0.75 ns better than sign-off
-on these paths. The release run (signoff-7) has not been made. The figures of the
-README remain release 1.4's.
+Revision B is released as part of release 1.5 (commit 46ebeea, signoff-7) with
+the layout of eco-b-12, which the release run rebuilt from a clean checkout. The
+figures of this section are signoff-7's.
 
-4. What Failed or Went Unchecked
+==========================  ======================================================
+Figure                      eco-b-12 in signoff-7
+==========================  ======================================================
+Verdict at level askim-b    SIGNOFF OPEN, only the routing check's ``tool:`` row
+Setup, every mode, slow     +0.533 ns (write_data[31] to u_buffer[7] A_DIN[31])
+Hold, fast                  +0.137 ns (func), +0.117 ns (scan)
+clk_core tree, slow         2.495 to 2.907 ns, skew 0.411 ns
+ADC capture, slow           1.379 ns rising, 1.265 ns falling at most
+ADC port skew, slow         0.512 ns
+ADC window                  least 0.450 ns (falling-edge hold, slow)
+Power, rejection off        full 19.079 mW (+0.096), idle 2.716 mW (14.2%),
+                            partial 10.413 mW (54.6%)
+Power, rejection on         19.058 mW at full load, for information
+Bench and netlist runs      17 sign-off bench items, 24 gatesim runs, 30 of 30
+                            gate runs, saturation on the RTL and the netlist
+Coverage, mutants           99.4% of lines, 98.6% of branches; 29 of 30 and 18
+                            of 20
+Scan                        16 chains of 672 to 685 flops, 10,926 flops shift
+                            and capture as the RTL
+DRC, LVS, equivalence       0 markers, 25 of 25, 10,928 registers proved
+==========================  ======================================================
+
+Against the start, the layout adds 2,337 cells and removes 905, resizes and moves
+none, and reroutes 4,232 nets, within the bounds of section 4 (2,739 and 4,938).
+
+7. What Failed or Went Unchecked
 ================================
 
-* Setup at slow in func and bist (section 2), so sign-off of level askim-b has
-  not been run on a current layout. The one whole run (eco-b-1, before its repair
-  round) failed on setup, on mutants (a bench file of an earlier patch), on
-  frozen (an older exception list) and on the goals, and passed DRC, LVS,
-  equivalence and the rest.
-* The repair on sign-off's parasitics (``eco_b_repair``) matches sign-off within
-  5 ps on release 1.4 and within 1 ps on eco-b-6 before it acts, but it only
-  resizes and buffers, and it stopped at -0.370 ns by its own timing on eco-b-7.
-* The bounds of cells_added and nets_rerouted are 1.5 times the patch (2,963
-  cells, 5,024 nets); eco-b-4 added 2,990 cells, so the factor has to be derived
-  from the repair's share before the release.
-* The floorplan check's trace depth of six cells (eco-b-6).
-* Power was measured on eco-b-1 only: full load 19.535 mW, idle 13.9%, partial
-  54.7%, with rejection off.
-* The saturation run is not run on the ECO netlist, because the netlist runs take
-  only the bench's and extra benches' runs, and sign-off's mutants do not see it.
-* test=reject_switch cannot tell a one-cycle shift of the sampling point apart;
-  test=reject_clear can.
+* The routing check counts the bond pads' TopMetal2 port pins as signal routing,
+  as it does for revision A; the item stands on its ``tool:`` row under askim-b
+  in ``signoff/pending``.
+* Timing with fill is the grounded bound, as for revision A.
+* The saturation run on the netlist (``make reject_saturation_netlist``) has not
+  been seen to fail on a netlist with a functional fault; it was seen to fail on
+  a missing netlist and on a time limit of 20 s.
+* The rejection runs are timed for a tail depth K = 1; other depths were not run.
+* The strobes' leaves lie up to 153 um from the strobe, and the longest new scan
+  hop is 1,280 um. Both are timed by sign-off, and the shift simulation passes.
+* No test pattern set exists for the new chain lengths beyond the shift and
+  capture simulation.
+* The power figures rest on one seed per workload, and the run with rejection on
+  in every channel is for information only.
