@@ -369,7 +369,9 @@ Coverage, mutants           99.4% of lines, 98.6% of branches; 29 of 30 and 18
                             of 20
 Scan                        16 chains of 672 to 685 flops, 10,926 flops shift
                             and capture as the RTL
-DRC, LVS, equivalence       0 markers, 25 of 25, 10,928 registers proved
+DRC, LVS, equivalence       0 markers, 25 of 25, 10,928 registers proved;
+                            ``make eco_b_equiv`` proves the netlist equal to the
+                            revision B RTL (run on the work tree's eco-b-12)
 ==========================  ======================================================
 
 Against the start, the layout adds 2,337 cells and removes 905, resizes and moves
