@@ -101,8 +101,9 @@ five rejection runs on the revision B RTL (each seen to fail on revision A, and
 the switch and clear runs on a copy that samples or counts one cycle off), the
 saturation run at the real 16-bit width on the RTL and on the ECO netlist, the
 netlist patch and its equivalence proof, and an ECO layout that keeps every
-release 1.4 cell in place and meets every aim of release 1.4 with sign-off's
-parasitics of the grounded-fill copy. Its record is `runs/eco_b.rst`.
+release 1.4 cell in place and meets every timing and clock tree aim of release
+1.4 with sign-off's parasitics of the grounded-fill copy. Its power ratios are
+met, with no SRAM enable in idle. Its record is `runs/eco_b.rst`.
 
 Open, for both revisions: the routing check counts the bond pads' TopMetal2 port
 pins as signal routing; that item stands as a fault of the check (`tool:` rows in
