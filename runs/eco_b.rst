@@ -343,6 +343,31 @@ setup path of eco-b-12, write_data[31] to u_buffer[7] A_DIN[31], is a release 1.
 path that lost 0.038 ns. In eco-b-7, with the new cells packed into the bands
 between the buffer SRAMs, it had fallen to -0.081 ns.
 
+Checks added with this plan
+---------------------------
+
+* The floorplan check follows a scan input through any number of buffers,
+  inverters, delay cells and lockup latches. On release 1.4's stitched layout it
+  reads 16 chains and passes; with one flop's scan input disconnected
+  (``u_core.u_config_regs.gain[6]``) it reads "MISS scan: 17 chains found, 16
+  planned" and fails. On eco-b-12 it reads 10,926 scan flops in 16 chains.
+* test=reject_switch fails on a copy of the RTL that applies PILEUP_REJECT one
+  cycle later ("REJECT_COUNT read 3 cycles after a switch with the event stored:
+  0, expected 1") and on one that applies it one cycle earlier ("... with the
+  event rejected: 18, expected 17"); test=reject_clear fails on both and on the
+  previous patch, which counted in the write cycle.
+* ``make reject_saturation_netlist`` runs the saturation run on the final ECO
+  netlist (178 s in signoff-7); it fails on a missing netlist and on its time
+  limit.
+* ``eco_b_repair`` prints its timing of the five worst changed paths of every
+  mode and corner beside sign-off's before it acts. On eco-b-12 in signoff-7
+  the worst changed setup path read 0.584 against sign-off's 0.583 ns and the
+  worst hold path 0.049 against 0.049 ns. The paths of func, bist and the fast
+  corner agreed within 2 ps. In scan and capture at slow, two clock gate
+  enables with about 43 ns of slack read up to 0.23 ns more than sign-off,
+  because the stage reports the worst path through a changed pin and sign-off
+  the worst path into the endpoint.
+
 6. Result
 =========
 
