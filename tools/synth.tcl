@@ -92,20 +92,27 @@ synthesize -effort medium -stages $out/stages
 
 write_netlist $out/$option(stem).v
 
-# The layout reads one constraint file, so shared files are written inline.
-set copy [open $out/$option(stem).sdc w]
-set folder [file dirname [file normalize $option(sdc)]]
-set file [open $option(sdc)]
-foreach line [split [read $file] \n] {
-    if {[regexp {^source .*?([\w.]+\.sdc)\]?\s*$} $line -> shared]} {
-        set part [open [file join $folder $shared]]
-        puts $copy [string trimright [read $part]]
-        close $part
-    } else {
-        puts $copy $line
+# The layout reads one constraint file, so sourced files are written inline,
+# down to any depth.
+proc write_inline {copy path {nested 0}} {
+    set folder [file dirname [file normalize $path]]
+    set file [open $path]
+    set text [read $file]
+    if {$nested} {
+        set text [string trimright $text]
     }
+    foreach line [split $text \n] {
+        if {[regexp {^source .*?([\w.]+\.sdc)\]?\s*$} $line -> shared]} {
+            write_inline $copy [file join $folder $shared] 1
+        } else {
+            puts $copy $line
+        }
+    }
+    close $file
 }
-close $file
+
+set copy [open $out/$option(stem).sdc w]
+write_inline $copy $option(sdc)
 close $copy
 
 # ============================================================================
