@@ -8,7 +8,16 @@ set_units -time ns -capacitance pF
 # Clocks
 # ============================================================================
 
-create_clock -name clk_core -period   7.518 [get_ports clk_core]
+# A speed grade sets core_period and crossing_bound before it sources these
+# constraints. Without them they take the 133 MHz values.
+if {![info exists core_period]} {
+    set core_period 7.518
+}
+if {![info exists crossing_bound]} {
+    set crossing_bound 7.5
+}
+
+create_clock -name clk_core -period $core_period [get_ports clk_core]
 create_clock -name adc_dclk -period  20.000 [get_ports adc_dclk]
 create_clock -name ring_clk -period 100.000 [get_ports ring_clk]
 
@@ -73,7 +82,7 @@ set_output_delay -clock ring_clk -min -2.0 [get_ports ring_dout]
 # rst_n and evt_hold are asynchronous and reach only two-flop synchronizers.
 # Their delay is bounded to one core period, and hold is not checked because
 # the synchronizers take them in any cycle.
-set_max_delay 7.5 -ignore_clock_latency -from [get_ports {rst_n evt_hold}]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports {rst_n evt_hold}]
 set_false_path -hold -from [get_ports {rst_n evt_hold}]
 
 # ============================================================================
@@ -83,14 +92,14 @@ set_false_path -hold -from [get_ports {rst_n evt_hold}]
 # Sample FIFO: Gray pointers, reset handshakes and the ADC soft reset pass
 # through synchronizers, and words are read only after their pointer has. The
 # bound keeps every bit within one core period of its neighbours.
-set_max_delay 7.5 -ignore_clock_latency -from [get_clocks adc_dclk] -to [get_clocks clk_core]
-set_max_delay 7.5 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks adc_dclk]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks adc_dclk] -to [get_clocks clk_core]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks adc_dclk]
 set_false_path -hold -from [get_clocks adc_dclk] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks adc_dclk]
 
 # Register ring: toggle request and acknowledge pass through synchronizers,
 # and the frame and read data are held stable until the toggle has crossed.
-set_max_delay 7.5 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk_core]
-set_max_delay 7.5 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks ring_clk]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk_core]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks ring_clk]
