@@ -20,6 +20,9 @@ CLOCKS     := clk_core adc_dclk ring_clk
 DESIGN ?= design.json
 RTL    := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["files"]))')
 
+# The core clock of the design list, which the bench runs at
+CORE_PERIOD_NS := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN)"))["clocks"][0]["period_ns"])')
+
 BUILD  ?= build/askim
 STAMPS := $(BUILD)/stamps
 
@@ -32,7 +35,10 @@ PLACE_DIR     := $(BUILD)/place
 PLACE_DEF     := $(PLACE_DIR)/askim_place.def
 PLACE_NETLIST := $(PLACE_DIR)/askim_place.v
 
-FUNC_SDC := constraints/askim_func.sdc constraints/askim_mission.sdc
+# A speed grade reads its constraints from SDC_STEM_<mode>.sdc, which set its
+# periods and source the 133 MHz files.
+export SDC_STEM ?= constraints/askim
+FUNC_SDC := $(sort $(SDC_STEM)_func.sdc constraints/askim_func.sdc constraints/askim_mission.sdc)
 
 .PHONY: all synth cells floorplan place equiv early check ci signoff-bench signoff timing_fill clean FORCE
 all: synth
@@ -65,7 +71,7 @@ $(SYNTH_NETLIST) $(SYNTH_SDC) &: $(STAMPS)/synth.md5
 	rm -rf $(SYNTH_DIR)
 	mkdir -p $(SYNTH_DIR)
 	printf '%s\n' $(RTL) > $(SOURCE_LIST)
-	$(call synthesize,$(SOURCE_LIST),constraints/askim_func.sdc,$(SYNTH_DIR),$(TAIL_DEPTH)) \
+	$(call synthesize,$(SOURCE_LIST),$(SDC_STEM)_func.sdc,$(SYNTH_DIR),$(TAIL_DEPTH)) \
 	  > $(SYNTH_DIR)/synth.log 2>&1 || { tail -n 30 $(SYNTH_DIR)/synth.log; exit 1; }
 	cat $(SYNTH_DIR)/askim_synth.count.txt
 
@@ -82,7 +88,7 @@ $(UNITS_DIR)/cells.txt: $(STAMPS)/synth.md5 $(UNITS_SCRIPT) tools/units.mk scrip
 	rm -rf $(UNITS_DIR)
 	mkdir -p $(UNITS_DIR)
 	printf '%s\n' $(RTL) > $(UNITS_DIR)/askim.f
-	$(call synthesize_units,$(UNITS_DIR)/askim.f,constraints/askim_func.sdc,$(UNITS_DIR),$(TAIL_DEPTH)) \
+	$(call synthesize_units,$(UNITS_DIR)/askim.f,$(SDC_STEM)_func.sdc,$(UNITS_DIR),$(TAIL_DEPTH)) \
 	  > $(UNITS_DIR)/synth.log 2>&1 || { tail -n 30 $(UNITS_DIR)/synth.log; exit 1; }
 	python3 scripts/unit_cells.py $(UNITS_DIR)/askim_units.v > $@.new
 	mv $@.new $@
@@ -105,6 +111,9 @@ ifeq ($(FINAL_GIVEN),)
 -include flow/eco_b_netlist.mk
 -include flow/eco_b.mk
 endif
+
+# The 150 MHz grade, laid out afresh from revision A's RTL
+-include flow/grade.mk
 
 # ============================================================================
 # Equivalence
@@ -135,15 +144,18 @@ $(EQUIV_DIR)/passed: $(STAMPS)/equiv.md5
 # Sign-off
 # ============================================================================
 
+# A second level writes its sign-off folders with its own suffix.
+LEVEL_SUFFIX ?=
+
 early: $(PLACE_DEF)
-	signoff run signoff/askim.toml --early $(PLACE_DEF) --out build/signoff/early
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_DEF) --out build/signoff/early$(LEVEL_SUFFIX)
 
 SIGNOFF_JOBS  ?= 8
 SIGNOFF_FLAGS ?=
 
 signoff-bench:
-	signoff run signoff/askim.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) \
-	  --out build/signoff/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) \
+	  --out build/signoff/function$(LEVEL_SUFFIX)
 
 check: signoff-bench equiv early check_floorplan scan_shift
 
@@ -165,7 +177,7 @@ SIGNOFF_CONFIG  ?= signoff/askim.toml
 SIGNOFF_DEFINES ?=
 
 $(LAYOUT_STAMPS)/timing_fill.md5: $(FINAL)_fill_ground.def FORCE
-	$(call write_stamp,$(FINAL)_fill_ground.def $(SIGNOFF_CONFIG) signoff/askim.limits.toml $(wildcard constraints/*.sdc),$(SIGNOFF_DEFINES))
+	$(call write_stamp,$(FINAL)_fill_ground.def $(SIGNOFF_CONFIG) $(wildcard signoff/*.limits.toml) $(wildcard constraints/*.sdc),$(SIGNOFF_DEFINES))
 
 $(FILL_TIMING).status: $(LAYOUT_STAMPS)/timing_fill.md5
 	@rm -f $@
@@ -178,28 +190,31 @@ timing_fill: $(FILL_TIMING).status
 	@cat $(FILL_TIMING).log
 	@exit $$(cat $<)
 
-# Revision B's ECO starts from revision A's routed database and runs beside
-# revision A's sign-off, with its output in build/signoff/revision_b.log.
+# Revision B's ECO starts from revision A's routed database, and the 150 MHz
+# grade is laid out from its sources. Both run beside revision A's sign-off,
+# with their output in build/signoff/revision_b.log and grade_150.log.
 signoff: final $(FINAL)_fill.def
 	@mkdir -p build/signoff
 	@status=0; \
 	  $(MAKE) --no-print-directory revision_b > build/signoff/revision_b.log 2>&1 & revision_b=$$!; \
+	  $(MAKE) --no-print-directory release_150 > build/signoff/grade_150.log 2>&1 & grade=$$!; \
 	  signoff run signoff/askim.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/askim || status=1; \
 	  for check in $(OWN_CHECKS) adc_window; do \
 	    $(MAKE) --no-print-directory $$check || { echo "own check failed: $$check"; status=1; }; \
 	  done; \
 	  wait $$revision_b || { echo "revision B failed"; status=1; }; \
-	  cat build/signoff/revision_b.log; \
+	  wait $$grade || { echo "150 MHz grade failed"; status=1; }; \
+	  cat build/signoff/revision_b.log build/signoff/grade_150.log; \
 	  exit $$status
 
-ci: check ci_b
+ci: check ci_b ci_150
 
 # ============================================================================
 # Housekeeping
 # ============================================================================
 
 clean:
-	rm -rf $(BUILD) $(ECO_B_DIR) build/signoff
+	rm -rf $(BUILD) $(ECO_B_DIR) $(G150_DIR) build/signoff
 
 # ============================================================================
 # Own checks on the latest netlist

@@ -178,11 +178,11 @@ xcheck: $(CHECKS_DIR)/xcheck_rtl/sim.f $(CHECKS_DIR)/xcheck_gate/sim.f
 # ============================================================================
 
 POWER_INPUTS := $(LAYOUT_COPY)/copied scripts/power_report.tcl scripts/vcd_ids.py flow/settings.tcl \
-                constraints/askim_func.sdc constraints/askim_mission.sdc
+                $(FUNC_SDC)
 
 define read_power
 	@python3 scripts/vcd_ids.py $(@D)/activity/$*.vcd $(@D)/activity/$*.read.vcd
-	@POWER_DEF=$(SIM_DEF) POWER_SPEF=$(SIM_SPEF) POWER_SDC=constraints/askim_func.sdc \
+	@POWER_DEF=$(SIM_DEF) POWER_SPEF=$(SIM_SPEF) POWER_SDC=$(SDC_STEM)_func.sdc \
 	  POWER_VCD=$(@D)/activity/$*.read.vcd POWER_SCOPE=askim_tb/dut POWER_WORKLOAD=$* POWER_OUT=$@.new \
 	  POWER_INSTANCES=$(@D)/$*.instances \
 	  openroad -exit -no_splash -no_init -threads $(THREADS) scripts/power_report.tcl \

@@ -9,9 +9,9 @@ NICK          := askim
 # The tree starts from the stitched scan chains where that stage exists.
 CTS_FROM ?= $(if $(shell grep -l 'stitch' flow/flow.mk),stitch,place)
 
-export FLOW_SDC ?= constraints/askim_func.sdc
-export SCAN_SDC ?= constraints/askim_scan.sdc
-export CAPTURE_SDC ?= constraints/askim_capture.sdc
+export FLOW_SDC    ?= $(SDC_STEM)_func.sdc
+export SCAN_SDC    ?= $(SDC_STEM)_scan.sdc
+export CAPTURE_SDC ?= $(SDC_STEM)_capture.sdc
 
 # ============================================================================
 # Settings by stage
@@ -34,12 +34,14 @@ export CTS_BALANCE_EARLY  ?= 0.03
 export CTS_BUF_LIST       ?= sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16
 
 # ---------------------------------------------------------------- route
-# Slew kept below the Liberty limit on global routes (percent), and the
-# hold margin, setup kept in hand and extra SRAM clock hold uncertainty (ns)
-# of the hold repair on extracted routes (runs/trees_2.rst, section 6)
+# Slew kept below the Liberty limit on global routes (percent), the setup
+# margin of the repair on extracted routes, and the hold margin, setup kept
+# in hand and extra SRAM clock hold uncertainty (ns) of the hold repair
+# there (runs/trees_2.rst, section 6)
 export ROUTE_START_SLACK  ?= 0.5
 export ROUTE_TIME_LIMIT   ?= 7200
 export ROUTE_SLEW_MARGIN  ?= 60
+export ROUTE_REPAIR_SETUP ?= 0.0
 export ROUTE_HOLD_MARGIN  ?= 0.14
 export ROUTE_SETUP_MARGIN ?= 0.3
 export ROUTE_SRAM_HOLD    ?= 0.08
@@ -47,7 +49,7 @@ export ROUTE_SRAM_HOLD    ?= 0.08
 route_knobs  = $(SETUP_SLACK_MARGIN) $(HOLD_SLACK_MARGIN) $(CTS_TRUNK_CELL) $(CTS_TRUNK_STEP) $(CTS_NDR) \
                $(CTS_CAPTURE_LEAF) $(CTS_BALANCE_ROUNDS) $(CTS_BALANCE_LATE) $(CTS_BALANCE_EARLY) \
                $(CTS_BUF_LIST) $(ROUTE_START_SLACK) $(ROUTE_TIME_LIMIT)
-repair_knobs = $(ROUTE_SLEW_MARGIN) $(ROUTE_HOLD_MARGIN) $(ROUTE_SETUP_MARGIN) $(ROUTE_SRAM_HOLD)
+repair_knobs = $(ROUTE_SLEW_MARGIN) $(ROUTE_HOLD_MARGIN) $(ROUTE_SETUP_MARGIN) $(ROUTE_SRAM_HOLD) $(ROUTE_REPAIR_SETUP)
 
 # ---------------------------------------------------------------- eco
 # Percent of each slew and capacitance limit kept in hand (runs/eco.rst). The

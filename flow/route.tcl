@@ -89,8 +89,8 @@ set route_options [list -droute_time_limit $::env(ROUTE_TIME_LIMIT) -verbose 1]
 detailed_route -output_drc $reports/route_drc_first.rpt {*}$route_options
 
 # ---------------------------------------------------------------- extracted repair
-# Setup is repaired once more on the extracted routes and hold for the
-# first time, and only the touched nets are routed again.
+# Setup is repaired once more on the extracted routes, to ROUTE_REPAIR_SETUP,
+# and hold for the first time, and only the touched nets are routed again.
 set rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
 extract_parasitics -for_timing -ext_model_file $rules
 pad_net_parasitics $reports/pad_nets.spef
@@ -117,7 +117,7 @@ foreach mode {func scan capture} {
 }
 
 global_route -start_incremental
-repair_timing -setup -setup_margin 0.0
+repair_timing -setup -setup_margin $::env(ROUTE_REPAIR_SETUP)
 repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN) -setup_margin $::env(ROUTE_SETUP_MARGIN) \
   -max_buffer_percent 10
 detailed_placement

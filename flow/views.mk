@@ -8,10 +8,10 @@ VIEWS_DB     ?= $(FINAL).odb
 VIEWS_FILL_DEF ?= $(FINAL)_fill_ground.def
 VIEW_CORNERS := slow typ fast
 
-# Each mode needs constraints/askim_<mode>.sdc.
+# Each mode needs its SDC_STEM_<mode>.sdc.
 VIEW_MODES ?= func scan capture bist
 
-VIEW_SDC := $(foreach mode,$(VIEW_MODES),constraints/askim_$(mode).sdc)
+VIEW_SDC := $(foreach mode,$(VIEW_MODES),$(SDC_STEM)_$(mode).sdc)
 
 # Board load on evt_clk at which the event port arcs are taken, as the
 # Askim-DPP Integration Datasheet gives it in section 4.3 (pF)
@@ -54,7 +54,7 @@ $(VIEWS_DIR)/views.txt: $(VIEWS_STAMP)
 	  cp $(FINAL).gds $(VIEWS_DIR)/$(NICK).gds; \
 	  session chip VIEWS_STEP=chip CORNERS=slow; \
 	  for corner in $(VIEW_CORNERS); do \
-	    session $$corner VIEWS_STEP=corner CORNERS=$$corner VIEWS_SDC=constraints/askim_func.sdc; \
+	    session $$corner VIEWS_STEP=corner CORNERS=$$corner VIEWS_SDC=$(SDC_STEM)_func.sdc; \
 	    python3 scripts/spef_pad_nets.py $(VIEWS_DIR)/$(NICK)_$$corner.spef --max-pf $(PAD_NET_MAX_PF) \
 	      --expect $(PAD_PORT_NETS) --show adc_dclk evt_clk 'adc_data0[0]' >> $(VIEWS_DIR)/logs/$$corner.log 2>&1 \
 	      || { echo "views: pad nets of $(NICK)_$$corner.spef"; tail -n 4 $(VIEWS_DIR)/logs/$$corner.log; status=1; }; \
@@ -64,7 +64,7 @@ $(VIEWS_DIR)/views.txt: $(VIEWS_STAMP)
 	      || { echo "views: model arcs of $$corner failed"; tail -n 5 $(VIEWS_DIR)/logs/$$corner.log; status=1; }; \
 	  done; \
 	  for mode in $(VIEW_MODES); do \
-	    session $$mode VIEWS_STEP=mode CORNERS=slow VIEWS_MODE=$$mode VIEWS_SDC=constraints/askim_$$mode.sdc; \
+	    session $$mode VIEWS_STEP=mode CORNERS=slow VIEWS_MODE=$$mode VIEWS_SDC=$(SDC_STEM)_$$mode.sdc; \
 	  done; \
 	  for view in $(VIEW_FILES); do \
 	    test -s $(VIEWS_DIR)/$$view || { echo "views: $$view missing or empty"; status=1; }; \
@@ -98,7 +98,7 @@ view_readback:
 	@status=0; \
 	  for corner in $(VIEW_CORNERS); do \
 	    log=$(VIEWS_DIR)/readback/$$corner.log; rm -f $$log; \
-	    env VIEWS_DIR=$(VIEWS_DIR) CORNER=$$corner READBACK_FIGURES="$(READBACK_FIGURES)" \
+	    env VIEWS_DIR=$(VIEWS_DIR) CORNER=$$corner CORE_PERIOD=$(CORE_PERIOD_NS) READBACK_FIGURES="$(READBACK_FIGURES)" \
 	      timeout $(READBACK_WALL_S) $(READBACK_TIMER) scripts/view_readback.tcl > $$log 2>&1 \
 	      || { echo "view_readback: $$log failed"; tail -n 5 $$log; status=1; }; \
 	    if grep -E '^(\[ERROR|ERROR|Error:)' $$log; then echo "view_readback: errors in $$log"; status=1; fi; \

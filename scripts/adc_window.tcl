@@ -13,10 +13,11 @@ source [file join [file dirname [file normalize [info script]]] .. flow setup.tc
 set corner $::env(WINDOW_CORNER)
 set limit  $::env(WINDOW_LIMIT)
 set root   [file normalize [file join [file dirname [info script]] ..]]
+set sdc_stem [file join $root [expr {[info exists ::env(SDC_STEM)] ? $::env(SDC_STEM) : "constraints/askim"}]]
 
 read_db $::env(WINDOW_DB)
 set ::clock_tree_built 1
-read_sdc $root/constraints/askim_func.sdc
+read_sdc ${sdc_stem}_func.sdc
 set_propagated_clock [all_clocks]
 read_spef $::env(WINDOW_SPEF)
 

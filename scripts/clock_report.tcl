@@ -10,6 +10,7 @@ source [file join [file dirname [file normalize [info script]]] .. flow setup.tc
 set corner $::env(CLOCK_CORNER)
 set mode   $::env(CLOCK_MODE)
 set root   [file normalize [file join [file dirname [info script]] ..]]
+set sdc_stem [file join $root [expr {[info exists ::env(SDC_STEM)] ? $::env(SDC_STEM) : "constraints/askim"}]]
 
 # ============================================================================
 # Limits
@@ -36,7 +37,7 @@ set slow_corner        slow
 read_db $::env(CLOCK_DB)
 
 set ::clock_tree_built 1
-read_sdc $root/constraints/askim_$mode.sdc
+read_sdc ${sdc_stem}_$mode.sdc
 set_propagated_clock [all_clocks]
 set_timing_derate -early 1.0
 set_timing_derate -late  1.0
@@ -317,7 +318,7 @@ proc clock_network_pins {} {
 
 # The SDC's own limit on clock-path slew, where it sets one
 set slew_limit ""
-set files [list $root/constraints/askim_$mode.sdc]
+set files [list ${sdc_stem}_$mode.sdc]
 while {[llength $files] > 0} {
   set files [lassign $files file]
   set channel [open $file]

@@ -259,7 +259,8 @@ def build(options):
 
     # File list
     bench_files = [Path(name).resolve() for name in options.bench] or [root / name for name in bench['files']]
-    lines = ['+define+FUNCTIONAL']
+    # The bench runs at the design list's core clock, as sign-off's runs do.
+    lines = ['+define+FUNCTIONAL', f'+period_ns={design["clocks"][0]["period_ns"]:g}']
     lines += [f'+incdir+{root / folder}' for folder in design.get('inc', []) + bench.get('inc', [])]
     lines += [str(path) for path in sram_files]
     lines.append(str((out / 'cells.v').resolve()))

@@ -8,6 +8,7 @@ source [file join [file dirname [file normalize [info script]]] .. flow setup.tc
 
 set corner $::env(TREE_CORNER)
 set root   [file normalize [file join [file dirname [info script]] ..]]
+set sdc_stem [file join $root [expr {[info exists ::env(SDC_STEM)] ? $::env(SDC_STEM) : "constraints/askim"}]]
 
 read_db $::env(TREE_DB)
 set block [ord::get_db_block]
@@ -213,7 +214,7 @@ proc walk_reset {net level} {
 }
 
 # ---------------------------------------------------------------- timing
-read_sdc $root/constraints/askim_func.sdc
+read_sdc ${sdc_stem}_func.sdc
 set_propagated_clock [all_clocks]
 set_timing_derate -early 1.0
 set_timing_derate -late  1.0

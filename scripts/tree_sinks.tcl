@@ -19,12 +19,13 @@ set corner $::env(SINKS_CORNER)
 set clock_name [expr {[info exists ::env(SINKS_CLOCK)] ? $::env(SINKS_CLOCK) : "clk_core"}]
 set root_pattern [expr {[info exists ::env(SINKS_ROOT)] ? $::env(SINKS_ROOT) : "clk_trunk_*"}]
 set root   [file normalize [file join [file dirname [info script]] ..]]
+set sdc_stem [file join $root [expr {[info exists ::env(SDC_STEM)] ? $::env(SDC_STEM) : "constraints/askim"}]]
 
 read_db $::env(SINKS_DB)
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set ::clock_tree_built 1
-read_sdc $root/constraints/askim_func.sdc
+read_sdc ${sdc_stem}_func.sdc
 set_propagated_clock [all_clocks]
 set_timing_derate -early 1.0
 set_timing_derate -late  1.0

@@ -114,7 +114,8 @@ link_design $board
 set_units -time ns -capacitance pF
 
 # ---------------------------------------------------------------- clocks
-create_clock -name clk_core -period   7.518 [get_ports clk_core]
+set core_period [expr {[info exists ::env(CORE_PERIOD)] ? $::env(CORE_PERIOD) : 7.518}]
+create_clock -name clk_core -period $core_period [get_ports clk_core]
 create_clock -name adc_dclk -period  20.000 [get_ports adc_dclk]
 create_clock -name ring_clk -period 100.000 [get_ports ring_clk]
 create_generated_clock -name evt_clk -source [get_ports clk_core] -divide_by 2 \
