@@ -27,7 +27,11 @@ export GPL_ROUTABILITY_DRIVEN ?= 0
 export TIMING_DERATE          ?= 0.05
 export REPORTS_DIR            ?= $(LAYOUT_DIR)/place/reports
 
-place_knobs = $(PLACE_DENSITY) $(GPL_TIMING_DRIVEN) $(GPL_ROUTABILITY_DRIVEN) $(TIMING_DERATE)
+# Spare cell clusters on a grid of this pitch (um) before global placement;
+# empty for none
+export SPARE_PITCH ?=
+
+place_knobs = $(PLACE_DENSITY) $(GPL_TIMING_DRIVEN) $(GPL_ROUTABILITY_DRIVEN) $(TIMING_DERATE) $(SPARE_PITCH)
 
 # ============================================================================
 # Stages
@@ -64,7 +68,7 @@ $(eval $(call layout_stage,grid,flow/pdn.tcl,\
   $(LAYOUT_DIR)/scan/$(DESIGN_NICKNAME)_scan.odb))
 
 $(eval $(call layout_stage,place,flow/place.tcl,\
-  $(LAYOUT_STAMPS)/grid.md5 $(flow_common) flow/place.tcl,$(place_knobs),\
+  $(LAYOUT_STAMPS)/grid.md5 $(flow_common) flow/place.tcl $(if $(SPARE_PITCH),flow/spares.tcl),$(place_knobs),\
   $(LAYOUT_DIR)/grid/$(DESIGN_NICKNAME)_grid.odb))
 
 $(LAYOUT_DIR)/place/$(DESIGN_NICKNAME)_place.def $(LAYOUT_DIR)/place/$(DESIGN_NICKNAME)_place.v: \

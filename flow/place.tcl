@@ -101,6 +101,11 @@ foreach edge {north east} {
   puts "capture $edge: $members registers"
 }
 
+# ---------------------------------------------------------------- spares
+if {[info exists ::env(SPARE_PITCH)] && $::env(SPARE_PITCH) ne "" && $::env(SPARE_PITCH) != 0} {
+  source [file join [file dirname [info script]] spares.tcl]
+}
+
 # ---------------------------------------------------------------- placement
 set timing_driven {}
 if {$::env(GPL_TIMING_DRIVEN)} {

@@ -80,6 +80,10 @@ foreach inst [$block getInsts] {
   if {![string match sg13g2_sdfrbp* [[$inst getMaster] getName]]} {
     continue
   }
+  # Spare flops stay out of the chains
+  if {[string match spare_* [$inst getName]]} {
+    continue
+  }
   lassign [clock_source [[$inst findITerm CLK] getNet]] tree inversions
   if {[lsearch -exact $trees $tree] < 0} {
     error "[$inst getName] is clocked from $tree"

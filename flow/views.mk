@@ -27,6 +27,11 @@ VIEW_FILES := $(NICK).gds $(NICK).lef $(NICK).v $(NICK)_pg.v \
               $(foreach corner,$(VIEW_CORNERS),$(NICK)_$(corner).lib $(NICK)_$(corner).spef) \
               $(foreach mode,$(VIEW_MODES),$(NICK)_$(mode).sdc)
 
+# A layout with spare cells lists them with their cells and places.
+ifneq ($(SPARE_PITCH),)
+VIEW_FILES += $(NICK)_spares.txt
+endif
+
 # ============================================================================
 # Views
 # ============================================================================
@@ -34,7 +39,8 @@ VIEW_FILES := $(NICK).gds $(NICK).lef $(NICK).v $(NICK)_pg.v \
 # The stamp lies beside its views folder, so that a second folder never
 # touches the layout's own stamps.
 $(VIEWS_STAMP): $(VIEWS_DB) $(VIEWS_FILL_DEF) FORCE
-	$(call write_stamp,$(LAYOUT_STAMPS)/final.md5 $(VIEWS_DB) $(VIEWS_FILL_DEF) flow/views.tcl scripts/model_arcs.py scripts/spef_pad_nets.py $(FUNC_SDC) $(VIEW_SDC),$(VIEW_CORNERS) $(VIEW_MODES) $(EVT_CLK_LOAD) $(PAD_PORT_NETS) $(PAD_NET_MAX_PF))
+	$(call write_stamp,$(LAYOUT_STAMPS)/final.md5 $(VIEWS_DB) $(VIEWS_FILL_DEF) flow/views.tcl scripts/model_arcs.py scripts/spef_pad_nets.py $(FUNC_SDC) $(VIEW_SDC) \
+	  $(if $(SPARE_PITCH),scripts/spare_list.tcl),$(VIEW_CORNERS) $(VIEW_MODES) $(EVT_CLK_LOAD) $(PAD_PORT_NETS) $(PAD_NET_MAX_PF))
 
 # One session a corner, since a second corner loaded beside the first would
 # lend its delays to the other's model. Each model then gets its output
@@ -66,6 +72,9 @@ $(VIEWS_DIR)/views.txt: $(VIEWS_STAMP)
 	  for mode in $(VIEW_MODES); do \
 	    session $$mode VIEWS_STEP=mode CORNERS=slow VIEWS_MODE=$$mode VIEWS_SDC=$(SDC_STEM)_$$mode.sdc; \
 	  done; \
+	  $(if $(SPARE_PITCH),SPARE_DB=$(VIEWS_DB) SPARE_OUT=$(VIEWS_DIR)/$(NICK)_spares.txt \
+	    $(call place_and_route,scripts/spare_list.tcl,$(VIEWS_DIR)/logs/spares.log) > /dev/null \
+	    || { echo "views: spare list failed"; grep -E '^MISS' $(VIEWS_DIR)/logs/spares.log; status=1; };) \
 	  for view in $(VIEW_FILES); do \
 	    test -s $(VIEWS_DIR)/$$view || { echo "views: $$view missing or empty"; status=1; }; \
 	  done; \

@@ -281,11 +281,15 @@ puts "TopMetal2 lines checked: [llength $tm2], too close: $tm2_misses"
 # ---------------------------------------------------------------- scan
 set plain 0
 set scan_flops {}
+set spares {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
+  if {[string match spare_* [$inst getName]]} {
+    lappend spares $inst
+  }
   if {[regexp {^sg13g2_dfrbpq?_\d+$} $master]} {
     incr plain
-  } elseif {[regexp {^sg13g2_sdfrbpq?_\d+$} $master]} {
+  } elseif {[regexp {^sg13g2_sdfrbpq?_\d+$} $master] && ![string match spare_* [$inst getName]]} {
     lappend scan_flops $inst
   }
 }
@@ -342,10 +346,14 @@ proc scan_source {inst} {
 set stitched 0
 set heads 0
 foreach inst $scan_flops {
-  if {[scan_source $inst] ne ""} {
-    incr stitched
-  } else {
+  set source [scan_source $inst]
+  if {$source eq ""} {
     incr heads
+    continue
+  }
+  incr stitched
+  if {[string match spare_* [$source getName]]} {
+    miss "scan: [$inst getName] takes its scan data from the spare [$source getName]"
   }
 }
 if {$stitched == 0} {
@@ -354,6 +362,58 @@ if {$stitched == 0} {
   miss "scan: $heads chains found, $scan_chains planned"
 } else {
   puts "scan: [llength $scan_flops] scan flops in $heads chains"
+}
+
+# ---------------------------------------------------------------- spares
+# Spare cells stay out of the chains: each spare flop has its scan pins on
+# a tie and follows no flop, and no spare output has a load.
+proc tied {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach other [$net getITerms] {
+    if {[$other isOutputSignal]} {
+      return [regexp {^sg13g2_tie(lo|hi)$} [[[$other getInst] getMaster] getName]]
+    }
+  }
+  return 0
+}
+
+set spare_flops 0
+foreach inst $spares {
+  set name [$inst getName]
+  set master [[$inst getMaster] getName]
+  if {[regexp {^sg13g2_tie(lo|hi)$} $master]} {
+    continue
+  }
+  if {[regexp {^sg13g2_sdfrbpq?_\d+$} $master]} {
+    incr spare_flops
+    foreach pin {SCD SCE} {
+      if {![tied [$inst findITerm $pin]]} {
+        miss "scan: spare $name has $pin off its tie"
+      }
+    }
+    set source [scan_source $inst]
+    if {$source ne ""} {
+      miss "scan: spare $name follows [$source getName] in a chain"
+    }
+  }
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set net [$iterm getNet]
+    set loads [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
+    if {$loads > 0} {
+      miss "scan: spare $name drives loads on [$net getName] ($loads)"
+    }
+  }
+}
+if {[llength $spares] == 0} {
+  puts "scan: no spare cells"
+} else {
+  puts "scan: [llength $spares] spare cells, $spare_flops spare flops"
 }
 
 # ---------------------------------------------------------------- verdict

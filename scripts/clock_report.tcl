@@ -254,7 +254,19 @@ if {$mode ne "scan"} {
 }
 
 # ---------------------------------------------------------------- every pin read
-set all_pins [all_registers -clock_pins -edge_triggered]
+# Spare flip-flops have their clock pins tied and take no clock.
+set all_pins {}
+set spare_pins 0
+foreach pin [all_registers -clock_pins -edge_triggered] {
+  if {[string match spare_* [get_full_name [get_cells -of_objects $pin]]]} {
+    incr spare_pins
+  } else {
+    lappend all_pins $pin
+  }
+}
+if {$spare_pins > 0} {
+  puts "clock pins of spare flip-flops left out: $spare_pins"
+}
 if {$counted_pins < [llength $all_pins]} {
   set missing {}
   foreach pin $all_pins {
