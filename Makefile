@@ -40,7 +40,7 @@ PLACE_NETLIST := $(PLACE_DIR)/askim_place.v
 export SDC_STEM ?= constraints/askim
 FUNC_SDC := $(sort $(SDC_STEM)_func.sdc constraints/askim_func.sdc constraints/askim_mission.sdc)
 
-.PHONY: all synth cells floorplan place equiv early check ci signoff-bench signoff timing_fill clean FORCE
+.PHONY: all synth cells floorplan place equiv early check ci signoff-bench signoff timing_fill sdc_periods final_md5 clean FORCE
 all: synth
 
 # ============================================================================
@@ -157,7 +157,13 @@ signoff-bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) \
 	  --out build/signoff/function$(LEVEL_SUFFIX)
 
-check: signoff-bench equiv early check_floorplan scan_shift
+check: signoff-bench equiv early check_floorplan scan_shift sdc_periods
+
+# Each level's core period and crossing bound, with the constraints of both
+# levels read in one interpreter, grade first
+sdc_periods:
+	tclsh scripts/sdc_periods.tcl constraints/askim_150_func.sdc 6.666 6.6 constraints/askim_func.sdc 7.518 7.5 \
+	  constraints/askim_bist.sdc 7.518 7.5 constraints/askim_150_bist.sdc 6.666 6.6
 
 # Whole sign-off of the routed chip, then the project's own checks, then the
 # same for revision B (flow/checks_b.mk). Every check runs even when an
@@ -207,6 +213,11 @@ signoff: final $(FINAL)_fill.def
 	  cat build/signoff/revision_b.log build/signoff/grade_150.log; \
 	  exit $$status
 
+# Revisions A and B must rebuild to the final DEFs of their releases
+# (release 1.4 and release 1.5), whose md5 sums runs/final_md5.txt holds.
+final_md5:
+	@md5sum -c runs/final_md5.txt
+
 ci: check ci_b ci_150
 
 # ============================================================================
@@ -214,7 +225,7 @@ ci: check ci_b ci_150
 # ============================================================================
 
 clean:
-	rm -rf $(BUILD) $(ECO_B_DIR) $(G150_DIR) build/signoff
+	rm -rf $(BUILD) $(ECO_B_DIR) $(G150_DIR) $(G150_ECO_DIR) build/signoff
 
 # ============================================================================
 # Own checks on the latest netlist

@@ -103,3 +103,6 @@ set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks ring_clk] 
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks ring_clk]
+
+# A grade's values hold for this reading only.
+unset core_period crossing_bound

@@ -256,22 +256,22 @@ layout_picture_of = QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(FINAL).def LAYOUT_PNG
   > $(LAYOUT_DIR)/final/$(notdir $(basename $@)).log 2>&1 \
   || { tail -n 20 $(LAYOUT_DIR)/final/$(notdir $(basename $@)).log; exit 1; }
 
-PICTURES := runs/layout_final.png runs/layout_small.png runs/layout_units.png runs/layout_clock.png
+PICTURES := runs/layout_final$(LEVEL_SUFFIX).png runs/layout_small$(LEVEL_SUFFIX).png runs/layout_units$(LEVEL_SUFFIX).png runs/layout_clock$(LEVEL_SUFFIX).png
 
-layout_final: runs/layout_final.png
+layout_final: runs/layout_final$(LEVEL_SUFFIX).png
 pictures: $(PICTURES)
 
-runs/layout_final.png: $(FINAL).def scripts/layout_picture.tcl
+runs/layout_final$(LEVEL_SUFFIX).png: $(FINAL).def scripts/layout_picture.tcl
 	$(call layout_picture_of,routed,800)
 
-runs/layout_small.png: $(FINAL).def scripts/layout_picture.tcl
+runs/layout_small$(LEVEL_SUFFIX).png: $(FINAL).def scripts/layout_picture.tcl
 	$(call layout_picture_of,routed,360)
 
-runs/layout_units.png: $(FINAL).def scripts/layout_picture.tcl
+runs/layout_units$(LEVEL_SUFFIX).png: $(FINAL).def scripts/layout_picture.tcl
 	$(call layout_picture_of,units,800)
 	@grep '^layout_picture' $(LAYOUT_DIR)/final/layout_units.log
 
-runs/layout_clock.png: $(FINAL).def scripts/layout_picture.tcl
+runs/layout_clock$(LEVEL_SUFFIX).png: $(FINAL).def scripts/layout_picture.tcl
 	$(call layout_picture_of,clock,800)
 	@grep '^layout_picture' $(LAYOUT_DIR)/final/layout_clock.log
 

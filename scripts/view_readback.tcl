@@ -114,7 +114,10 @@ link_design $board
 set_units -time ns -capacitance pF
 
 # ---------------------------------------------------------------- clocks
-set core_period [expr {[info exists ::env(CORE_PERIOD)] ? $::env(CORE_PERIOD) : 7.518}]
+if {![info exists ::env(CORE_PERIOD)] || ![string is double -strict $::env(CORE_PERIOD)]} {
+  error "view_readback: CORE_PERIOD must give the core clock period in ns"
+}
+set core_period $::env(CORE_PERIOD)
 create_clock -name clk_core -period $core_period [get_ports clk_core]
 create_clock -name adc_dclk -period  20.000 [get_ports adc_dclk]
 create_clock -name ring_clk -period 100.000 [get_ports ring_clk]
