@@ -1856,3 +1856,165 @@ count, the wake-up of the unit's gate, and the reset and scan enable of the new
 flops. The fill is redrawn where the ECO changed wiring, and the GDS and the views
 of revision B are written from the result. The whole sign-off then times every
 path of revision B in every mode and corner with the final parasitics.
+
+15. 150 MHz Grade
+=================
+
+The 150 MHz grade is revision A's RTL, function and cycle behaviour at TAIL_DEPTH 1,
+with the same pads, pinout and die outline, laid out afresh for a core clock of
+6.666 ns. Its sign-off level is ``askim-150``. Every requirement of revision A holds
+except the core clock period. Revisions A and B are not changed by the grade.
+
+15.1 Clocks and Crossings
+-------------------------
+
+The clocks of the grade are given in this table. Uncertainty, the tree limits
+(insertion at most 3.5 ns, skew at most 0.6 ns), the port budgets, IR drop and the
+power ratios are those of section 7 and section 11.2.
+
+============  =============================  ===============  ==============
+Clock         Source                         Period (ns)      Modes
+============  =============================  ===============  ==============
+clk_core      pad, southwest corner          6.666            func, bist
+clk_core      same pad                       50.0             scan (shift), capture
+adc_dclk      pad, east edge                 20.0             func, bist
+ring_clk      pad, south edge                100.0            func, bist
+evt_clk       output port, clk_core / 2      13.332           func, bist
+============  =============================  ===============  ==============
+
+Crossings between clock domains and the asynchronous inputs (rst_n, evt_hold) stay
+bounded to one core period, 6.6 ns. The grade's constraints set the core period
+and this bound and then read revision A's constraints, so every other constraint
+is the same.
+
+15.2 Event Port and Event Rate
+------------------------------
+
+The event port runs at 75 MHz (evt_clk = clk_core / 2) with the board timing of
+revision A: evt_data is valid 3.0 ns before and 1.0 ns after each evt_clk edge at
+the board. The port drains one event in eight core cycles, 18.75 M events/s, which
+serves up to about 2.34 Mcps per channel against 16.6 M events/s and 2.08 Mcps at
+133 MHz. Sign-off's goal is at least 18.7 M events/s and no lost event in the
+sustained full-load run. The testbench runs at the grade's clock through its
+``+period_ns=6.666`` argument in every run.
+
+15.3 Power
+----------
+
+The three workloads of section 11.2 are run at 150 MHz on the grade's final
+netlist, with the same aims: idle at most 15% and partial at most 55% of full load,
+and no SRAM enable in idle. The spare cells of section 15.4 are part of the netlist,
+so their leakage is counted in every figure. Static IR drop is at most 1.6% at full
+load.
+
+15.4 Spare Cells
+----------------
+
+The grade carries spare cells for metal-only changes. They are placed before
+global placement as clusters on alternate points of a 150 um grid over the core, so
+that no point of the standard-cell area lies further than 150 um (x plus y) from a
+cluster. A point that falls in an SRAM halo, a blockage or an ADC capture region
+moves to the nearest legal place within a third of the pitch, or stays empty. Each
+cluster is ten cells in two rows: the gates that a metal fix usually needs, one scan
+flip-flop with reset and three tie cells. The cells of a cluster are given in this
+table.
+
+============================  ==============================================
+Cell                          Use
+============================  ==============================================
+sg13g2_nand2_1                two-input logic
+sg13g2_nor2_1                 two-input logic
+sg13g2_inv_1                  inversion
+sg13g2_a21oi_1                and-or-invert
+sg13g2_mux2_1                 selection
+sg13g2_buf_2                  buffering
+sg13g2_sdfrbpq_1              state, with scan and reset
+sg13g2_tielo (2), tiehi (1)   input ties, at most six loads each
+============================  ==============================================
+
+Their inputs are tied through tie cells, their outputs are left open, and the
+flip-flop is held in reset, so every spare output is a known constant. The spares
+are fixed, are kept out of the scan chains and the clock tree, and no repair may
+size, buffer or remove them. The hand-off views include a list of every spare with
+its cell and location, and sign-off lists the spares among the allowed constant
+outputs.
+
+15.5 Closure Plan
+-----------------
+
+Every core path has 0.852 ns less period than in revision A, and every bounded
+crossing 0.9 ns less. The closure list holds every endpoint with less than 1.0 ns
+of setup slack at the slow corner in revision A's release layout, from sign-off's
+timing with the fill taken as grounded metal (signoff-6, read again in closure-1).
+Its endpoints are the same in func and bist, and scan and capture have none. The
+classes and their planned fixes are given in this table, with slack in ns at the
+slow corner (closure-1 times revision A's layout again with the grade's
+constraints).
+
+==========================================  =====  =======  =======  ==========================================
+Class                                       Ends   7.518    6.666    Planned fix
+==========================================  =====  =======  =======  ==========================================
+Write data to the buffer SRAMs (A_DIN)      2      +0.571   -0.281   hold delay on the near branches only,
+                                                                     buffering, write data mid-column
+Buffer SRAM read to the capture register    64     +0.579   -0.273   capture register at the macro's pins,
+                                                                     useful skew as fallback
+Channel sample compare to its clock gates   17     +0.598   -0.254   sizing of the last stages, placement
+Channel clock gate enables                  9      +0.719   -0.133   useful skew on run, enable and req_valid,
+                                                                     sizing
+Channel queue to the arbiter                53     +0.721   -0.131   buffering of the select net, placement
+                                                                     of issue_event
+Ring read-back (bound 6.6 ns)               9      +0.769   -0.131   sizing of the read mux, no hold delay on
+                                                                     the bounded path
+ADC capture gates                           8      +0.735   +0.735   none, adc_dclk is unchanged
+Pipeline arithmetic                         22     +0.857   +0.005   sizing of the carry chains
+Output read mux                             1      +0.962   +0.110   sizing and buffering
+==========================================  =====  =======  =======  ==========================================
+
+The table SRAM reads keep +0.253 ns at 6.666 ns and are not on the list. Four
+endpoints just above the cut also end below +0.15 ns and are carried with their
+classes (resp_rdata[8], issue_event[62] and [65], and the sample FIFO's
+count_high[27]).
+
+The buffer SRAM read is the hardest class. Its budget at the slow corner is given in
+this table, from the SRAM's Liberty and the clocks of revision A's buffer 0. The late
+derate of 5% scales the macro's read arc as well.
+
+=================================================  =======  ========
+Term                                               ns       Left
+=================================================  =======  ========
+Core period                                        6.666    6.666
+Setup uncertainty                                  -0.225   6.441
+A_CLK late less capture CLK early, less CRPR       -0.270   6.171
+A_DOUT into 34 fF of direct load (5.257 x 1.05)    -5.519   0.652
+Capture register setup, sharp D                    -0.326   0.326
+Aim                                                -0.150   0.176
+=================================================  =======  ========
+
+About 0.18 ns is therefore left for wire and logic at +0.15 ns, so the capture
+register must sit at the macro's pins and load A_DOUT directly (17 to 36 fF), as
+seven of the eight buffers do in revision A. Behind a repeater, as buffer 0's
+register was, A_DOUT drives 6.5 fF (5.456 ns) but the repeater and its wire cost
+0.51 ns. A capture clock up to 0.42 ns later is the fallback,
+since the paths launched from those registers keep +1.73 ns and their hold keeps
++1.94 ns at fast.
+
+15.6 Aims
+---------
+
+The aims of the grade are given in this table. Every figure uses sign-off's
+parasitics with the fill taken as grounded metal, as for revision A.
+
+============================================  ==========================================
+Item                                          Aim
+============================================  ==========================================
+Setup, every mode, slow                       at least +0.15 ns
+Hold, slow and fast                           at least +0.10 ns
+clk_core tree, slow                           insertion at most 3.35 ns, skew at most 0.50 ns
+ADC capture                                   branch at most 1.40 ns, port skew at most 0.55 ns,
+                                              window at least 0.3 ns
+Power at 150 MHz                              idle at most 15% and partial at most 55% of
+                                              full load, no SRAM enable in idle
+Event rate                                    at least 18.7 M events/s, no event lost
+Static IR drop                                at most 1.6% at full load
+BIST on the final netlist                     at 150 MHz
+============================================  ==========================================
