@@ -1936,8 +1936,8 @@ Their inputs are tied through tie cells, their outputs are left open, and the
 flip-flop is held in reset, so every spare output is a known constant. The spares
 are fixed, are kept out of the scan chains and the clock tree, and no repair may
 size, buffer or remove them. The hand-off views include a list of every spare with
-its cell and location, and sign-off lists the spares among the allowed constant
-outputs.
+its cell and location. Sign-off's structure check finds no constant output on the
+spares, since their outputs drive no net, so its configuration names none of them.
 
 15.5 Closure Plan
 -----------------

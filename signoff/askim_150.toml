@@ -161,12 +161,8 @@ what   = "latch"
 names  = ["scan_lockup_0", "scan_lockup_1"]
 reason = "lockup latches where a scan chain passes from one clock tree to another"
 
-# Spare cells for metal-only changes have their inputs tied and their
-# outputs open, and the spare flip-flops are held in reset.
-[[allow]]
-what   = "constant_output"
-names  = ["spare_*"]
-reason = "spare cells, tied off until a metal-only change connects them"
+# The spare cells' outputs are open, so the structure check finds no constant
+# output on them and no entry names them.
 
 # ---------------------------------------------------------------- crossings
 # FIFO entries are written on adc_dclk but cleared by the read side's reset,
