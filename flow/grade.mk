@@ -79,10 +79,12 @@ routed_150:
 # ============================================================================
 
 # Setup and hold slack (ns) that the repair aims at, and the setup that hold
-# repair keeps in hand
-G150_ECO_SETUP ?= 0.2
+# repair keeps in hand. Rerouted nets read up to 0.065 ns worse in sign-off's
+# timing than in the repair's estimate, so setup aims at twice the 0.15 ns
+# aim (runs/grade_150.rst).
+G150_ECO_SETUP ?= 0.3
 G150_ECO_HOLD  ?= 0.12
-G150_ECO_KEEP  ?= 0.2
+G150_ECO_KEEP  ?= 0.3
 
 G150_ROUTED     := $(G150_DIR)/final/$(NICK)_final
 G150_ECO_STAMP  := $(G150_ECO_DIR)/stamps/eco_signoff.md5
