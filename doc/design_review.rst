@@ -932,3 +932,125 @@ each and the test or run that covers it.
        centre (2,220, 760) and its distances.
      - specification
      - closed
+
+8. 150 MHz Grade Plan Review
+============================
+
+The plan of the 150 MHz grade (section 15 of the Askim-DPP Specification, the
+closure list behind its section 15.5, the grade's constraints, flow settings,
+spare cell script and sign-off configuration) was read by a reviewer who had not
+written it, before the grade's layouts were judged. The findings are listed in
+this table with the change that answers each and the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 7 28 15 10
+
+   * - ID
+     - Finding
+     - Severity
+     - Answer
+     - Covered by
+     - Status
+   * - G1
+     - The spare flops have their clock pin on a tie net, so the clock report
+       counts them as clock pins without a clock and fails on every grade
+       layout.
+     - high
+     - The clock report leaves out the clock pins of cells named spare_* and
+       prints how many. Any other register without a clock still fails it.
+     - own check clock_report on grade-3c
+     - closed: 75 spare pins left out, 0 unread
+   * - G2
+     - Sign-off's configuration names no spare, so its structure and
+       equivalence checks may report them.
+     - high
+     - An entry for constant outputs named spare_* was added and sign-off failed
+       it as matching no finding, since the spares' outputs drive no net. The
+       entry was taken out. Equivalence passes with the spare flops.
+     - sign-off structure, equiv, rtl and crossings on grade-3b
+     - closed
+   * - G3
+     - core_period and crossing_bound stay set after a grade's constraints are
+       read, so revision A's, read next in the same interpreter, take 6.666 ns
+       and 6.6 ns.
+     - high
+     - The mission constraints unset both after use.
+     - make sdc_periods, which failed on a copy without the unset
+     - closed
+   * - G4
+     - The route stage repairs setup only to 0.0 ns on its own extraction, which
+       reads the ring read-back 0.6 to 0.8 ns better than sign-off, and hold
+       repair keeps only 0.3 ns of setup in hand.
+     - high
+     - The grade's route settings in flow/grade.mk repair setup to 0.25 ns on
+       extracted routes, keep 0.55 ns in hand during hold repair and add 0.2 ns
+       of hold uncertainty at the SRAM pins. A repair on sign-off's parasitics
+       mends the rest.
+     - grade-1 to grade-5 and grade-3c in runs/grade_150.rst
+     - closed: setup +0.304 ns, hold +0.156 ns (grade-3c)
+   * - G5
+     - The useful skew of the plan would break the clock tree's skew aim, and the
+       tree's balance pass would undo it.
+     - high
+     - No useful skew was used. The margins and the repair closed every class.
+     - clock report on grade-3c
+     - closed: clk_core skew 0.375 ns at slow
+   * - G6
+     - The placement fixes of the write data, buffer 0's capture register and the
+       arbiter's issue_event have no step in the flow.
+     - medium
+     - They were not needed, and no step was added.
+     - runs/grade_150.rst, section 4
+     - closed
+   * - G7
+     - Cloning the write_data registers would break equivalence, the cells added
+       by the layout and the scan capture comparison.
+     - medium
+     - Cloning is not part of the plan and was not used.
+     - sign-off equiv, scan capture run
+     - closed
+   * - G8
+     - The benches fall back to 7.518 ns without +period_ns, and the grade's
+       design list and extra benches carry none.
+     - medium
+     - Sign-off adds the design list's core period to every run, and the own
+       runs take it from the design list through the simulation sources.
+     - the bench logs of the grade's sign-off (clk_core period 6.666 ns), event
+       rate goal
+     - closed
+   * - G9
+     - The grade's changes rebuild revisions A and B, and nothing compares the
+       rebuilt layouts with their releases.
+     - medium
+     - make final_md5 compares both final DEFs with those of release 1.4 and
+       release 1.5.
+     - make final_md5 in the release run
+     - closed
+   * - G10
+     - The SRAM read budget took A_DOUT at the 6.5 fF of the repeater that the
+       fix removes, not the 17 to 36 fF of a direct load.
+     - medium
+     - Section 15.5 budgets 34 fF and leaves 0.18 ns at the aim.
+     - specification
+     - closed
+   * - G11
+     - make pictures_150 did nothing, and a plain fix would overwrite revision
+       A's pictures.
+     - low
+     - The pictures carry the level's suffix, and pictures_150 draws the grade.
+     - make pictures_150
+     - closed
+   * - G12
+     - The models' read-back falls back to 7.518 ns when no core period is given.
+     - low
+     - The read-back stops without CORE_PERIOD, which the views' make passes.
+     - own check view_readback
+     - closed
+   * - G13
+     - The specification named sg13g2_sdfrbp_1 as the spare flop, and the script
+       places sg13g2_sdfrbpq_1.
+     - low
+     - Section 15.4 names sg13g2_sdfrbpq_1, the flop of the design.
+     - the views' spare list
+     - closed
