@@ -74,6 +74,15 @@ eco-b-11       ECO, repair   3a157f6     +0.437     0.00      +0.117      n/a   
 eco-b-12       ECO, repair   65fa5b4     +0.533     0.00      +0.117      n/a    0 (router)      n/a         eco_b.rst
 signoff-7      sign-off      46ebeea     +0.571     0.00      +0.117      0      0 (deck)        1.188       signoff_7.rst
 signoff-7 B    sign-off      46ebeea     +0.533     0.00      +0.117      0      0 (deck)        1.210       signoff_7.rst
+closure-1      timing        46ebeea     -0.281     n/a       n/a         n/a    n/a             n/a         grade_150.rst
+grade-1        final GDS     55590c7     -0.048     -0.09     +0.029      n/a    0 (router)      n/a         grade_150.rst
+grade-2        route         55590c7     n/a        n/a       n/a         n/a    n/a             n/a         grade_150.rst
+grade-3        final GDS     55590c7     -0.082     -0.15     -0.012      n/a    0 (router)      n/a         grade_150.rst
+grade-4        final GDS     55590c7     -0.086     -0.21     -0.041      n/a    0 (router)      n/a         grade_150.rst
+grade-5        final GDS     b3dd2d2     -0.278     -0.43     +0.065      n/a    0 (router)      n/a         grade_150.rst
+grade-3a       repair        a6122cf     +0.194     0.00      +0.156      n/a    0 (router)      n/a         grade_150.rst
+grade-3b       repair        a6122cf     +0.135     0.00      +0.156      n/a    0 (router)      n/a         grade_150.rst
+grade-3c       repair        8b3f6e7     +0.304     0.00      +0.156      n/a    0 (router)      n/a         grade_150.rst
 =============  ============  ==========  =========  ========  ==========  =====  ==============  ==========  ====================
 
 The eco-b runs are revision B's layouts on the routed database of release 1.4.
@@ -83,6 +92,12 @@ RTL patch; the layout scripts of those runs were committed with eco-b-6's and
 eco-b-7's. eco-b-8 and eco-b-9 ran the scripts that commit 3a157f6 committed in
 their final form, before the changes that its message names. signoff-7 B is
 revision B of release 1.5, whose layout is eco-b-12's.
+
+closure-1 is revision A's release layout timed with the grade's constraints. The
+grade runs are the 150 MHz grade's layouts, timed by sign-off on the grounded-fill
+copy. grade-1 to grade-4 ran the scripts of their commit with the spare clusters
+and route settings that runs/grade_150.rst gives, before those were committed,
+and the grade-3 repairs ran the repair script as it stood at each round.
 
 The synthesis WNS is the netlist timed without wires and before buffering.
 place-1 has a standard-cell area of 1.081 mm2 (43.7% utilization with the
