@@ -51,22 +51,23 @@ if {$step eq "corner"} {
 
   # The model is written without the board's driving cell, because that cell
   # comes from the slow library and would add its delay to every input arc
-  # at each corner. Shared files are copied inline.
-  set source_sdc [file normalize $::env(VIEWS_SDC)]
-  set model_sdc  $views/work/model_$corner.sdc
-  set copy [open $model_sdc w]
-  set file [open $source_sdc]
-  foreach line [split [read $file] \n] {
-    if {[regexp {^source .*?([\w.]+\.sdc)\]?\s*$} $line -> shared]} {
-      set part [open [file join [file dirname $source_sdc] $shared]]
-      set line [read $part]
-      close $part
-    }
-    foreach row [split $line \n] {
-      if {![string match set_driving_cell* [string trim $row]]} { puts $copy $row }
+  # at each corner. Sourced files are copied inline, at any depth.
+  proc copy_inline {copy path} {
+    set file [open $path]
+    set text [read $file]
+    close $file
+    foreach row [split $text \n] {
+      if {[regexp {^source .*?([\w.]+\.sdc)\]?\s*$} $row -> shared]} {
+        copy_inline $copy [file join [file dirname $path] $shared]
+      } elseif {![string match set_driving_cell* [string trim $row]]} {
+        puts $copy $row
+      }
     }
   }
-  close $file
+
+  set model_sdc $views/work/model_$corner.sdc
+  set copy [open $model_sdc w]
+  copy_inline $copy [file normalize $::env(VIEWS_SDC)]
   close $copy
 
   set ::clock_tree_built 1
