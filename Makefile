@@ -112,9 +112,6 @@ ifeq ($(FINAL_GIVEN),)
 -include flow/eco_b.mk
 endif
 
-# The 150 MHz grade, laid out afresh from revision A's RTL
--include flow/grade.mk
-
 # ============================================================================
 # Equivalence
 # ============================================================================
@@ -233,3 +230,11 @@ clean:
 
 -include flow/checks.mk
 -include flow/checks_b.mk
+
+# ============================================================================
+# 150 MHz grade
+# ============================================================================
+
+# Laid out afresh from revision A's RTL, with rules named after the own
+# checks above
+-include flow/grade.mk

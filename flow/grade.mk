@@ -55,8 +55,8 @@ g150_final_vars = $(g150_common) FINAL_GIVEN=1 BUILD=$(G150_ECO_DIR) LAYOUT_DIR=
 G150_OWN_CHECKS  = $(OWN_CHECKS) adc_window
 
 .PHONY: grade_150 routed_150 eco_150 final_150 own_checks_150 signoff_150 release_150 ci_150
-.PHONY: $(addsuffix _150,$(G150_OWN_CHECKS) synth place stitch cts route early signoff-bench \
-          timing_fill tree_report power_noise pictures)
+.PHONY: $(addsuffix _150,$(sort $(G150_OWN_CHECKS) synth place stitch cts route early signoff-bench \
+          timing_fill tree_report power_noise pictures))
 
 # ============================================================================
 # Routed layout
@@ -132,7 +132,7 @@ grade_150: routed_150
 	@$(MAKE) --no-print-directory final_150
 
 # Own checks and finishing rules of the repaired layout, as NAME_150
-$(addsuffix _150,$(G150_OWN_CHECKS) timing_fill tree_report power_noise pictures): final_150
+$(addsuffix _150,$(sort $(G150_OWN_CHECKS) timing_fill tree_report power_noise pictures)): final_150
 	@$(MAKE) $(g150_final_vars) $(@:_150=)
 
 # Every own check runs, each in its own make, and the target fails if any

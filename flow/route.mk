@@ -269,11 +269,11 @@ runs/layout_small$(LEVEL_SUFFIX).png: $(FINAL).def scripts/layout_picture.tcl
 
 runs/layout_units$(LEVEL_SUFFIX).png: $(FINAL).def scripts/layout_picture.tcl
 	$(call layout_picture_of,units,800)
-	@grep '^layout_picture' $(LAYOUT_DIR)/final/layout_units.log
+	@grep '^layout_picture' $(LAYOUT_DIR)/final/layout_units$(LEVEL_SUFFIX).log
 
 runs/layout_clock$(LEVEL_SUFFIX).png: $(FINAL).def scripts/layout_picture.tcl
 	$(call layout_picture_of,clock,800)
-	@grep '^layout_picture' $(LAYOUT_DIR)/final/layout_clock.log
+	@grep '^layout_picture' $(LAYOUT_DIR)/final/layout_clock$(LEVEL_SUFFIX).log
 
 # ============================================================================
 # Targets
