@@ -195,7 +195,8 @@ timing_fill: $(FILL_TIMING).status
 
 # Revision B's ECO starts from revision A's routed database, and the 150 MHz
 # grade is laid out from its sources. Both run beside revision A's sign-off,
-# with their output in build/signoff/revision_b.log and grade_150.log.
+# with their output in build/signoff/revision_b.log and grade_150.log, and
+# revisions A and B are then compared with their release DEFs.
 signoff: final $(FINAL)_fill.def
 	@mkdir -p build/signoff
 	@status=0; \
@@ -208,6 +209,7 @@ signoff: final $(FINAL)_fill.def
 	  wait $$revision_b || { echo "revision B failed"; status=1; }; \
 	  wait $$grade || { echo "150 MHz grade failed"; status=1; }; \
 	  cat build/signoff/revision_b.log build/signoff/grade_150.log; \
+	  $(MAKE) --no-print-directory final_md5 || { echo "revision A or B differs from its release"; status=1; }; \
 	  exit $$status
 
 # Revisions A and B must rebuild to the final DEFs of their releases
