@@ -131,7 +131,60 @@ Output read mux                             +0.110      met
 
 "met" is at least +0.304 ns, the worst setup of the layout.
 
-5. Checks Added
+5. Sign-off and Own Checks of grade-3c
+======================================
+
+The whole sign-off of grade-3c (``signoff run signoff/askim_150.toml`` from the
+work tree at commit 6f81a75, with ``-D layout`` at the layout, 88 minutes) and
+every own check of revision A on it gave the results in this table. The run's
+verdict was SIGNOFF FAIL, since the dpreset rows were added to the pending list
+while it ran and the grade has no recorded row yet (the record check, which the
+release run's ``--record`` answers).
+
+=====================================  ======================================================
+Check                                  Result
+=====================================  ======================================================
+lock, design, size, structure          pass (42,880 cells after synthesis)
+equiv, rtl, crossings                  pass, with the 75 spare flops in the netlist
+slack, corners, clocks, sdc            pass: setup +0.304 ns at slow, hold +0.156 ns at fast
+electrical, placement, grid, power,    pass
+ir, macros, antenna
+routing                                open on the bond pads' TopMetal2 ports (``tool:``)
+bench                                  16 of 17 runs: dpreset fails (below)
+coverage, mutants                      not measured, since dpreset fails
+gatesim                                22 of 24: dpreset on the synthesized and final netlists
+drc, lvs                               pass: 0 DRC markers of 863 rules, LVS 25 of 25
+goals                                  18.752 M events/s, 0 lost events
+scan shift and capture                 16 of 16 chains, 10,760 flops equal to the RTL
+floorplan check                        clean, 750 spare cells and 75 spare flops in no chain
+clock report, ADC window               pass: clk_core 2.515 to 2.890 ns (skew 0.375 ns),
+                                       window at least 0.443 ns
+power, SRAM idle                       pass: idle 14.3%, partial 54.3% of 19.195 mW at 150 MHz,
+                                       no SRAM enable in idle
+BIST on the netlist, xcheck            pass at 150 MHz
+views, read-back                       14 views and the spare list, read back at 6.666 ns
+                                       (least slack 0.589 ns)
+bench on the final netlist             24 of 25 runs: dpreset fails
+TopMetal2 spacing, fill compare        pass
+=====================================  ======================================================
+
+The locked bench's dpreset run walks ten datapath resets across the event on the
+port. It takes the word that each reset meets from a fixed 45 ns offset and steps
+of the core period, values set for 7.518 ns. At 6.666 ns no reset falls on word 0
+for any seed (seeds 9 and 13 to 23 were run: 0 resets on word 0, 2 to 3 on word 1,
+4 to 5 on word 2, 1 to 2 on word 3), and the run ends on its own assertion "no
+datapath reset fell on word 0" with no other error, so every event still matched
+the model. The bench is locked, so the run stays a listed miss of the grade, with
+the coverage, mutant and gate-level runs that stop on it (``signoff/pending``). No
+other test places DP_RESET on word 0 at 150 MHz.
+
+A first start of the release run, at commit bd334ec, was stopped about 80
+minutes in, when the shell that ran it was restarted. Its grade layout had reached
+the repair, whose timing before and after equalled grade-3c's (465 cells added, 182
+resized, 1,182 nets rerouted), and revision A's sign-off had passed every check it
+had reached. Its results are not used.
+
+6. Checks Added
 ===============
 
 ``make sdc_periods`` reads the grade's func constraints, then revision A's func
@@ -142,7 +195,7 @@ revisions A and B with their release DEFs. The floorplan check fails on a spare
 in a chain, as it did on a copy with one spare flop stitched into chain 3, and
 the spare list fails on a spare that is not fixed or drives a net.
 
-6. Not Checked
+7. Not Checked
 ==============
 
 Useful skew and the placement steps of the plan were not tried, because the

@@ -83,6 +83,7 @@ grade-5        final GDS     b3dd2d2     -0.278     -0.43     +0.065      n/a   
 grade-3a       repair        a6122cf     +0.194     0.00      +0.156      n/a    0 (router)      n/a         grade_150.rst
 grade-3b       repair        a6122cf     +0.135     0.00      +0.156      n/a    0 (router)      n/a         grade_150.rst
 grade-3c       repair        8b3f6e7     +0.304     0.00      +0.156      n/a    0 (router)      n/a         grade_150.rst
+grade-3c S     sign-off      6f81a75     +0.346     0.00      +0.144      0      0 (deck)        1.218       grade_150.rst
 =============  ============  ==========  =========  ========  ==========  =====  ==============  ==========  ====================
 
 The eco-b runs are revision B's layouts on the routed database of release 1.4.
@@ -97,7 +98,8 @@ closure-1 is revision A's release layout timed with the grade's constraints. The
 grade runs are the 150 MHz grade's layouts, timed by sign-off on the grounded-fill
 copy. grade-1 to grade-4 ran the scripts of their commit with the spare clusters
 and route settings that runs/grade_150.rst gives, before those were committed,
-and the grade-3 repairs ran the repair script as it stood at each round.
+and the grade-3 repairs ran the repair script as it stood at each round. grade-3c S
+is sign-off's whole run of grade-3c, which sees no fill.
 
 The synthesis WNS is the netlist timed without wires and before buffering.
 place-1 has a standard-cell area of 1.081 mm2 (43.7% utilization with the

@@ -10,7 +10,9 @@ in SRAM and drained over a 16-bit port with a forwarded clock. The chip is one
 flat level, `askim` (top module `askim_chip`), with 93 pads, ten SRAMs, a seal
 ring and fill. Revision B (level `askim-b`) adds optional pile-up rejection with
 a reject count per channel, made as a functional ECO on revision A's routed
-database.
+database. The 150 MHz grade (level `askim-150`) is revision A's RTL laid out
+afresh for a 6.666 ns core clock, with the same pads and outline and spare cells
+for metal-only changes; its port drains 18.75 M events/s.
 
 <img src="runs/layout_small.png" width="360" alt="Routed askim die">
 
@@ -42,39 +44,48 @@ and `runs/signoff_7.rst`. Both verdicts were SIGNOFF OPEN, so neither revision i
 **signed off**: the one open item of each is listed in `signoff/pending` and
 below.
 
-| Target | Specification (aim of release 1.4) | Revision A | Revision B | Status |
-|---|---|---|---|---|
-| Setup, every mode | slack >= 0 with parasitics and 5% OCV (>= +0.15 ns at slow) | +0.571 ns at slow (ring read-back +0.769 ns) | +0.533 ns at slow (the same path, a release 1.4 one); ring read-back +0.583 ns | met |
-| Hold, every mode | slack >= 0 (>= +0.10 ns at slow and fast) | +0.408 ns at slow, +0.117 ns at fast | +0.385 ns at slow, +0.117 ns at fast | met |
-| Core clock tree, slow | insertion <= 3.5 ns, skew <= 0.6 ns (<= 3.35, <= 0.50) | 2.495-2.880 ns, skew 0.385 ns; fast 1.037-1.245 ns, 0.208 ns | 2.495-2.907 ns, skew 0.411 ns; fast 1.037-1.251 ns, 0.214 ns | met |
-| ADC capture tree, slow | <= 1.45 ns from the pad's core pin, within 0.3 ns of its mean (<= 1.40) | rising 1.352-1.379 ns, falling 1.224-1.265 ns; spread 0.015 and 0.021 ns | as revision A | met |
-| ADC port skew | <= 0.6 ns, sign-off (<= 0.55 ns) | 0.510 ns slow, 0.321 typical, 0.211 fast | 0.512 ns slow, 0.322 typical, 0.212 fast | met |
-| ADC window, both edges | port slack >= 0.3 ns at slow and fast | at least 0.450 ns (falling-edge hold, slow) | at least 0.450 ns (falling-edge hold, slow) | met |
-| Event port and ring budgets | board timing of the specification | all port budgets met; event port skew 0.120 ns of 0.5 | all port budgets met | met |
-| Scan capture | hold met in the capture mode, one capture equal to the RTL | hold +0.138 ns (fast); 10,760 of 10,760 flops equal to the RTL | hold +0.137 ns (fast); 10,926 of 10,926 flops equal to the RTL | met |
-| Event rate | >= 16.6 M events/s | 16.627 M events/s | 16.627 M events/s | met |
-| Lost events, full load | 0 | 0 | 0 | met |
-| Bench, coverage | all runs, 90% lines and branches | 12 of 12 runs, the fault bench, the release and threshold bench and the ten runs of the fresh sample bench; 99.6% and 98.8% | the same runs and five rejection runs; 99.4% and 98.6% | met |
-| Bench on the final netlist | every run passes | 25 of 25 runs (own check) | 30 of 30 runs (own check) | met |
-| Mutants | 85% of all, 70% of control | 29 of 30 and 18 of 20 (26 and 17 by the main bench) | 29 of 30 and 18 of 20 | met |
-| Equivalence, gate simulation | netlist equals RTL | equiv (10,762 registers), rtl and gatesim (24 runs) pass | equiv (10,928 registers), rtl and gatesim (24 runs) pass | met |
-| Static IR drop | 2% at 1.25 x full load (1.6% at full load) | VDD 0.049%, VSS 0.055% (0.66 mV), read without fill | 0.055% (0.66 mV), read without fill | met |
-| Idle power | <= 15% of full load (0.15 mW to spare) | 2.708 of 18.983 mW, 14.3%, 0.139 mW to spare | 2.716 of 19.079 mW, 14.2%, 0.146 mW to spare | met; aim missed by 0.011 and 0.004 mW |
-| Partial power | <= 55% of full load (0.15 mW to spare) | 10.369 of 18.983 mW, 54.6%, 0.072 mW to spare | 10.413 of 19.079 mW, 54.6%, 0.080 mW to spare | met; aim missed by 0.078 and 0.070 mW |
-| No SRAM enable in idle | none | none | none | met |
-| Slew, load, fanout | within Liberty and SDC limits | no pin over its limit | no pin over its limit | met |
-| DRC | clean, with density, no waiver | 0 markers of 863 rules; the GDS holds every shape of the DEF, fill included | 0 markers of 863 rules, fill included | met |
-| Fill in the database | the GDS's fill, by count and XOR | 1,719,040 rectangles, XOR 0 on every layer | 1,700,057 rectangles, XOR 0 on every layer | met |
-| LVS | clean | 25 of 25 | 25 of 25 | met |
-| TopMetal2 spacing | 5 um beside lines over 5 um wide, over 50 um | 0 violations in 29,966 shapes | 0 violations in 29,966 shapes | met |
-| Signal layers | Metal1 to Metal5 | wiring on Metal2 to Metal5; bond pad ports on TopMetal2 | as revision A | open (tool) |
-| Standard cells | below the locked 62,000 (about 31,000 planned, corrected by unit) | 42,975 after synthesis | 44,003 after synthesis | met |
-| Die | at most 7,896,100 um2, set by the pad ring | 2,810 um square | 2,810 um square | met |
-| Scan | full scan | 16 chains of 672 or 673 flops, shift passes | 16 chains of 672 to 685 flops, shift passes | met |
-| BIST on the final netlist | March C- passes, a stuck cell shows in its memory only | passes; faults found in exactly the injected SRAMs | passes; faults found in exactly the injected SRAMs | met |
-| Hand-off views | GDS, LEF, Liberty, netlists, SPEF, SDC | 14 views written; SPEF pad nets 0.026 pF at most; every model read back, the least slack 0.611 ns (ADC falling-edge hold, slow) | 14 views written; every model read back, the least slack 0.611 ns | met |
-| Frozen start (revision B) | no release 1.4 cell moved, every change named | n/a | 0 moved; 2,337 cells added (bound 2,739), 905 removed, 0 resized, 4,232 nets rerouted (bound 4,938) | met |
-| Reject counter saturation (revision B) | holds at 65,535 | n/a | holds, on the RTL and on the final netlist | met |
+The 150 MHz grade is **not released**: release 1.6 needs its release run
+(signoff-8, all three levels from a clean checkout), which has not been made. A
+first start of that run, at commit bd334ec, was stopped before its end. The
+grade's figures below come from grade-3c (`runs/grade_150.rst`), the layout that
+`make grade_150` builds at 8 threads with the committed flow of commit 573dc38
+(the stopped run built the same layout up to its repair, with the same figures),
+measured by sign-off's timing of its grounded-fill copy, by the own checks, and
+by sign-off's whole run of that layout from the work tree at commit 6f81a75 (88 minutes). That run's verdict was SIGNOFF FAIL: the grade's dpreset rows were added to `signoff/pending` while it ran, and `runs/signoff.csv` has no recorded row of the grade yet (its record check); every other check passed or was open on the routing row. Dynamic power of the grade is at 150 MHz.
+
+| Target | Specification (aim of release 1.4) | Revision A | Revision B | 150 MHz grade | Status |
+|---|---|---|---|---|---|
+| Setup, every mode | slack >= 0 with parasitics and 5% OCV (>= +0.15 ns at slow) | +0.571 ns at slow (ring read-back +0.769 ns) | +0.533 ns at slow (the same path, a release 1.4 one); ring read-back +0.583 ns | +0.304 ns at slow (channel queue to the arbiter); ring read-back +0.320 ns | met |
+| Hold, every mode | slack >= 0 (>= +0.10 ns at slow and fast) | +0.408 ns at slow, +0.117 ns at fast | +0.385 ns at slow, +0.117 ns at fast | +0.420 ns at slow, +0.156 ns at fast | met |
+| Core clock tree, slow | insertion <= 3.5 ns, skew <= 0.6 ns (<= 3.35, <= 0.50) | 2.495-2.880 ns, skew 0.385 ns; fast 1.037-1.245 ns, 0.208 ns | 2.495-2.907 ns, skew 0.411 ns; fast 1.037-1.251 ns, 0.214 ns | 2.515-2.890 ns, skew 0.375 ns; fast 1.053-1.316 ns, 0.263 ns | met |
+| ADC capture tree, slow | <= 1.45 ns from the pad's core pin, within 0.3 ns of its mean (<= 1.40) | rising 1.352-1.379 ns, falling 1.224-1.265 ns; spread 0.015 and 0.021 ns | as revision A | rising 1.287-1.306 ns, falling 1.186-1.250 ns; spread 0.010 and 0.039 ns | met |
+| ADC port skew | <= 0.6 ns, sign-off (<= 0.55 ns) | 0.510 ns slow, 0.321 typical, 0.211 fast | 0.512 ns slow, 0.322 typical, 0.212 fast | 0.488 ns slow, 0.302 typical, 0.196 fast | met |
+| ADC window, both edges | port slack >= 0.3 ns at slow and fast | at least 0.450 ns (falling-edge hold, slow) | at least 0.450 ns (falling-edge hold, slow) | at least 0.443 ns (falling-edge hold, slow) | met |
+| Event port and ring budgets | board timing of the specification | all port budgets met; event port skew 0.120 ns of 0.5 | all port budgets met | all port budgets met at 75 MHz | met |
+| Scan capture | hold met in the capture mode, one capture equal to the RTL | hold +0.138 ns (fast); 10,760 of 10,760 flops equal to the RTL | hold +0.137 ns (fast); 10,926 of 10,926 flops equal to the RTL | hold +0.158 ns (fast); 10,760 of 10,760 flops equal to the RTL | met |
+| Event rate | >= 16.6 M events/s | 16.627 M events/s | 16.627 M events/s | 18.752 M events/s (aim >= 18.7) | met |
+| Lost events, full load | 0 | 0 | 0 | 0 | met |
+| Bench, coverage | all runs, 90% lines and branches | 12 of 12 runs, the fault bench, the release and threshold bench and the ten runs of the fresh sample bench; 99.6% and 98.8% | the same runs and five rejection runs; 99.4% and 98.6% | 16 of 17 runs: dpreset misses (the locked bench never resets on word 0 at 6.666 ns); coverage not measured | met for A and B; grade: dpreset a listed miss |
+| Bench on the final netlist | every run passes | 25 of 25 runs (own check) | 30 of 30 runs (own check) | 24 of 25 runs, dpreset as in the bench | met for A and B; grade: dpreset a listed miss |
+| Mutants | 85% of all, 70% of control | 29 of 30 and 18 of 20 (26 and 17 by the main bench) | 29 of 30 and 18 of 20 | not run, since dpreset fails | met for A and B; grade: not run (listed) |
+| Equivalence, gate simulation | netlist equals RTL | equiv (10,762 registers), rtl and gatesim (24 runs) pass | equiv (10,928 registers), rtl and gatesim (24 runs) pass | equiv and rtl pass; gatesim 22 of 24 (dpreset) | met; grade gatesim: dpreset a listed miss |
+| Static IR drop | 2% at 1.25 x full load (1.6% at full load) | VDD 0.049%, VSS 0.055% (0.66 mV), read without fill | 0.055% (0.66 mV), read without fill | VDD 0.070%, VSS 0.050% (0.84 mV), read without fill | met |
+| Idle power | <= 15% of full load (0.15 mW to spare) | 2.708 of 18.983 mW, 14.3%, 0.139 mW to spare | 2.716 of 19.079 mW, 14.2%, 0.146 mW to spare | 2.743 of 19.195 mW, 14.3%, 0.136 mW to spare (150 MHz) | met; aim missed by 0.011 and 0.004 mW |
+| Partial power | <= 55% of full load (0.15 mW to spare) | 10.369 of 18.983 mW, 54.6%, 0.072 mW to spare | 10.413 of 19.079 mW, 54.6%, 0.080 mW to spare | 10.421 of 19.195 mW, 54.3%, 0.136 mW to spare (150 MHz) | met; aim missed by 0.078 and 0.070 mW |
+| No SRAM enable in idle | none | none | none | none | met |
+| Slew, load, fanout | within Liberty and SDC limits | no pin over its limit | no pin over its limit | no pin over its limit | met |
+| DRC | clean, with density, no waiver | 0 markers of 863 rules; the GDS holds every shape of the DEF, fill included | 0 markers of 863 rules, fill included | 0 markers of 863 rules; the GDS holds every shape of the DEF, fill included | met |
+| Fill in the database | the GDS's fill, by count and XOR | 1,719,040 rectangles, XOR 0 on every layer | 1,700,057 rectangles, XOR 0 on every layer | 1,718,717 rectangles, XOR 0 on every layer | met |
+| LVS | clean | 25 of 25 | 25 of 25 | 25 of 25 | met |
+| TopMetal2 spacing | 5 um beside lines over 5 um wide, over 50 um | 0 violations in 29,966 shapes | 0 violations in 29,966 shapes | 0 violations in 29,966 shapes | met |
+| Signal layers | Metal1 to Metal5 | wiring on Metal2 to Metal5; bond pad ports on TopMetal2 | as revision A | as revision A | open (tool) |
+| Standard cells | below the locked 62,000 (about 31,000 planned, corrected by unit) | 42,975 after synthesis | 44,003 after synthesis | 42,880 after synthesis, 750 spare cells placed | met |
+| Die | at most 7,896,100 um2, set by the pad ring | 2,810 um square | 2,810 um square | 2,810 um square | met |
+| Scan | full scan | 16 chains of 672 or 673 flops, shift passes | 16 chains of 672 to 685 flops, shift passes | 16 chains of 672 or 673 flops, shift passes; no spare in a chain | met |
+| BIST on the final netlist | March C- passes, a stuck cell shows in its memory only | passes; faults found in exactly the injected SRAMs | passes; faults found in exactly the injected SRAMs | passes at 150 MHz; faults found in exactly the injected SRAMs | met |
+| Hand-off views | GDS, LEF, Liberty, netlists, SPEF, SDC | 14 views written; SPEF pad nets 0.026 pF at most; every model read back, the least slack 0.611 ns (ADC falling-edge hold, slow) | 14 views written; every model read back, the least slack 0.611 ns | 14 views and the spare list; every model read back at 6.666 ns, the least slack 0.589 ns | met |
+| Frozen start (revision B) | no release 1.4 cell moved, every change named | n/a | 0 moved; 2,337 cells added (bound 2,739), 905 removed, 0 resized, 4,232 nets rerouted (bound 4,938) | n/a | met |
+| Reject counter saturation (revision B) | holds at 65,535 | n/a | holds, on the RTL and on the final netlist | n/a | met |
 
 The power figures come from noiseless ADC codes. With two codes of noise on
 every sample, revision A's idle takes 11.66 mW, 56.7% of full load with the same
@@ -120,6 +131,31 @@ rests on its arithmetic, since simulation has no metastability. For revision B,
 the rejection runs are timed for a tail depth K = 1 only, and the netlist
 saturation run has not been seen to fail on a netlist with a functional fault.
 
+Closed for the 150 MHz grade: the specification (section 15) with its closure
+plan and a plan review (Askim-DPP Design Review, section 8), the grade's
+constraints, design list and sign-off configuration, its layout with spare
+clusters and route margins of its own, a repair on sign-off's parasitics that
+holds the clock trees and the pads' nets, and every slack, clock tree, ADC,
+power and event rate aim of the grade on grade-3c. Open for it: the release run
+(signoff-8), the routing item as for revisions A and B, and the locked bench's
+dpreset run, which at 6.666 ns never places a datapath reset on word 0 of an
+event (for any seed) and so fails the bench, coverage, mutant and gate-level runs
+on that one assertion while every event matches the model. Those rows stand in
+`signoff/pending`, and the own check of the bench on the final netlist fails on
+the same run. No other test covers DP_RESET on word 0 at 150 MHz.
+
+## 150 MHz grade
+
+`make grade_150` builds the grade in `build/askim_150` with revision A's rules,
+its own constraints (`constraints/askim_150_*.sdc`), design list
+(`design_150.json`), spare clusters and route settings (`flow/grade.mk`), times
+the routed layout with sign-off (`build/signoff/fill_ground_150_routed`),
+repairs it on those parasitics (`flow/eco_signoff.tcl`) and finishes the repaired
+layout in `build/askim_150_eco`. `make signoff_150`, `make own_checks_150` and
+`make NAME_150` for any own check run on that layout, and `make release_150` runs
+all of them; `make signoff` runs it beside revisions A and B. The views add
+`askim_spares.txt`, which lists every spare cell with its place.
+
 ## Revision B
 
 Revision B adds optional pile-up rejection with a reject count per channel
@@ -154,7 +190,8 @@ stitched netlist against the RTL, `signoff run --early` on the placed DEF,
 the floorplan check and the scan shift simulation. It then applies the
 revision B patches to a copy of the sources and runs sign-off's lock, design
 and bench checks of revision B (`signoff run signoff/askim_b.toml --only
-lock,design,bench`). `make signoff` builds the
+lock,design,bench`), and the 150 MHz grade's bench at its clock and its
+early check on the placed layout (`make ci_150`). `make signoff` builds the
 chip to the filled GDS, runs the whole sign-off (the `signoff` command), every
 own check (sign-off's timing checks with the fill among them) and the views, for
 both revisions; release 1.0 was run as `make signoff THREADS=8
@@ -170,7 +207,9 @@ the pictures and the pad list of the documents. `make clock_report` checks the
 insertion and skew of the clock trees on the final layout with sign-off's
 parasitics of the grounded-fill copy, `make adc_window` the port slack of the
 ADC data on each capture edge,
-`make fill_compare` holds the DEF's fill to the GDS's, `make reject_saturation`
+`make fill_compare` holds the DEF's fill to the GDS's, `make sdc_periods` reads
+each level's constraints in one interpreter for its core period and bound, `make
+final_md5` compares revisions A and B with their release DEFs, `make reject_saturation`
 and `make reject_saturation_netlist` count revision B's rejects to saturation on
 its RTL and its final netlist, `make timing_fill` runs
 sign-off's timing checks with the fill as grounded metal, `make view_readback`
@@ -196,6 +235,6 @@ and `make power_noise` repeats the workloads with ADC noise. Results go to
 | `scripts/` | own checks (floorplan, scan shift, clocks, ADC window, TopMetal2 spacing, fill against the DEF, pad nets of the SPEF, model read-back, power, unknown outputs, SRAM idle, BIST, testbench runs on the netlist), the fill and its copy into the DEF, model arcs, cells by unit, pad table, layout pictures, the tree trace by level, revision B's netlist patch and frozen exceptions, slack comparison between layouts |
 | `tools/` | tool layer: make include, synthesis scripts, equivalence job, notes |
 | `eco/` | revision B: RTL, model and bench patches, their design list and the make include that applies them |
-| `signoff/` | sign-off configurations of both revisions, locked limits, pending items |
+| `signoff/` | sign-off configurations of both revisions and the 150 MHz grade, locked limits, pending items |
 | `doc/` | specification, interface, integration datasheet, design review |
 | `runs/` | run table and run records |
