@@ -182,7 +182,9 @@ A first start of the release run, at commit bd334ec, was stopped about 80
 minutes in, when the shell that ran it was restarted. Its grade layout had reached
 the repair, whose timing before and after equalled grade-3c's (465 cells added, 182
 resized, 1,182 nets rerouted), and revision A's sign-off had passed every check it
-had reached. Its results are not used.
+had reached. Its clean checkout rebuilt revision A's final DEF with release 1.4's
+md5 (7244f0ac) and revision B's with release 1.5's (0b4255b9). Its other results
+are not used.
 
 6. Checks Added
 ===============
