@@ -51,8 +51,8 @@ grade's figures below come from grade-3c (`runs/grade_150.rst`), the layout that
 `make grade_150` builds at 8 threads with the committed flow of commit 573dc38
 (the stopped run built the same layout up to its repair, with the same figures,
 and rebuilt revisions A and B with their release DEFs' md5 sums), measured by
-sign-off's timing of its grounded-fill copy, by the own checks, and by sign-
-off's whole run of that layout from the work tree at commit 6f81a75 (88
+sign-off's timing of its grounded-fill copy, by the own checks, and by
+sign-off's whole run of that layout from the work tree at commit 6f81a75 (88
 minutes). That run's verdict was SIGNOFF FAIL: the grade's dpreset rows were
 added to `signoff/pending` while it ran, and `runs/signoff.csv` has no recorded
 row of the grade yet (its record check); every other check passed or was open on
