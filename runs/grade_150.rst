@@ -201,6 +201,7 @@ the spare list fails on a spare that is not fixed or drives a net.
 ==============
 
 Useful skew and the placement steps of the plan were not tried, because the
-layouts met the aims without them. The grade's repair holds the hold of paths
+layouts met the aims without them. No test of the project's own places DP_RESET on
+word 0 of an event at 150 MHz in place of the locked bench's dpreset run. The grade's repair holds the hold of paths
 from the ports to the route stage's, and sign-off times them. grade-4 and grade-5
 were not repaired.
