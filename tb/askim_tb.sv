@@ -1797,10 +1797,22 @@ module askim_tb;
     evt_hold = 1'b0;
   endtask
 
+  // The CTRL write takes effect at the fourth clk_core edge after the execute
+  // edge, the first being the edge at which the synchronizer takes the request
+  // toggle, and the merge register of the datapath reset follows at the fifth
+  // and asserts the reset at once (Askim-DPP Specification, sections 3.3 and
+  // 8.1). The output unit therefore sees the reset in the clk_core cycle after
+  // the fifth rising edge after the execute edge, and the reset falls on the
+  // word that is then on evt_data. Its place in the event is read at the port:
+  // the words from the start of the last event that the port sends.
   task automatic test_dpreset();
     model_cfg_t cfg;
     real        exec;
+    real        exec_seen;
     real        event_period;
+    real        word_time;
+    int         executed;
+    int         edges;
     int         position;
 
     time_limit   = 1.5e6;
@@ -1814,34 +1826,75 @@ module askim_tb;
     foreach (position_hits[i])
       position_hits[i] = 0;
 
-    // The hold is released a whole number of events before the execute
-    // edge, less a step of half a word per iteration, so the reset walks
-    // across the event
+    // Iterations 0 to 7 release the hold four events before the execute edge,
+    // and one clk_core cycle earlier in each. The first event after the release
+    // starts within 8 evt_clk periods, two events (Askim-DPP Interface
+    // Specification, section 3.3), and events then follow without a gap, so the
+    // reset finds the port at least two events into the backlog, one cycle
+    // later in the event at each step. Events start only where evt_clk falls,
+    // which takes the start to the next word boundary where the release is one
+    // cycle off it; each step of two cycles still moves the reset by one word,
+    // so steps 1, 3, 5 and 7 fall on four different words whatever the phase of
+    // evt_clk. Iteration 8 keeps the hold on over the reset, with an event
+    // fetched ahead, and iteration 9 lets the port run empty first: both put
+    // the reset between events.
     for (int iteration = 0; iteration < 10; iteration++) begin
       bench::set_traffic(0, CHANNELS - 1, 2.0);
       evt_hold = 1'b1;
       #(3000.0);
       bench::set_traffic(0, CHANNELS - 1, 0.0);
+      if (iteration == 9) begin
+        evt_hold = 1'b0;
+        wait_port_idle(real'(PULSE_SPAN + 20) * adc_period, 100000.0);
+      end
       ring_extra = iteration % 3;
       exec = ring_exec_estimate();
+      if (iteration < 8)
+        fork
+          release_hold_at(exec - 4.0 * event_period - real'(iteration) * core_period);
+        join_none
+      executed = ring_executed;
       fork
-        release_hold_at(exec - 20.0 * event_period - real'(iteration % 8) * core_period);
-      join_none
-      ctrl_write(1'b1, 1'b1, 1'b0);
-      position = int'((exec + 45.0 - last_start_time) / (2.0 * core_period) - 0.5);
-      position_hits[(position > 3 || position < 0) ? 4 : position]++;
+        ctrl_write(1'b1, 1'b1, 1'b0);
+        begin
+          wait (ring_executed != executed);
+          exec_seen = ring_exec_time;
+          edges     = 0;
+          while (edges < 5) begin
+            @(posedge clk_core);
+            if ($realtime > exec_seen)
+              edges++;
+          end
+          @(negedge clk_core);
+          word_time = last_evt_fall;
+        end
+      join
+      evt_hold = 1'b0;
+      position = int'((word_time - last_start_time) / (2.0 * core_period));
+      if (position < 0)
+        fail($sformatf("an event started %0.3f ns after the datapath reset reached the port",
+                       last_start_time - word_time));
+      else
+        position_hits[(position > 3) ? 4 : position]++;
+      note($sformatf("datapath reset %0d: execute edge %0.3f ns, %s", iteration, exec_seen,
+                     (position > 3) ? "between events" :
+                     (position < 0) ? "after an event start" : $sformatf("word %0d", position)));
       ctrl_write(1'b1, 1'b0, 1'b0);
       sync_pulses(0, CHANNELS - 1);
       #(1000.0);
     end
+    // The resets drop the backlogs, so the run ends with traffic long enough
+    // for every channel to deliver its events
     bench::set_traffic(0, CHANNELS - 1, 2.0);
-    #(10000.0);
+    #(20000.0);
     drain(100000.0);
     note($sformatf("reset at word 0..3 of an event: %0d %0d %0d %0d, between events %0d",
                    position_hits[0], position_hits[1], position_hits[2], position_hits[3], position_hits[4]));
     for (int i = 0; i < 4; i++)
       if (position_hits[i] == 0)
         fail($sformatf("bench: no datapath reset fell on word %0d", i));
+    if (position_hits[4] == 0)
+      fail("bench: no datapath reset fell between events");
     for (int ch = 0; ch < CHANNELS; ch++)
       bench::require_events(ch, 20);
   endtask
