@@ -154,7 +154,7 @@ signoff-bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) \
 	  --out build/signoff/function$(LEVEL_SUFFIX)
 
-check: signoff-bench equiv early check_floorplan scan_shift sdc_periods
+check: signoff-bench equiv early check_floorplan scan_shift sdc_periods dpreset_walk dpreset_fault
 
 # Each level's core period and crossing bound, with the constraints of both
 # levels read in one interpreter, grade first
@@ -209,11 +209,12 @@ signoff: final $(FINAL)_fill.def
 	  wait $$revision_b || { echo "revision B failed"; status=1; }; \
 	  wait $$grade || { echo "150 MHz grade failed"; status=1; }; \
 	  cat build/signoff/revision_b.log build/signoff/grade_150.log; \
-	  $(MAKE) --no-print-directory final_md5 || { echo "revision A or B differs from its release"; status=1; }; \
+	  $(MAKE) --no-print-directory final_md5 || { echo "a final DEF differs from its recorded layout"; status=1; }; \
 	  exit $$status
 
 # Revisions A and B must rebuild to the final DEFs of their releases
-# (release 1.4 and release 1.5), whose md5 sums runs/final_md5.txt holds.
+# (release 1.4 and release 1.5), and the 150 MHz grade to the final DEF of
+# its layout grade-3c, whose md5 sums runs/final_md5.txt holds.
 final_md5:
 	@md5sum -c runs/final_md5.txt
 

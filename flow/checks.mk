@@ -379,3 +379,51 @@ rtl_runs: $(CHECKS_DIR)/rtl/idle.log $(CHECKS_DIR)/rtl/bist.log $(CHECKS_DIR)/rt
 	@python3 scripts/sram_idle.py --log $(CHECKS_DIR)/rtl/idle.log \
 	  --status $(call run_status,$(CHECKS_DIR)/rtl/idle.log) || true
 	@python3 scripts/bist_netlist.py $(call bist_logs,$(CHECKS_DIR)/rtl) --netlist RTL || true
+
+# ============================================================================
+# Datapath reset walk
+# ============================================================================
+
+# The bench's dpreset run on RTL at both core periods, for seed 9 and seeds
+# 13 to 23, with the count of resets on each word of an event and between
+# events. The fault check runs it on a copy of the RTL in which an event is
+# cut when the reset falls on its first word, a fault that only a reset on
+# word 0 shows: every run must fail, and only on its resets on word 0.
+DPRESET_DIR     := $(CHECKS_DIR)/dpreset
+DPRESET_SEEDS   ?= 9 13 14 15 16 17 18 19 20 21 22 23
+DPRESET_LISTS   := design design_150
+DPRESET_PERIOD   = $(shell python3 -c 'import json; print(json.load(open("$(1).json"))["clocks"][0]["period_ns"])')
+DPRESET_SOURCES := rtl model tb design.json design_150.json scripts/dpreset_word0.patch
+
+.PHONY: dpreset_walk dpreset_fault
+
+# $(call dpreset_runs,ROOT,OUT_DIR,SEEDS) builds a source list per level and
+# runs the seeds; the logs are named LEVEL_SEED.log
+define dpreset_runs
+	@for list in $(DPRESET_LISTS); do \
+	  python3 scripts/netlist_sim.py build --root $(1) --design $$list.json \
+	    $(addprefix --liberty ,$(CELL_VIEWS)) --sram-dir $(SRAM_VIEWS) --out $(2)/$$list > $(2)/$$list.log || exit 1; \
+	  for seed in $(3); do \
+	    python3 scripts/netlist_sim.py run --list $(2)/$$list/sim.f --test dpreset --plusarg +seed=$$seed \
+	      --out $(2)/$${list}_$$seed.f || exit 1; \
+	    $(call bench_run,$(2)/$${list}_$$seed.f,$(2)/$${list}_$$seed.log,askim_tb); \
+	  done; \
+	done
+endef
+
+dpreset_walk:
+	@rm -rf $(DPRESET_DIR)/walk
+	@mkdir -p $(DPRESET_DIR)/walk
+	$(call dpreset_runs,.,$(DPRESET_DIR)/walk,$(DPRESET_SEEDS))
+	@python3 scripts/dpreset_walk.py walk --table $(DPRESET_DIR)/walk/table.txt \
+	  $(foreach list,$(DPRESET_LISTS),$(foreach seed,$(DPRESET_SEEDS),\
+	    $(call DPRESET_PERIOD,$(list)):$(seed):$(DPRESET_DIR)/walk/$(list)_$(seed).log))
+
+dpreset_fault:
+	@rm -rf $(DPRESET_DIR)/fault
+	@mkdir -p $(DPRESET_DIR)/fault/root
+	@cp -r $(DPRESET_SOURCES) $(DPRESET_DIR)/fault/root/
+	@patch -s -d $(DPRESET_DIR)/fault/root -p1 < scripts/dpreset_word0.patch
+	$(call dpreset_runs,$(DPRESET_DIR)/fault/root,$(DPRESET_DIR)/fault,9)
+	@python3 scripts/dpreset_walk.py fault --table $(DPRESET_DIR)/fault/table.txt \
+	  $(foreach list,$(DPRESET_LISTS),$(call DPRESET_PERIOD,$(list)):9:$(DPRESET_DIR)/fault/$(list)_9.log)
