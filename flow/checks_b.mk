@@ -33,7 +33,7 @@ b_vars = --no-print-directory FINAL_GIVEN=1 BUILD=$(B_LAYOUT_DIR) LAYOUT_DIR=$(B
   SIGNOFF_DEFINES='-D layout=$(B_LAYOUT_DIR)' VIEWS_DIR=$(B_LAYOUT_DIR)/views STITCH_DIR=$(B_STITCH_DIR) \
   FAULT_BENCH=$(ECO_B_SRC)/tb/sram_fault.sv NOISE_BENCH=$(ECO_B_SRC)/tb/adc_noise.sv CHIP_REVISION=2
 
-.PHONY: b_inputs final_b own_checks_b signoff_b fill_tiles_b frozen_b frozen_b_check revision_b ci_b
+.PHONY: b_inputs final_b own_checks_b signoff_b fill_tiles_b frozen_b frozen_b_check revision_b ci_b pictures_b
 .PHONY: $(addsuffix _b,$(B_OWN_CHECKS) tree_report power_noise)
 
 # Missing final files fail here, by name, before the second make starts.
@@ -207,6 +207,15 @@ revision_b:
 	  $(MAKE) --no-print-directory signoff_b || { echo "sign-off of revision B failed"; status=1; }; \
 	  $(MAKE) --no-print-directory own_checks_b || status=1; \
 	  exit $$status
+
+# ============================================================================
+# Picture
+# ============================================================================
+
+# Revision B's cells by unit from its final layout, the reject unit's
+# registers and clock tree in its region among them
+pictures_b: b_inputs
+	@$(MAKE) $(b_vars) LEVEL_SUFFIX=_b runs/layout_units_b.png
 
 # ============================================================================
 # Continuous integration

@@ -70,6 +70,7 @@ if {$view eq "units"} {
     {4 {u_core\.(u_sample_fifo|u_arbiter)\.}}
     {5 {u_core\.u_output_unit\.}}
     {6 {u_core\.u_adc_capture\.}}
+    {7 {(u_core\.u_reject_regs\.|_clk_reject$)}}
   }
   set pending {}
   foreach inst [$block getInsts] {
