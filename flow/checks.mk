@@ -386,14 +386,15 @@ rtl_runs: $(CHECKS_DIR)/rtl/idle.log $(CHECKS_DIR)/rtl/bist.log $(CHECKS_DIR)/rt
 
 # The bench's dpreset run on RTL at both core periods, for seed 9 and seeds
 # 13 to 23, with the count of resets on each word of an event and between
-# events. The fault check runs it on a copy of the RTL in which an event is
+# events. A probe inside the output unit gives the word that each reset
+# reached, which must be the one that the bench read at the port. The fault check runs it on a copy of the RTL in which an event is
 # cut when the reset falls on its first word, a fault that only a reset on
 # word 0 shows: every run must fail, and only on its resets on word 0.
 DPRESET_DIR     := $(CHECKS_DIR)/dpreset
 DPRESET_SEEDS   ?= 9 13 14 15 16 17 18 19 20 21 22 23
 DPRESET_LISTS   := design design_150
 DPRESET_PERIOD   = $(shell python3 -c 'import json; print(json.load(open("$(1).json"))["clocks"][0]["period_ns"])')
-DPRESET_SOURCES := rtl model tb design.json design_150.json scripts/dpreset_word0.patch
+DPRESET_SOURCES := rtl model tb design.json design_150.json
 
 .PHONY: dpreset_walk dpreset_fault
 
@@ -405,7 +406,7 @@ define dpreset_runs
 	    $(addprefix --liberty ,$(CELL_VIEWS)) --sram-dir $(SRAM_VIEWS) --out $(2)/$$list > $(2)/$$list.log || exit 1; \
 	  for seed in $(3); do \
 	    python3 scripts/netlist_sim.py run --list $(2)/$$list/sim.f --test dpreset --plusarg +seed=$$seed \
-	      --out $(2)/$${list}_$$seed.f || exit 1; \
+	      --source scripts/dpreset_probe.sv --out $(2)/$${list}_$$seed.f || exit 1; \
 	    $(call bench_run,$(2)/$${list}_$$seed.f,$(2)/$${list}_$$seed.log,askim_tb); \
 	  done; \
 	done

@@ -5,6 +5,8 @@
 #
 # walk:  every run passes and names a word or "between events" for each of
 #        its resets; the table gives the count on each word for each run.
+#        Each reset's word must equal the one that scripts/dpreset_probe.sv
+#        printed last before it from inside the output unit.
 # fault: every run is on RTL that cuts an event when the reset falls on its
 #        first word. Each must fail, each of its event mismatches must come
 #        with a reset that the bench placed on word 0, and no reset on another
@@ -21,11 +23,15 @@ from pathlib import Path
 NOTE = re.compile(r'datapath reset (\d+): execute edge [0-9.]+ ns, (word [0-3]|between events|after an event start)$')
 TOTAL = re.compile(r'reset at word 0\.\.3 of an event: (\d+) (\d+) (\d+) (\d+), between events (\d+)$')
 STATUS = re.compile(r'^STATUS (\d+)$')
+PROBE = re.compile(r'^PROBE [0-9.]+ ns datapath reset reaches the output unit (?:on )?(word [0-3]|between events)$')
 PLACES = ['word 0', 'word 1', 'word 2', 'word 3', 'between events']
 
 
 def read_log(path):
-    """Return (status, verdict, resets, totals, errors) of one run's log."""
+    """Return (status, verdict, resets, totals, errors, probes) of one run's log.
+
+    probes holds, for each reset noted, the place that the probe printed last
+    before it, or None."""
     text = path.read_text(errors='replace').splitlines()
     status = None
     verdict = None
@@ -33,11 +39,19 @@ def read_log(path):
     totals = None
     errors = []
     pending_errors = []
+    probes = []
+    probe = None
     for line in text:
         line = line.rstrip()
         match = STATUS.match(line)
         if match:
             status = int(match.group(1))
+            continue
+        if line.startswith('PROBE'):
+            match = PROBE.match(line)
+            if not match:
+                raise ValueError(f'{path}: unparsed line: {line}')
+            probe = match.group(1)
             continue
         if line.startswith('BENCH PASS'):
             verdict = 'PASS'
@@ -51,13 +65,15 @@ def read_log(path):
             if not match:
                 raise ValueError(f'{path}: unparsed line: {line}')
             resets.append((int(match.group(1)), match.group(2), pending_errors))
+            probes.append(probe)
             pending_errors = []
+            probe = None
         elif 'reset at word 0..3' in line:
             match = TOTAL.search(line)
             if not match:
                 raise ValueError(f'{path}: unparsed line: {line}')
             totals = [int(value) for value in match.groups()]
-    return status, verdict, resets, totals, errors
+    return status, verdict, resets, totals, errors, probes
 
 
 def main():
@@ -76,7 +92,7 @@ def main():
             failures.append(f'{name}: no log')
             continue
         try:
-            status, verdict, resets, totals, errors = read_log(path)
+            status, verdict, resets, totals, errors, probes = read_log(path)
         except ValueError as error:
             failures.append(str(error))
             continue
@@ -87,6 +103,11 @@ def main():
         if len(resets) != 10:
             failures.append(f'{name}: {len(resets)} resets noted, the walk has 10')
         if options.mode == 'walk':
+            for (number, place, _), probe in zip(resets, probes):
+                if probe is None:
+                    failures.append(f'{name}: reset {number} has no probe line')
+                elif probe != place:
+                    failures.append(f'{name}: reset {number} read {place} at the port, the probe {probe}')
             if status != 0 or verdict != 'PASS' or errors:
                 failures.append(f'{name}: the run did not pass ({len(errors)} errors)')
             if totals is None:
