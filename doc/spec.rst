@@ -1624,7 +1624,7 @@ test=bist          BIST refused in traffic, run in DP_RESET, STALE_TABLE and ena
 test=pileup        pulse pairs at 2, R - 1 and R samples, noisy derivative, P = 10 and R = 12
 test=grants        grants between sample strobes, event by event against the model
 test=overflow      port held until a buffer overflows, lost flag and counter
-test=dpreset       DP_RESET at every word position of an event
+test=dpreset       DP_RESET on each word of an event and between events, at any period
 test=adcreset      ADC_RESET alone in mid-traffic, events before and after the gap
 test=baseline      preset, holdoff and BASELINE read-back, pulses 92 samples apart with L = 64
 test=tables        table reads in traffic, writes refused while a channel is enabled

@@ -195,8 +195,13 @@ stitched netlist against the RTL, `signoff run --early` on the placed DEF,
 the floorplan check and the scan shift simulation. It then applies the
 revision B patches to a copy of the sources and runs sign-off's lock, design
 and bench checks of revision B (`signoff run signoff/askim_b.toml --only
-lock,design,bench`), and the 150 MHz grade's bench at its clock and its
-early check on the placed layout (`make ci_150`). `make signoff` builds the
+lock,design,bench`), the 150 MHz grade's bench at its clock and its
+early check on the placed layout (`make ci_150`), and the datapath reset walk
+checks: `make dpreset_walk` runs the bench's dpreset run on the RTL at 7.518
+and 6.666 ns for twelve seeds, tables the resets on each word of an event and
+compares each with a probe inside the output unit, and `make dpreset_fault`
+runs it on a copy of the RTL that cuts an event when the reset falls on its
+first word, which must fail (`runs/dpreset_walk.rst`). `make signoff` builds the
 chip to the filled GDS, runs the whole sign-off (the `signoff` command), every
 own check (sign-off's timing checks with the fill among them) and the views, for
 both revisions; release 1.0 was run as `make signoff THREADS=8
@@ -208,7 +213,8 @@ Single stages are `make synth`, `place`, `stitch`, `cts`, `route`, `final`
 and `equiv`. `make views` writes the hand-off views (GDS, LEF, netlists,
 timing models, SPEF and the SDC of each mode) to `build/views/`, `make cells`
 counts the cells by unit, and `make pictures` and `make pad_table` regenerate
-the pictures and the pad list of the documents. `make clock_report` checks the
+the pictures and the pad list of the documents (`make pictures_b` draws
+revision B's cells by unit, with the reject unit's region). `make clock_report` checks the
 insertion and skew of the clock trees on the final layout with sign-off's
 parasitics of the grounded-fill copy, `make adc_window` the port slack of the
 ADC data on each capture edge,
@@ -237,7 +243,7 @@ and `make power_noise` repeats the workloads with ADC noise. Results go to
 | `tb/` | top-level testbench, the SRAM fault bench for BIST, the release and threshold bench, the fresh sample bench, and the ADC noise stimulus |
 | `constraints/` | timing constraints by mode |
 | `flow/` | layout stages (Tcl) and their make includes |
-| `scripts/` | own checks (floorplan, scan shift, clocks, ADC window, TopMetal2 spacing, fill against the DEF, pad nets of the SPEF, model read-back, power, unknown outputs, SRAM idle, BIST, testbench runs on the netlist), the fill and its copy into the DEF, model arcs, cells by unit, pad table, layout pictures, the tree trace by level, revision B's netlist patch and frozen exceptions, slack comparison between layouts |
+| `scripts/` | own checks (floorplan, scan shift, clocks, ADC window, TopMetal2 spacing, fill against the DEF, pad nets of the SPEF, model read-back, power, unknown outputs, SRAM idle, BIST, testbench runs on the netlist), the fill and its copy into the DEF, model arcs, cells by unit, pad table, layout pictures, the tree trace by level, revision B's netlist patch and frozen exceptions, slack comparison between layouts, the datapath reset walk's check, probe and word-0 fault |
 | `tools/` | tool layer: make include, synthesis scripts, equivalence job, notes |
 | `eco/` | revision B: RTL, model and bench patches, their design list and the make include that applies them |
 | `signoff/` | sign-off configurations of both revisions and the 150 MHz grade, locked limits, pending items |
