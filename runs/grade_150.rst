@@ -178,6 +178,13 @@ the model. The bench is locked, so the run stays a listed miss of the grade, wit
 the coverage, mutant and gate-level runs that stop on it (``signoff/pending``). No
 other test places DP_RESET on word 0 at 150 MHz.
 
+walk-1 (runs/dpreset_walk.rst) later bound a probe into the output unit and
+found that this count was wrong, not the stimulus: at 6.666 ns the same walk put
+one or two of its resets on word 0 for every seed, and none between events, but
+its 45 ns offset counted them one word late. The corrected walk of release 1.6
+reads the word at the port after a latency in clk_core cycles and passes at
+both periods, so the dpreset rows left the pending list.
+
 A first start of the release run, at commit bd334ec, was stopped about 80
 minutes in, when the shell that ran it was restarted. Its grade layout had reached
 the repair, whose timing before and after equalled grade-3c's (465 cells added, 182
@@ -201,7 +208,6 @@ the spare list fails on a spare that is not fixed or drives a net.
 ==============
 
 Useful skew and the placement steps of the plan were not tried, because the
-layouts met the aims without them. No test of the project's own places DP_RESET on
-word 0 of an event at 150 MHz in place of the locked bench's dpreset run. The grade's repair holds the hold of paths
+layouts met the aims without them. The grade's repair holds the hold of paths
 from the ports to the route stage's, and sign-off times them. grade-4 and grade-5
 were not repaired.

@@ -84,6 +84,7 @@ grade-3a       repair        a6122cf     +0.194     0.00      +0.156      n/a   
 grade-3b       repair        a6122cf     +0.135     0.00      +0.156      n/a    0 (router)      n/a         grade_150.rst
 grade-3c       repair        8b3f6e7     +0.304     0.00      +0.156      n/a    0 (router)      n/a         grade_150.rst
 grade-3c S     sign-off      6f81a75     +0.346     0.00      +0.144      0      0 (deck)        1.218       grade_150.rst
+walk-1         RTL bench     a471d60     n/a        n/a       n/a         n/a    n/a             n/a         dpreset_walk.rst
 =============  ============  ==========  =========  ========  ==========  =====  ==============  ==========  ====================
 
 The eco-b runs are revision B's layouts on the routed database of release 1.4.
