@@ -293,6 +293,16 @@ so 29 of 30 and 18 of 20 are caught at each level. The main runs took 49 to 52
 s together on the loaded machine, against the 40 s aimed at (release 1.5: 44
 s); the dpreset run is 10 us of simulated time longer than before.
 
+Revision B's main bench alone catches 25 of the 30 mutants drawn over all
+modules (83.3%) and 15 of the 20 in control logic (75.0%). Release 1.5's bench
+gives the same: ``--only mutants`` of askim-b on a clean checkout of commit
+0078a53, whose bench is release 1.5's, read 83.3% and 75.0% with the same three
+survivors. Sign-off's ``--release`` counts the main bench alone, and 25 of 30
+is one under its bar of 26; the release runs of this project do not use
+``--release``, since routing stays open on its ``tool:`` row, and with the
+extra benches revision B catches 29 of 30. This is listed as a weakness of
+revision B's main bench, not of the corrected walk.
+
 4. Not Checked
 ==============
 
