@@ -179,6 +179,12 @@ OWN_CHECKS := scan_shift check_floorplan timing_fill clock_report tm2_spacing fi
 SIGNOFF_CONFIG  ?= signoff/askim.toml
 SIGNOFF_DEFINES ?=
 
+# A whole sign-off run of a level needs up to 9 GB, its DRC jobs more; three
+# side by side exceeded this machine's 47 GB. The whole runs of the levels
+# therefore take turns on one lock, while the layouts build beside them.
+SIGNOFF_LOCK := build/signoff/whole_run.lock
+signoff_whole = mkdir -p build/signoff && flock $(SIGNOFF_LOCK) signoff run
+
 $(LAYOUT_STAMPS)/timing_fill.md5: $(FINAL)_fill_ground.def FORCE
 	$(call write_stamp,$(FINAL)_fill_ground.def $(SIGNOFF_CONFIG) $(wildcard signoff/*.limits.toml) $(wildcard constraints/*.sdc),$(SIGNOFF_DEFINES))
 
@@ -202,7 +208,7 @@ signoff: final $(FINAL)_fill.def
 	@status=0; \
 	  $(MAKE) --no-print-directory revision_b > build/signoff/revision_b.log 2>&1 & revision_b=$$!; \
 	  $(MAKE) --no-print-directory release_150 > build/signoff/grade_150.log 2>&1 & grade=$$!; \
-	  signoff run signoff/askim.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/askim || status=1; \
+	  $(signoff_whole) signoff/askim.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/askim || status=1; \
 	  for check in $(OWN_CHECKS) adc_window; do \
 	    $(MAKE) --no-print-directory $$check || { echo "own check failed: $$check"; status=1; }; \
 	  done; \

@@ -187,7 +187,7 @@ B_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 signoff_b: final_b
 	@status=0; \
 	  $(MAKE) --no-print-directory frozen_b_check || status=1; \
-	  signoff run $(B_CONFIG) -j $(SIGNOFF_JOBS) $(B_SIGNOFF_FLAGS) \
+	  $(signoff_whole) $(B_CONFIG) -j $(SIGNOFF_JOBS) $(B_SIGNOFF_FLAGS) \
 	    -D layout=$(B_LAYOUT_DIR) --out $(B_SIGNOFF_DIR) || status=1; \
 	  exit $$status
 

@@ -152,7 +152,7 @@ G150_SIGNOFF_DIR   ?= build/signoff/askim_150
 G150_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 
 signoff_150: final_150
-	signoff run $(G150_CONFIG) -j $(SIGNOFF_JOBS) $(G150_SIGNOFF_FLAGS) --out $(G150_SIGNOFF_DIR)
+	$(signoff_whole) $(G150_CONFIG) -j $(SIGNOFF_JOBS) $(G150_SIGNOFF_FLAGS) --out $(G150_SIGNOFF_DIR)
 
 # The grade from its sources, then its sign-off and own checks. Both run
 # even when the other fails.
