@@ -274,22 +274,26 @@ Both checks are part of ``make check``, which the CI runs.
 ``signoff run`` with ``--only lock,design,bench,coverage,mutants`` ran on the
 work tree with the corrected bench (commit 7fdf2d1), one run per level at ``-j
 4``, the three side by side (walk-1). Sign-off builds the bench with Verilator,
-which gave the same ten places as the simulator at each period. These are the
-main bench's figures alone; the figures with the extra benches are signoff-8's.
+which gave the same ten places as the simulator at each period. Coverage and
+mutants are given with all benches (from each run's report) and, in brackets,
+by the main bench alone.
 
-==========  =======================  ============================  ====================================
-Level       bench                    coverage (main bench alone)   mutants (main bench; all-bench survivors)
-==========  =======================  ============================  ====================================
-askim       17 of 17                 lines 99.4%, branches 98.5%   86.7% and 85.0%; 24, 95 and 102
-askim-150   dpreset passes           lines 99.4%, branches 98.5%   86.7% and 85.0%; 24, 95 and 102
-askim-b     17 of 17                 lines 98.9%, branches 97.9%   83.3% and 75.0%; 25, 95 and 104
-==========  =======================  ============================  ====================================
+==========  ==========  ===================================  ====================================
+Level       bench       coverage, lines and branches         mutants caught, all and control
+==========  ==========  ===================================  ====================================
+askim       17 of 17    1,003 of 1,007 (99.6%), 404 of 409   29 of 30, 18 of 20 (86.7%, 85.0%)
+                        (98.8%); main bench 99.4%, 98.5%
+askim-150   17 of 18    1,003 of 1,007 (99.6%), 404 of 409   29 of 30, 18 of 20 (86.7%, 85.0%)
+                        (98.8%); main bench 99.4%, 98.5%
+askim-b     17 of 17    1,052 of 1,058 (99.4%), 427 of 433   29 of 30, 18 of 20 (83.3%, 75.0%)
+                        (98.6%); main bench 98.9%, 97.9%
+==========  ==========  ===================================  ====================================
 
-At askim-150 each of bench, coverage and mutants failed one item, that nothing
-failed any more under its pending row; the four dpreset rows then left
-``signoff/pending`` (commit a2db640). The survivors are those of signoff-7: one
-of the 30 mutants drawn over all modules and two of the 20 in control logic,
-so 29 of 30 and 18 of 20 are caught at each level. The main runs took 49 to 52
+At askim-150 each of bench, coverage and mutants failed one item, and only
+that one: nothing failed any more under its pending row; the four dpreset rows then left
+``signoff/pending`` (commit a2db640). The survivors are those of signoff-7 (channel
+0's in_mark never reset; step_extend of channel 6 and the table request's
+condition stuck at 1), and the figures equal signoff-7's. The main runs took 49 to 52
 s together on the loaded machine, against the 40 s aimed at (release 1.5: 44
 s); the dpreset run is 10 us of simulated time longer than before.
 
