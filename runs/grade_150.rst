@@ -185,6 +185,12 @@ its 45 ns offset counted them one word late. The corrected walk of release 1.6
 reads the word at the port after a latency in clk_core cycles and passes at
 both periods, so the dpreset rows left the pending list.
 
+The release run of 1.6, signoff-8 (runs/signoff_8.rst), built the grade from a
+clean checkout of commit 0bb801c to the final DEF of grade-3c, bit for bit (md5
+826dc017, now in runs/final_md5.txt). Its whole sign-off read SIGNOFF OPEN with
+28 checks passed and only the routing row open, and every own check passed,
+with the figures of this section.
+
 A first start of the release run, at commit bd334ec, was stopped about 80
 minutes in, when the shell that ran it was restarted. Its grade layout had reached
 the repair, whose timing before and after equalled grade-3c's (465 cells added, 182

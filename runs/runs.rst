@@ -85,6 +85,9 @@ grade-3b       repair        a6122cf     +0.135     0.00      +0.156      n/a   
 grade-3c       repair        8b3f6e7     +0.304     0.00      +0.156      n/a    0 (router)      n/a         grade_150.rst
 grade-3c S     sign-off      6f81a75     +0.346     0.00      +0.144      0      0 (deck)        1.218       grade_150.rst
 walk-1         RTL bench     a471d60     n/a        n/a       n/a         n/a    n/a             n/a         dpreset_walk.rst
+signoff-8      sign-off      0bb801c     +0.571     0.00      +0.117      0      0 (deck)        1.188       signoff_8.rst
+signoff-8 B    sign-off      0bb801c     +0.533     0.00      +0.117      0      0 (deck)        1.210       signoff_8.rst
+signoff-8 G    sign-off      0bb801c     +0.304     0.00      +0.156      0      0 (deck)        1.218       signoff_8.rst
 =============  ============  ==========  =========  ========  ==========  =====  ==============  ==========  ====================
 
 The eco-b runs are revision B's layouts on the routed database of release 1.4.
@@ -100,7 +103,10 @@ grade runs are the 150 MHz grade's layouts, timed by sign-off on the grounded-fi
 copy. grade-1 to grade-4 ran the scripts of their commit with the spare clusters
 and route settings that runs/grade_150.rst gives, before those were committed,
 and the grade-3 repairs ran the repair script as it stood at each round. grade-3c S
-is sign-off's whole run of grade-3c, which sees no fill.
+is sign-off's whole run of grade-3c, which sees no fill. signoff-8, signoff-8 B and signoff-8 G
+are release 1.6's revision A, revision B and 150 MHz grade, with the timing of
+their grounded-fill copies; their layouts are those of signoff-7, signoff-7 B
+and grade-3c, bit for bit.
 
 The synthesis WNS is the netlist timed without wires and before buffering.
 place-1 has a standard-cell area of 1.081 mm2 (43.7% utilization with the
