@@ -97,9 +97,10 @@ evt_data hold after the rising edge of evt_clk (board)       1.0       ns
 load on every evt_data and evt_clk pad                       10        pF
 ===========================================================  ========  ====
 
-At the pads evt_data changes after the falling edge of evt_clk and trails it by at
-least the board hold time. evt_clk is held low while rst_n is asserted and toggles
-in every other state, including the datapath reset.
+At the pads evt_data changes around the falling edge of evt_clk, within the arcs of
+the timing models, so the board must take it on the rising edge only, where it
+keeps the setup and hold of the table above. evt_clk is held low while rst_n is
+asserted and toggles in every other state, including the datapath reset.
 
 3.3 Hold
 --------

@@ -557,9 +557,10 @@ a skew of at most 0.6 ns.
 
 The evt_data registers run on every clk_core edge, although they change only where
 evt_clk falls. The timer therefore also checks their hold against the rising edge
-of evt_clk that coincides with a clk_core edge. Delay cells make each evt_data pad
-trail evt_clk by the board hold time (1.0 ns) to meet that check, in place of a
-multicycle exception.
+of evt_clk that coincides with a clk_core edge. A hold multicycle of one clk_core
+period moves that check to the real launch edge, because the registers load only
+at the falling edges of evt_clk. The constraints set it as
+``set_multicycle_path -hold 1 -start -from [get_clocks clk_core] -to [get_ports evt_data*]``.
 
 In test mode (test_mode = 1) the adc_dclk and ring_clk domains take clk_core
 through a clock gate and ``clock_mux``, every clock gate is open while scan_en is
