@@ -335,13 +335,14 @@ address or resource is given in this table.
        cleared meanwhile.
    * - Channel setting written while the channel is active
      - GAIN applies to events issued after the write. Every other setting is written
-       only while the channel is disabled. A write to one of them while the channel
-       is active gives results that are not specified until the channel has been
-       disabled and enabled again. A THRESHOLD or HYSTERESIS written then is taken up
-       only when the channel's derivative history next loads, which after 16 equal
-       samples in a row waits for a sample that differs. The trigger block after
-       enable reloads the history, so a value written while the channel is disabled
-       is always in force from the first sample that can trigger.
+       only while the channel is inactive (ENABLE or RUN at 0). A write to one of
+       them while the channel is active gives results that are not specified until
+       the channel has been made inactive and active again. A THRESHOLD or
+       HYSTERESIS written then is taken up only when the channel's derivative
+       history next loads, which after 16 equal samples in a row waits for a sample
+       that differs. The trigger block after activation reloads the history, so a
+       value written while the channel is inactive is always in force from the
+       first sample that can trigger.
    * - LOST_COUNT write in the same cycle as a loss on that channel
      - The clear goes first. The count afterwards holds the losses of that cycle,
        which is 1, or 2 if the channel and its buffer both drop in that cycle.

@@ -235,9 +235,10 @@ A channel is active while the global RUN bit and its own ENABLE bit are both 1. 
 processes a sample only if it is active both in the cycle of the sample strobe and
 in the cycle after it. An inactive channel ignores samples and marks, and its
 baseline holds its value. The settings below are written only while the channel is
-disabled, except the gain, which can be changed at any time and applies to events
-issued after the write. The outcome of a write to another setting while the channel
-is active is given in the Askim-DPP Interface Specification, section 6.2.
+inactive (ENABLE or RUN at 0), except the gain, which can be changed at any time
+and applies to events issued after the write. The outcome of a write to another
+setting while the channel is active is given in the Askim-DPP Interface
+Specification, section 6.2.
 
 ==================  ====  ===================================================  ===========
 Setting             Bits  Meaning                                              Reset value
