@@ -321,7 +321,8 @@ address or resource is given in this table.
    * - Frame executed while the previous request is still unacknowledged
      - Ignored, with no access. The data field shifted out in the next frame holds
        either this frame's own data bits or the previous frame's read data (the order
-       is free).
+       is free). A frame executed within 8 rising edges of the previous execute edge
+       is either performed or ignored in this way (the outcome is free).
    * - Write of CH_CTRL.ENABLE = 1 while STALE_TABLE is 1
      - ENABLE stays 0 and ENABLE_REFUSED is set.
    * - Write of CH_CTRL.ENABLE = 0 while STALE_TABLE is 1
