@@ -513,8 +513,10 @@ Bit 57 is the channel's lost flag ORed with the buffer's own dropped flag.
 6.2 Event Buffers
 -----------------
 
-Each channel has a circular buffer of 256 events in a 256 x 64 SRAM. A full buffer
-drops the event, counts it in the channel's lost counter and sets bit 57 of the next
+Each channel has a circular buffer of 256 events in a 256 x 64 SRAM. An event
+fetched by the output unit has left its buffer and freed its slot, so a held port
+keeps 256 events in each buffer and one more fetched in the output unit. A full
+buffer drops the event, counts it in the channel's lost counter and sets bit 57 of the next
 event that it stores for that channel. The outcomes where a write and a read meet on
 one buffer are given in the Askim-DPP Interface Specification, section 6.2. A_MEN is
 low in every cycle without an access, A_DLY is 1 and the bit masks are all ones.
