@@ -264,7 +264,8 @@ Each active channel handles a sample x in the order below.
    the sample.
 2. The restored sample is y = x - base[19:8], a signed 13-bit value (-4095 to
    4095). It uses the baseline from before this sample's update.
-3. If the holdoff counter is 0, the baseline is updated (section 4.3).
+3. If the holdoff counter is 0 and the sample does not trigger (step 4), the
+   baseline is updated (section 4.3).
 4. The derivative d[n] = y[n] - y[n-2] (signed 14 bit) is evaluated against the
    trigger rule (section 4.4).
 5. The pre-trigger buffer delays y by P samples: yd[n] = y[n - P], and yd[n] = y[n]
@@ -273,8 +274,8 @@ Each active channel handles a sample x in the order below.
 7. The holdoff counter is loaded with H if this sample's trigger opened or
    restarted a window. Otherwise it is decremented by one if it is not 0.
 
-The baseline update of a triggering sample therefore uses the holdoff count from
-before the reload.
+A triggering sample, including one that only marks unresolved pile-up, never
+updates the baseline, whatever the holdoff count.
 
 4.3 Baseline
 ------------
@@ -295,8 +296,8 @@ The holdoff counter freezes the baseline for H samples after a window opens, so
 that it never follows a tail that the pipeline will subtract. It is loaded at every
 trigger that opens or restarts a window and at every restart. A trigger that only
 marks unresolved pile-up does not load it. At a restart the counter is loaded
-before the first sample, so that sample and the next H - 1 are held. H = 0 means
-that the baseline is never held.
+before the first sample, so that sample and the next H - 1 are held. With H = 0 the
+baseline follows every sample except those that trigger.
 
 ``base`` is loaded with {BASE_PRESET, 8'b0} in the first clk_core cycle after the
 datapath reset ends (rst_n included) and in the cycle in which the channel becomes
