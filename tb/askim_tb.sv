@@ -1706,6 +1706,175 @@ module askim_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Energy and baseline under pulses on a flat input
+  // --------------------------------------------------------------------------
+  localparam int  FLAT_LEVEL    = 300;
+  localparam real DECAY_SAMPLES = 12.0;
+
+  bit poisson_on;
+  int quiet_pulses [CHANNELS];
+
+  // Instant rise and exponential decay, added until the tail rounds to zero.
+  // Returns the codes that the pulse holds.
+  function automatic int add_decay(int ch, int index, int amplitude);
+    int held;
+    int value;
+
+    held = 0;
+    for (int k = 0; k < 200; k++) begin
+      value = int'(real'(amplitude) * $exp(-real'(k) / DECAY_SAMPLES));
+      if (value == 0)
+        break;
+      bench::add_value(ch, index + k, value);
+      held += value;
+    end
+    bench::pulses_sent++;
+    return held;
+  endfunction
+
+  // Shape and correction of that pulse behind a four-sample pre-trigger,
+  // with the upper halves kept as read-back noise
+  function automatic void make_decay_tables();
+    real cumulative [257];
+    real total;
+
+    cumulative[0] = 0.0;
+    for (int n = 1; n <= 256; n++)
+      cumulative[n] = cumulative[n - 1] + ((n >= 5) ? $exp(-real'(n - 5) / DECAY_SAMPLES) : 0.0);
+    total = cumulative[256];
+    for (int n = 0; n < 256; n++) begin
+      bench::shape_value[n][15:0] = 16'(int'(32768.0 * cumulative[n] / total));
+      if (cumulative[n + 1] * 16.0 < total)
+        bench::corr_value[n][15:0] = 16'hffff;
+      else
+        bench::corr_value[n][15:0] = 16'(int'(4096.0 * total / cumulative[n + 1]));
+    end
+  endfunction
+
+  // Poisson pulses of 800 to 2,500 codes on every channel, drawn up to 400
+  // samples ahead. A pulse more than H = 256 samples after the one before
+  // finds the holdoff run out.
+  task automatic poisson_decays(real chance);
+    int drawn;
+    int last [CHANNELS];
+
+    drawn = bench::adc_index + 1;
+    for (int ch = 0; ch < CHANNELS; ch++)
+      last[ch] = drawn - 1000;
+    while (poisson_on) begin
+      for (; drawn < bench::adc_index + 400; drawn++)
+        for (int ch = 0; ch < CHANNELS; ch++)
+          if (bench::random_unit() < chance) begin
+            void'(add_decay(ch, drawn, random_range(800, 2500)));
+            if (drawn - last[ch] > 256)
+              quiet_pulses[ch]++;
+            last[ch] = drawn;
+          end
+      #(100.0 * adc_period);
+    end
+  endtask
+
+  task automatic read_baselines(output bit [31:0] value [CHANNELS]);
+    for (int ch = 0; ch <= CHANNELS; ch++) begin
+      ring_shift({1'b0, (ch < CHANNELS) ? channel_addr(ch, REG_BASELINE) : ADDR_ID, 32'h0});
+      if (ch > 0)
+        value[ch - 1] = ring_data;
+      ring_end();
+    end
+  endtask
+
+  // Every channel at the reset settings, BASE_PRESET at the input's level.
+  // Five isolated pulses on channel 0 must each give the codes they hold,
+  // and BASELINE must stay at the input's level under Poisson pulses at
+  // 0.5 Mcps.
+  task automatic test_baseline_pulses();
+    model_cfg_t cfg;
+    int         amplitudes [5];
+    int         first;
+    int         at;
+    int         count;
+    int         held;
+    int         energy;
+    real        deviation;
+    bit [31:0]  value [CHANNELS];
+    real        lift;
+    real        worst [CHANNELS];
+    int         misses [CHANNELS];
+    int         reads;
+
+    time_limit = 1.5e6;
+    for (int ch = 0; ch < CHANNELS; ch++) begin
+      bench::level[ch] = FLAT_LEVEL;
+      quiet_pulses[ch] = 0;
+      worst[ch]        = 0.0;
+      misses[ch]       = 0;
+    end
+    bring_up();
+    make_decay_tables();
+    load_small_tables();
+    cfg = model_cfg_default();
+    start_channels(0, CHANNELS - 1, cfg, 1'b0);
+    #(400.0 * adc_period);
+
+    // isolated pulses, 1,200 samples apart
+    amplitudes = '{1317, 2049, 819, 1028, 1488};
+    first      = bench::adc_index + 50;
+    foreach (amplitudes[i]) begin
+      at    = first + 1200 * i;
+      count = bench::received[0];
+      held  = add_decay(0, at, amplitudes[i]);
+      while (bench::received[0] == count && bench::adc_index < at + 400)
+        #(200.0);
+      if (bench::received[0] == count) begin
+        fail($sformatf("channel 0: no event for the pulse at sample %0d", at));
+        continue;
+      end
+      energy    = int'(frame[47:32]);
+      deviation = 100.0 * real'(energy - held) / real'(held);
+      note($sformatf("pulse %0d of %0d codes: energy %0d, the pulse holds %0d (%0.2f%%)",
+                     i, amplitudes[i], energy, held, deviation));
+      if (deviation > 0.5 || deviation < -0.5)
+        fail($sformatf("pulse %0d of %0d codes on channel 0: energy %0d, %0.2f%% from the %0d codes it holds",
+                       i, amplitudes[i], energy, deviation, held));
+    end
+
+    // Poisson pulses on all eight channels, with BASELINE read during them
+    #(300.0 * adc_period);
+    poisson_on = 1'b1;
+    fork
+      poisson_decays(0.5 * adc_period * 1.0e-3);
+    join_none
+    #(20000.0);
+    for (reads = 0; reads < 4; reads++) begin
+      read_baselines(value);
+      for (int ch = 0; ch < CHANNELS; ch++) begin
+        lift = (real'(value[ch][19:0]) - real'(FLAT_LEVEL * 256)) / 256.0;
+        if ((lift < 0.0 ? -lift : lift) > (worst[ch] < 0.0 ? -worst[ch] : worst[ch]))
+          worst[ch] = lift;
+        if (lift > 1.0 || lift < -1.0)
+          misses[ch]++;
+      end
+    end
+    poisson_on = 1'b0;
+    #(500.0 * adc_period);
+    drain(100000.0);
+
+    note($sformatf("pulses after an expired holdoff: %0d %0d %0d %0d %0d %0d %0d %0d",
+                   quiet_pulses[0], quiet_pulses[1], quiet_pulses[2], quiet_pulses[3],
+                   quiet_pulses[4], quiet_pulses[5], quiet_pulses[6], quiet_pulses[7]));
+    note($sformatf("largest BASELINE offset, codes: %0.2f %0.2f %0.2f %0.2f %0.2f %0.2f %0.2f %0.2f",
+                   worst[0], worst[1], worst[2], worst[3], worst[4], worst[5], worst[6], worst[7]));
+    for (int ch = 0; ch < CHANNELS; ch++) begin
+      if (misses[ch] > 0)
+        fail($sformatf("channel %0d BASELINE under pulses: %0d of %0d reads more than one code from the input's %0d, largest offset %0.2f codes",
+                       ch, misses[ch], reads, FLAT_LEVEL, worst[ch]));
+      if (quiet_pulses[ch] < 3)
+        fail($sformatf("bench: channel %0d had only %0d pulses after an expired holdoff", ch, quiet_pulses[ch]));
+      bench::require_events(ch, 50);
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
   // ADC soft reset in traffic
   // --------------------------------------------------------------------------
   task automatic traffic_off_at(real at_time);
@@ -2369,7 +2538,10 @@ module askim_tb;
     $finish;
   endtask
 
-  // One process for each test keeps every expanded body to its own size
+  // One process for each test keeps every expanded body to its own size.
+  // The baseline pulse run takes number 20, which leaves 13 to 19 free for
+  // the runs of revision B.
+  initial begin wait (test_index == 20); test_baseline_pulses(); finish_run(); end
   initial begin wait (test_index == 1);  test_workload(); finish_run(); end
   initial begin wait (test_index == 2);  test_idle();     finish_run(); end
   initial begin wait (test_index == 3);  test_partial();  finish_run(); end
@@ -2454,6 +2626,8 @@ module askim_tb;
     foreach (known[i])
       if (known[i] == test_name)
         selected = i + 1;
+    if (test_name == "baseline_pulses")
+      selected = 20;
     if (selected == 0) begin
       $display("BENCH FAIL unknown test %s", test_name);
       $finish;
