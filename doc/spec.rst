@@ -1618,22 +1618,23 @@ long as a gain or a table is written only while its channel has no event queued 
 in the pipeline. The testbench feeds the model the samples that the chip delivers
 and compares each channel's events in order. Its runs are listed in this table.
 
-=================  ==========================================================================
-Run                Content
-=================  ==========================================================================
-test=workload      full load with pile-up, event rate after a hold, lost events, power activity
-test=idle          ADCs running, channels armed, no pulses, no SRAM enable
-test=partial       channels 4 to 7 disabled over the ring
-test=resets        every reset alone and together at minimum length, from a random state
-test=bist          BIST refused in traffic, run in DP_RESET, STALE_TABLE and enable refusal
-test=pileup        pulse pairs at 2, R - 1 and R samples, noisy derivative, P = 10 and R = 12
-test=grants        grants between sample strobes, event by event against the model
-test=overflow      port held until a buffer overflows, lost flag and counter
-test=dpreset       DP_RESET on each word of an event and between events, at any period
-test=adcreset      ADC_RESET alone in mid-traffic, events before and after the gap
-test=baseline      preset, holdoff and BASELINE read-back, pulses 92 samples apart with L = 64
-test=tables        table reads in traffic, writes refused while a channel is enabled
-=================  ==========================================================================
+====================  ====================================================================================
+Run                   Content
+====================  ====================================================================================
+test=workload         full load with pile-up, event rate after a hold, lost events, power activity
+test=idle             ADCs running, channels armed, no pulses, no SRAM enable
+test=partial          channels 4 to 7 disabled over the ring
+test=resets           every reset alone and together at minimum length, from a random state
+test=bist             BIST refused in traffic, run in DP_RESET, STALE_TABLE and enable refusal
+test=pileup           pulse pairs at 2, R - 1 and R samples, noisy derivative, P = 10 and R = 12
+test=grants           grants between sample strobes, event by event against the model
+test=overflow         port held until a buffer overflows, lost flag and counter
+test=dpreset          DP_RESET on each word of an event and between events, at any period
+test=adcreset         ADC_RESET alone in mid-traffic, events before and after the gap
+test=baseline         preset, holdoff and BASELINE read-back, pulses 92 samples apart with L = 64
+test=tables           table reads in traffic, writes refused while a channel is enabled
+test=baseline_pulses  isolated pulses within 0.5%, BASELINE within a code at 0.5 Mcps, mended sources only
+====================  ====================================================================================
 
 The main testbench never reaches inside the chip. BIST failures are therefore
 checked by a second bench of the same top, which binds a stuck-at cell into every
