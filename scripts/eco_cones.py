@@ -21,6 +21,8 @@ LIBERTY = [
 ]
 
 PREFIX = 'eco_b_'
+ECO_PREFIXES = ('eco_b_', 'mend_')
+TITLE = 'revision B patch'
 NOT_DATA = ('RESET_B', 'SET_B', 'SCE', 'SCD')
 GENERATED = re.compile(r'_\d+_$')
 CONSTANT = {"1'b0": 0, "1'h0": 0, "1'b1": 1, "1'h1": 1}
@@ -333,7 +335,7 @@ class Boundary:
         cell = self.library.get(master)
         if cell is None or not cell.combinational:
             return True
-        return not GENERATED.fullmatch(name) and not name.startswith(PREFIX)
+        return not GENERATED.fullmatch(name) and not name.startswith(ECO_PREFIXES + (PREFIX,))
 
 
 def endpoints(netlist, boundary):
@@ -1149,10 +1151,10 @@ def database_name(name):
 def reference(source):
     kind = source[0]
     if kind in ('net', 'db'):
-        return f'[eco_b_net {brace(source[1])}]'
+        return f'[{PREFIX}net {brace(source[1])}]'
     if kind == 'port':
-        return f'[eco_b_port {brace(source[1])}]'
-    return f'[eco_b_pin_net {brace(source[1])} {brace(source[2])}]'
+        return f'[{PREFIX}port {brace(source[1])}]'
+    return f'[{PREFIX}pin_net {brace(source[1])} {brace(source[2])}]'
 
 
 PROCS = r'''set eco_b_block [ord::get_db_block]
@@ -1273,29 +1275,29 @@ proc eco_b_clean {} {
 
 def write_tcl(path, patch, endpoint_edits, removed, new_boundary):
     rule = '# ' + '=' * 76
-    lines = ['# ' + '-' * 76, f'# {path.name}  Network edits of the revision B patch', '# ' + '-' * 76, '']
-    lines.append(PROCS)
+    lines = ['# ' + '-' * 76, f'# {path.name}  Network edits of the {TITLE}', '# ' + '-' * 76, '']
+    lines.append(PROCS.replace('eco_b_', PREFIX))
     lines += [rule, '# New cells', rule, '']
     for name, master in new_boundary:
-        lines.append(f'eco_b_make_instance {brace(database_name(name))} {master}')
+        lines.append(f'{PREFIX}make_instance {brace(database_name(name))} {master}')
     for gate, master, _ in patch.added:
-        lines.append(f'eco_b_make_instance {gate} {master}')
+        lines.append(f'{PREFIX}make_instance {gate} {master}')
     lines.append('')
     for wire in patch.nets:
-        lines.append(f'eco_b_make_net {wire}')
+        lines.append(f'{PREFIX}make_net {wire}')
     lines += ['', rule, '# Cones', rule, '']
     for gate, pin, source in patch.connections:
-        lines.append(f'eco_b_connect {gate} {pin} {reference(source)}')
+        lines.append(f'{PREFIX}connect {gate} {pin} {reference(source)}')
     lines += ['', rule, '# Endpoints', rule, '']
     for name, pin, source in endpoint_edits:
-        lines.append(f'eco_b_connect {brace(name)} {brace(pin)} {reference(source)}')
+        lines.append(f'{PREFIX}connect {brace(name)} {brace(pin)} {reference(source)}')
     lines += ['', rule, '# Swept cells', rule, '']
     for name, master in removed:
-        lines.append(f'eco_b_delete {brace(name)}')
-    lines += ['', 'set eco_b_removed_nets [eco_b_clean]',
-              'puts "ECO: [llength $eco_b_touched] touched nets, $eco_b_removed_nets nets removed"',
-              'if {[llength $eco_b_held_nets]} {',
-              '    puts "ECO: new loads on held nets [lsort -unique $eco_b_held_nets]"',
+        lines.append(f'{PREFIX}delete {brace(name)}')
+    lines += ['', f'set {PREFIX}removed_nets [{PREFIX}clean]',
+              f'puts "ECO: [llength ${PREFIX}touched] touched nets, ${PREFIX}removed_nets nets removed"',
+              f'if {{[llength ${PREFIX}held_nets]}} {{',
+              f'    puts "ECO: new loads on held nets [lsort -unique ${PREFIX}held_nets]"',
               '}', '']
     path.write_text('\n'.join(lines))
 
@@ -1303,6 +1305,40 @@ def write_tcl(path, patch, endpoint_edits, removed, new_boundary):
 # ============================================================================
 # Main
 # ============================================================================
+
+CLEAR = []
+
+
+def configure(args):
+    global PREFIX, TITLE, TOUCHED, CLEAR
+    PREFIX = args.prefix
+    TITLE = args.title
+    if args.touched:
+        TOUCHED = [tuple(rule.rsplit('=', 1)) for rule in args.touched]
+    for rule in args.clear or []:
+        tail, term = rule.split('=', 1)
+        factors = []
+        for factor in term.split('&'):
+            factor = factor.strip()
+            factors.append((factor.lstrip('!'), 0 if factor.startswith('!') else 1))
+        if not 1 <= len(factors) <= 2:
+            raise SystemExit(f'--clear {rule}: one or two factors')
+        CLEAR.append((tail, factors))
+
+
+def given_clear(name, new):
+    """Clear term of an endpoint that a --clear rule names, as nets of the new netlist."""
+    for tail, factors in CLEAR:
+        if not name.endswith(tail):
+            continue
+        prefix = name[:-len(tail)]
+        nets = [(prefix + net, polarity) for net, polarity in factors]
+        for net, _ in nets:
+            if net not in new.driver:
+                raise SystemExit(f'--clear: the new netlist has no net {net}')
+        return ('one', nets[0][0], nets[0][1]) if len(nets) == 1 else ('and', *nets)
+    return None
+
 
 def main():
     sys.setrecursionlimit(20000)
@@ -1312,7 +1348,15 @@ def main():
     parser.add_argument('--base', help='netlist of the routed revision A database')
     parser.add_argument('--out', help='output folder')
     parser.add_argument('--verify', help='patched database netlist to compare with revision B by simulation')
+    parser.add_argument('--prefix', default=PREFIX, help='name prefix of new cells, nets and edit procedures')
+    parser.add_argument('--touched', action='append', metavar='PATTERN=PINS',
+                        help='endpoints that the change reaches by design, in place of the reject change\'s')
+    parser.add_argument('--title', default=TITLE, help='name of the patch in the edit script\'s banner')
+    parser.add_argument('--clear', action='append', metavar='TAIL=NET&!NET',
+                        help='clear term of the endpoints whose name ends in TAIL, from nets of the new netlist '
+                             'named after the same prefix; the equivalence check of the layout decides it')
     args = parser.parse_args()
+    configure(args)
     if args.verify:
         return verify(args)
     if not (args.old_synth and args.base and args.out):
@@ -1424,6 +1468,7 @@ def main():
     patch = Patch(new, boundary, new_cone, reusable)
     stages = LastStage(new, boundary, new_cone, reusable, new_value, forced + functional)
     endpoint_edits = []
+    granted = []
     old_nets = []
     removed_endpoints = []
     merged = []
@@ -1432,9 +1477,17 @@ def main():
         current = base.instances[name][1].get(pin)
         new_net = new.instances[name][1][pin]
         plan = None
-        if current is not None and current not in CONSTANT and current in base.driver:
+        given = given_clear(name, new)
+        if given is not None and (current is None or current in CONSTANT or current not in base.driver):
+            raise SystemExit(f'{name}/{pin} has no routed driver to keep under its given clear term')
+        if given is not None:
+            plan = {'clear': given, 'set': None, 'cost': len(stages.gates(stages.term_nets(given))) + 2,
+                    'full': len(stages.gates([new_net]))}
+            print(f'last stage of {name}/{pin} given: clear {describe(given)}, left to the equivalence check')
+            granted.append(f'{name}/{pin}')
+        elif current is not None and current not in CONSTANT and current in base.driver:
             plan = stages.plan(base_value(current), new_net)
-        if plan is not None and not stages.proved(exact, plan, current, new_net):
+        if plan is not None and given is None and not stages.proved(exact, plan, current, new_net):
             print(f'last stage of {name}/{pin} not proved, cone copied')
             plan = None
         if plan is not None:
@@ -1503,6 +1556,7 @@ def main():
             'structural': [f'{name}/{pin}' for name, pin in structural],
             'new': [f'{name}/{pin}' for name, pin in added],
             'unchanged_connection': [f'{name}/{pin}' for name, pin in skipped],
+            'last_stage_given': granted,
             'last_stage': [{'endpoint': f'{name}/{pin}', 'clear': describe(plan['clear']),
                             'set': describe(plan['set']), 'cells': plan['cost'],
                             'full_copy_cells': plan['full']} for name, pin, plan in merged],
@@ -1516,6 +1570,7 @@ def main():
         ('endpoints, touched by the change', len(forced)),
         ('endpoints, other function change', len(functional)),
         ('endpoints, new term at the last stage', len(merged)),
+        ('  of these, with a given clear term', len(granted)),
         ('endpoints, structure changed (report)', len(structural)),
         ('exact checks, equal', exact_counts['equal']),
         ('exact checks, differ', exact_counts['differ']),
