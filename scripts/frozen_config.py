@@ -122,19 +122,107 @@ def render(edits, source):
     return '\n'.join(lines) + '\n'
 
 
+# ============================================================================
+# Baseline mend
+# ============================================================================
+
+# The mend adds gates at the baseline clock gates' enables and sweeps only
+# what its patch replaces. Repair may buffer its new nets.
+MEND_GATES_PER_REPAIR = 4
+
+
+def mend_bounds(edits):
+    patch_cells = len(edits['added_cells'])
+    repair = math.ceil(patch_cells / MEND_GATES_PER_REPAIR)
+    cells_added = patch_cells + repair
+    nets_rerouted = math.ceil((len(edits['touched_nets']) + repair) * (1 + NEIGHBOUR_SHARE))
+    return patch_cells, repair, cells_added, nets_rerouted
+
+
+def mend_lines(edits):
+    swept = sorted(cell['name'] for cell in edits['removed_cells'])
+    if edits['added_flops']:
+        raise ValueError('the mend adds registers')
+    return [f'  # cells swept by the baseline mend ({len(swept)})'] + [f'  {quoted(name)},' for name in swept]
+
+
+def render_mend(mend, source, name, start_edits=None, start_source=None):
+    """Frozen part of a level whose mend may follow revision B's ECO."""
+    patch_cells, repair, cells_added, nets_rerouted = mend_bounds(mend)
+    if start_edits is None:
+        lines = [
+            '# ----------------------------------------------------------------------------',
+            f'# {name}  Cells and nets the mend may change',
+            '# ----------------------------------------------------------------------------',
+            '',
+            '# Written by scripts/frozen_config.py from the netlist patch',
+            f'# ({source}). make frozen_mend rewrites it, and make',
+            '# frozen_mend_check fails while it differs from the patch.',
+            '',
+            '[frozen]',
+            'reason = """the baseline mend adds gates at the enable of each channel\'s baseline \\',
+            'clock gate and sweeps the cells of the cones that they replace"""',
+            'except = [',
+        ] + mend_lines(mend) + [
+            ']',
+            '',
+            '# ---------------------------------------------------------------- size of the change',
+            f'# The patch is {patch_cells} cells of the new synthesis and touches',
+            f'# {len(mend["touched_nets"])} nets of the database. Repair may add one buffer for every',
+            f'# {MEND_GATES_PER_REPAIR} patch cells ({repair}), and the router may move {NEIGHBOUR_SHARE:.0%} more nets',
+            '# next to those it reroutes.',
+        ]
+    else:
+        text = render(start_edits, start_source)
+        head, rest = text.split('\n]\n', 1)
+        head = head.replace('make frozen_b rewrites it', 'make frozen_mend rewrites it')
+        head = head.replace('the buffer unit\'s tree"""', 'the buffer unit\'s tree; the baseline mend then adds gates at the enable of each \\\n'
+                            'channel\'s baseline clock gate and sweeps the cells of the cones that they replace"""')
+        head = head.replace(f'# ({start_source}). ', f'# ({start_source}) and the baseline\n# mend\'s ({source}). ')
+        head = head.replace('askim_b.frozen.toml  Cells and nets the ECO may change',
+                            f'{name}  Cells and nets the ECO and mend may change')
+        goals = [line for line in rest.split('\n') if line.startswith('max')]
+        start_cells, start_nets = (int(line.split('=')[1]) for line in goals)
+        body = rest.split('[[goal]]')[0].rstrip('\n')
+        lines = [head] + mend_lines(mend) + [']', '', body,
+                 f'# The baseline mend adds a patch of {patch_cells} cells, which touches',
+                 f'# {len(mend["touched_nets"])} nets, with one repair buffer for every {MEND_GATES_PER_REPAIR} of them ({repair}).']
+        cells_added += start_cells
+        nets_rerouted += start_nets
+    lines += [
+        '[[goal]]',
+        'figure = "cells_added"',
+        f'max    = {cells_added}',
+        '',
+        '[[goal]]',
+        'figure = "nets_rerouted"',
+        f'max    = {nets_rerouted}',
+    ]
+    return '\n'.join(lines) + '\n'
+
+
 def main():
     parser = argparse.ArgumentParser(description='Frozen-layout part of the configuration from the ECO edits')
-    parser.add_argument('edits')
+    parser.add_argument('edits', nargs='?', help='revision B\'s netlist patch')
+    parser.add_argument('--mend', help='netlist patch of the baseline mend on the same start')
     group = parser.add_mutually_exclusive_group(required=True)
     group.add_argument('--out', help='configuration part to write')
     group.add_argument('--check', help='configuration part that must equal the edits')
     options = parser.parse_args()
+    if not options.edits and not options.mend:
+        parser.error('give revision B\'s patch, the mend\'s, or both')
 
+    target = Path(options.out or options.check).name
+    sources = ' and '.join(path for path in (options.edits, options.mend) if path)
     try:
-        edits = json.loads(Path(options.edits).read_text())
-        text = render(edits, options.edits)
+        edits = json.loads(Path(options.edits).read_text()) if options.edits else None
+        if options.mend:
+            mend = json.loads(Path(options.mend).read_text())
+            text = render_mend(mend, options.mend, target, edits, options.edits)
+        else:
+            text = render(edits, options.edits)
     except (OSError, ValueError, KeyError, TypeError) as error:
-        print(f'FAIL frozen part: {options.edits}: {error!r}')
+        print(f'FAIL frozen part: {sources}: {error!r}')
         return 1
 
     if options.out:
@@ -148,9 +236,9 @@ def main():
         print(f'FAIL frozen part: {error}')
         return 1
     if committed != text:
-        print(f'FAIL frozen part: {options.check} differs from {options.edits}; run make frozen_b')
+        print(f'FAIL frozen part: {options.check} differs from {sources}; run make frozen_mend')
         return 1
-    print(f'frozen part: {options.check} follows {options.edits}')
+    print(f'frozen part: {options.check} follows {sources}')
     return 0
 
 
