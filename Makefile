@@ -107,6 +107,7 @@ $(UNITS_DIR)/cells.txt: $(STAMPS)/synth.md5 $(UNITS_SCRIPT) tools/units.mk scrip
 # database. A make that finishes a given final database (FINAL_GIVEN, see
 # flow/route.mk) leaves the ECO stages out, so that it never rewrites them.
 -include eco/eco.mk
+-include eco/mend.mk
 ifeq ($(FINAL_GIVEN),)
 -include flow/eco_b_netlist.mk
 -include flow/eco_b.mk
@@ -144,17 +145,17 @@ $(EQUIV_DIR)/passed: $(STAMPS)/equiv.md5
 # A second level writes its sign-off folders with its own suffix.
 LEVEL_SUFFIX ?=
 
-early: $(PLACE_DEF)
+early: $(PLACE_DEF) mend_src
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_DEF) --out build/signoff/early$(LEVEL_SUFFIX)
 
 SIGNOFF_JOBS  ?= 8
 SIGNOFF_FLAGS ?=
 
-signoff-bench:
+signoff-bench: mend_src
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) \
 	  --out build/signoff/function$(LEVEL_SUFFIX)
 
-check: signoff-bench equiv early check_floorplan scan_shift sdc_periods dpreset_walk dpreset_fault
+check: signoff-bench equiv early check_floorplan scan_shift sdc_periods dpreset_walk dpreset_fault baseline_unmended
 
 # Each level's core period and crossing bound, with the constraints of both
 # levels read in one interpreter, grade first
@@ -162,10 +163,10 @@ sdc_periods:
 	tclsh scripts/sdc_periods.tcl constraints/askim_150_func.sdc 6.666 6.6 constraints/askim_func.sdc 7.518 7.5 \
 	  constraints/askim_bist.sdc 7.518 7.5 constraints/askim_150_bist.sdc 6.666 6.6
 
-# Whole sign-off of the routed chip, then the project's own checks, then the
-# same for revision B (flow/checks_b.mk). Every check runs even when an
-# earlier one fails, and the target fails if any did. A release run records
-# its figures with SIGNOFF_FLAGS=--record.
+# Whole sign-off of each level's mended layout with the project's own checks
+# beside it (flow/mend.mk). Every check runs even when an earlier one fails,
+# and the target fails if any did. A release run records its figures with
+# SIGNOFF_FLAGS=--record.
 OWN_CHECKS := scan_shift check_floorplan timing_fill clock_report tm2_spacing fill_compare xcheck power \
               sram_idle bist_netlist gate_runs views view_readback
 
@@ -199,19 +200,19 @@ timing_fill: $(FILL_TIMING).status
 	@cat $(FILL_TIMING).log
 	@exit $$(cat $<)
 
-# Revision B's ECO starts from revision A's routed database, and the 150 MHz
-# grade is laid out from its sources. Both run beside revision A's sign-off,
-# with their output in build/signoff/revision_b.log and grade_150.log, and
-# revisions A and B are then compared with their release DEFs.
-signoff: final $(FINAL)_fill.def
+# Revision A's routed database (release 1.4) takes the baseline mend by ECO
+# and is then finished, checked and signed off in build/mend_a
+# (flow/mend.mk). Revision B is built on the same database and takes the
+# mend on its own, and the 150 MHz grade is laid out from its sources and
+# takes it too. Both run beside revision A, with their output in
+# build/signoff/revision_b.log and grade_150.log, and the start layouts are
+# then compared with their releases.
+signoff: final
 	@mkdir -p build/signoff
 	@status=0; \
 	  $(MAKE) --no-print-directory revision_b > build/signoff/revision_b.log 2>&1 & revision_b=$$!; \
 	  $(MAKE) --no-print-directory release_150 > build/signoff/grade_150.log 2>&1 & grade=$$!; \
-	  $(signoff_whole) signoff/askim.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/askim || status=1; \
-	  for check in $(OWN_CHECKS) adc_window; do \
-	    $(MAKE) --no-print-directory $$check || { echo "own check failed: $$check"; status=1; }; \
-	  done; \
+	  $(MAKE) --no-print-directory release_mend_a || { echo "revision A failed"; status=1; }; \
 	  wait $$revision_b || { echo "revision B failed"; status=1; }; \
 	  wait $$grade || { echo "150 MHz grade failed"; status=1; }; \
 	  cat build/signoff/revision_b.log build/signoff/grade_150.log; \
@@ -231,7 +232,8 @@ ci: check ci_b ci_150
 # ============================================================================
 
 clean:
-	rm -rf $(BUILD) $(ECO_B_DIR) $(G150_DIR) $(G150_ECO_DIR) build/signoff
+	rm -rf $(BUILD) $(ECO_B_DIR) $(G150_DIR) $(G150_ECO_DIR) build/mend_a build/mend_b build/mend_150 build/mend_checks \
+	  build/signoff
 
 # ============================================================================
 # Own checks on the latest netlist
@@ -239,6 +241,7 @@ clean:
 
 -include flow/checks.mk
 -include flow/checks_b.mk
+-include flow/mend_checks.mk
 
 # ============================================================================
 # 150 MHz grade
@@ -247,3 +250,12 @@ clean:
 # Laid out afresh from revision A's RTL, with rules named after the own
 # checks above
 -include flow/grade.mk
+
+# ============================================================================
+# Baseline mend
+# ============================================================================
+
+# ECO of every level's routed database with the mend's patched sources
+ifeq ($(FINAL_GIVEN),)
+-include flow/mend.mk
+endif

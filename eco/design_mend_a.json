@@ -71,8 +71,7 @@
       "+test=dpreset +seed=9",
       "+test=adcreset +seed=10",
       "+test=baseline +seed=11",
-      "+test=tables +seed=12",
-      "+test=baseline_pulses +seed=13"
+      "+test=tables +seed=12"
     ]
   },
   "spec": "doc/spec.rst",

@@ -11,7 +11,7 @@ B_LAYOUT_DIR  ?= build/askim_b
 B_FINAL       := $(B_LAYOUT_DIR)/final/$(NICK)_final
 B_STAMPS      := $(B_LAYOUT_DIR)/stamps/finish
 B_CONFIG      := signoff/askim_b.toml
-B_DESIGN      := eco/design_b.json
+B_DESIGN      ?= eco/design_b.json
 B_FILL_TIMING ?= build/signoff/fill_ground_b
 B_SIGNOFF_DIR ?= build/signoff/askim_b
 B_SCAN_CHAINS := $(B_LAYOUT_DIR)/final/scan_chains.txt
@@ -33,7 +33,7 @@ b_vars = --no-print-directory FINAL_GIVEN=1 BUILD=$(B_LAYOUT_DIR) LAYOUT_DIR=$(B
   SIGNOFF_DEFINES='-D layout=$(B_LAYOUT_DIR)' VIEWS_DIR=$(B_LAYOUT_DIR)/views STITCH_DIR=$(B_STITCH_DIR) \
   FAULT_BENCH=$(ECO_B_SRC)/tb/sram_fault.sv NOISE_BENCH=$(ECO_B_SRC)/tb/adc_noise.sv CHIP_REVISION=2
 
-.PHONY: b_inputs final_b own_checks_b signoff_b fill_tiles_b frozen_b frozen_b_check revision_b ci_b pictures_b
+.PHONY: b_inputs final_b own_checks_b fill_tiles_b revision_b ci_b pictures_b
 .PHONY: $(addsuffix _b,$(B_OWN_CHECKS) tree_report power_noise)
 
 # Missing final files fail here, by name, before the second make starts.
@@ -163,39 +163,20 @@ own_checks_b: final_b
 	  exit $$status
 
 # ============================================================================
-# Frozen cells
+# Frozen cells and sign-off
 # ============================================================================
 
 # The cells that the ECO sweeps and adds are listed by name in a part of the
-# configuration that is written from the netlist patch. frozen_b rewrites it,
-# and frozen_b_check fails while the committed part differs from the patch.
-B_EDITS  := build/askim_b/eco_netlist/edits.json
-B_FROZEN := signoff/askim_b.frozen.toml
-
-frozen_b: $(B_EDITS) scripts/frozen_config.py
-	python3 scripts/frozen_config.py $(B_EDITS) --out $(B_FROZEN)
-
-frozen_b_check: $(B_EDITS) scripts/frozen_config.py
-	@python3 scripts/frozen_config.py $(B_EDITS) --check $(B_FROZEN)
-
-# ============================================================================
-# Sign-off
-# ============================================================================
-
-B_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
-
-signoff_b: final_b
-	@status=0; \
-	  $(MAKE) --no-print-directory frozen_b_check || status=1; \
-	  $(signoff_whole) $(B_CONFIG) -j $(SIGNOFF_JOBS) $(B_SIGNOFF_FLAGS) \
-	    -D layout=$(B_LAYOUT_DIR) --out $(B_SIGNOFF_DIR) || status=1; \
-	  exit $$status
+# configuration that is written from the netlist patch, together with the
+# baseline mend's, and the level is signed off on the mended layout
+# (frozen_mend_b and signoff_mend_b in flow/mend.mk).
 
 # Revision B from its sources: the netlist patch and the ECO, sign-off's
 # timing of the finished layout and the ECO's repair on its parasitics
-# (B_REPAIR, empty to leave it out), then sign-off and the own checks. The
+# (B_REPAIR, empty to leave it out), which give release 1.5's layout. The
 # timing run before the repair may fail, since the repair mends what it
-# shows. Sign-off and the own checks run even when the other fails.
+# shows. The baseline mend then follows by ECO on that layout, with its own
+# checks and sign-off (flow/mend.mk).
 B_REPAIR ?= eco_b_repair
 
 revision_b:
@@ -203,10 +184,8 @@ revision_b:
 	$(if $(B_REPAIR),@$(MAKE) --no-print-directory timing_fill_b \
 	  || echo "revision B: timing before the repair failed; the repair reads its parasitics")
 	$(if $(B_REPAIR),@$(MAKE) --no-print-directory $(B_REPAIR))
-	@status=0; \
-	  $(MAKE) --no-print-directory signoff_b || { echo "sign-off of revision B failed"; status=1; }; \
-	  $(MAKE) --no-print-directory own_checks_b || status=1; \
-	  exit $$status
+	@$(MAKE) --no-print-directory final_b
+	@$(MAKE) --no-print-directory release_mend_b
 
 # ============================================================================
 # Picture
@@ -221,5 +200,5 @@ pictures_b: b_inputs
 # Continuous integration
 # ============================================================================
 
-ci_b: eco_b_src
+ci_b: eco_b_src mend_src
 	signoff run $(B_CONFIG) --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/function_b

@@ -54,7 +54,7 @@ g150_final_vars = $(g150_common) FINAL_GIVEN=1 BUILD=$(G150_ECO_DIR) LAYOUT_DIR=
 
 G150_OWN_CHECKS  = $(OWN_CHECKS) adc_window
 
-.PHONY: grade_150 routed_150 eco_150 final_150 own_checks_150 signoff_150 release_150 ci_150
+.PHONY: grade_150 routed_150 eco_150 final_150 own_checks_150 release_150 ci_150
 .PHONY: $(addsuffix _150,$(sort $(G150_OWN_CHECKS) synth place stitch cts route early signoff-bench \
           timing_fill tree_report power_noise pictures))
 
@@ -148,20 +148,15 @@ own_checks_150: final_150
 # Sign-off
 # ============================================================================
 
-G150_SIGNOFF_DIR   ?= build/signoff/askim_150
-G150_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
+# The grade is signed off on its mended layout (signoff_mend_150 in
+# flow/mend.mk).
 
-signoff_150: final_150
-	$(signoff_whole) $(G150_CONFIG) -j $(SIGNOFF_JOBS) $(G150_SIGNOFF_FLAGS) --out $(G150_SIGNOFF_DIR)
-
-# The grade from its sources, then its sign-off and own checks. Both run
-# even when the other fails.
+# The grade from its sources, which gives grade-3c's layout, then the
+# baseline mend by ECO on it, with its own checks and sign-off
+# (flow/mend.mk)
 release_150:
 	@$(MAKE) --no-print-directory grade_150
-	@status=0; \
-	  $(MAKE) --no-print-directory signoff_150 || { echo "sign-off of the 150 MHz grade failed"; status=1; }; \
-	  $(MAKE) --no-print-directory own_checks_150 || status=1; \
-	  exit $$status
+	@$(MAKE) --no-print-directory release_mend_150
 
 # The grade's bench at its clock, and its constraints and taps on the placed
 # layout

@@ -8,14 +8,16 @@
 
 # The bench's baseline_pulses run on the sources of the routed databases
 # (before) and on revision A's mended copy (after), with the plusargs of the
-# mended design list. Before the mend the run must fail with its own misses
-# alone: event energies away from the codes that the pulses hold, and
-# BASELINE away from the input's level. After the mend it must pass.
+# extra bench that every level's configuration holds. Before the mend the run
+# must fail with its own misses alone: event energies away from the codes
+# that the pulses hold, and BASELINE away from the input's level. After the
+# mend it must pass.
 BASELINE_DIR    := build/mend_checks/baseline
 BASELINE_BEFORE ?= design.json
 BASELINE_AFTER  ?= eco/design_mend_a.json
-BASELINE_RUN    := $(shell python3 -c 'import json; print(next((entry for entry in json.load(open("$(BASELINE_AFTER)"))["bench"]["plusargs"] \
-                     if "+test=baseline_pulses" in entry.split()), ""))' 2>/dev/null)
+BASELINE_RUN    := $(shell python3 -c 'import sys, tomllib; config = tomllib.load(open(sys.argv[1], "rb")); \
+                     print(next((entry for bench in config.get("extra_bench", []) for entry in bench["plusargs"] \
+                     if "+test=baseline_pulses" in entry.split()), ""))' signoff/askim.toml 2>/dev/null)
 
 BASELINE_ENERGY_MISS := ^BENCH ERROR [0-9.]+ ns: pulse [0-9]+ of [0-9]+ codes on channel 0: energy
 BASELINE_LEVEL_MISS  := ^BENCH ERROR [0-9.]+ ns: channel [0-7] BASELINE under pulses:
@@ -26,7 +28,7 @@ baseline_files = $(shell python3 -c 'import json; design = json.load(open("$(1)"
 
 # $(call baseline_run,DESIGN,OUT_DIR)
 define baseline_run
-	@test -n "$(BASELINE_RUN)" || { echo "FAIL baseline_unmended: $(BASELINE_AFTER) has no baseline_pulses run"; exit 1; }
+	@test -n "$(BASELINE_RUN)" || { echo "FAIL baseline_unmended: signoff/askim.toml has no baseline_pulses run"; exit 1; }
 	@rm -rf $(2)
 	@mkdir -p $(2)
 	@python3 scripts/netlist_sim.py build --design $(1) $(addprefix --liberty ,$(CELL_VIEWS)) \

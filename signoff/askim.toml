@@ -2,20 +2,24 @@
 # askim.toml  Sign-off configuration of the askim level
 # ----------------------------------------------------------------------------
 
-include = "signoff/askim.limits.toml"
-design  = "design.json"
+include = ["signoff/askim.limits.toml", "signoff/askim.frozen.toml"]
+design  = "eco/design_mend_a.json"
 
-# The DEF carries the GDS's metal fill as FILLS. The extractor passes over
-# them, so timing with fill is read from a copy in which the fill is the
-# wiring of a ground net (-D layout_def=build/askim/final/askim_final_fill_ground.def),
-# and without fill from build/askim/final/askim_final.def.
+# Revision A is release 1.4's routed database with the baseline mend made by
+# ECO, finished and filled in build/mend_a. The DEF carries the GDS's metal
+# fill as FILLS, which the extractor passes over, so timing with fill is read
+# from a copy in which the fill is the wiring of a ground net
+# (-D layout_def=build/mend_a/final/askim_final_fill_ground.def), and without
+# fill from build/mend_a/final/askim_final.def. -D layout=FOLDER points every
+# layout file at another copy.
 [vars]
-layout_def = "build/askim/final/askim_final_fill.def"
+layout     = "build/mend_a"
+layout_def = "$layout/final/askim_final_fill.def"
 
 [files]
-synth = "build/askim/synth/askim_synth.v"
+synth = "$layout/synth/askim_synth.v"
 def   = "$layout_def"
-gds   = "build/askim/final/askim_final.gds"
+gds   = "$layout/final/askim_final.gds"
 
 # ---------------------------------------------------------------- views
 # The layout is built on the PDK's own technology LEF, whose TopMetal2
@@ -53,8 +57,18 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 # not reach, so BIST failure detection is a bench of its own.
 [[extra_bench]]
 top      = "askim_tb"
-files    = ["model/askim_model.sv", "tb/sram_fault_pkg.sv", "tb/sram_fault.sv", "tb/askim_tb.sv"]
+files    = ["build/mend_a/src/model/askim_model.sv", "build/mend_a/src/tb/sram_fault_pkg.sv",
+            "build/mend_a/src/tb/sram_fault.sv", "build/mend_a/src/tb/askim_tb.sv"]
 plusargs = ["+test=bist +seed=5 +sram_faults"]
+
+# ---------------------------------------------------------------- baseline bench
+# Isolated pulses at the reset settings, each within 0.5% of its integral, and
+# BASELINE within a code of a flat input under pulses at 0.5 Mcps on every
+# channel. The main bench holds the twelve runs that sign-off allows.
+[[extra_bench]]
+top      = "askim_tb"
+files    = ["build/mend_a/src/model/askim_model.sv", "build/mend_a/src/tb/sram_fault_pkg.sv", "build/mend_a/src/tb/askim_tb.sv"]
+plusargs = ["+test=baseline_pulses +seed=13"]
 
 # ---------------------------------------------------------------- release and threshold bench
 # The main bench learns each timestamp origin from the first event after a
@@ -111,7 +125,7 @@ plusargs = ["+test=bist +seed=5 +sram_faults"]
 # therefore never strobed, and rd_mark differs only while no strobe is high.
 [[extra_bench]]
 top      = "askim_ext_tb"
-files    = ["tb/askim_ext_tb.sv"]
+files    = ["build/mend_a/src/tb/askim_ext_tb.sv"]
 plusargs = ["+test=release", "+test=threshold"]
 
 # ---------------------------------------------------------------- fresh sample bench
@@ -122,7 +136,7 @@ plusargs = ["+test=release", "+test=threshold"]
 # the enable, channels enabled around BIST and 96-edge chained frames.
 [[extra_bench]]
 top      = "askim_wake_tb"
-files    = ["tb/askim_wake_tb.sv"]
+files    = ["build/mend_a/src/tb/askim_wake_tb.sv"]
 plusargs = ["+test=enable_phase", "+test=run_enabled", "+test=resets", "+test=short_frame",
             "+test=ring_pause", "+test=reset_frame", "+test=two_edge", "+test=enable_ramp",
             "+test=bist_enable", "+test=chained"]
@@ -235,3 +249,17 @@ reason = "FIFO words read only after the write pointer has crossed"
 hold   = { scan_en = 0, test_mode = 0 }
 stage  = "layout"
 reason = "scan flops, chains, lockup latches and the evt_data scan muxes are added by the layout flow, and compare in functional mode"
+
+# ---------------------------------------------------------------- frozen
+# The mend is a functional ECO on release 1.4's routed database. Its pads,
+# outline, placement and clock tree stay as they are, but for the cells that
+# signoff/askim.frozen.toml names, which is written from the netlist patch
+# (make frozen_mend) along with the bounds on its size.
+[frozen]
+start = "build/askim/final/askim_final.def"
+keep  = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+
+# No cell of the start moves
+[[goal]]
+figure = "cells_moved"
+max    = 0

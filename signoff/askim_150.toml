@@ -2,22 +2,23 @@
 # askim_150.toml  Sign-off configuration of the 150 MHz grade
 # ----------------------------------------------------------------------------
 
-include = "signoff/askim_150.limits.toml"
+include = ["signoff/askim_150.limits.toml", "signoff/askim_150.frozen.toml"]
 name    = "askim-150"
-design  = "design_150.json"
+design  = "eco/design_mend_150.json"
 
-# The grade's routed layout is repaired on sign-off's parasitics and then
-# finished as a given final database in build/askim_150_eco. The DEF carries
-# the GDS's metal fill as FILLS, which the extractor passes over, so timing
-# with fill is read from a copy in which the fill is the wiring of a ground
-# net (-D layout_def=build/askim_150_eco/final/askim_final_fill_ground.def).
+# The grade's routed layout is repaired on sign-off's parasitics
+# (build/askim_150_eco, grade-3c's layout), takes the baseline mend by ECO and
+# is then finished as a given final database in build/mend_150. The DEF
+# carries the GDS's metal fill as FILLS, which the extractor passes over, so
+# timing with fill is read from a copy in which the fill is the wiring of a
+# ground net (-D layout_def=build/mend_150/final/askim_final_fill_ground.def).
 # -D layout=FOLDER points every layout file at another copy.
 [vars]
-layout     = "build/askim_150_eco"
+layout     = "build/mend_150"
 layout_def = "$layout/final/askim_final_fill.def"
 
 [files]
-synth = "build/askim_150/synth/askim_synth.v"
+synth = "$layout/synth/askim_synth.v"
 def   = "$layout_def"
 gds   = "$layout/final/askim_final.gds"
 
@@ -57,8 +58,18 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 # not reach, so BIST failure detection is a bench of its own.
 [[extra_bench]]
 top      = "askim_tb"
-files    = ["model/askim_model.sv", "tb/sram_fault_pkg.sv", "tb/sram_fault.sv", "tb/askim_tb.sv"]
+files    = ["build/mend_a/src/model/askim_model.sv", "build/mend_a/src/tb/sram_fault_pkg.sv",
+            "build/mend_a/src/tb/sram_fault.sv", "build/mend_a/src/tb/askim_tb.sv"]
 plusargs = ["+test=bist +seed=5 +sram_faults"]
+
+# ---------------------------------------------------------------- baseline bench
+# Isolated pulses at the reset settings, each within 0.5% of its integral, and
+# BASELINE within a code of a flat input under pulses at 0.5 Mcps on every
+# channel. The main bench holds the twelve runs that sign-off allows.
+[[extra_bench]]
+top      = "askim_tb"
+files    = ["build/mend_a/src/model/askim_model.sv", "build/mend_a/src/tb/sram_fault_pkg.sv", "build/mend_a/src/tb/askim_tb.sv"]
+plusargs = ["+test=baseline_pulses +seed=13"]
 
 # ---------------------------------------------------------------- release and threshold bench
 # The main bench learns each timestamp origin from the first event after a
@@ -115,7 +126,7 @@ plusargs = ["+test=bist +seed=5 +sram_faults"]
 # therefore never strobed, and rd_mark differs only while no strobe is high.
 [[extra_bench]]
 top      = "askim_ext_tb"
-files    = ["tb/askim_ext_tb.sv"]
+files    = ["build/mend_a/src/tb/askim_ext_tb.sv"]
 plusargs = ["+test=release", "+test=threshold"]
 
 # ---------------------------------------------------------------- fresh sample bench
@@ -126,7 +137,7 @@ plusargs = ["+test=release", "+test=threshold"]
 # the enable, channels enabled around BIST and 96-edge chained frames.
 [[extra_bench]]
 top      = "askim_wake_tb"
-files    = ["tb/askim_wake_tb.sv"]
+files    = ["build/mend_a/src/tb/askim_wake_tb.sv"]
 plusargs = ["+test=enable_phase", "+test=run_enabled", "+test=resets", "+test=short_frame",
             "+test=ring_pause", "+test=reset_frame", "+test=two_edge", "+test=enable_ramp",
             "+test=bist_enable", "+test=chained"]
@@ -242,3 +253,17 @@ reason = "FIFO words read only after the write pointer has crossed"
 hold   = { scan_en = 0, test_mode = 0 }
 stage  = "layout"
 reason = "scan flops, chains, lockup latches and the evt_data scan muxes are added by the layout flow, and compare in functional mode"
+
+# ---------------------------------------------------------------- frozen
+# The mend is a functional ECO on grade-3c's routed database. Its pads,
+# outline, placement and clock tree stay as they are, but for the cells that
+# signoff/askim_150.frozen.toml names, which is written from the netlist
+# patch (make frozen_mend) along with the bounds on its size.
+[frozen]
+start = "build/askim_150_eco/final/askim_final.def"
+keep  = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+
+# No cell of the start moves
+[[goal]]
+figure = "cells_moved"
+max    = 0

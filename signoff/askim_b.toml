@@ -4,18 +4,20 @@
 
 include = ["signoff/askim.limits.toml", "signoff/askim_b.frozen.toml"]
 name    = "askim-b"
-design  = "eco/design_b.json"
+design  = "eco/design_mend_b.json"
 
-# Revision B is an ECO on the routed database of release 1.4, finished and
-# filled as revision A is. Timing with fill is read from the grounded-fill
-# copy (-D layout_def=build/askim_b/final/askim_final_fill_ground.def), and
+# Revision B is an ECO on the routed database of release 1.4 (release 1.5's
+# layout, build/askim_b), with the baseline mend made by a second ECO on it,
+# finished and filled in build/mend_b as revision A is. Timing with fill is
+# read from the grounded-fill copy
+# (-D layout_def=build/mend_b/final/askim_final_fill_ground.def), and
 # -D layout=FOLDER points every file at another copy of the layout.
 [vars]
-layout     = "build/askim_b"
+layout     = "build/mend_b"
 layout_def = "$layout/final/askim_final_fill.def"
 
 [files]
-synth = "build/askim_b/synth/askim_synth.v"
+synth = "$layout/synth/askim_synth.v"
 def   = "$layout_def"
 gds   = "$layout/final/askim_final.gds"
 
@@ -55,9 +57,18 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 # not reach, so BIST failure detection is a bench of its own.
 [[extra_bench]]
 top      = "askim_tb"
-files    = ["build/askim_b/src/model/askim_model.sv", "build/askim_b/src/tb/sram_fault_pkg.sv",
-            "build/askim_b/src/tb/sram_fault.sv", "build/askim_b/src/tb/askim_tb.sv"]
+files    = ["build/mend_b/src/model/askim_model.sv", "build/mend_b/src/tb/sram_fault_pkg.sv",
+            "build/mend_b/src/tb/sram_fault.sv", "build/mend_b/src/tb/askim_tb.sv"]
 plusargs = ["+test=bist +seed=5 +sram_faults"]
+
+# ---------------------------------------------------------------- baseline bench
+# Isolated pulses at the reset settings, each within 0.5% of its integral, and
+# BASELINE within a code of a flat input under pulses at 0.5 Mcps on every
+# channel. The main bench holds the twelve runs that sign-off allows.
+[[extra_bench]]
+top      = "askim_tb"
+files    = ["build/mend_b/src/model/askim_model.sv", "build/mend_b/src/tb/sram_fault_pkg.sv", "build/mend_b/src/tb/askim_tb.sv"]
+plusargs = ["+test=baseline_pulses +seed=13"]
 
 # ---------------------------------------------------------------- release and threshold bench
 # The main bench learns each timestamp origin from the first event after a
@@ -114,7 +125,7 @@ plusargs = ["+test=bist +seed=5 +sram_faults"]
 # therefore never strobed, and rd_mark differs only while no strobe is high.
 [[extra_bench]]
 top      = "askim_ext_tb"
-files    = ["build/askim_b/src/tb/askim_ext_tb.sv"]
+files    = ["build/mend_b/src/tb/askim_ext_tb.sv"]
 plusargs = ["+test=release", "+test=threshold"]
 
 # ---------------------------------------------------------------- fresh sample bench
@@ -125,7 +136,7 @@ plusargs = ["+test=release", "+test=threshold"]
 # the enable, channels enabled around BIST and 96-edge chained frames.
 [[extra_bench]]
 top      = "askim_wake_tb"
-files    = ["build/askim_b/src/tb/askim_wake_tb.sv"]
+files    = ["build/mend_b/src/tb/askim_wake_tb.sv"]
 plusargs = ["+test=enable_phase", "+test=run_enabled", "+test=resets", "+test=short_frame",
             "+test=ring_pause", "+test=reset_frame", "+test=two_edge", "+test=enable_ramp",
             "+test=bist_enable", "+test=chained"]
@@ -136,8 +147,8 @@ plusargs = ["+test=enable_phase", "+test=run_enabled", "+test=resets", "+test=sh
 # so its run (+test=reject_saturate) is an own check (make reject_saturation).
 [[extra_bench]]
 top      = "askim_tb"
-files    = ["build/askim_b/src/model/askim_model.sv", "build/askim_b/src/tb/sram_fault_pkg.sv",
-            "build/askim_b/src/tb/askim_tb.sv"]
+files    = ["build/mend_b/src/model/askim_model.sv", "build/mend_b/src/tb/sram_fault_pkg.sv",
+            "build/mend_b/src/tb/askim_tb.sv"]
 plusargs = ["+test=reject +seed=13", "+test=reject_full +seed=14", "+test=reject_switch +seed=15",
             "+test=reject_clear +seed=16", "+test=reject_resets +seed=17"]
 
@@ -251,10 +262,11 @@ stage  = "layout"
 reason = "scan flops, chains, lockup latches and the evt_data scan muxes are added by the layout flow, and compare in functional mode"
 
 # ---------------------------------------------------------------- frozen
-# Revision B is a functional ECO on the routed database of release 1.4. Its
-# pads, outline, placement and clock tree stay as they are, but for the
-# cells and flops that signoff/askim_b.frozen.toml names, which is written
-# from the netlist patch (make frozen_b) along with the bounds on its size.
+# Revision B and its baseline mend are functional ECOs on the routed
+# database of release 1.4. Its pads, outline, placement and clock tree stay
+# as they are, but for the cells and flops that signoff/askim_b.frozen.toml
+# names, which is written from both netlist patches (make frozen_mend) along
+# with the bounds on their size.
 [frozen]
 start = "build/askim/final/askim_final.def"
 keep  = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
