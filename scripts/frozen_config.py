@@ -160,8 +160,8 @@ def render_mend(mend, source, name, start_edits=None, start_source=None):
             '# frozen_mend_check fails while it differs from the patch.',
             '',
             '[frozen]',
-            'reason = """the baseline mend adds gates at the enable of each channel\'s baseline \\',
-            'clock gate and sweeps the cells of the cones that they replace"""',
+            'reason = """the baseline mend adds, for each channel, the cone of its clear term and \\',
+            'a gate at the enable of its baseline clock gate, and sweeps what that leaves unused"""',
             'except = [',
         ] + mend_lines(mend) + [
             ']',
@@ -176,8 +176,8 @@ def render_mend(mend, source, name, start_edits=None, start_source=None):
         text = render(start_edits, start_source)
         head, rest = text.split('\n]\n', 1)
         head = head.replace('make frozen_b rewrites it', 'make frozen_mend rewrites it')
-        head = head.replace('the buffer unit\'s tree"""', 'the buffer unit\'s tree; the baseline mend then adds gates at the enable of each \\\n'
-                            'channel\'s baseline clock gate and sweeps the cells of the cones that they replace"""')
+        head = head.replace('the buffer unit\'s tree"""', 'the buffer unit\'s tree; the baseline mend then adds, for each channel, the cone of \\\n'
+                            'its clear term and a gate at the enable of its baseline clock gate"""')
         head = head.replace(f'# ({start_source}). ', f'# ({start_source}) and the baseline\n# mend\'s ({source}). ')
         head = head.replace('askim_b.frozen.toml  Cells and nets the ECO may change',
                             f'{name}  Cells and nets the ECO and mend may change')
