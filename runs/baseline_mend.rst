@@ -66,9 +66,9 @@ event is compared with the model, as in every run. The run has two parts.
   out.
 
 The run takes number 20 in the bench, which leaves revision B's runs 13 to 18
-as they are, and eco/tb.patch still applies. It is listed with seed 13 in
-eco/design_mend_a.json, eco/design_mend_150.json and eco/design_mend_b.json.
-design.json, design_150.json and eco/design_b.json keep their twelve runs.
+as they are, and eco/tb.patch still applies. Sign-off allows twelve runs in a
+design list's bench, so the run is an extra bench of the main bench's top,
+with seed 13, in the configurations of all three levels.
 
 3. Results
 ==========
