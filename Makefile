@@ -50,10 +50,12 @@ all: synth
 # A stamp holds the md5 of a stage's inputs and is rewritten only when that
 # changes, so a stage restarts on new content and never on a new date.
 # $(call write_stamp,FILES,SETTINGS)
+# Makes that run side by side may write the same stamp, so each writes a
+# copy of its own first.
 define write_stamp
 	@mkdir -p $(@D)
-	@{ md5sum $(1); echo "$(2)"; $(tool_versions); } > $@.new
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+	@new=$@.new.$$$$; { md5sum $(1); echo "$(2)"; $(tool_versions); } > $$new; \
+	  if cmp -s $$new $@; then rm -f $$new; else mv -f $$new $@; fi
 endef
 
 FORCE:
