@@ -115,17 +115,23 @@ bist     grade     +0.304  +1.051  +1.352  +0.420  +0.277  +0.158
 3. Own Checks
 =============
 
-The project's own checks on the final netlists of this run gave the results in
-this table.
+The project's own checks of this run gave the results in this table. They read
+the final netlists and layouts, but for revision A's scan shift simulation and
+floorplan check, which read its stitched netlist, chain list and DEF, from
+before the clock tree, routing, repair and ECO stages. Revision A's layer test
+therefore saw no routed wire, and its shift simulation none of the cells that
+those stages add.
 
 ===================  ===========================  ===========================  ===========================
 Check                Revision A                   Revision B                   150 MHz grade
 ===================  ===========================  ===========================  ===========================
 Scan shift           16 chains of 672 or 673      16 chains of 672 to 685      16 chains of 672 or 673
-                     flops                        flops                        flops
+                     flops (stitched netlist)     flops                        flops
 Scan capture         10,760 of 10,760 flops       10,926 of 10,926 flops       10,760 of 10,760 flops
                      equal to the RTL             equal to the RTL             equal to the RTL
+                     (stitched netlist)
 Floorplan            chains, layers, regions      chains, layers, regions      the same; 750 spare cells
+                     (stitched DEF, no wires)
                                                                                and 75 spare flops in no
                                                                                chain
 Timing with fill     8 timing checks on the       8 timing checks on the       8 timing checks on the
