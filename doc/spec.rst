@@ -1687,6 +1687,47 @@ repair (slew on global routes, hold on extracted routes only), measured with
 sign-off's own parasitics of the layout whose fill is taken as grounded metal
 (trees-2).
 
+Release 1.7 keeps the RTL and the model of release 1.4 frozen and mends the
+baseline update (section 4.2) by a patch to each, which make applies to copies
+of the sources of revision A and of revision B. Every level takes the mend by a
+functional ECO on its routed database (section 13.4).
+
+13.4 Baseline Mend by ECO
+-------------------------
+
+The mend changes one function in each channel: the enable of the baseline clock
+gate gains the term ~trigger, outside the preset load. The routed, filled
+database of each level is the frozen start: release 1.4's for revision A,
+release 1.5's for revision B and grade-3c's for the 150 MHz grade. Each start is
+rebuilt from its own sources bit for bit before the mend.
+
+The mended sources are synthesized with the start's settings twice, once as the
+level's netlist, which the equivalence checks take, and once with the nets
+trigger and base_load kept by name. The netlist patch compares every endpoint
+of the new netlist with the routed one, and only the eight enables differ. Each
+keeps its routed cone, and a new gate clears it where trigger is 1 and base_load
+is 0 (new enable = enable AND NOT (trigger AND NOT base_load)). The term's cone
+is copied from the second synthesis, and nets of the database whose cones have
+the same structure are used in place of copies. The patch's exact check cannot
+hold the enable's cones, which take in the 20-bit baseline filter and the
+trigger's three-input adder, and its random screen never reaches a holdoff
+count of 0, so the term is given by its nets, and sign-off's equiv and rtl
+checks prove the final netlist against the new synthesis and the mended RTL.
+The trigger decision and the clock gate enable stay within one core cycle,
+since the term's cone runs beside the old one into the same gate.
+
+No register is added, so the scan chains and the clock trees stay as they are.
+Every start cell is held while each new gate is placed at the centroid of the
+placed cells on its nets, in rounds for gates that feed one another, and then
+legalized with one free site on each side. A repair on the placement, with
+every start cell and every unchanged net held, fixes slew, capacitance and
+fanout and then setup with 0.5 ns in hand. Only the nets whose pins changed
+are rerouted, incrementally. The first round of revision B's repair then fixes
+slew and load on the changed nets, with the start cells held, and the result is
+finished, filled and checked as a given final database. The sign-off
+configuration of each level names the start and the cells that the patch may
+sweep, and bounds the cells added and the nets rerouted.
+
 14. Revision B
 ==============
 
@@ -1863,13 +1904,18 @@ flops. The fill is redrawn where the ECO changed wiring, and the GDS and the vie
 of revision B are written from the result. The whole sign-off then times every
 path of revision B in every mode and corner with the final parasitics.
 
+The baseline mend follows as a second ECO on this layout, release 1.5's
+(section 13.4), and the frozen start of revision B stays release 1.4's
+database, so that its configuration names the cells of both ECOs.
+
 15. 150 MHz Grade
 =================
 
 The 150 MHz grade is revision A's RTL, function and cycle behaviour at TAIL_DEPTH 1,
 with the same pads, pinout and die outline, laid out afresh for a core clock of
 6.666 ns. Its sign-off level is ``askim-150``. Every requirement of revision A holds
-except the core clock period. Revisions A and B are not changed by the grade.
+except the core clock period. Revisions A and B are not changed by the grade. Like
+them, the grade takes the baseline mend by ECO on its routed layout (section 13.4).
 
 15.1 Clocks and Crossings
 -------------------------
