@@ -176,6 +176,7 @@ def render_mend(mend, source, name, start_edits=None, start_source=None):
         text = render(start_edits, start_source)
         head, rest = text.split('\n]\n', 1)
         head = head.replace('make frozen_b rewrites it', 'make frozen_mend rewrites it')
+        head = head.replace('frozen_b_check fails while it differs from the patch', 'frozen_mend_check fails while it differs from them')
         head = head.replace('the buffer unit\'s tree"""', 'the buffer unit\'s tree; the baseline mend then adds, for each channel, the cone of \\\n'
                             'its clear term and a gate at the enable of its baseline clock gate"""')
         head = head.replace(f'# ({start_source}). ', f'# ({start_source}) and the baseline\n# mend\'s ({source}). ')

@@ -1,16 +1,18 @@
 # ----------------------------------------------------------------------------
-# askim_b.frozen.toml  Cells and nets the ECO may change
+# askim_b.frozen.toml  Cells and nets the ECO and mend may change
 # ----------------------------------------------------------------------------
 
 # Written by scripts/frozen_config.py from the netlist patch
-# (build/askim_b/eco_netlist/edits.json). make frozen_b rewrites it, and make
-# frozen_b_check fails while it differs from the patch.
+# (build/askim_b/eco_netlist/edits.json) and the baseline
+# mend's (build/mend_b/eco_netlist/edits.json). make frozen_mend rewrites it, and make
+# frozen_mend_check fails while it differs from them.
 
 [frozen]
 reason = """the old cones of the reject change are swept from the routed database \
 and rebuilt from the new synthesis; the reject unit is added with a clock gate at \
 the root and a tree of its own, and the reject strobes are new sinks of leaves of \
-the buffer unit's tree"""
+the buffer unit's tree; the baseline mend then adds, for each channel, the cone of \
+its clear term and a gate at the enable of its baseline clock gate"""
 except = [
   # added flops of the reject unit (158), sinks of its own tree
   "u_core.u_reject_regs.*",
@@ -933,7 +935,9 @@ except = [
   "remap17816",
   "remap17824",
   "remap17850",
+  # cells swept by the baseline mend (0)
 ]
+
 
 # ---------------------------------------------------------------- size of the change
 # The patch is 2002 cells of the new synthesis (gates, ties, registers
@@ -947,10 +951,12 @@ except = [
 #   fanout and setup           459
 # and each added cell splits one net. The router may move
 # 20% more nets next to those it reroutes.
+# The baseline mend adds a patch of 1065 cells, which touches
+# 1572 nets, with one repair buffer for every 4 of them (267).
 [[goal]]
 figure = "cells_added"
-max    = 2739
+max    = 4071
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 4938
+max    = 7145
