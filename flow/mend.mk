@@ -224,7 +224,7 @@ MEND_b_FROZEN_FROM := build/askim_b/eco_netlist/edits.json
 
 # $(call mend_checks,LEVEL)
 define mend_checks
-.PHONY: timing_fill_mend_$(1) own_checks_mend_$(1) signoff_mend_$(1) frozen_mend_$(1) frozen_mend_check_$(1) fill_tiles_mend_$(1)
+.PHONY: timing_fill_mend_$(1) own_checks_mend_$(1) pictures_mend_$(1) signoff_mend_$(1) frozen_mend_$(1) frozen_mend_check_$(1) fill_tiles_mend_$(1)
 
 timing_fill_mend_$(1): final_mend_$(1)
 	@$$(MAKE) $$(mend_vars_$(1)) timing_fill
@@ -251,6 +251,10 @@ own_checks_mend_$(1): final_mend_$(1)
 	  done; \
 	  $$(MAKE) --no-print-directory fill_tiles_mend_$(1) || { echo "own check failed on level $(1): fill_tiles"; status=1; }; \
 	  exit $$$$status
+
+# The pictures of the documents, drawn from the mended layout
+pictures_mend_$(1): final_mend_$(1)
+	@$$(MAKE) $$(mend_vars_$(1)) $$(if $$(filter b,$(1)),$$(mend_b_names) pictures_b,pictures)
 
 signoff_mend_$(1): final_mend_$(1)
 	@status=0; \
