@@ -88,6 +88,10 @@ walk-1         RTL bench     a471d60     n/a        n/a       n/a         n/a   
 signoff-8      sign-off      0bb801c     +0.571     0.00      +0.117      0      0 (deck)        1.188       signoff_8.rst
 signoff-8 B    sign-off      0bb801c     +0.533     0.00      +0.117      0      0 (deck)        1.210       signoff_8.rst
 signoff-8 G    sign-off      0bb801c     +0.304     0.00      +0.156      0      0 (deck)        1.218       signoff_8.rst
+baseline-1     RTL bench     e3e9eee     n/a        n/a       n/a         n/a    n/a             n/a         baseline_mend.rst
+mend-1         ECO           8d8a080     +0.489     0.00      +0.117      0      0 (router)      n/a         mend.rst
+mend-1 B       ECO           8d8a080     +0.529     0.00      +0.117      0      0 (router)      n/a         mend.rst
+mend-1 G       ECO           8d8a080     +0.096     0.00      +0.145      0      0 (router)      n/a         mend.rst
 =============  ============  ==========  =========  ========  ==========  =====  ==============  ==========  ====================
 
 The eco-b runs are revision B's layouts on the routed database of release 1.4.
@@ -107,6 +111,10 @@ is sign-off's whole run of grade-3c, which sees no fill. signoff-8, signoff-8 B 
 are release 1.6's revision A, revision B and 150 MHz grade, with the timing of
 their grounded-fill copies; their layouts are those of signoff-7, signoff-7 B
 and grade-3c, bit for bit.
+
+The mend-1 runs are the baseline mend's ECO layouts on the routed databases of
+revision A (release 1.4's), revision B (release 1.5's) and the grade (grade-3c's),
+with the timing of their grounded-fill copies.
 
 The synthesis WNS is the netlist timed without wires and before buffering.
 place-1 has a standard-cell area of 1.081 mm2 (43.7% utilization with the
