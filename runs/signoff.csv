@@ -4,20 +4,20 @@ askim,bench_event_rate_meps,16.627
 askim,bench_load_end_ns,815044
 askim,bench_load_start_ns,758482
 askim,bench_lost_events,0
-askim,cell_area_um2,1.18814e+06
+askim,cell_area_um2,1.19777e+06
 askim,core_area_um2,4.40458e+06
 askim,die_area_um2,7.8961e+06
 askim,excepted_endpoints,7636
 askim,exceptions,27
-askim,hold_slack_ns,0.124795
+askim,hold_slack_ns,0.118017
 askim,max_delays_ns,7.5
 askim,multicycles,1
 askim,period_ns,7.518
-askim,power_mw,13.9853
-askim,setup_slack_ns,0.711331
-askim,synth_cells,42975
+askim,power_mw,13.9736
+askim,setup_slack_ns,0.554288
+askim,synth_cells,42629
 askim,timed_endpoints,71732
-askim,wire_length_um,4.32088e+06
+askim,wire_length_um,4.38518e+06
 askim-150,bench_cycles,137276
 askim-150,bench_event_rate_meps,18.752
 askim-150,bench_load_end_ns,813544
