@@ -20,7 +20,7 @@ BASELINE_RUN    := $(shell python3 -c 'import sys, tomllib; config = tomllib.loa
                      if "+test=baseline_pulses" in entry.split()), ""))' signoff/askim.toml 2>/dev/null)
 
 BASELINE_ENERGY_MISS := ^BENCH ERROR [0-9.]+ ns: pulse [0-9]+ of [0-9]+ codes on channel 0: energy
-BASELINE_LEVEL_MISS  := ^BENCH ERROR [0-9.]+ ns: channel [0-7] BASELINE under pulses:
+BASELINE_LEVEL_MISS  := ^BENCH ERROR [0-9.]+ ns: channel [0-7] BASELINE under pulses( at HOLDOFF [0-9]+)?:
 
 baseline_files = $(shell python3 -c 'import json; design = json.load(open("$(1)")); print(" ".join(design["files"] + design["bench"]["files"]))')
 

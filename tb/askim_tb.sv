@@ -1786,7 +1786,7 @@ module askim_tb;
   // Every channel at the reset settings, BASE_PRESET at the input's level.
   // Five isolated pulses on channel 0 must each give the codes they hold,
   // and BASELINE must stay at the input's level under Poisson pulses at
-  // 0.5 Mcps.
+  // 0.5 Mcps and under short pulses at HOLDOFF 16.
   task automatic test_baseline_pulses();
     model_cfg_t cfg;
     int         amplitudes [5];
@@ -1871,6 +1871,83 @@ module askim_tb;
       if (quiet_pulses[ch] < 3)
         fail($sformatf("bench: channel %0d had only %0d pulses after an expired holdoff", ch, quiet_pulses[ch]));
       bench::require_events(ch, 50);
+    end
+
+    short_holdoff_pulses();
+  endtask
+
+  // ------------------------------------------------------------ short holdoff
+  localparam int SHORT_HOLDOFF = 16;
+  localparam int FALL_SAMPLES  = SHORT_HOLDOFF + 1;
+  localparam int FALL_SPACING  = 160;
+
+  bit fall_train_on;
+
+  // Instant rise and a linear fall to the input. The last sample above the
+  // input is the last one that the holdoff holds, so the baseline never
+  // moves while the holdoff runs its full length.
+  function automatic void add_fall(int ch, int index, int amplitude);
+    for (int k = 0; k < FALL_SAMPLES; k++)
+      bench::add_value(ch, index + k, amplitude * (FALL_SAMPLES - k) / FALL_SAMPLES);
+    bench::pulses_sent++;
+  endfunction
+
+  // Falling pulses of 1,000 to 2,500 codes every 160 samples on each
+  // channel, 18 samples from one channel to the next
+  task automatic fall_train();
+    int next [CHANNELS];
+
+    for (int ch = 0; ch < CHANNELS; ch++)
+      next[ch] = bench::adc_index + 50 + 18 * ch;
+    while (fall_train_on) begin
+      for (int ch = 0; ch < CHANNELS; ch++)
+        for (; next[ch] < bench::adc_index + 400; next[ch] += FALL_SPACING)
+          add_fall(ch, next[ch], random_range(1000, 2500));
+      #(100.0 * adc_period);
+    end
+  endtask
+
+  // A holdoff that ends early lets the baseline follow the second half of
+  // each fall. BASELINE then reads high, and the next events differ from
+  // the model's.
+  task automatic short_holdoff_pulses();
+    model_cfg_t cfg;
+    int         counted [CHANNELS];
+    int         events;
+    bit [31:0]  value [CHANNELS];
+    real        offset;
+
+    // holdoff written with RUN low, every channel restarting at the preset
+    set_run(1'b0);
+    for (int ch = 0; ch < CHANNELS; ch++) begin
+      cfg         = chip_cfg[ch];
+      cfg.holdoff = SHORT_HOLDOFF;
+      set_channel(ch, cfg);
+      counted[ch] = bench::received[ch];
+    end
+    set_run(1'b1);
+    #(100.0 * adc_period);
+
+    // BASELINE read once per channel, after four pulses
+    fall_train_on = 1'b1;
+    fork
+      fall_train();
+    join_none
+    #(real'(50 + 4 * FALL_SPACING) * adc_period);
+    read_baselines(value);
+    fall_train_on = 1'b0;
+    drain(100000.0);
+
+    for (int ch = 0; ch < CHANNELS; ch++) begin
+      events = bench::received[ch] - counted[ch];
+      offset = (real'(value[ch][19:0]) - real'(FLAT_LEVEL * 256)) / 256.0;
+      note($sformatf("channel %0d at HOLDOFF %0d: %0d events, BASELINE 0x%05h (%0.2f codes)",
+                     ch, SHORT_HOLDOFF, events, value[ch][19:0], offset));
+      if (value[ch][19:0] != 20'(FLAT_LEVEL * 256))
+        fail($sformatf("channel %0d BASELINE under pulses at HOLDOFF %0d: read 0x%05h, %0.2f codes from the input's %0d",
+                       ch, SHORT_HOLDOFF, value[ch][19:0], offset, FLAT_LEVEL));
+      if (events < 10)
+        fail($sformatf("bench: channel %0d gave only %0d events at HOLDOFF %0d", ch, events, SHORT_HOLDOFF));
     end
   endtask
 
