@@ -1633,7 +1633,7 @@ test=dpreset          DP_RESET on each word of an event and between events, at a
 test=adcreset         ADC_RESET alone in mid-traffic, events before and after the gap
 test=baseline         preset, holdoff and BASELINE read-back, pulses 92 samples apart with L = 64
 test=tables           table reads in traffic, writes refused while a channel is enabled
-test=baseline_pulses  isolated pulses within 0.5%, BASELINE within a code at 0.5 Mcps, mended sources only
+test=baseline_pulses  pulses within 0.5%, BASELINE within a code at 0.5 Mcps, exact at H = 16, mended only
 ====================  ====================================================================================
 
 The main testbench never reaches inside the chip. BIST failures are therefore
