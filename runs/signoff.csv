@@ -42,17 +42,17 @@ askim-b,bench_event_rate_meps,16.627
 askim-b,bench_load_end_ns,815044
 askim-b,bench_load_start_ns,758482
 askim-b,bench_lost_events,0
-askim-b,cell_area_um2,1.21028e+06
+askim-b,cell_area_um2,1.22035e+06
 askim-b,core_area_um2,4.40458e+06
 askim-b,die_area_um2,7.8961e+06
 askim-b,excepted_endpoints,7724
 askim-b,exceptions,27
-askim-b,hold_slack_ns,0.108568
+askim-b,hold_slack_ns,0.108561
 askim-b,max_delays_ns,7.5
 askim-b,multicycles,1
 askim-b,period_ns,7.518
-askim-b,power_mw,14.0026
-askim-b,setup_slack_ns,0.717248
-askim-b,synth_cells,44003
+askim-b,power_mw,13.9913
+askim-b,setup_slack_ns,0.587221
+askim-b,synth_cells,43488
 askim-b,timed_endpoints,72732
-askim-b,wire_length_um,4.55762e+06
+askim-b,wire_length_um,4.62187e+06
