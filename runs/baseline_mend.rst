@@ -159,7 +159,152 @@ test=workload 19.7 s and test=tables 9.3 s. Revision B's mended copy at
 7.518 ns and revision A's at 6.666 ns took 17.5 and 17.2 s with a load of
 about 10.
 
-4. Not Checked
+4. Holdoff Compare Mutant
+=========================
+
+Sign-off's mutant run of revision A's mended RTL drew a mutant that every run
+of the bench survived::
+
+   survivor 22 (all): build/mend_a/src/rtl/channel.sv:103: u_core.g_channel[3].u_channel.holdoff_now[3] stuck at 0 in 'holdoff_now == 9'd0', in the logic of u_core.g_channel[3].u_channel.holdoff_clear
+
+In channel 3, holdoff_clear then becomes ((holdoff_now & ~9'h008) == 0). A
+count of 8 reads as clear, the baseline updates 8 samples early and the count
+drops to 0. At H = 256 the tail of every pulse of the bench has decayed long
+before that, so no run could see the change.
+
+4.1 The Short Holdoff Part
+--------------------------
+
+A third part of test=baseline_pulses (commit 16a61ff) follows the Poisson
+pulses. RUN is cleared, HOLDOFF is written as 16 on every channel and RUN is
+set again, so that each channel restarts with its baseline at the preset.
+The pulses rise at once to A and fall linearly to the input over 17 samples
+(x = 300 + floor(A (17 - k) / 17) at sample n + k, for k = 0 to 16). A is
+drawn from 1,000 to 2,500 codes, each channel takes a pulse every 160
+samples, and each channel starts 18 samples after the one before. The
+triggering sample n is left out of the update and samples n + 1 to n + 16
+are held, so the baseline of a mended channel never moves. After four
+pulses on each channel, BASELINE of every channel is read once in a
+pipelined pass of about 51 us while the pulses go on. Each read must be
+0x12C00 exactly, each channel must give at least 10 events, and every event
+is compared with the model as in the rest of the run.
+
+With the mutant the holdoff holds samples n + 1 to n + 8 only. The baseline
+then takes samples n + 9 to n + 16, which still stand 8/17 to 1/17 of A
+above the input, and rises by about 2.1 A / 256 codes (8 to 21 codes) with
+each pulse. The rest of the window is restored against the raised level, so
+the channel's events differ from the model's from the first pulse on.
+
+The part adds 133 us of simulated time and 178 events. The whole run took
+the times in this table on revision A's mended copy with seed 13, before and
+after the part was added, with a load of 12 to 16 on the machine.
+
+=====================  ==============  ==========  =============
+Build                  Simulated time  Before (s)  After (s)
+=====================  ==============  ==========  =============
+The simulator          661 to 794 us   2.4         2.4 to 3.1
+Verilator (sign-off)   661 to 794 us   12.9, 13.8  13.6, 15.6
+=====================  ==============  ==========  =============
+
+4.2 Results of the Run
+----------------------
+
+The run was made with +seed=13 and the simulator's seed 1 in a clean
+checkout of commit 64eb7ea, where ``make mend_src eco_b_src`` wrote the
+mended copies and eco/tb.patch applied. It ran on the mended copies, on a
+copy of revision A's mended sources with the mutant in every channel (the
+RTL is one module), and on the sources of the routed databases. The results
+are given in this table, with BASELINE at H = 16 in codes above the input.
+
+=====================================  ========  ==========  ======  ======================
+Sources                                clk_core  Verdict     Errors  BASELINE at H = 16
+=====================================  ========  ==========  ======  ======================
+Revision A, mended                     7.518 ns  BENCH PASS  0       0.00 on every channel
+150 MHz grade, mended                  6.666 ns  BENCH PASS  0       0.00 on every channel
+Revision B, mended                     7.518 ns  BENCH PASS  0       0.00 on every channel
+Revision A, mended, with the mutant    7.518 ns  BENCH FAIL  186     +19.89 to +30.23
+Before the mend                        7.518 ns  BENCH FAIL  21      +9.63 to +16.80
+=====================================  ========  ==========  ======  ======================
+
+On the mutated copy the isolated and Poisson parts passed, and the first
+error comes in the short holdoff part::
+
+   BENCH ERROR 721699.540 ns: event mismatch
+         got      803f51ee00007f3b (ch 0 trunc 0 used 0 lost 0 unres 0 len 64 energy 20974 trig 32571)
+         expected 803f553d00007f3b (ch 0 trunc 0 used 0 lost 0 unres 0 len 64 energy 21821 trig 32571) (era 2)
+     794433.413 ns  channel 3 at HOLDOFF 16: 22 events, BASELINE 0x14047 (20.28 codes)
+   BENCH FAIL (186 errors)
+
+Each channel's BASELINE at H = 16 is given in this table, in codes above the
+input.
+
+=======  ======  ===========  ===============
+Channel  Mended  With mutant  Before the mend
+=======  ======  ===========  ===============
+0        0.00    +24.67       +12.00
+1        0.00    +29.74       +14.55
+2        0.00    +24.05       +11.71
+3        0.00    +20.28       +9.88
+4        0.00    +26.58       +16.80
+5        0.00    +21.11       +10.28
+6        0.00    +30.23       +14.73
+7        0.00    +19.89       +9.63
+=======  ======  ===========  ===============
+
+Seeds 1, 2 and 3 also passed on revision A's mended copy and failed on the
+mutated copy. Verilator gave the same events and reads as the simulator on
+revision A's mended copy with seed 13.
+
+Before the mend every trigger still lifts the baseline by A / 256 codes, and
+the short holdoff part adds one BASELINE miss on each channel with no other
+error::
+
+   BENCH ERROR 794433.413 ns: channel 3 BASELINE under pulses at HOLDOFF 16: read 0x135e2, 9.88 codes from the input's 300
+
+``make baseline_unmended`` now counts these with the BASELINE misses of the
+Poisson part. Without that, the eight new misses would count as other errors
+and fail the check. It passed in 10 s::
+
+   run      list                      verdict     energy  BASELINE  other  status
+   before   design.json               BENCH FAIL       5        16      0       0
+   after    eco/design_mend_a.json    BENCH PASS       0         0      0       0
+   PASS baseline_unmended: the run fails on its own misses before the mend and passes after it
+
+The twelve runs of eco/design_mend_a.json also passed with the simulator on
+the same mended copy, each in 1.4 to 2.7 s.
+
+4.3 The Mutant Check
+--------------------
+
+``make baseline_holdoff_mutant`` (flow/mend_checks.mk) copies revision A's
+mended sources to build/mend_checks/holdoff, applies
+``scripts/holdoff_bit3.patch`` to channel.sv and runs baseline_pulses with
+the simulator on the copy and on build/mend_a/src. It passes only if the run
+on the copy ends in BENCH FAIL with its error count and with channel 3's
+BASELINE at the short holdoff away from the mended run's, and the run on the
+mended copy ends in BENCH PASS with no error. Its results with the bench
+before and after the short holdoff part are given in this table.
+
+=================  ======================  ======================  =====  ====
+Bench of commit    Mutated copy            Mended copy             Check  Time
+=================  ======================  ======================  =====  ====
+f351323            BENCH PASS, 0 errors    BENCH PASS, 0 errors    FAIL   11 s
+16a61ff            BENCH FAIL, 186 errors  BENCH PASS, 0 errors    PASS   10 s
+=================  ======================  ======================  =====  ====
+
+With the short holdoff part it printed::
+
+   run      copy                                              verdict     errors  channel 3 BASELINE  status
+   mutated  build/mend_checks/holdoff/root/build/mend_a/src   BENCH FAIL     186  0x14047                  0
+   mended   build/mend_a/src                                  BENCH PASS       0  0x12c00                  0
+   PASS baseline_holdoff_mutant: the run fails on the mutated holdoff compare and passes on the mended copy
+
+The check was also seen to fail with no simulator (SIM=false), where both
+runs ended without a verdict in exit status 1, with a mutation patch that
+does not apply, and with a mutation patch that changes only a comment,
+where the copy passed as the mended one did.
+
+5. Not Checked
 ==============
 
 - Sign-off's lock, design and bench checks were not run on the mended lists.
@@ -174,3 +319,10 @@ about 10.
   the mended copies.
 - Only seed 13 was run. The Poisson part lasts about 225 us, shorter than the
   400 to 800 us after which BASELINE was seen 33 to 39 codes high.
+- Sign-off's mutant run was not repeated with the short holdoff part, so
+  survivor 22 is not yet counted as killed there. The mutated copy was run
+  with the simulator only, not with Verilator.
+- The mutant was made in every channel at once, because the RTL is one
+  module. A copy in which channel 3 alone differs was not built.
+- The short holdoff part was run with seeds 13 and 1 to 3 only. Of revision
+  B's and the grade's mended lists only baseline_pulses was run again.
