@@ -157,7 +157,8 @@ signoff-bench: mend_src
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) \
 	  --out build/signoff/function$(LEVEL_SUFFIX)
 
-check: signoff-bench equiv early check_floorplan scan_shift sdc_periods dpreset_walk dpreset_fault baseline_unmended
+check: signoff-bench equiv early check_floorplan scan_shift sdc_periods dpreset_walk dpreset_fault baseline_unmended \
+       baseline_holdoff_mutant
 
 # Each level's core period and crossing bound, with the constraints of both
 # levels read in one interpreter, grade first
