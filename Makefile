@@ -222,9 +222,10 @@ signoff: final
 	  $(MAKE) --no-print-directory final_md5 || { echo "a final DEF differs from its recorded layout"; status=1; }; \
 	  exit $$status
 
-# Revisions A and B must rebuild to the final DEFs of their releases
-# (release 1.4 and release 1.5), and the 150 MHz grade to the final DEF of
-# its layout grade-3c, whose md5 sums runs/final_md5.txt holds.
+# The starts must rebuild to the final DEFs of their releases (release 1.4
+# for revision A, release 1.5 for revision B, grade-3c for the 150 MHz grade),
+# and the mended layouts to those of mend-1, whose md5 sums runs/final_md5.txt
+# holds.
 final_md5:
 	@md5sum -c runs/final_md5.txt
 
