@@ -23,7 +23,7 @@ askim-150,bench_event_rate_meps,18.752
 askim-150,bench_load_end_ns,813544
 askim-150,bench_load_start_ns,758482
 askim-150,bench_lost_events,0
-askim-150,cell_area_um2,1.21819e+06
+askim-150,cell_area_um2,1.22783e+06
 askim-150,core_area_um2,4.40458e+06
 askim-150,die_area_um2,7.8961e+06
 askim-150,excepted_endpoints,7636
@@ -32,11 +32,11 @@ askim-150,hold_slack_ns,0.144084
 askim-150,max_delays_ns,6.6
 askim-150,multicycles,1
 askim-150,period_ns,6.666
-askim-150,power_mw,15.1012
-askim-150,setup_slack_ns,0.346097
-askim-150,synth_cells,42880
+askim-150,power_mw,15.0901
+askim-150,setup_slack_ns,0.210519
+askim-150,synth_cells,42549
 askim-150,timed_endpoints,71732
-askim-150,wire_length_um,4.43434e+06
+askim-150,wire_length_um,4.50084e+06
 askim-b,bench_cycles,122264
 askim-b,bench_event_rate_meps,16.627
 askim-b,bench_load_end_ns,815044
