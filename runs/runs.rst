@@ -92,6 +92,9 @@ baseline-1     RTL bench     e3e9eee     n/a        n/a       n/a         n/a   
 mend-1         ECO           8d8a080     +0.489     0.00      +0.117      0      0 (router)      n/a         mend.rst
 mend-1 B       ECO           8d8a080     +0.529     0.00      +0.117      0      0 (router)      n/a         mend.rst
 mend-1 G       ECO           8d8a080     +0.096     0.00      +0.145      0      0 (router)      n/a         mend.rst
+signoff-9      sign-off      614e1ad     +0.489     0.00      +0.117      0      0 (deck)        1.198       signoff_9.rst
+signoff-9 B    sign-off      9cced33     +0.529     0.00      +0.117      0      0 (deck)        1.220       signoff_9.rst
+signoff-9 G    sign-off      9cced33     +0.096     0.00      +0.145      0      0 (deck)        1.228       signoff_9.rst
 =============  ============  ==========  =========  ========  ==========  =====  ==============  ==========  ====================
 
 The eco-b runs are revision B's layouts on the routed database of release 1.4.
@@ -114,7 +117,9 @@ and grade-3c, bit for bit.
 
 The mend-1 runs are the baseline mend's ECO layouts on the routed databases of
 revision A (release 1.4's), revision B (release 1.5's) and the grade (grade-3c's),
-with the timing of their grounded-fill copies.
+with the timing of their grounded-fill copies. signoff-9, signoff-9 B and
+signoff-9 G are release 1.7's sign-off of those layouts, with the same timing; the
+whole runs, which see no fill, read +0.554, +0.587 and +0.211 ns of setup.
 
 The synthesis WNS is the netlist timed without wires and before buffering.
 place-1 has a standard-cell area of 1.081 mm2 (43.7% utilization with the
