@@ -253,7 +253,8 @@ runs it on a copy of the RTL that cuts an event when the reset falls on its
 first word, which must fail (`runs/dpreset_walk.rst`), and `make
 baseline_unmended`, which runs the bench's baseline_pulses run on the unmended
 sources, where it must fail with its own misses alone, and on the mended copy,
-where it must pass. `make signoff` builds every level to the filled GDS, lays
+where it must pass, and `make baseline_holdoff_mutant`, which runs it on a copy
+with the holdoff compare mutant, where it must fail. `make signoff` builds every level to the filled GDS, lays
 the baseline mend on it (`make mend_a`, `mend_b`, `mend_150`), and runs the
 whole sign-off (the `signoff` command), every own check (sign-off's timing
 checks with the fill among them) and the views of each mended level; release
