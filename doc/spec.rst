@@ -1711,8 +1711,9 @@ is copied from the second synthesis, and nets of the database whose cones have
 the same structure are used in place of copies. The patch's exact check cannot
 hold the enable's cones, which take in the 20-bit baseline filter and the
 trigger's three-input adder, and its random screen never reaches a holdoff
-count of 0, so the term is given by its nets, and sign-off's equiv and rtl
-checks prove the final netlist against the new synthesis and the mended RTL.
+count of 0, so the term is given by its nets. Sign-off's equiv check proves the
+final netlist equal to the new synthesis, and its rtl check compares it with
+the mended RTL, where about 190 of 35,000 points rest on random cycles.
 The trigger decision and the clock gate enable stay within one core cycle,
 since the term's cone runs beside the old one into the same gate.
 

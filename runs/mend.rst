@@ -79,9 +79,10 @@ the layout above is the one without it.
 3. Not Done
 ===========
 
-- The clear term is not proved by the patch's own exact check. The proof is
-  sign-off's equiv and rtl checks of each final netlist against the new
-  synthesis and the mended RTL.
+- The clear term is not proved by the patch's own exact check. Sign-off's equiv
+  check proves each final netlist equal to the new synthesis, and its rtl check
+  compares it with the mended RTL, where 190 to 192 of about 35,000 points rest
+  on random cycles (signoff-9).
 - The copied trigger cones are not shared with the start's trigger logic, which
   a functional match of the database's nets could find.
 - The grade's setup aim is missed, as above.

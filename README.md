@@ -163,11 +163,14 @@ Open:
   enable, and its cones load the RUN register and the baseline bits. A repair on
   sign-off's parasitics made it worse (+0.068 ns) and is left out (`runs/mend.rst`).
 - The mend's clear term is not proved by the netlist patch's own exact check,
-  which cannot hold the enable's cones; sign-off's equiv and rtl checks prove each
-  final netlist. The copied trigger cones (about 130 cells a channel) are not
-  shared with the start's trigger logic.
-- Both power ratios are met, but with less than the 0.15 mW aimed at, but for
-  revision B's idle (`runs/trees_2.rst`, section 7).
+  which cannot hold the enable's cones. Sign-off's equiv check proves each final
+  netlist equal to the new synthesis, and its rtl check compares it with the
+  mended RTL, where 190 to 192 of about 35,000 points rest on random cycles. The
+  copied trigger cones (about 130 cells a channel) are not shared with the
+  start's trigger logic.
+- Both power ratios are met at every level, but revisions A and B keep less than
+  the 0.15 mW aimed at to spare, except in revision B's idle
+  (`runs/trees_2.rst`, section 7).
 - Sign-off's mutant run drew a new survivor of the mended RTL, the holdoff compare
   with bit 3 stuck at 0 (all-22), which no run with the holdoff of 256 reaches.
   After signoff-9 the baseline_pulses run gained a phase at HOLDOFF 16, which
